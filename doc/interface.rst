@@ -1,0 +1,459 @@
+ULRX interface specification
+============================
+
+ULRX takes four antenna lanes from the SerDes PHY and delivers eight derotated user streams, with the head
+of every symbol corrected for inter-symbol interference, to the equalizer. This note gives what is seen at
+the ports and registers, fully enough to verify the block from it. The processing inside is given in the
+plan (ULRX design plan, sections Signal processing and ISI canceller). NSTREAM is 8.
+
+Samples are complex, 16-bit two's complement I and Q, packed as one 32-bit word with I in bits 15:0 and
+Q in bits 31:16.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``lane_rclk0`` to ``lane_rclk3``
+     - in
+     - 1
+     -
+     - lane clock recovered by the PHY, 122.88 MHz plus or minus 200 ppm
+   * - ``lane_data0`` to ``lane_data3``
+     - in
+     - 32
+     - lane_rclkN
+     - sample or control word
+   * - ``lane_ctrl0`` to ``lane_ctrl3``
+     - in
+     - 4
+     - lane_rclkN
+     - control-character flags, one a byte
+   * - ``lane_lock0`` to ``lane_lock3``
+     - in
+     - 1
+     - async
+     - PHY lock; low holds the lane in reset
+   * - ``lane_rst_n0`` to ``lane_rst_n3``
+     - in
+     - 1
+     - async
+     - lane reset, active low
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1
+     - core_clk
+     - stream output handshake
+   * - ``out_data``
+     - out
+     - 64
+     - core_clk
+     - two samples, the earlier in bits 31:0
+   * - ``out_tag``
+     - out
+     - 12
+     - core_clk
+     - beat tag
+   * - ``ret_valid``, ``ret_ready``
+     - in, out
+     - 1
+     - core_clk
+     - return-link handshake
+   * - ``ret_data``
+     - in
+     - 64
+     - core_clk
+     - return-link beat
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1
+     - async, core_clk
+     - four-phase register handshake
+   * - ``reg_write``
+     - in
+     - 1
+     - async
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - async
+     - byte address; bits 1:0 are ignored
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32
+     - async, core_clk
+     - register data
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan clock, 100 MHz
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - both 0 in functional mode, both 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan_clk
+     - scan chains 0 to 3 on the lane clocks, 4 to 15 on the core clock
+
+A transfer on the valid/ready ports happens in a cycle of core_clk in which both are high. A valid, once
+high, stays high with its data and tag unchanged until the transfer.
+
+Lane input
+----------
+
+Each lane carries one antenna. A word with ``lane_ctrlN`` equal to 0000 is a sample. A word with
+``lane_ctrlN`` equal to 1111 is a control word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - lane_ctrlN
+     - lane_dataN
+     - action
+   * - sample
+     - 0000
+     - Q, I
+     - written to the lane's elastic buffer
+   * - multiframe marker
+     - 1111
+     - 7C7C7C7C (K28.3 in every byte)
+     - written to the buffer as a marker
+   * - fill
+     - 1111
+     - F7F7F7F7 (K23.7 in every byte)
+     - dropped
+   * - any other
+     - other
+     - any
+     - dropped
+
+The PHY inserts fill words wherever its recovered clock runs faster than the radio's sample rate, so that
+every lane carries 122.88 Msps of samples. The multiframe marker stands between two samples and starts a
+multiframe on every lane at the same radio sample. The block does not depend on the multiframe length.
+The lane-to-lane skew at the pins is at most 12 words.
+
+Lane states
+~~~~~~~~~~~
+
+The core keeps a state for each lane, readable in ``LANE_STATUS``.
+
+- down: after a core reset, a lane reset, a loss of lock, a buffer overflow or underflow, an alignment error
+  or the watchdog. A down lane contributes zero samples to its antenna.
+- joining: the lane's write side has reported ready after its reset. The lane drops buffer words up to the
+  next marker and holds that marker at its head.
+- running: the lane has been released with the others and delivers its samples.
+
+All lanes release together. When a joining lane holds a marker and either no lane is running, or the running
+lanes reach a marker, the joining lanes that hold a marker and the running lanes are released together. The
+running lanes stop with the marker at their heads for at most 128 core cycles while they wait for joining
+lanes. After that time they are released without the lanes that do not yet hold a marker, and those lanes
+try again at the next marker. Once one release has happened since the core reset, a release that finds no
+lane running produces a zero vector, flagged down, every 9 core cycles, so that the streams keep their
+timing while every antenna is lost.
+
+A running lane is taken down when its buffer overflows or underflows, when it shows a marker while another
+running lane shows a sample (alignment error), or when its write side has written nothing for 32 core
+cycles (watchdog). Each sets a sticky bit in ``ERROR``. A down lane rejoins as described in the plan
+(ULRX design plan, section Resets) once its write side reports ready again.
+
+The deskew latency, from the last lane's marker word at its pins to the release of the lanes, is at most
+2 lane cycles plus 7 core cycles.
+
+Sample index
+~~~~~~~~~~~~
+
+Released vectors are numbered from 0 at the first release after a core reset, one index a vector. A stop
+for alignment loses no index. The sample index of antenna ``a`` at index ``n`` is the sample that lane ``a``
+delivered there, or zero if lane ``a`` was not running.
+
+Streams
+-------
+
+A stream is enabled by its bit in ``CONTROL``. At that moment it latches its antenna from ``STREAM_CFG``.
+If no vector has been released since the core reset, the stream's first sample is index ``OFFSET``.
+Otherwise it is index ``256 * (floor(n / 256) + 1) + OFFSET``, where ``n`` is the index of the next vector
+to be released. Every later sample is the next index, except at a symbol start, where the index moves by
+the difference between the new and the old ``OFFSET``. ``OFFSET`` ranges from 0 to 255.
+
+Each stream counts symbols from 0 at its start, each of length ``L`` samples, of which the first ``H`` are
+the head and the rest the body (``SYMBOL`` register). ``L`` and ``H`` are taken by each stream at each
+symbol start. The valid settings are ``H`` even from 2 to 128, and ``L`` even with ``H + 2 <= L <= 4094``.
+
+Every sample is derotated by the stream's NCO, whose frequency follows the proportional-integral loop
+driven by the phase errors on the return link (ULRX design plan, section Signal processing).
+
+Body samples leave on ``out_data`` as soon as they are derotated. A head waits in the head hold until the
+equalizer returns the previous symbol's tail, is corrected and then leaves. So the beats of a head come
+after some or all of the body beats of the same symbol. The beats of one stream's heads are in order, and
+so are those of its bodies.
+
+The ring keeps the last 448 samples of each antenna readable. A stream that falls further behind than that
+sets its bit in ``ERROR`` (ring overrun) and reads whatever the ring then holds.
+
+Clearing a stream's enable bit stops it at once: its samples in flight are dropped, a head held for it is
+dropped, a tail, taps or phase error for it is accepted and discarded, and beats already queued at the
+output still leave.
+
+Stream output
+-------------
+
+Each beat carries two consecutive samples of one stream, or one sample alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - out_tag bits
+     - field
+     - meaning
+   * - 3:0
+     - stream
+     - 0 to 7
+   * - 4
+     - head
+     - a beat of a head
+   * - 5
+     - single
+     - one sample, in bits 31:0; bits 63:32 are zero
+   * - 6
+     - first
+     - the first beat of its head or of its body
+   * - 7
+     - down
+     - the stream's antenna lane was not running when the beat's first sample was read
+   * - 8
+     - uncorrected
+     - a head released without a tail
+   * - 9
+     - realign
+     - the stream's first beat after the lanes were released again
+   * - 11:10
+     - symbol
+     - symbol number, bits 1:0
+
+A head of ``H`` samples leaves as sample 0 alone, then pairs (1, 2) to (H - 3, H - 2), then sample H - 1
+alone. A body leaves as pairs (H, H + 1) to (L - 2, L - 1). The output takes a lane's first head beat
+(sample 0) before any other beat, then other head beats, then body beats, and takes streams in turn within
+each class. No beat leaves while its stream's data is not yet complete.
+
+ISI turnaround is at most 17 core cycles, from the cycle in which the last beat of a tail is accepted to the
+cycle in which the first beat of the corrected head is valid on ``out_data``, when head sample 0 is already
+held and ``out_ready`` is high. This holds with 8 taps at the largest delays.
+
+Return link
+-----------
+
+The equalizer sends packets of one header beat followed by payload beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+     - meaning
+   * - 63:62
+     - kind
+     - 01 tail, 10 taps, 11 phase error, 00 reserved
+   * - 59:56
+     - stream
+     - 0 to 7
+   * - 55:48
+     - symbol
+     - tail: the symbol that it ends; phase error: the symbol at whose start it is applied
+   * - 47:40
+     - length
+     - payload beats: 64 for a tail, 8 for taps, 0 for a phase error
+   * - 15:0
+     - error
+     - phase error, signed, in units of 2^-16 turn
+   * - others
+     -
+     - ignored
+
+A header with kind 00, a stream of 8 or more, or a length that is not its kind's is discarded with its
+payload of ``length`` beats, and sets the link-format bit in ``ERROR``.
+
+Tail payload beat ``b`` (0 to 63) carries tail samples ``2b`` in bits 31:0 and ``2b + 1`` in bits 63:32. The
+tail is the last 128 samples of the re-modulated previous symbol, in time order.
+
+Taps payload beat ``t`` (0 to 7) is tap ``t``: coefficient I in bits 17:0 and Q in bits 35:18 (signed, 1.0 is
+65536), delay in samples in bits 42:36 (1 to 127), enable in bit 43. Taps are written to the stream's spare
+bank, which becomes the active bank after the last beat. The active bank is copied into the canceller lane
+when the stream's next tail is taken, so a taps packet that arrives while a head is being corrected takes
+effect at the stream's next tail.
+
+A phase error is held for its stream and applied at the start of its symbol. One that arrives when that
+symbol has already started, by up to 127 symbols, is applied at the next symbol start and sets the late bit
+in ``ERROR``. A second phase error for a stream replaces one still held.
+
+Streams 0 to 3 share canceller lane 0 and streams 4 to 7 lane 1. A lane corrects one head at a time.
+
+- ``ret_ready`` is low for one cycle after every header beat.
+- After a tail header it stays low until the tail's lane is idle, and the tail's payload is then taken
+  without a stop. The equalizer should alternate tails between the two lanes.
+- A tail whose symbol is not the one before the head that its stream waits for is taken and discarded, and
+  sets the tail-mismatch bit in ``ERROR``.
+- The equalizer must keep taking ``out_data`` while ``ret_ready`` is low.
+- ``ret_ready`` is low during a core reset and for 16 cycles after it. The sender must abandon a packet that
+  a core reset cut, and restart with a header.
+
+The first head after a stream starts has no tail and is released uncorrected. A head whose tail has not come
+when the stream needs its bank for the head after next is released uncorrected as soon as its lane is idle,
+and sets the tail-timeout bit in ``ERROR``. Its tail, if it comes later, is a mismatch.
+
+Register port
+-------------
+
+A four-phase handshake. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises
+``reg_req``, and holds all of them until ``reg_ack`` rises. The block synchronizes ``reg_req``, makes the
+access two cycles later, and raises ``reg_ack`` with ``reg_rdata`` valid. The host lowers ``reg_req``, and the
+block then lowers ``reg_ack``. ``reg_rdata`` holds until the next access.
+
+During a core reset ``reg_ack`` falls only once the synchronized request is low and never rises. After the
+reset a request that is high while ``reg_ack`` is low is carried out as a normal access. So an access
+completed before a reset is not repeated, and one raised during a reset is made once the reset ends.
+
+Registers
+~~~~~~~~~
+
+Unlisted addresses read zero and ignore writes. Every register resets to zero unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 000
+     - ``ID``
+     - RO
+     - 31:16 5552, 15:8 NSTREAM, 7:0 01
+   * - 004
+     - ``CONTROL``
+     - RW
+     - 7:0 stream enable
+   * - 008
+     - ``SYMBOL``
+     - RW
+     - 11:0 ``L``, 23:16 ``H``; resets to L = 1024, H = 128
+   * - 00C
+     - ``LOOP``
+     - RW
+     - 4:0 proportional shift ``KP``, 12:8 integral shift ``KI``; resets to KP = 4, KI = 10
+   * - 010
+     - ``LANE_STATUS``
+     - RO
+     - 3:0 running, 7:4 joining, 8 released since the core reset
+   * - 014
+     - ``ERROR``
+     - RW1C
+     - see below
+   * - 100 + 20s
+     - ``STREAM_CFG``
+     - RW
+     - 1:0 antenna, 15:8 ``OFFSET``
+   * - 104 + 20s
+     - ``FREQ``
+     - RW
+     - NCO frequency, signed, in units of 2^-32 turn a sample
+   * - 108 + 20s
+     - ``INTEG``
+     - RW
+     - loop integrator, signed, in units of 2^-32 turn a sample
+   * - 10C + 20s
+     - ``PHASE``
+     - RO
+     - NCO phase, in units of 2^-32 turn
+   * - 110 + 20s
+     - ``STREAM_STATUS``
+     - RO
+     - 7:0 symbol number of the next head to correct, 9:8 heads held
+
+.. list-table:: ERROR bits, each set by hardware and cleared by writing 1
+   :header-rows: 1
+
+   * - bits
+     - event
+   * - 3:0
+     - lane N buffer overflow or underflow
+   * - 7:4
+     - lane N watchdog
+   * - 11:8
+     - lane N alignment error
+   * - 12
+     - return-link format error
+   * - 13
+     - tail mismatch
+   * - 14
+     - late phase error
+   * - 15
+     - tail timeout
+   * - 23:16
+     - ring overrun, stream s
+
+Where two requests meet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``INTEG`` write and the loop's update of the same stream in one cycle
+     - the write wins; that loop update is lost
+   * - ``FREQ`` write while the stream runs
+     - takes effect from the next sample derotated
+   * - ``ERROR`` clear and a new event on the same bit in one cycle
+     - the bit stays set
+   * - ``STREAM_CFG`` antenna write while the stream runs
+     - taken at the stream's next start only
+   * - ``OFFSET`` or ``SYMBOL`` write while a stream runs
+     - taken at the stream's next symbol start
+   * - taps packet during a head of the same stream
+     - the head keeps the taps that it started with
+   * - tail for a lane that is correcting a head
+     - held off by ``ret_ready`` until the lane is idle; nothing is lost
+   * - ring write and stream reads of one ring
+     - the write goes first, then the streams in turn; a read waits at most NSTREAM cycles
+   * - head-hold write and canceller read
+     - the write goes first; the canceller reads in a free cycle
+   * - register access and core reset
+     - as under Register port
+   * - phase error for a symbol already started
+     - applied at the next symbol start, late bit set
+
+Resets
+------
+
+Each clock domain has its own reset, released on its own clock, and acts only while that clock runs.
+
+- ``core_rst_n``: every core register and every register bit is reset. All lanes go down and rejoin, and
+  every stream is disabled. ``ret_ready`` and the register port behave as stated above.
+- ``lane_rst_nN`` low or ``lane_lockN`` low: lane N alone goes down. The other lanes and every stream run on,
+  and streams on antenna N get zero samples, flagged down, until lane N rejoins at a marker.
+- A lane clock that stops with its lock high is caught by the watchdog.
+
+No port accepts a transfer while the logic behind it is in reset: ``ret_ready`` and ``out_valid`` are low
+during a core reset, and a lane's words are dropped while it is in reset.

@@ -1,0 +1,384 @@
+ULRX design plan
+================
+
+ULRX is the uplink front end of an air-to-ground base-station baseband. It takes four antenna lanes from
+the SerDes PHY, aligns them, keeps each antenna in a sample ring, and turns the rings into NSTREAM user
+streams. Each stream is read at its own timing offset, derotated by its own NCO and frequency loop, and has
+the head of every symbol cleaned of inter-symbol interference before it goes to the equalizer. The block is
+flat, in ASAP7, at 1.0625 GHz, with about 50,000 cells and 19 SRAM macros. The baseband carries three, one
+a sector. What the ports and registers show is given in the ULRX interface specification.
+
+NSTREAM is 8. It may range from 6 to 10; the derotator engines (one per four streams), the head-hold macros
+(one a stream) and the canceller lanes (one per four streams, each with its tail macro) follow it.
+
+Units
+-----
+
+Data moves west to east, and so does the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - clock
+     - memory
+   * - lane ingress: input register, word filter, buffer write, Gray write pointer
+     - ``ulrx_lane_ingress``
+     - 4
+     - lane_rclkN
+     - ``fakeregfile_32x46`` each
+   * - deskew: buffer read sides, lane states, watchdog, release
+     - ``ulrx_deskew``
+     - 1
+     - core
+     -
+   * - sample ring, two samples a word, one port
+     - ``ulrx_sample_ring``
+     - 4
+     - core
+     - ``fakeram_256x64`` each
+   * - stream reader: read index, symbol counter, flow control
+     - ``ulrx_stream_reader``
+     - 8
+     - core
+     -
+   * - derotator engine: four NCOs and PI loops, one sine and cosine generator, one complex multiplier
+     - ``ulrx_derotator``
+     - 2
+     - core
+     -
+   * - head hold, double-buffered
+     - ``ulrx_head_hold``
+     - 8
+     - core
+     - ``fakeram7_256x32`` each
+   * - ISI canceller: tail stores, tap store, one complex MAC lane a four streams
+     - ``ulrx_canceller``
+     - 1
+     - core
+     - ``fakeram_256x128`` a lane, one ``fakeregfile_128x64``
+   * - return-link receiver
+     - ``ulrx_return_rx``
+     - 1
+     - core
+     -
+   * - output arbiter and port register
+     - ``ulrx_output``
+     - 1
+     - core
+     -
+   * - register port
+     - ``ulrx_regs``
+     - 1
+     - core
+     -
+   * - wrappers
+     - ``ulrx_sram_*``, ``ulrx_clock_gate``, ``ulrx_clock_mux``, ``ulrx_sync``
+     -
+     -
+     -
+
+Instance names
+~~~~~~~~~~~~~~
+
+The layout scripts find units by name, so the top uses these generate blocks and instances:
+``g_lane[N].u_ingress``, ``u_deskew``, ``g_ring[N].u_ring``, ``g_stream[S].u_reader``,
+``g_stream[S].u_head_hold``, ``g_engine[E].u_engine``, ``u_canceller`` (with ``g_lane[K].u_tail_store``
+and ``u_tap_store`` inside), ``u_return_rx``, ``u_output``, ``u_regs``. Each SRAM wrapper names its macro
+``u_macro``. The clock muxes are ``u_core_clock_mux``, ``g_lane[N].u_clock_mux``; the core reset
+synchronizer is ``u_core_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - count
+     - use
+     - word
+   * - ``ulrx_sram_elastic``
+     - ``fakeregfile_32x46``
+     - 4
+     - elastic buffer, written on the lane clock, read on the core clock
+     - 31:0 word, 35:32 flags, 36 marker, 45:37 write sequence number
+   * - ``ulrx_sram_ring``
+     - ``fakeram_256x64``
+     - 4
+     - sample ring, 512 samples
+     - sample 2k in 31:0, 2k + 1 in 63:32
+   * - ``ulrx_sram_head``
+     - ``fakeram7_256x32``
+     - 8
+     - head hold, two banks of 128 samples
+     - one sample, address {bank, position}
+   * - ``ulrx_sram_tail``
+     - ``fakeram_256x128``
+     - 2
+     - tail store of one canceller lane
+     - four samples, address {symbol bit 0, stream bits 1:0, word}
+   * - ``ulrx_sram_taps``
+     - ``fakeregfile_128x64``
+     - 1
+     - tap store, two banks a stream
+     - one tap, address {bank, stream, tap}
+
+The single-port rings and head holds give their write the cycle, and readers wait. Every SRAM output is
+registered before use, and every SRAM input comes from a register. The write sequence number in the elastic
+buffer lets the deskew see a word lost or repeated, which it treats as an underflow.
+
+Signal processing
+-----------------
+
+This arithmetic is bit-exact, and the reference model follows it.
+
+NCO and loop
+~~~~~~~~~~~~
+
+Each stream has a 32-bit phase ``P`` (zero at the stream's start), the integrator ``I`` (register
+``INTEG``) and the frequency ``F`` (register ``FREQ``). For each sample, in order:
+
+1. At sample 0 of a symbol, if a held phase error ``e`` is due (interface specification, Return link),
+   ``d = e * 65536`` as a 32-bit value, then ``I = I + (d >>> KI)`` and ``P = P + (d >>> KP)``.
+   Shifts are arithmetic, sums wrap at 32 bits.
+2. ``(c, s) = sincos(P[31:16])``.
+3. ``yI = sat16((xI * c + xQ * s + 16384) >>> 15)`` and ``yQ = sat16((xQ * c - xI * s + 16384) >>> 15)``.
+4. ``P = P + F + I``, wrapping.
+
+A phase error for symbol ``S`` is due at the start of symbol ``m`` when ``(m - S) mod 256`` is below 128; it
+is late when ``m`` is not ``S``.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+``sincos`` is a 16-step CORDIC on a quarter turn. For an angle ``a`` of 16 bits, ``q = a[15:14]`` and
+``z = a[13:0] * 16`` (units of 2^-20 turn). Start with ``x = 19898``, ``y = 0``. For ``i`` from 0 to 15,
+if ``z >= 0`` then ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``, else
+``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``, where ``A[i] = round(atan(2^-i) / 2pi * 2^20)``:
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
+Then ``(c, s)`` is ``(x, y)``, ``(-y, x)``, ``(-x, -y)`` or ``(y, -x)`` for ``q`` of 0 to 3, each saturated to
+plus or minus 32767. ``x`` and ``y`` fit 18 bits and ``z`` 20 bits. The error is within 11 LSB.
+
+Canceller
+~~~~~~~~~
+
+For head sample ``n`` of symbol ``m``, with the tail ``t[0..127]`` of symbol ``m - 1`` and the lane's tap
+registers ``(c_k, d_k, en_k)`` for ``k`` from 0 to 7:
+
+- ``acc`` is the complex sum, over taps with ``en_k`` set and ``d_k > n``, of ``c_k * t[128 + n - d_k]``.
+- ``out = sat16(h[n] - ((acc + 32768) >>> 16))`` for I and Q.
+
+Products are 34 bits and ``acc`` is 40 bits. The lane spends one cycle on each enabled tap, in tap order,
+whether or not ``d_k > n``, so a sample takes ``T`` cycles, ``T`` being the number of enabled taps (one cycle
+when none is). An uncorrected head passes ``h[n]`` unchanged, one sample a cycle.
+
+``sat16`` clamps to -32768 and 32767.
+
+Rates
+-----
+
+The core clock period is 941 ps. A lane at 122.88 MHz plus 200 ppm gives a word every 8.65 core cycles at
+the fastest. The output carries NSTREAM times 122.88 Msps, two samples a beat: 0.46 beats a cycle at 8
+streams.
+
+- Each ring takes one write every 17.3 cycles. Its stream reads queue behind the write and take turns, so a
+  read waits at most NSTREAM cycles. Each reader keeps one word ahead.
+- A derotator engine serves its four streams in turn, 0.46 samples a cycle against a capacity of one.
+- A canceller lane makes one corrected sample every ``T`` cycles.
+
+Deskew latency
+~~~~~~~~~~~~~~
+
+From the last lane's marker word at its pins to the release, at most 2 lane cycles and 7 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - lane input register
+     - 1 lane
+   * - buffer write and Gray pointer
+     - 1 lane
+   * - pointer synchronizer and phase
+     - up to 3 core
+   * - compare all lanes
+     - 1 core
+   * - buffer read
+     - 1 core
+   * - release register
+     - 1 core
+   * - total
+     - 2 lane, 6 core
+
+ISI turnaround
+~~~~~~~~~~~~~~
+
+From the cycle in which the last tail beat is accepted to the first corrected head beat valid on
+``out_data``, at most 17 core cycles. The tail addresses of sample 0 come from the tap delays and are ready
+before the last beat. The last beat's two samples bypass the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - return-link input register
+     - 1
+   * - tail read and its output register, last beat bypassed
+     - 2
+   * - complex multiply, two stages
+     - 2
+   * - accumulate 8 taps
+     - 8
+   * - subtract and round
+     - 1
+   * - output arbiter and port register
+     - 1
+   * - total
+     - 15
+
+Canceller lanes
+---------------
+
+Each lane owns the tail macro of its four streams and corrects one head at a time.
+
+- A tail header is taken only while its lane is idle. ``ret_ready`` falls for one cycle after every header,
+  because a registered ready cannot act on the header in its own cycle, and stays low until the tail's lane
+  is idle. A header that arrives while its lane is busy therefore waits with ``ret_ready`` low, and neither
+  its taps nor its words touch the lane until the lane is idle.
+- When the lane takes the tail, it copies the stream's active tap bank into its eight tap registers. The MAC
+  reads no tap memory.
+- Head-hold writes from the derotator go before canceller reads. The canceller fetches each head sample one
+  sample ahead, in a cycle free of writes.
+- A lane that is idle and has no tail waiting releases a head that is due uncorrected (the first head after
+  a stream's start, or a tail timeout), one sample a cycle.
+- A blocked tail blocks the taps and phase errors behind it. In the worst return order a symbol needs about
+  NSTREAM x (H x T + 70) cycles of canceller time: 8,750 cycles at 8 streams with H = 128 and T = 8, so the
+  shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - port, baseband PLL
+     - 941 ps
+     - 28 / 8 ps
+   * - ``lane_rclk0`` to ``lane_rclk3``
+     - ports, PHY
+     - 8,136 ps
+     - 160 / 8 ps
+   * - ``scan_clk``
+     - port, tester
+     - 10 ns
+     - 28 / 8 ps
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0; in scan shift both are 1, and every one of the five
+root muxes (``ulrx_clock_mux``, at the clock pins) passes ``scan_clk``. Clock gates are ASAP7 ICG cells
+behind ``ulrx_clock_gate``, with the test enable tied to ``scan_en``.
+
+Lane clocks meet the core only through the elastic buffers' Gray pointers and level synchronizers: the
+write pointer and the ready level from each lane, the reset request to each lane. The register request is
+synchronized into the core. All other register port signals are stable while the request is high.
+
+Resets
+------
+
+Flops have no reset pins. Each domain has one ``ulrx_sync`` reset synchronizer on its own clock, so a reset
+acts only while that clock runs. Only pointers, valid bits, state machines and counters are reset.
+
+- ``core_rst_n`` resets the core domain alone. Every lane is marked down, and each rejoins as below.
+- ``lane_rst_nN`` low, ``lane_lockN`` low, or the core's reset request for lane N, holds lane N's write side
+  in reset. The three levels enter lane N's one synchronizer side by side and are combined after it.
+- When a lane goes down, the core freezes its read pointer and raises the lane's reset request. It holds the
+  request until it has seen the lane's synchronized ready fall. The lane's write side, clocked and in reset,
+  clears its pointers and drops ready, and raises it once out of reset. The core clears its read pointer
+  only on that rising ready, and the lane then joins at the next marker.
+- The watchdog takes down a running lane whose synchronized write pointer has not moved for 32 core
+  cycles (3.7 lane words). A stopped lane clock with lock still high is caught so.
+
+Internal interfaces
+-------------------
+
+All are on core_clk, from registers, and a valid is a one-cycle strobe unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - rule
+   * - deskew to rings
+     - ``release_valid``, ``release_sample[4][31:0]``, ``release_down[3:0]``, ``release_realign``,
+       ``release_index[15:0]``
+     - one vector a strobe; ``release_realign`` on the first vector after a stop or rejoin
+   * - ring to readers
+     - ``read_request[S]``, ``read_address[S][7:0]``; ``read_grant[S]``, ``read_data[63:0]``,
+       ``read_data_valid[S]``; ``written_count[16:0]``
+     - the ring grants one reader a cycle after its write; data two cycles after the grant
+   * - reader to engine
+     - ``sample_valid``, ``sample_ready``, ``sample_data[31:0]``, ``sample_position[11:0]``,
+       ``sample_symbol[7:0]``, ``sample_down``, ``sample_realign``, ``sample_start``
+     - valid/ready; the reader counts credits for its body queue and head banks
+   * - engine to head hold and output
+     - ``rotated_valid``, ``rotated_stream``, ``rotated_data``, ``rotated_position``, ``rotated_symbol``,
+       ``rotated_head``, ``rotated_flags``
+     - no back-pressure; the reader's credits guarantee room
+   * - output to readers
+     - ``body_taken[S]`` (samples, 0 to 2)
+     - returns body-queue credits
+   * - head hold to canceller
+     - ``oldest_valid``, ``oldest_symbol``, ``oldest_count``, ``oldest_uncorrected``, read port; ``consume``
+     - ``consume`` frees the oldest bank and returns a head credit to the reader
+   * - return link to canceller and engines
+     - tail header and beats, taps beats, phase error
+     - ``ret_ready`` follows the canceller lanes' idle levels
+   * - canceller to output
+     - ``head_valid``, ``head_stream``, ``head_data``, ``head_position``, ``head_symbol``, ``head_flags``
+     - one lane's corrected samples; the output packs them into beats
+   * - registers to units
+     - enables, antenna, offset, L, H, KP, KI, FREQ, INTEG write
+     - levels; ``INTEG`` write is a strobe with data
+
+The widths above are a guide; a unit may add a signal where the pair agree.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle, long side east-west, sized so that the synthesized cells, scan flops
+included, and the macros fill 53% of it. The macros take 9,117 um2. The first synthesis gives the cells'
+area; the layout scripts derive the outline from it.
+
+- Lane pins on the west edge, lane 0 south to lane 3 north, each beside its ingress, its elastic buffer and
+  its clock root.
+- The rings behind the elastic buffers as two columns of two. Stream readers and derotator engines in the
+  middle.
+- Head-hold, tail and tap macros in the east half around the canceller lanes; each tail macro with its
+  lane's head holds beside it, no column over 126 um. Output and return-link logic at the east edge by their
+  pins, the register block north-centre.
+- Macro pin edges face their logic, with a routing channel in front and room for hold cells.
+- The core clock root near the centre, with the macros and the multiplier arrays close to it.
+
+Budgets
+-------
+
+- 5% OCV on cells and nets, 10% on the SRAMs (typical view only): 218 ps clock-to-output becomes 240 ps.
+- Multipliers are 16 x 16 (derotator) and 16 x 18 (canceller), two stages each. The accumulator closes in one
+  cycle.
+- The east ports leave about 440 ps inside the block, so their registers sit at the edge.
+- SLVT at most 32% of cells; synthesis maps to LVT and RVT.
+- Core tree at SS: every macro clock pin, every multiplier-array register and every port register between
+  260 and 320 ps, the mean over all sinks in that window, all sinks within 80 ps. Lane trees within 80 ps.
+- Static IR drop at most 3% a rail, with the macros at 4 mW (256x64, 256x128), 2 mW (256x32, 128x64) and
+  1 mW (32x46), 46 mW in all, plus about 30 mW of logic.
