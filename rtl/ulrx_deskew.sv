@@ -1,0 +1,344 @@
+// Elastic-buffer read sides, lane states, watchdog and the common release of the four lanes.
+module ulrx_deskew (
+  input  logic             clk,
+  input  logic             reset,
+
+  // LANE SIDE
+  input  logic [3:0][5:0]  write_gray,            // lane clocks, words written
+  input  logic [3:0]       lane_ready,            // lane clocks, write side out of reset
+  output logic [3:0]       reset_request,         // to the lanes' reset synchronizers
+  output logic [3:0]       read_enable,
+  output logic [3:0][4:0]  read_address,
+  input  logic [3:0][45:0] read_data,             // one cycle after the read
+
+  // RELEASE
+  output logic             release_valid,
+  output logic [3:0][31:0] release_sample,
+  output logic [3:0]       release_down,          // lane not running, sample is zero
+  output logic             release_realign,       // first vector after a stop or a join
+  output logic [15:0]      release_index,
+
+  // STATUS
+  output logic [3:0]       lane_running,
+  output logic [3:0]       lane_joining,
+  output logic             lanes_released,        // a release since the core reset
+  output logic [3:0]       lane_buffer_error,     // strobe, overflow or underflow
+  output logic [3:0]       lane_watchdog_error,   // strobe
+  output logic [3:0]       lane_alignment_error   // strobe
+);
+
+  localparam logic [1:0] DOWN_REQUEST = 2'd0;    // reset request held until ready falls
+  localparam logic [1:0] DOWN_WAIT    = 2'd1;    // waiting for ready to rise
+  localparam logic [1:0] JOINING      = 2'd2;
+  localparam logic [1:0] RUNNING      = 2'd3;
+
+  // A joining lane that holds its marker with this many words behind it
+  // holds a marker that the running lanes have already passed.
+  localparam logic [5:0] STALE_FILL   = 6'd20;
+  localparam int         FILLER_GAP   = 9;
+
+  // SYNCHRONIZERS
+  logic [3:0][5:0] pointer_gray;
+  logic [3:0]      ready_level;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    ulrx_sync #(
+      .WIDTH (6)
+    ) u_pointer_sync (
+      .clk (clk),
+      .d   (write_gray[lane]),
+      .q   (pointer_gray[lane])
+    );
+
+    ulrx_sync #(
+      .WIDTH (1)
+    ) u_ready_sync (
+      .clk (clk),
+      .d   (lane_ready[lane]),
+      .q   (ready_level[lane])
+    );
+  end
+
+  // LANE REGISTERS
+  logic [3:0][1:0]  state;
+  logic [3:0][8:0]  read_count;         // words taken; also the expected sequence number
+  logic [3:0][5:0]  gray_previous;
+  logic [3:0][4:0]  idle_count;
+  logic [3:0]       macro_valid;        // the word now read from the macro is written
+  logic [3:0]       head_current;       // head_word is the word at read_count
+  logic [3:0][45:0] head_word;
+  logic [3:0]       overflow_flag;
+  logic [3:0]       stale_flag;
+
+  // POINTER COMPARE
+  logic [3:0][5:0] write_pointer;
+  logic [3:0][5:0] fill;
+  logic [3:0]      written;
+  logic [3:0]      moved;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        write_pointer[lane][bit_index] = ^(pointer_gray[lane] >> bit_index);
+      end
+      fill[lane]    = write_pointer[lane] - read_count[lane][5:0];
+      written[lane] = write_pointer[lane] != read_count[lane][5:0];
+      moved[lane]   = pointer_gray[lane] != gray_previous[lane];
+    end
+  end
+
+  // HEAD CLASSIFICATION
+  logic [3:0] up;
+  logic [3:0] running;
+  logic [3:0] joining;
+  logic [3:0] marker;
+  logic [3:0] sample;
+  logic [3:0] sequence_error;
+  logic [3:0] watchdog_fault;
+  logic [3:0] fault;
+  logic [3:0] live;                     // running and not failing this cycle
+  logic [3:0] holding;                  // joining, with a fresh marker at its head
+  logic [3:0] dropping;                 // joining, head word to be dropped
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      running[lane]        = state[lane] == RUNNING;
+      joining[lane]        = state[lane] == JOINING;
+      up[lane]             = running[lane] || joining[lane];
+      sequence_error[lane] = head_current[lane] && head_word[lane][45:37] != read_count[lane];
+      marker[lane]         = head_current[lane] && !sequence_error[lane] && head_word[lane][36];
+      sample[lane]         = head_current[lane] && !sequence_error[lane] && !head_word[lane][36];
+      watchdog_fault[lane] = running[lane] && !moved[lane] && idle_count[lane] == 5'd31;
+      fault[lane]          = up[lane] && (!ready_level[lane] || overflow_flag[lane] || sequence_error[lane])
+                             || watchdog_fault[lane];
+      live[lane]           = running[lane] && !fault[lane];
+      holding[lane]        = joining[lane] && !fault[lane] && marker[lane] && !stale_flag[lane];
+      dropping[lane]       = joining[lane] && !fault[lane] && (sample[lane] || marker[lane] && stale_flag[lane]);
+    end
+  end
+
+  // RELEASE DECISION
+  // With lanes running, a marker event needs every running lane at its
+  // marker. With none running, a joining lane holding its marker starts it.
+  logic [6:0] stop_count;
+  logic       any_running;
+  logic       any_running_sample;
+  logic       all_running_marker;
+  logic       all_running_sample;
+  logic       at_marker;
+  logic       joining_pending;
+  logic       marker_release;
+  logic       marker_wait;
+  logic       vector_release;
+  logic [3:0] alignment_fault;
+
+  always_comb begin
+    any_running        = |live;
+    any_running_sample = |(live & sample);
+    all_running_marker = &(~live | marker);
+    all_running_sample = &(~live | sample);
+    at_marker          = any_running ? all_running_marker : |holding;
+    joining_pending    = |(joining & ~holding);
+    marker_release     = at_marker && (!joining_pending || stop_count == 7'd127);
+    marker_wait        = at_marker && !marker_release;
+    vector_release     = any_running && all_running_sample;
+    alignment_fault    = live & marker & {4{any_running_sample}};
+  end
+
+  // FILLER
+  // Once released, the streams keep their timing with zero vectors while no
+  // lane runs.
+  logic       released_once;
+  logic [3:0] filler_count;
+  logic       filler_release;
+
+  assign filler_release = released_once && !any_running && filler_count == 4'(FILLER_GAP - 1);
+
+  // TAKE
+  logic [3:0] take;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      take[lane] = live[lane] && (vector_release || marker_release)
+                   || holding[lane] && marker_release
+                   || dropping[lane];
+    end
+  end
+
+  // LANE STATE
+  logic [3:0][1:0] state_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      state_next[lane] = state[lane];
+      case (state[lane])
+        DOWN_REQUEST: begin
+          if (!ready_level[lane]) begin
+            state_next[lane] = DOWN_WAIT;
+          end
+        end
+        DOWN_WAIT: begin
+          if (ready_level[lane]) begin
+            state_next[lane] = JOINING;
+          end
+        end
+        JOINING: begin
+          if (fault[lane]) begin
+            state_next[lane] = DOWN_REQUEST;
+          end else if (holding[lane] && marker_release) begin
+            state_next[lane] = RUNNING;
+          end
+        end
+        default: begin
+          if (fault[lane] || alignment_fault[lane]) begin
+            state_next[lane] = DOWN_REQUEST;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (reset) begin
+        state[lane]         <= DOWN_REQUEST;
+        reset_request[lane] <= 1'b1;
+        read_enable[lane]   <= 1'b0;
+        read_count[lane]    <= '0;
+        macro_valid[lane]   <= 1'b0;
+        head_current[lane]  <= 1'b0;
+        idle_count[lane]    <= '0;
+        overflow_flag[lane] <= 1'b0;
+        stale_flag[lane]    <= 1'b0;
+      end else begin
+        state[lane]         <= state_next[lane];
+        reset_request[lane] <= state_next[lane] == DOWN_REQUEST;
+        read_enable[lane]   <= state_next[lane] == JOINING || state_next[lane] == RUNNING;
+
+        // The read pointer stays frozen while down and restarts with
+        // the write side on its rising ready.
+        if (state[lane] == DOWN_WAIT) begin
+          read_count[lane] <= '0;
+        end else if (take[lane]) begin
+          read_count[lane] <= read_count[lane] + 9'd1;
+        end
+
+        // The macro reads read_count every cycle. A take or a restart
+        // voids the words in flight.
+        macro_valid[lane]  <= up[lane] && written[lane] && !take[lane];
+        head_current[lane] <= macro_valid[lane] && !take[lane] && state[lane] != DOWN_WAIT;
+
+        if (!running[lane] || moved[lane]) begin
+          idle_count[lane] <= '0;
+        end else begin
+          idle_count[lane] <= idle_count[lane] + 5'd1;
+        end
+
+        overflow_flag[lane] <= up[lane] && fill[lane] > 6'd32;
+        stale_flag[lane]    <= joining[lane] && fill[lane] >= STALE_FILL;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gray_previous <= pointer_gray;
+    head_word     <= read_data;
+  end
+
+  assign read_address[0] = read_count[0][4:0];
+  assign read_address[1] = read_count[1][4:0];
+  assign read_address[2] = read_count[2][4:0];
+  assign read_address[3] = read_count[3][4:0];
+
+  // STOP, FILLER AND INDEX
+  logic        realign_pending;
+  logic [15:0] next_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stop_count      <= '0;
+      released_once   <= 1'b0;
+      realign_pending <= 1'b0;
+      filler_count    <= '0;
+      next_index      <= '0;
+      release_valid   <= 1'b0;
+    end else begin
+      if (marker_wait) begin
+        stop_count <= stop_count + 7'd1;
+      end else begin
+        stop_count <= '0;
+      end
+
+      if (marker_release) begin
+        released_once <= 1'b1;
+      end
+
+      if (marker_release && (|holding || stop_count != '0)) begin
+        realign_pending <= 1'b1;
+      end else if (vector_release || filler_release) begin
+        realign_pending <= 1'b0;
+      end
+
+      if (any_running || !released_once || filler_release) begin
+        filler_count <= '0;
+      end else begin
+        filler_count <= filler_count + 4'd1;
+      end
+
+      if (vector_release || filler_release) begin
+        next_index <= next_index + 16'd1;
+      end
+
+      release_valid <= vector_release || filler_release;
+    end
+  end
+
+  // RELEASE REGISTER
+  // Loaded every cycle; the rings take it only with release_valid.
+  always_ff @(posedge clk) begin
+    release_index   <= next_index;
+    release_realign <= realign_pending && vector_release;
+    release_down    <= ~live;
+    for (int lane = 0; lane < 4; lane++) begin
+      release_sample[lane] <= live[lane] ? head_word[lane][31:0] : 32'd0;
+    end
+  end
+
+  // STATUS AND ERRORS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_buffer_error    <= '0;
+      lane_watchdog_error  <= '0;
+      lane_alignment_error <= '0;
+    end else begin
+      lane_buffer_error    <= up & (overflow_flag | sequence_error);
+      lane_watchdog_error  <= watchdog_fault;
+      lane_alignment_error <= alignment_fault;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_running[lane] = state[lane] == RUNNING;
+      lane_joining[lane] = state[lane] == JOINING;
+    end
+  end
+
+  assign lanes_released = released_once;
+
+  // DESKEW BOUND
+  // Once every up lane holds a marker at its head, the lanes are released in
+  // that cycle. With the two-cycle head read this keeps the core part of the
+  // deskew latency to three cycles after the synchronized pointer.
+  logic all_up_marker;
+
+  assign all_up_marker = |up && &(~up | marker) && !(|(up & fault)) && !(|(joining & stale_flag));
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!all_up_marker || marker_release);
+      assert (!(vector_release && marker_release));
+    end
+  end
+
+endmodule

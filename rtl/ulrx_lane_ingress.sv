@@ -1,0 +1,102 @@
+// Lane input register, word filter and the write side of the lane's elastic buffer.
+module ulrx_lane_ingress (
+  input  logic        lane_clk,
+  input  logic        lane_rst_n,      // asynchronous
+  input  logic        lane_lock,       // asynchronous, low holds the lane in reset
+  input  logic        reset_request,   // from the core, asynchronous here
+  input  logic [31:0] lane_data,
+  input  logic [3:0]  lane_ctrl,
+  output logic [5:0]  write_gray,      // words written, Gray coded
+  output logic        ready,           // write side out of reset
+  input  logic        core_clk,
+  input  logic        read_enable,
+  input  logic [4:0]  read_address,
+  output logic [45:0] read_data        // one core cycle after the read
+);
+
+  localparam logic [31:0] MARKER_WORD = 32'h7C7C7C7C;
+
+  // RESET
+  // The three reset levels share one synchronizer and are combined after it.
+  logic [2:0] reset_levels;
+  logic       reset;
+
+  ulrx_sync #(
+    .WIDTH (3)
+  ) u_reset_sync (
+    .clk (lane_clk),
+    .d   ({lane_rst_n, lane_lock, reset_request}),
+    .q   (reset_levels)
+  );
+
+  assign reset = !reset_levels[2] || !reset_levels[1] || reset_levels[0];
+
+  always_ff @(posedge lane_clk) begin
+    ready <= !reset;
+  end
+
+  // INPUT REGISTER
+  logic [31:0] data_in;
+  logic [3:0]  ctrl_in;
+
+  always_ff @(posedge lane_clk) begin
+    data_in <= lane_data;
+    ctrl_in <= lane_ctrl;
+  end
+
+  // WORD FILTER
+  logic is_sample;
+  logic is_marker;
+
+  assign is_sample = ctrl_in == 4'b0000;
+  assign is_marker = ctrl_in == 4'b1111 && data_in == MARKER_WORD;
+
+  // BUFFER WRITE
+  // write_count is also the word's sequence number, which lets the core
+  // see a word lost or repeated.
+  logic [8:0]  write_count;
+  logic        write_enable;
+  logic [4:0]  write_address;
+  logic [45:0] write_word;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      write_enable <= 1'b0;
+      write_count  <= '0;
+    end else begin
+      write_enable <= is_sample || is_marker;
+      if (is_sample || is_marker) begin
+        write_count <= write_count + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    write_address <= write_count[4:0];
+    write_word    <= {write_count, is_marker, ctrl_in, data_in};
+  end
+
+  // GRAY POINTER
+  // Updated on the edge that writes the macro, so the core never sees a
+  // word counted before it is stored.
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      write_gray <= '0;
+    end else begin
+      write_gray <= write_count[5:0] ^ (write_count[5:0] >> 1);
+    end
+  end
+
+  // ELASTIC BUFFER
+  ulrx_sram_elastic u_buffer (
+    .write_clk     (lane_clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_word),
+    .read_clk      (core_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// Tail store of one canceller lane: a 256x128 single-port macro.
+module ulrx_sram_tail (
+  input  logic         clk,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,        // {symbol bit 0, local stream, word}
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data       // one cycle after chip_enable
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// Tap store: a 128x64 register file with one read and one write port.
+module ulrx_sram_taps (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data        // one cycle after read_enable
+);
+
+  // Whole entries are written, so every mask bit is set.
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// Two-stage level synchronizer into the domain of clk.
+module ulrx_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,       // asynchronous to clk
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage_meta;
+  logic [WIDTH-1:0] stage_out;
+
+  always_ff @(posedge clk) begin
+    stage_meta <= d;
+    stage_out  <= stage_meta;
+  end
+
+  assign q = stage_out;
+
+endmodule
