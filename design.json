@@ -84,7 +84,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ulrx_tb",
+    "files": [
+      "tb/ulrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=turnaround",
+      "+test=link",
+      "+test=worstorder",
+      "+test=headhold",
+      "+test=clockstop",
+      "+test=lanereset",
+      "+test=ppm",
+      "+test=corereset",
+      "+test=backpressure",
+      "+test=antennaloss",
+      "+test=skew"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/ulrx_model.py",
   "macros": [
