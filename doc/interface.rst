@@ -144,15 +144,16 @@ Each lane carries one antenna. A word with ``lane_ctrlN`` equal to 0000 is a sam
      - 1111
      - F7F7F7F7 (K23.7 in every byte)
      - dropped
-   * - any other
-     - other
+   * - any other word
+     - any
      - any
      - dropped
 
 The PHY inserts fill words wherever its recovered clock runs faster than the radio's sample rate, so that
 every lane carries 122.88 Msps of samples. The multiframe marker stands between two samples and starts a
 multiframe on every lane at the same radio sample. The block does not depend on the multiframe length.
-The lane-to-lane skew at the pins is at most 12 words.
+The lane-to-lane skew at the pins is at most 12 words. A running lane must not drop more than three words
+in a row (fill or other), since the watchdog counts 32 core cycles, 3.7 lane words, without a write.
 
 Lane states
 ~~~~~~~~~~~
@@ -165,17 +166,21 @@ The core keeps a state for each lane, readable in ``LANE_STATUS``.
   next marker and holds that marker at its head.
 - running: the lane has been released with the others and delivers its samples.
 
-All lanes release together. When a joining lane holds a marker and either no lane is running, or the running
-lanes reach a marker, the joining lanes that hold a marker and the running lanes are released together. The
-running lanes stop with the marker at their heads for at most 128 core cycles while they wait for joining
-lanes. After that time they are released without the lanes that do not yet hold a marker, and those lanes
-try again at the next marker. Once one release has happened since the core reset, a release that finds no
+All lanes release together. While no lane is joining, the running lanes pass their markers without a stop.
+While a lane is joining, the running lanes stop with their next marker at their heads for at most 128 core
+cycles, and are released together with every joining lane that holds a marker by then. The others try
+again at the next marker. With no lane running, the first joining lane to hold a marker starts the same
+128-cycle wait, so that lanes within the allowed skew are released together after a core reset. A joining
+lane that holds a marker with 20 or more words behind it drops that marker and waits for the next, since the
+running lanes have passed it. Once one release has happened since the core reset, a release that finds no
 lane running produces a zero vector, flagged down, every 9 core cycles, so that the streams keep their
 timing while every antenna is lost.
 
 A running lane is taken down when its buffer overflows or underflows, when it shows a marker while another
 running lane shows a sample (alignment error), or when its write side has written nothing for 32 core
-cycles (watchdog). Each sets a sticky bit in ``ERROR``. A down lane rejoins as described in the plan
+cycles (watchdog). Each sets a sticky bit in ``ERROR``. Overflow is a buffer fill of more than 32 words;
+underflow is a word whose write sequence number is not the next one. A lane reset or a loss of lock takes
+the lane down without an ``ERROR`` bit. A down lane rejoins as described in the plan
 (ULRX design plan, section Resets) once its write side reports ready again.
 
 The deskew latency, from the last lane's marker word at its pins to the release of the lanes, is at most
@@ -184,8 +189,9 @@ The deskew latency, from the last lane's marker word at its pins to the release 
 Sample index
 ~~~~~~~~~~~~
 
-Released vectors are numbered from 0 at the first release after a core reset, one index a vector. A stop
-for alignment loses no index. The sample index of antenna ``a`` at index ``n`` is the sample that lane ``a``
+Released vectors are numbered from 0 at the first release after a core reset, one index a vector. Zero
+vectors, released while no lane runs, take indexes too. A stop for alignment loses no index. The deskew
+releases at most one vector every 3 core cycles. The sample index of antenna ``a`` at index ``n`` is the sample that lane ``a``
 delivered there, or zero if lane ``a`` was not running.
 
 Streams
@@ -212,9 +218,10 @@ so are those of its bodies.
 The ring keeps the last 448 samples of each antenna readable. A stream that falls further behind than that
 sets its bit in ``ERROR`` (ring overrun) and reads whatever the ring then holds.
 
-Clearing a stream's enable bit stops it at once: its samples in flight are dropped, a head held for it is
-dropped, a tail, taps or phase error for it is accepted and discarded, and beats already queued at the
-output still leave.
+Clearing a stream's enable bit stops it at once: its samples in flight are dropped, a head held or being
+corrected for it is dropped with any half-formed beat, a tail, taps or phase error for it is taken and
+discarded, and beats already queued at the output still leave. A stream started again within 32 cycles
+of its stop takes its antenna and start index when the bit is set, and runs once the 32 cycles have passed.
 
 Stream output
 -------------
@@ -241,13 +248,14 @@ Each beat carries two consecutive samples of one stream, or one sample alone.
      - the first beat of its head or of its body
    * - 7
      - down
-     - the stream's antenna lane was not running when the beat's first sample was read
+     - a sample of the beat came from a vector in which the stream's antenna lane was down; a head beat is
+       flagged when its first sample lies between the first and last down sample of its head
    * - 8
      - uncorrected
-     - a head released without a tail
+     - every beat of a head released without a tail
    * - 9
      - realign
-     - the stream's first beat after the lanes were released again
+     - a sample of the beat is the first at or after a vector that followed a stop or took in joining lanes
    * - 11:10
      - symbol
      - symbol number, bits 1:0
@@ -291,7 +299,7 @@ The equalizer sends packets of one header beat followed by payload beats.
      -
      - ignored
 
-A header with kind 00, a stream of 8 or more, or a length that is not its kind's is discarded with its
+A header with kind 00, a stream of NSTREAM or more, or a length that is not its kind's is discarded with its
 payload of ``length`` beats, and sets the link-format bit in ``ERROR``.
 
 Tail payload beat ``b`` (0 to 63) carries tail samples ``2b`` in bits 31:0 and ``2b + 1`` in bits 63:32. The
@@ -303,6 +311,9 @@ bank, which becomes the active bank after the last beat. The active bank is copi
 when the stream's next tail is taken, so a taps packet that arrives while a head is being corrected takes
 effect at the stream's next tail.
 
+After a core reset a stream has no taps until its first taps packet, and its tails correct nothing; such a
+head is not flagged uncorrected. The equalizer sends a stream's taps before its first tail.
+
 A phase error is held for its stream and applied at the start of its symbol. One that arrives when that
 symbol has already started, by up to 127 symbols, is applied at the next symbol start and sets the late bit
 in ``ERROR``. A second phase error for a stream replaces one still held.
@@ -312,8 +323,13 @@ Streams 0 to 3 share canceller lane 0 and streams 4 to 7 lane 1. A lane corrects
 - ``ret_ready`` is low for one cycle after every header beat.
 - After a tail header it stays low until the tail's lane is idle, and the tail's payload is then taken
   without a stop. The equalizer should alternate tails between the two lanes.
-- A tail whose symbol is not the one before the head that its stream waits for is taken and discarded, and
-  sets the tail-mismatch bit in ``ERROR``.
+- A tail matches when its symbol is one less than that of the head that its stream waits for: the oldest
+  held head, or the next to start if none is held. A matching tail that comes before its head has started
+  is taken, and the lane waits for the samples. A tail that does not match, or whose head will leave
+  uncorrected, is taken and discarded, and sets the tail-mismatch bit in ``ERROR``. The equalizer sends the
+  tail of symbol k once head k has left the block.
+- A tail for a stopped stream waits for its lane and is then discarded without an ``ERROR`` bit. Taps and
+  phase errors for a stopped stream are discarded.
 - The equalizer must keep taking ``out_data`` while ``ret_ready`` is low.
 - ``ret_ready`` is low during a core reset and for 16 cycles after it. The sender must abandon a packet that
   a core reset cut, and restart with a header.
@@ -326,8 +342,10 @@ Register port
 -------------
 
 A four-phase handshake. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises
-``reg_req``, and holds all of them until ``reg_ack`` rises. The block synchronizes ``reg_req``, makes the
-access two cycles later, and raises ``reg_ack`` with ``reg_rdata`` valid. The host lowers ``reg_req``, and the
+``reg_req``, and holds all of them until ``reg_ack`` rises. The block synchronizes ``reg_req``, samples
+address, data and the write bit two cycles after it first sees the synchronized request, and raises
+``reg_ack`` with ``reg_rdata`` valid one cycle later. A write also returns the register's value from before
+the write. The host lowers ``reg_req``, and the
 block then lowers ``reg_ack``. ``reg_rdata`` holds until the next access.
 
 During a core reset ``reg_ack`` falls only once the synchronized request is low and never rises. After the
@@ -410,8 +428,8 @@ Unlisted addresses read zero and ignore writes. Every register resets to zero un
      - late phase error
    * - 15
      - tail timeout
-   * - 23:16
-     - ring overrun, stream s
+   * - 16 + s
+     - ring overrun, stream s (bits 23:16 at 8 streams)
 
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~

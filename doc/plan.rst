@@ -105,7 +105,7 @@ Memories
      - ``fakeregfile_32x46``
      - 4
      - elastic buffer, written on the lane clock, read on the core clock
-     - 31:0 word, 35:32 flags, 36 marker, 45:37 write sequence number
+     - 31:0 word, 35:32 flags, 36 marker, 45:37 words written since the lane's reset, modulo 512
    * - ``ulrx_sram_ring``
      - ``fakeram_256x64``
      - 4
@@ -124,11 +124,12 @@ Memories
    * - ``ulrx_sram_taps``
      - ``fakeregfile_128x64``
      - 1
-     - tap store, two banks a stream
-     - one tap, address {bank, stream, tap}
+     - tap store, two banks a stream (one above 8 streams)
+     - one tap, address {bank, stream, tap}, or {stream, tap} above 8 streams
 
 The single-port rings and head holds give their write the cycle, and readers wait. Every SRAM output is
-registered before use, and every SRAM input comes from a register. The write sequence number in the elastic
+registered before use, and every SRAM input comes from a register. The last tail word (samples 124 to
+127) is never written to the tail macro; it stays in the lane's write register, which the MAC reads. The write sequence number in the elastic
 buffer lets the deskew see a word lost or repeated, which it treats as an underflow.
 
 Signal processing
@@ -187,7 +188,11 @@ streams.
 
 - Each ring takes one write every 17.3 cycles. Its stream reads queue behind the write and take turns, so a
   read waits at most NSTREAM cycles. Each reader keeps one word ahead.
-- A derotator engine serves its four streams in turn, 0.46 samples a cycle against a capacity of one.
+- A derotator engine gives each of its four streams a fixed slot every fourth cycle, 0.46 samples a cycle in
+  all against a capacity of one.
+- The deskew releases at most one vector every 3 core cycles.
+- Each stream's body queue at the output holds 2 beats, and each canceller lane's head queue 4 beats, so an
+  uncorrected head leaves at about 0.8 samples a cycle.
 - A canceller lane makes one corrected sample every ``T`` cycles.
 
 Deskew latency
@@ -206,10 +211,8 @@ From the last lane's marker word at its pins to the release, at most 2 lane cycl
      - 1 lane
    * - pointer synchronizer and phase
      - up to 3 core
-   * - compare all lanes
-     - 1 core
-   * - buffer read
-     - 1 core
+   * - head read, two cycles
+     - 2 core
    * - release register
      - 1 core
    * - total
@@ -219,8 +222,8 @@ ISI turnaround
 ~~~~~~~~~~~~~~
 
 From the cycle in which the last tail beat is accepted to the first corrected head beat valid on
-``out_data``, at most 17 core cycles. The tail addresses of sample 0 come from the tap delays and are ready
-before the last beat. The last beat's two samples bypass the macro.
+``out_data``, at most 17 core cycles; the RTL takes 16. The tail addresses of sample 0 come from the tap
+delays, and the last tail word bypasses the macro.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +232,9 @@ before the last beat. The last beat's two samples bypass the macro.
      - cycles
    * - return-link input register
      - 1
-   * - tail read and its output register, last beat bypassed
+   * - tail address register
+     - 1
+   * - tail read and its output register, last word bypassed
      - 2
    * - complex multiply, two stages
      - 2
@@ -240,7 +245,7 @@ before the last beat. The last beat's two samples bypass the macro.
    * - output arbiter and port register
      - 1
    * - total
-     - 15
+     - 16
 
 Canceller lanes
 ---------------
@@ -251,12 +256,14 @@ Each lane owns the tail macro of its four streams and corrects one head at a tim
   because a registered ready cannot act on the header in its own cycle, and stays low until the tail's lane
   is idle. A header that arrives while its lane is busy therefore waits with ``ret_ready`` low, and neither
   its taps nor its words touch the lane until the lane is idle.
-- When the lane takes the tail, it copies the stream's active tap bank into its eight tap registers. The MAC
-  reads no tap memory.
+- When the lane takes the tail, it copies the stream's active tap bank into its eight tap registers, the
+  enabled taps packed into the lowest in tap order. The MAC reads no tap memory.
+- A stream stopped during a correction frees its lane at once; the lane's results for it are dropped.
 - Head-hold writes from the derotator go before canceller reads. The canceller fetches each head sample one
   sample ahead, in a cycle free of writes.
 - A lane that is idle and has no tail waiting releases a head that is due uncorrected (the first head after
-  a stream's start, or a tail timeout), one sample a cycle.
+  a stream's start, or a tail timeout) once its last sample is written. A tail timeout fires when the reader
+  needs a bank for a new head, both banks are held, and no lane owns the oldest head.
 - A blocked tail blocks the taps and phase errors behind it. In the worst return order a symbol needs about
   NSTREAM x (H x T + 70) cycles of canceller time: 8,750 cycles at 8 streams with H = 128 and T = 8, so the
   shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that.
@@ -286,7 +293,8 @@ Clocks and modes
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0; in scan shift both are 1, and every one of the five
 root muxes (``ulrx_clock_mux``, at the clock pins) passes ``scan_clk``. Clock gates are ASAP7 ICG cells
-behind ``ulrx_clock_gate``, with the test enable tied to ``scan_en``.
+behind ``ulrx_clock_gate``, with the test enable tied to ``scan_en``. The kit has no 2:1 multiplexer, so each
+root mux is one ``AO22x2_ASAP7_75t_R`` with an inverter on the select; each clock passes the AO22 alone.
 
 Lane clocks meet the core only through the elastic buffers' Gray pointers and level synchronizers: the
 write pointer and the ready level from each lane, the reset request to each lane. The register request is
@@ -298,7 +306,8 @@ Resets
 Flops have no reset pins. Each domain has one ``ulrx_sync`` reset synchronizer on its own clock, so a reset
 acts only while that clock runs. Only pointers, valid bits, state machines and counters are reset.
 
-- ``core_rst_n`` resets the core domain alone. Every lane is marked down, and each rejoins as below.
+- ``core_rst_n`` resets the core domain alone, through ``u_core_reset_sync`` on the muxed core clock, two
+  core edges after the pin. Every lane is marked down, and each rejoins as below.
 - ``lane_rst_nN`` low, ``lane_lockN`` low, or the core's reset request for lane N, holds lane N's write side
   in reset. The three levels enter lane N's one synchronizer side by side and are combined after it.
 - When a lane goes down, the core freezes its read pointer and raises the lane's reset request. It holds the

@@ -1,0 +1,146 @@
+ULRX design review
+==================
+
+The plan was reviewed against the requirements before design work began. The reviewers had no part in the
+plan and worked concrete cases through it. A second reading of the plan against the requirements added
+cases R1 to R6. Each row gives the failing case, its severity, the fix now in the specification and the
+test or run that covers it. Bench runs are named as in the ULRX verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - With one MAC a lane and 8 taps, head sample 1 is ready 8 cycles after sample 0, so a first beat of two
+       samples leaves 24 cycles after the last tail beat, against 17.
+     - serious
+     - The first head beat carries sample 0 alone, flagged single.
+     - bench run turnaround; the 17-cycle check in every run
+   * - DR2
+     - Two MAC lanes sharing the tap store's one read port run at half rate or wait about 960 cycles, and
+       10 streams need 160 entries in 128.
+     - serious
+     - Each lane has eight tap registers, loaded from the tap store when it takes a tail.
+     - bench run turnaround
+   * - DR3
+     - A tail for a busy lane is written into the single-port tail macro while the lane reads it, so words are
+       lost or reads slow down. The bench cannot see the macro's pins, so no conflict assertion stands at
+       the macro.
+     - serious
+     - A tail is taken whole and only while its lane is idle.
+     - bench run turnaround
+   * - DR4
+     - A registered ``ret_ready`` cannot stop a one-beat payload right behind a header, so a tail is taken for a
+       busy lane.
+     - serious
+     - ``ret_ready`` falls for one cycle after every header and rises only if the tail's lane is idle.
+     - bench run link
+   * - DR5
+     - A held tail blocks the link, so lanes run in turn: in stream order a symbol needs 6,300 to 7,800 cycles
+       and a 600-sample symbol overflows the head hold.
+     - serious
+     - The plan states the shortest symbol for the worst order, and the interface asks for tails alternating
+       between lanes and for ``out_data`` to be taken while ``ret_ready`` is low.
+     - bench run worstorder
+   * - DR6
+     - Head-hold writes and canceller reads meet on the single-port macro, and the MAC had no stall.
+     - serious
+     - Writes go first; the canceller fetches one sample ahead in a free cycle.
+     - bench run headhold
+   * - DR7
+     - A lane clock that stops with lock high stalls the common read, and the healthy lanes overflow while the
+       failed lane stays up.
+     - serious
+     - A watchdog takes down a running lane whose write pointer has not moved for 32 core cycles.
+     - bench run clockstop
+   * - DR8
+     - A lane that comes up behind the running lanes never rejoins.
+     - serious
+     - A rejoin stops the running lanes at their next marker until the joining lane shows it, and the lanes
+       are released together.
+     - bench runs lanereset and skew
+   * - DR9
+     - Lanes at +200 and -200 ppm drift a word every 20 us, and the fast lane's buffer overflows.
+     - serious
+     - The ingress drops fill words, so every lane writes at the sample rate.
+     - bench run ppm
+   * - DR10
+     - After a lane clock restart or a core reset, the core clears its read pointer while the lane keeps its
+       write pointer, and stale words are read.
+     - minor
+     - The core holds a reset request into the lane until ready falls, and clears its read pointer only on the
+       next rising ready.
+     - bench runs clockstop and corereset
+   * - DR11
+     - A core reset while ``reg_ack`` is high makes the core repeat the access with a changed address.
+     - minor
+     - Superseded by R6: ``reg_ack`` holds during reset while the request is high, so a completed access is not
+       repeated.
+     - bench run corereset
+   * - DR12
+     - At 9 or 10 streams three lanes' head beats meet at the output, and the first head beat waits 2 cycles.
+     - minor
+     - A lane's first head beat goes first.
+     - bench run turnaround at 8 streams; 9 and 10 streams not run
+   * - DR13
+     - Every SRAM input needs about 63 ps of hold at FF, so about 1,200 inputs may each need a delay cell.
+     - minor
+     - Room for about 2,500 hold cells in the pin channels.
+     - routed hold at FF, not yet run
+   * - DR14
+     - Four rings or two tails stacked are 168 um tall in a core about 147 um tall, and cell area was
+       under-counted.
+     - minor
+     - Rings as two columns of two; each tail with head holds beside it; core from the first synthesis.
+     - floorplan check and layout picture
+   * - DR15
+     - A ring read can wait NSTREAM cycles when all streams read one antenna.
+     - minor
+     - Stated as NSTREAM cycles, with one word of read-ahead in each reader.
+     - bench run worstorder
+   * - DR16
+     - The insertion limit read as a mean lets port registers sit anywhere from 220 to 360 ps.
+     - minor
+     - Every macro clock pin, multiplier-array register and port register lies between 260 and 320 ps.
+     - clock tree figures, not yet run
+   * - R1
+     - A tail header taken while its lane corrects another stream's head copies the new stream's taps into
+       the lane, and the rest of that head is corrected with the wrong taps.
+     - serious
+     - The copy happens only when the lane takes the tail, which waits for the lane to be idle.
+     - bench run turnaround
+   * - R2
+     - A core reset in mid-tail leaves the link out of frame, since a payload beat is then read as a header.
+     - serious
+     - ``ret_ready`` stays low during and 16 cycles after a core reset, and the sender restarts with a header.
+     - bench run corereset
+   * - R3
+     - A joining lane that has just missed its marker stops the running lanes for a whole multiframe, and
+       their buffers overflow.
+     - serious
+     - The running lanes wait at most 128 cycles, then go on without the joining lane, which tries again at
+       the next marker.
+     - bench run lanereset
+   * - R4
+     - Losing one antenna in mid-head leaves its head incomplete, the canceller lane never idle, and the
+       link blocked for every stream.
+     - serious
+     - A down lane gives zero samples, flagged down, so heads complete and the lane goes idle.
+     - bench run antennaloss
+   * - R5
+     - The first head after a start has no tail, so the block and the equalizer wait for each other; a tail
+       delayed across a reset is applied to the wrong head.
+     - serious
+     - The first head is released uncorrected; tails carry their symbol number, and a mismatch is
+       discarded.
+     - bench runs link and backpressure
+   * - R6
+     - A register write raised during a core reset is acknowledged after it without being made.
+     - minor
+     - ``reg_ack`` never rises during reset, and a request pending after reset is carried out.
+     - bench run corereset

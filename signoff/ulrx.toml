@@ -1,0 +1,72 @@
+include = "signoff/ulrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ulrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ulrx_shift.sdc"]
+
+# MACROS
+# The kit's fakeregfile models have other ports than their LEF, so every macro takes its own model.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset enters its own synchronizer on the muxed core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_rst_n*", "lane_lock*", "u_deskew.reset_request*"]
+reason = "lane reset, lock and the core's reset request share each lane's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_ingress.write_gray*", "g_lane*.u_ingress.ready"]
+reason = "Gray write pointer and ready level of each lane into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "four-phase register request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr*", "reg_wdata*", "reg_write"]
+reason = "stable while reg_req is high and sampled two cycles after the synchronized request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in layout; the RTL ties scan_out low"
