@@ -190,21 +190,25 @@ module ulrx_regs #(
       integ_write <= '0;
     end else begin
       integ_write <= '0;
-      if (write_now && stream_hit) begin
-        case (stream_register)
-          3'd0: begin
-            stream_antenna[2*stream_index +: 2] <= access_data[1:0];
-            stream_offset[8*stream_index +: 8] <= access_data[15:8];
-          end
-          3'd1: begin
-            stream_freq[32*stream_index +: 32] <= access_data;
-          end
-          3'd2: begin
-            integ_write[stream_index] <= 1'b1;
-          end
-          default: begin
-          end
-        endcase
+      // Written stream by stream: a part-select at a variable offset simulated wrongly once
+      // Yosys had read the RTL, which the mutant runs do.
+      for (int stream = 0; stream < NSTREAM; stream++) begin
+        if (write_now && stream_hit && stream_index == $clog2(NSTREAM)'(stream)) begin
+          case (stream_register)
+            3'd0: begin
+              stream_antenna[2*stream +: 2] <= access_data[1:0];
+              stream_offset[8*stream +: 8] <= access_data[15:8];
+            end
+            3'd1: begin
+              stream_freq[32*stream +: 32] <= access_data;
+            end
+            3'd2: begin
+              integ_write[stream] <= 1'b1;
+            end
+            default: begin
+            end
+          endcase
+        end
       end
     end
   end
