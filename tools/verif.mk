@@ -1,0 +1,8 @@
+# SIMULATION
+# poppy compiles and runs at once, in four states, and exits 1 on $error. The RTL sets no timescale,
+# so the testbench's is given for it. Netlists run with the kit's cell models, whose timing checks
+# -nospecify leaves out, since the simulation has no delays.
+SIMULATOR := poppy
+SIMULATOR_THREADS := 4
+simulate_rtl = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(3) --timescale 1ns/1ps --threads $(SIMULATOR_THREADS)
+simulate_netlist = $(SIMULATOR) sim --top $(1) -f $(2) --seed 1 --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)
