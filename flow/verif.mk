@@ -1,0 +1,59 @@
+VERIF_BUILD ?= build/verif
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CLOCK_MUX_MODELS := $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+CELL_MODELS := $(CLOCK_MUX_MODELS) $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+    $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
+
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+
+# FOUR-STATE RESET CHECK
+XCHECK_SEEDS := 1 2 3
+
+define run_xcheck
+XCHECK_COMMAND='$(call simulate_rtl,xcheck_tb,$(2)/files.f,{seed})' \
+    python3 scripts/xcheck.py --source-root $(1) --bench tests/xcheck_tb.sv --models $(CLOCK_MUX_MODELS) $(MACRO_MODELS) \
+    --list $(2)/files.f --seeds $(XCHECK_SEEDS)
+endef
+
+xcheck:
+	$(call run_xcheck,.,$(VERIF_BUILD)/xcheck)
+
+# The bad case is a copy of the RTL with the reset of the output skid register removed, which
+# must leave out_valid unknown.
+xcheck-fails:
+	rm -rf $(VERIF_BUILD)/xcheck_bad
+	mkdir -p $(VERIF_BUILD)/xcheck_bad
+	cp -r rtl $(VERIF_BUILD)/xcheck_bad/
+	patch -s -d $(VERIF_BUILD)/xcheck_bad -p1 < tests/cases/xcheck_bad.patch
+	! $(call run_xcheck,$(VERIF_BUILD)/xcheck_bad,$(VERIF_BUILD)/xcheck_bad) > $(VERIF_BUILD)/xcheck_bad/xcheck.log 2>&1
+	cat $(VERIF_BUILD)/xcheck_bad/xcheck.log
+	grep -q "out_valid unknown" $(VERIF_BUILD)/xcheck_bad/xcheck.log
+
+# SCAN SHIFT
+# Every cell simulates as its RVT model, the only threshold voltage that the kit models.
+SCAN_NETLIST ?= $(BUILD)/placed.v
+SCAN_RENAME := _ASAP7_75t_(L|SL)$$=_ASAP7_75t_R
+
+define run_scan_shift
+SCAN_SHIFT_COMMAND='$(call simulate_netlist,scan_shift_tb,$(2)/files.f)' \
+    python3 scripts/scan_shift.py $(1) --out $(2) --bench tests/scan_shift_tb.sv --models $(CELL_MODELS) $(MACRO_MODELS) \
+    --rename '$(SCAN_RENAME)' --list $(2)/files.f
+endef
+
+scan-shift:
+	$(call run_scan_shift,$(SCAN_NETLIST),$(VERIF_BUILD)/scan_shift)
+
+# Two bad netlists from the good one: chain 2 cut at a scan input, which the trace must find, and
+# lane 0's root mux without scan_clk, which only the simulation can find.
+SCAN_BAD := $(VERIF_BUILD)/scan_shift_bad
+
+scan-shift-fails:
+	rm -rf $(SCAN_BAD)
+	python3 tests/cases/scan_shift_bad.py $(SCAN_NETLIST) $(SCAN_BAD)
+	! $(call run_scan_shift,$(SCAN_BAD)/cut_chain.v,$(SCAN_BAD)/cut_chain) > $(SCAN_BAD)/cut_chain.log 2>&1
+	cat $(SCAN_BAD)/cut_chain.log
+	grep -q "^chain  2 .* FAIL" $(SCAN_BAD)/cut_chain.log
+	! $(call run_scan_shift,$(SCAN_BAD)/no_scan_clock.v,$(SCAN_BAD)/no_scan_clock) > $(SCAN_BAD)/no_scan_clock.log 2>&1
+	cat $(SCAN_BAD)/no_scan_clock.log
+	grep -q "^CHAIN  0 length .* FAIL" $(SCAN_BAD)/no_scan_clock.log
