@@ -1,0 +1,149 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design ulrx
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+    expr {round(ceil($value / $grid - 1e-6)) * $grid}
+}
+
+# CORE SIZE
+# Cells count at their scan twin's area, since every flop but a synchronizer's first stage becomes a scan flop.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]
+            && ![string match *stage_meta* [$inst getName]]} {
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $floorplan_grid_y]
+set core_width [snap [expr {$core_area / $core_height}] $floorplan_grid_x]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# SCAN FLOPS
+# The swap replaces instances, so the constraints are read after it.
+source [file dirname [info script]]/scan.tcl
+scan_replace_flops
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+
+# MACROS
+# Macros are found by master and ordered by the first index in their instance name (lane, ring or stream).
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set index 0
+        regexp {\[(\d+)\\?\]} [$inst getName] -> index
+        lappend found [list $index $inst]
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+proc macro_size {master} {
+    set cell [[ord::get_db] findMaster $master]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
+}
+
+# Every macro has its pins on its west edge in R0; MY turns them to the east. Places snap down to the
+# grid of rows and M4 tracks, so that no macro leaves the core.
+proc put_macro {inst x y orientation} {
+    global floorplan_grid_x floorplan_grid_y
+    set x [expr {floor($x / $floorplan_grid_x + 1e-6) * $floorplan_grid_x}]
+    set y [expr {floor($y / $floorplan_grid_y + 1e-6) * $floorplan_grid_y}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+lassign [macro_size fakeregfile_32x46] buffer_width buffer_height
+lassign [macro_size fakeram_256x64] ring_width ring_height
+lassign [macro_size fakeram7_256x32] head_width head_height
+lassign [macro_size fakeram_256x128] tail_width tail_height
+lassign [macro_size fakeregfile_128x64] tap_width tap_height
+set gap [expr {2 * $macro_halo}]
+set clearance [expr {$macro_halo + $pin_channel}]
+
+# West: each elastic buffer flush with the west edge in its lane's quarter, pins facing the core side.
+set lane_band [expr {$core_height / 4}]
+foreach inst [macros_of fakeregfile_32x46] lane {0 1 2 3} {
+    set y [expr {$core_bottom + ($lane + 0.5) * $lane_band - $buffer_height / 2}]
+    put_macro $inst $core_left $y MY
+}
+
+# Rings behind the buffers, two columns of two placed back to back: even rings face the deskew
+# logic to the west, odd rings face the stream readers to the east. Rings 0 and 1 stand flush with
+# the south edge, rings 2 and 3 with the north edge.
+set ring_west [expr {$core_left + $buffer_width + 2 * $clearance + $west_channel}]
+set ring_east [expr {$ring_west + $ring_width + $gap}]
+set rings [macros_of fakeram_256x64]
+put_macro [lindex $rings 0] $ring_west $core_bottom R0
+put_macro [lindex $rings 2] $ring_west [expr {$core_top - $ring_height}] R0
+put_macro [lindex $rings 1] $ring_east $core_bottom MY
+put_macro [lindex $rings 3] $ring_east [expr {$core_top - $ring_height}] MY
+set middle_left [expr {$ring_east + $ring_width + $clearance}]
+
+# East, from the east edge inwards: output and return-link logic, the tap store facing it, then one
+# group per canceller lane: the tail macro with its last head-hold above it, the canceller lane's
+# logic, and a column of the lane's other head-holds. All columns stand flush south.
+set tails [macros_of fakeram_256x128]
+set heads [macros_of fakeram7_256x32]
+set streams_per_lane [expr {[llength $heads] / [llength $tails]}]
+set tap_x [expr {$core_right - $east_channel - $clearance - $tap_width}]
+put_macro [lindex [macros_of fakeregfile_128x64] 0] $tap_x [expr {$core_top - $tap_height}] MY
+
+set column_east [expr {$tap_x - $gap}]
+for {set lane [expr {[llength $tails] - 1}]} {$lane >= 0} {incr lane -1} {
+    set tail_x [expr {$column_east - $tail_width}]
+    put_macro [lindex $tails $lane] $tail_x $core_bottom R0
+    set lane_heads [lrange $heads [expr {$lane * $streams_per_lane}] [expr {($lane + 1) * $streams_per_lane - 1}]]
+    put_macro [lindex $lane_heads end] $tail_x [expr {$core_bottom + $tail_height + $gap}] R0
+
+    set head_x [expr {$tail_x - 2 * $clearance - $canceller_channel - $head_width}]
+    set y $core_bottom
+    foreach inst [lrange $lane_heads 0 end-1] {
+        put_macro $inst $head_x $y MY
+        set y [expr {$y + $head_height + $gap}]
+    }
+    set column_east [expr {$head_x - $gap}]
+}
+set middle_right [expr {$column_east + $gap - $clearance}]
+set middle_width [expr {$middle_right - $middle_left}]
+puts [format "floorplan: middle region %.2f um wide" $middle_width]
+if {$middle_width < $middle_channel_min} {
+    error "floorplan: the middle region is $middle_width um wide, under $middle_channel_min um"
+}
+
+# ROWS AND TAPS
+# Rows are cut around every macro by the halo.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS AND GRID
+source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/pdn.tcl
+
+save_stage floorplan

@@ -1,0 +1,34 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 1.6
+set core_margin 2.16
+set floorplan_grid_x 0.432
+set floorplan_grid_y 2.16
+set macro_halo 1.08
+set pin_channel 2.16
+set west_channel 12.0
+set canceller_channel 16.0
+set east_channel 10.0
+set middle_channel_min 24.0
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set signal_layer_bottom M2
+set signal_layer_top M7
+
+# SCAN
+set scan_chains 16
+set scan_lane_chains 4
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
