@@ -15,6 +15,13 @@ sdc = ["constraints/ulrx_func.sdc"]
 name = "shift"
 sdc = ["constraints/ulrx_shift.sdc"]
 
+# PORTS
+# Scan inputs are timed in functional mode too, so that the first flop of every chain keeps a check.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
 # MACROS
 # The kit's fakeregfile models have other ports than their LEF, so every macro takes its own model.
 [[macro]]
