@@ -368,20 +368,24 @@ module ulrx_cancel_lane #(
   // A tap that does not reach the sample gets a zero coefficient and picks no tail sample.
   logic [127:0] tail_word;
   logic [35:0]  coefficient;
-  logic [7:0]   tail_pick;                   // one-hot: store word samples 3:0, write register samples 7:4
+  logic [7:0]   tail_pick [4];               // one-hot: store word samples 3:0, write register samples 7:4
 
   always_ff @(posedge clk) begin
     tail_word <= store_read_data;
     coefficient <= stage_contribute[1] ? tap_coefficient[stage_slot[1]] : 36'h0;
   end
 
+  // The select is kept four times, one copy a byte of the sample, so that its fan-out does not
+  // take a buffer tree in the multiplier's first cycle.
   always_ff @(posedge clk) begin
-    if (!stage_contribute[1]) begin
-      tail_pick <= 8'h00;
-    end else if (stage_bypass[1]) begin
-      tail_pick <= {4'b0001 << stage_select[1], 4'b0000};
-    end else begin
-      tail_pick <= {4'b0000, 4'b0001 << stage_select[1]};
+    for (int copy = 0; copy < 4; copy++) begin
+      if (!stage_contribute[1]) begin
+        tail_pick[copy] <= 8'h00;
+      end else if (stage_bypass[1]) begin
+        tail_pick[copy] <= {4'b0001 << stage_select[1], 4'b0000};
+      end else begin
+        tail_pick[copy] <= {4'b0000, 4'b0001 << stage_select[1]};
+      end
     end
   end
 
@@ -401,8 +405,11 @@ module ulrx_cancel_lane #(
   always_comb begin
     tail_sample = 32'h0;
     for (int k = 0; k < 4; k++) begin
-      tail_sample = tail_sample | ({32{tail_pick[k]}} & tail_word[32*k +: 32])
-                    | ({32{tail_pick[k+4]}} & store_write_data[32*k +: 32]);
+      for (int copy = 0; copy < 4; copy++) begin
+        tail_sample[8*copy +: 8] = tail_sample[8*copy +: 8]
+                                   | ({8{tail_pick[copy][k]}} & tail_word[32*k + 8*copy +: 8])
+                                   | ({8{tail_pick[copy][k+4]}} & store_write_data[32*k + 8*copy +: 8]);
+      end
     end
   end
   assign tail_i = 25'($signed(tail_sample[15:0]));
