@@ -71,6 +71,19 @@ scheme = "qualified"
 from = ["reg_addr*", "reg_wdata*", "reg_write"]
 reason = "stable while reg_req is high and sampled two cycles after the synchronized request"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["g_lane*"]
+to = ["scan_out*"]
+reason = "each lane chain ends at its scan_out port, which carries no data in functional mode, where scan_en is held at 0"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address bits below the word, which the register port ignores"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
