@@ -33,13 +33,19 @@ What the bench plays
 
 - PHY: four lane clocks, each with its own period and phase, sending radio samples in time with a radio
   clock, with a per-lane delay of whole words, markers, fill words and other control words. A lane that
-  falls more than 16 words behind radio time skips ahead, as a PHY does after it has lost lock.
+  falls more than 16 words behind radio time skips ahead, as a PHY does after it has lost lock. Unless a
+  run says otherwise, lane 0 is the last lane (delays of 4, 2, 0 and 1 words), so that its buffer is
+  nearly empty when it is read.
+- Tester: ``scan_clk`` runs at 10 ns in every run, with ``scan_mode`` and ``scan_en`` at 0. It must
+  change nothing.
 - Equalizer: takes ``out_data`` with ``out_ready`` always high, random, or random with long stalls, and
   sends headers, tails, taps and phase errors on the return link. Each packet is released by an output
   event of its stream (enable, first body beat of a symbol, body done, symbol done, or symbol done on every
   stream). A stream's packets keep their order. Tails alternate between the two canceller lanes, except
   in the worst-order run.
 - Host: four-phase register accesses at times unrelated to ``core_clk``.
+- Scenario steps that need exact timing hold ``out_ready`` low or high for a while, and hold the return
+  link between packets.
 
 What the bench checks
 ---------------------
@@ -55,8 +61,8 @@ What the bench checks
   during a core reset and for 16 cycles after it.
 - Stream output: ``out_valid`` held with ``out_data`` and ``out_tag`` unchanged until the transfer, low
   during a core reset, no beat for a disabled stream.
-- Register port: reset values, read-back, ``reg_ack`` never rising without a request or during a core
-  reset, never falling while the request is high.
+- Register port: reset values, read-back of ``SYMBOL``, ``LOOP`` and ``FREQ``, ``reg_ack`` never rising
+  without a request or during a core reset, never falling while the request is high.
 - No unknown value on ``out_valid``, ``ret_ready``, ``reg_ack`` or a valid ``out_tag`` after reset (this
   only bites in a four-state simulator).
 - At the end of a run: ``ERROR`` against the expected bits, ``INTEG`` of every stream against the model,
@@ -64,10 +70,27 @@ What the bench checks
 - Deskew: the bound is not visible at the ports, so the bench reads ``LANE_STATUS`` with the request
   raised one core cycle before the bound ends (2 lane cycles plus 7 core cycles after the last lane's marker
   appears at its pins). With a two-stage request synchronizer the access samples the status no earlier than
-  two cycles after the bound, which leaves one cycle for the status register.
+  two cycles after the bound, which leaves one cycle for the status register. Every run checks the first
+  release after the core reset so.
+- Realign: the tag bit is checked exactly in every run without lane events. In the second part of
+  corereset the streams are enabled before the first release after the reset, so sample 0 of each stream
+  is the first sample at or after a vector that took in joining lanes, and only the first head beat carries
+  the bit. Runs with lane events check only a minimum count, since the rejoin index is not known.
+- Stream stop and restart: beats of the stopped stream must be a prefix of its old sequence up to 31
+  cycles after the stop, and the restarted stream's beats must match a sequence of their own from sample 0.
+  The start index is not visible, but with 256-periodic data only ``OFFSET`` and the antenna matter.
+- ``FREQ`` and ``INTEG`` written while a stream runs: the bench holds the stream with ``out_ready`` low,
+  writes both, reads them back and reads ``PHASE``. The generator gives the phase before each of 24
+  candidate samples and the body beats that follow from each, and the phase read selects one. Every
+  later beat must then match that sequence exactly.
+- Ring overrun: the ``ERROR`` bits 23:16 are expected set in the run that holds ``out_ready`` low beyond
+  448 samples, and clear in every other run.
+- Every lane down: each body beat from 2,000 cycles after the last lane is lost must be zero and flagged
+  down, and 200 consecutive samples of stream 0 must take 9 cycles each, within 12 cycles in all.
+- A watchdog on simulated time, on output progress, and on each stream that still owes beats (20,000
+  cycles without one of its beats).
 - The bench's own timing assumption: a phase error must arrive before the symbol start that the case
   assumes, or the run fails.
-- A watchdog on simulated time and on output progress.
 
 Runs
 ----
@@ -98,9 +121,11 @@ Each run is selected with ``+test=NAME``. Findings are those of the ULRX design 
    * - link
      - Headers one beat apart (two phase errors then a tail), a phase error replacing a held one, a late
        phase error, malformed headers with their payload, tails for the wrong symbol before and after the
-       right one, the first head released uncorrected, ignored header fields.
+       right one, the first head released uncorrected, ignored header fields. ``LOOP`` at KP = 3, KI = 8.
+       ``FREQ`` and ``INTEG`` of stream 4 written in the body of its last symbol while ``out_ready`` holds
+       it, with ``PHASE`` read to find the first sample that they reach.
      - DR4, R5
-     - Return link
+     - Return link; Where two requests meet (``FREQ`` write)
    * - worstorder
      - Tails in stream order 0 to 7, sent only when every stream has finished the symbol, at the stated
        shortest symbol (1,012 samples, H = 128, eight taps), all streams on one antenna. No head may time
@@ -120,30 +145,38 @@ Each run is selected with ``+test=NAME``. Findings are those of the ULRX design 
    * - lanereset
      - Each lane reset alone and by loss of lock in mid-traffic, one rejoin with 5 words of new skew, two
        releases timed just after the lane's marker, a register access in the first cycle after each
-       lane reset ends.
+       lane reset ends. ``LOOP`` at KP = 5, KI = 11.
      - DR8, R3
      - Lane states; Resets
    * - ppm
      - Lanes at 8,136 and 8,140 ps with a radio at 8,190 ps, so fill words are frequent, other control
-       words among them; 256-sample symbols with H = 2.
+       words among them; 256-sample symbols with H = 2. ``LOOP`` at KP = 6, KI = 12. ``out_ready`` held low
+       for 4,400 cycles (about 540 samples), so every stream overruns its ring and sets its ``ERROR`` bit;
+       the data stay exact because the ring then holds the same 256-periodic samples.
      - DR9
-     - Lane input
+     - Lane input; Streams (ring overrun)
    * - corereset
      - Core reset in mid-traffic and in mid-tail with ``reg_ack`` high; a write raised during the reset and
        carried out after it; the completed write not repeated; an access in the first cycle after a second
-       reset; reconfiguration with ``INTEG`` left at its reset value.
+       reset; reconfiguration with ``INTEG`` left at its reset value. The second reset ends just after a
+       marker, and the streams are enabled before the first release, so they start at ``OFFSET`` and the
+       realign bit is expected on their first head beat alone.
      - DR10, DR11, R2, R6
      - Register port; Return link; Resets
    * - backpressure
      - Random ``out_ready`` with stalls of 1,500 cycles; two tails that never return, so their heads time
-       out and leave uncorrected.
+       out and leave uncorrected. ``LOOP`` at KP = 2, KI = 7. Stream 1 is stopped while it catches up after
+       a 300-cycle stall, so body samples are in flight, and started again 22 cycles later on antenna 3
+       (``STREAM_CFG`` written while it ran) with a new ``INTEG``. Its new sequence is checked exactly,
+       from its uncorrected first head on.
      - R5
-     - Return link (tail timeout)
+     - Return link (tail timeout); Streams (stop and restart)
    * - antennaloss
      - Lock lost on lane 1 in mid-head, kept low to the end. Streams on antenna 1 go on with flagged zeros,
-       their heads are still corrected, and the return link keeps moving.
+       their heads are still corrected, and the return link keeps moving. From symbol 4 every lane has lost
+       lock, and every stream runs on zero vectors, one every 9 cycles.
      - R4
-     - Resets (lane alone)
+     - Resets (lane alone); Lane states (zero vectors)
    * - skew
      - Lanes 6 and 12 words late. Deskew bound at the first release after core reset and at the rejoin of
        the lane 12 words late.
@@ -153,11 +186,12 @@ Each run is selected with ``+test=NAME``. Findings are those of the ULRX design 
 Results
 -------
 
-All twelve runs were run on the RTL in Verilator 5.046 (``--binary --timing``) and pass. Together they
-take about 10 s of run time after a 28 s build. The sign-off command's design and bench checks, run on a
-copy of the tree with the bench entry added to ``design.json``, also pass (20 of 20 items, with random
-initial values). Five of them (workload, corereset, lanereset, antennaloss,
-skew) were also run in the four-state simulator and pass.
+All twelve runs were run on the RTL in Verilator 5.046 (``--binary --timing``). With the simulator's
+default seed they all pass, in 9.8 s of run time together after a 25 s build. With ``+verilator+seed+1``,
+the seed that the sign-off command uses, backpressure fails (see below), and so do five of the seven
+other seeds that we tried. The runs now drive ``scan_clk`` at 10 ns, so the sign-off command's bench check
+also needs the period of ``scan_clk`` in ``design.json`` (10.0 ns, now null). Until it is given there the
+check fails with "period_ns is null; the runs applied 10.0 ns".
 
 .. list-table::
    :header-rows: 1
@@ -168,56 +202,68 @@ skew) were also run in the four-state simulator and pass.
      - turnarounds measured (max cycles)
    * - workload
      - 71 us
-     - 1.0 s
+     - 1.1 s
      - 21 (16)
    * - turnaround
      - 44 us
-     - 0.5 s
+     - 0.7 s
      - 56 (16)
    * - link
      - 54 us
-     - 0.8 s
+     - 0.7 s
      - 25 (16)
    * - worstorder
      - 52 us
-     - 0.7 s
+     - 0.9 s
      - 35 (16)
    * - headhold
      - 43 us
-     - 0.5 s
+     - 0.8 s
      - 56 (16)
    * - clockstop
      - 71 us
-     - 1.0 s
-     - 37 (16)
+     - 1.1 s
+     - 35 (16)
    * - lanereset
      - 88 us
      - 1.3 s
      - 24 (16)
    * - ppm
      - 38 us
-     - 0.5 s
-     - 120 (16)
+     - 0.4 s
+     - 119 (16)
    * - corereset
-     - 63 us
-     - 0.8 s
+     - 65 us
+     - 0.7 s
      - 35 (16)
    * - backpressure
      - 61 us
-     - 0.9 s
+     - 0.8 s
      - none (``out_ready`` random)
    * - antennaloss
-     - 63 us
-     - 0.7 s
-     - 34 (16)
+     - 64 us
+     - 0.8 s
+     - 33 (16)
    * - skew
      - 63 us
-     - 0.9 s
+     - 0.6 s
      - 19 (16)
 
 The workload gives ``FIGURE out_msps 983.23`` against the 983 required. The input limits it: lanes at
 8,136 ps with a marker every 8,192 samples and a radio at 8,137 ps give 983.16 Msps, and the fit's
-error is a few hundredths.
+error is a few hundredths. In link the ``PHASE`` read selects sample 70 of symbol 7 as the first to meet
+the new ``FREQ`` and ``INTEG``, and every later body beat matches exactly. In antennaloss 200
+zero-vector samples of stream 0 take 1,800 cycles. In backpressure stream 1 restarts 22 cycles after
+its stop.
+
+Open failure. In backpressure the restarted stream 1 sets its ring-overrun bit (``ERROR`` reads
+00028000 against 00008000 at 62,709.921 ns, core cycle 66,571, with ``+verilator+seed+1``). A trace of
+the reader shows the cause. A body sample that the reader has sent on, and that still waits in its output
+register for the derotator's slot when the enable bit is cleared, is dropped without returning its body
+credit. The stream then runs on 3 of its 4 credits after the restart, falls behind under random
+``out_ready`` and overruns its ring. A fresh stream under the same ``out_ready`` keeps up. Each such stop
+loses one more credit. The run stays listed in ``tb/pending``. With seed 8, stream 3, which is never
+stopped, also sets its overrun bit. We have not traced that case.
 
 The bench was seen to fail on bad inputs: on a missing case, and on copies of the RTL with the output
 rounding of the canceller changed (five runs fail), with ``ret_ready`` held low 12 cycles after reset
@@ -225,12 +271,59 @@ instead of 16 (every run fails) and with the lane ingress taking another control
 fails). The model's tests were seen to fail on a copy of the model with the derotation rounding and the
 due rule changed.
 
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check left nine survivors. We rebuilt the bench on copies of the RTL with
+each one made by hand (in the module, so in every instance of it) and ran all twelve runs (default seed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test added
+     - result
+   * - core clock mux, ``scan_mode`` inverted at the AO22 pin B2
+     - ``scan_clk`` at 10 ns in every run
+     - caught by all twelve runs
+   * - ``LOOP`` writes ignored
+     - ``LOOP`` at other values in link, lanereset, ppm and backpressure, and read back
+     - caught by those four runs
+   * - derotator ``body_dropped`` stuck at 0
+     - stream stop and restart with body samples in flight (backpressure)
+     - caught: the restarted stream stops for good
+   * - Gray bit 0 of lane 0's write pointer stuck at 0 in the synchronizer
+     - lane 0 last by default, deskew bound at the first release in every run
+     - caught by ten runs (lanereset and skew have another last lane)
+   * - ring 0 ``realign_index`` load condition inverted
+     - realign bit checked exactly where it is known (corereset)
+     - not caught, and not visible at the ports. The index register loads ``release_index`` in every
+       other cycle, and that register holds the released index for at least two cycles before each
+       release, because the deskew releases at most one vector every 3 cycles. So the value taken with
+       the realign strobe is the same.
+   * - reader ``!have_needed`` stuck at 1 in ``fetch_wanted``
+     - none
+     - not caught. The reader then fetches the word after the needed one again while it already holds
+       both. This only takes spare ring cycles (a read waits at most NSTREAM cycles either way) or, after
+       an overrun, refreshes a word with what the ring then holds, which the specification allows.
+   * - tail macro ``ce_in`` stuck at 1
+     - none
+     - not caught. The macro then reads in idle cycles too, and the lane uses the read data only in the
+       cycles in which it enabled the read.
+   * - deskew ``idle_count`` reset value, bit 4 stuck at 0
+     - none
+     - not built. The reset value is zero already, and the count is cleared in every cycle in which
+       the lane is not running.
+
 Not covered
 -----------
 
-- Clearing a stream's enable bit in mid-run, and a stream restarted.
-- ``FREQ`` and ``INTEG`` writes while a stream runs, and an ``INTEG`` write meeting a loop update.
-- Ring overrun, elastic-buffer overflow and alignment errors provoked on purpose, and the zero vectors
-  that follow when every lane is lost.
+- An ``INTEG`` write meeting the loop's update of the same stream in one cycle. The cycle of the update is
+  not visible at the ports, so only the read-back after an ``INTEG`` write while a stream runs is checked.
+- Elastic-buffer overflow and alignment errors provoked on purpose. With the PHY model following radio
+  time, an overflow needs one lane slowed while the others run. That moves its samples against the
+  others, so we would need a run in which no stream reads that antenna. We have not written it.
+- The realign bit at a rejoin, whose vector index is not known to the bench (only a minimum count is
+  checked there).
 - A read 256 or 512 samples away from the right one (see above).
-- NSTREAM other than 8, and scan.
+- NSTREAM other than 8, and scan shift.

@@ -30,6 +30,23 @@ P_ERROR_CARE = 22
 P_MIN_TURNAROUND = 23
 P_TIME_LIMIT_US = 24
 P_DOWN_AT_END = 25         # antennas that must still be down at the end
+P_RESTART_STREAM = 128     # stream stopped and restarted in mid-run, plus one; 0 for none
+P_RESTART_AT = 129         # old-run symbol whose first body beat starts the stop
+P_RESTART_CONFIG = 130     # STREAM_CFG written while the stream runs, taken at the restart
+P_RESTART_INTEG = 131      # INTEG written while the stream is stopped
+P_RESTART_FINAL = 132      # INTEG expected at the end
+P_STALL_AT = 133           # stream 0 symbol whose first body beat starts a long out_ready stall, 0 for none
+P_STALL_CYCLES = 134
+P_RETUNE_STREAM = 135      # stream whose FREQ and INTEG are written while it runs, plus one; 0 for none
+P_RETUNE_AT = 136          # its symbol whose first body beat starts the stall for the writes
+P_RETUNE_FREQ = 137
+P_RETUNE_INTEG = 138
+P_RETUNE_COUNT = 139       # candidate positions of the first sample derotated after the writes
+P_EARLY_ENABLE = 140       # segments whose streams are enabled before the first release
+P_ALL_DOWN_AT = 141        # stream 2 symbol whose first body beat takes the other lanes down, 0 for none
+P_RETUNE_TABLE = 160       # per candidate at 160 + 3 c: position, PHASE, body list base
+PARAM_WORDS = 256
+RESTART_LIST = 2           # list number of the restarted stream's beats and packets
 P_SEGMENT = 32             # per segment g at 32 + 48 g
 S_SYMBOL = 0
 S_CONTROL = 1
@@ -103,7 +120,7 @@ class Run:
     marker_spacing: int = 8192
     other_every: int = 0
     tco: int = 2000
-    skew: tuple = (0, 2, 4, 1)
+    skew: tuple = (4, 2, 0, 1)
     kp: int = 4
     ki: int = 10
     order: int = 0
@@ -117,6 +134,11 @@ class Run:
     min_turnaround: int = 0
     time_limit_us: int = 400
     down_at_end: int = 0
+    early_enable: int = 0
+    restart: dict = None       # stream, at, antenna, integrator, symbols
+    stall: tuple = None        # (symbol, cycles)
+    retune: dict = None        # stream, at, frequency, integrator, count
+    all_down_at: int = 0
 
 
 # RANDOM CONTENT
@@ -220,8 +242,8 @@ class CaseWriter:
         self.tail_rows = []
         self.expected = []
         self.expected_down = []
-        self.index = [0] * 64
-        self.params = [0] * 128
+        self.index = [0] * 128
+        self.params = [0] * PARAM_WORDS
 
     def tap_index(self, style):
         if style not in self.tap_sets:
@@ -313,31 +335,119 @@ class CaseWriter:
                 lane_data = self.lanes[config.antenna]
                 integrator = config.integrator if segment.write_integ else 0
                 timeouts = (segment.timeouts[stream],) if stream in segment.timeouts else ()
+                stream_packets = self.stream_packets(segment_number, segment, stream)
                 result = model.run_stream(stream, lambda index, data=lane_data: data[index % 256],
                                           symbol_shapes(segment, config), config.frequency, integrator,
-                                          run.kp, run.ki, self.stream_packets(segment_number, segment, stream),
-                                          timeouts)
+                                          run.kp, run.ki, stream_packets, timeouts,
+                                          realign_first=bool(run.early_enable >> segment_number & 1))
                 params[base + S_STREAM + 4 * stream + 3] = result.integrator & model.MASK32
-                if result.late:
-                    error |= 1 << 14
-                if result.mismatch:
-                    error |= 1 << 13
-                if result.timeout:
-                    error |= 1 << 15
-                for section, beats in ((0, result.heads), (1, result.bodies)):
-                    slot = ((segment_number * 8 + stream) * 2 + section) * 2
-                    self.index[slot] = len(self.expected)
-                    self.index[slot + 1] = len(beats)
-                    for beat in beats:
-                        self.expected.append((beat.symbol << 96) | (int(beat.last) << 92) | (beat.position << 80)
-                                             | (beat.tag << 64) | beat.data)
-                        self.expected_down.append(beat.data_down)
+                error |= self.result_errors(result)
+                self.add_beats(segment_number, stream, result)
+                if run.retune and run.retune['stream'] == stream:
+                    self.add_retune(segment, config, lane_data, integrator, stream_packets, timeouts, result)
             for packet in segment.packets:
                 packet_lines.append(self.packet_word(segment_number, packet))
+        if run.restart:
+            error |= self.add_restart(packet_lines)
+        if run.stall:
+            params[P_STALL_AT], params[P_STALL_CYCLES] = run.stall
+            for stream, config in enumerate(run.segments[0].streams):
+                if config:
+                    error |= 1 << (16 + stream)
+        params[P_EARLY_ENABLE] = run.early_enable
+        params[P_ALL_DOWN_AT] = run.all_down_at
         params[P_PACKET_COUNT] = len(packet_lines)
         params[P_ERROR_EXPECT] = (error | run.error_expect) & 0xFFFFFF
         params[P_ERROR_CARE] = run.error_care
         self.packet_lines = packet_lines
+
+    def result_errors(self, result):
+        return (int(result.late) << 14) | (int(result.mismatch) << 13) | (int(result.timeout) << 15)
+
+    def add_beats(self, list_number, stream, result):
+        for section, beats in ((0, result.heads), (1, result.bodies)):
+            slot = ((list_number * 8 + stream) * 2 + section) * 2
+            self.index[slot] = len(self.expected)
+            self.index[slot + 1] = len(beats)
+            for beat in beats:
+                self.expected.append(self.beat_word(beat))
+                self.expected_down.append(beat.data_down)
+
+    @staticmethod
+    def beat_word(beat):
+        return ((beat.symbol << 96) | (int(beat.last) << 92) | (beat.position << 80) | (beat.tag << 64)
+                | beat.data)
+
+    def add_restart(self, packet_lines):
+        """Beats and packets of a stream stopped in mid-run and started again."""
+        run = self.run
+        restart = run.restart
+        stream = restart['stream']
+        segment = run.segments[0]
+        old = segment.streams[stream]
+        assert len(run.segments) == 1 and not any(packet.owner == stream and packet.kind == KIND_PHASE
+                                                  for packet in segment.packets)
+        config = StreamConfig(restart['antenna'], old.offset, old.frequency, restart['integrator'])
+        streams = [None] * 8
+        streams[stream] = config
+        again = Segment(segment.length, segment.head, restart['symbols'], streams)
+        standard_packets(again, self.rng, ('random8', 'smallest', 'sparse'))
+        for packet in again.packets:
+            if packet.kind == KIND_TAPS:
+                packet.value = self.tap_index(packet.value)
+            if packet.kind == KIND_TAIL:
+                self.tail(RESTART_LIST, stream, packet.value)
+        result = model.run_stream(stream, lambda index, data=self.lanes[config.antenna]: data[index % 256],
+                                  symbol_shapes(again, config), config.frequency, config.integrator,
+                                  run.kp, run.ki, self.stream_packets(RESTART_LIST, again, stream))
+        self.add_beats(RESTART_LIST, stream, result)
+        for packet in again.packets:
+            packet_lines.append(self.packet_word(RESTART_LIST, packet))
+        params = self.params
+        params[P_RESTART_STREAM] = stream + 1
+        params[P_RESTART_AT] = restart['at']
+        params[P_RESTART_CONFIG] = config.antenna | (config.offset << 8)
+        params[P_RESTART_INTEG] = config.integrator & model.MASK32
+        params[P_RESTART_FINAL] = result.integrator & model.MASK32
+        return self.result_errors(result)
+
+    def add_retune(self, segment, config, lane_data, integrator, stream_packets, timeouts, result):
+        """Body beats for every position at which FREQ and INTEG written in mid-run can take effect.
+
+        The writes are made while out_ready holds the stream in the body of symbol 'at', so the bench
+        reads PHASE, finds the candidate with that phase, and continues with its beats.
+        """
+        run = self.run
+        retune = run.retune
+        stream = retune['stream']
+        symbol = retune['at']
+        assert symbol == segment.symbols - 1 and segment.change_at is None
+        body_beats = (segment.length - segment.head) // 2
+        params = self.params
+        params[P_RETUNE_STREAM] = stream + 1
+        params[P_RETUNE_AT] = symbol
+        params[P_RETUNE_FREQ] = retune['frequency'] & model.MASK32
+        params[P_RETUNE_INTEG] = retune['integrator'] & model.MASK32
+        params[P_RETUNE_COUNT] = retune['count']
+        base = P_SEGMENT + S_STREAM + 4 * stream
+        phases = set()
+        for candidate in range(retune['count']):
+            position = segment.head + 2 + candidate
+            variant = model.run_stream(stream, lambda index, data=lane_data: data[index % 256],
+                                       symbol_shapes(segment, config), config.frequency, integrator,
+                                       run.kp, run.ki, stream_packets, timeouts,
+                                       retune=(symbol, position, retune['frequency'], retune['integrator']))
+            assert variant.heads == result.heads and variant.retune_phase not in phases
+            phases.add(variant.retune_phase)
+            first = symbol * body_beats
+            address = len(self.expected)
+            for beat in variant.bodies[first:]:
+                self.expected.append(self.beat_word(beat))
+                self.expected_down.append(0)
+            params[P_RETUNE_TABLE + 3 * candidate] = position
+            params[P_RETUNE_TABLE + 3 * candidate + 1] = variant.retune_phase
+            params[P_RETUNE_TABLE + 3 * candidate + 2] = address - first
+            params[base + 3] = variant.integrator & model.MASK32
 
     def packet_word(self, segment_number, packet):
         stream_field = packet.owner if packet.stream_field is None else packet.stream_field
@@ -459,7 +569,10 @@ def run_link():
     # Tails for the wrong symbol, before and after the right one
     insert_before_tail(6, 3, [Packet(TRIGGER_COMPLETE, 6, 3, KIND_TAIL, symbol=9, value=3)])
     insert_before_tail(7, 4, [Packet(TRIGGER_COMPLETE, 7, 4, KIND_TAIL, symbol=3, value=3)], after=True)
-    return Run('link', 3, [segment], time_limit_us=120)
+
+    # FREQ and INTEG of stream 4 written while it runs, in the body of its last symbol
+    retune = dict(stream=4, at=segment.symbols - 1, frequency=-(1 << 25) - 12345, integrator=3000, count=24)
+    return Run('link', 3, [segment], kp=3, ki=8, retune=retune, time_limit_us=120)
 
 
 def run_worst_order():
@@ -509,15 +622,17 @@ def run_clock_stop():
 
 def run_lane_reset():
     return lane_event_run('lanereset', 7, 0b1111, max_down_runs=3, symbols=10, skew=(0, 1, 2, 1),
-                          time_limit_us=200)
+                          kp=5, ki=11, time_limit_us=200)
 
 
 def run_ppm():
     rng = random.Random(18)
     segment = Segment(256, 2, 16, streams_spread(rng))
     standard_packets(segment, rng, ('random8', 'largest', 'none'))
+    # out_ready held low for 4,400 cycles, 540 samples, so that every stream overruns its ring
     return Run('ppm', 8, [segment], lane_periods=(8136, 8140, 8136, 8140), radio_period=8190,
-               marker_spacing=1024, other_every=3, skew=(1, 3, 0, 2), time_limit_us=120)
+               marker_spacing=1024, other_every=3, skew=(3, 1, 0, 2), kp=6, ki=12, stall=(6, 4400),
+               time_limit_us=120)
 
 
 def run_core_reset():
@@ -529,19 +644,25 @@ def run_core_reset():
         config.integrator = 0
     second = Segment(768, 96, 6, second_streams, write_integ=False)
     standard_packets(second, rng, ('random8', 'sparse'))
+    # The second segment's streams start before the first release after the core reset
     return Run('corereset', 9, [first, second], radio_period=8160, marker_spacing=512, time_limit_us=200,
-               error_care=0xFFF000)
+               error_care=0xFFF000, early_enable=0b10)
 
 
 def run_back_pressure():
     rng = random.Random(20)
     segment = Segment(768, 128, 9, streams_spread(rng), timeouts={3: 3, 5: 5})
     standard_packets(segment, rng, ('random8', 'sparse', 'smallest'), phase_every=0)
-    return Run('backpressure', 10, [segment], ready_mode=2, time_limit_us=200)
+    # Stream 1 stopped and started again on antenna 3, with body samples in flight
+    restart = dict(stream=1, at=3, antenna=3, integrator=-777, symbols=5)
+    return Run('backpressure', 10, [segment], ready_mode=2, kp=2, ki=7, restart=restart, time_limit_us=200)
 
 
 def run_antenna_loss():
-    return lane_event_run('antennaloss', 11, 0b0010, realign=0, max_down_runs=1, symbols=7, down_at_end=0b0010)
+    # Lane 1 lost first, then every lane, so that the streams run on zero vectors
+    run = lane_event_run('antennaloss', 11, 0b1111, realign=0, max_down_runs=1, symbols=7, down_at_end=0b1111)
+    run.all_down_at = 4
+    return run
 
 
 def run_skew():

@@ -153,7 +153,7 @@ class Beat:
     position: int
 
 
-def head_beats(stream, symbol, samples, samples_down, uncorrected):
+def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False):
     count = len(samples)
     groups = [(0,)] + [(n, n + 1) for n in range(1, count - 2, 2)] + [(count - 1,)]
     beats = []
@@ -165,6 +165,8 @@ def head_beats(stream, symbol, samples, samples_down, uncorrected):
             tag |= TAG_FIRST
         if uncorrected:
             tag |= TAG_UNCORRECTED
+        if realign and index == 0:
+            tag |= TAG_REALIGN
         data = samples[group[0]]
         data_down = samples_down[group[0]]
         if len(group) == 2:
@@ -202,16 +204,20 @@ class StreamResult:
     late: bool = False
     mismatch: bool = False
     timeout: bool = False
+    retune_phase: int = None
 
 
-def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, packets, timeouts=()):
+def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, packets, timeouts=(),
+               realign_first=False, retune=None):
     """Per-stream output of one enable.
 
     antenna_sample(index) gives the ring word at a sample index. shapes[m] is the symbol shape taken at
     the start of symbol m. packets is this stream's return-link traffic in link order: ('taps', [8 words]),
     ('tail', symbol, [128 words]) and ('phase', symbol, error, first_start), where first_start is the
     first symbol start that the phase error can meet. timeouts lists the heads released uncorrected
-    because their tail never came.
+    because their tail never came. realign_first flags sample 0, for a stream started before the
+    first release. retune is (symbol, position, FREQ, INTEG) written before that sample is derotated;
+    the phase that it meets is returned as retune_phase.
     """
     nco = Nco(frequency, integrator, kp, ki)
     result = StreamResult()
@@ -251,6 +257,10 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
             held = None
         samples = []
         for position in range(shape.length):
+            if retune is not None and (symbol, position) == tuple(retune[:2]):
+                result.retune_phase = nco.phase
+                nco.frequency = wrap32(retune[2])
+                nco.integrator = wrap32(retune[3])
             samples.append(nco.rotate(antenna_sample(index)))
             index += 1
         head = samples[:shape.head]
@@ -262,7 +272,8 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
             result.heads += head_beats(stream, symbol, corrected, corrected_down, False)
         else:
             assert symbol == 0 or symbol in timeouts, f'stream {stream} head {symbol} has no tail'
-            result.heads += head_beats(stream, symbol, head, [0] * len(head), True)
+            result.heads += head_beats(stream, symbol, head, [0] * len(head), True,
+                                       realign_first and symbol == 0)
         result.bodies += body_beats(stream, symbol, body, shape.head)
     result.timeout = any(symbol < symbol_count for symbol in timeouts)
     result.integrator = nco.integrator

@@ -188,3 +188,24 @@ def test_wrong_tail_is_a_mismatch_and_head_times_out():
     assert result.mismatch and result.timeout
     uncorrected = [beat.symbol for beat in result.heads if beat.tag & model.TAG_UNCORRECTED]
     assert sorted(set(uncorrected)) == [0, 1]
+
+
+def test_realign_first_flags_only_the_first_head_beat():
+    data = [sample(index, 0) for index in range(256)]
+    shapes = [model.SymbolShape(8, 4, 0)] * 2
+    taps = [model.Tap(0, 0, 1, False).word()] * 8
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10,
+                              [('taps', taps), ('tail', 0, [0] * 128)], realign_first=True)
+    flagged = [(beat.symbol, beat.position) for beat in result.heads + result.bodies if beat.tag & model.TAG_REALIGN]
+    assert flagged == [(0, 0)]
+
+
+def test_retune_takes_effect_at_its_sample():
+    data = [sample(16000, 0)] * 256
+    shapes = [model.SymbolShape(8, 2, 0)]
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10, [],
+                              retune=(0, 4, 0x40000000, 0))
+    # phase stays 0 up to sample 4, which is unrotated; sample 5 meets a quarter turn
+    assert result.retune_phase == 0
+    assert model.unpack_sample(result.bodies[1].data & 0xFFFFFFFF) == (16000, 0)
+    assert model.unpack_sample(result.bodies[1].data >> 32) == (0, -16000)
