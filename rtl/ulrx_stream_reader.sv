@@ -340,8 +340,14 @@ module ulrx_stream_reader #(
   logic head_taken;
   logic body_issued;
 
+  logic body_unsent;
+
   assign head_taken = issue && next_symbol_start;
   assign body_issued = issue && !next_head;
+
+  // A body sample still waiting for its derotator slot when the stream stops is dropped here,
+  // so its credit comes back here too; one that the derotator took comes back as body_dropped.
+  assign body_unsent = sample_valid && !sample_ready && !stream_active && !sample_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -354,7 +360,8 @@ module ulrx_stream_reader #(
       end else begin
         head_credit <= head_credit - 2'(head_taken) + 2'(head_consume);
       end
-      body_credit <= body_credit - CREDIT_BITS'(body_issued) + CREDIT_BITS'(body_taken) + CREDIT_BITS'(body_dropped);
+      body_credit <= body_credit - CREDIT_BITS'(body_issued) + CREDIT_BITS'(body_taken) + CREDIT_BITS'(body_dropped)
+                     + CREDIT_BITS'(body_unsent);
       head_wait <= stream_active && next_present && next_symbol_start && head_credit == 2'd0;
     end
   end
