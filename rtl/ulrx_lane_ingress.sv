@@ -36,44 +36,46 @@ module ulrx_lane_ingress (
   end
 
   // INPUT REGISTER
+  // The word filter works on the pins, so that the input register is also the
+  // buffer's write register and the write takes only the next lane cycle.
+  logic        is_sample;
+  logic        is_marker;
+  logic        write_enable;
+  logic        marker_in;
   logic [31:0] data_in;
   logic [3:0]  ctrl_in;
 
-  always_ff @(posedge lane_clk) begin
-    data_in <= lane_data;
-    ctrl_in <= lane_ctrl;
-  end
-
-  // WORD FILTER
-  logic is_sample;
-  logic is_marker;
-
-  assign is_sample = ctrl_in == 4'b0000;
-  assign is_marker = ctrl_in == 4'b1111 && data_in == MARKER_WORD;
-
-  // BUFFER WRITE
-  // write_count is also the word's sequence number, which lets the core
-  // see a word lost or repeated.
-  logic [8:0]  write_count;
-  logic        write_enable;
-  logic [4:0]  write_address;
-  logic [45:0] write_word;
+  assign is_sample = lane_ctrl == 4'b0000;
+  assign is_marker = lane_ctrl == 4'b1111 && lane_data == MARKER_WORD;
 
   always_ff @(posedge lane_clk) begin
     if (reset) begin
       write_enable <= 1'b0;
-      write_count  <= '0;
     end else begin
       write_enable <= is_sample || is_marker;
-      if (is_sample || is_marker) begin
-        write_count <= write_count + 9'd1;
-      end
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    write_address <= write_count[4:0];
-    write_word    <= {write_count, is_marker, ctrl_in, data_in};
+    marker_in <= is_marker;
+    data_in   <= lane_data;
+    ctrl_in   <= lane_ctrl;
+  end
+
+  // BUFFER WRITE
+  // write_count is also the word's sequence number, which lets the core
+  // see a word lost or repeated.
+  logic [8:0] write_count;
+  logic [8:0] write_count_next;
+
+  assign write_count_next = write_count + 9'(write_enable);
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count_next;
+    end
   end
 
   // GRAY POINTER
@@ -83,7 +85,7 @@ module ulrx_lane_ingress (
     if (reset) begin
       write_gray <= '0;
     end else begin
-      write_gray <= write_count[5:0] ^ (write_count[5:0] >> 1);
+      write_gray <= write_count_next[5:0] ^ (write_count_next[5:0] >> 1);
     end
   end
 
@@ -91,8 +93,8 @@ module ulrx_lane_ingress (
   ulrx_sram_elastic u_buffer (
     .write_clk     (lane_clk),
     .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_word),
+    .write_address (write_count[4:0]),
+    .write_data    ({write_count, marker_in, ctrl_in, data_in}),
     .read_clk      (core_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
