@@ -603,8 +603,18 @@ module ulrx_cancel_lane #(
   end
 
   // CHECKS
+  // The checks wait for the first reset, since the flops start at random values. The
+  // flag serves the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(tail_take && state != IDLE)) else $error("tail taken by a busy lane");
       assert (!(store_enable && store_write && stage_valid[0])) else $error("tail store read and write in one cycle");
       assert (credits <= CREDIT_BITS'(HEAD_QUEUE_BEATS)) else $error("head credits above the queue size");

@@ -213,8 +213,18 @@ module ulrx_head_hold #(
   end
 
   // CHECKS
+  // The checks wait for the first reset, since the flops start at random values. The
+  // flag serves the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(write_start && stream_active && bank_valid == 2'b11)) else $error("head start with both banks held");
       assert (!(read_valid && !bank_valid[oldest] && stream_active)) else $error("head read with no head held");
     end

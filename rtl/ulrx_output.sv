@@ -81,6 +81,20 @@ module ulrx_output #(
   logic [63:0]            new_data;
   logic [11:0]            new_tag;
 
+  // The checks wait for the first reset, since the flops start at random values. The
+  // flag serves the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // BODY QUEUES
   // Body samples come in pairs, the even position first; a pair is one queue entry.
   logic [NSTREAM-1:0] body_request;
@@ -158,7 +172,7 @@ module ulrx_output #(
                                 entry_tag[read_pointer][1], entry_tag[read_pointer][0], 2'b00, 4'(s)};
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && reset_seen) begin
         assert (!(sample_in && !rotated_head[ENGINE] && !body_in)) else $error("body queue overflow");
       end
     end
@@ -256,7 +270,7 @@ module ulrx_output #(
     assign first_request[l] = head_request[l] && head_front_tag[l][6];
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && reset_seen) begin
         assert (!(push && !pop && fill == (HEAD_BITS+1)'(HEAD_QUEUE_BEATS))) else $error("head queue overflow");
       end
     end

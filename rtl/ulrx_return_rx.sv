@@ -265,8 +265,18 @@ module ulrx_return_rx #(
   end
 
   // CHECKS
+  // The checks wait for the first reset, since the flops start at random values. The
+  // flag serves the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(header_now && port_accept)) else $error("beat accepted in the cycle after a header");
     end
   end

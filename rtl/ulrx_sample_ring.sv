@@ -163,9 +163,19 @@ module ulrx_sample_ring #(
     read_down <= lane_down;
   end
 
+  // The checks wait for the first reset, since the flops start at random values. The
+  // flag serves the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   // The macro cannot write and read in one cycle, and a read is granted only without a write.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert ((read_grant & (read_grant - 1'b1)) == '0);
       assert (!(macro_enable && macro_write && (|read_grant)));
     end

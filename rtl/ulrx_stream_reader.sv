@@ -366,8 +366,18 @@ module ulrx_stream_reader #(
     end
   end
 
+  // The checks wait for the first reset, since the flops start at random values. The
+  // flag serves the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (head_credit <= 2'd2);
       assert (body_credit <= CREDIT_BITS'(BODY_CREDITS));
     end
