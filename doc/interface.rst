@@ -342,7 +342,7 @@ Register port
 -------------
 
 A four-phase handshake. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises
-``reg_req``, and holds all of them until ``reg_ack`` rises. The block synchronizes ``reg_req``, samples
+``reg_req``, and holds all of them until ``reg_ack`` rises. The block synchronizes ``reg_req`` in two stages, samples
 address, data and the write bit two cycles after it first sees the synchronized request, and raises
 ``reg_ack`` with ``reg_rdata`` valid one cycle later. A write also returns the register's value from before
 the write. The host lowers ``reg_req``, and the
@@ -383,7 +383,8 @@ Unlisted addresses read zero and ignore writes. Every register resets to zero un
    * - 010
      - ``LANE_STATUS``
      - RO
-     - 3:0 running, 7:4 joining, 8 released since the core reset
+     - 3:0 running, 7:4 joining, 8 released since the core reset; at most one cycle behind the lanes'
+       states
    * - 014
      - ``ERROR``
      - RW1C

@@ -67,11 +67,25 @@ What the bench checks
   only bites in a four-state simulator).
 - At the end of a run: ``ERROR`` against the expected bits, ``INTEG`` of every stream against the model,
   ``LANE_STATUS``.
-- Deskew: the bound is not visible at the ports, so the bench reads ``LANE_STATUS`` with the request
-  raised one core cycle before the bound ends (2 lane cycles plus 7 core cycles after the last lane's marker
-  appears at its pins). With a two-stage request synchronizer the access samples the status no earlier than
-  two cycles after the bound, which leaves one cycle for the status register. Every run checks the first
-  release after the core reset so.
+- Deskew: the bound ends 2 lane cycles of the slowest lane plus 7 core cycles after the last lane's marker
+  word appears at its pins, that is after the lane clock edge that sends it plus the PHY clock-to-out that
+  the bench applies. The release is not visible at the ports, so the bench reads ``LANE_STATUS`` at a fixed
+  distance from the bound. It raises ``reg_req`` just after the core edge that lies four cycles before the
+  last core edge within the bound. Two synchronizer edges, the two cycles to the sample and the access cycle
+  put ``reg_ack`` on the second core edge past the bound, and the read returns the status as it stood after
+  the first edge past the bound. The bench checks that ``reg_ack`` rose on exactly that edge, so a request
+  path of another length fails the check instead of loosening it.
+- Deskew allowance: ``LANE_STATUS`` may lag the release by one cycle, so every release within the bound
+  passes. A release on the second core edge past the bound or later fails, which means that every release
+  more than one core cycle late fails. A release on the first edge past the bound, up to one core cycle
+  late, passes when the status does not lag (as in this RTL). That one core cycle is the whole allowance.
+  Every run checks the first release after the core reset, and skew also checks the rejoin of its lane
+  12 words late.
+- Power-up: outputs are judged only once the first core reset has acted, since before that they are the
+  registers' start values. The core reset needs two synchronizer edges and a register edge, so beats,
+  turnarounds and held valids count only from the end of the first reset, and the reset levels of
+  ``out_valid``, ``ret_ready`` and ``reg_ack`` are checked from the seventh cycle of a reset. Every clock
+  starts from a defined state, so the core clock's phase does not depend on the start values.
 - Realign: the tag bit is checked exactly in every run without lane events. In the second part of
   corereset the streams are enabled before the first release after the reset, so sample 0 of each stream
   is the first sample at or after a vector that took in joining lanes, and only the first head beat carries
@@ -186,12 +200,40 @@ Each run is selected with ``+test=NAME``. Findings are those of the ULRX design 
 Results
 -------
 
-All twelve runs were run on the RTL in Verilator 5.046 (``--binary --timing``). With the simulator's
-default seed they all pass, in 9.8 s of run time together after a 25 s build. With ``+verilator+seed+1``,
-the seed that the sign-off command uses, backpressure fails (see below), and so do five of the seven
-other seeds that we tried. The runs now drive ``scan_clk`` at 10 ns, so the sign-off command's bench check
-also needs the period of ``scan_clk`` in ``design.json`` (10.0 ns, now null). Until it is given there the
-check fails with "period_ns is null; the runs applied 10.0 ns".
+All twelve runs were run on the RTL in Verilator 5.046 (``--binary --timing``, ``--x-initial unique``,
+``--x-assign unique``), from random start values (``+verilator+rand+reset+2``) and from all ones
+(``+verilator+rand+reset+1``) with seeds 1 to 12 each, and with the simulator's default seed and start
+values. All 300 runs pass. The twelve runs take 9.5 s of run time together, one after the other, after a
+30 s build.
+
+.. list-table:: Runs passed, each of the twelve runs with each seed
+   :header-rows: 1
+
+   * - start values
+     - seeds
+     - runs
+     - passed
+     - passed before the power-up fixes
+   * - random
+     - 1 to 12
+     - 144
+     - 144
+     - 86
+   * - all ones
+     - 1 to 12
+     - 144
+     - 144
+     - 1
+   * - the simulator's default
+     - default
+     - 12
+     - 12
+     - 12
+
+The power-up fixes are the two described under What the bench checks (outputs judged before the first
+reset had acted, and a clock enable without a start value). Without them the bench failed at core cycle 2 or 3.
+From random start values seeds 1, 2, 5, 6 and 12 failed, seeds 1 and 2 in every run but backpressure.
+From all ones every run failed but backpressure with seed 9.
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +244,11 @@ check fails with "period_ns is null; the runs applied 10.0 ns".
      - turnarounds measured (max cycles)
    * - workload
      - 71 us
-     - 1.1 s
+     - 1.0 s
      - 21 (16)
    * - turnaround
      - 44 us
-     - 0.7 s
+     - 0.4 s
      - 56 (16)
    * - link
      - 54 us
@@ -214,31 +256,31 @@ check fails with "period_ns is null; the runs applied 10.0 ns".
      - 25 (16)
    * - worstorder
      - 52 us
-     - 0.9 s
+     - 0.6 s
      - 35 (16)
    * - headhold
      - 43 us
-     - 0.8 s
+     - 0.6 s
      - 56 (16)
    * - clockstop
      - 71 us
-     - 1.1 s
+     - 0.7 s
      - 35 (16)
    * - lanereset
      - 88 us
-     - 1.3 s
+     - 1.1 s
      - 24 (16)
    * - ppm
      - 38 us
-     - 0.4 s
+     - 0.5 s
      - 119 (16)
    * - corereset
      - 65 us
-     - 0.7 s
+     - 0.6 s
      - 35 (16)
    * - backpressure
      - 61 us
-     - 0.8 s
+     - 0.9 s
      - none (``out_ready`` random)
    * - antennaloss
      - 64 us
@@ -246,8 +288,8 @@ check fails with "period_ns is null; the runs applied 10.0 ns".
      - 33 (16)
    * - skew
      - 63 us
-     - 0.6 s
-     - 19 (16)
+     - 0.8 s
+     - 20 (16)
 
 The workload gives ``FIGURE out_msps 983.23`` against the 983 required. The input limits it: lanes at
 8,136 ps with a marker every 8,192 samples and a radio at 8,137 ps give 983.16 Msps, and the fit's
@@ -256,14 +298,52 @@ the new ``FREQ`` and ``INTEG``, and every later body beat matches exactly. In an
 zero-vector samples of stream 0 take 1,800 cycles. In backpressure stream 1 restarts 22 cycles after
 its stop.
 
-Open failure. In backpressure the restarted stream 1 sets its ring-overrun bit (``ERROR`` reads
-00028000 against 00008000 at 62,709.921 ns, core cycle 66,571, with ``+verilator+seed+1``). A trace of
-the reader shows the cause. A body sample that the reader has sent on, and that still waits in its output
-register for the derotator's slot when the enable bit is cleared, is dropped without returning its body
-credit. The stream then runs on 3 of its 4 credits after the restart, falls behind under random
-``out_ready`` and overruns its ring. A fresh stream under the same ``out_ready`` keeps up. Each such stop
-loses one more credit. The run stays listed in ``tb/pending``. With seed 8, stream 3, which is never
-stopped, also sets its overrun bit. We have not traced that case.
+Deskew
+~~~~~~
+
+The check reads the status after the first core edge past the bound, as set out above. To see what it
+allows, we measured the release in a copy of the bench that also watched the deskew's running bits inside
+the block (the bench itself does not reach inside). The release comes 18.05 to 18.86 ns after the last
+marker word at the pins, against a bound of 22.86 ns (22.87 ns in ppm, whose lanes are slower), so 4.2 to
+5.1 core cycles early. The earlier form of the check raised the request one core cycle before the bound,
+so its access was acknowledged 4.4 to 5.4 core cycles after the bound, and a release about four cycles late
+would have passed.
+
+.. list-table:: Deskew, default seed
+   :header-rows: 1
+
+   * - run, release
+     - release after the marker at the pins
+     - bound
+     - status read after
+   * - workload and eight more runs, first
+     - 18.09 ns
+     - 22.86 ns
+     - 23.74 ns
+   * - ppm, first
+     - 18.69 ns
+     - 22.87 ns
+     - 23.40 ns
+   * - lanereset, first
+     - 18.49 ns
+     - 22.86 ns
+     - 23.20 ns
+   * - skew, first
+     - 18.86 ns
+     - 22.86 ns
+     - 23.57 ns
+   * - skew, rejoin of the lane 12 words late
+     - 18.05 ns
+     - 22.86 ns
+     - 23.70 ns
+
+In the same copy we moved the bound earlier so that the measured release fell a given time after it.
+In workload, ppm, lanereset and skew (first release) the runs pass with the release 0.05 core cycles early,
+and 0.5 and 0.95 cycles late, and fail with it 1.05, 1.5 and 2 cycles late. The rejoin in skew passes
+0.85 cycles late and fails 1.05 and 2 cycles late. With the release 2 core cycles late, workload fails
+with "first release after core reset: lanes 0000 running at the first core edge past the bound
+169.091 ns (marker at pins 152.886 ns)". With the request raised one cycle early, workload fails with
+"LANE_STATUS acknowledged at 176.625 ns, not on the second core edge after 175.745 ns".
 
 The bench was seen to fail on bad inputs: on a missing case, and on copies of the RTL with the output
 rounding of the canceller changed (five runs fail), with ``ret_ready`` held low 12 cycles after reset
