@@ -8,9 +8,14 @@ run_synthesis = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3)
 # laypnr reads the flow's OpenROAD scripts through tools/layout_stage.tcl, which picks its end checks;
 # --no-guess stops a run at a constraint that matches nothing or at anything else that it would drop
 # or guess.
+# Runs are pinned to LAYOUT_CPUS, since the flow's thread count is fixed and runs repeat exactly at it.
 PNR := laypnr
 LAYOUT_HOOKS := tools/layout_stage.tcl
-run_layout = LAYOUT_STAGE_SCRIPT=$(1) $(PNR) --no-guess -exit tools/layout_stage.tcl
+LAYOUT_CPUS ?= 0-7
+run_layout = LAYOUT_STAGE_SCRIPT=$(1) taskset -c $(LAYOUT_CPUS) $(PNR) --no-guess -exit tools/layout_stage.tcl
+
+# The project's measurements on the routed DEF run their Tcl in a session of the same tool.
+export LAYOUT_SESSION := taskset -c $(LAYOUT_CPUS) $(PNR) -exit
 
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
