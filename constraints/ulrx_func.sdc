@@ -97,9 +97,16 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # With scan_en held low nothing captures scan_in. It is still timed as an east input would be,
-# because a false path would leave the first flop of every chain without a check.
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -max 430 [get_ports scan_in*]
+# because a false path would leave the first flop of every chain without a check. The first four
+# chains are the lanes' own, so those inputs count from their lane clock.
+foreach lane {0 1 2 3} {
+    set lane_outside [at_mean_arrival lane_rclk$lane]
+    set_input_delay {*}$lane_outside -min 0 [get_ports "scan_in\[$lane\]"]
+    set_input_delay {*}$lane_outside -max 430 [get_ports "scan_in\[$lane\]"]
+}
+set core_scan_inputs [lsearch -all -inline -not -regexp [lmap port [get_ports scan_in*] { get_name $port }] {scan_in\[[0-3]\]}]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -max 430 [get_ports $core_scan_inputs]
 
 # scan_out carries no functional data in this mode, so its paths are false. The zero output delay
 # only gives them an end.
