@@ -2,17 +2,20 @@ BUILD := build/flow
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := fakeregfile_32x46 fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeregfile_128x64
 FUNC_SDC := constraints/ulrx_func.sdc
+SHIFT_SDC_FILE := constraints/ulrx_shift.sdc
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl flow/scan.tcl
 
 export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/synth.v
 export FLOW_SDC := $(FUNC_SDC)
+export SHIFT_SDC := $(SHIFT_SDC_FILE)
 
 include tools/tools.mk
 include tools/verif.mk
 include flow/verif.mk
 
-.PHONY: all test function ci synth floorplan place cts eqcheck early check check-fails picture clean FORCE
+.PHONY: all test function ci synth floorplan place cts route eco gds equivalence early check check-fails picture clean FORCE \
+    measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing
 all: place
 
 # TESTS
@@ -32,7 +35,7 @@ function:
 # floorplan check, in this order; the floorplan check must also fail on its bad case.
 ci:
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) check-fails
@@ -75,7 +78,7 @@ $(BUILD)/placed.def: $(BUILD)/place.stamp
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(FLOW_LIBRARY) flow/cts.tcl \
+	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) flow/cts.tcl scripts/clock_trees.tcl \
 	    $(LAYOUT_HOOKS) --setting 'layout=$(value run_layout)'
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
@@ -83,11 +86,101 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 
 $(BUILD)/place.odb: $(BUILD)/placed.def
 
-# EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
-eqcheck: $(BUILD)/eqcheck.pass
+# ROUTING
+route: $(BUILD)/route.odb
 
-$(BUILD)/eqcheck.pass: $(BUILD)/placed.def
-	$(call run_equivalence,$(realpath $(BUILD))/eqcheck,$(realpath $(BUILD))/placed.v,$(DESIGN_FILES),$(BUILD)/synth/stages)
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) flow/route.tcl scripts/clock_trees.tcl \
+	    $(LAYOUT_HOOKS) --setting 'layout=$(value run_layout)'
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call run_layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || (tail -30 $(BUILD)/route.log; false)
+
+# ECO ON THE ROUTED DATABASE
+eco: $(BUILD)/final.def
+
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) flow/eco.tcl \
+	    $(LAYOUT_HOOKS) --setting 'layout=$(value run_layout)'
+
+$(BUILD)/final.def: $(BUILD)/eco.stamp
+	$(call run_layout,flow/eco.tcl) > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; false)
+
+$(BUILD)/final.v: $(BUILD)/final.def
+
+# GDS
+# The kit's cell layouts are merged into the routed DEF; the SRAM macros have no layout and stay
+# black boxes, with their LEF pins.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+	python3 flow/merge_gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) \
+	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
+
+# MEASUREMENTS OF THE ROUTED BLOCK
+# The specification's targets that the sign-off command does not measure, each from the final DEF;
+# clock trees and Gray buses in a fresh session with extracted parasitics at SS.
+MEASURE := $(BUILD)/measure
+
+measure: utilization slvt clock-trees gray-buses
+
+utilization: $(BUILD)/final.def
+	python3 scripts/utilization.py --start $(BUILD)/floorplan.def --routed $<
+
+slvt: $(BUILD)/final.def
+	python3 scripts/slvt_share.py --def $<
+
+clock-trees: $(BUILD)/final.def
+	python3 scripts/clock_trees.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE)
+
+gray-buses: $(BUILD)/final.def
+	python3 scripts/gray_buses.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE)
+
+# Each measurement must fail on its bad case, and on a layout that is missing.
+measure-fails:
+	mkdir -p $(MEASURE)
+	! python3 scripts/utilization.py --start tests/cases/utilization_bad/start.def \
+	    --routed tests/cases/utilization_bad/routed.def > $(MEASURE)/fails.log 2>&1
+	grep -q "FAIL starting utilization" $(MEASURE)/fails.log
+	! python3 scripts/slvt_share.py --def tests/cases/slvt_bad.def > $(MEASURE)/fails.log 2>&1
+	grep -q "FAIL SLVT share" $(MEASURE)/fails.log
+	! python3 scripts/clock_trees.py --table tests/cases/clock_trees_bad.tsv > $(MEASURE)/fails.log 2>&1
+	grep -q "FAIL core_clk macro sinks" $(MEASURE)/fails.log
+	grep -q "FAIL lane_rclk3 skew" $(MEASURE)/fails.log
+	! python3 scripts/gray_buses.py --table tests/cases/gray_buses_bad.tsv > $(MEASURE)/fails.log 2>&1
+	grep -q "bit 3: path delay 640.0 ps" $(MEASURE)/fails.log
+	grep -q "bit-to-bit skew 340.0 ps" $(MEASURE)/fails.log
+	! python3 scripts/clock_trees.py --def tests/cases/missing.def --out $(MEASURE)/missing > $(MEASURE)/fails.log 2>&1
+	grep -q "missing input" $(MEASURE)/fails.log
+	! python3 scripts/gray_buses.py --def tests/cases/missing.def --out $(MEASURE)/missing > $(MEASURE)/fails.log 2>&1
+	grep -q "missing input" $(MEASURE)/fails.log
+
+# SIGN-OFF
+# From a clean checkout to GDS, then the sign-off command, the measurements, the scan shift through
+# the final netlist and the X check. Every part runs, and the target fails if any part failed.
+signoff:
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/ulrx.toml -j 8 || status=1; \
+	$(MAKE) measure || status=1; \
+	$(MAKE) measure-fails || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
+
+# Timing alone between layouts
+signoff-timing: $(BUILD)/final.def
+	signoff run signoff/ulrx.toml --only slack,electrical,clocks -j 8 --out $(BUILD)/so-timing
+
+# EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
+equivalence: $(BUILD)/equivalence.pass
+
+$(BUILD)/equivalence.pass: $(BUILD)/placed.def
+	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(realpath $(BUILD))/placed.v,$(DESIGN_FILES),$(BUILD)/synth/stages)
 	touch $@
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK
@@ -103,10 +196,10 @@ check-fails:
 	grep -q "orientation S is not" $(BUILD)/check_fails.log
 
 # PICTURE
-# A small picture of the placed block for the README; runs/layout.png is written by this target.
+# A small picture of the routed block for the README; runs/layout.png is written by this target.
 # Cells are drawn only at a fine resolution, so the picture is made large and then scaled down.
-picture: $(BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(realpath $(BUILD))/layout.png \
+picture: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(realpath $(BUILD))/layout.png \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -10 $(BUILD)/picture.log; false)
 	convert $(BUILD)/layout.png -resize 640x -colors 32 runs/layout.png
 

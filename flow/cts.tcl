@@ -1,30 +1,155 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../scripts/clock_trees.tcl
 read_stage place
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
+# CORE CLOCK ROOT
+# The root mux moves to the core's centre, above its port, so that the far macros and both
+# multiplier arrays are reached through branches of equal length.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+place_inst -name u_core_clock_mux.u_cell -location [list $centre_x $centre_y] -status PLACED
+detailed_placement
+
 # CLOCK TREES
-# Clock wires are priced on M5, where the trunks run; the platform's figure is far above M5's.
+# The root muxes are kept whole, by the layout tool's own options. Clock wires are priced on M5,
+# where the trunks run.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options clock_tree_synthesis]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE
-# The port delays count from the mean clock arrival, which exists only now, so the constraints are read again.
+# The port delays count from the mean clock arrival, which exists only now, so the constraints are
+# read again; shift mode joins here with its own scenes.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
+set_propagated_clock [all_clocks]
+add_shift_mode
+estimate_parasitics -placement
+
+# The tree's own cells are kept as built, so that repair leaves the insertion delays set below.
+set_dont_touch [get_cells clkbuf_*]
+
+# INSERTION DELAYS
+# Arrivals are taken at SS, midway between early and late, as the specification's window is.
+proc tree_mean {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} continue
+        lappend times [sink_arrival $pin $clock ss]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc delay_cell {name} {
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+}
+
+# The tree builder hangs each macro on a branch of its own, which reaches the 25 fF clock pin about
+# 30 ps before the registers. A buffer in front of the pin brings it level with them: of a few
+# strengths, the one that leaves the pin nearest the registers' mean.
+set macro_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set clock_mean($clock) [tree_mean $clock]
+}
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    foreach pin [clock_pins_of [get_cells [$instance getName]]] {
+        set text [arrival_text $pin ss]
+        regexp {\((\w+) \^\)} $text -> clock
+        set gap [expr {$clock_mean($clock) - [sink_arrival $pin $clock ss]}]
+        if {$gap < $macro_clock_gap} continue
+        set buffer [get_name [insert_buffer -load_pins $pin -buffer_cell [lindex $macro_clock_buffers 0] \
+            -buffer_name macro_clock_delay -net_name macro_clock_delay]]
+        set best {}
+        foreach cell $macro_clock_buffers {
+            replace_cell [get_cells $buffer] $cell
+            estimate_parasitics -placement
+            set after [expr {[sink_arrival $pin $clock ss] - $clock_mean($clock)}]
+            if {$best eq "" || abs($after) < abs([lindex $best 1])} { set best [list $cell $after] }
+        }
+        replace_cell [get_cells $buffer] [lindex $best 0]
+        delay_cell $buffer
+        puts "cts: [get_full_name $pin] [format %.1f $gap] ps ahead of the $clock registers' mean,\
+            [format %+.1f [lindex $best 1]] ps from it with [lindex $best 0]"
+    }
+}
+
+# The core root gets buffers behind its mux until its registers' mean arrival reaches the middle
+# of the specification's window.
+set location [[$block findInst u_core_clock_mux.u_cell] getLocation]
+set root_place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+for {set count 0} {[set core_mean [tree_mean core_clk]] < $core_insertion_target - $root_delay_tolerance} {incr count} {
+    if {$count == 12} { error "cts: core_clk stays at [format %.1f $core_mean] ps" }
+    set buffer [insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]] \
+        -buffer_cell $root_delay_buffer -location $root_place -buffer_name core_clk_root_delay -net_name core_clk_root_delay]
+    delay_cell [get_name $buffer]
+}
+puts "cts: core_clk mean arrival [format %.1f $core_mean] ps after $count root delay buffers"
+
+# SHIFT MODE BALANCE
+# In shift mode scan_clk passes all five roots, and chains and scan ports need the trees level. The
+# lane trees are left short in functional mode; each root's scan_clk input gets its own buffers
+# instead, the first at the port, until every tree's mean arrival in shift reaches the latest.
+set scan_port [[$block findBTerm scan_clk] getBBox]
+set port_place [list [expr {([$scan_port xMin] + [$scan_port xMax]) / 2.0 / $dbu}] [expr {[$scan_port yMax] / double($dbu) + 2.0}]]
+set roots {core_clk u_core_clock_mux.u_cell}
+foreach lane {0 1 2 3} {
+    lappend roots lane_rclk$lane g_lane\[$lane\].u_clock_mux.u_cell
+}
+foreach {clock mux} $roots {
+    set tree_pins($clock) {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} { lappend tree_pins($clock) $pin }
+    }
+}
+
+proc shift_mean {clock} {
+    set times [lmap pin $::tree_pins($clock) { sink_arrival $pin scan_clk ss_shift }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set latest [tcl::mathfunc::max {*}[lmap {clock mux} $roots { shift_mean $clock }]]
+foreach {clock mux} $roots {
+    set location [[$block findInst $mux] getLocation]
+    set place $port_place
+    set step 0
+    set mean [shift_mean $clock]
+    for {set count 0} {$latest - $mean > max($root_delay_tolerance, $step / 2)} {incr count} {
+        if {$count == 12} { error "cts: $clock stays at [format %.1f $mean] ps in shift" }
+        set buffer [insert_buffer -load_pins [get_pins $mux/B1] -buffer_cell $clock_delay_buffer -location $place \
+            -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay]
+        delay_cell [get_name $buffer]
+        set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+        set step [expr {[shift_mean $clock] - $mean}]
+        set mean [expr {$mean + $step}]
+    }
+    puts "cts: $clock mean arrival in shift [format %.1f $mean] ps after $count scan delay buffers"
+}
+detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+# Setup at SS, hold at SS and FF in both modes, with a margin for routing and extraction.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+puts "cts: core_clk mean arrival [format %.1f [tree_mean core_clk]] ps after repair"
 save_stage cts
 
 # REPORTS
-report_clock_skew
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+estimate_parasitics -placement
+write_clock_tree_rows ss $results/cts_clock_sinks.tsv
+foreach scene {ss ff ss_shift ff_shift} {
+    report_checks -scenes $scene -path_delay min_max -format end -group_path_count 1 -digits 1
+}
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1 > $results/cts_paths.rpt
+report_checks -path_delay min -scenes {ss ff ss_shift ff_shift} -group_path_count 5 -digits 1 > $results/cts_hold.rpt

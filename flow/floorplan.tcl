@@ -47,8 +47,7 @@ source $platform/openRoad/make_tracks.tcl
 # The swap replaces instances, so the constraints are read after it.
 source [file dirname [info script]]/scan.tcl
 scan_replace_flops
-read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+read_constraints
 
 # MACROS
 # Macros are found by master and ordered by the first index in their instance name (lane, ring or stream).

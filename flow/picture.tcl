@@ -8,5 +8,6 @@ foreach master {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32 fakeram_256x128
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply straps hidden, so that macros and cells show
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# Supply straps and signal wires hidden, so that macros, cells and the clock trees show
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} $::env(PICTURE_PNG)

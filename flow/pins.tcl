@@ -52,10 +52,17 @@ set high [expr {2 * $die_width / 3}]
 set_io_pin_constraint -region top:$low-$high -pin_names [port_names {reg_*}]
 
 # SOUTH, CLOCKS, RESET AND SCAN
-# Between the rings and the head-hold columns, where no macro stands on the south edge.
+# The core clock enters straight below the core's centre, where its root mux stands, so that the
+# way to the root is one short vertical wire; scan_clk enters beside it. The other ports share the
+# stretch between the rings and the head-hold columns, where no macro stands on the south edge.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre_x 0] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer $pin_layer_vertical -location [list [expr {$centre_x - 1.0}] 0] -force_to_die_boundary
+
 set low [lindex [macro_span fakeram_256x64 x] 1]
 set high [lindex [macro_span fakeram7_256x32 x] 0]
 set_io_pin_constraint -region bottom:$low-$high \
-    -pin_names [port_names {core_clk core_rst_n scan_clk scan_mode scan_en scan_in* scan_out*}]
+    -pin_names [port_names {core_rst_n scan_mode scan_en scan_in* scan_out*}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$closed

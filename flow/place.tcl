@@ -8,6 +8,15 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 global_placement -density $place_density -random_seed $place_seed
 scan_stitch_chains
 
+# PORT BUFFERS
+# Every port meets a buffer before any logic. The inputs that a mode holds by case analysis are
+# passed over by buffer_ports, so they get theirs one by one.
+buffer_ports
+foreach port {scan_clk scan_en scan_mode} {
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # TIMING-DRIVEN GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 

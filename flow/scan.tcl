@@ -69,7 +69,15 @@ proc scan_order {flops} {
     set half [expr {[llength $sorted] / 2}]
     set up [lsort -real -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
     set down [lsort -real -decreasing -index 2 [lrange $sorted $half end]]
-    lmap entry [concat $up $down] { lindex $entry 0 }
+    set order [lmap entry [concat $up $down] { lindex $entry 0 }]
+
+    # No chain ends on a register that another domain synchronizes, since the scan output port
+    # would become a second load on the crossing. The nearest other register moves to the end.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [regexp {u_ingress\.(write_gray|ready)|u_deskew\.reset_request} [[lindex $order $last] getName]]} {
+        incr last -1
+    }
+    concat [lreplace $order $last $last] [list [lindex $order $last]]
 }
 
 proc scan_connect_chain {index flops} {

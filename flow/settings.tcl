@@ -2,6 +2,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
+set thread_count 8
 
 # FLOORPLAN
 set core_utilization 0.53
@@ -32,3 +33,18 @@ set scan_lane_chains 4
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+
+# CLOCK TREES
+# LVT buffers put the core tree in the middle of its insertion window: RVT gave 340 to 355 ps and
+# SLVT 244 to 259 ps on the same placement.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set root_delay_buffer BUFx6f_ASAP7_75t_L
+set core_insertion_target 290
+set root_delay_tolerance 12
+set macro_clock_gap 15
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 15

@@ -1,17 +1,34 @@
 source [file dirname [info script]]/settings.tcl
 set results $::env(FLOW_RESULTS)
-set_thread_count 8
+set_thread_count $thread_count
 
 # LIBRARIES
-foreach vt {R L SL} {
-    foreach group {INVBUF AO OA SIMPLE} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz] 0]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-}
+# Setup is timed at SS and hold at SS and FF, so every stage carries both corners. The macros have
+# one typical view, which serves both; a library name can be read only once, so the FF corner reads
+# a run-time copy of each under a name of its own.
 set macro_masters {fakeregfile_32x46 fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeregfile_128x64}
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+file mkdir $results/libraries
+define_corners ss ff
+foreach corner {ss ff} kit_corner {SS FF} {
+    foreach vt {R L SL} {
+        foreach {group date} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_$date.lib.gz
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
+    }
+    set macro_libraries($corner) {}
+    foreach master $macro_masters {
+        set stream [open $platform/lib/NLDM/$master.lib]
+        set text [read $stream]
+        close $stream
+        regsub {^library\(\s*\w+\s*\)} $text "library(${master}_$corner)" text
+        set copy $results/libraries/${master}_$corner.lib
+        set stream [open $copy w]
+        puts -nonewline $stream $text
+        close $stream
+        read_liberty -corner $corner $copy
+        lappend macro_libraries($corner) ${master}_$corner
+    }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -29,8 +46,49 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* ICG* 
 proc read_stage {name} {
     global results
     read_db $results/$name.odb
+    read_constraints
+}
+
+# The functional constraints are the main mode and hold both corners. Wire values are the
+# platform's, with the extraction rules in force so that estimates foretell extraction.
+proc read_constraints {} {
+    global platform
+    set_mode func
     read_sdc $::env(FLOW_SDC)
-    source $::platform/setRC.tcl
+    source $platform/setRC.tcl
+    set_extraction_rules_file $platform/rcx_patterns.rules
+}
+
+# Shift mode gets scenes of its own at both corners once the trees stand, so that repair sees the
+# scan paths' hold. Its constraints are read after the scenes, because port budgets follow the mean
+# clock arrival of the mode's own scenes.
+proc add_shift_mode {} {
+    global macro_libraries
+    set_mode shift
+    foreach corner {ss ff} kit_corner {SS FF} {
+        set libraries [lmap library [get_libs *_${kit_corner}_nldm_*] { get_name $library }]
+        define_scene ${corner}_shift -mode shift -liberty [concat $libraries $macro_libraries($corner)]
+    }
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+# Scan enable and scan mode are constant in both modes, so repair passes over the slew of their
+# buffer trees, which sign-off still judges. This runs a script with their case analysis lifted.
+proc with_scan_nets_free {script} {
+    set ports [get_ports {scan_en scan_mode}]
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis $ports
+    }
+    set_mode func
+    uplevel 1 $script
+    foreach mode {func shift} value {0 1} {
+        set_mode $mode
+        set_case_analysis $value $ports
+    }
+    set_mode func
 }
 
 proc save_stage {name} {
