@@ -6,7 +6,10 @@ Layout runs of the block, newest last. Slack is for ``core_clk`` in the ``func``
 clock tree the clocks are ideal, and every figure up to global routing rests on estimated wires. The
 SRAM models are typical-only, so every figure that passes through a macro is an estimate.
 
-``layout.png`` is written by ``make picture`` from the latest placed design.
+``layout.png`` is written by ``make picture`` from the latest routed design. From the clock tree on,
+setup is the worst over SS in both modes and hold the worst over SS and FF in both modes; routed
+figures rest on extracted wires. The commit column names the commit that the run was made on and
+whether the work tree held changes beyond it.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +22,7 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      - overflow
      - DRC
      - cell area (um2)
+     - commit
    * - first placement, RTL before design.json (77,417 cells)
      - placed
      - +17.7
@@ -27,6 +31,7 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      - 0.0996
      - not routed
      - 21,777 (54%)
+     - not recorded
    * - ``make place``, design.json RTL (77,694 cells)
      - placed
      - -13.2
@@ -35,6 +40,7 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      - 0.0994
      - not routed
      - 21,880 (54%)
+     - not recorded
    * - pin channels blocked during global placement (`pin_channels.rst`_)
      - placed
      - -85.6
@@ -43,6 +49,7 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      - 0.0994
      - not routed
      - 21,797 (54%)
+     - not recorded
    * - pin channels as partial blockages
      - failed at legalization
      -
@@ -51,6 +58,7 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      -
      -
      -
+     - not recorded
    * - pin channels left open, held by the floorplan check (`first_placement.rst`_)
      - placed
      - +26.5
@@ -59,6 +67,7 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      - 0.0994
      - not routed
      - 21,797 (54%)
+     - not recorded
    * - ``make ci`` on a later RTL (76,746 cells)
      - placed
      - -9.7
@@ -67,6 +76,7 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      - 0.0986
      - not routed
      - 21,770 (54%)
+     - not recorded
    * - clock tree and repair on the 77,139-cell placement, SS only (`first_placement.rst`_)
      - clock tree
      - +17.9
@@ -75,6 +85,57 @@ SRAM models are typical-only, so every figure that passes through a macro is an 
      - not routed
      - not routed
      - not measured
+     - not recorded
+   * - clock tree: LVT buffers, root mux at the core's centre, macro and root delays, scan_clk
+       balanced in shift (`clock_trees.rst`_)
+     - clock tree
+     - +31.3
+     - 0
+     - +14.7
+     - not routed
+     - not routed
+     - 21,920 (55%)
+     - b9aa96f, changed
+   * - global and detailed route, M2 to M7, ECO and fill, before port buffers (`first_route.rst`_)
+     - final
+     - +26.5
+     - 0
+     - +13.6
+     - 0
+     - 0 (router)
+     - 22,103 (56%)
+     - b9aa96f, changed
+   * - port buffers; first whole sign-off: crossings and record fail (`signoff_runs.rst`_)
+     - final
+     - +24.2 (sign-off +30.5)
+     - 0
+     - +14.1 (sign-off +13.1)
+     - 0
+     - 0 (router and deck)
+     - 21,989 (55%)
+     - 9c5f776, changed
+   * - no chain ends on a crossing's source; second whole sign-off, stopped at a slew fail
+       (`signoff_runs.rst`_)
+     - final
+     - +32.9
+     - 0
+     - +13.6
+     - 0
+     - 0 (router)
+     - 22,027 (55%)
+     - 9c5f776, changed
+   * - scan enable's tree repaired for slew; third whole sign-off (`signoff_runs.rst`_)
+     - final
+     - +34.1
+     - 0
+     - +13.4
+     - 0
+     - 0 (router)
+     - 22,027 (55%)
+     - 9c5f776, changed
 
 .. _pin_channels.rst: pin_channels.rst
+.. _clock_trees.rst: clock_trees.rst
+.. _first_route.rst: first_route.rst
+.. _signoff_runs.rst: signoff_runs.rst
 .. _first_placement.rst: first_placement.rst

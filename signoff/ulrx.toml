@@ -45,6 +45,15 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # CROSSINGS
+# The scan outputs come first, so that a lane chain's last flop (a Gray pointer or ready register too)
+# is taken by this entry on its path to the port.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["g_lane*"]
+to = ["scan_out*"]
+reason = "each lane chain ends at its scan_out port, which carries no data in functional mode, where scan_en is held at 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -70,13 +79,6 @@ reason = "four-phase register request"
 scheme = "qualified"
 from = ["reg_addr*", "reg_wdata*", "reg_write"]
 reason = "stable while reg_req is high and sampled two cycles after the synchronized request"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["g_lane*"]
-to = ["scan_out*"]
-reason = "each lane chain ends at its scan_out port, which carries no data in functional mode, where scan_en is held at 0"
 
 # STRUCTURE
 [[allow]]
