@@ -7,6 +7,8 @@
 # too: the end checks time a mode of two corners without naming one, which the flow's own reports do.
 # DRT-9890 only says that the technology LEF's metal density rules are held by no routing step, and
 # ANT-9700 that ASAP7's LEF has no antenna rules for the router's own antenna check.
+# LPN-0006 is let pass for the hand-off views: a timing model that leaves out the -through and -to
+# exceptions is tighter than the block, which errs on the safe side at the top.
 set stage [file rootname [file tail $::env(LAYOUT_STAGE_SCRIPT)]]
 set allowed {STA-1122 STA-1556 DRT-9890 ANT-9700}
 
@@ -20,6 +22,7 @@ switch $stage {
     place { check_run -allow $allowed {placement power_grid clocked timed} }
     cts { check_run -allow $allowed {placement power_grid clocked timed setup hold} }
     route - eco { check_run -allow $allowed {placement power_grid clocked timed routed route_violations} }
+    views { check_run -allow [concat $allowed {LPN-0006}] {} }
     default { check_run -allow $allowed {} }
 }
 source $::env(LAYOUT_STAGE_SCRIPT)
