@@ -14,7 +14,7 @@ include tools/tools.mk
 include tools/verif.mk
 include flow/verif.mk
 
-.PHONY: all test function ci synth floorplan place cts route eco gds equivalence early check check-fails picture clean FORCE \
+.PHONY: all test function ci synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing
 all: place
 
@@ -121,6 +121,18 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
 	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
 
+# HAND-OFF VIEWS
+# Liberty and SPEF at SS, TT and FF, each corner in a session of its own, the abstract LEF, the netlist,
+# the GDS and the functional constraints, in build/flow/views.
+views: $(BUILD)/views/ulrx.lef
+
+$(BUILD)/views/ulrx.lef: $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl $(FUNC_SDC)
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/views/ulrx.gds
+
 # MEASUREMENTS OF THE ROUTED BLOCK
 # The specification's targets that the sign-off command does not measure, each from the final DEF;
 # clock trees and Gray buses in a fresh session with extracted parasitics at SS.
@@ -170,6 +182,7 @@ signoff:
 	$(MAKE) measure-fails || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # Timing alone between layouts
