@@ -41,4 +41,5 @@ the macros take 9,116 um2. At 53% starting utilization and 1.6:1 the layout scri
 
 The core is the cells' and macros' 21,017 um2 over 0.53, rounded out to the placement grid
 (0.432 um by 2.16 um), and the die adds a margin of 2.16 um all round. Figures from
-``make BUILD=build/lead/flow floorplan`` on commit b81d8c5.
+``make BUILD=build/lead/flow floorplan`` on commit b81d8c5; the third whole sign-off run
+(``signoff_runs.rst``) reads the same core and die areas from the final layout.
