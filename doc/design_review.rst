@@ -91,7 +91,7 @@ test or run that covers it. Bench runs are named as in the ULRX verification pla
      - Every SRAM input needs about 63 ps of hold at FF, so about 1,200 inputs may each need a delay cell.
      - minor
      - Room for about 2,500 hold cells in the pin channels.
-     - routed hold at FF in the sign-off run (``runs/signoff_runs.rst``)
+     - routed hold at FF in the whole sign-off runs (run record Whole sign-off runs)
    * - DR14
      - Four rings or two tails stacked are 168 um tall in a core about 147 um tall, and cell area was
        under-counted.
@@ -107,7 +107,7 @@ test or run that covers it. Bench runs are named as in the ULRX verification pla
      - The insertion limit read as a mean lets port registers sit anywhere from 220 to 360 ps.
      - minor
      - Every macro clock pin, multiplier-array register and port register lies between 260 and 320 ps.
-     - clock tree measurement on the routed layout (``runs/clock_trees.rst``)
+     - clock tree measurement on the routed layout (run record Clock trees at the specification's insertion window)
    * - R1
      - A tail header taken while its lane corrects another stream's head copies the new stream's taps into
        the lane, and the rest of that head is corrected with the wrong taps.
