@@ -354,7 +354,10 @@ due rule changed.
 Mutants
 ~~~~~~~
 
-The sign-off command's mutant check left nine survivors. We rebuilt the bench on copies of the RTL with
+The sign-off command's first passing mutant check left eight survivors (29 of 30 caught and 17 of 20 in
+control logic now). Four remain in the last whole sign-off run: the tail macro's ``ce_in``, the deskew's
+``idle_count`` reset value, the reader's ``!have_needed`` and ring 0's ``realign_index`` load, each
+explained below as not visible at the ports. We rebuilt the bench on copies of the RTL with
 each one made by hand (in the module, so in every instance of it) and ran all twelve runs (default seed).
 
 .. list-table::
