@@ -50,10 +50,9 @@ proc delay_cell {name} {
     estimate_parasitics -placement
 }
 
-# The tree builder hangs each macro on a branch of its own, which reaches the 25 fF clock pin about
-# 30 ps before the registers. A buffer in front of the pin brings it level with them: of a few
-# strengths, the one that leaves the pin nearest the registers' mean.
-set macro_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree builder hangs each macro on a branch of its own, which reaches the 25 fF clock pin 20 to
+# 50 ps before the registers. A buffer in front of the pin brings it level with them: of the
+# candidates, weakest first, the one that leaves the pin nearest the registers' mean.
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set clock_mean($clock) [tree_mean $clock]
 }
@@ -80,17 +79,32 @@ foreach instance [$block getInsts] {
     }
 }
 
-# The core root gets buffers behind its mux until its registers' mean arrival reaches the middle
-# of the specification's window.
+# The core root gets buffers behind its mux until its registers' mean arrival reaches the middle of
+# the specification's window, less the shift that extracted wires add to the placement estimate.
+# The last buffer's strength is the one that lands nearest.
+set root_target [expr {$core_insertion_target - $core_insertion_routing_shift}]
 set location [[$block findInst u_core_clock_mux.u_cell] getLocation]
 set root_place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-for {set count 0} {[set core_mean [tree_mean core_clk]] < $core_insertion_target - $root_delay_tolerance} {incr count} {
+set core_mean [tree_mean core_clk]
+for {set count 0} {$core_mean < $root_target - $root_delay_tolerance} {incr count} {
     if {$count == 12} { error "cts: core_clk stays at [format %.1f $core_mean] ps" }
-    set buffer [insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]] \
-        -buffer_cell $root_delay_buffer -location $root_place -buffer_name core_clk_root_delay -net_name core_clk_root_delay]
-    delay_cell [get_name $buffer]
+    set buffer [get_name [insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]] \
+        -buffer_cell [lindex $root_delay_buffers 0] -location $root_place \
+        -buffer_name core_clk_root_delay -net_name core_clk_root_delay]]
+    set best {}
+    foreach cell $root_delay_buffers {
+        replace_cell [get_cells $buffer] $cell
+        estimate_parasitics -placement
+        set mean [tree_mean core_clk]
+        if {$best eq "" || abs($mean - $root_target) < abs([lindex $best 1] - $root_target)} { set best [list $cell $mean] }
+    }
+    replace_cell [get_cells $buffer] [lindex $best 0]
+    delay_cell $buffer
+    set core_mean [tree_mean core_clk]
+    puts "cts: root delay buffer [lindex $best 0], core_clk mean arrival [format %.1f $core_mean] ps"
 }
-puts "cts: core_clk mean arrival [format %.1f $core_mean] ps after $count root delay buffers"
+puts "cts: core_clk mean arrival [format %.1f $core_mean] ps after $count root delay buffers, aiming at\
+    [format %.1f $root_target] ps"
 
 # SHIFT MODE BALANCE
 # In shift mode scan_clk passes all five roots, and chains and scan ports need the trees level. The
@@ -120,7 +134,7 @@ foreach {clock mux} $roots {
     set place $port_place
     set step 0
     set mean [shift_mean $clock]
-    for {set count 0} {$latest - $mean > max($root_delay_tolerance, $step / 2)} {incr count} {
+    for {set count 0} {$latest - $mean > max($shift_balance_tolerance, $step / 2)} {incr count} {
         if {$count == 12} { error "cts: $clock stays at [format %.1f $mean] ps in shift" }
         set buffer [insert_buffer -load_pins [get_pins $mux/B1] -buffer_cell $clock_delay_buffer -location $place \
             -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay]

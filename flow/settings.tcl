@@ -40,10 +40,21 @@ set place_seed 1
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-set root_delay_buffer BUFx6f_ASAP7_75t_L
 set core_insertion_target 290
-set root_delay_tolerance 12
-set macro_clock_gap 15
+set macro_clock_gap 8
+
+# Delay buffers at the macro clock pins and behind the core root, weakest first. The routed
+# registers arrive about 4 ps after the placement estimate (280.0 ps estimated, 283.9 ps on
+# extracted wires in the third whole sign-off run), so the root aims that much early.
+set macro_clock_buffers {
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+}
+set root_delay_buffers $macro_clock_buffers
+set root_delay_tolerance 3
+set core_insertion_routing_shift 4
+set shift_balance_tolerance 12
 
 # TIMING REPAIR
 set setup_margin 10
