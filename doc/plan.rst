@@ -5,7 +5,7 @@ ULRX is the uplink front end of an air-to-ground base-station baseband. It takes
 the SerDes PHY, aligns them, keeps each antenna in a sample ring, and turns the rings into NSTREAM user
 streams. Each stream is read at its own timing offset, derotated by its own NCO and frequency loop, and has
 the head of every symbol cleaned of inter-symbol interference before it goes to the equalizer. The block is
-flat, in ASAP7, at 1.0625 GHz, with about 50,000 cells and 19 SRAM macros. The baseband carries three, one
+flat, in ASAP7, at 1.0625 GHz, with about 74,600 cells at NSTREAM = 8 and 19 SRAM macros. The baseband carries three, one
 a sector. What the ports and registers show is given in the ULRX interface specification.
 
 NSTREAM is 8. It may range from 6 to 10; the derotator engines (one per four streams), the head-hold macros
@@ -362,12 +362,89 @@ All are on core_clk, from registers, and a valid is a one-cycle strobe unless st
 
 The widths above are a guide; a unit may add a signal where the pair agree.
 
+Size
+----
+
+Synthesis of the frozen RTL at NSTREAM = 8 (commit b9aa96f, ``make synth``, SS corner, LVT and RVT,
+registers kept by name) gives 74,587 cells, 15,782 of them registers, with each macro counted as one
+cell. The first estimate was about 51,300.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - cells
+   * - derotator engines
+     - 2
+     - 24,849
+   * - canceller, with its two lanes and the tap registers
+     - 1
+     - 16,121
+   * - stream readers
+     - 8
+     - 13,905
+   * - output arbiter
+     - 1
+     - 7,206
+   * - head holds
+     - 8
+     - 4,660
+   * - sample rings
+     - 4
+     - 2,893
+   * - register block
+     - 1
+     - 2,100
+   * - deskew
+     - 1
+     - 1,411
+   * - lane ingress
+     - 4
+     - 548
+   * - return-link receiver
+     - 1
+     - 452
+   * - ports, clock muxes and reset synchronizer
+     -
+     - 442
+   * - total
+     -
+     - 74,587
+
+Each CORDIC takes about 4,300 cells in its sixteen pipelined steps and each complex multiplier about
+2,700. A stream reader keeps a word of read-ahead and a second word for the sample pair that straddles
+two words, 128 data bits with their credit and index counters.
+
+We keep eight streams. The output must carry eight streams at 122.88 Msps each, 983 Msps, and the
+specification's goal ``bench_out_msps`` is that figure. Six streams would give 737 Msps and would save
+only the two readers, head holds and their queues (about 5,000 cells), since both derotator engines and
+both canceller lanes stay. The size is within the ceiling of 100,000 cells.
+
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle, long side east-west, sized so that the synthesized cells, scan flops
-included, and the macros fill 53% of it. The macros take 9,117 um2. The first synthesis gives the cells'
-area; the layout scripts derive the outline from it.
+The core is a 1.6:1 rectangle, long side east-west, sized so that the synthesized cells and the macros
+fill 53% of it. Every flop but a synchronizer's first stage becomes a scan flop in layout, so the cells
+are counted at their scan twin's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells, at scan twin's area
+     - 11,900 um2
+   * - macros
+     - 9,116 um2
+   * - core at 53%
+     - 39,654 um2
+   * - core, snapped to a grid of 0.432 um by 2.16 um
+     - 251.86 x 157.68 um (39,713 um2)
+   * - die, 2.16 um margin on each side
+     - 256.18 x 162.00 um (41,500 um2)
+
+The layout scripts derive the outline from the synthesized netlist in the same way (``flow/floorplan.tcl``).
 
 - Lane pins on the west edge, lane 0 south to lane 3 north, each beside its ingress, its elastic buffer and
   its clock root.
