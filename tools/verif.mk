@@ -5,4 +5,4 @@
 SIMULATOR := poppy
 SIMULATOR_THREADS := 4
 simulate_rtl = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(3) --timescale 1ns/1ps --threads $(SIMULATOR_THREADS)
-simulate_netlist = $(SIMULATOR) sim --top $(1) -f $(2) --seed 1 --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)
+simulate_netlist = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(or $(3),1) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)
