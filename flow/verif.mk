@@ -5,7 +5,7 @@ CELL_MODELS := $(CLOCK_MUX_MODELS) $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v 
     $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
 
-.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+.PHONY: xcheck xcheck-fails xcheck-netlist scan-shift scan-shift-fails
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
@@ -29,6 +29,19 @@ xcheck-fails:
 	! $(call run_xcheck,$(VERIF_BUILD)/xcheck_bad,$(VERIF_BUILD)/xcheck_bad) > $(VERIF_BUILD)/xcheck_bad/xcheck.log 2>&1
 	cat $(VERIF_BUILD)/xcheck_bad/xcheck.log
 	grep -q "out_valid unknown" $(VERIF_BUILD)/xcheck_bad/xcheck.log
+
+# FOUR-STATE RESET CHECK OF THE NETLIST
+# The routed netlist with the scan shift's cell models, in functional mode, with the RTL's seeds.
+XCHECK_NETLIST ?= $(BUILD)/final.v
+
+define run_xcheck_netlist
+XCHECK_COMMAND='$(call simulate_netlist,xcheck_tb,$(2)/files.f,{seed})' \
+    python3 scripts/xcheck.py --netlist $(1) --bench tests/xcheck_tb.sv --models $(CELL_MODELS) $(MACRO_MODELS) \
+    --rename '$(SCAN_RENAME)' --define STITCHED_SCAN --list $(2)/files.f --seeds $(XCHECK_SEEDS) --timeout 300
+endef
+
+xcheck-netlist:
+	$(call run_xcheck_netlist,$(XCHECK_NETLIST),$(VERIF_BUILD)/xcheck_netlist)
 
 # SCAN SHIFT
 # Every cell simulates as its RVT model, the only threshold voltage that the kit models.

@@ -2,9 +2,15 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import time
+
+
+MODULE = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
+INSTANCE = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\()", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
 def fail(message):
@@ -12,11 +18,43 @@ def fail(message):
     sys.exit(1)
 
 
+def rename_cell(cell, renames):
+    for pattern, replacement in renames:
+        cell = re.sub(pattern, replacement, cell)
+    return cell
+
+
+# NETLIST COPY
+# Every cell is named as its model, and cells without connections, such as taps and fill, are
+# left out. A cell with no model fails here rather than in the simulator's elaboration.
+def copy_netlist(path, models, renames, copy):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
+    defined = set()
+    for model in models:
+        with open(model) as handle:
+            defined.update(MODULE.findall(handle.read()))
+    defined.update(MODULE.findall(text))
+    used = {rename_cell(match.group(2), renames) for match in INSTANCE.finditer(text)} - KEYWORDS
+    missing = sorted(used - defined)
+    if missing:
+        fail(f"no simulation model for {', '.join(missing)}")
+    with open(copy, "w") as handle:
+        handle.write(INSTANCE.sub(lambda match: match.group(1) + rename_cell(match.group(2), renames) + match.group(3), text))
+    return len(used)
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Four-state simulation of the RTL from an unknown start; no control output may be unknown after reset.")
+        description="Four-state simulation of the RTL or a netlist from an unknown start; no control output may be "
+                    "unknown after reset.")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--source-root", default=".", help="folder that holds the design's files")
+    parser.add_argument("--netlist", help="flat netlist to simulate in place of the design's files")
+    parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
+                        help="cell names that simulate as another model, such as other threshold voltages")
+    parser.add_argument("--define", action="append", default=[], help="macro that the bench sees defined")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--list", required=True, help="file list that the simulator command reads")
@@ -28,24 +66,35 @@ def main():
     command = os.environ.get("XCHECK_COMMAND", "")
     if "{seed}" not in command:
         fail("XCHECK_COMMAND, the simulator command with {seed}, is not set")
-    if not os.path.isfile(args.design):
-        fail(f"{args.design} does not exist")
-    with open(args.design) as handle:
-        design = json.load(handle)
-    sources = [os.path.join(args.source_root, path) for path in design["files"]]
+    if args.netlist:
+        sources = [args.netlist]
+    else:
+        if not os.path.isfile(args.design):
+            fail(f"{args.design} does not exist")
+        with open(args.design) as handle:
+            design = json.load(handle)
+        sources = [os.path.join(args.source_root, path) for path in design["files"]]
     files = args.models + sources + [args.bench]
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         fail(f"missing {', '.join(missing)}")
-    os.makedirs(os.path.dirname(os.path.abspath(args.list)), exist_ok=True)
+    folder = os.path.dirname(os.path.abspath(args.list))
+    os.makedirs(folder, exist_ok=True)
+
+    if args.netlist:
+        renames = [tuple(rule.split("=", 1)) for rule in args.rename]
+        copy = os.path.join(folder, "netlist.v")
+        cells = copy_netlist(args.netlist, args.models, renames, copy)
+        print(f"netlist {args.netlist}: {cells} cell types, all modelled")
+        files = args.models + [copy, args.bench]
     with open(args.list, "w") as handle:
-        handle.write("\n".join(files) + "\n")
+        handle.write("".join(f"+define+{name}\n" for name in args.define) + "\n".join(files) + "\n")
 
     # One run a seed
     failed = []
     deadline = time.monotonic() + args.timeout
     for seed in args.seeds:
-        log = os.path.join(os.path.dirname(os.path.abspath(args.list)), f"seed{seed}.log")
+        log = os.path.join(folder, f"seed{seed}.log")
         try:
             with open(log, "w") as handle:
                 result = subprocess.run(command.replace("{seed}", seed), shell=True, stdout=handle,

@@ -198,7 +198,9 @@ module xcheck_tb;
   endtask
 
   // CONTROL OUTPUTS
-  // Sampled just before every rising core edge once the core reset has acted.
+  // Sampled just before every rising core edge once the core reset has acted. In a netlist with
+  // stitched chains each scan_out bit is the last flop of its chain, which in functional mode can be
+  // a data register without reset, so scan_out is only checked in the RTL, where it is tied low.
   task automatic report(input string name, input logic [15:0] value);
     if (failures < REPORT_LIMIT) begin
       $display("XCHECK: %s unknown (%b) at %0.3f ns", name, value, $realtime);
@@ -212,7 +214,9 @@ module xcheck_tb;
       if ($isunknown(ret_ready)) report("ret_ready", 16'(ret_ready));
       if ($isunknown(reg_ack)) report("reg_ack", 16'(reg_ack));
       if (out_valid === 1'b1 && $isunknown(out_tag)) report("out_tag", 16'(out_tag));
+`ifndef STITCHED_SCAN
       if ($isunknown(scan_out)) report("scan_out", scan_out);
+`endif
       if (out_valid === 1'b1 && out_ready === 1'b1) beats++;
     end
   end
@@ -262,6 +266,9 @@ module xcheck_tb;
 
     $display("XCHECK: %0d register accesses, %0d output beats, LANE_STATUS %08h, ERROR %08h",
              accesses, beats, lane_status, reg_rdata);
+`ifdef STITCHED_SCAN
+    $display("XCHECK: scan_out %b at the end, not checked", scan_out);
+`endif
     if (failures == 0) begin
       $display("XCHECK PASS");
     end else begin
