@@ -5,7 +5,7 @@ CELL_MODELS := $(CLOCK_MUX_MODELS) $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v 
     $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
 
-.PHONY: xcheck xcheck-fails xcheck-netlist scan-shift scan-shift-fails
+.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
@@ -42,6 +42,17 @@ endef
 
 xcheck-netlist:
 	$(call run_xcheck_netlist,$(XCHECK_NETLIST),$(VERIF_BUILD)/xcheck_netlist)
+
+# The bad netlist has the reset inputs of the gate in front of the out_valid register left open,
+# which must leave out_valid unknown.
+XCHECK_NETLIST_BAD := $(VERIF_BUILD)/xcheck_netlist_bad
+
+xcheck-netlist-fails:
+	rm -rf $(XCHECK_NETLIST_BAD)
+	python3 tests/cases/xcheck_netlist_bad.py $(XCHECK_NETLIST) $(XCHECK_NETLIST_BAD)/no_reset.v
+	! $(call run_xcheck_netlist,$(XCHECK_NETLIST_BAD)/no_reset.v,$(XCHECK_NETLIST_BAD)) > $(XCHECK_NETLIST_BAD)/xcheck.log 2>&1
+	cat $(XCHECK_NETLIST_BAD)/xcheck.log
+	grep -q "out_valid unknown" $(XCHECK_NETLIST_BAD)/xcheck.log
 
 # SCAN SHIFT
 # Every cell simulates as its RVT model, the only threshold voltage that the kit models.
