@@ -1,0 +1,314 @@
+ULRX integration notes
+======================
+
+ULRX is one flat ASAP7 block of 256.18 x 162.00 um that runs at 1.0625 GHz and holds 19 SRAM macros. It
+sits between the SerDes PHY on its west edge and the equalizer on its east edge. The baseband top carries
+three instances, one for each sector. What the ports and registers do is given in the ULRX interface
+specification.
+
+The layout passed sign-off in the third whole sign-off run (`Whole sign-off runs`_). Since that run the
+core clock tree has been re-centred, so every figure below from that run or from its layout is on the
+layout before the re-centring. The release run will replace each one. That is the whole sign-off run
+whose layout the hand-off views are written from. Figures that pass through an SRAM rest on the macros'
+typical-only views and are estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views``. Each corner's timing model is written in a
+session that has only that corner's libraries loaded. With several corners loaded, the fast model would
+take the slow clock-to-output, which hides hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``ulrx.gds``
+     - standard cells and routing. The SRAM macros are black boxes with their LEF pins, because the kit's
+       macros have no layout.
+   * - abstract
+     - ``ulrx.lef``
+     - outline, pins, supply straps and routing blockages
+   * - netlist
+     - ``ulrx.v``
+     - the final netlist, with scan chains, port buffers and clock trees
+   * - timing model
+     - ``ulrx_SS.lib``, ``ulrx_TT.lib``, ``ulrx_FF.lib``
+     - port arcs of the functional mode, one library per corner (``ulrx_SS`` and so on)
+   * - parasitics
+     - ``ulrx_SS.spef``, ``ulrx_TT.spef``, ``ulrx_FF.spef``
+     - extracted at each corner with the kit's one set of extraction rules
+   * - constraints
+     - ``ulrx_func_SS.sdc``, ``ulrx_shift_SS.sdc`` and so on
+     - the block's constraints for each mode and corner, without the ports' driving cell
+
+The hand-off SDC stands alone and reads no other file. A port delay that counts from our mean clock
+arrival is written as a number from the clock port, so it carries that corner's insertion delay and the
+SDC differs by corner. A top that uses the abstract reads ``ulrx.lef`` for placement and routing and the
+one Liberty file of the corner being timed. A top that times flat reads the netlist, the SPEF of its
+corner and the SDC of each mode at that corner.
+
+``make views-check`` reads the views back as the top reads them. It builds a scratch top that holds one
+instance from the LEF and each corner's Liberty, with a register on each side of the east ports, and
+compares every port arc of the timing model with the block's own port timing on the routed database at
+that corner.
+
+======  ===================  ========================================
+corner  port arcs compared   largest difference, model against block
+======  ===================  ========================================
+SS      see runs/views.rst   see runs/views.rst
+TT      see runs/views.rst   see runs/views.rst
+FF      see runs/views.rst   see runs/views.rst
+======  ===================  ========================================
+
+The model is an approximation in two ways:
+
+- It drops every ``-through`` and ``-to`` exception. The register port's bounds to ``reg_rdata`` and
+  ``reg_ack`` and the false paths to ``scan_out`` are therefore timed as plain ``core_clk`` arcs. This is
+  tighter than the block. The top applies the hand-off SDC's exceptions to these ports.
+- Its arcs through the SRAMs come from typical-only macro views. The block's SDC derates the macros by 10%
+  in place of 5% to cover that, but the SS and FF figures through a macro are still estimates.
+
+The model covers the functional mode alone. Shift mode is timed at the top from the netlist, the SPEF and
+the shift SDC.
+
+Pins
+----
+
+Pins are placed by ``flow/pins.tcl`` from the floorplan. Pins on the west and east edges are on M4 and
+pins on the north and south edges on M5. The LEF gives each pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - place
+   * - west
+     - ``lane_rclkN``, ``lane_dataN``, ``lane_ctrlN``, ``lane_lockN``, ``lane_rst_nN``
+     - 156
+     - M4
+     - lane 0 in the southern quarter up to lane 3 in the northern, clear of the stretches in front of
+       the four elastic-buffer macros
+   * - east, south half
+     - ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``
+     - 78
+     - M4
+     - beside the output register
+   * - east, north half
+     - ``ret_valid``, ``ret_ready``, ``ret_data``
+     - 66
+     - M4
+     - beside the return-link receiver
+   * - north
+     - ``reg_*``
+     - 79
+     - M5
+     - middle third of the edge, above the register block
+   * - south
+     - ``core_clk``, ``scan_clk``
+     - 2
+     - M5
+     - fixed at the middle of the edge, below the core root mux, ``scan_clk`` 1 um west of ``core_clk``
+   * - south
+     - ``core_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - M5
+     - between the sample-ring macros and the head-hold macros, where no macro stands on the edge
+
+Every port meets a buffer of its own inside the block before any logic.
+
+Placing the three instances
+---------------------------
+
+The three instances are one design, with the same views. Only their connections differ. Each instance has
+its own four lane clocks from its PHY lanes, and separate resets, register port and 16 scan chains.
+``core_clk`` comes from the same baseband PLL for all three. The ``ID`` register reads the same in every
+instance, so software tells the sectors apart by the top's address map.
+
+Each instance should face its PHY lanes with its west edge and its equalizer with its east edge. The
+register port is on the north edge and the clocks, reset and scan ports on the south. The die has a
+2.16 um margin between its edge and the core rows, and no halo of its own is defined. Every edge carries
+pins, so the top keeps a routing channel on each edge that it routes to. We have not placed the block in
+a top, so no spacing, abutment or mirrored placement has been checked.
+
+Supply
+------
+
+The grid has rails on M1 and M2 and straps on M5 to M9 (``flow/pdn.tcl``). The block's supply pins are
+its M9 straps. They run vertically, 1.6 um wide, in VDD and VSS pairs with 1.0 um between them, a pair
+every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The LEF gives each strap's place. The top's grid must
+land on every pair. The kit's only layer above M9 is the pad layer, so the top either drops vias onto the
+straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
+
+The sign-off command's static IR analysis puts ideal supplies at the M9 pins, with the macros at the
+specification's figures (46 mW in all). It gave 2.30% (16.1 mV) in the third whole sign-off run. The 3%
+limit for each rail is shared between the levels, because their drops add. If the block keeps its 2.30%,
+the top's grid may drop at most 0.70% (about 4.9 mV) to the M9 pins of each instance. The release run's
+figure will replace the 2.30%.
+
+Clocks
+------
+
+``core_clk`` is the master clock and is shared with the neighbours. The port budgets below count from its
+mean arrival at our registers. The top's tree must therefore bring the edge to each neighbour register
+that faces a ULRX port at the time it reaches our pin plus our mean insertion delay. Insertion delays are
+taken midway between early and late arrival. The SS figures come from ``make measure`` on the routed,
+extracted layout of the third whole sign-off run (`First routed layout`_).
+
+======  ==============  =========  ==========================  ========================
+corner  all sinks (ps)  mean (ps)  port registers (ps)         run
+======  ==============  =========  ==========================  ========================
+SS      264.7 to 299.9  283.9      279.1 to 291.6, mean 287.0  third whole sign-off run
+TT                                                             measured in the release run, see runs/
+FF                                                             measured in the release run, see runs/
+======  ==============  =========  ==========================  ========================
+
+The re-centred tree aims at a mean of 290 ps at SS on extracted wires.
+
+The lane clocks meet only their PHY. Their input window counts from the clock at our pin, so the lane trees
+need no balancing at the top. At SS their functional means are 142.2 to 151.4 ps on the same layout
+(`Clock trees at the specification's insertion window`_), and the worst lane skew is 14.5 ps (`First
+routed layout`_). In shift mode ``scan_clk`` passes all five root muxes. Its mean arrival at SS is 352.8 ps
+at the core registers and 343.4 to 374.6 ps at the lane registers (same record). These are estimates from
+the clock tree stage and were not measured on the routed layout. Lane and scan clock figures at TT and FF
+are measured in the release run, see runs/.
+
+Port budgets
+------------
+
+These are the budgets of the ``func`` and ``shift`` SDC. Every input is assumed to be driven by a BUFx4
+(RVT) and every pin to carry 5 fF. Wire at the top beyond that counts against the budget.
+
+=========================================================  ==========================  =============  ======================
+ports                                                      against                     outside        inside
+=========================================================  ==========================  =============  ======================
+``out_ready``, ``ret_valid``, ``ret_data``                 ``core_clk``, our mean      0 to 430 ps    483 ps
+``out_valid``, ``out_data``, ``out_tag``, ``ret_ready``    ``core_clk``, our mean      0 to 470 ps    443 ps
+``lane_dataN``, ``lane_ctrlN``                             ``lane_rclkN``, our pin     0.4 to 3.3 ns  4,676 ps
+``lane_lockN``, ``lane_rst_nN``, ``core_rst_n``            asynchronous                               941 ps
+``reg_req``, ``reg_ack``                                   asynchronous                               941 ps
+``reg_addr``, ``reg_wdata``, ``reg_write``, ``reg_rdata``  asynchronous                               1,882 ps
+``scan_in`` in ``func``                                    lane clock or ``core_clk``  0 to 430 ps    483 ps on ``core_clk``
+every port in ``shift``                                    ``scan_clk``, our mean      0 to 3.0 ns    6,972 ps
+=========================================================  ==========================  =============  ======================
+
+For the outputs the outside delay is spent in the neighbour. For a clocked port the inside figure is the
+clock period less the outside delay and the clock's setup uncertainty (28 ps, or 160 ps on the lane
+clocks), before the library setup time and the 5% derate. For an asynchronous port it is the SDC's bound
+on the path inside the block, and there is no hold check.
+
+For the east ports the budgets assume a neighbour register on ``core_clk`` whose clock arrives with our
+mean, as under Clocks. The zero minimum delays mean that our hold figures assume no delay on the
+neighbour's side. Any skew between the two trees at the top must then be covered by the 8 ps hold
+uncertainty or by the top's own hold check. The lane window is at our pins, so the top's wires between PHY
+and block are inside it.
+
+Register port
+-------------
+
+The port is a four-phase handshake (ULRX interface specification, section Register port):
+
+1. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``.
+2. The block synchronizes ``reg_req`` in two stages, samples the address, data and write bit two cycles
+   after it first sees the synchronized request, and one cycle later raises ``reg_ack`` with ``reg_rdata``.
+3. Once ``reg_ack`` has risen, the host may change the address and data, and lowers ``reg_req``.
+4. The block lowers ``reg_ack`` once it sees the synchronized request low.
+
+``reg_ack`` rises on the sixth ``core_clk`` edge, counting from the edge that first captures ``reg_req``.
+
+The address, data and write bit have a bound of two core periods (1,882 ps) from the pins to their
+register, and no hold check. They are stable while ``reg_req`` is high and are sampled two cycles after the
+synchronized request, so they need only arrive within two periods. The host must present them at our pins
+no later than ``reg_req`` and hold them until ``reg_ack`` rises. ``reg_rdata`` and ``reg_ack`` are written
+on the same edge, with bounds of 1,882 ps and 941 ps to the pins and no lower bound. Read data can settle
+up to 1,882 ps after that edge while ``reg_ack`` may already be at the pin, so the host must not take
+``reg_rdata`` until 1,882 ps after ``reg_ack`` rises at the pin.
+
+Resets
+------
+
+Each domain has one reset synchronizer on its own clock, and a reset acts only while that clock runs
+(ULRX interface specification, section Resets). A reset must stay low for at least three edges of its
+clock, which are the two synchronizer stages and the register behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - reset
+     - effect
+   * - core
+     - ``core_rst_n`` low, acting two ``core_clk`` edges after the pin
+     - every core register and register bit reset, every lane down and every stream disabled.
+       ``out_valid`` and ``ret_ready`` are low, and ``ret_ready`` stays low for 16 cycles after the reset.
+       ``reg_ack`` never rises during the reset.
+   * - lane N
+     - ``lane_rst_nN`` low or ``lane_lockN`` low, through the lane's synchronizer on ``lane_rclkN``
+     - lane N alone goes down and its words are dropped. Streams on antenna N get zero samples, flagged
+       down, until the lane rejoins at a marker.
+
+At power-up, ``core_clk`` runs while ``core_rst_n`` is low. Each lane joins once its clock runs with
+``lane_lockN`` and ``lane_rst_nN`` high and its write side has reported ready. Lanes within the 12-word skew
+are released together. The host then writes the configuration and the stream enables in ``CONTROL``. The
+equalizer sends each stream's taps before its first tail and restarts with a header after a core reset.
+A lane clock that stops while its lock is high is caught by the watchdog, not by a reset.
+
+Power
+-----
+
+At the activity of the testbench's workload run the block draws 149.12 mW in the third whole sign-off
+run. Three instances would draw about 447 mW at that activity. The release run's figure will replace it.
+
+Scan test
+---------
+
+The block has 16 chains. Chains 0 to 3 are the lane chains, one for each lane clock's registers, on
+``scan_in[0]`` to ``scan_in[3]``. Chains 4 to 15 hold the core registers, cut by x into twelve strips of
+equal count. Every chain starts and ends on the south edge. No chain ends on a register that another
+domain synchronizes. Synchronizer first stages are not scan flops.
+
+=======  ===================================  ========================================
+chains   clock in functional mode             flops per chain
+=======  ===================================  ========================================
+0 to 3   ``lane_rclk0`` to ``lane_rclk3``     measured in the release run, see runs/
+4 to 15  ``core_clk``                         measured in the release run, see runs/
+=======  ===================================  ========================================
+
+The first placement (`First placement at full size`_, RTL before the freeze) had 107 flops in each lane
+chain and 1,271 or 1,272 in each core chain. Those figures are not those of the frozen RTL.
+
+Each root clock mux is an AO22 with an inverter on its select, not a glitch-free mux. ``scan_mode`` must
+therefore change only while every clock is stopped low. With both inputs of the AO22 low, its output stays
+low through the change. The procedure is:
+
+1. Stop ``core_clk``, the four lane clocks and ``scan_clk`` low at the block's pins.
+2. Raise ``scan_mode`` and ``scan_en`` together.
+3. Shift on ``scan_clk`` at up to 100 MHz, with the port budgets of the ``shift`` mode.
+4. Stop ``scan_clk`` low, lower ``scan_mode`` and ``scan_en``, and start the functional clocks.
+5. Reset the core and every lane as at power-up, since the registers hold scan data.
+
+Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) is neither timed nor
+simulated. The scan shift simulation through all 16 chains of the final netlist passed on the layout of the
+third whole sign-off run.
+
+Figures still to come
+---------------------
+
+The release run will fill in these figures or replace them:
+
+- the read-back of the views at SS, TT and FF (``make views-check``)
+- ``core_clk`` insertion delay at TT and FF, and the SS figures on the re-centred tree
+- the lane clocks' and ``scan_clk``'s latencies at TT and FF, and ``scan_clk``'s on routed wires
+- the chain lengths of the frozen RTL
+- static IR drop and power on the released layout
+
+.. _Whole sign-off runs: ../runs/signoff_runs.rst
+.. _First routed layout: ../runs/first_route.rst
+.. _Clock trees at the specification's insertion window: ../runs/clock_trees.rst
+.. _First placement at full size: ../runs/first_placement.rst
