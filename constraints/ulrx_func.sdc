@@ -80,14 +80,11 @@ set register_inputs [get_ports {reg_addr* reg_wdata* reg_write}]
 set_max_delay 1882 -ignore_clock_latency -from $register_inputs
 set_false_path -hold -from $register_inputs
 
-# Read data is held from two core cycles before the acknowledge until the request falls, so two core
-# periods bound it as they bound the inputs.
-set_max_delay 1882 -ignore_clock_latency -to [get_ports reg_rdata*]
-set_false_path -hold -to [get_ports reg_rdata*]
-
 # The requester synchronizes the acknowledge, so it has a bound of one core period and no hold check.
-set_max_delay 941 -ignore_clock_latency -to [get_ports reg_ack]
-set_false_path -hold -to [get_ports reg_ack]
+# Read data is written on the edge that raises the acknowledge and holds until the next access, so it
+# takes the same bound and has settled before the requester's synchronizer passes the acknowledge.
+set_max_delay 941 -ignore_clock_latency -to [get_ports {reg_ack reg_rdata*}]
+set_false_path -hold -to [get_ports {reg_ack reg_rdata*}]
 
 # SOUTH, CORE RESET AND SCAN
 # The core reset is asynchronous and enters through the core reset synchronizer. The zero input

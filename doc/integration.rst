@@ -192,8 +192,8 @@ ports                                                      against              
 ``out_valid``, ``out_data``, ``out_tag``, ``ret_ready``    ``core_clk``, our mean      0 to 470 ps    443 ps
 ``lane_dataN``, ``lane_ctrlN``                             ``lane_rclkN``, our pin     0.4 to 3.3 ns  4,676 ps
 ``lane_lockN``, ``lane_rst_nN``, ``core_rst_n``            asynchronous                               941 ps
-``reg_req``, ``reg_ack``                                   asynchronous                               941 ps
-``reg_addr``, ``reg_wdata``, ``reg_write``, ``reg_rdata``  asynchronous                               1,882 ps
+``reg_req``, ``reg_ack``, ``reg_rdata``                    asynchronous                               941 ps
+``reg_addr``, ``reg_wdata``, ``reg_write``                 asynchronous                               1,882 ps
 ``scan_in`` in ``func``                                    lane clock or ``core_clk``  0 to 430 ps    483 ps on ``core_clk``
 every port in ``shift``                                    ``scan_clk``, our mean      0 to 3.0 ns    6,972 ps
 =========================================================  ==========================  =============  ======================
@@ -226,9 +226,9 @@ The address, data and write bit have a bound of two core periods (1,882 ps) from
 register, and no hold check. They are stable while ``reg_req`` is high and are sampled two cycles after the
 synchronized request, so they need only arrive within two periods. The host must present them at our pins
 no later than ``reg_req`` and hold them until ``reg_ack`` rises. ``reg_rdata`` and ``reg_ack`` are written
-on the same edge, with bounds of 1,882 ps and 941 ps to the pins and no lower bound. Read data can settle
-up to 1,882 ps after that edge while ``reg_ack`` may already be at the pin, so the host must not take
-``reg_rdata`` until 1,882 ps after ``reg_ack`` rises at the pin.
+on the same edge and both have a bound of one core period (941 ps) to the pins, with no lower bound. Read
+data has therefore settled by the time the host's synchronizer passes ``reg_ack``, and it holds until the
+next access.
 
 Resets
 ------
