@@ -135,10 +135,15 @@ $(BUILD)/views/ulrx.lef: $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl $(
 
 # MEASUREMENTS OF THE ROUTED BLOCK
 # The specification's targets that the sign-off command does not measure, each from the final DEF;
-# clock trees and Gray buses in a fresh session with extracted parasitics at SS.
-MEASURE := $(BUILD)/measure
+# clock trees and Gray buses in a fresh session with extracted parasitics. The clock trees are judged
+# at SS and also measured at TT and FF; both write their reports into MEASURE. Every part runs, and
+# the target fails if any part failed.
+MEASURE ?= $(BUILD)/measure
 
-measure: utilization slvt clock-trees gray-buses
+measure:
+	status=0; \
+	for part in utilization slvt clock-trees gray-buses; do $(MAKE) $$part || status=1; done; \
+	exit $$status
 
 utilization: $(BUILD)/final.def
 	python3 scripts/utilization.py --start $(BUILD)/floorplan.def --routed $<
@@ -147,10 +152,22 @@ slvt: $(BUILD)/final.def
 	python3 scripts/slvt_share.py --def $<
 
 clock-trees: $(BUILD)/final.def
-	python3 scripts/clock_trees.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE)
+	rm -f $(MEASURE)/insertion_delay.rpt
+	python3 scripts/clock_trees.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE) --corners SS TT FF \
+	    --report $(MEASURE)/insertion_delay.rpt
 
 gray-buses: $(BUILD)/final.def
-	python3 scripts/gray_buses.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE)
+	rm -f $(MEASURE)/gray_buses.rpt
+	python3 scripts/gray_buses.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE) --report $(MEASURE)/gray_buses.rpt
+
+# The insertion-delay and Gray-bus reports of the layout in BUILD, measured afresh and copied into
+# runs/, failed or not. Each names its script, its DEF and the commit at its top.
+reports:
+	status=0; \
+	$(MAKE) clock-trees || status=1; \
+	$(MAKE) gray-buses || status=1; \
+	cp $(MEASURE)/insertion_delay.rpt $(MEASURE)/gray_buses.rpt runs/ || status=1; \
+	exit $$status
 
 # Each measurement must fail on its bad case, and on a layout that is missing.
 measure-fails:
@@ -162,6 +179,7 @@ measure-fails:
 	grep -q "FAIL SLVT share" $(MEASURE)/fails.log
 	! python3 scripts/clock_trees.py --table tests/cases/clock_trees_bad.tsv > $(MEASURE)/fails.log 2>&1
 	grep -q "FAIL core_clk macro sinks" $(MEASURE)/fails.log
+	grep -q "FAIL core_clk port sinks margin 11.0 ps" $(MEASURE)/fails.log
 	grep -q "FAIL lane_rclk3 skew" $(MEASURE)/fails.log
 	! python3 scripts/gray_buses.py --table tests/cases/gray_buses_bad.tsv > $(MEASURE)/fails.log 2>&1
 	grep -q "bit 3: path delay 640.0 ps" $(MEASURE)/fails.log

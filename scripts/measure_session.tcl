@@ -1,8 +1,11 @@
-# A fresh layout session on a routed DEF at the SS corner: parasitics extracted from the layout, then the
-# functional constraints read as sign-off reads them. The SPEF is read again after the constraints,
-# since a load set later is timed wrongly until then.
+# A fresh layout session on a routed DEF at one corner (SS unless MEASURE_CORNER names TT or FF):
+# parasitics extracted from the layout, then the functional constraints read as sign-off reads them.
+# The SPEF is read again after the constraints, since a load set later is timed wrongly until then.
+# The macros have a typical view only, which every corner takes.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set measure_out $::env(MEASURE_OUT)
+set corner [expr {[info exists ::env(MEASURE_CORNER)] ? $::env(MEASURE_CORNER) : "SS"}]
+set spef $measure_out/[string tolower $corner].spef
 file mkdir $measure_out
 
 # LIBRARIES
@@ -16,9 +19,9 @@ foreach master $macro_masters {
 }
 foreach vt {R L SL} {
     foreach {group date} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_$date.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
 }
 foreach master $macro_masters {
     read_liberty $platform/lib/NLDM/$master.lib
@@ -28,11 +31,11 @@ foreach master $macro_masters {
 read_def $::env(MEASURE_DEF)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $measure_out/ss.spef
-read_spef $measure_out/ss.spef
+write_spef $spef
+read_spef $spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $measure_out/ss.spef
+read_spef $spef
