@@ -15,7 +15,8 @@ include tools/verif.mk
 include flow/verif.mk
 
 .PHONY: all test function ci synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
-    measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing
+    measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
+    views-check views-check-fails reports handoff
 all: place
 
 # TESTS
@@ -123,15 +124,51 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
 
 # HAND-OFF VIEWS
 # Liberty and SPEF at SS, TT and FF, each corner in a session of its own, the abstract LEF, the netlist,
-# the GDS and the functional constraints, in build/flow/views.
-views: $(BUILD)/views/ulrx.lef
+# the GDS and stand-alone constraints of both modes at each corner, in VIEWS_OUT. VIEWS_WORK keeps the
+# sessions' logs and the block's own port timing, which the views check compares with the model.
+VIEWS_OUT ?= $(BUILD)/views
+VIEWS_WORK ?= $(VIEWS_OUT)-work
+VIEW_CORNERS := SS TT FF
+views: $(VIEWS_OUT)/ulrx.lef
 
-$(BUILD)/views/ulrx.lef: $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl $(FUNC_SDC)
-	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/final.gds $(BUILD)/views/ulrx.gds
+$(VIEWS_OUT)/ulrx.lef: $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl scripts/port_timing.tcl $(FUNC_SDC) $(SHIFT_SDC_FILE)
+	mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
+	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) $(call run_layout,flow/views.tcl) \
+	        > $(VIEWS_WORK)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cp $(BUILD)/final.gds $(VIEWS_OUT)/ulrx.gds
+
+# Every view read back as the top reads it: the model in a scratch top with a register on each side
+# of an east port pair, and the model's port timing against the block's own on the routed database,
+# at each corner. The check must also fail on a model with one arc moved.
+VIEWS_CHECK := $(VIEWS_OUT)-check
+VIEWS_TOLERANCE := 10
+
+views-check: $(VIEWS_OUT)/ulrx.lef
+	python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
+	    --out $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) --report $(VIEWS_CHECK)/views_check.rpt
+
+views-check-fails: $(VIEWS_OUT)/ulrx.lef
+	mkdir -p $(VIEWS_CHECK)-bad
+	python3 tests/cases/views_bad_lib.py $(VIEWS_OUT)/ulrx_SS.lib $(VIEWS_CHECK)-bad/ulrx_SS.lib
+	! python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
+	    --out $(VIEWS_CHECK)-bad --tolerance $(VIEWS_TOLERANCE) --corners SS --model SS=$(VIEWS_CHECK)-bad/ulrx_SS.lib \
+	    > $(VIEWS_CHECK)-bad/views_check.log 2>&1
+	grep -q "FAIL SS out_valid setup" $(VIEWS_CHECK)-bad/views_check.log
+
+# HAND-OFF FROM THE LAYOUT AS IT STANDS
+# Views, their check and the reports from the routed layout in BUILD, into HANDOFF and runs/, without
+# remaking any stage of the layout.
+HANDOFF ?= build/handoff
+
+handoff:
+	status=0; \
+	for part in views views-check views-check-fails; do \
+	    $(MAKE) -o $(BUILD)/final.def -o $(BUILD)/final.gds $$part VIEWS_OUT=$(HANDOFF)/views || status=1; \
+	done; \
+	$(MAKE) -o $(BUILD)/final.def reports MEASURE=$(HANDOFF)/measure || status=1; \
+	exit $$status
 
 # MEASUREMENTS OF THE ROUTED BLOCK
 # The specification's targets that the sign-off command does not measure, each from the final DEF;
@@ -201,6 +238,8 @@ signoff:
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) views-check-fails || status=1; \
 	exit $$status
 
 # Timing alone between layouts

@@ -1,9 +1,12 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../scripts/port_timing.tcl
 set results $::env(FLOW_RESULTS)
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : $thread_count}]
 set corner $::env(VIEW_CORNER)
-set views $results/views
-file mkdir $views
+set mode $::env(VIEW_MODE)
+set views $::env(VIEWS_OUT)
+set work $::env(VIEWS_WORK)
+file mkdir $views $work
 
 # LIBRARIES OF ONE CORNER
 # Each corner's timing view is written in a session of its own. With several corners loaded the fast
@@ -21,31 +24,49 @@ foreach master $macro_masters {
 
 read_db $results/final.odb
 
+# PARASITICS
+# The functional session extracts and writes the corner's SPEF; the shift session reads it back.
+source $platform/setRC.tcl
+set spef $views/ulrx_$corner.spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
+
 # CONSTRAINTS
-# The views take the functional constraints without the ports' driving cell, which would otherwise
-# count the clock port's driver into every arc of the model.
-set stream [open $::env(FLOW_SDC)]
+# The views take the mode's constraints without the ports' driving cell, which would otherwise
+# count the clock port's driver into every arc of the model. They are read once the wires are
+# known, so that the port budgets count from the routed clock arrival, and the SPEF is read again
+# because a load set after it is timed wrongly until then.
+set source_sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(SHIFT_SDC)}]
+set stream [open $source_sdc]
 set lines [split [read $stream] \n]
 close $stream
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
-set view_sdc $views/ulrx.sdc
-set stream [open $view_sdc w]
+set session_sdc $work/ulrx_${mode}_session.sdc
+set stream [open $session_sdc w]
 puts $stream [join $kept \n]
 close $stream
 
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $session_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+read_spef $spef
 
-# PARASITICS AND TIMING MODEL
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/ulrx_$corner.spef
-read_spef $views/ulrx_$corner.spef
-write_timing_model -library_name ulrx_$corner $views/ulrx_$corner.lib
+# HAND-OFF CONSTRAINTS
+# The top has none of the machine's procedures and none of the block's registers to refer to, so
+# each delay that counts from a register's clock pin is written as a number from the clock port.
+write_sdc $work/ulrx_${mode}_${corner}_written.sdc
+write_standalone_sdc $work/ulrx_${mode}_${corner}_written.sdc $views/ulrx_${mode}_${corner}.sdc \
+    "ulrx, mode $mode, corner $corner, from [file normalize $results/final.odb]"
+write_port_slacks $work/ports_${mode}_${corner}.tsv
 
-# ABSTRACT AND NETLIST
-if {$corner eq "TT"} {
-    write_abstract_lef $views/ulrx.lef
-    write_verilog $views/ulrx.v
+# TIMING MODEL, ABSTRACT AND NETLIST
+if {$mode eq "func"} {
+    write_timing_model -library_name ulrx_$corner $views/ulrx_$corner.lib
+    if {$corner eq "TT"} {
+        write_abstract_lef $views/ulrx.lef
+        write_verilog $views/ulrx.v
+    }
 }
