@@ -122,6 +122,18 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
 	    $(foreach vt,R L SL,--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
 
+# ROUTED LAYOUT AS INPUT
+# With KEEP_LAYOUT=1 the routed layout in BUILD is taken as it stands: the views, their check and the
+# measurements then depend on no stage, so that none is remade. Command-line variables reach every
+# recursive make, where make's -o does not.
+ifeq ($(KEEP_LAYOUT),1)
+ROUTED :=
+ROUTED_GDS :=
+else
+ROUTED := $(BUILD)/final.def
+ROUTED_GDS := $(BUILD)/final.gds
+endif
+
 # HAND-OFF VIEWS
 # Liberty and SPEF at SS, TT and FF, each corner in a session of its own, the abstract LEF, the netlist,
 # the GDS and stand-alone constraints of both modes at each corner, in VIEWS_OUT. VIEWS_WORK keeps the
@@ -131,7 +143,7 @@ VIEWS_WORK ?= $(VIEWS_OUT)-work
 VIEW_CORNERS := SS TT FF
 views: $(VIEWS_OUT)/ulrx.lef
 
-$(VIEWS_OUT)/ulrx.lef: $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl scripts/port_timing.tcl $(FUNC_SDC) $(SHIFT_SDC_FILE)
+$(VIEWS_OUT)/ulrx.lef: $(ROUTED) $(ROUTED_GDS) flow/views.tcl scripts/port_timing.tcl $(FUNC_SDC) $(SHIFT_SDC_FILE)
 	mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
 	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
 	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) $(call run_layout,flow/views.tcl) \
@@ -146,6 +158,7 @@ VIEWS_CHECK := $(VIEWS_OUT)-check
 VIEWS_TOLERANCE := 10
 
 views-check: $(VIEWS_OUT)/ulrx.lef
+	rm -f $(VIEWS_CHECK)/views_check.rpt
 	python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
 	    --out $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) --report $(VIEWS_CHECK)/views_check.rpt
 
@@ -164,10 +177,9 @@ HANDOFF ?= build/handoff
 
 handoff:
 	status=0; \
-	for part in views views-check views-check-fails; do \
-	    $(MAKE) -o $(BUILD)/final.def -o $(BUILD)/final.gds $$part VIEWS_OUT=$(HANDOFF)/views || status=1; \
-	done; \
-	$(MAKE) -o $(BUILD)/final.def reports MEASURE=$(HANDOFF)/measure || status=1; \
+	$(MAKE) views KEEP_LAYOUT=1 VIEWS_OUT=$(HANDOFF)/views || status=1; \
+	$(MAKE) views-check-fails KEEP_LAYOUT=1 VIEWS_OUT=$(HANDOFF)/views || status=1; \
+	$(MAKE) reports KEEP_LAYOUT=1 VIEWS_OUT=$(HANDOFF)/views MEASURE=$(HANDOFF)/measure || status=1; \
 	exit $$status
 
 # MEASUREMENTS OF THE ROUTED BLOCK
@@ -182,28 +194,29 @@ measure:
 	for part in utilization slvt clock-trees gray-buses; do $(MAKE) $$part || status=1; done; \
 	exit $$status
 
-utilization: $(BUILD)/final.def
-	python3 scripts/utilization.py --start $(BUILD)/floorplan.def --routed $<
+utilization: $(ROUTED)
+	python3 scripts/utilization.py --start $(BUILD)/floorplan.def --routed $(BUILD)/final.def
 
-slvt: $(BUILD)/final.def
-	python3 scripts/slvt_share.py --def $<
+slvt: $(ROUTED)
+	python3 scripts/slvt_share.py --def $(BUILD)/final.def
 
-clock-trees: $(BUILD)/final.def
+clock-trees: $(ROUTED)
 	rm -f $(MEASURE)/insertion_delay.rpt
-	python3 scripts/clock_trees.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE) --corners SS TT FF \
+	python3 scripts/clock_trees.py --def $(BUILD)/final.def --sdc $(FUNC_SDC) --out $(MEASURE) --corners SS TT FF \
 	    --report $(MEASURE)/insertion_delay.rpt
 
-gray-buses: $(BUILD)/final.def
+gray-buses: $(ROUTED)
 	rm -f $(MEASURE)/gray_buses.rpt
-	python3 scripts/gray_buses.py --def $< --sdc $(FUNC_SDC) --out $(MEASURE) --report $(MEASURE)/gray_buses.rpt
+	python3 scripts/gray_buses.py --def $(BUILD)/final.def --sdc $(FUNC_SDC) --out $(MEASURE) --report $(MEASURE)/gray_buses.rpt
 
-# The insertion-delay and Gray-bus reports of the layout in BUILD, measured afresh and copied into
-# runs/, failed or not. Each names its script, its DEF and the commit at its top.
+# The insertion-delay, Gray-bus and views-check reports of the layout in BUILD, made afresh and copied
+# into runs/, failed or not. Each names its script, its inputs and the commit at its top.
 reports:
 	status=0; \
 	$(MAKE) clock-trees || status=1; \
 	$(MAKE) gray-buses || status=1; \
-	cp $(MEASURE)/insertion_delay.rpt $(MEASURE)/gray_buses.rpt runs/ || status=1; \
+	$(MAKE) views-check || status=1; \
+	cp $(MEASURE)/insertion_delay.rpt $(MEASURE)/gray_buses.rpt $(VIEWS_CHECK)/views_check.rpt runs/ || status=1; \
 	exit $$status
 
 # Each measurement must fail on its bad case, and on a layout that is missing.
