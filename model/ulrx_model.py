@@ -153,7 +153,7 @@ class Beat:
     position: int
 
 
-def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False):
+def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False, realign_positions=()):
     count = len(samples)
     groups = [(0,)] + [(n, n + 1) for n in range(1, count - 2, 2)] + [(count - 1,)]
     beats = []
@@ -165,7 +165,7 @@ def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False
             tag |= TAG_FIRST
         if uncorrected:
             tag |= TAG_UNCORRECTED
-        if realign and index == 0:
+        if realign and index == 0 or any(position in realign_positions for position in group):
             tag |= TAG_REALIGN
         data = samples[group[0]]
         data_down = samples_down[group[0]]
@@ -176,12 +176,14 @@ def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False
     return beats
 
 
-def body_beats(stream, symbol, samples, first_position):
+def body_beats(stream, symbol, samples, first_position, realign_positions=()):
     beats = []
     for index in range(0, len(samples), 2):
         tag = stream | ((symbol & 3) << 10)
         if index == 0:
             tag |= TAG_FIRST
+        if first_position + index in realign_positions or first_position + index + 1 in realign_positions:
+            tag |= TAG_REALIGN
         data = samples[index] | (samples[index + 1] << 32)
         beats.append(Beat(stream, symbol, tag, data, 0, index == len(samples) - 2, first_position + index))
     return beats
@@ -208,7 +210,7 @@ class StreamResult:
 
 
 def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, packets, timeouts=(),
-               realign_first=False, retune=None):
+               realign_first=False, retune=None, realign_at=None, integ_write=None):
     """Per-stream output of one enable.
 
     antenna_sample(index) gives the ring word at a sample index. shapes[m] is the symbol shape taken at
@@ -217,7 +219,11 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
     first symbol start that the phase error can meet. timeouts lists the heads released uncorrected
     because their tail never came. realign_first flags sample 0, for a stream started before the
     first release. retune is (symbol, position, FREQ, INTEG) written before that sample is derotated;
-    the phase that it meets is returned as retune_phase.
+    the phase that it meets is returned as retune_phase. realign_at is the index of the first vector
+    after a lane rejoined, whose first sample at or after it carries the realign flag. integ_write is
+    (symbol, position, INTEG, after_update): the register write reaches the integrator before that
+    sample's phase advance; at sample 0 of a symbol with a due phase error, after_update puts it
+    after the loop's update, which is the outcome of a write and an update in one cycle.
     """
     nco = Nco(frequency, integrator, kp, ki)
     result = StreamResult()
@@ -250,17 +256,28 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
         for packet in arrivals:
             if packet[3] == symbol:
                 held = packet
+        write_here = integ_write is not None and integ_write[0] == symbol and integ_write[1] == 0
+        if write_here and not integ_write[3]:
+            nco.integrator = wrap32(integ_write[2])
         if held is not None and phase_error_due(symbol, held[1]):
             nco.apply_error(held[2])
             if symbol != held[1] % 256:
                 result.late = True
             held = None
+        if write_here and integ_write[3]:
+            nco.integrator = wrap32(integ_write[2])
         samples = []
+        realign_positions = ()
         for position in range(shape.length):
+            if realign_at is not None and index >= realign_at:
+                realign_positions = (position,)
+                realign_at = None
             if retune is not None and (symbol, position) == tuple(retune[:2]):
                 result.retune_phase = nco.phase
                 nco.frequency = wrap32(retune[2])
                 nco.integrator = wrap32(retune[3])
+            if integ_write is not None and position > 0 and (symbol, position) == tuple(integ_write[:2]):
+                nco.integrator = wrap32(integ_write[2])
             samples.append(nco.rotate(antenna_sample(index)))
             index += 1
         head = samples[:shape.head]
@@ -269,12 +286,13 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
             tail, taps = corrections[symbol]
             corrected = [cancel(word, n, tail, taps) for n, word in enumerate(head)]
             corrected_down = [cancel(0, n, tail, taps) for n in range(len(head))]
-            result.heads += head_beats(stream, symbol, corrected, corrected_down, False)
+            result.heads += head_beats(stream, symbol, corrected, corrected_down, False,
+                                       realign_positions=realign_positions)
         else:
             assert symbol == 0 or symbol in timeouts, f'stream {stream} head {symbol} has no tail'
             result.heads += head_beats(stream, symbol, head, [0] * len(head), True,
-                                       realign_first and symbol == 0)
-        result.bodies += body_beats(stream, symbol, body, shape.head)
+                                       realign_first and symbol == 0, realign_positions)
+        result.bodies += body_beats(stream, symbol, body, shape.head, realign_positions)
     result.timeout = any(symbol < symbol_count for symbol in timeouts)
     result.integrator = nco.integrator
     return result

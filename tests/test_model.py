@@ -209,3 +209,35 @@ def test_retune_takes_effect_at_its_sample():
     assert result.retune_phase == 0
     assert model.unpack_sample(result.bodies[1].data & 0xFFFFFFFF) == (16000, 0)
     assert model.unpack_sample(result.bodies[1].data >> 32) == (0, -16000)
+
+
+def test_realign_at_flags_the_first_sample_at_its_index():
+    data = [sample(index, 0) for index in range(256)]
+    shapes = [model.SymbolShape(8, 4, 3)] * 3
+    taps = [model.Tap(0, 0, 1, False).word()] * 8
+    packets = [('taps', taps), ('tail', 0, [0] * 128), ('tail', 1, [0] * 128)]
+    # Indexes start at OFFSET 3, so index 12 is sample 1 of symbol 1, in the head pair (1, 2)
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10, packets, realign_at=12)
+    flagged = [(beat.symbol, beat.position) for beat in result.heads + result.bodies if beat.tag & model.TAG_REALIGN]
+    assert flagged == [(1, 1)]
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10, packets, realign_at=16)
+    flagged = [(beat.symbol, beat.position) for beat in result.heads + result.bodies if beat.tag & model.TAG_REALIGN]
+    assert flagged == [(1, 4)]
+
+
+@pytest.mark.parametrize('position, after_update, final, turned', [
+    (0, False, 0xC0000000, (0, 16000)),    # before the update, which adds to the written value
+    (0, True, 0x80000000, (-16000, 0)),    # in the update's cycle, where the write wins
+    (1, False, 0x80000000, (0, -16000)),   # after it, so sample 0 still advances by the update
+])
+def test_integ_write_against_the_loop_update(position, after_update, final, turned):
+    data = [sample(16000, 0)] * 256
+    shapes = [model.SymbolShape(8, 2, 0)] * 2
+    # An error of 0x4000 with KI = 0 adds a quarter turn to the integrator, and KP = 31 leaves the phase
+    packets = [('phase', 1, 0x4000, 1)]
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 31, 0, packets, timeouts=(1,),
+                              integ_write=(1, position, 0x80000000, after_update))
+    assert result.integrator & model.MASK32 == final
+    head = [beat for beat in result.heads if beat.symbol == 1]
+    assert model.unpack_sample(head[0].data) == (16000, 0)
+    assert model.unpack_sample(head[1].data) == turned
