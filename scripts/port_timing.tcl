@@ -84,3 +84,29 @@ proc read_corner_libraries {corner} {
         read_liberty $platform/lib/NLDM/$master.lib
     }
 }
+
+# Ports with a timed path to or from a macro, one a line: port, then the macros' names.
+proc write_macro_ports {file} {
+    set macros [dict create]
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {[[$instance getMaster] isBlock]} { dict set macros [string map {\\ {}} [$instance getName]] 1 }
+    }
+    set stream [open $file w]
+    foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
+        set object [get_ports $port]
+        if {[get_property $object direction] eq "input"} {
+            set ends [get_fanout -from $object -endpoints_only -flat]
+        } else {
+            set ends [get_fanin -to $object -startpoints_only -flat]
+        }
+        set reached {}
+        foreach pin $ends {
+            set cell [get_cells -of_objects $pin]
+            if {$cell eq ""} continue
+            set name [string map {\\ {}} [get_full_name $cell]]
+            if {[dict exists $macros $name]} { lappend reached $name }
+        }
+        if {[llength $reached]} { puts $stream [join [concat $port [lsort -unique $reached]] \t] }
+    }
+    close $stream
+}

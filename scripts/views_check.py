@@ -116,7 +116,8 @@ def block_session(arguments, corner, out):
               f"read_spef {views}/ulrx_{corner}.spef\n"
               f"read_sdc {views}/ulrx_func_{corner}.sdc\n"
               f"read_spef {views}/ulrx_{corner}.spef\n"
-              f"write_port_slacks {table}")
+              f"write_port_slacks {table}\n"
+              f"write_macro_ports {out.resolve()}/macro_ports_{corner}.tsv")
     run_session(out, script, f"block_{corner}")
     return table
 
@@ -289,6 +290,7 @@ def main():
 
     summary = []
     detail = []
+    sram = []
     scratch = [f"{'corner':<6} {'path':<34} {'check':<5} {'slack':>7}   model's insertion delay (early, late)"]
     for corner in arguments.corners:
         library = models[corner]
@@ -297,6 +299,9 @@ def main():
             if not path.is_file():
                 fail(f"missing input {path}")
         block = read_slacks(block_session(arguments, corner, out))
+        for line in (out / f"macro_ports_{corner}.tsv").read_text().splitlines():
+            port, *macros = line.split("\t")
+            sram.append(f"{corner:<6} {port:<16} {len(macros):>3} macros")
         model = read_slacks(model_session(arguments, corner, library, out))
         original = read_slacks(original_table)
         exceptions, clocks = exception_ports(views / f"ulrx_func_{corner}.sdc")
@@ -321,7 +326,8 @@ def main():
         f"Hand-off views in {views}, read back at {', '.join(arguments.corners)}.",
         f"Model slack against block slack at each port, tolerance {arguments.tolerance:.0f} ps on ports without exceptions.",
         ""] + static_lines + ["", "Scratch top: a register before out_ready and one after out_valid, placed, "
-                              "estimated wires", ""] + scratch + ["", "Worst differences, model minus block", ""] + summary
+                              "estimated wires", ""] + scratch + ["", "Worst differences, model minus block", ""] + summary + [
+        "", "Ports with a timed path to or from an SRAM, whose figures rest on its typical-only view", ""] + (sram or ["none"])
     text += [""] + [f"FAIL {failure}" for failure in failures]
     text.append("views check: FAIL" if failures else "views check: PASS")
     text += ["", "Every port"] + detail
