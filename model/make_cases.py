@@ -30,6 +30,10 @@ P_ERROR_CARE = 22
 P_MIN_TURNAROUND = 23
 P_TIME_LIMIT_US = 24
 P_DOWN_AT_END = 25         # antennas that must still be down at the end
+P_DATA_PERIOD = 26         # samples before the antenna data repeats, 0 for 256
+P_ENABLE_AT = 27           # lane position from which the streams are enabled, 0 for at once
+P_REJOIN_LANE = 28         # lane reset so that it rejoins at P_REJOIN_AT, plus one; 0 for none
+P_REJOIN_AT = 29           # position of the marker at which that lane rejoins
 P_RESTART_STREAM = 128     # stream stopped and restarted in mid-run, plus one; 0 for none
 P_RESTART_AT = 129         # old-run symbol whose first body beat starts the stop
 P_RESTART_CONFIG = 130     # STREAM_CFG written while the stream runs, taken at the restart
@@ -45,6 +49,19 @@ P_RETUNE_COUNT = 139       # candidate positions of the first sample derotated a
 P_EARLY_ENABLE = 140       # segments whose streams are enabled before the first release
 P_ALL_DOWN_AT = 141        # stream 2 symbol whose first body beat takes the other lanes down, 0 for none
 P_RETUNE_TABLE = 160       # per candidate at 160 + 3 c: position, PHASE, body list base
+P_INTEG_STREAMS = 142      # streams whose INTEG is written next to the loop's update at one symbol start
+P_INTEG_AT = 143           # that symbol
+P_VARIANT_BASE = 144       # first beat of the candidates' lists, per stream and candidate
+P_VARIANT_BODY_FIRST = 145 # body beat from which the candidates' lists are stored
+P_VARIANT_HEAD_FIRST = 146
+P_VARIANT_BODY_COUNT = 147
+P_VARIANT_HEAD_COUNT = 148
+P_VARIANT_COUNT = 149
+P_INTEG_REFERENCE = 150    # body beat after whose transfer the write is timed
+P_INTEG_FINAL = 160        # per stream s and candidate c at 160 + 8 s + c: INTEG at the end
+P_INTEG_VALUE = 224        # per stream: the value written
+P_INTEG_DELAY = 232        # per stream: cycles from the reference beat to the request
+P_VARIANT_CLASS = 240      # per candidate: 0 write before the loop's update, 1 in its cycle, 2 after it
 PARAM_WORDS = 256
 RESTART_LIST = 2           # list number of the restarted stream's beats and packets
 P_SEGMENT = 32             # per segment g at 32 + 48 g
@@ -139,6 +156,10 @@ class Run:
     stall: tuple = None        # (symbol, cycles)
     retune: dict = None        # stream, at, frequency, integrator, count
     all_down_at: int = 0
+    data_period: int = 256
+    enable_at: int = 0         # streams enabled once every lane has sent this position
+    rejoin: dict = None        # lane, at: the lane is reset and rejoins at the marker before sample 'at'
+    integ_write: dict = None   # at, values, delays: INTEG of every stream written next to its loop update
 
 
 # RANDOM CONTENT
@@ -235,7 +256,7 @@ class CaseWriter:
     def __init__(self, run):
         self.run = run
         self.rng = random.Random(run.seed)
-        self.lanes = [[random_sample(self.rng) for _ in range(256)] for _ in range(4)]
+        self.lanes = [[random_sample(self.rng) for _ in range(run.data_period)] for _ in range(4)]
         self.tap_sets = {}
         self.tap_words = []
         self.tails = {}
@@ -294,6 +315,14 @@ class CaseWriter:
         params[P_MIN_TURNAROUND] = run.min_turnaround
         params[P_TIME_LIMIT_US] = run.time_limit_us
         params[P_DOWN_AT_END] = run.down_at_end
+        params[P_DATA_PERIOD] = 0 if run.data_period == 256 else run.data_period
+        params[P_ENABLE_AT] = run.enable_at
+        if run.rejoin:
+            params[P_REJOIN_LANE] = run.rejoin['lane'] + 1
+            params[P_REJOIN_AT] = run.rejoin['at']
+        # The first index that a stream reads is OFFSET above the multiple of 256 after its enable
+        start = 256 * (run.enable_at // 256 + 1) if run.enable_at else 0
+        assert run.data_period == 256 or run.enable_at % 256 in range(64, 129)
         slow = max(run.lane_periods)
         early = EARLY_MARKERS // 256
         assert run.radio_period * run.marker_spacing >= slow * (run.marker_spacing + 1)
@@ -333,13 +362,16 @@ class CaseWriter:
                 if not config:
                     continue
                 lane_data = self.lanes[config.antenna]
+                period = run.data_period
                 integrator = config.integrator if segment.write_integ else 0
                 timeouts = (segment.timeouts[stream],) if stream in segment.timeouts else ()
                 stream_packets = self.stream_packets(segment_number, segment, stream)
-                result = model.run_stream(stream, lambda index, data=lane_data: data[index % 256],
+                realign_at = run.rejoin['at'] - start if run.rejoin else None
+                result = model.run_stream(stream, lambda index, data=lane_data: data[(start + index) % period],
                                           symbol_shapes(segment, config), config.frequency, integrator,
                                           run.kp, run.ki, stream_packets, timeouts,
-                                          realign_first=bool(run.early_enable >> segment_number & 1))
+                                          realign_first=bool(run.early_enable >> segment_number & 1),
+                                          realign_at=realign_at)
                 params[base + S_STREAM + 4 * stream + 3] = result.integrator & model.MASK32
                 error |= self.result_errors(result)
                 self.add_beats(segment_number, stream, result)
@@ -347,6 +379,8 @@ class CaseWriter:
                     self.add_retune(segment, config, lane_data, integrator, stream_packets, timeouts, result)
             for packet in segment.packets:
                 packet_lines.append(self.packet_word(segment_number, packet))
+        if run.integ_write:
+            self.add_integ_variants()
         if run.restart:
             error |= self.add_restart(packet_lines)
         if run.stall:
@@ -448,6 +482,59 @@ class CaseWriter:
             params[P_RETUNE_TABLE + 3 * candidate + 1] = variant.retune_phase
             params[P_RETUNE_TABLE + 3 * candidate + 2] = address - first
             params[base + 3] = variant.integrator & model.MASK32
+
+    def add_integ_variants(self):
+        """Beats for every sample boundary at which an INTEG write can reach the integrator.
+
+        The write is timed from a body beat of the symbol before, so it lands a few samples around the
+        loop's update at the start of symbol 'at'. Candidate 3 is the write and the update in one cycle,
+        where the write wins. The bench keeps the candidates whose beats it sees.
+        """
+        run = self.run
+        spec = run.integ_write
+        segment = run.segments[0]
+        symbol = spec['at']
+        length = segment.length
+        assert len(run.segments) == 1 and segment.change_at is None and not segment.timeouts
+        candidates = [(symbol - 1, length - 2, False, 0), (symbol - 1, length - 1, False, 0), (symbol, 0, False, 0),
+                      (symbol, 0, True, 1), (symbol, 1, False, 2), (symbol, 2, False, 2), (symbol, 3, False, 2),
+                      (symbol, 4, False, 2)]
+        body_beats = (length - segment.head) // 2
+        head_beats = segment.head // 2 + 1
+        body_first = (symbol - 1) * body_beats
+        head_first = symbol * head_beats
+        params = self.params
+        params[P_INTEG_STREAMS] = sum(1 << stream for stream, config in enumerate(segment.streams) if config)
+        params[P_INTEG_AT] = symbol
+        params[P_VARIANT_BASE] = len(self.expected)
+        params[P_VARIANT_BODY_FIRST] = body_first
+        params[P_VARIANT_HEAD_FIRST] = head_first
+        params[P_VARIANT_BODY_COUNT] = (segment.symbols - symbol + 1) * body_beats
+        params[P_VARIANT_HEAD_COUNT] = (segment.symbols - symbol) * head_beats
+        params[P_VARIANT_COUNT] = len(candidates)
+        params[P_INTEG_REFERENCE] = body_first + (length - 4 - segment.head) // 2
+        for index, candidate in enumerate(candidates):
+            params[P_VARIANT_CLASS + index] = candidate[3]
+        for stream, config in enumerate(segment.streams):
+            if not config:
+                continue
+            value = spec['values'][stream]
+            params[P_INTEG_VALUE + stream] = value & model.MASK32
+            params[P_INTEG_DELAY + stream] = spec['delays'][stream]
+            seen = []
+            for index, (at_symbol, position, after_update, _) in enumerate(candidates):
+                variant = model.run_stream(stream, lambda sample, data=self.lanes[config.antenna]: data[sample % 256],
+                                           symbol_shapes(segment, config), config.frequency, config.integrator,
+                                           run.kp, run.ki, self.stream_packets(0, segment, stream),
+                                           integ_write=(at_symbol, position, value, after_update))
+                bodies = variant.bodies[body_first:]
+                heads = variant.heads[head_first:]
+                assert all(bodies != other for other in seen), 'two candidates give the same beats'
+                seen.append(bodies)
+                for beat in bodies + heads:
+                    self.expected.append(self.beat_word(beat))
+                    self.expected_down.append(0)
+                params[P_INTEG_FINAL + 8 * stream + index] = variant.integrator & model.MASK32
 
     def packet_word(self, segment_number, packet):
         stream_field = packet.owner if packet.stream_field is None else packet.stream_field
@@ -669,8 +756,44 @@ def run_skew():
     return lane_event_run('skew', 12, 0b1000, max_down_runs=2, symbols=7, skew=(0, 6, 3, 12))
 
 
+def run_lane_error():
+    # A false marker on lane 2, then lane 0 falling 40 words behind, so that the others overflow
+    run = lane_event_run('laneerror', 21, 0b1110, max_down_runs=2, symbols=8, down_at_end=0b1110,
+                         error_expect=0b1110, time_limit_us=200)
+    run.error_care = 0xFFFFFF
+    return run
+
+
+def run_rejoin():
+    # Data that repeats only every 2,048 samples, so that the start index and the rejoin vector are seen
+    run = lane_event_run('rejoin', 22, 0b0010, realign=0, max_down_runs=1, symbols=8, data_period=2048,
+                         enable_at=4 * 256 + 96, rejoin=dict(lane=1, at=4096), time_limit_us=200)
+    run.min_realign = 1
+    run.error_care = 0xFFFFFF
+    return run
+
+
+def run_integ_write():
+    # Every stream on one antenna, 4 samples apart, so that the writes to INTEG follow one another
+    rng = random.Random(23)
+    offsets = tuple(60 + 4 * stream for stream in range(8))
+    segment = Segment(256, 16, 5, streams_spread(rng, antennas=(2,) * 8, offsets=offsets))
+    standard_packets(segment, rng, ('random8', 'sparse'), taps_every=0, phase_every=0)
+    at = 3
+    for stream in range(8):
+        error = rng.choice((-1, 1)) * rng.randint(800, 2000)
+        tail = next(index for index, packet in enumerate(segment.packets)
+                    if packet.owner == stream and packet.kind == KIND_TAIL and packet.symbol == at - 2)
+        segment.packets.insert(tail + 1, Packet(TRIGGER_COMPLETE, stream, at - 2, KIND_PHASE, symbol=at,
+                                                value=error & 0xFFFF))
+    values = [rng.randint(-(1 << 20), 1 << 20) for _ in range(8)]
+    delays = [5, 9] * 4
+    return Run('integwrite', 23, [segment], integ_write=dict(at=at, values=values, delays=delays), time_limit_us=120)
+
+
 RUNS = (run_workload, run_turnaround, run_link, run_worst_order, run_head_hold, run_clock_stop,
-        run_lane_reset, run_ppm, run_core_reset, run_back_pressure, run_antenna_loss, run_skew)
+        run_lane_reset, run_ppm, run_core_reset, run_back_pressure, run_antenna_loss, run_skew, run_lane_error,
+        run_rejoin, run_integ_write)
 
 
 def main():
