@@ -5,7 +5,7 @@ CELL_MODELS := $(CLOCK_MUX_MODELS) $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v 
     $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
 
-.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails
+.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
@@ -81,3 +81,37 @@ scan-shift-fails:
 	! $(call run_scan_shift,$(SCAN_BAD)/no_scan_clock.v,$(SCAN_BAD)/no_scan_clock) > $(SCAN_BAD)/no_scan_clock.log 2>&1
 	cat $(SCAN_BAD)/no_scan_clock.log
 	grep -q "^CHAIN  0 length .* FAIL" $(SCAN_BAD)/no_scan_clock.log
+
+# DESKEW RELEASE AT EVERY MARKER
+# The testbench with the deskew probe bound in, every run of both benches. The probe reaches inside the
+# design, so it stays out of the benches that the sign-off command runs.
+DESKEW_BUILD := $(VERIF_BUILD)/deskew
+DESKEW_RUNS = $(shell python3 -c 'import json, tomllib; \
+    runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+    runs += [arg for bench in tomllib.load(open("signoff/ulrx.toml", "rb")).get("extra_bench", []) for arg in bench["plusargs"]]; \
+    print(" ".join(arg.split("=")[1] for arg in runs))')
+
+$(DESKEW_BUILD)/files.f: FORCE
+	mkdir -p $(DESKEW_BUILD)
+	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(DESIGN_FILES) tb/ulrx_tb.sv tb/ulrx_deskew_probe.sv > $@
+
+# Each run must end in BENCH PASS; the simulator's exit status does not show a bench failure.
+define run_deskew
+$(call simulate_rtl,ulrx_tb,$(DESKEW_BUILD)/files.f,1) +test=$(1) +period_ns=0.941 $(2) > $(DESKEW_BUILD)/$(1)$(3).log 2>&1
+endef
+
+deskew: $(DESKEW_BUILD)/files.f
+	@for run in $(DESKEW_RUNS); do \
+	    $(call run_deskew,$$run) ; \
+	    grep "^BENCH" $(DESKEW_BUILD)/$$run.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" $(DESKEW_BUILD)/$$run.log \
+	        || { grep "BENCH FAIL" $(DESKEW_BUILD)/$$run.log; exit 1; }; \
+	    echo "$$run: $$(grep -h 'FIGURE deskew_release_ns' $(DESKEW_BUILD)/$$run.log)"; \
+	done
+
+# The bound moved 4 ns earlier must fail workload, and streams enabled 256 samples late must fail rejoin,
+# whose data repeat only every 2,048 samples.
+deskew-fails: $(DESKEW_BUILD)/files.f
+	$(call run_deskew,workload,+deskew_tighten_ns=4,_tight)
+	grep "BENCH FAIL workload: deskew release" $(DESKEW_BUILD)/workload_tight.log
+	$(call run_deskew,rejoin,+enable_shift=256,_shift)
+	grep "BENCH FAIL rejoin: stream .* data" $(DESKEW_BUILD)/rejoin_shift.log
