@@ -92,3 +92,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties scan_out low"
+
+# SECOND BENCH
+# The runs beyond the twelve that the design's own bench may have.
+[[extra_bench]]
+top = "ulrx_tb"
+files = ["tb/ulrx_tb.sv"]
+plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite"]
