@@ -1,0 +1,162 @@
+Hand-off views of the third routed layout
+=========================================
+
+The hand-off views were written from the layout of the third whole sign-off run (`signoff_runs.rst`_,
+``final.def`` with MD5 718a0f32), read back as the baseband top will read them, and measured for the
+insertion-delay and Gray-bus reports. The layout predates the re-centring of the core tree, so every
+figure here is provisional and will be replaced from the release layout. The views were written with the
+constraints and scripts of commit 7af0185 (the reports name 5a0bf59, which changed only the bench). These
+constraints differ from the layout's own in the register port's read-data bound. Figures through an SRAM rest on the macros' typical-only views and are estimates.
+
+Commands
+--------
+
+The layout's build folder was being rebuilt at the same time, so its routed database, DEF and GDS were
+first copied to ``build/handoff/layout``. One command then wrote everything, each session on four
+threads (``LAYOUT_THREADS=4``)::
+
+    make handoff BUILD=build/handoff/layout LAYOUT_CPUS=8-11
+
+It runs ``make views``, ``make views-check-fails`` and ``make reports`` with ``KEEP_LAYOUT=1``, so no
+stage of the layout is remade, and writes into ``build/handoff``. ``make reports`` copies
+``insertion_delay.rpt``, ``gray_buses.rpt`` and ``views_check.rpt`` into ``runs/``. On the release
+layout, ``make reports`` alone regenerates all three.
+
+A first attempt used make's ``-o`` option to keep the stages from being remade. It does not reach
+recursive makes, and the reports target began to synthesize again in the layout's build folder before
+it was stopped. The targets now take ``KEEP_LAYOUT=1`` instead, which every recursive make sees.
+
+Views
+-----
+
+Each corner is written in a session of its own with that corner's libraries, the functional mode first
+and the shift mode second. The constraints are read after the extracted wires and without the ports'
+driving cell.
+
+=================================  ==============================================================
+file                               contents
+=================================  ==============================================================
+``ulrx.gds``                       the layout, SRAMs as black boxes
+``ulrx.lef``                       abstract, 256.176 by 162.000 um, the same as the GDS's outline
+``ulrx.v``                         the routed netlist
+``ulrx_SS.lib`` and so on          timing model of the functional mode, one per corner
+``ulrx_SS.spef`` and so on         parasitics, one per corner
+``ulrx_func_SS.sdc`` and so on     stand-alone constraints, one per mode and corner
+=================================  ==============================================================
+
+Hand-off constraints
+--------------------
+
+The block's SDC takes the east and scan port budgets from the register nearest the mean clock arrival
+(a ``-reference_pin``), through a procedure that only the sign-off machine has. The hand-off SDC is the
+session's ``write_sdc`` output with each such delay written as a number from the clock port. The
+register's early arrival is added to an input's minimum delay and its late arrival to the maximum, and
+taken off an output's delays the other way round. The register differs by corner, so the SDC does too.
+The header of each file names the registers and their arrivals. For ``core_clk``:
+
+======  ==================  ==================  ==========================================
+corner  early arrival (ps)  late arrival (ps)   output slack lost against the block's SDC
+======  ==================  ==================  ==========================================
+SS      233.96              273.71              11.5 ps
+TT      177.19              205.84              8.4 ps
+FF      145.69              168.74              6.7 ps
+======  ==================  ==================  ==========================================
+
+Input slack is the same under both SDCs (within 0.001 ps at every port and corner). Outputs lose the
+clock path that the reference register shares with the launching register, which the block's own SDC
+credits, so the hand-off SDC is tighter there by the amounts above. No file holds a ``source`` line, a
+reference pin or a path on the machine, which the check tests.
+
+Read-back
+---------
+
+``make views-check`` (``scripts/views_check.py``) reads the views at each corner in three sessions:
+
+- The block on its routed database, with the corner's SPEF and hand-off SDC, gives each port's worst
+  setup and hold slack.
+- The timing model in a wrapper of the same ports, with the same port constraints and 5% derates, gives
+  the same figures. The model's clock-to-output arcs are written without the derates, and its setup and
+  hold arcs with them, so a top must apply its own 5% to the model's cell delays. Without it, a trial
+  run of this check put every output 22 to 28 ps on the optimistic side at SS, in setup and in hold
+  (``out_valid`` +26.0 ps and +24.8 ps).
+- A scratch top reads ``ulrx.lef`` and the model, with a DFFHQNx1 driving ``out_ready`` and another
+  taking ``out_valid``. The block is placed in a small floorplan, the registers are placed at its east
+  pins and legalized, and wires are estimated from placement. The clock is left ideal, which takes the
+  model's own insertion delay off its arcs, so the top's registers are clocked with the block's, as a
+  top tree balanced to the block would clock them.
+
+The tolerance is 10 ps on every port without an exception. A model error counts directly against the
+top's margins, so it must stay below the 15 ps hold margin that the block is repaired to. The model's
+table interpolation stays under 1 ps, so only a wrong arc, a lost derate or a wrong corner reaches
+10 ps. ``make views-check-fails`` moves the clock-to-output tables of ``out_valid`` 30 ps later
+(``tests/cases/views_bad_lib.py``), and the check fails::
+
+    FAIL SS out_valid setup: model slack 87.2 ps, block 119.3 ps, -32.1 ps beyond 10 ps
+    FAIL SS out_valid hold: model slack 225.2 ps, block 197.1 ps, +28.1 ps beyond 10 ps
+    views check: FAIL
+
+Largest difference, model slack minus block slack, over the ports without exceptions (226 inputs and
+78 outputs; the clock ports, ``scan_en`` and ``scan_mode`` aside):
+
+======  ===============  ==============  ================  ===============
+corner  input setup      input hold      output setup      output hold
+======  ===============  ==============  ================  ===============
+SS      -0.7 ps          +0.0 ps         -0.9 ps           -0.5 ps
+TT      -0.4 ps          -0.0 ps         -0.4 ps           -0.4 ps
+FF      -0.3 ps          +0.0 ps         -0.5 ps           -0.3 ps
+======  ===============  ==============  ================  ===============
+
+Scratch top slack, register to ``out_ready`` and ``out_valid`` to register:
+
+======  ==============  ==============  ==============  ==============  =========================
+corner  to port, setup  to port, hold   from port,      from port,      model's insertion delay
+                                        setup           hold            (early, late)
+======  ==============  ==============  ==============  ==============  =========================
+SS      519.7 ps        173.4 ps        644.0 ps        242.5 ps        231.6, 274.7 ps
+TT      643.8 ps        115.5 ps        732.5 ps        162.2 ps        173.7, 204.4 ps
+FF      705.4 ps        84.7 ps         785.8 ps        114.6 ps        140.0, 168.8 ps
+======  ==============  ==============  ==============  ==============  =========================
+
+Where the views are approximate
+-------------------------------
+
+The model keeps only clock arcs, so it knows nothing of the port exceptions. ``-from`` bounds are lost
+as well as ``-through`` and ``-to``. The hand-off SDC holds every exception, and the top must apply them
+to these ports. Worst slack at SS, block against model:
+
+==================================================  ============  ==================================
+ports                                               block         model
+==================================================  ============  ==================================
+``reg_addr``, ``reg_wdata``, ``reg_write``          1,669 ps      931 ps, one core period in place
+                                                                  of two
+``reg_req``, ``core_rst_n``                         794 ps        996 ps, lacks the 941 ps bound
+``lane_lockN``, ``lane_rst_nN``                     764 ps        7,910 ps, a lane period in place of
+                                                                  the 941 ps bound
+``reg_ack``, ``reg_rdata``                          677 ps        376 ps, and a hold check that the
+                                                                  block does not have
+``scan_out``                                        false path    -552 ps setup
+==================================================  ============  ==================================
+
+The model is tighter than the block at the register port's data and acknowledge and at ``scan_out``, but
+looser at the asynchronous inputs, whose bound is shorter than the clock relation that the model keeps.
+At TT and FF the pattern is the same (``scan_out`` -384 and -292 ps).
+
+The SRAMs have typical-only views at every corner. The check lists every port with a timed path to or
+from a macro: only the clock ports reach one, ``core_clk`` nineteen macros and each lane clock its
+elastic buffer, through their clock pins. No data port's arc rests on an SRAM's timing, so the SRAMs
+enter the model only through the clock trees' insertion delay.
+
+What failed
+-----------
+
+- The insertion-delay report fails its 15 ps margin at SS, as expected on this tree: the earliest macro
+  clock pin is at 264.7 ps, 4.7 ps inside the window (``insertion_delay.rpt``). The registers' mean is
+  284.0 ps, 6.0 ps below the window's centre.
+- The Gray-bus report passes: worst path delay 240.9 ps (lane 1) and worst bit-to-bit skew 17.3 ps
+  (lane 2), against 600 ps and 150 ps.
+- The views check passes at SS, TT and FF, and its bad case fails.
+
+Not checked here: the views' GDS against sign-off's DRC and LVS, shift-mode timing of the model (it
+covers the functional mode alone), and a routed scratch top (its wires are estimated).
+
+.. _signoff_runs.rst: signoff_runs.rst
