@@ -7,8 +7,10 @@
 # too: the end checks time a mode of two corners without naming one, which the flow's own reports do.
 # DRT-9890 only says that the technology LEF's metal density rules are held by no routing step, and
 # ANT-9700 that ASAP7's LEF has no antenna rules for the router's own antenna check.
-# LPN-0006 is let pass for the hand-off views: a timing model that leaves out the -through and -to
-# exceptions is tighter than the block, which errs on the safe side at the top.
+# LPN-0006 is let pass for the hand-off views: the timing model leaves out the path exceptions, and
+# the hand-off SDC carries them for the top to apply. Without them the model is tighter than the block
+# at the register port's outputs and scan_out, and looser at the asynchronous inputs (Hand-off views of
+# the third routed layout, section Where the views are approximate).
 set stage [file rootname [file tail $::env(LAYOUT_STAGE_SCRIPT)]]
 set allowed {STA-1122 STA-1556 DRT-9890 ANT-9700}
 
