@@ -241,7 +241,8 @@ measure-fails:
 
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command, the measurements, the scan shift through
-# the final netlist and the X check. Every part runs, and the target fails if any part failed.
+# the final netlist and the X check on the RTL and on the final netlist. Every part runs, and the
+# target fails if any part failed.
 signoff:
 	$(MAKE) gds
 	status=0; \
@@ -250,6 +251,8 @@ signoff:
 	$(MAKE) measure-fails || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) xcheck-netlist || status=1; \
+	$(MAKE) xcheck-netlist-fails || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) views-check-fails || status=1; \

@@ -398,6 +398,106 @@ each one made by hand (in the module, so in every instance of it) and ran all tw
      - not built. The reset value is zero already, and the count is cleared in every cycle in which
        the lane is not running.
 
+Four-state reset check
+----------------------
+
+Flops have no reset pin, so a register that is meant to be reset and is not starts unknown and can stay
+unknown, which only a four-state simulation shows. ``tests/xcheck_tb.sv`` starts every clock at a
+random time within its first period and leaves the resets unknown for up to 5 ns, then asserts them.
+They are held until every lane has seen at least 8 lane cycles and 40 more core cycles have passed.
+The core reset is released first and each lane up to 2 ns later. The bench then writes ``CONTROL`` to
+enable all eight streams and runs 6,000 core cycles of lane traffic with random ``out_ready``. Each of
+its four register accesses must complete its handshake. From four core cycles after the core reset is
+asserted, the bench samples these outputs before every core edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - must be known
+     - RTL
+     - netlist
+   * - ``out_valid``, ``ret_ready``, ``reg_ack``
+     - every cycle
+     - checked
+     - checked
+   * - ``out_tag``
+     - while ``out_valid`` is high
+     - checked
+     - checked
+   * - ``scan_out``
+     - every cycle
+     - checked
+     - not checked
+
+``make xcheck`` runs the RTL with seeds 1 to 3, with the kit's cell models for the clock muxes and the
+macros' behavioural models in ``tb/models``. In the netlist the reset of every register is a gate in
+front of its D, as synthesis and layout left it, so ``make xcheck-netlist`` runs the same bench and
+seeds on a routed netlist, ``XCHECK_NETLIST``, which is ``build/flow/final.v`` unless given. The
+netlist runs as the scan shift simulation runs it: every cell as the kit's RVT model of the same cell
+(the L and SL cells are renamed), without timing checks or delays, and cells without connections
+(taps and fill) left out. ``scan_en`` and ``scan_mode`` are held at 0. A cell with no model fails
+before the simulation starts, as do a missing netlist, model or bench, a simulator error and a
+time-out (300 s for the three seeds).
+
+``scan_out`` is tied low in the RTL. In the netlist each bit is the last flop of its chain, which in
+functional mode can be a data register without reset, so the bench only prints its value at the end.
+In every seed of the runs below 4 of the 16 bits were still unknown after 6,000 cycles.
+
+``make xcheck-netlist-fails`` must see the check fail. ``tests/cases/xcheck_netlist_bad.py`` writes a
+copy of the netlist in which every input of the gate in front of the ``u_output.out_valid`` register
+that comes from the core reset synchronizer, through buffers and inverters only, is left open. In
+``final.v`` that gate is an OA33x2 with the reset on A1 to A3, so D is unknown whenever the OR of B1
+to B3 is 1. The target passes only if the check fails and reports ``out_valid unknown``.
+``make signoff`` runs ``xcheck``, ``xcheck-netlist`` and ``xcheck-netlist-fails``, and ``make test``
+runs ``xcheck`` and ``xcheck-fails``.
+
+Netlist runs
+~~~~~~~~~~~~
+
+Both targets were run with the project at commit 68583bc on the routed netlist then in
+``build/flow/final.v`` (10.9 MB, 91 cell types), with ``VERIF_BUILD=build/xcheck-net``. Times are for
+the three seeds together, each simulation on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - output beats, seeds 1, 2, 3
+     - time
+   * - ``make xcheck-netlist``
+     - pass on every seed
+     - 1,949, 1,957, 1,942 (as on the RTL)
+     - 12.4 s
+   * - ``make xcheck-netlist`` on ``placed.v``
+     - pass on every seed
+     - 1,949, 1,957, 1,942
+     - not timed
+   * - ``make xcheck-netlist-fails``
+     - the check fails on every seed, 3,233, 3,249 and 3,220 faults
+     - 0, 0, 0
+     - 13.7 s
+
+On the bad netlist ``out_valid`` is unknown in the first one to four checked cycles of the reset and
+again from 2.75 to 2.78 us on (by seed), and no beat completes. Seed 1 reports::
+
+    XCHECK: out_valid unknown (000000000000000x) at 5.463 ns
+    XCHECK: out_valid unknown (000000000000000x) at 2764.581 ns
+    XCHECK: 4 register accesses, 0 output beats, LANE_STATUS 0000010f, ERROR 00xxX000
+    XCHECK FAIL: 3233 faults
+
+The check does not cover:
+
+- ``scan_out`` in the netlist (see above).
+- Timing. The simulation has no delays, so glitches, setup and hold, and metastability in the
+  synchronizers are not modelled.
+- Resets after the first. This bench has no core or lane reset in mid-traffic (``ulrx_tb`` has).
+- Data outputs (``out_data``, ``reg_rdata``), and other traffic than all eight streams enabled.
+- Unknowns inside the macros. Their behavioural models skip a write whose enable or address is
+  unknown, where a real macro could corrupt a word.
+- Scan shift, which the scan shift simulation covers.
+
 Not covered
 -----------
 
