@@ -42,6 +42,7 @@ ci:
 	$(MAKE) check-fails
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-fails
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/placed.v
 
 # SYNTHESIS
 synth: $(BUILD)/synth/synth.v
@@ -243,20 +244,20 @@ measure-fails:
 # From a clean checkout to GDS, then the sign-off command, the measurements, the scan shift through
 # the final netlist and the X check on the RTL and on the final netlist. Every part runs, and the
 # target fails if any part failed.
+SIGNOFF_FLAGS ?= --release
+signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
+
 signoff:
-	$(MAKE) gds
+	for stage in synth floorplan place cts route eco gds; do \
+	    $(call signoff_step,$$stage) $(MAKE) $$stage || exit 1; \
+	done
 	status=0; \
-	signoff run signoff/ulrx.toml -j 8 || status=1; \
-	$(MAKE) measure || status=1; \
-	$(MAKE) measure-fails || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) xcheck-netlist || status=1; \
-	$(MAKE) xcheck-netlist-fails || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) views-check-fails || status=1; \
-	exit $$status
+	$(call signoff_step,sign-off command) signoff run signoff/ulrx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	for part in measure measure-fails "scan-shift SCAN_NETLIST=$(BUILD)/final.v" xcheck xcheck-netlist \
+	        xcheck-netlist-fails views views-check views-check-fails; do \
+	    $(call signoff_step,$$part) $(MAKE) $$part || status=1; \
+	done; \
+	$(call signoff_step,end with status $$status) exit $$status
 
 # Timing alone between layouts
 signoff-timing: $(BUILD)/final.def
