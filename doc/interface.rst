@@ -116,6 +116,9 @@ Ports
      - scan_clk
      - scan chains 0 to 3 on the lane clocks, 4 to 15 on the core clock
 
+In functional mode each ``scan_out`` bit shows the last register of its chain, which may be a data
+register without a reset, so its value is undefined and the top must not use it. ``scan_in`` is ignored.
+
 A transfer on the valid/ready ports happens in a cycle of core_clk in which both are high. A valid, once
 high, stays high with its data and tag unchanged until the transfer.
 
