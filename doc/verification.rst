@@ -28,6 +28,13 @@ remove that dependence: each antenna carries data with a period of 256 samples, 
 before radio samples that are multiples of 256. A stream's data then depends only on its ``OFFSET``.
 The price is that a read exactly 256 or 512 samples away from the right one is not seen.
 
+The rejoin run closes that gap. Its antenna data repeat only every 2,048 samples, and the bench writes
+``CONTROL`` once every lane has sent sample 1,120 and fails if any lane has reached sample 1,248 by the end
+of the write. The next vector's index then lies between 1,024 and 1,279, so every stream starts at index
+1,280 plus its ``OFFSET``, which the case assumes. Since vector ``n`` carries radio sample ``n`` while no
+lane has been lost, the case also knows the index of the vector after a rejoin, and the model puts the
+realign flag on the beat whose sample is the first at or after it.
+
 What the bench plays
 --------------------
 
@@ -81,6 +88,16 @@ What the bench checks
   late, passes when the status does not lag (as in this RTL). That one core cycle is the whole allowance.
   Every run checks the first release after the core reset, and skew also checks the rejoin of its lane
   12 words late.
+- Deskew at every release: ``make deskew`` runs every run of both benches (see Runs) in the simulator with
+  ``tb/ulrx_deskew_probe.sv`` bound in, which hands the bench the deskew's release decision
+  (``u_deskew.marker_release``) and its lane states, since the release is not visible at the ports. At
+  every release on markers, the lanes running after it must all have been released on the same marker,
+  and the release edge must lie within 2 lane cycles of the slowest of them plus 7 core cycles after the
+  latest of their marker words at the pins (ULRX design plan, section Rates, Deskew latency). A release
+  that leaves a joining lane behind has run the full stop, and its bound is 128 core cycles longer. Each
+  run prints its worst ordinary release as ``FIGURE deskew_release_ns``. The sign-off command's benches
+  leave the probe out, because they may not reach inside the design and its mutant builds have no such
+  signal.
 - Power-up: outputs are judged only once the first core reset has acted, since before that they are the
   registers' start values. The core reset needs two synchronizer edges and a register edge, so beats,
   turnarounds and held valids count only from the end of the first reset, and the reset levels of
@@ -89,7 +106,17 @@ What the bench checks
 - Realign: the tag bit is checked exactly in every run without lane events. In the second part of
   corereset the streams are enabled before the first release after the reset, so sample 0 of each stream
   is the first sample at or after a vector that took in joining lanes, and only the first head beat carries
-  the bit. Runs with lane events check only a minimum count, since the rejoin index is not known.
+  the bit. Runs with lane events check only a minimum count, since the rejoin index is not known, except
+  rejoin, where the bit is checked exactly on every beat (see above).
+- Lane errors: after a false marker on a running lane, ``ERROR`` must read exactly its alignment bit and
+  ``LANE_STATUS`` must show the lane not running. Writing 1 to the bit must clear it. After the buffer
+  overflows, ``ERROR`` must read exactly the overflowed lanes' buffer bits and ``LANE_STATUS`` must show the
+  remaining lane alone running.
+- ``INTEG`` written next to the loop's update: for each stream the generator gives eight candidate beat
+  lists, one for each sample boundary around the update at which the write can reach the integrator, and
+  one for the write and update in one cycle, where the write wins. The bench drops every candidate that a
+  beat of the stream rules out. Exactly one must be left, the final ``INTEG`` must be its value, and at
+  least one stream must have met the update in its cycle.
 - Stream stop and restart: beats of the stopped stream must be a prefix of its old sequence up to 31
   cycles after the stop, and the restarted stream's beats must match a sequence of their own from sample 0.
   The start index is not visible, but with 256-periodic data only ``OFFSET`` and the antenna matter.
@@ -109,7 +136,11 @@ What the bench checks
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. Findings are those of the ULRX design review.
+Each run is selected with ``+test=NAME``. Findings are those of the ULRX design review. The design's own
+bench holds the first twelve runs, which is as many as the sign-off command takes. The last three form a
+second bench of the same testbench (``[[extra_bench]]`` in the sign-off configuration), which the sign-off
+command runs for coverage and mutants only, so they are not part of its bench check and do not count at a
+release.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +227,27 @@ Each run is selected with ``+test=NAME``. Findings are those of the ULRX design 
        the lane 12 words late.
      - DR8
      - Lane states (release); deskew latency
+   * - laneerror
+     - A false marker on lane 2 between two samples takes the lane down and sets its alignment bit, which
+       is then cleared, and the lane rejoins. Then lane 0 falls 40 words behind, one word every two lane
+       cycles, so lanes 1 to 3 overflow their buffers and stay down to the end, while lane 0 runs alone
+       and stops for the full 128 cycles at every marker.
+     - DR7
+     - Lane states (overflow, alignment error); ``ERROR``; ``LANE_STATUS``
+   * - rejoin
+     - Antenna data that repeat every 2,048 samples, the streams enabled in a fixed window, and lane 1 reset
+       for 800 ns once it has sent sample 3,684, so that it rejoins at the marker before sample 4,096. The
+       data and realign bit of every beat are checked exactly, except the samples of antenna 1 while its
+       lane is down.
+     - DR8
+     - Sample index; Streams (start index); Stream output (realign)
+   * - integwrite
+     - All streams on antenna 2, 4 samples apart, with a phase error due at symbol 3. Each stream's
+       ``INTEG`` is written 5 or 9 cycles after its body beat of samples 252 and 253 of symbol 2, which puts
+       the write 4 cycles before, in or 4 cycles after the loop's update, since the engine serves a stream
+       every fourth cycle.
+     - none
+     - Where two requests meet (``INTEG`` write and the loop's update)
 
 Results
 -------
@@ -298,16 +350,94 @@ the new ``FREQ`` and ``INTEG``, and every later body beat matches exactly. In an
 zero-vector samples of stream 0 take 1,800 cycles. In backpressure stream 1 restarts 22 cycles after
 its stop.
 
+New runs
+~~~~~~~~
+
+We ran ``signoff run signoff/ulrx.toml --only design,bench,coverage -j 4``. The design check passes, the
+twelve runs of the design's own bench pass, and the coverage check, which also runs the second bench,
+passes with 99.5% of lines and 97.9% of branches, as the design's own bench alone reaches. ``make deskew``
+passes every run of both benches in the simulator.
+
+.. list-table:: Second bench, Verilator, default seed
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - run time
+     - result
+   * - laneerror
+     - 72 us
+     - 1.1 s
+     - ``ERROR`` reads 400 after the false marker and 00E after the overflows, lane 2 rejoins, and lane 0
+       runs alone to the end
+   * - rejoin
+     - 79 us
+     - 1.2 s
+     - one realign beat per stream, where the model puts it
+   * - integwrite
+     - 14 us
+     - 0.3 s
+     - streams 5, 6 and 7 meet the loop update in its cycle, and the write wins. Streams 0, 2 and 4 write
+       4 cycles before it, 1 and 3 4 cycles after.
+
+For integwrite we confirmed the cycles once in a copy of the bench that also printed the engines' update
+and write strobes: the three streams that the beats place in the update's cycle are exactly those whose
+write strobe and update coincide. On a copy of the RTL in which the update wins over the write, integwrite
+fails::
+
+    BENCH FAIL integwrite: stream 5 body beat 360 (symbol 3, sample 16): data f2dbf6d15eb11393, expected
+    f2b0f70f5f0511ee
+
+With the streams enabled 256 or 512 samples late (``+enable_shift``), rejoin fails on the first head beat
+of stream 5 (``make deskew-fails`` runs the first). On a copy of the RTL with the watchdog and alignment
+bits of ``ERROR`` swapped, laneerror fails::
+
+    BENCH FAIL laneerror: ERROR after a false marker on lane 2: register 014 reads 00000040, expected
+    00000400 under mask 00ffffff
+
 Deskew
 ~~~~~~
 
-The check reads the status after the first core edge past the bound, as set out above. To see what it
-allows, we measured the release in a copy of the bench that also watched the deskew's running bits inside
-the block (the bench itself does not reach inside). The release comes 18.05 to 18.86 ns after the last
-marker word at the pins, against a bound of 22.86 ns (22.87 ns in ppm, whose lanes are slower), so 4.2 to
-5.1 core cycles early. The earlier form of the check raised the request one core cycle before the bound,
-so its access was acknowledged 4.4 to 5.4 core cycles after the bound, and a release about four cycles late
-would have passed.
+The check in the sign-off benches reads the status after the first core edge past the bound, as set out
+above. ``make deskew`` measures every release on markers in all fifteen runs (the simulator, seed 1; the
+same runs in Verilator give the same figures). The worst release comes 18.975 ns after the latest marker
+word at the pins, against a bound of 22.859 ns, so 4.1 core cycles early.
+
+.. list-table:: Deskew releases, make deskew
+   :header-rows: 1
+
+   * - run
+     - releases
+     - worst release after the marker at the pins
+   * - workload, turnaround, link, worstorder, headhold, backpressure
+     - 8 or 9 each
+     - 18.951 ns
+   * - clockstop, ppm, corereset, antennaloss, rejoin
+     - 11 to 23 each
+     - 18.975 ns
+   * - lanereset
+     - 25
+     - 18.955 ns
+   * - skew
+     - 20
+     - 18.879 ns
+   * - laneerror
+     - 13, and 8 after a full stop
+     - 18.975 ns, and 138.597 ns after a full stop (bound 143.307 ns)
+   * - integwrite
+     - 7
+     - 18.951 ns
+
+``make deskew-fails`` shows the release check failing with ``+deskew_tighten_ns=4``, which moves the
+bound 4 ns earlier. workload then fails at its first marker pass after the streams start::
+
+    BENCH FAIL workload: deskew release of lanes 1111 at 6444.693 ns, 18.951 ns after the marker before
+    sample 768 at the pins, bound 18.859 ns (full stop 0) (time 6445.635 ns, core cycle 6843)
+
+An earlier copy of the bench, which watched the deskew's running bits at the first release only, gave
+18.05 to 18.86 ns. The earlier form of the LANE_STATUS check raised the request one core cycle before
+the bound, so its access was acknowledged 4.4 to 5.4 core cycles after the bound, and a release about
+four cycles late would have passed.
 
 .. list-table:: Deskew, default seed
    :header-rows: 1
@@ -337,7 +467,7 @@ would have passed.
      - 22.86 ns
      - 23.70 ns
 
-In the same copy we moved the bound earlier so that the measured release fell a given time after it.
+In that copy we moved the bound earlier so that the measured release fell a given time after it.
 In workload, ppm, lanereset and skew (first release) the runs pass with the release 0.05 core cycles early,
 and 0.5 and 0.95 cycles late, and fail with it 1.05, 1.5 and 2 cycles late. The rejoin in skew passes
 0.85 cycles late and fails 1.05 and 2 cycles late. With the release 2 core cycles late, workload fails
@@ -397,6 +527,10 @@ each one made by hand (in the module, so in every instance of it) and ran all tw
      - none
      - not built. The reset value is zero already, and the count is cleared in every cycle in which
        the lane is not running.
+
+With the second bench added we ran ``signoff run signoff/ulrx.toml --only mutants -j 4`` again. It
+catches 29 of 30 and 17 of 20 in control logic, as before, and the same four survive. The exact realign
+check of rejoin does not catch the ring's ``realign_index`` load either, for the reason given above.
 
 Four-state reset check
 ----------------------
@@ -501,12 +635,14 @@ The check does not cover:
 Not covered
 -----------
 
-- An ``INTEG`` write meeting the loop's update of the same stream in one cycle. The cycle of the update is
-  not visible at the ports, so only the read-back after an ``INTEG`` write while a stream runs is checked.
-- Elastic-buffer overflow and alignment errors provoked on purpose. With the PHY model following radio
-  time, an overflow needs one lane slowed while the others run. That moves its samples against the
-  others, so we would need a run in which no stream reads that antenna. We have not written it.
-- The realign bit at a rejoin, whose vector index is not known to the bench (only a minimum count is
-  checked there).
-- A read 256 or 512 samples away from the right one (see above).
+- The runs laneerror, rejoin and integwrite are in the second bench, which the sign-off command does not
+  hold to its bench check and does not count at a release. The release check at every marker reads a
+  signal inside the block and runs only in ``make deskew``, outside the sign-off command.
+- The ``INTEG`` collision rests on this RTL's timing. The delays of 5 and 9 cycles were chosen from a run
+  of it, and three of the eight streams meet the update in its cycle. A change of pipeline depth can leave
+  none, which fails the run instead of passing it, and the delays must then be chosen again.
+- An underflow (a word lost or repeated between the lane and the core) is not provoked. Overflow is
+  provoked only by a lane that falls behind by sending fill words.
+- The other runs with lane events still count the realign bit instead of checking it, and their data still
+  repeat every 256 samples.
 - NSTREAM other than 8, and scan shift.
