@@ -81,30 +81,43 @@ foreach instance [$block getInsts] {
 
 # The core root gets buffers behind its mux until its registers' mean arrival reaches the middle of
 # the specification's window, less the shift that extracted wires add to the placement estimate.
-# The last buffer's strength is the one that lands nearest.
+# A buffer moves the mean by 10 to 25 ps, so after each one every root buffer in turn takes the
+# strength that lands nearest.
 set root_target [expr {$core_insertion_target - $core_insertion_routing_shift}]
 set location [[$block findInst u_core_clock_mux.u_cell] getLocation]
 set root_place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+set root_buffers {}
 set core_mean [tree_mean core_clk]
-for {set count 0} {$core_mean < $root_target - $root_delay_tolerance} {incr count} {
-    if {$count == 12} { error "cts: core_clk stays at [format %.1f $core_mean] ps" }
-    set buffer [get_name [insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]] \
+while {$core_mean < $root_target - $root_delay_tolerance} {
+    if {[llength $root_buffers] == 12} { error "cts: core_clk stays at [format %.1f $core_mean] ps" }
+    lappend root_buffers [get_name [insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]] \
         -buffer_cell [lindex $root_delay_buffers 0] -location $root_place \
         -buffer_name core_clk_root_delay -net_name core_clk_root_delay]]
-    set best {}
-    foreach cell $root_delay_buffers {
-        replace_cell [get_cells $buffer] $cell
-        estimate_parasitics -placement
-        set mean [tree_mean core_clk]
-        if {$best eq "" || abs($mean - $root_target) < abs([lindex $best 1] - $root_target)} { set best [list $cell $mean] }
+    foreach pass {1 2} {
+        foreach buffer [lreverse $root_buffers] {
+            set best {}
+            foreach cell $root_delay_buffers {
+                replace_cell [get_cells $buffer] $cell
+                estimate_parasitics -placement
+                set mean [tree_mean core_clk]
+                if {$best eq "" || abs($mean - $root_target) < abs([lindex $best 1] - $root_target)} {
+                    set best [list $cell $mean]
+                }
+            }
+            replace_cell [get_cells $buffer] [lindex $best 0]
+        }
     }
-    replace_cell [get_cells $buffer] [lindex $best 0]
-    delay_cell $buffer
+    estimate_parasitics -placement
     set core_mean [tree_mean core_clk]
-    puts "cts: root delay buffer [lindex $best 0], core_clk mean arrival [format %.1f $core_mean] ps"
+    puts "cts: [llength $root_buffers] root delay buffers\
+        ([lmap buffer $root_buffers { get_property [get_cells $buffer] ref_name }]),\
+        core_clk mean arrival [format %.1f $core_mean] ps"
 }
-puts "cts: core_clk mean arrival [format %.1f $core_mean] ps after $count root delay buffers, aiming at\
-    [format %.1f $root_target] ps"
+foreach buffer $root_buffers {
+    delay_cell $buffer
+}
+puts "cts: core_clk mean arrival [format %.1f $core_mean] ps after [llength $root_buffers] root delay buffers,\
+    aiming at [format %.1f $root_target] ps"
 
 # SHIFT MODE BALANCE
 # In shift mode scan_clk passes all five roots, and chains and scan ports need the trees level. The
