@@ -242,8 +242,9 @@ measure-fails:
 
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command, the measurements, the scan shift through
-# the final netlist and the X check on the RTL and on the final netlist. Every part runs, and the
-# target fails if any part failed.
+# the final netlist, the X check on the RTL and on the final netlist, the bench's fifteen runs with the
+# deskew probe, and the hand-off views with their read-back. Every part runs, and the target fails if
+# any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 
@@ -254,7 +255,7 @@ signoff:
 	status=0; \
 	$(call signoff_step,sign-off command) signoff run signoff/ulrx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for part in measure measure-fails "scan-shift SCAN_NETLIST=$(BUILD)/final.v" xcheck xcheck-netlist \
-	        xcheck-netlist-fails views views-check views-check-fails; do \
+	        xcheck-netlist-fails deskew deskew-fails views views-check views-check-fails; do \
 	    $(call signoff_step,$$part) $(MAKE) $$part || status=1; \
 	done; \
 	$(call signoff_step,end with status $$status) exit $$status
