@@ -87,4 +87,47 @@ After these changes the tree stage of the final layout inserted 3,420 hold buffe
 scan inputs between neighbouring flops at FF, and ended with no setup or hold miss (+27.4 ps setup,
 +14.4 ps hold on estimated wires).
 
+Centring the core tree
+----------------------
+
+In the layout of the third whole sign-off run the earliest macro clock pin was 4.7 ps inside the
+window and the registers' mean 6 ps below its centre. The root delay loop stopped anywhere within
+12 ps of 290 ps, and each macro buffer had three strengths to choose from. We now ask for every macro
+pin, multiplier-array register and port register to keep 15 ps to either bound at SS, and for the
+registers' mean to lie within 3 ps of 290 ps. ``scripts/clock_trees.py`` judges both on the routed,
+extracted layout.
+
+Each row below is a layout made from a clean clone of the named commit with ``make gds``, measured by
+``make clock-trees``. Arrivals are at SS in ps, min to max.
+
+================================  ===========  ===========  ===========  ===========  ==============
+layout                            macro pins   multiplier   port         registers'   nearest bound
+                                                            registers    mean
+================================  ===========  ===========  ===========  ===========  ==============
+third whole sign-off run          264.7-299.9  276.3-293.1  279.1-291.6  283.7        4.7 (macro)
+9370324, twelve strengths         283.8-294.2  282.5-297.1  285.1-295.8  289.2        22.9 (mult.)
+4e46f02, after the SDC change     286.8-297.3  281.3-306.0  284.4-303.2  290.5        14.0 (mult.)
+91240ca, tree skew bounded        286.6-298.8  283.6-298.5  286.0-298.5  288.6        21.2 (macro)
+================================  ===========  ===========  ===========  ===========  ==============
+
+- Macro and root delay buffers are now chosen from twelve strengths in RVT and LVT, weakest first, and
+  the root aims at 286 ps because the routed registers arrived about 4 ps after the placement estimate
+  (280.0 ps estimated, 283.9 ps extracted in the third run). At 9370324 the macro pins came within 5 ps
+  of the registers' mean at the tree stage, and the routed mean was 289.2 ps.
+- The register port's read data bound (99ffff3) changed the synthesized netlist. The first root buffer
+  then reached 281.8 ps at best, and a second one at fixed strengths overshot to 297.8 ps (302.8 ps
+  routed, 3.1 ps below the upper bound). Since 4e46f02 every root buffer is tuned again after each one
+  is added, which landed at 286.0 ps.
+- That tree was centred but spread. The tree builder reported ``Latency 226.7 - 274.0 ps, skew
+  47.3 ps`` for the core tree before the macro buffers, and 138 of the latest registers sat on nine
+  leaves of the canceller lanes and the output queues, up to 306.0 ps. The tree builder spends skew on
+  timing unless its skew is bounded. With a bound of 20 ps (91240ca) it reported ``Latency 281.9 -
+  292.4 ps, skew 10.5 ps``, the macro pins needed no buffer, and the routed multiplier registers spread
+  over 14.9 ps in place of 24.7 ps. Setup and hold were still met at the tree stage.
+
+In the last layout every judged group keeps at least 21.2 ps to the window, and the registers' mean is
+1.4 ps below 290 ps. The latest macro pin (``g_stream[5].u_head_hold.u_head_store.u_macro/clk``,
+298.8 ps) lies 0.3 ps after the latest register, so the macro pins are inside the registers' spread
+but for that one.
+
 .. _first_placement.rst: first_placement.rst
