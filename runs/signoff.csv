@@ -2,16 +2,16 @@ name,figure,value
 ulrx,bench_cycles,75566
 ulrx,bench_out_msps,983.23
 ulrx,bench_turnaround_cycles,16
-ulrx,cell_area_um2,12722.4
+ulrx,cell_area_um2,12782.5
 ulrx,core_area_um2,39712.7
 ulrx,die_area_um2,41500.5
 ulrx,excepted_endpoints,284
-ulrx,exceptions,23
-ulrx,hold_slack_ns,0.012825
+ulrx,exceptions,21
+ulrx,hold_slack_ns,0.012949
 ulrx,max_delays_ns,3.423
 ulrx,period_ns,0.941
-ulrx,power_mw,149.12
-ulrx,setup_slack_ns,0.040279
+ulrx,power_mw,148.989
+ulrx,setup_slack_ns,0.027465
 ulrx,synth_cells,74568
 ulrx,timed_endpoints,65586
-ulrx,wire_length_um,501568
+ulrx,wire_length_um,504572
