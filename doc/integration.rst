@@ -64,13 +64,18 @@ TT      see runs/views.rst   see runs/views.rst
 FF      see runs/views.rst   see runs/views.rst
 ======  ===================  ========================================
 
-The model is an approximation in two ways:
+The model is an approximation in three ways:
 
-- It drops every ``-through`` and ``-to`` exception. The register port's bounds to ``reg_rdata`` and
-  ``reg_ack`` and the false paths to ``scan_out`` are therefore timed as plain ``core_clk`` arcs. This is
-  tighter than the block. The top applies the hand-off SDC's exceptions to these ports.
-- Its arcs through the SRAMs come from typical-only macro views. The block's SDC derates the macros by 10%
-  in place of 5% to cover that, but the SS and FF figures through a macro are still estimates.
+- It holds no timing exception. The register port's bounds, the reset and lock inputs' bounds and the
+  false paths to ``scan_out`` are timed as plain ``core_clk`` or lane clock arcs. The model is tighter
+  than the block at ``reg_rdata``, ``reg_ack``, ``reg_addr``, ``reg_wdata`` and ``reg_write``, it times
+  ``scan_out`` where the block has a false path, and it is looser at ``lane_lockN``, ``lane_rst_nN``,
+  ``core_rst_n`` and ``reg_req`` (`Hand-off views of the release layout`_ gives the figures). The top applies the hand-off
+  SDC's exceptions to these ports.
+- Its clock-to-output arcs carry no OCV derate, while its setup and hold arcs do. The top must apply
+  its own 5% derate to the model's cell delays. Without it the outputs read 22 to 28 ps optimistic at SS.
+- Its arcs through the SRAMs come from typical-only macro views. Only the clock ports reach an SRAM
+  through the model's arcs, at its clock pin; no data port's arc passes through a macro.
 
 The model covers the functional mode alone. Shift mode is timed at the top from the netlist, the SPEF and
 the shift SDC.
@@ -312,3 +317,4 @@ The release run will fill in these figures or replace them:
 .. _First routed layout: ../runs/first_route.rst
 .. _Clock trees at the specification's insertion window: ../runs/clock_trees.rst
 .. _First placement at full size: ../runs/first_placement.rst
+.. _Hand-off views of the release layout: ../runs/views.rst
