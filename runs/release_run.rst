@@ -66,13 +66,13 @@ Sign-off command
 
 Slack by mode and corner, in ps:
 
-======  ==========  =========  ==========  =========
-corner  func setup  func hold  shift setup shift hold
-======  ==========  =========  ==========  =========
-SS      +27.5       +34.0      +6,351.7    +33.9
-TT      +217.3      +22.1      +6,555.5    +22.1
-FF      +277.7      +12.9      +6,667.5    +12.9
-======  ==========  =========  ==========  =========
+======  ==========  =========  ===========  ==========
+corner  func setup  func hold  shift setup  shift hold
+======  ==========  =========  ===========  ==========
+SS      +27.5       +34.0      +6,351.7     +33.9
+TT      +217.3      +22.1      +6,555.5     +22.1
+FF      +277.7      +12.9      +6,667.5     +12.9
+======  ==========  =========  ===========  ==========
 
 Power on the workload run at TT is 149.0 mW: 107.0 mW in the macros by their typical-only Liberty
 views, 22.6 mW in registers, 10.4 mW in logic, 9.0 mW in the clock trees and 2.5 mW of leakage. The
