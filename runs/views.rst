@@ -1,30 +1,20 @@
-Hand-off views of the third routed layout
-=========================================
+Hand-off views of the release layout
+====================================
 
-The hand-off views were written from the layout of the third whole sign-off run (`signoff_runs.rst`_,
-``final.def`` with MD5 718a0f32), read back as the baseband top will read them, and measured for the
-insertion-delay and Gray-bus reports. The layout predates the re-centring of the core tree, so every
-figure here is provisional and will be replaced from the release layout. The views were written with the
-constraints and scripts of commit 7af0185 (the reports name 5a0bf59, which changed only the bench). These
-constraints differ from the layout's own in the register port's read-data bound. Figures through an SRAM rest on the macros' typical-only views and are estimates.
+The hand-off views were written from the layout of the release run (`release_run.rst`_, ``make signoff``
+at ef1e4d4), in that run, and read back as the baseband top will read them. The insertion-delay and
+Gray-bus reports in ``runs/`` come from the same run. Figures through an SRAM rest on the macros'
+typical-only views and are estimates.
 
 Commands
 --------
 
-The layout's build folder was being rebuilt at the same time, so its routed database, DEF and GDS were
-first copied to ``build/handoff/layout``. One command then wrote everything, each session on four
-threads (``LAYOUT_THREADS=4``)::
-
-    make handoff BUILD=build/handoff/layout LAYOUT_CPUS=8-11
-
-It runs ``make views``, ``make views-check-fails`` and ``make reports`` with ``KEEP_LAYOUT=1``, so no
-stage of the layout is remade, and writes into ``build/handoff``. ``make reports`` copies
-``insertion_delay.rpt``, ``gray_buses.rpt`` and ``views_check.rpt`` into ``runs/``. On the release
-layout, ``make reports`` alone regenerates all three.
-
-A first attempt used make's ``-o`` option to keep the stages from being remade. It does not reach
-recursive makes, and the reports target began to synthesize again in the layout's build folder before
-it was stopped. The targets now take ``KEEP_LAYOUT=1`` instead, which every recursive make sees.
+``make signoff`` runs ``make views``, ``make views-check`` and ``make views-check-fails`` after the
+sign-off command, each layout session on eight threads, and ``make measure`` writes the two reports into
+the build folder. ``make reports`` writes all three again from the layout in ``build/flow`` and copies
+them into ``runs/``; for this release the three reports were copied from the release run's build folder.
+With ``KEEP_LAYOUT=1`` these targets take the routed layout as it stands and remake no stage, which
+make's ``-o`` option could not ensure through the recursive makes.
 
 Views
 -----
@@ -57,9 +47,9 @@ The header of each file names the registers and their arrivals. For ``core_clk``
 ======  ==================  ==================  ==========================================
 corner  early arrival (ps)  late arrival (ps)   output slack lost against the block's SDC
 ======  ==================  ==================  ==========================================
-SS      233.96              273.71              11.5 ps
-TT      177.19              205.84              8.4 ps
-FF      145.69              168.74              6.7 ps
+SS      238.69              279.92              12.8 ps
+TT      180.58              210.38              9.3 ps
+FF      147.96              171.45              7.3 ps
 ======  ==================  ==================  ==========================================
 
 Input slack is the same under both SDCs (within 0.001 ps at every port and corner). Outputs lose the
@@ -77,8 +67,8 @@ Read-back
 - The timing model in a wrapper of the same ports, with the same port constraints and 5% derates, gives
   the same figures. The model's clock-to-output arcs are written without the derates, and its setup and
   hold arcs with them, so a top must apply its own 5% to the model's cell delays. Without it, a trial
-  run of this check put every output 22 to 28 ps on the optimistic side at SS, in setup and in hold
-  (``out_valid`` +26.0 ps and +24.8 ps).
+  run of this check on the layout of the third whole sign-off run put every output 22 to 28 ps on the
+  optimistic side at SS, in setup and in hold (``out_valid`` +26.0 ps and +24.8 ps).
 - A scratch top reads ``ulrx.lef`` and the model, with a DFFHQNx1 driving ``out_ready`` and another
   taking ``out_valid``. The block is placed in a small floorplan, the registers are placed at its east
   pins and legalized, and wires are estimated from placement. The clock is left ideal, which takes the
@@ -89,7 +79,8 @@ The tolerance is 10 ps on every port without an exception. A model error counts 
 top's margins, so it must stay below the 15 ps hold margin that the block is repaired to. The model's
 table interpolation stays under 1 ps, so only a wrong arc, a lost derate or a wrong corner reaches
 10 ps. ``make views-check-fails`` moves the clock-to-output tables of ``out_valid`` 30 ps later
-(``tests/cases/views_bad_lib.py``), and the check fails::
+(``tests/cases/views_bad_lib.py``), and the check fails; in the release run ``make views-check-fails``
+passed, that is, the bad model was caught. On the layout of the third whole sign-off run it printed::
 
     FAIL SS out_valid setup: model slack 87.2 ps, block 119.3 ps, -32.1 ps beyond 10 ps
     FAIL SS out_valid hold: model slack 225.2 ps, block 197.1 ps, +28.1 ps beyond 10 ps
@@ -101,8 +92,8 @@ Largest difference, model slack minus block slack, over the ports without except
 ======  ===============  ==============  ================  ===============
 corner  input setup      input hold      output setup      output hold
 ======  ===============  ==============  ================  ===============
-SS      -0.7 ps          +0.0 ps         -0.9 ps           -0.5 ps
-TT      -0.4 ps          -0.0 ps         -0.4 ps           -0.4 ps
+SS      -0.8 ps          +0.0 ps         -0.8 ps           -0.7 ps
+TT      -0.4 ps          -0.0 ps         +0.5 ps           -0.5 ps
 FF      -0.3 ps          +0.0 ps         -0.5 ps           -0.3 ps
 ======  ===============  ==============  ================  ===============
 
@@ -112,9 +103,9 @@ Scratch top slack, register to ``out_ready`` and ``out_valid`` to register:
 corner  to port, setup  to port, hold   from port,      from port,      model's insertion delay
                                         setup           hold            (early, late)
 ======  ==============  ==============  ==============  ==============  =========================
-SS      519.7 ps        173.4 ps        644.0 ps        242.5 ps        231.6, 274.7 ps
-TT      643.8 ps        115.5 ps        732.5 ps        162.2 ps        173.7, 204.4 ps
-FF      705.4 ps        84.7 ps         785.8 ps        114.6 ps        140.0, 168.8 ps
+SS      462.0 ps        226.7 ps        635.3 ps        234.4 ps        246.0, 275.6 ps
+TT      603.0 ps        152.3 ps        731.3 ps        155.5 ps        184.9, 205.2 ps
+FF      672.6 ps        110.9 ps        787.0 ps        109.0 ps        150.6, 167.4 ps
 ======  ==============  ==============  ==============  ==============  =========================
 
 Where the views are approximate
@@ -127,36 +118,36 @@ to these ports. Worst slack at SS, block against model:
 ==================================================  ============  ==================================
 ports                                               block         model
 ==================================================  ============  ==================================
-``reg_addr``, ``reg_wdata``, ``reg_write``          1,669 ps      931 ps, one core period in place
+``reg_addr``, ``reg_wdata``, ``reg_write``          1,658.9 ps    926.4 ps, one core period in place
                                                                   of two
-``reg_req``, ``core_rst_n``                         794 ps        996 ps, lacks the 941 ps bound
-``lane_lockN``, ``lane_rst_nN``                     764 ps        7,910 ps, a lane period in place of
-                                                                  the 941 ps bound
-``reg_ack``, ``reg_rdata``                          677 ps        376 ps, and a hold check that the
+``reg_req``, ``core_rst_n``                         769.5 ps      978.0 ps, lacks the 941 ps bound
+``lane_lockN``, ``lane_rst_nN``                     721.4 ps      7,880.9 ps, a lane period in place
+                                                                  of the 941 ps bound
+``reg_ack``, ``reg_rdata``                          691.0 ps      384.3 ps, and a hold check that the
                                                                   block does not have
-``scan_out``                                        false path    -552 ps setup
+``scan_out``                                        false path    -565.2 ps setup
 ==================================================  ============  ==================================
 
 The model is tighter than the block at the register port's data and acknowledge and at ``scan_out``, but
 looser at the asynchronous inputs, whose bound is shorter than the clock relation that the model keeps.
-At TT and FF the pattern is the same (``scan_out`` -384 and -292 ps).
+At TT and FF the pattern is the same (``scan_out`` -390.5 and -292.6 ps).
 
 The SRAMs have typical-only views at every corner. The check lists every port with a timed path to or
 from a macro: only the clock ports reach one, ``core_clk`` nineteen macros and each lane clock its
 elastic buffer, through their clock pins. No data port's arc rests on an SRAM's timing, so the SRAMs
 enter the model only through the clock trees' insertion delay.
 
-What failed
------------
+Results
+-------
 
-- The insertion-delay report fails its 15 ps margin at SS, as expected on this tree: the earliest macro
-  clock pin is at 264.7 ps, 4.7 ps inside the window (``insertion_delay.rpt``). The registers' mean is
-  284.0 ps, 6.0 ps below the window's centre.
-- The Gray-bus report passes: worst path delay 240.9 ps (lane 1) and worst bit-to-bit skew 17.3 ps
-  (lane 2), against 600 ps and 150 ps.
-- The views check passes at SS, TT and FF, and its bad case fails.
+- The insertion-delay report passes at SS: every macro pin, multiplier-array register and port register
+  lies 282.3 to 298.8 ps, at least 21.2 ps inside the window, and the registers' mean is 288.8 ps
+  (``insertion_delay.rpt``).
+- The Gray-bus report passes: worst path delay 208.4 ps (lane 1) and worst bit-to-bit skew 6.9 ps
+  (lane 1), against 600 ps and 150 ps (``gray_buses.rpt``).
+- The views check passes at SS, TT and FF (``views_check.rpt``), and its bad case fails.
 
 Not checked here: the views' GDS against sign-off's DRC and LVS, shift-mode timing of the model (it
 covers the functional mode alone), and a routed scratch top (its wires are estimated).
 
-.. _signoff_runs.rst: signoff_runs.rst
+.. _release_run.rst: release_run.rst
