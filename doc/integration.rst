@@ -6,11 +6,9 @@ sits between the SerDes PHY on its west edge and the equalizer on its east edge.
 three instances, one for each sector. What the ports and registers do is given in the ULRX interface
 specification.
 
-The layout passed sign-off in the third whole sign-off run (`Whole sign-off runs`_). Since that run the
-core clock tree has been re-centred, so every figure below from that run or from its layout is on the
-layout before the re-centring. The release run will replace each one. That is the whole sign-off run
-whose layout the hand-off views are written from. Figures that pass through an SRAM rest on the macros'
-typical-only views and are estimates.
+Every figure below comes from the release run of release 1.0 (`Release run`_), ``make signoff`` from a
+clean checkout of ef1e4d4, which passed sign-off at the release bars and wrote the hand-off views from
+its layout. Figures that pass through an SRAM rest on the macros' typical-only views and are estimates.
 
 Hand-off views
 --------------
@@ -56,13 +54,16 @@ instance from the LEF and each corner's Liberty, with a register on each side of
 compares every port arc of the timing model with the block's own port timing on the routed database at
 that corner.
 
-======  ===================  ========================================
-corner  port arcs compared   largest difference, model against block
-======  ===================  ========================================
-SS      see runs/views.rst   see runs/views.rst
-TT      see runs/views.rst   see runs/views.rst
-FF      see runs/views.rst   see runs/views.rst
-======  ===================  ========================================
+======  ========================================  ========================================
+corner  ports compared                            largest difference, model against block
+======  ========================================  ========================================
+SS      226 inputs, 78 outputs, setup and hold    0.8 ps
+TT      226 inputs, 78 outputs, setup and hold    0.5 ps
+FF      226 inputs, 78 outputs, setup and hold    0.5 ps
+======  ========================================  ========================================
+
+The ports with exceptions, the clock ports, ``scan_en`` and ``scan_mode`` are not compared
+(`Hand-off views of the release layout`_).
 
 The model is an approximation in three ways:
 
@@ -151,11 +152,10 @@ every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The LEF gives each strap's pl
 land on every pair. The kit's only layer above M9 is the pad layer, so the top either drops vias onto the
 straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
 
-The sign-off command's static IR analysis puts ideal supplies at the M9 pins, with the macros at the
-specification's figures (46 mW in all). It gave 2.30% (16.1 mV) in the third whole sign-off run. The 3%
-limit for each rail is shared between the levels, because their drops add. If the block keeps its 2.30%,
-the top's grid may drop at most 0.70% (about 4.9 mV) to the M9 pins of each instance. The release run's
-figure will replace the 2.30%.
+The sign-off command's static IR analysis puts ideal supplies at the block's M9 pins, at the workload's
+power. It gave 2.30% (16.1 mV) in the release run, worst beside lane 1's elastic buffer on the west
+edge. The 3% limit for each rail is shared between the levels, because their drops add, so the top's
+grid may drop at most 0.70% (about 4.9 mV) to the M9 pins of each instance.
 
 Clocks
 ------
@@ -163,26 +163,25 @@ Clocks
 ``core_clk`` is the master clock and is shared with the neighbours. The port budgets below count from its
 mean arrival at our registers. The top's tree must therefore bring the edge to each neighbour register
 that faces a ULRX port at the time it reaches our pin plus our mean insertion delay. Insertion delays are
-taken midway between early and late arrival. The SS figures come from ``make measure`` on the routed,
-extracted layout of the third whole sign-off run (`First routed layout`_).
+taken midway between early and late arrival, from ``make measure`` on the routed, extracted layout of
+the release run, each corner in a session of its own (``runs/insertion_delay.rpt``).
 
-======  ==============  =========  ==========================  ========================
-corner  all sinks (ps)  mean (ps)  port registers (ps)         run
-======  ==============  =========  ==========================  ========================
-SS      264.7 to 299.9  283.9      279.1 to 291.6, mean 287.0  third whole sign-off run
-TT                                                             measured in the release run, see runs/
-FF                                                             measured in the release run, see runs/
-======  ==============  =========  ==========================  ========================
+======  ==============  =========  ==========================
+corner  all sinks (ps)  mean (ps)  port registers (ps)
+======  ==============  =========  ==========================
+SS      282.3 to 298.8  288.8      286.0 to 298.5, mean 292.4
+TT      209.3 to 221.1  215.6      213.2 to 220.1, mean 217.6
+FF      169.3 to 180.3  175.5      172.9 to 178.4, mean 176.6
+======  ==============  =========  ==========================
 
-The re-centred tree aims at a mean of 290 ps at SS on extracted wires.
+Only the SS figures are judged against the specification's window of 260 to 320 ps.
 
 The lane clocks meet only their PHY. Their input window counts from the clock at our pin, so the lane trees
-need no balancing at the top. At SS their functional means are 142.2 to 151.4 ps on the same layout
-(`Clock trees at the specification's insertion window`_), and the worst lane skew is 14.5 ps (`First
-routed layout`_). In shift mode ``scan_clk`` passes all five root muxes. Its mean arrival at SS is 352.8 ps
-at the core registers and 343.4 to 374.6 ps at the lane registers (same record). These are estimates from
-the clock tree stage and were not measured on the routed layout. Lane and scan clock figures at TT and FF
-are measured in the release run, see runs/.
+need no balancing at the top. Their mean arrivals are 135.0 to 160.1 ps at SS, 99.0 to 114.3 ps at TT
+and 79.4 to 89.2 ps at FF, and no lane tree spreads over more than 5.7 ps. In shift mode ``scan_clk``
+passes all five root muxes. Its mean arrival at the port registers is 319.9 ps at SS, 232.1 ps at TT and
+183.2 ps at FF, as the sign-off command measures it in the release run, with the port registers within
+34.6 ps of that mean.
 
 Port budgets
 ------------
@@ -267,8 +266,9 @@ A lane clock that stops while its lock is high is caught by the watchdog, not by
 Power
 -----
 
-At the activity of the testbench's workload run the block draws 149.12 mW in the third whole sign-off
-run. Three instances would draw about 447 mW at that activity. The release run's figure will replace it.
+At the activity of the testbench's workload run the block draws 149.0 mW at TT in the release run, 107.0 mW
+of it in the macros by their typical-only views. Three instances would draw about 447 mW at that
+activity.
 
 Scan test
 ---------
@@ -278,15 +278,14 @@ The block has 16 chains. Chains 0 to 3 are the lane chains, one for each lane cl
 equal count. Every chain starts and ends on the south edge. No chain ends on a register that another
 domain synchronizes. Synchronizer first stages are not scan flops.
 
-=======  ===================================  ========================================
+=======  ===================================  ===============
 chains   clock in functional mode             flops per chain
-=======  ===================================  ========================================
-0 to 3   ``lane_rclk0`` to ``lane_rclk3``     measured in the release run, see runs/
-4 to 15  ``core_clk``                         measured in the release run, see runs/
-=======  ===================================  ========================================
+=======  ===================================  ===============
+0 to 3   ``lane_rclk0`` to ``lane_rclk3``     57
+4 to 15  ``core_clk``                         1,292 or 1,293
+=======  ===================================  ===============
 
-The first placement (`First placement at full size`_, RTL before the freeze) had 107 flops in each lane
-chain and 1,271 or 1,272 in each core chain. Those figures are not those of the frozen RTL.
+The chains hold 15,740 scan flops in all.
 
 Each root clock mux is an AO22 with an inverter on its select, not a glitch-free mux. ``scan_mode`` must
 therefore change only while every clock is stopped low. With both inputs of the AO22 low, its output stays
@@ -299,22 +298,11 @@ low through the change. The procedure is:
 5. Reset the core and every lane as at power-up, since the registers hold scan data.
 
 Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) is neither timed nor
-simulated. The scan shift simulation through all 16 chains of the final netlist passed on the layout of the
-third whole sign-off run.
-
-Figures still to come
----------------------
-
-The release run will fill in these figures or replace them:
-
-- the read-back of the views at SS, TT and FF (``make views-check``)
-- ``core_clk`` insertion delay at TT and FF, and the SS figures on the re-centred tree
-- the lane clocks' and ``scan_clk``'s latencies at TT and FF, and ``scan_clk``'s on routed wires
-- the chain lengths of the frozen RTL
-- static IR drop and power on the released layout
+simulated. The scan shift simulation through all 16 chains of the final netlist passed in the release run.
 
 .. _Whole sign-off runs: ../runs/signoff_runs.rst
 .. _First routed layout: ../runs/first_route.rst
 .. _Clock trees at the specification's insertion window: ../runs/clock_trees.rst
 .. _First placement at full size: ../runs/first_placement.rst
 .. _Hand-off views of the release layout: ../runs/views.rst
+.. _Release run: ../runs/release_run.rst
