@@ -133,9 +133,20 @@ whether the work tree held changes beyond it.
      - 0 (router)
      - 22,027 (55%)
      - 9c5f776, changed
+   * - core tree centred and its skew bounded (`clock_trees.rst`_); release run, ``make signoff``
+       from a clean checkout (`release_run.rst`_)
+     - final
+     - sign-off +27.5
+     - 0
+     - sign-off +12.9
+     - 0
+     - 0 (router and deck)
+     - 22,087 (56%)
+     - ef1e4d4, clean
 
 .. _pin_channels.rst: pin_channels.rst
 .. _clock_trees.rst: clock_trees.rst
 .. _first_route.rst: first_route.rst
 .. _signoff_runs.rst: signoff_runs.rst
 .. _first_placement.rst: first_placement.rst
+.. _release_run.rst: release_run.rst

@@ -79,3 +79,18 @@ on this build (``make gds``, the sign-off command, ``make measure``, ``make meas
 ``make scan-shift SCAN_NETLIST=build/flow/final.v``, ``make xcheck``).
 
 .. _first_route.rst: first_route.rst
+
+Record and release runs
+-----------------------
+
+After the core tree was centred and its skew bounded (`clock_trees.rst`_), a whole run with
+``--record`` on a clean clone of 91240ca wrote ``runs/signoff.csv`` again: SIGNOFF PASS, 27 checks
+passed, with lock not applicable because that clone did not lie beside the specification's lock. The
+figures moved on purpose (setup slack +40.3 to +27.5 ps, cell area 12,722 to 12,783 um2, exceptions
+23 to 21).
+
+The release run, ``make signoff`` from a clean checkout of ef1e4d4 with the same layout, compared its
+figures with that record and passed every check at the release bars (`release_run.rst`_).
+
+.. _clock_trees.rst: clock_trees.rst
+.. _release_run.rst: release_run.rst
