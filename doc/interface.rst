@@ -181,10 +181,29 @@ timing while every antenna is lost.
 
 A running lane is taken down when its buffer overflows or underflows, when it shows a marker while another
 running lane shows a sample (alignment error), or when its write side has written nothing for 32 core
-cycles (watchdog). Each sets a sticky bit in ``ERROR``. Overflow is a buffer fill of more than 32 words;
-underflow is a word whose write sequence number is not the next one. A lane reset or a loss of lock takes
-the lane down without an ``ERROR`` bit. A down lane rejoins as described in the plan
-(ULRX design plan, section Resets) once its write side reports ready again.
+cycles (watchdog). Each sets a sticky bit in ``ERROR``. A lane reset or a loss of lock takes the lane down
+without an ``ERROR`` bit. A down lane rejoins as described in the plan (ULRX design plan, section Resets)
+once its write side reports ready again.
+
+Every buffer word carries its write sequence number, the count of words written since the write side's
+reset (9 bits). The core expects the number of words that it has taken from the lane, and compares the
+head word's number with it while the lane is joining or running.
+
+- Overflow: the write side has run more than 32 words ahead of the read side. It is detected when the fill
+  seen through the synchronized write pointer exceeds 32 words, or when the head word's sequence number is
+  ahead of the expected one (the difference modulo 512 is 1 to 255), because a later word has overwritten
+  it. Whichever is seen first takes the lane down.
+- Underflow: the head word's sequence number is behind the expected one (the difference modulo 512 is 256
+  or more), so the read side has reached a buffer entry that the write side had not yet stored. The read
+  side takes a word only after the synchronized write pointer has counted it, so no sequence of words at
+  the lane pins can cause an underflow. It points to a fault on the write side, such as a write lost at
+  the buffer.
+
+An overflow or underflow takes the lane down at the end of the cycle in which it is detected, and sets
+its ``ERROR`` bit one cycle later. The lane then behaves as for its other errors. The head word is not
+released. From the next release on, the lane contributes zero samples flagged down, so every stream on
+its antenna receives zero samples, and the running lanes go on without a stop. The lane requests a reset
+of its write side and rejoins at a later marker once its write side reports ready.
 
 The deskew latency, from the last lane's marker word at its pins to the release of the lanes, is at most
 2 lane cycles plus 7 core cycles.
@@ -370,7 +389,7 @@ Unlisted addresses read zero and ignore writes. Every register resets to zero un
    * - 000
      - ``ID``
      - RO
-     - 31:16 5552, 15:8 NSTREAM, 7:0 01
+     - 31:16 5552, 15:8 NSTREAM, 7:0 revision, 02
    * - 004
      - ``CONTROL``
      - RW
@@ -419,7 +438,7 @@ Unlisted addresses read zero and ignore writes. Every register resets to zero un
    * - bits
      - event
    * - 3:0
-     - lane N buffer overflow or underflow
+     - lane N buffer overflow
    * - 7:4
      - lane N watchdog
    * - 11:8
@@ -433,7 +452,9 @@ Unlisted addresses read zero and ignore writes. Every register resets to zero un
    * - 15
      - tail timeout
    * - 16 + s
-     - ring overrun, stream s (bits 23:16 at 8 streams)
+     - ring overrun, stream s (bits 23:16 at 8 streams, at most 25:16)
+   * - 31:28
+     - lane N buffer underflow
 
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~
