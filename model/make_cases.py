@@ -791,9 +791,17 @@ def run_integ_write():
     return Run('integwrite', 23, [segment], integ_write=dict(at=at, values=values, delays=delays), time_limit_us=120)
 
 
+def run_underflow():
+    # Writes lost at each lane's buffer in turn, then lane 0 falling behind, so that lanes 1 to 3 overflow
+    run = lane_event_run('underflow', 24, 0b1111, max_down_runs=3, symbols=8, down_at_end=0b1110,
+                         error_expect=0b1110, time_limit_us=200)
+    run.error_care = 0xFFFFFF
+    return run
+
+
 RUNS = (run_workload, run_turnaround, run_link, run_worst_order, run_head_hold, run_clock_stop,
         run_lane_reset, run_ppm, run_core_reset, run_back_pressure, run_antenna_loss, run_skew, run_lane_error,
-        run_rejoin, run_integ_write)
+        run_rejoin, run_integ_write, run_underflow)
 
 
 def main():
