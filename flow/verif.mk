@@ -3,16 +3,18 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CLOCK_MUX_MODELS := $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 CELL_MODELS := $(CLOCK_MUX_MODELS) $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v \
     $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
+TB_ROOT ?= tb
+SIGNOFF_CONFIG ?= signoff/ulrx.toml
+MACRO_MODELS = $(addprefix $(TB_ROOT)/models/,$(addsuffix .v,$(MACROS)))
 
-.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails
+.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails eco-bench-fails
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
 
 define run_xcheck
 XCHECK_COMMAND='$(call simulate_rtl,xcheck_tb,$(2)/files.f,{seed})' \
-    python3 scripts/xcheck.py --source-root $(1) --bench tests/xcheck_tb.sv --models $(CLOCK_MUX_MODELS) $(MACRO_MODELS) \
+    python3 scripts/xcheck.py --design $(DESIGN_JSON) --source-root $(1) --bench tests/xcheck_tb.sv --models $(CLOCK_MUX_MODELS) $(MACRO_MODELS) \
     --list $(2)/files.f --seeds $(XCHECK_SEEDS)
 endef
 
@@ -87,31 +89,65 @@ scan-shift-fails:
 # design, so it stays out of the benches that the sign-off command runs.
 DESKEW_BUILD := $(VERIF_BUILD)/deskew
 DESKEW_RUNS = $(shell python3 -c 'import json, tomllib; \
-    runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-    runs += [arg for bench in tomllib.load(open("signoff/ulrx.toml", "rb")).get("extra_bench", []) for arg in bench["plusargs"]]; \
-    print(" ".join(arg.split("=")[1] for arg in runs))')
+    runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
+    runs += [arg for bench in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []) for arg in bench["plusargs"]]; \
+    print(" ".join(arg.replace(" ", "~") for arg in runs))')
 
 $(DESKEW_BUILD)/files.f: FORCE
 	mkdir -p $(DESKEW_BUILD)
-	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(DESIGN_FILES) tb/ulrx_tb.sv tb/ulrx_deskew_probe.sv > $@
+	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(DESIGN_FILES) $(TB_ROOT)/ulrx_tb.sv $(TB_ROOT)/ulrx_deskew_probe.sv > $@
 
 # Each run must end in BENCH PASS; the simulator's exit status does not show a bench failure.
 define run_deskew
 $(call simulate_rtl,ulrx_tb,$(DESKEW_BUILD)/files.f,1) +test=$(1) +period_ns=0.941 $(2) > $(DESKEW_BUILD)/$(1)$(3).log 2>&1
 endef
 
+# A run's plusargs beyond +test come through with ~ in place of spaces.
 deskew: $(DESKEW_BUILD)/files.f
 	@for run in $(DESKEW_RUNS); do \
-	    $(call run_deskew,$$run) ; \
-	    grep "^BENCH" $(DESKEW_BUILD)/$$run.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" $(DESKEW_BUILD)/$$run.log \
-	        || { grep "BENCH FAIL" $(DESKEW_BUILD)/$$run.log; exit 1; }; \
-	    echo "$$run: $$(grep -h 'FIGURE deskew_release_ns' $(DESKEW_BUILD)/$$run.log)"; \
+	    name=$${run%%~*}; name=$${name#+test=}; \
+	    $(call run_deskew,$$name,$$(echo $$run | cut -s -d~ -f2- | tr '~' ' ')) ; \
+	    grep "^BENCH" $(DESKEW_BUILD)/$$name.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" $(DESKEW_BUILD)/$$name.log \
+	        || { grep "BENCH FAIL" $(DESKEW_BUILD)/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep -h 'FIGURE deskew_release_ns' $(DESKEW_BUILD)/$$name.log)"; \
 	done
 
 # The bound moved 4 ns earlier must fail workload, and streams enabled 256 samples late must fail rejoin,
-# whose data repeat only every 2,048 samples.
+# whose data repeat only every 2,048 samples. A failed run must not print a pass line as well.
 deskew-fails: $(DESKEW_BUILD)/files.f
 	$(call run_deskew,workload,+deskew_tighten_ns=4,_tight)
 	grep "BENCH FAIL workload: deskew release" $(DESKEW_BUILD)/workload_tight.log
+	! grep "BENCH PASS" $(DESKEW_BUILD)/workload_tight.log
 	$(call run_deskew,rejoin,+enable_shift=256,_shift)
 	grep "BENCH FAIL rejoin: stream .* data" $(DESKEW_BUILD)/rejoin_shift.log
+	! grep "BENCH PASS" $(DESKEW_BUILD)/rejoin_shift.log
+
+# NEW RUNS ON THE 1.0 RTL
+# The 1.1 bench must fail on the 1.0 RTL: the underflow run and the first-cycle reads after a core reset
+# on the ID revision, and the underflow run, with the ID check set back to revision 01, on the ERROR bit
+# that 1.0 sets for a lost write. The laneerror checks of bits 3:0 and 31:28 hold on 1.0 as well.
+ECO_BENCH_FAILS := $(VERIF_BUILD)/eco_bench_fails
+ECO_TB := build/eco/src/tb
+FROZEN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+define run_on_frozen
+$(call simulate_rtl,ulrx_tb,$(ECO_BENCH_FAILS)/$(1).f,1) +test=$(2) +period_ns=0.941 +buffer_drop_word=80018001 \
+    > $(ECO_BENCH_FAILS)/$(2)_$(1).log 2>&1 || true
+endef
+
+eco-bench-fails:
+	rm -rf $(ECO_BENCH_FAILS)
+	mkdir -p $(ECO_BENCH_FAILS)
+	sed 's/5552_0802/5552_0801/' $(ECO_TB)/ulrx_tb.sv > $(ECO_BENCH_FAILS)/ulrx_tb_revision_01.sv
+	! cmp -s $(ECO_TB)/ulrx_tb.sv $(ECO_BENCH_FAILS)/ulrx_tb_revision_01.sv
+	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(FROZEN_FILES) $(ECO_TB)/ulrx_tb.sv > $(ECO_BENCH_FAILS)/patched.f
+	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(FROZEN_FILES) $(ECO_BENCH_FAILS)/ulrx_tb_revision_01.sv > $(ECO_BENCH_FAILS)/revision_01.f
+	$(call run_on_frozen,patched,underflow)
+	grep "BENCH FAIL underflow: ID: register 000 reads 55520801" $(ECO_BENCH_FAILS)/underflow_patched.log
+	! grep "BENCH PASS" $(ECO_BENCH_FAILS)/underflow_patched.log
+	$(call run_on_frozen,patched,corereset)
+	grep "BENCH FAIL corereset: .*55520801" $(ECO_BENCH_FAILS)/corereset_patched.log
+	! grep "BENCH PASS" $(ECO_BENCH_FAILS)/corereset_patched.log
+	$(call run_on_frozen,revision_01,underflow)
+	grep "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(ECO_BENCH_FAILS)/underflow_revision_01.log
+	! grep "BENCH PASS" $(ECO_BENCH_FAILS)/underflow_revision_01.log
