@@ -215,6 +215,24 @@ eco-except: $(ECO_BUILD)/final.def
 eco-except-update: $(ECO_BUILD)/final.def
 	python3 scripts/eco_except.py $(ECO_BUILD)/eco_changes.txt --out $(ECO_EXCEPT)
 
+# The ECO's own checks on bad inputs: a record hash that the 1.0 build does not meet, an exception list
+# with a gate too few, and a cone search whose solver has too little time to decide must each fail.
+ECO_FAILS := $(ECO_BUILD)/fails
+
+.PHONY: eco-checks-fails
+eco-checks-fails: $(ECO_BUILD)/final.def
+	rm -rf $(ECO_FAILS)
+	mkdir -p $(ECO_FAILS)
+	sed '1s/^./0/' runs/release_1_0.sha256 > $(ECO_FAILS)/release_1_0.sha256
+	! sha256sum -c $(ECO_FAILS)/release_1_0.sha256 > $(ECO_FAILS)/rebuilt.log 2>&1
+	grep -q "FAILED" $(ECO_FAILS)/rebuilt.log
+	python3 scripts/eco_except.py $(ECO_BUILD)/eco_changes.txt --out $(ECO_FAILS)/except_built.toml
+	grep -v '^    "_' $(ECO_EXCEPT) > $(ECO_FAILS)/except.toml
+	! diff -q $(ECO_FAILS)/except_built.toml $(ECO_FAILS)/except.toml > /dev/null
+	! python3 scripts/eco_cones.py $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v --liberty $(ECO_LIBERTY) \
+	    --scope $(ECO_SCOPE) --timeout-ms 1 --tcl $(ECO_FAILS)/cones.tcl --report $(ECO_FAILS)/cones.rpt > $(ECO_FAILS)/cones.log 2>&1
+	grep -q "pins undecided" $(ECO_FAILS)/cones.log
+
 eco-gds: $(ECO_BUILD)/final.gds
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
@@ -353,7 +371,7 @@ signoff:
 	    $(call signoff_step,$$part on 1.0) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	done; \
 	$(call signoff_step,sign-off command on 1.1) signoff run signoff/ulrx_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	for part in $(OWN_CHECKS) eco-bench-fails; do \
+	for part in $(OWN_CHECKS) eco-bench-fails eco-checks-fails; do \
 	    $(call signoff_step,$$part on 1.1) $(MAKE) $$part $(ECO_SUBMAKE) SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
 	done; \
 	$(call signoff_step,end with status $$status) exit $$status
