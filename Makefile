@@ -371,9 +371,10 @@ signoff:
 	    $(call signoff_step,$$part on 1.0) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	done; \
 	$(call signoff_step,sign-off command on 1.1) signoff run signoff/ulrx_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	for part in $(OWN_CHECKS) eco-bench-fails eco-checks-fails; do \
+	for part in $(OWN_CHECKS) eco-bench-fails; do \
 	    $(call signoff_step,$$part on 1.1) $(MAKE) $$part $(ECO_SUBMAKE) SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
 	done; \
+	$(call signoff_step,eco-checks-fails) $(MAKE) eco-checks-fails || status=1; \
 	$(call signoff_step,end with status $$status) exit $$status
 
 # Timing alone between layouts
@@ -402,7 +403,7 @@ check-fails:
 # PICTURE
 # A small picture of the routed block for the README; runs/layout.png is written by this target.
 # Cells are drawn only at a fine resolution, so the picture is made large and then scaled down.
-picture: $(BUILD)/final.def
+picture: $(ROUTED)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(realpath $(BUILD))/layout.png \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -10 $(BUILD)/picture.log; false)
 	convert $(BUILD)/layout.png -resize 640x -colors 32 runs/layout.png
