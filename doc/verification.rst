@@ -632,16 +632,96 @@ The check does not cover:
   unknown, where a real macro could corrupt a word.
 - Scan shift, which the scan shift simulation covers.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the ``ERROR`` bits of the elastic buffers and the ID revision (ULRX interface
+specification, sections Lanes and Registers). The frozen 1.0 bench stays in ``tb/``, and the bench of
+1.1 is ``tb/`` with ``eco/bench.patch`` applied, in the patched copy that the ECO builds
+(``build/eco/src``). The patch makes these changes:
+
+- Every ``ID`` check expects revision 02, and ``ERROR`` is cleared and checked on all 32 bits.
+- laneerror expects its overflows in bits 3:0 alone, with bits 31:28 clear.
+- The new run underflow (below) also reads ``ERROR`` in the first cycle after a core reset ends and
+  expects zero. corereset reads ``ID`` with revision 02 in the first cycle after each core reset.
+
+Two changes stand in ``tb/`` itself, since they change nothing for 1.0:
+
+- The pass line is printed from a ``final`` block, only when the main sequence has completed and no
+  check has failed. A simulator that lets the rest of a time step run after ``$finish``, or a check in
+  another process that fails in the step in which the sequence completes, can then no longer leave a
+  pass line behind a failure.
+- The elastic buffer's simulation model drops a write whose data bits 31:0 equal
+  ``+buffer_drop_word=HEX``, and the entry keeps its old word. Without the plusarg it behaves as before.
+  The value that the bench uses, 80018001, never occurs in the case data.
+
+An underflow cannot be caused from the lane pins, because the read side takes a word only after the
+synchronized write pointer counts it. The underflow run therefore loses one write at one lane's buffer
+through the model's hook, by sending the dropped value as a sample on that lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 26
+
+   * - run
+     - what it covers
+     - specification
+   * - underflow
+     - A write lost on each of lanes 0 to 3 in turn, in mid-traffic with the other lanes running. After
+       each, ``ERROR`` must read exactly bit 28 + N, ``LANE_STATUS`` read back to back must show the lane
+       running, then down, then joining, then running again, and clearing the bit must leave ``ERROR`` at
+       zero. Each stream must show exactly as many stretches of down samples as its lane went down, so a
+       stream on another antenna going down fails the run. Then lane 0 loses another write and falls 40
+       words behind, so that lanes 1 to 3 overflow, and ``ERROR`` must read exactly 1000000E. A core reset
+       follows, and ``ERROR`` must read zero in the first cycle after it.
+     - Lanes (overflow, underflow); Registers (``ERROR``); Where two requests meet (``ERROR`` clear and
+       a new event)
+
+The clear that meets a new underflow in one cycle cannot be placed from the ports, which do not show
+the event's cycle. In the underflow run, lane 3 loses a write while it is joining, at a fixed phase to
+the core clock, in several steps, and each step writes 1 to bit 31 one cycle later than the step
+before, until the write returns the bit already set. Since a write returns the register as it was
+before it, every step must see the event exactly once: in the value returned, or as the bit left set.
+The steps at offsets 15, 16 and 17 return 0 and leave the bit set, and the step at 18 returns 1 and
+clears it. On a copy of the patched RTL in which the clear wins over a same-cycle event, the run fails::
+
+    BENCH FAIL underflow: underflow of lane 3 lost to a clear of bit 31
+
+This rests on the event falling in the same cycle at every step, which the fixed phase gives but the
+ports do not show. Only five steps fit between two markers, so the run fails if the boundary moves by
+more than about two cycles.
+
+``make eco-bench-fails`` runs the bench of 1.1 against the 1.0 RTL, and each of these must fail without
+a pass line: underflow and corereset on the ``ID`` revision, and underflow, with its ``ID`` check set back
+to revision 01, on the lost write, for which 1.0 sets bit 0 instead of bit 28::
+
+    BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer: register 014 reads 00000001,
+    expected 10000000 under mask ffffffff
+
+The laneerror checks of bits 3:0 and 31:28 cannot fail on 1.0, which also reports an overflow in bits
+3:0 and reads zero in 31:28. On a copy of the patched RTL that also sets the underflow bits on an
+overflow, laneerror fails with ``register 014 reads e000000e, expected 0000000e``.
+
+The pass-line change was not seen to matter in a failing case: with the 1.0 bench, neither our simulator
+nor Verilator 5.046 printed a pass line after a failure in the cases we tried (a deskew bound moved
+4 ns early, a wrong ``ERROR`` expected at the end, a wrong ``ID`` expected). ``make deskew-fails`` and
+``make eco-bench-fails`` check that each failing run has no pass line.
+
+All sixteen runs of 1.1 pass on the patched RTL with the deskew probe (``make deskew`` on the patched
+copy), and the sign-off command's bench check passes the twelve runs of the design's bench and the four
+of the second bench (``--only design,bench`` on ``signoff/ulrx_eco.toml``).
+
 Not covered
 -----------
 
-- The runs laneerror, rejoin and integwrite are in the second bench, which the sign-off command does not
+- The runs laneerror, rejoin, integwrite and, in 1.1, underflow are in the second bench, which the sign-off command does not
   hold to its bench check and does not count at a release. The release check at every marker reads a
   signal inside the block and runs only in ``make deskew``, outside the sign-off command.
 - The ``INTEG`` collision rests on this RTL's timing. The delays of 5 and 9 cycles were chosen from a run
   of it, and three of the eight streams meet the update in its cycle. A change of pipeline depth can leave
   none, which fails the run instead of passing it, and the delays must then be chosen again.
-- An underflow (a word lost or repeated between the lane and the core) is not provoked. Overflow is
+- An underflow is provoked only through the buffer model's hook, since no input at the lane pins causes
+  one, and the underflow run is in the second bench, which does not count at a release. Overflow is
   provoked only by a lane that falls behind by sending fill words.
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples.
