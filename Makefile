@@ -152,6 +152,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 BENCH_FILES := tb/ulrx_tb.sv tb/ulrx_deskew_probe.sv
 ECO_DESIGN_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
+# A run of the own checks on the ECO layout sets BUILD to ECO_BUILD, and then leaves these rules out.
+ifneq ($(BUILD),$(ECO_BUILD))
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/design.json
 
@@ -237,6 +239,7 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
 	$(call merge_gds,$<,$@)
+endif
 
 # HAND-OFF VIEWS
 # Liberty and SPEF at SS, TT and FF, each corner in a session of its own, the abstract LEF, the netlist,
