@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $fillers] fillers taken out"
 
+# The database keeps the netlist's brackets inside a name escaped, as its Verilog reader does.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # Nets whose pins change are collected, so that only their wires are routed again.
 set touched [dict create]
 proc touch {net} {
@@ -57,7 +62,7 @@ set new_registers {}
 foreach entry $eco_registers {
     lassign $entry name master
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} { error "eco: register $name is a $master" }
-    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [db_name $name]]
     lappend new_registers $flop
     puts $report "added register $name SDFHx${drive}_ASAP7_75t_$vt"
 }
@@ -69,8 +74,8 @@ proc eco_net {reference} {
     lassign $reference kind name pin
     switch $kind {
         net {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+            set net [$block findNet [db_name $name]]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block [db_name $name]] }
         }
         port {
             set bterm [$block findBTerm $name]
@@ -96,7 +101,7 @@ proc eco_net {reference} {
 set new_cells {}
 foreach entry $eco_cells {
     lassign $entry name master connections
-    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    set cell [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     if {$cell eq "NULL"} { error "eco: cannot create $name ($master)" }
     lappend new_cells $cell
     foreach {pin reference} $connections {
@@ -240,7 +245,7 @@ foreach {name peers} $eco_clock_peers {
 foreach flop $new_registers {
     set best ""
     foreach {name peers} $eco_clock_peers {
-        if {$name ne [$flop getName]} continue
+        if {[db_name $name] ne [$flop getName]} continue
         foreach peer $peers {
             set peer_inst [$block findInst $peer]
             if {![string match SDFH* [[$peer_inst getMaster] getName]]} continue
