@@ -130,7 +130,8 @@ Memories
 The single-port rings and head holds give their write the cycle, and readers wait. Every SRAM output is
 registered before use, and every SRAM input comes from a register. The last tail word (samples 124 to
 127) is never written to the tail macro; it stays in the lane's write register, which the MAC reads. The write sequence number in the elastic
-buffer lets the deskew see a word lost or repeated, which it treats as an underflow.
+buffer lets the deskew see a head word from a later lap, which a write running ahead has put there (an
+overflow), or from an earlier lap, which the write side failed to store (an underflow, release 1.1).
 
 Signal processing
 -----------------

@@ -143,7 +143,27 @@ whether the work tree held changes beyond it.
      - 0 (router and deck)
      - 22,087 (56%)
      - ef1e4d4, clean
+   * - release 1.1: functional ECO on the routed 1.0 layout, first completed run (`eco_1_1.rst`_)
+     - final
+     - +3.6
+     - 0
+     - +11.9
+     - 0
+     - 0 (router)
+     - 22,120 (56%)
+     - 37718ec, changed
+   * - release 1.1: ECO with setup repair of the new cells; sign-off's frozen, equiv, rtl, slack and
+       routing checks pass (`eco_1_1.rst`_)
+     - final
+     - +15.8 (sign-off +27.4)
+     - 0
+     - +11.6 (sign-off +11.5)
+     - 0
+     - 0 (router)
+     - 22,120 (56%)
+     - 37718ec, changed
 
+.. _eco_1_1.rst: eco_1_1.rst
 .. _pin_channels.rst: pin_channels.rst
 .. _clock_trees.rst: clock_trees.rst
 .. _first_route.rst: first_route.rst

@@ -54,7 +54,7 @@ How the ECO is made
    * - new registers on the core tree
      - 8, each on a leaf buffer 1.5 to 15.3 um away
    * - scan chains
-     - chain 7 from 1,292 to 1,296 flops, chain 8 from 1,293 to 1,297; 15,748 scan flops in all
+     - four in chain 7 (1,292 to 1,296 flops) and four in chain 8 (1,293 to 1,297); 15,748 scan flops in all
 
 Frozen check and goals
 ----------------------
