@@ -218,7 +218,8 @@ eco-except-update: $(ECO_BUILD)/final.def
 	python3 scripts/eco_except.py $(ECO_BUILD)/eco_changes.txt --out $(ECO_EXCEPT)
 
 # The ECO's own checks on bad inputs: a record hash that the 1.0 build does not meet, an exception list
-# with a gate too few, and a cone search whose solver has too little time to decide must each fail.
+# with a gate too few, and a cone search whose solver has too little time to decide must each fail. With
+# 1 ms a query, the solver either answers unknown or stops a query with an error; either fails the search.
 ECO_FAILS := $(ECO_BUILD)/fails
 
 .PHONY: eco-checks-fails
@@ -233,7 +234,7 @@ eco-checks-fails: $(ECO_BUILD)/final.def
 	! diff -q $(ECO_FAILS)/except_built.toml $(ECO_FAILS)/except.toml > /dev/null
 	! python3 scripts/eco_cones.py $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v --liberty $(ECO_LIBERTY) \
 	    --scope $(ECO_SCOPE) --timeout-ms 1 --tcl $(ECO_FAILS)/cones.tcl --report $(ECO_FAILS)/cones.rpt > $(ECO_FAILS)/cones.log 2>&1
-	grep -q "pins undecided" $(ECO_FAILS)/cones.log
+	grep -Eq "pins undecided|verdicts for" $(ECO_FAILS)/cones.log
 
 eco-gds: $(ECO_BUILD)/final.gds
 
