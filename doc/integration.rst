@@ -6,14 +6,22 @@ sits between the SerDes PHY on its west edge and the equalizer on its east edge.
 three instances, one for each sector. What the ports and registers do is given in the ULRX interface
 specification.
 
-Every figure below comes from the release run of release 1.0 (`Release run`_), ``make signoff`` from a
-clean checkout of ef1e4d4, which passed sign-off at the release bars and wrote the hand-off views from
-its layout. Figures that pass through an SRAM rest on the macros' typical-only views and are estimates.
+These notes describe release 1.1. It differs from release 1.0 at the ports only in the register port:
+``ERROR`` reports a lane buffer underflow in bits 31:28, apart from the overflow in bits 3:0, and ``ID``
+reads revision 02. Its layout is that of release 1.0 with a functional ECO: pins, outline, placement and
+clock tree are those of 1.0, and 457 cells were added and 137 removed (`Release 1.1 ECO`_). A top
+built on the views of 1.0 takes those of 1.1 without a change of floorplan.
+
+Every figure below comes from the release run of release 1.1 (`Release run`_), ``make signoff`` from a
+clean checkout of a45e0ff, which passed sign-off at the release bars for both layouts and wrote the
+hand-off views from the ECO layout. Figures that pass through an SRAM rest on the macros' typical-only
+views and are estimates.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views``. Each corner's timing model is written in a
+``make signoff`` writes the views of release 1.1 into ``build/eco/views`` (``make views`` with
+``BUILD=build/eco`` and ``KEEP_LAYOUT=1``, as ``make signoff`` calls it). Each corner's timing model is written in a
 session that has only that corner's libraries loaded. With several corners loaded, the fast model would
 take the slow clock-to-output, which hides hold misses at the top.
 
@@ -153,9 +161,9 @@ land on every pair. The kit's only layer above M9 is the pad layer, so the top e
 straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
 
 The sign-off command's static IR analysis puts ideal supplies at the block's M9 pins, at the workload's
-power. It gave 2.30% (16.1 mV) in the release run, worst beside lane 1's elastic buffer on the west
-edge. The 3% limit for each rail is shared between the levels, because their drops add, so the top's
-grid may drop at most 0.70% (about 4.9 mV) to the M9 pins of each instance.
+power. It gave 2.30% (16.1 mV) in the release run, as in release 1.0, worst beside lane 1's elastic
+buffer on the west edge. The 3% limit for each rail is shared between the levels, because their drops
+add, so the top's grid may drop at most 0.70% (about 4.9 mV) to the M9 pins of each instance.
 
 Clocks
 ------
@@ -163,15 +171,15 @@ Clocks
 ``core_clk`` is the master clock and is shared with the neighbours. The port budgets below count from its
 mean arrival at our registers. The top's tree must therefore bring the edge to each neighbour register
 that faces a ULRX port at the time it reaches our pin plus our mean insertion delay. Insertion delays are
-taken midway between early and late arrival, from ``make measure`` on the routed, extracted layout of
-the release run, each corner in a session of its own (``runs/insertion_delay.rpt``).
+taken midway between early and late arrival, from ``make measure`` on the routed, extracted ECO layout
+of the release run, each corner in a session of its own (``runs/insertion_delay.rpt``).
 
 ======  ==============  =========  ==========================
 corner  all sinks (ps)  mean (ps)  port registers (ps)
 ======  ==============  =========  ==========================
-SS      282.3 to 298.8  288.8      286.0 to 298.5, mean 292.4
-TT      209.3 to 221.1  215.6      213.2 to 220.1, mean 217.6
-FF      169.3 to 180.3  175.5      172.9 to 178.4, mean 176.6
+SS      282.7 to 298.9  289.2      286.0 to 298.5, mean 292.5
+TT      209.5 to 221.2  215.8      213.2 to 220.1, mean 217.7
+FF      169.5 to 180.4  175.7      173.0 to 178.4, mean 176.7
 ======  ==============  =========  ==========================
 
 Only the SS figures are judged against the specification's window of 260 to 320 ps.
@@ -179,9 +187,9 @@ Only the SS figures are judged against the specification's window of 260 to 320 
 The lane clocks meet only their PHY. Their input window counts from the clock at our pin, so the lane trees
 need no balancing at the top. Their mean arrivals are 135.0 to 160.1 ps at SS, 99.0 to 114.3 ps at TT
 and 79.4 to 89.2 ps at FF, and no lane tree spreads over more than 5.7 ps. In shift mode ``scan_clk``
-passes all five root muxes. Its mean arrival at the port registers is 319.9 ps at SS, 232.1 ps at TT and
+passes all five root muxes. Its mean arrival at the port registers is 320.0 ps at SS, 232.2 ps at TT and
 183.2 ps at FF, as the sign-off command measures it in the release run, with the port registers within
-34.6 ps of that mean.
+34.8 ps of that mean.
 
 Port budgets
 ------------
@@ -267,7 +275,7 @@ Power
 -----
 
 At the activity of the testbench's workload run the block draws 149.0 mW at TT in the release run, 107.0 mW
-of it in the macros by their typical-only views. Three instances would draw about 447 mW at that
+of it in the macros by their typical-only views, as in release 1.0 (148.99 and 149.02 mW). Three instances would draw about 447 mW at that
 activity.
 
 Scan test
@@ -282,10 +290,14 @@ domain synchronizes. Synchronizer first stages are not scan flops.
 chains   clock in functional mode             flops per chain
 =======  ===================================  ===============
 0 to 3   ``lane_rclk0`` to ``lane_rclk3``     57
-4 to 15  ``core_clk``                         1,292 or 1,293
+4 to 6   ``core_clk``                         1,292 or 1,293
+7        ``core_clk``                         1,296
+8        ``core_clk``                         1,297
+9 to 15  ``core_clk``                         1,292 or 1,293
 =======  ===================================  ===============
 
-The chains hold 15,740 scan flops in all.
+The chains hold 15,748 scan flops in all. The eight registers that release 1.1 adds sit in chains 7 and
+8, four in each, each just ahead of the nearest scan flop of the core clock.
 
 Each root clock mux is an AO22 with an inverter on its select, not a glitch-free mux. ``scan_mode`` must
 therefore change only while every clock is stopped low. With both inputs of the AO22 low, its output stays
@@ -298,11 +310,13 @@ low through the change. The procedure is:
 5. Reset the core and every lane as at power-up, since the registers hold scan data.
 
 Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) is neither timed nor
-simulated. The scan shift simulation through all 16 chains of the final netlist passed in the release run.
+simulated. The scan shift simulation through all 16 chains of the final ECO netlist passed in the release
+run.
 
 .. _Whole sign-off runs: ../runs/signoff_runs.rst
 .. _First routed layout: ../runs/first_route.rst
 .. _Clock trees at the specification's insertion window: ../runs/clock_trees.rst
 .. _First placement at full size: ../runs/first_placement.rst
 .. _Hand-off views of the release layout: ../runs/views.rst
-.. _Release run: ../runs/release_run.rst
+.. _Release run: ../runs/release_1_1.rst
+.. _Release 1.1 ECO: ../runs/eco_1_1.rst

@@ -74,17 +74,17 @@ most 914 cells added, and 808 nets, so at most 1,616 nets rerouted.
     PASS  frozen       6 of 6 items passed, 605 s
             note: placement: frozen.except allows 137 changes
             note: clock_tree: frozen.except allows 8 changes
-    figures: cells_added=457 cells_removed=137 cells_resized=0 cells_moved=0 nets_rerouted=1107
+    figures: cells_added=457 cells_removed=137 cells_resized=0 cells_moved=0 nets_rerouted=1120
 
-The sign-off command counts 1,107 rerouted nets, against 1,045 touched nets by the ECO script's own
-count. The difference comes from nets whose wires the router changed beside the touched ones.
+These lines are from the release run. The sign-off command counts 1,120 rerouted nets, against the ECO
+script's own count of touched nets (1,045 in the run before the names were escaped). We take the
+difference to be nets whose wires the router changed beside the touched ones; we did not list them.
 
 Before and after
 ----------------
 
-Release 1.0 figures are from its release run; release 1.1 figures are from the sign-off command's
-partial run on the ECO layout (``--only frozen,equiv,rtl,...``, before the record) and from
-``make measure`` on the ECO layout.
+Both columns come from the release run of 1.1 at a45e0ff (`release_1_1.rst`_), which rebuilt 1.0 bit
+for bit and applied the ECO to it: the sign-off command's figures and ``make measure`` on each layout.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +96,11 @@ partial run on the ECO layout (``--only frozen,equiv,rtl,...``, before the recor
    * - setup slack, SS, func
      - at least 0
      - +27.5 ps
-     - +27.4 ps, the same path (``g_stream[2].u_reader.index[5]`` to ``read_request``)
+     - +27.4 ps
    * - hold slack, FF
      - at least 0
      - +12.9 ps
-     - +11.5 ps, ``u_regs.underflow_bits[3]`` to the next flop's scan input
+     - +13.2 ps
    * - core_clk insertion at SS, macro pins
      - 260 to 320 ps
      - 286.6 to 298.8 ps
@@ -133,6 +133,14 @@ partial run on the ECO layout (``--only frozen,equiv,rtl,...``, before the recor
      - 53% at the start
      - 55.6%
      - 55.7%
+   * - static IR drop
+     - at most 3% a rail
+     - 2.30% (16.1 mV)
+     - 2.30% (16.1 mV)
+   * - power at TT, workload
+     - recorded
+     - 148.99 mW
+     - 149.02 mW
 
 The insertion bounds moved by 0.3 ps at most. The six leaf nets that took the new sinks were routed
 again, and so were the nets beside them that the router changed. Lane 1's Gray bus gained 1.4 ps on one
@@ -146,9 +154,17 @@ Checks that failed on the way
   estimates and the whole design once routed and extracted.
 - The second stopped in the sweep on a net that an earlier step of the same sweep had destroyed. The
   sweep now looks nets up by name.
-- The third completed with setup +3.6 ps on the tool's own extraction. The copied cone of ``reg_rdata[0]``
+- The third completed with setup +3.6 ps on the layout tool's own extraction. The copied cone of ``reg_rdata[0]``
   came unsized from synthesis. The script now repairs setup up to the routing stage's 10 ps margin, and
   the tool's own slack became +15.8 ps, as in 1.0.
+
+- A partial sign-off run on the fourth layout passed frozen, equiv, rtl, slack and routing, but its
+  power check stopped: the new registers had been created with bare brackets in their names, which the
+  DEF then wrote as bus bits, so the extraction named instances that the netlist did not have. The
+  script now escapes brackets as the database does for every other name, and the layout was made again;
+  its figures are those above.
+- The release run's own test of the cone search on a bad input (1 ms a query) failed on its message,
+  although the search failed as it must (`release_1_1.rst`_).
 
 What was not done
 -----------------
@@ -158,3 +174,6 @@ What was not done
   patched synthesis (``equiv``) and with the patched RTL (``rtl``) would then fail. Both pass.
 - The underflow run is in the second bench, so the sign-off command runs it for coverage and mutants
   but not at a release, and it is not run on a netlist.
+- ``make signoff`` has not been run again as one command after the fix of that test.
+
+.. _release_1_1.rst: release_1_1.rst

@@ -94,3 +94,24 @@ figures with that record and passed every check at the release bars (`release_ru
 
 .. _clock_trees.rst: clock_trees.rst
 .. _release_run.rst: release_run.rst
+
+Release 1.1 record
+------------------
+
+The ECO layout of release 1.1 has a configuration of its own, ``signoff/ulrx_eco.toml``, whose rows in
+``runs/signoff.csv`` carry its name. A partial run with ``--record`` on the ECO layout at faa49e3 wrote
+them: ``--only frozen,bench,size,placement,routing,slack,power,sdc,constrained,exceptions``, the checks
+whose figures the record holds. All ten passed::
+
+    PASS  frozen       6 of 6 items passed, 370 s
+            note: placement: frozen.except allows 137 changes
+            note: clock_tree: frozen.except allows 8 changes
+    PASS  power        8 of 8 items passed, 879 s
+    PASS  slack        36 of 36 items passed, 949 s
+    PASS  sdc          27 of 27 items passed, 2796 s
+    figures: ... synth_cells=74537 cell_area_um2=12815 wire_length_um=5.0981e+05 power_mw=149.02
+             setup_slack_ns=0.027446 hold_slack_ns=0.01317 timed_endpoints=65618 ...
+
+Against the 1.0 record, the ECO layout has 31 fewer synthesized cells (the patched netlist's own count),
+32 um2 more cell area, 5,241 um more wire, 32 more timed endpoints and the same exceptions. Setup
+slack is 0.02 ps lower and hold slack 0.2 ps higher.

@@ -151,3 +151,13 @@ Not checked here: the views' GDS against sign-off's DRC and LVS, shift-mode timi
 covers the functional mode alone), and a routed scratch top (its wires are estimated).
 
 .. _release_run.rst: release_run.rst
+
+Release 1.1
+-----------
+
+The release run of 1.1 (``runs/release_1_1.rst``) wrote the views again from the ECO layout, into
+``build/eco/views``, and read them back. ``views_check.rpt`` in ``runs/`` is now that run's. The model
+agrees with the block within 0.8 ps at SS and 0.5 ps at TT and FF on every judged port, as in 1.0, and
+the model with ``out_valid`` 30 ps late fails. The insertion-delay and Gray-bus reports are that run's
+too: the macro pins lie 286.7 to 298.9 ps and every group at least 21.1 ps inside the window, and the
+worst Gray bus is 209.8 ps with 8.3 ps between bits (lane 1).
