@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Fan-in cones that a functional ECO copies from a new netlist into the routed database.
-
-Both netlists are flat and their registers and macros keep their names. Every register and macro input
-and every output port of the new netlist is compared with the same pin of the old one, by simulating
-both cones from the same random values on register outputs, macro outputs and input ports. A pin whose
-values differ, or that only the new netlist has, is changed; its cone back to those boundaries is copied.
-Equal values are no proof: the equivalence checks of the patched layout are.
-"""
 import argparse
 import gzip
 import pathlib
@@ -370,8 +362,10 @@ def main():
     if removed_registers:
         raise SystemExit(f"eco_cones: registers removed by the patch are not handled: {removed_registers[:5]}")
 
-    # Pins whose values differ are changed. Every other pin in scope is proved equal; one that the
-    # solver can't decide stops the ECO.
+    # Pins are compared as functions of register outputs, macro outputs and input ports, which keep their
+    # names. Pins whose values differ are changed. Every other pin in scope is proved equal; one that the
+    # solver can't decide stops the ECO. Pins outside the scope are taken as unchanged, which the
+    # equivalence checks of the patched layout then prove.
     changed = []
     to_prove = []
     in_scope = [sink for sink in sorted(new_sinks) if sink[0].startswith(tuple(arguments.scope))]
