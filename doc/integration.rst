@@ -8,22 +8,24 @@ specification.
 
 These notes describe release 1.1. It differs from release 1.0 at the ports only in the register port:
 ``ERROR`` reports a lane buffer underflow in bits 31:28, apart from the overflow in bits 3:0, and ``ID``
-reads revision 02. Its layout is that of release 1.0 with a functional ECO: pins, outline, placement and
-clock tree are those of 1.0, and 457 cells were added and 137 removed (`Release 1.1 ECO`_). A top
+reads revision 02. Its layout is that of release 1.0 with a functional ECO: pins, outline, the places of
+all kept cells and the clock tree's cells are those of 1.0, the tree gained 8 sinks, and 457 cells were
+added and 137 removed (`Release 1.1 ECO`_). A top
 built on the views of 1.0 takes those of 1.1 without a change of floorplan.
 
 Every figure below comes from the release run of release 1.1 (`Release run`_), ``make signoff`` from a
-clean checkout of a45e0ff, which passed sign-off at the release bars for both layouts and wrote the
-hand-off views from the ECO layout. Figures that pass through an SRAM rest on the macros' typical-only
+clean checkout of a45e0ff, in which the sign-off command passed both layouts at the release bars and
+which wrote the hand-off views from the ECO layout. The run's one failing part, a test of an own check
+on a bad input, is described in its record. Figures that pass through an SRAM rest on the macros' typical-only
 views and are estimates.
 
 Hand-off views
 --------------
 
 ``make signoff`` writes the views of release 1.1 into ``build/eco/views`` (``make views`` with
-``BUILD=build/eco`` and ``KEEP_LAYOUT=1``, as ``make signoff`` calls it). Each corner's timing model is written in a
-session that has only that corner's libraries loaded. With several corners loaded, the fast model would
-take the slow clock-to-output, which hides hold misses at the top.
+``BUILD=build/eco`` and ``KEEP_LAYOUT=1``, as ``make signoff`` calls it). Each corner's timing model is
+written in a session that has only that corner's libraries loaded. With several corners loaded, the fast
+model would take the slow clock-to-output, which hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
