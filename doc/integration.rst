@@ -10,14 +10,14 @@ These notes describe release 1.1. It differs from release 1.0 at the ports only 
 ``ERROR`` reports a lane buffer underflow in bits 31:28, apart from the overflow in bits 3:0, and ``ID``
 reads revision 02. Its layout is that of release 1.0 with a functional ECO: pins, outline, the places of
 all kept cells and the clock tree's cells are those of 1.0, the tree gained 8 sinks, and 457 cells were
-added and 137 removed (`Release 1.1 ECO`_). A top
-built on the views of 1.0 takes those of 1.1 without a change of floorplan.
+added and 137 removed (`Release 1.1 ECO`_). A top built on the views of 1.0 takes those of 1.1 without a
+change of floorplan.
 
 Every figure below comes from the release run of release 1.1 (`Release run`_), ``make signoff`` from a
 clean checkout of a45e0ff, in which the sign-off command passed both layouts at the release bars and
-which wrote the hand-off views from the ECO layout. The run's one failing part, a test of an own check
-on a bad input, is described in its record. Figures that pass through an SRAM rest on the macros' typical-only
-views and are estimates.
+which wrote the hand-off views from the ECO layout. The run's one failing part, a test of an own check on
+a bad input, is described in its record. Figures that pass through an SRAM rest on the macros' typical-
+only views and are estimates.
 
 Hand-off views
 --------------
