@@ -16,8 +16,8 @@ change of floorplan.
 Every figure below comes from the release run of release 1.1 (`Release run`_), ``make signoff`` from a
 clean checkout of a45e0ff, in which the sign-off command passed both layouts at the release bars and
 which wrote the hand-off views from the ECO layout. The run's one failing part, a test of an own check on
-a bad input, is described in its record. Figures that pass through an SRAM rest on the macros' typical-
-only views and are estimates.
+a bad input, is described in its record. Figures that pass through an SRAM rest on the macros'
+typical-only views and are estimates.
 
 Hand-off views
 --------------
