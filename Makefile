@@ -351,13 +351,14 @@ measure-fails:
 # From a clean checkout: the 1.0 layout to GDS, held to the release record's SHA-256 of its synthesized
 # netlist and final DEF, then the 1.1 ECO on it. Each layout gets the sign-off command at the release
 # bars and the own checks: measurements, scan shift through the final netlist, the X check of the RTL
-# and of the final netlist, every bench run with the deskew probe, and the hand-off views with their
-# read-back. The patched bench's new runs must also fail on the 1.0 RTL. Every part runs, and the
+# and of the final netlist, every bench run with the deskew probe, the second bench's runs on the final
+# netlist, and the hand-off views with their read-back. The patched bench's new runs must also fail on
+# the 1.0 RTL, and its underflow run on the 1.0 final netlist. Every part runs, and the
 # target fails if any part failed. The views of 1.1, the design handed over, are in build/eco/views.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-shift xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
-    views views-check views-check-fails
+    extra-netlist views views-check views-check-fails
 ECO_SUBMAKE = BUILD=$(ECO_BUILD) KEEP_LAYOUT=1 DESIGN_JSON=$(ECO_SOURCE)/design.json TB_ROOT=$(ECO_SOURCE)/tb \
     SIGNOFF_CONFIG=signoff/ulrx_eco.toml VERIF_BUILD=$(ECO_BUILD)/verif VIEWS_OUT=$(ECO_BUILD)/views
 
@@ -375,7 +376,7 @@ signoff:
 	    $(call signoff_step,$$part on 1.0) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	done; \
 	$(call signoff_step,sign-off command on 1.1) signoff run signoff/ulrx_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	for part in $(OWN_CHECKS) eco-bench-fails; do \
+	for part in $(OWN_CHECKS) eco-bench-fails extra-netlist-fails; do \
 	    $(call signoff_step,$$part on 1.1) $(MAKE) $$part $(ECO_SUBMAKE) SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
 	done; \
 	$(call signoff_step,eco-checks-fails) $(MAKE) eco-checks-fails || status=1; \

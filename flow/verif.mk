@@ -7,7 +7,8 @@ TB_ROOT ?= tb
 SIGNOFF_CONFIG ?= signoff/ulrx.toml
 MACRO_MODELS = $(addprefix $(TB_ROOT)/models/,$(addsuffix .v,$(MACROS)))
 
-.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails eco-bench-fails
+.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails eco-bench-fails \
+    extra-netlist extra-netlist-fails
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
@@ -151,3 +152,44 @@ eco-bench-fails:
 	$(call run_on_frozen,revision_01,underflow)
 	grep "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(ECO_BENCH_FAILS)/underflow_revision_01.log
 	! grep "BENCH PASS" $(ECO_BENCH_FAILS)/underflow_revision_01.log
+
+# SECOND BENCH ON THE FINAL NETLIST
+# The sign-off command simulates the second bench's runs ([[extra_bench]]) on the RTL only. Here they
+# run on the final netlist, from the X check's seeds, with the cell models of the scan shift.
+EXTRA_NETLIST ?= $(BUILD)/final.v
+EXTRA_NETLIST_BUILD = $(VERIF_BUILD)/extra_netlist
+EXTRA_BENCH = $(shell python3 -c 'import tomllib; \
+    benches = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []); \
+    print(" ".join(path for bench in benches for path in bench["files"]))')
+EXTRA_RUNS = $(shell python3 -c 'import tomllib; \
+    benches = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []); \
+    print(" ".join(arg.replace(" ", "~") for bench in benches for arg in bench["plusargs"]))')
+
+# netlist, bench, runs, output folder, seeds
+define run_netlist_bench
+NETLIST_BENCH_COMMAND='$(call simulate_netlist,ulrx_tb,{list},{seed}) {args}' \
+    python3 scripts/netlist_bench.py --netlist $(1) --bench $(2) --models $(CELL_MODELS) $(MACRO_MODELS) \
+    --rename '$(SCAN_RENAME)' --runs $(3) --out $(4) --seeds $(5)
+endef
+
+extra-netlist:
+	test "$(words $(EXTRA_BENCH))" = 1 || { echo "extra-netlist: one second bench expected, found '$(EXTRA_BENCH)'"; exit 1; }
+	test -n "$(EXTRA_RUNS)" || { echo "extra-netlist: the second bench has no runs"; exit 1; }
+	rm -rf $(EXTRA_NETLIST_BUILD)
+	$(call run_netlist_bench,$(EXTRA_NETLIST),$(EXTRA_BENCH),$(EXTRA_RUNS),$(EXTRA_NETLIST_BUILD),$(XCHECK_SEEDS))
+
+# The 1.1 underflow run, with the ID check set back to revision 01, must fail on the 1.0 final netlist,
+# on the ERROR bit that 1.0 sets for a lost write, and print no pass line.
+EXTRA_NETLIST_BAD = $(VERIF_BUILD)/extra_netlist_bad
+FROZEN_NETLIST := build/flow/final.v
+
+extra-netlist-fails:
+	rm -rf $(EXTRA_NETLIST_BAD)
+	mkdir -p $(EXTRA_NETLIST_BAD)
+	sed 's/5552_0802/5552_0801/' $(ECO_TB)/ulrx_tb.sv > $(EXTRA_NETLIST_BAD)/ulrx_tb_revision_01.sv
+	! cmp -s $(ECO_TB)/ulrx_tb.sv $(EXTRA_NETLIST_BAD)/ulrx_tb_revision_01.sv
+	! $(call run_netlist_bench,$(FROZEN_NETLIST),$(EXTRA_NETLIST_BAD)/ulrx_tb_revision_01.sv,+test=underflow~+buffer_drop_word=80018001,$(EXTRA_NETLIST_BAD),1) \
+	    > $(EXTRA_NETLIST_BAD)/netlist_bench.log 2>&1
+	cat $(EXTRA_NETLIST_BAD)/netlist_bench.log
+	grep -q "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(EXTRA_NETLIST_BAD)/netlist_bench.log
+	! grep -q "BENCH PASS" $(EXTRA_NETLIST_BAD)/underflow_seed1.log

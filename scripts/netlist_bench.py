@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Runs of the testbench on a layout's netlist, from several seeds: each must end in BENCH PASS.
+
+The sign-off command simulates the design's own bench on the netlists. The runs of the second bench
+([[extra_bench]] in the sign-off configuration) it runs on the RTL only; this takes them to the netlist.
+"""
+import argparse
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from xcheck import copy_netlist  # noqa: E402
+
+
+def fail(message):
+    print(f"netlist bench: FAIL: {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
+    parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
+                        help="cell names that simulate as another model, such as other threshold voltages")
+    parser.add_argument("--runs", nargs="+", required=True,
+                        help="each run's plusargs, with ~ in place of spaces, as +test=NAME~+more")
+    parser.add_argument("--seeds", nargs="+", default=["1"])
+    parser.add_argument("--period-ns", default="0.941")
+    parser.add_argument("--out", required=True, help="folder for the file list, the netlist copy and the logs")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for all runs together")
+    args = parser.parse_args()
+
+    # The simulator command comes from the make include, with {list}, {seed} and {args} to fill in.
+    command = os.environ.get("NETLIST_BENCH_COMMAND", "")
+    for field in ("{list}", "{seed}", "{args}"):
+        if field not in command:
+            fail(f"NETLIST_BENCH_COMMAND, the simulator command, lacks {field}")
+    missing = [path for path in args.models + [args.netlist, args.bench] if not os.path.isfile(path)]
+    if missing:
+        fail(f"missing {', '.join(missing)}")
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / "netlist.v"
+    renames = [tuple(rule.split("=", 1)) for rule in args.rename]
+    cells = copy_netlist(args.netlist, args.models, renames, copy)
+    print(f"netlist {args.netlist}: {cells} cell types, all modelled")
+    listing = out / "files.f"
+    listing.write_text("\n".join(args.models + [str(copy), args.bench]) + "\n")
+
+    failed = []
+    deadline = time.monotonic() + args.timeout
+    for run in args.runs:
+        plusargs = run.split("~")
+        if not plusargs[0].startswith("+test="):
+            fail(f"run {run} does not start with +test=")
+        name = plusargs[0][len("+test="):]
+        for seed in args.seeds:
+            log = out / f"{name}_seed{seed}.log"
+            line = command.format(list=listing, seed=seed,
+                                  args=" ".join(plusargs + [f"+period_ns={args.period_ns}"]))
+            try:
+                with open(log, "w") as handle:
+                    result = subprocess.run(line, shell=True, stdout=handle, stderr=subprocess.STDOUT,
+                                            timeout=max(deadline - time.monotonic(), 1))
+            except subprocess.TimeoutExpired:
+                fail(f"{name} from seed {seed} ran past the time limit of {args.timeout} s for all runs")
+            lines = log.read_text(errors="replace").splitlines()
+            verdicts = [text for text in lines if text.startswith("BENCH ")]
+            passed = (result.returncode == 0 and verdicts and verdicts[-1] == "BENCH PASS"
+                      and not any(text.startswith("BENCH FAIL") for text in verdicts))
+            print(f"{name} seed {seed}: {'PASS' if passed else 'FAIL'}")
+            if not passed:
+                for text in (verdicts or lines[-20:]):
+                    print(f"    {text}")
+                failed.append(f"{name} from seed {seed} (exit {result.returncode}, log {log})")
+    if failed:
+        fail(", ".join(failed))
+    print(f"netlist bench: PASS, {len(args.runs)} runs from {len(args.seeds)} seeds each")
+
+
+if __name__ == "__main__":
+    main()
