@@ -14,9 +14,8 @@ added and 137 removed (`Release 1.1 ECO`_). A top built on the views of 1.0 take
 change of floorplan.
 
 Every figure below comes from the release run of release 1.1 (`Release run`_), ``make signoff`` from a
-clean checkout of a45e0ff, in which the sign-off command passed both layouts at the release bars and
-which wrote the hand-off views from the ECO layout. The run's one failing part, a test of an own check on
-a bad input, is described in its record. Figures that pass through an SRAM rest on the macros'
+clean checkout of 1f2ed2e, in which the sign-off command passed both layouts at the release bars, every
+own check passed, and which wrote the hand-off views from the ECO layout. Figures that pass through an SRAM rest on the macros'
 typical-only views and are estimates.
 
 Hand-off views
@@ -150,7 +149,7 @@ instance, so software tells the sectors apart by the top's address map.
 Each instance should face its PHY lanes with its west edge and its equalizer with its east edge. The
 register port is on the north edge and the clocks, reset and scan ports on the south. The die has a
 2.16 um margin between its edge and the core rows, and no halo of its own is defined. Every edge carries
-pins, so the top keeps a routing channel on each edge that it routes to. We have not placed the block in
+pins, so the top keeps a routing channel on each edge that it routes to. The block has not been placed in
 a top, so no spacing, abutment or mirrored placement has been checked.
 
 Supply

@@ -23,8 +23,8 @@ saying that it is generated. The files of a run are the parameters, the antenna 
 the return-link packets, the expected beats (symbol, last flag, sample position, tag, data) and, for runs
 in which a lane goes down, the value of each corrected head sample when its input was zero.
 
-The sample index at which a stream starts depends on when it is enabled, which the ports do not show. We
-remove that dependence: each antenna carries data with a period of 256 samples, and markers stand only
+The sample index at which a stream starts depends on when it is enabled, which the ports do not show. The
+cases remove that dependence: each antenna carries data with a period of 256 samples, and markers stand only
 before radio samples that are multiples of 256. A stream's data then depends only on its ``OFFSET``.
 The price is that a read exactly 256 or 512 samples away from the right one is not seen.
 
@@ -353,7 +353,7 @@ its stop.
 New runs
 ~~~~~~~~
 
-We ran ``signoff run signoff/ulrx.toml --only design,bench,coverage -j 4``. The design check passes, the
+The run was ``signoff run signoff/ulrx.toml --only design,bench,coverage -j 4``. The design check passes, the
 twelve runs of the design's own bench pass, and the coverage check, which also runs the second bench,
 passes with 99.5% of lines and 97.9% of branches, as the design's own bench alone reaches. ``make deskew``
 passes every run of both benches in the simulator.
@@ -703,13 +703,22 @@ The laneerror checks of bits 3:0 and 31:28 cannot fail on 1.0, which also report
 overflow, laneerror fails with ``register 014 reads e000000e, expected 0000000e``.
 
 The pass-line change was not seen to matter in a failing case: with the 1.0 bench, neither our simulator
-nor Verilator 5.046 printed a pass line after a failure in the cases we tried (a deskew bound moved
+nor Verilator 5.046 printed a pass line after a failure in the cases run (a deskew bound moved
 4 ns early, a wrong ``ERROR`` expected at the end, a wrong ``ID`` expected). ``make deskew-fails`` and
 ``make eco-bench-fails`` check that each failing run has no pass line.
 
 All sixteen runs of 1.1 pass on the patched RTL with the deskew probe (``make deskew`` on the patched
 copy), and the sign-off command's bench check passes the twelve runs of the design's bench and the four
 of the second bench (``--only design,bench`` on ``signoff/ulrx_eco.toml``).
+
+The sign-off command simulates only the design's own bench on the netlists. ``make extra-netlist`` runs
+the second bench's runs on the final netlist of each layout, in a four-state simulation without delays
+from seeds 1, 2 and 3, with the cell models of the scan shift; each run must end in the pass line with no
+failure. In the release run of 1.1 (``runs/release_1_1.rst``) laneerror, rejoin and integwrite passed on
+the 1.0 netlist, and those three and underflow on the ECO's netlist, from every seed.
+``make extra-netlist-fails`` runs the underflow run, with its ``ID`` check set back to revision 01, on the
+1.0 final netlist, where it must fail on the lost write without a pass line; it does, with the message
+above.
 
 Not covered
 -----------
@@ -721,8 +730,9 @@ Not covered
   of it, and three of the eight streams meet the update in its cycle. A change of pipeline depth can leave
   none, which fails the run instead of passing it, and the delays must then be chosen again.
 - An underflow is provoked only through the buffer model's hook, since no input at the lane pins causes
-  one, and the underflow run is in the second bench, which does not count at a release. Overflow is
-  provoked only by a lane that falls behind by sending fill words.
+  one, and the underflow run is in the second bench, which does not count at a release. On a netlist it
+  runs only as ``make extra-netlist`` runs it: the final netlist, no delays, not the synthesized netlist.
+  Overflow is provoked only by a lane that falls behind by sending fill words.
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples.
 - NSTREAM other than 8, and scan shift.

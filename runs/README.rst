@@ -162,8 +162,8 @@ whether the work tree held changes beyond it.
      - 0 (router)
      - 22,120 (56%)
      - 37718ec, changed
-   * - release 1.1 run, ``make signoff`` from a clean checkout: 1.0 rebuilt and signed off again, the
-       ECO with escaped names, SIGNOFF PASS for both; status 1 on a test of an own check
+   * - first release 1.1 run, ``make signoff`` from a clean checkout: 1.0 rebuilt and signed off again,
+       the ECO with escaped names, SIGNOFF PASS for both; status 1 on a test of an own check
        (`release_1_1.rst`_)
      - final
      - sign-off +27.4
@@ -173,6 +173,17 @@ whether the work tree held changes beyond it.
      - 0 (router and deck)
      - 22,120 (56%)
      - a45e0ff, clean
+   * - release 1.1 run, ``make signoff`` from a clean checkout, with the second bench on the final
+       netlists: the same layouts, SIGNOFF PASS for both, every own check passed, status 0
+       (`release_1_1.rst`_)
+     - final
+     - sign-off +27.4
+     - 0
+     - sign-off +13.2
+     - 0
+     - 0 (router and deck)
+     - 22,120 (56%)
+     - 1f2ed2e, clean
 
 .. _eco_1_1.rst: eco_1_1.rst
 .. _release_1_1.rst: release_1_1.rst

@@ -77,13 +77,13 @@ most 914 cells added, and 808 nets, so at most 1,616 nets rerouted.
     figures: cells_added=457 cells_removed=137 cells_resized=0 cells_moved=0 nets_rerouted=1120
 
 These lines are from the release run. The sign-off command counts 1,120 rerouted nets, against the ECO
-script's own count of touched nets (1,045 in the run before the names were escaped). We take the
-difference to be nets whose wires the router changed beside the touched ones; we did not list them.
+script's own count of touched nets (1,045 in the run before the names were escaped). The difference is
+taken to be nets whose wires the router changed beside the touched ones; they were not listed.
 
 Before and after
 ----------------
 
-Both columns come from the release run of 1.1 at a45e0ff (`release_1_1.rst`_), which rebuilt 1.0 bit
+Both columns come from the release run of 1.1 at 1f2ed2e (`release_1_1.rst`_), which rebuilt 1.0 bit
 for bit and applied the ECO to it: the sign-off command's figures and ``make measure`` on each layout.
 
 .. list-table::
@@ -144,7 +144,7 @@ for bit and applied the ECO to it: the sign-off command's figures and ``make mea
 
 The insertion bounds moved by 0.3 ps at most. The six leaf nets that took the new sinks were routed
 again, and so were the nets beside them that the router changed. Lane 1's Gray bus gained 1.4 ps on one
-bit, which we take to come from rerouted neighbours; we did not trace it.
+bit, which is taken to come from rerouted neighbours; it was not traced.
 
 Checks that failed on the way
 -----------------------------
@@ -163,8 +163,9 @@ Checks that failed on the way
   DEF then wrote as bus bits, so the extraction named instances that the netlist did not have. The
   script now escapes brackets as the database does for every other name, and the layout was made again;
   its figures are those above.
-- The release run's own test of the cone search on a bad input (1 ms a query) failed on its message,
-  although the search failed as it must (`release_1_1.rst`_).
+- The first release run's own test of the cone search on a bad input (1 ms a query), at a45e0ff,
+  failed on its message, although the search failed as it must. The test accepts either message since
+  18462af, and the release run at 1f2ed2e passed it (`release_1_1.rst`_).
 
 What was not done
 -----------------
@@ -173,7 +174,7 @@ What was not done
   changed would be missed by the search; the sign-off command's equivalence of the ECO netlist with the
   patched synthesis (``equiv``) and with the patched RTL (``rtl``) would then fail. Both pass.
 - The underflow run is in the second bench, so the sign-off command runs it for coverage and mutants
-  but not at a release, and it is not run on a netlist.
-- ``make signoff`` has not been run again as one command after the fix of that test.
+  but not at a release. ``make extra-netlist`` runs it on the ECO's final netlist, four-state and
+  without delays, from three seeds; it is not run on the synthesized netlist.
 
 .. _release_1_1.rst: release_1_1.rst

@@ -1,19 +1,21 @@
 Release 1.1 run
 ===============
 
-Release 1.1 rests on one run of ``make signoff`` at commit a45e0ff. The repository was cloned afresh
+Release 1.1 rests on one run of ``make signoff`` at commit 1f2ed2e. The repository was cloned afresh
 into a folder beside the specification's lock, with ``build/`` linked to a new, empty folder, and
 nothing was built before the run. The run rebuilt release 1.0, held it to the release record, applied
 the 1.1 ECO to its routed database, and ran the sign-off command at its release bars (``--release``,
-nothing pending) and the project's own checks on each layout. It took 108 minutes on eight threads.
+nothing pending) and the project's own checks on each layout. It took 130 minutes on eight threads and
+ended with status 0.
 
 The sign-off command gave SIGNOFF PASS at the release bars for both configurations, and every own check
-on both layouts passed. The target still ended with status 1: the last part, the ECO's checks on bad
-inputs, expected one failure message from the cone search with a solver time of 1 ms, and got the other
-one. The search failed, as it must, but whether the solver answers unknown or stops a query with an
-error depends on timing. The check now accepts either message (commit 18462af), and three
-runs of ``make eco-checks-fails`` on this run's build passed with it. ``make signoff`` has not been run
-again as one command since; that is open.
+on both layouts passed, the ECO's checks on bad inputs included.
+
+An earlier release run at a45e0ff gave the same figures and the same ECO layout, but ended with status
+1: its test of the cone search on a bad input expected one of the search's two failure messages, and
+which one the solver gives depends on timing. Commit 18462af lets the test accept either. Commit
+1f2ed2e added the second bench's runs on the final netlist (``make extra-netlist``) and the 1.1
+underflow run on the 1.0 final netlist (``make extra-netlist-fails``) to the run.
 
 Stages
 ------
@@ -23,25 +25,25 @@ Each part prints its start (UTC) in the run's output.
 ===============================================  ========  ==========
 part                                             start     minutes
 ===============================================  ========  ==========
-1.0: synthesis                                   20:15:42  0.3
-1.0: floorplan, pins, grid, scan flops           20:15:59  0.1
-1.0: placement and scan chains                   20:16:05  0.5
-1.0: clock trees and timing repair               20:16:34  2.9
-1.0: global and detailed routing                 20:19:26  2.0
-1.0: ECO stage on the routed database            20:21:24  1.0
-1.0: GDS merge                                   20:22:24  2.4
-1.0 against the release record's SHA-256         20:24:48  0.0
-1.1: patched copy and its synthesis              20:24:49  0.4
-1.1: cone search                                 20:25:16  0.5
-1.1: functional ECO on the routed 1.0 database   20:25:45  1.6
-1.1: exception list against the committed one    20:27:19  0.1
-1.1: GDS merge                                   20:27:26  2.6
-sign-off command on 1.0, ``--release``           20:30:01  41.2
-own checks on 1.0                                21:11:15  5.3
-sign-off command on 1.1, ``--release``           21:16:33  41.8
-own checks on 1.1                                21:58:18  5.4
-ECO's checks on bad inputs                       22:03:43  0.4
-end, status 1                                    22:04:07
+1.0: synthesis                                   22:46:19  0.3
+1.0: floorplan, pins, grid, scan flops           22:46:39  0.1
+1.0: placement and scan chains                   22:46:46  0.6
+1.0: clock trees and timing repair               22:47:22  2.9
+1.0: global and detailed routing                 22:50:17  1.6
+1.0: ECO stage on the routed database            22:51:55  0.8
+1.0: GDS merge                                   22:52:46  2.0
+1.0 against the release record's SHA-256         22:54:47  0.0
+1.1: patched copy and its synthesis              22:54:48  0.3
+1.1: cone search                                 22:55:08  0.4
+1.1: functional ECO on the routed 1.0 database   22:55:34  1.4
+1.1: exception list against the committed one    22:56:55  0.1
+1.1: GDS merge                                   22:56:59  1.8
+sign-off command on 1.0, ``--release``           22:58:48  52.2
+own checks on 1.0                                23:51:00  8.2
+sign-off command on 1.1, ``--release``           23:59:15  46.6
+own checks on 1.1                                00:45:54  10.3
+ECO's checks on bad inputs                       00:56:11  0.5
+end, status 0                                    00:56:39
 ===============================================  ========  ==========
 
 The 1.0 rebuild met the release record::
@@ -57,17 +59,17 @@ Sign-off command on 1.0
 
 ::
 
-    PASS  bench        20 of 20 items passed, 120 s
-    PASS  coverage     3 of 3 items passed, 219 s
-    PASS  equiv        6 of 6 items passed, 311 s
-    PASS  lvs          7 of 7 items passed, 723 s
-    PASS  slack        36 of 36 items passed, 888 s
-    PASS  rtl          7 of 7 items passed, 1242 s
-    PASS  gatesim      24 of 24 items passed, 1508 s
-    PASS  ir           2 of 2 items passed, 1594 s
-    PASS  drc          3 of 3 items passed, 2296 s
-    PASS  mutants      2 of 2 items passed, 2372 s
-    PASS  clocks       22 of 22 items passed, 2451 s
+    PASS  bench        20 of 20 items passed, 135 s
+    PASS  coverage     3 of 3 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 290 s
+    PASS  lvs          7 of 7 items passed, 664 s
+    PASS  slack        36 of 36 items passed, 1001 s
+    PASS  rtl          7 of 7 items passed, 1241 s
+    PASS  ir           2 of 2 items passed, 1713 s
+    PASS  gatesim      24 of 24 items passed, 1848 s
+    PASS  drc          3 of 3 items passed, 2300 s
+    PASS  mutants      2 of 2 items passed, 2392 s
+    PASS  clocks       22 of 22 items passed, 3109 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ulrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -79,21 +81,21 @@ Sign-off command on 1.1
 ::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  bench        20 of 20 items passed, 188 s
-    PASS  equiv        6 of 6 items passed, 430 s
-    PASS  coverage     3 of 3 items passed, 500 s
-    PASS  frozen       6 of 6 items passed, 567 s
+    PASS  bench        20 of 20 items passed, 165 s
+    PASS  coverage     3 of 3 items passed, 452 s
+    PASS  equiv        6 of 6 items passed, 473 s
+    PASS  frozen       6 of 6 items passed, 538 s
             note: placement: frozen.except allows 137 changes
             note: clock_tree: frozen.except allows 8 changes
-    PASS  lvs          7 of 7 items passed, 874 s
-    PASS  slack        36 of 36 items passed, 1051 s
-    PASS  rtl          7 of 7 items passed, 1511 s
+    PASS  lvs          7 of 7 items passed, 852 s
+    PASS  slack        36 of 36 items passed, 1014 s
+    PASS  rtl          7 of 7 items passed, 1362 s
             note: not a full proof: 836 of 48973 compare points rest on 20000 random cycles
-    PASS  ir           2 of 2 items passed, 1531 s
-    PASS  gatesim      24 of 24 items passed, 1735 s
-    PASS  drc          3 of 3 items passed, 2302 s
-    PASS  mutants      2 of 2 items passed, 2340 s
-    PASS  clocks       22 of 22 items passed, 2479 s
+    PASS  gatesim      24 of 24 items passed, 2032 s
+    PASS  ir           2 of 2 items passed, 2341 s
+    PASS  drc          3 of 3 items passed, 2694 s
+    PASS  mutants      2 of 2 items passed, 2709 s
+    PASS  clocks       22 of 22 items passed, 2766 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     figures: ... synth_cells=74537 die_area_um2=41501 core_area_um2=39713 cell_area_um2=12815
@@ -140,6 +142,8 @@ X check, RTL and final netlist             three seeds pass each; the netlist wi
 deskew probe                               every release within its bound in all sixteen runs; worst
                                            18.975 ns against 22.86 ns; the tightened bound and the
                                            shifted enable fail, without a pass line
+second bench on the final netlist          laneerror, rejoin, integwrite and underflow pass from
+                                           seeds 1, 2 and 3 each
 hand-off views                             written at SS, TT and FF, both modes, into
                                            ``build/eco/views``
 views read back                            model against block within 0.8 ps at SS and 0.5 ps at TT
@@ -147,14 +151,16 @@ views read back                            model against block within 0.8 ps at 
 1.1 bench on the 1.0 RTL                   underflow and corereset fail on the ID revision, underflow
                                            with revision 01 fails on the lost write, none with a pass
                                            line
-ECO's checks on bad inputs                 a wrong record hash and a short exception list fail; the
-                                           cone search with 1 ms a query fails, but with the other
-                                           message (see above)
+1.1 underflow run on the 1.0 netlist       with revision 01, fails on the lost write (``ERROR`` reads
+                                           00000001 for 10000000), without a pass line
+ECO's checks on bad inputs                 a wrong record hash, a short exception list and the cone
+                                           search with 1 ms a query fail
 =========================================  ============================================================
 
 On the 1.0 layout every own check passed with the figures of the 1.0 release run: utilization 55.6%,
 SLVT 4.1%, insertion 286.6-298.8 ps at the macro pins, Gray buses at most 208.4 ps, scan shift through
-15,740 flops, fifteen deskew runs with a worst release of 18.975 ns, and the views within 0.8 ps.
+15,740 flops, fifteen deskew runs with a worst release of 18.975 ns, the second bench's laneerror,
+rejoin and integwrite on the final netlist from three seeds each, and the views within 0.8 ps.
 
 The reports ``insertion_delay.rpt``, ``gray_buses.rpt`` and ``views_check.rpt`` in ``runs/`` are this
 run's, from the ECO layout.
