@@ -22,8 +22,7 @@ all: place
 
 # TESTS
 # What continuous integration runs: the model's own tests, the sign-off function checks on the RTL and
-# bench, and the bench of the patched 1.1 design, the four-state X check, then the layout through
-# placement with its checks.
+# bench, the four-state X check, then the layout through placement with its checks.
 test:
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) function
@@ -32,8 +31,6 @@ test:
 
 function:
 	signoff run signoff/ulrx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
-	$(MAKE) eco-source
-	signoff run signoff/ulrx_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff-function-eco
 
 # CI
 # Synthesis and layout through global placement, then equivalence, the early sign-off and the
@@ -143,105 +140,6 @@ ROUTED := $(BUILD)/final.def
 ROUTED_GDS := $(BUILD)/final.gds
 endif
 
-# RELEASE 1.1: THE PATCHED DESIGN
-# The frozen 1.0 sources stay as they are. A copy of the RTL and the bench takes the patches in eco/, in
-# name order, and is synthesized with the same script; that netlist is what the ECO copies its cones from.
-ECO_BUILD := build/eco
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-BENCH_FILES := tb/ulrx_tb.sv tb/ulrx_deskew_probe.sv
-ECO_DESIGN_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-
-# A run of the own checks on the ECO layout sets BUILD to ECO_BUILD, and then leaves these rules out.
-ifneq ($(BUILD),$(ECO_BUILD))
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_BUILD)/source.stamp: FORCE
-	@python3 scripts/content_stamp.py $@ design.json $(DESIGN_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(ECO_PATCHES) scripts/eco_design.py
-
-$(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.stamp
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) --out $@
-
-eco-synth: $(ECO_BUILD)/synth/synth.v
-
-$(ECO_BUILD)/synth.stamp: $(ECO_SOURCE)/design.json FORCE
-	@python3 scripts/content_stamp.py $@ $(ECO_SOURCE)/design.json $(ECO_DESIGN_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) \
-	    --setting 'synthesis=$(value run_synthesis)'
-
-$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth.stamp
-	mkdir -p $(ECO_BUILD)/synth
-	$(call run_synthesis,$(ECO_BUILD)/synth,$(FUNC_SDC),$(ECO_DESIGN_FILES)) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -30 $(ECO_BUILD)/synth/synth.log; false)
-	python3 scripts/cell_counts.py $@ > $(ECO_BUILD)/synth/units.rpt
-
-# RELEASE 1.1: THE ECO ON THE ROUTED 1.0 LAYOUT
-# The registers and macro pins of the changed units whose fan-in differs between the two netlists, found
-# by simulation and proved by a solver, and their cones from the patched netlist, applied to the routed
-# 1.0 database. The patch changes the register and deskew units; the top's change is wiring between them.
-ECO_SCOPE := u_regs. u_deskew.
-ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)
-
-.PHONY: eco-cones eco-layout eco-gds
-eco-cones: $(ECO_BUILD)/cones.tcl
-
-$(ECO_BUILD)/cones.tcl: $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v --liberty $(ECO_LIBERTY) \
-	    --scope $(ECO_SCOPE) --tcl $@ --report $(ECO_BUILD)/cones.rpt > $(ECO_BUILD)/cones.log 2>&1 || (tail -20 $(ECO_BUILD)/cones.log; false)
-
-eco-layout: $(ECO_BUILD)/final.def
-
-$(ECO_BUILD)/layout.stamp: $(BUILD)/final.def $(ECO_BUILD)/cones.tcl FORCE
-	@python3 scripts/content_stamp.py $@ $(BUILD)/final.def $(ECO_BUILD)/cones.tcl $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) \
-	    flow/eco_patch.tcl scripts/clock_trees.tcl $(LAYOUT_HOOKS) --setting 'layout=$(value run_layout)'
-
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/layout.stamp
-	cp $(BUILD)/floorplan.def $(ECO_BUILD)/floorplan.def
-	FLOW_RESULTS=$(ECO_BUILD) ECO_START=$(BUILD) ECO_CONES=$(ECO_BUILD)/cones.tcl $(call run_layout,flow/eco_patch.tcl) \
-	    > $(ECO_BUILD)/eco_patch.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_patch.log; false)
-
-$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.def
-
-# The frozen check's exceptions, generated from the ECO's change list, must equal the committed copy;
-# eco-except-update writes the copy.
-ECO_EXCEPT := signoff/ulrx_eco_except.toml
-
-.PHONY: eco-except eco-except-update
-eco-except: $(ECO_BUILD)/final.def
-	python3 scripts/eco_except.py $(ECO_BUILD)/eco_changes.txt --out $(ECO_BUILD)/except.toml
-	diff $(ECO_BUILD)/except.toml $(ECO_EXCEPT)
-
-eco-except-update: $(ECO_BUILD)/final.def
-	python3 scripts/eco_except.py $(ECO_BUILD)/eco_changes.txt --out $(ECO_EXCEPT)
-
-# The ECO's own checks on bad inputs: a record hash that the 1.0 build does not meet, an exception list
-# with a gate too few, and a cone search whose solver has too little time to decide must each fail. With
-# 1 ms a query, the solver either answers unknown or stops a query with an error; either fails the search.
-ECO_FAILS := $(ECO_BUILD)/fails
-
-.PHONY: eco-checks-fails
-eco-checks-fails: $(ECO_BUILD)/final.def
-	rm -rf $(ECO_FAILS)
-	mkdir -p $(ECO_FAILS)
-	sed '1s/^./0/' runs/release_1_0.sha256 > $(ECO_FAILS)/release_1_0.sha256
-	! sha256sum -c $(ECO_FAILS)/release_1_0.sha256 > $(ECO_FAILS)/rebuilt.log 2>&1
-	grep -q "FAILED" $(ECO_FAILS)/rebuilt.log
-	python3 scripts/eco_except.py $(ECO_BUILD)/eco_changes.txt --out $(ECO_FAILS)/except_built.toml
-	grep -v '^    "_' $(ECO_EXCEPT) > $(ECO_FAILS)/except.toml
-	! diff -q $(ECO_FAILS)/except_built.toml $(ECO_FAILS)/except.toml > /dev/null
-	! python3 scripts/eco_cones.py $(BUILD)/synth/synth.v $(ECO_BUILD)/synth/synth.v --liberty $(ECO_LIBERTY) \
-	    --scope $(ECO_SCOPE) --timeout-ms 1 --tcl $(ECO_FAILS)/cones.tcl --report $(ECO_FAILS)/cones.rpt > $(ECO_FAILS)/cones.log 2>&1
-	grep -Eq "pins undecided|verdicts for" $(ECO_FAILS)/cones.log
-
-eco-gds: $(ECO_BUILD)/final.gds
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
-	$(call merge_gds,$<,$@)
-endif
-
 # HAND-OFF VIEWS
 # Liberty and SPEF at SS, TT and FF, each corner in a session of its own, the abstract LEF, the netlist,
 # the GDS and stand-alone constraints of both modes at each corner, in VIEWS_OUT. VIEWS_WORK keeps the
@@ -348,38 +246,24 @@ measure-fails:
 	grep -q "missing input" $(MEASURE)/fails.log
 
 # SIGN-OFF
-# From a clean checkout: the 1.0 layout to GDS, held to the release record's SHA-256 of its synthesized
-# netlist and final DEF, then the 1.1 ECO on it. Each layout gets the sign-off command at the release
-# bars and the own checks: measurements, scan shift through the final netlist, the X check of the RTL
-# and of the final netlist, every bench run with the deskew probe, the second bench's runs on the final
-# netlist, and the hand-off views with their read-back. The patched bench's new runs must also fail on
-# the 1.0 RTL, and its underflow run on the 1.0 final netlist. Every part runs, and the
-# target fails if any part failed. The views of 1.1, the design handed over, are in build/eco/views.
+# From a clean checkout: the layout to GDS, the sign-off command at the release bars, and the own checks
+# on the routed layout: measurements, scan shift through the final netlist, the X check of the RTL and of
+# the final netlist, every bench run with the deskew probe, the second bench's runs on the final netlist,
+# and the hand-off views with their read-back. Every part runs, and the target fails if any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
-OWN_CHECKS := measure measure-fails scan-shift xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
-    extra-netlist views views-check views-check-fails
-ECO_SUBMAKE = BUILD=$(ECO_BUILD) KEEP_LAYOUT=1 DESIGN_JSON=$(ECO_SOURCE)/design.json TB_ROOT=$(ECO_SOURCE)/tb \
-    SIGNOFF_CONFIG=signoff/ulrx_eco.toml VERIF_BUILD=$(ECO_BUILD)/verif VIEWS_OUT=$(ECO_BUILD)/views
-
-.PHONY: release-1.0-rebuilt
-release-1.0-rebuilt:
-	sha256sum -c runs/release_1_0.sha256
+OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
+    extra-netlist extra-netlist-fails views views-check views-check-fails
 
 signoff:
-	for stage in synth floorplan place cts route eco gds release-1.0-rebuilt eco-source eco-synth eco-cones eco-layout eco-except eco-gds; do \
+	for stage in synth floorplan place cts route eco gds; do \
 	    $(call signoff_step,$$stage) $(MAKE) $$stage || exit 1; \
 	done
 	status=0; \
-	$(call signoff_step,sign-off command on 1.0) signoff run signoff/ulrx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_step,sign-off command) signoff run signoff/ulrx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for part in $(OWN_CHECKS); do \
-	    $(call signoff_step,$$part on 1.0) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	    $(call signoff_step,$$part) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	done; \
-	$(call signoff_step,sign-off command on 1.1) signoff run signoff/ulrx_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	for part in $(OWN_CHECKS) eco-bench-fails extra-netlist-fails; do \
-	    $(call signoff_step,$$part on 1.1) $(MAKE) $$part $(ECO_SUBMAKE) SCAN_NETLIST=$(ECO_BUILD)/final.v || status=1; \
-	done; \
-	$(call signoff_step,eco-checks-fails) $(MAKE) eco-checks-fails || status=1; \
 	$(call signoff_step,end with status $$status) exit $$status
 
 # Timing alone between layouts

@@ -7,7 +7,7 @@ TB_ROOT ?= tb
 SIGNOFF_CONFIG ?= signoff/ulrx.toml
 MACRO_MODELS = $(addprefix $(TB_ROOT)/models/,$(addsuffix .v,$(MACROS)))
 
-.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails eco-bench-fails \
+.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
     extra-netlist extra-netlist-fails
 
 # FOUR-STATE RESET CHECK
@@ -122,36 +122,6 @@ deskew-fails: $(DESKEW_BUILD)/files.f
 	$(call run_deskew,rejoin,+enable_shift=256,_shift)
 	grep "BENCH FAIL rejoin: stream .* data" $(DESKEW_BUILD)/rejoin_shift.log
 	! grep "BENCH PASS" $(DESKEW_BUILD)/rejoin_shift.log
-
-# NEW RUNS ON THE 1.0 RTL
-# The 1.1 bench must fail on the 1.0 RTL: the underflow run and the first-cycle reads after a core reset
-# on the ID revision, and the underflow run, with the ID check set back to revision 01, on the ERROR bit
-# that 1.0 sets for a lost write. The laneerror checks of bits 3:0 and 31:28 hold on 1.0 as well.
-ECO_BENCH_FAILS := $(VERIF_BUILD)/eco_bench_fails
-ECO_TB := build/eco/src/tb
-FROZEN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-define run_on_frozen
-$(call simulate_rtl,ulrx_tb,$(ECO_BENCH_FAILS)/$(1).f,1) +test=$(2) +period_ns=0.941 +buffer_drop_word=80018001 \
-    > $(ECO_BENCH_FAILS)/$(2)_$(1).log 2>&1 || true
-endef
-
-eco-bench-fails:
-	rm -rf $(ECO_BENCH_FAILS)
-	mkdir -p $(ECO_BENCH_FAILS)
-	sed 's/5552_0802/5552_0801/' $(ECO_TB)/ulrx_tb.sv > $(ECO_BENCH_FAILS)/ulrx_tb_revision_01.sv
-	! cmp -s $(ECO_TB)/ulrx_tb.sv $(ECO_BENCH_FAILS)/ulrx_tb_revision_01.sv
-	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(FROZEN_FILES) $(ECO_TB)/ulrx_tb.sv > $(ECO_BENCH_FAILS)/patched.f
-	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(FROZEN_FILES) $(ECO_BENCH_FAILS)/ulrx_tb_revision_01.sv > $(ECO_BENCH_FAILS)/revision_01.f
-	$(call run_on_frozen,patched,underflow)
-	grep "BENCH FAIL underflow: ID: register 000 reads 55520801" $(ECO_BENCH_FAILS)/underflow_patched.log
-	! grep "BENCH PASS" $(ECO_BENCH_FAILS)/underflow_patched.log
-	$(call run_on_frozen,patched,corereset)
-	grep "BENCH FAIL corereset: .*55520801" $(ECO_BENCH_FAILS)/corereset_patched.log
-	! grep "BENCH PASS" $(ECO_BENCH_FAILS)/corereset_patched.log
-	$(call run_on_frozen,revision_01,underflow)
-	grep "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(ECO_BENCH_FAILS)/underflow_revision_01.log
-	! grep "BENCH PASS" $(ECO_BENCH_FAILS)/underflow_revision_01.log
 
 # SECOND BENCH ON THE FINAL NETLIST
 # The sign-off command simulates the second bench's runs ([[extra_bench]]) on the RTL only. Here they

@@ -140,6 +140,7 @@ module ulrx #(
   logic [3:0]       lane_joining;
   logic             lanes_released;
   logic [3:0]       lane_buffer_error;
+  logic [3:0]       lane_underflow_error;
   logic [3:0]       lane_watchdog_error;
   logic [3:0]       lane_alignment_error;
 
@@ -161,6 +162,7 @@ module ulrx #(
     .lane_joining         (lane_joining),
     .lanes_released       (lanes_released),
     .lane_buffer_error    (lane_buffer_error),
+    .lane_underflow_error (lane_underflow_error),
     .lane_watchdog_error  (lane_watchdog_error),
     .lane_alignment_error (lane_alignment_error)
   );
@@ -215,6 +217,7 @@ module ulrx #(
     .lane_joining         (lane_joining),
     .lanes_released       (lanes_released),
     .lane_buffer_error    (lane_buffer_error),
+    .lane_underflow_error (lane_underflow_error),
     .lane_watchdog_error  (lane_watchdog_error),
     .lane_alignment_error (lane_alignment_error),
     .error_link_format    (error_link_format),

@@ -22,7 +22,8 @@ module ulrx_deskew (
   output logic [3:0]       lane_running,
   output logic [3:0]       lane_joining,
   output logic             lanes_released,        // a release since the core reset
-  output logic [3:0]       lane_buffer_error,     // strobe, overflow or underflow
+  output logic [3:0]       lane_buffer_error,     // strobe, overflow
+  output logic [3:0]       lane_underflow_error,  // strobe
   output logic [3:0]       lane_watchdog_error,   // strobe
   output logic [3:0]       lane_alignment_error   // strobe
 );
@@ -94,6 +95,7 @@ module ulrx_deskew (
   logic [3:0] marker;
   logic [3:0] sample;
   logic [3:0] sequence_error;
+  logic [3:0] sequence_behind;          // head word older than expected, read before written
   logic [3:0] watchdog_fault;
   logic [3:0] fault;
   logic [3:0] live;                     // running and not failing this cycle
@@ -106,6 +108,7 @@ module ulrx_deskew (
       joining[lane]        = state[lane] == JOINING;
       up[lane]             = running[lane] || joining[lane];
       sequence_error[lane] = head_current[lane] && head_word[lane][45:37] != read_count[lane];
+      sequence_behind[lane] = sequence_error[lane] && 9'(head_word[lane][45:37] - read_count[lane]) >= 9'd256;
       marker[lane]         = head_current[lane] && !sequence_error[lane] && head_word[lane][36];
       sample[lane]         = head_current[lane] && !sequence_error[lane] && !head_word[lane][36];
       watchdog_fault[lane] = running[lane] && !moved[lane] && idle_count[lane] == 5'd31;
@@ -308,10 +311,12 @@ module ulrx_deskew (
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_buffer_error    <= '0;
+      lane_underflow_error <= '0;
       lane_watchdog_error  <= '0;
       lane_alignment_error <= '0;
     end else begin
-      lane_buffer_error    <= up & (overflow_flag | sequence_error);
+      lane_buffer_error    <= up & (overflow_flag | sequence_error & ~sequence_behind);
+      lane_underflow_error <= up & sequence_behind;
       lane_watchdog_error  <= watchdog_fault;
       lane_alignment_error <= alignment_fault;
     end

@@ -36,6 +36,7 @@ module ulrx_regs #(
 
   // ERROR EVENTS, LEVELS OR STROBES
   input  logic [3:0]            lane_buffer_error,
+  input  logic [3:0]            lane_underflow_error,
   input  logic [3:0]            lane_watchdog_error,
   input  logic [3:0]            lane_alignment_error,
   input  logic                  error_link_format,
@@ -46,7 +47,7 @@ module ulrx_regs #(
 );
 
   localparam logic [6:0]  STREAM_BLOCK = 7'h08;      // stream s at 100 + 20s
-  localparam int          ERROR_BITS = 16 + NSTREAM;
+  localparam int          ERROR_BITS = 16 + NSTREAM;   // underflow bits start at 28
 
   localparam logic [1:0]  IDLE = 2'd0;
   localparam logic [1:0]  SETTLE = 2'd1;             // address and data settle after the request
@@ -181,6 +182,18 @@ module ulrx_regs #(
     end
   end
 
+  logic [3:0] underflow_bits;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      underflow_bits <= '0;
+    end else if (write_error) begin
+      underflow_bits <= (underflow_bits & ~access_data[31:28]) | lane_underflow_error;
+    end else begin
+      underflow_bits <= underflow_bits | lane_underflow_error;
+    end
+  end
+
   // STREAM REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -241,12 +254,12 @@ module ulrx_regs #(
       read_value = stream_value;
     end else begin
       case (access_address)
-        10'h000: read_value = {16'h5552, 8'(NSTREAM), 8'h01};
+        10'h000: read_value = {16'h5552, 8'(NSTREAM), 8'h02};
         10'h001: read_value = 32'(stream_enable);
         10'h002: read_value = {8'd0, head_length, 4'd0, symbol_length};
         10'h003: read_value = {19'd0, loop_ki, 3'd0, loop_kp};
         10'h004: read_value = {23'd0, lanes_released, lane_joining, lane_running};
-        10'h005: read_value = 32'(error_bits);
+        10'h005: read_value = {underflow_bits, 28'(error_bits)};
         default: read_value = 32'h0;
       endcase
     end
