@@ -25,7 +25,7 @@ switch $stage {
     floorplan { check_run -allow $allowed {power_grid} }
     place { check_run -allow $allowed {placement power_grid clocked timed} }
     cts { check_run -allow $allowed {placement power_grid clocked timed setup hold} }
-    route - eco - eco_patch { check_run -allow $allowed {placement power_grid clocked timed routed route_violations} }
+    route - eco { check_run -allow $allowed {placement power_grid clocked timed routed route_violations} }
     views { check_run -allow [concat $allowed {LPN-0006}] {} }
     default { check_run -allow $allowed {} }
 }
