@@ -247,6 +247,7 @@ module ulrx #(
     ) u_ring (
       .clk             (clk),
       .reset           (reset),
+      .scan_en         (scan_en),
       .release_valid   (release_valid),
       .release_sample  (release_sample[antenna]),
       .release_down    (release_down[antenna]),
@@ -396,6 +397,7 @@ module ulrx #(
     ) u_head_hold (
       .clk                (clk),
       .reset              (reset),
+      .scan_en            (scan_en),
       .stream_active      (stream_active[stream]),
       .rotated_valid      (rotated_valid[ENGINE]),
       .rotated_stream     (rotated_stream[4*ENGINE +: 4]),
@@ -526,6 +528,7 @@ module ulrx #(
   ) u_canceller (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .stream_active       (stream_active[NSTREAM-1:0]),
     .lane_idle           (lane_idle),
     .tail_waiting        (tail_waiting),

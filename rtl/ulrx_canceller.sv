@@ -6,6 +6,7 @@ module ulrx_canceller #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,         // opens the clock gates in scan shift
   input  logic [NSTREAM-1:0]   stream_active,
 
   // TAILS FROM THE RETURN LINK
@@ -64,6 +65,7 @@ module ulrx_canceller #(
 
   ulrx_sram_taps u_tap_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (taps_write_valid),
     .write_address (taps_write_address),
     .write_data    (taps_write_data),
@@ -230,6 +232,7 @@ module ulrx_canceller #(
 
     ulrx_sram_tail u_tail_store (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (store_enable),
       .write_enable (store_write),
       .address      (store_address),

@@ -4,6 +4,7 @@ module ulrx_head_hold #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,               // opens the clock gate in scan shift
   input  logic        stream_active,         // from the stream's reader
 
   // ROTATED SAMPLES OF THIS STREAM'S ENGINE
@@ -198,6 +199,7 @@ module ulrx_head_hold #(
 
   ulrx_sram_head u_head_store (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (macro_enable),
     .write_enable (macro_write),
     .address      (macro_address),

@@ -5,6 +5,7 @@ module ulrx_sample_ring #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,          // opens the clock gates in scan shift
 
   // RELEASE FROM DESKEW
   input  logic                   release_valid,
@@ -138,6 +139,7 @@ module ulrx_sample_ring #(
 
   ulrx_sram_ring u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable),
     .write      (macro_write),
     .address    (macro_address),

@@ -1,6 +1,7 @@
 // Head hold of one stream: a 256x32 single-port macro.
 module ulrx_sram_head (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,         // {bank, position}
@@ -8,8 +9,19 @@ module ulrx_sram_head (
   output logic [31:0] read_data        // one cycle after chip_enable
 );
 
+  // CLOCK GATE
+  // The macro sees an edge only in cycles that access it.
+  logic macro_clk;
+
+  ulrx_clock_gate u_macro_clk_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

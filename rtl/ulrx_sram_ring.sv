@@ -1,6 +1,7 @@
 // Sample ring memory, one 256x64 single-port macro.
 module ulrx_sram_ring (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,      // macro select, from a register
   input  logic        write,       // 1 writes write_data, 0 reads
   input  logic [7:0]  address,
@@ -8,8 +9,19 @@ module ulrx_sram_ring (
   output logic [63:0] read_data    // one cycle after the enabled read
 );
 
+  // CLOCK GATE
+  // The macro sees an edge only in cycles that access it.
+  logic macro_clk;
+
+  ulrx_clock_gate u_macro_clk_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
