@@ -27,7 +27,7 @@ foreach macro $macros {
 # CELLS
 # The platform's barred cells, plus every flop without a scan twin of the same polarity, so that
 # layout can swap each flop for a scan flop (DFFHQN to SDFH).
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 
 # REGISTERS
 # Registers keep their names and polarity so that the netlist can be compared with the RTL register by register.
@@ -35,11 +35,17 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# CLOCK GATES
+# Every enable of eight register bits or more becomes a clock gate in place of the recirculating
+# multiplexer. Layout ties each gate's test enable to scan_en and sizes it for its fan-out.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+
 # DESIGN
 read_rtl -top ulrx {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt

@@ -21,7 +21,8 @@ export LAYOUT_SESSION := taskset -c $(LAYOUT_CPUS) $(PNR) -exit
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
 # the real build folder with its inputs one folder below. The scan outputs are taken off both sides,
 # and scan_en and scan_mode are held at 0, since scan is added in layout. Every domain's reset is
-# named, since flops have no reset pin and power up anywhere; the synthesis stages guide the search.
+# named, since flops have no reset pin and power up anywhere; the synthesis hints (stages and clock gates) guide
+# the search.
 EQCHECK := eqcheck
 EQCHECK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
     $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -30,7 +31,7 @@ EQCHECK_CLOCKS := core_clk, lane_rclk0, lane_rclk1, lane_rclk2, lane_rclk3, scan
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
 $(SYNTH) ref --top ulrx $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1
-cp -r $(4) $(1)/in/stages
+cp -r $(4) $(1)/in/hints
 perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' $(2) > $(1)/in/candidate.v
 printf '%s\n' \
     "input_paths:" \
@@ -46,7 +47,7 @@ printf '%s\n' \
     "control_rule: off" \
     "reset: {core_rst_n: 0, lane_rst_n0: 0, lane_rst_n1: 0, lane_rst_n2: 0, lane_rst_n3: 0}" \
     "reset_cycles: 8" \
-    "hints: ['in/stages']" \
+    "hints: ['in/hints']" \
     "constants: {scan_en: 0, scan_mode: 0}" \
     "threads: 8" \
     "budget_wall_s: 1800" \
