@@ -1,13 +1,14 @@
 VERIF_BUILD ?= build/verif
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CLOCK_MUX_MODELS := $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-CELL_MODELS := $(CLOCK_MUX_MODELS) $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v \
-    $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_CELL_MODELS := $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(RTL_CELL_MODELS) $(KIT_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+    $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 TB_ROOT ?= tb
 SIGNOFF_CONFIG ?= signoff/ulrx.toml
 MACRO_MODELS = $(addprefix $(TB_ROOT)/models/,$(addsuffix .v,$(MACROS)))
 
-.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
+.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails gate-assertions-fails \
     extra-netlist extra-netlist-fails
 
 # FOUR-STATE RESET CHECK
@@ -15,7 +16,7 @@ XCHECK_SEEDS := 1 2 3
 
 define run_xcheck
 XCHECK_COMMAND='$(call simulate_rtl,xcheck_tb,$(2)/files.f,{seed})' \
-    python3 scripts/xcheck.py --design $(DESIGN_JSON) --source-root $(1) --bench tests/xcheck_tb.sv --models $(CLOCK_MUX_MODELS) $(MACRO_MODELS) \
+    python3 scripts/xcheck.py --design $(DESIGN_JSON) --source-root $(1) --bench tests/xcheck_tb.sv --models $(RTL_CELL_MODELS) $(MACRO_MODELS) \
     --list $(2)/files.f --seeds $(XCHECK_SEEDS)
 endef
 
@@ -96,7 +97,7 @@ DESKEW_RUNS = $(shell python3 -c 'import json, tomllib; \
 
 $(DESKEW_BUILD)/files.f: FORCE
 	mkdir -p $(DESKEW_BUILD)
-	printf '%s\n' $(CLOCK_MUX_MODELS) $(MACRO_MODELS) $(DESIGN_FILES) $(TB_ROOT)/ulrx_tb.sv $(TB_ROOT)/ulrx_deskew_probe.sv > $@
+	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(DESIGN_FILES) $(TB_ROOT)/ulrx_tb.sv $(TB_ROOT)/ulrx_deskew_probe.sv > $@
 
 # Each run must end in BENCH PASS; the simulator's exit status does not show a bench failure.
 define run_deskew
@@ -163,3 +164,18 @@ extra-netlist-fails:
 	cat $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	grep -q "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	! grep -q "BENCH PASS" $(EXTRA_NETLIST_BAD)/underflow_seed1.log
+
+# CLOCK-GATE ASSERTIONS ON A BAD ENABLE
+# A copy of the RTL whose tail-word enable skips the loads of odd store samples must fail the workload
+# run on the assertion that no later stage reads a skipped load, and print no pass line.
+GATE_BAD := $(VERIF_BUILD)/gate_bad
+
+gate-assertions-fails:
+	rm -rf $(GATE_BAD)
+	mkdir -p $(GATE_BAD)
+	cp -r rtl $(GATE_BAD)/
+	patch -s -d $(GATE_BAD) -p1 < tests/cases/tail_word_enable_bad.patch
+	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(GATE_BAD)/,$(DESIGN_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(GATE_BAD)/files.f
+	! $(call simulate_rtl,ulrx_tb,$(GATE_BAD)/files.f,1) +test=workload +period_ns=0.941 > $(GATE_BAD)/workload.log 2>&1
+	grep -m1 "tail word read after a skipped load" $(GATE_BAD)/workload.log
+	! grep -q "BENCH PASS" $(GATE_BAD)/workload.log

@@ -365,13 +365,19 @@ module ulrx_cancel_lane #(
   end
 
   // TAIL WORD AND COEFFICIENT
-  // A tap that does not reach the sample gets a zero coefficient and picks no tail sample.
+  // A tap that does not reach the sample gets a zero coefficient and picks no tail sample. The tail
+  // word is read only in the cycle after a tap that takes a store sample, so it loads only then.
   logic [127:0] tail_word;
+  logic         tail_word_load;
   logic [35:0]  coefficient;
   logic [7:0]   tail_pick [4];               // one-hot: store word samples 3:0, write register samples 7:4
 
+  assign tail_word_load = stage_contribute[1] && !stage_bypass[1];
+
   always_ff @(posedge clk) begin
-    tail_word <= store_read_data;
+    if (tail_word_load) begin
+      tail_word <= store_read_data;
+    end
     coefficient <= stage_contribute[1] ? tap_coefficient[stage_slot[1]] : 36'h0;
   end
 
@@ -606,9 +612,14 @@ module ulrx_cancel_lane #(
   // The checks wait for the first reset, since the flops start at random values. The
   // flag serves the assertions alone, and synthesis drops it.
   logic reset_seen;
+  logic tail_word_fresh;                     // the last edge loaded the tail word
 
   initial begin
     reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    tail_word_fresh <= tail_word_load;
   end
 
   always_ff @(posedge clk) begin
@@ -620,6 +631,8 @@ module ulrx_cancel_lane #(
       assert (credits <= CREDIT_BITS'(HEAD_QUEUE_BEATS)) else $error("head credits above the queue size");
       assert (!(stage_valid[5] && !stage_final[5]) || (stage_valid[4] && !stage_first[4]))
         else $error("accumulator missed a product of its sample");
+      assert (!(|{tail_pick[0][3:0], tail_pick[1][3:0], tail_pick[2][3:0], tail_pick[3][3:0]}) || tail_word_fresh)
+        else $error("tail word read after a skipped load");
     end
   end
 
