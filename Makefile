@@ -274,7 +274,7 @@ signoff-timing: $(BUILD)/final.def
 equivalence: $(BUILD)/equivalence.pass
 
 $(BUILD)/equivalence.pass: $(BUILD)/placed.def
-	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(realpath $(BUILD))/placed.v,$(DESIGN_FILES),$(BUILD)/synth/stages)
+	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(realpath $(BUILD))/placed.v,$(DESIGN_FILES),$(BUILD)/synth/hints)
 	touch $@
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK

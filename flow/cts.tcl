@@ -14,11 +14,48 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 place_inst -name u_core_clock_mux.u_cell -location [list $centre_x $centre_y] -status PLACED
 detailed_placement
 
+# REGISTER CLOCK GATES
+# Synthesis gives every bank the same gate. Each takes the LVT size for its fan-out, since the tree's
+# buffers are LVT: an RVT gate clocks its bank about 29 ps earlier than the plain registers at FF
+# while level with them at SS.
+foreach instance [$block getInsts] {
+    if {![string match ICG* [[$instance getMaster] getName]]} continue
+    set output [[$instance findITerm GCLK] getNet]
+    if {[lsearch -exact [lmap iterm [$output getITerms] { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} continue
+    set fanout [expr {[llength [$output getITerms]] - 1}]
+    foreach {limit cell} $bank_clock_gates {
+        if {$fanout <= $limit} break
+    }
+    replace_cell [get_cells [$instance getName]] $cell
+}
+detailed_placement
+
 # CLOCK TREES
 # The root muxes are kept whole, by the layout tool's own options. Clock wires are priced on M5,
 # where the trunks run.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options clock_tree_synthesis]
+
+# The tree builder puts a buffer of its own between each macro's clock gate and the macro pin. The
+# gate drives the pin alone, and its size sets the pin's arrival below.
+set gate_buffers {}
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match clkbuf_* [$driver getName]]} continue
+        set source [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+            lappend gate_buffers [$driver getName]
+        }
+    }
+}
+if {[llength $gate_buffers]} {
+    remove_buffers {*}$gate_buffers
+}
+puts "cts: [llength $gate_buffers] buffers taken out between macro clock gates and macro pins"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -50,9 +87,10 @@ proc delay_cell {name} {
     estimate_parasitics -placement
 }
 
-# The tree builder hangs each macro on a branch of its own, which reaches the 25 fF clock pin 20 to
-# 50 ps before the registers. A buffer in front of the pin brings it level with them: of the
-# candidates, weakest first, the one that leaves the pin nearest the registers' mean.
+# The tree builder hangs each macro's clock gate on a branch of its own. The gate's strength and
+# threshold voltage set the macro pin's arrival: of the candidates, the one that leaves the pin
+# nearest the registers' mean. A pin that is still early takes a buffer behind the gate as well:
+# of the candidates, weakest first, the one that leaves the pin nearest the mean.
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set clock_mean($clock) [tree_mean $clock]
 }
@@ -61,6 +99,20 @@ foreach instance [$block getInsts] {
     foreach pin [clock_pins_of [get_cells [$instance getName]]] {
         set text [arrival_text $pin ss]
         regexp {\((\w+) \^\)} $text -> clock
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[string match ICG* [get_property $driver ref_name]]} {
+            set best {}
+            foreach cell $macro_clock_gates {
+                replace_cell $driver $cell
+                estimate_parasitics -placement
+                set after [expr {[sink_arrival $pin $clock ss] - $clock_mean($clock)}]
+                if {$best eq "" || abs($after) < abs([lindex $best 1])} { set best [list $cell $after] }
+            }
+            replace_cell $driver [lindex $best 0]
+            delay_cell [get_name $driver]
+            puts "cts: [get_full_name $pin] behind [lindex $best 0],\
+                [format %+.1f [lindex $best 1]] ps from the $clock registers' mean"
+        }
         set gap [expr {$clock_mean($clock) - [sink_arrival $pin $clock ss]}]
         if {$gap < $macro_clock_gap} continue
         set buffer [get_name [insert_buffer -load_pins $pin -buffer_cell [lindex $macro_clock_buffers 0] \

@@ -22,6 +22,18 @@ proc scan_replace_flops {} {
         incr count
     }
     puts "scan: $count flops replaced by scan flops"
+
+    # Clock gates that synthesis added have their test enable tied low; shift needs every gate open.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        if {[$test_enable getNet] eq $scan_enable} continue
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr gates
+    }
+    puts "scan: $gates clock gates take scan_en as test enable"
 }
 
 # CLOCK DOMAIN OF A FLOP

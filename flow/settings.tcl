@@ -52,6 +52,21 @@ set macro_clock_buffers {
     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 }
 set root_delay_buffers $macro_clock_buffers
+
+# Clock gates of register banks by fan-out: up to 16, 32, 48 and more flops.
+set bank_clock_gates {
+    16 ICGx4DC_ASAP7_75t_L 32 ICGx5p33DC_ASAP7_75t_L 48 ICGx6p67DC_ASAP7_75t_L 100000 ICGx8DC_ASAP7_75t_L
+}
+
+# Clock gates of the macro pins, slowest first. In RVT the weakest adds about 167 ps at SS, the
+# strongest 26 to 35 ps.
+set macro_clock_gates {
+    ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+    ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+    ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+    ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+    ICGx4DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+}
 set root_delay_tolerance 3
 set core_insertion_routing_shift 4
 set shift_balance_tolerance 12

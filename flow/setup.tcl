@@ -40,8 +40,9 @@ foreach master $macro_masters {
 }
 
 # CELLS
-# Synthesis maps to LVT and RVT; SLVT is loaded for repair only. The barred cells are the platform's.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* ICG* SDFL*}
+# Synthesis maps to LVT and RVT; SLVT is loaded for repair only. The barred cells are the platform's,
+# but for its clock gates, which the tree step sizes.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SDFL*}
 
 proc read_stage {name} {
     global results
@@ -71,6 +72,10 @@ proc add_shift_mode {} {
     }
     read_sdc $::env(SHIFT_SDC)
     set_propagated_clock [all_clocks]
+
+    # A clock gate whose test enable is held at 1 passes no edge in the layout's timer, which would
+    # leave every gated flop untimed in shift. scan_en stays free here; sign-off holds it at 1.
+    unset_case_analysis [get_ports scan_en]
     set_mode func
 }
 
@@ -84,10 +89,10 @@ proc with_scan_nets_free {script} {
     }
     set_mode func
     uplevel 1 $script
-    foreach mode {func shift} value {0 1} {
-        set_mode $mode
-        set_case_analysis $value $ports
-    }
+    set_mode func
+    set_case_analysis 0 $ports
+    set_mode shift
+    set_case_analysis 1 [get_ports scan_mode]
     set_mode func
 }
 

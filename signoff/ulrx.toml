@@ -1,10 +1,16 @@
 include = "signoff/ulrx.limits.toml"
 design = "design.json"
 
+# A routed layout of another build folder or stage can be judged with -D build=... -D layout=route,
+# for power while the layout is open.
+[vars]
+build = "build/flow"
+layout = "final"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/$layout.def"
+gds = "$build/final.gds"
 
 # SECOND BENCH
 # The runs beyond the twelve that the design's own bench may have.
@@ -99,3 +105,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties scan_out low"
+
+# POWER
+# Release 2.0 is held to 20% below release 1.1's 149.0 mW at TT on the workload. The macros' share
+# rests on their typical-only views, so the figure is an estimate there.
+[[goal]]
+figure = "power_mw"
+max = 119.0
