@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scripts/clock_trees.tcl
+source [file dirname [info script]]/scan.tcl
 read_stage place
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
@@ -19,6 +20,7 @@ detailed_placement
 # where the trunks run.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options clock_tree_synthesis]
+restitch_chains_by_leaf
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

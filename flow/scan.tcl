@@ -69,10 +69,12 @@ proc scan_order {flops} {
     set half [expr {[llength $sorted] / 2}]
     set up [lsort -real -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
     set down [lsort -real -decreasing -index 2 [lrange $sorted $half end]]
-    set order [lmap entry [concat $up $down] { lindex $entry 0 }]
+    scan_end_off_crossing [lmap entry [concat $up $down] { lindex $entry 0 }]
+}
 
-    # No chain ends on a register that another domain synchronizes, since the scan output port
-    # would become a second load on the crossing. The nearest other register moves to the end.
+# No chain ends on a register that another domain synchronizes, since the scan output port
+# would become a second load on the crossing. The nearest other register moves to the end.
+proc scan_end_off_crossing {order} {
     set last [expr {[llength $order] - 1}]
     while {$last > 0 && [regexp {u_ingress\.(write_gray|ready)|u_deskew\.reset_request} [[lindex $order $last] getName]]} {
         incr last -1
@@ -154,4 +156,214 @@ proc scan_stitch_chains {} {
         puts "scan: chain $index, core, [expr {$last - $first + 1}] flops"
     }
     global_connect
+}
+
+# CHAINS BY CLOCK LEAF
+# A QN to SI link between flops on different leaves of the tree carries their skew, and at FF about
+# one such link in ten then needs a hold buffer, against one in a hundred inside a leaf. Once the
+# tree is built, the chains are stitched again so that each leaf's flops follow one another. Every
+# chain keeps its ports and its length, and each lane chain its own flops.
+proc scan_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc scan_net_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
+
+# The chain from its scan_out port back to scan_in, through the buffers and inverters that
+# placement and repair put on it: the net at the first flop's SI, the flops, and the load that
+# leads from the last flop to the port. That load is taken where no other logic hangs on the way,
+# so that moving it moves nothing else.
+proc scan_trace_chain {index} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set load ""
+    set tail ""
+    set head ""
+    set flops {}
+    while {[set driver [scan_net_driver $net]] ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$tail eq "" && [scan_net_loads $net] > 1} { set tail $load }
+        if {[string match SDFH* $master]} {
+            if {$tail eq ""} { set tail $load }
+            set flops [linsert $flops 0 $inst]
+            set load [$inst findITerm SI]
+            set head [$load getNet]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set load [$inst findITerm A]
+        } else {
+            error "scan: chain $index passes through $master [$inst getName]"
+        }
+        set net [$load getNet]
+    }
+    if {"scan_in\[$index\]" ni [lmap port [$net getBTerms] { $port getName }] || $tail eq ""} {
+        error "scan: chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+    }
+    list $head $flops $tail
+}
+
+proc scan_leaf {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    set driver [scan_net_driver $net]
+    expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}
+}
+
+# Links between leaves, and the chain's length in microns from flop to flop
+proc scan_chain_figures {flops} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set links 0
+    set length 0
+    foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        if {[scan_leaf $previous] ne [scan_leaf $flop]} { incr links }
+        lassign [$previous getLocation] x0 y0
+        lassign [$flop getLocation] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    list $links [expr {$length / double($dbu)}]
+}
+
+# Flops as {flop x y} in microns, grouped by leaf
+proc scan_leaf_groups {flops} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set groups [dict create]
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        dict lappend groups [scan_leaf $flop] [list $flop [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    return $groups
+}
+
+proc scan_centre {members} {
+    set count [llength $members]
+    list [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 2 }]] / $count}]
+}
+
+# Leaves in the order of scan_order, by their centres: up the west half, down the east half. Inside
+# a leaf the chain goes on to the nearest flop not yet taken.
+proc scan_leaf_order {flops} {
+    set leaves {}
+    dict for {leaf members} [scan_leaf_groups $flops] {
+        lappend leaves [list $members {*}[scan_centre $members]]
+    }
+    set west {}
+    set east {}
+    set taken 0
+    foreach leaf [lsort -real -index 1 $leaves] {
+        if {2 * $taken < [llength $flops]} { lappend west $leaf } else { lappend east $leaf }
+        incr taken [llength [lindex $leaf 0]]
+    }
+    set leaves [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]]
+
+    set order {}
+    set here [list [lindex $leaves 0 1] 0.0]
+    foreach leaf $leaves {
+        set left [lindex $leaf 0]
+        while {[llength $left]} {
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach entry $left {
+                set distance [expr {abs([lindex $entry 1] - [lindex $here 0]) + abs([lindex $entry 2] - [lindex $here 1])}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set entry [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend order [lindex $entry 0]
+            set here [lrange $entry 1 2]
+        }
+    }
+    scan_end_off_crossing $order
+}
+
+# Nets that lost their last load go, with the buffers that drove only them.
+proc scan_remove_unloaded {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {[llength $names]} {
+        set net [$block findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL" || [scan_net_loads $net]} continue
+        set driver [scan_net_driver $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            lappend names [[[$inst findITerm A] getNet] getName]
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        odb::dbNet_destroy $net
+    }
+    return $removed
+}
+
+proc restitch_chains_by_leaf {} {
+    global scan_chains scan_lane_chains
+    set before {0 0}
+    set core {}
+    set old_nets {}
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        lassign [scan_trace_chain $index] head($index) flops tail($index)
+        set length($index) [llength $flops]
+        set before [lmap total $before figure [scan_chain_figures $flops] { expr {$total + $figure} }]
+        foreach flop $flops {
+            lappend old_nets [[[$flop findITerm SI] getNet] getName]
+        }
+        lappend old_nets [[$tail($index) getNet] getName]
+        if {$index < $scan_lane_chains} {
+            set order($index) [scan_leaf_order $flops]
+        } else {
+            lappend core {*}$flops
+        }
+    }
+
+    # The core chains share the core flops out again: leaves by the x of their centres, each chain
+    # taking whole leaves as far as its length allows.
+    set leaves {}
+    dict for {leaf members} [scan_leaf_groups $core] {
+        lappend leaves [list [lmap entry [lsort -real -index 1 $members] { lindex $entry 0 }] [lindex [scan_centre $members] 0]]
+    }
+    set sequence [concat {*}[lmap leaf [lsort -real -index 1 $leaves] { lindex $leaf 0 }]]
+    set first 0
+    for {set index $scan_lane_chains} {$index < $scan_chains} {incr index} {
+        set last [expr {$first + $length($index) - 1}]
+        set order($index) [scan_leaf_order [lrange $sequence $first $last]]
+        set first [expr {$last + 1}]
+    }
+
+    # Stitching
+    set after {0 0}
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        set net $head($index)
+        foreach flop $order($index) {
+            set input [$flop findITerm SI]
+            $input disconnect
+            $input connect $net
+            set net [[$flop findITerm QN] getNet]
+        }
+        $tail($index) disconnect
+        $tail($index) connect $net
+        set after [lmap total $after figure [scan_chain_figures $order($index)] { expr {$total + $figure} }]
+    }
+    set removed [scan_remove_unloaded [lsort -unique $old_nets]]
+
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        if {[lindex [scan_trace_chain $index] 1] ne $order($index)} { error "scan: chain $index does not trace as stitched" }
+    }
+    puts "scan: chains stitched by clock leaf, [lindex $before 0] links between leaves before and [lindex $after 0] after,\
+        [format %.0f [lindex $before 1]] um from flop to flop before and [format %.0f [lindex $after 1]] um after,\
+        $removed buffers without a load removed"
 }
