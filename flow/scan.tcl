@@ -334,7 +334,8 @@ proc restitch_chains_by_leaf {} {
     # taking whole leaves as far as its length allows.
     set leaves {}
     dict for {leaf members} [scan_leaf_groups $core] {
-        lappend leaves [list [lmap entry [lsort -real -index 1 $members] { lindex $entry 0 }] [lindex [scan_centre $members] 0]]
+        set flops [lmap entry [lsort -real -index 1 $members] { lindex $entry 0 }]
+        lappend leaves [list $flops [lindex [scan_centre $members] 0]]
     }
     set sequence [concat {*}[lmap leaf [lsort -real -index 1 $leaves] { lindex $leaf 0 }]]
     set first 0
@@ -361,7 +362,9 @@ proc restitch_chains_by_leaf {} {
     set removed [scan_remove_unloaded [lsort -unique $old_nets]]
 
     for {set index 0} {$index < $scan_chains} {incr index} {
-        if {[lindex [scan_trace_chain $index] 1] ne $order($index)} { error "scan: chain $index does not trace as stitched" }
+        if {[lindex [scan_trace_chain $index] 1] ne $order($index)} {
+            error "scan: chain $index does not trace as stitched"
+        }
     }
     puts "scan: chains stitched by clock leaf, [lindex $before 0] links between leaves before and [lindex $after 0] after,\
         [format %.0f [lindex $before 1]] um from flop to flop before and [format %.0f [lindex $after 1]] um after,\
