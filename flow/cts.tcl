@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scripts/clock_trees.tcl
+source [file dirname [info script]]/scan.tcl
 read_stage place
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
@@ -56,6 +57,9 @@ if {[llength $gate_buffers]} {
     remove_buffers {*}$gate_buffers
 }
 puts "cts: [llength $gate_buffers] buffers taken out between macro clock gates and macro pins"
+
+# SCAN CHAINS BY LEAF
+restitch_chains_by_leaf
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
