@@ -569,10 +569,10 @@ macros' behavioural models in ``tb/models``. In the netlist the reset of every r
 front of its D, as synthesis and layout left it, so ``make xcheck-netlist`` runs the same bench and
 seeds on a routed netlist, ``XCHECK_NETLIST``, which is ``build/flow/final.v`` unless given. The
 netlist runs as the scan shift simulation runs it: every cell as the kit's RVT model of the same cell
-(the L and SL cells are renamed), without timing checks or delays, and cells without connections
-(taps and fill) left out. ``scan_en`` and ``scan_mode`` are held at 0. A cell with no model fails
-before the simulation starts, as do a missing netlist, model or bench, a simulator error and a
-time-out (300 s for the three seeds).
+(the L and SL cells are renamed), without timing checks, with the flops' delay (see Netlist delays),
+and with cells without connections (taps and fill) left out. ``scan_en`` and ``scan_mode`` are held
+at 0. A cell with no model fails before the simulation starts, as do a missing netlist, model or
+bench, a simulator error and a time-out (300 s for the three seeds).
 
 ``scan_out`` is tied low in the RTL. In the netlist each bit is the last flop of its chain, which in
 functional mode can be a data register without reset, so the bench only prints its value at the end.
@@ -624,13 +624,42 @@ again from 2.75 to 2.78 us on (by seed), and no beat completes. Seed 1 reports::
 The check does not cover:
 
 - ``scan_out`` in the netlist (see above).
-- Timing. The simulation has no delays, so glitches, setup and hold, and metastability in the
-  synchronizers are not modelled.
+- Timing. Apart from the flops' delay in the netlist, the simulation has no delays, so glitches, setup
+  and hold, and metastability in the synchronizers are not modelled.
 - Resets after the first. This bench has no core or lane reset in mid-traffic (``ulrx_tb`` has).
 - Data outputs (``out_data``, ``reg_rdata``), and other traffic than all eight streams enabled.
 - Unknowns inside the macros. Their behavioural models skip a write whose enable or address is
   unknown, where a real macro could corrupt a word.
 - Scan shift, which the scan shift simulation covers.
+
+Netlist delays
+--------------
+
+In a netlist simulation without delays a gated clock rises a few events after the ungated tree, in the
+same time step. A simulator that lets the flops on the ungated tree switch within those events gives
+the gated sinks the next cycle's values: a macro behind a gate reads the next cycle's address and
+select, a gated bank loads the next cycle's data, and shift loses a bit at every link into a gated flop.
+Whether a simulator does so depends on the order in which it settles the events of one edge, and a
+delay at the flops' outputs removes that dependence.
+
+In every netlist simulation that we run (scan shift, the X check on the netlist, the second bench's runs
+and the race run below) the flops therefore switch 20 ps after their clock edge. The value stands once,
+in ``sim.delay_ps`` of ``signoff/ulrx.toml``, which the sign-off command applies in its own gate
+simulation. Its patterns name the DFFHQN and SDFH cells of every threshold voltage, and every pattern
+must match a cell of the final netlist there. The DFFHQN pattern matches the synchronizers' first
+stages, which stay off the scan chains.
+
+- ``scripts/netlist_delays.py`` reads the table. In the simulation copy of the netlist, each instance
+  whose name or cell matches a pattern becomes a wrapper of the kit's model of its cell, which passes
+  every output on after the delay. The wrappers are written beside the copy (``netlist_delays.v``).
+- 20 ps is far below the shortest half period (470 ps on ``core_clk``), so every new value still
+  arrives long before the next edge, and any step above zero breaks the race.
+- ``NETLIST_DELAYS=0`` leaves the delay out of every netlist target.
+
+``make netlist-race`` runs one bench run (``RACE_RUN``, workload unless given) on a netlist with clock
+gates (``RACE_NETLIST``, ``build/flow/synth/synth.v`` unless given), first without the delay, where the
+run must fail with a failure line of the bench, and then with it, where it must pass. It fails at once on
+a netlist without a clock gate, and also when the run passes without the delay.
 
 Release 1.1
 -----------
@@ -712,13 +741,18 @@ copy), and the sign-off command's bench check passes the twelve runs of the desi
 of the second bench (``--only design,bench`` on ``signoff/ulrx_eco.toml``).
 
 The sign-off command simulates only the design's own bench on the netlists. ``make extra-netlist`` runs
-the second bench's runs on the final netlist of each layout, in a four-state simulation without delays
-from seeds 1, 2 and 3, with the cell models of the scan shift; each run must end in the pass line with no
-failure. In the release run of 1.1 (``runs/release_1_1.rst``) laneerror, rejoin and integwrite passed on
-the 1.0 netlist, and those three and underflow on the ECO's netlist, from every seed.
-``make extra-netlist-fails`` runs the underflow run, with its ``ID`` check set back to revision 01, on the
-1.0 final netlist, where it must fail on the lost write without a pass line; it does, with the message
-above.
+the second bench's runs on the final netlist of each layout, in a four-state simulation with the
+flops' delay from seeds 1, 2 and 3, with the cell models of the scan shift. Each run must end in the
+pass line with no failure. In the release run of 1.1 (``runs/release_1_1.rst``), which had no delays
+yet, laneerror, rejoin and integwrite passed on the 1.0 netlist, and those three and underflow on the
+ECO's netlist, from every seed. With the delay, all four passed on the ECO's netlist from every seed.
+``make extra-netlist-fails`` runs the underflow run on a copy of the final netlist in which
+``tests/cases/extra_netlist_bad.py`` ties the D pins of the four ``u_regs.underflow_bits`` flops low, so
+that the underflow bits of ``ERROR`` stay 0. The run must fail on the ``ERROR`` read after lane 0's lost
+write, without a pass line. On the ECO's final netlist it does::
+
+    BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer: register 014 reads 00000000,
+    expected 10000000 under mask ffffffff
 
 Not covered
 -----------
@@ -731,7 +765,8 @@ Not covered
   none, which fails the run instead of passing it, and the delays must then be chosen again.
 - An underflow is provoked only through the buffer model's hook, since no input at the lane pins causes
   one, and the underflow run is in the second bench, which does not count at a release. On a netlist it
-  runs only as ``make extra-netlist`` runs it: the final netlist, no delays, not the synthesized netlist.
+  runs only as ``make extra-netlist`` runs it: the final netlist, with the flops' delay alone, not the
+  synthesized netlist.
   Overflow is provoked only by a lane that falls behind by sending fill words.
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples.

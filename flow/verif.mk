@@ -7,8 +7,14 @@ TB_ROOT ?= tb
 SIGNOFF_CONFIG ?= signoff/ulrx.toml
 MACRO_MODELS = $(addprefix $(TB_ROOT)/models/,$(addsuffix .v,$(MACROS)))
 
+# NETLIST DELAYS
+# Every netlist run gives the cells named in the sign-off configuration's sim.delay_ps that delay at
+# their outputs, so that flops switch after the gated clocks have risen. NETLIST_DELAYS=0 leaves it out.
+NETLIST_DELAYS ?= 1
+netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(SIGNOFF_CONFIG))
+
 .PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
-    extra-netlist extra-netlist-fails
+    extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
@@ -40,7 +46,7 @@ XCHECK_NETLIST ?= $(BUILD)/final.v
 define run_xcheck_netlist
 XCHECK_COMMAND='$(call simulate_netlist,xcheck_tb,$(2)/files.f,{seed})' \
     python3 scripts/xcheck.py --netlist $(1) --bench tests/xcheck_tb.sv --models $(CELL_MODELS) $(MACRO_MODELS) \
-    --rename '$(SCAN_RENAME)' --define STITCHED_SCAN --list $(2)/files.f --seeds $(XCHECK_SEEDS) --timeout 300
+    --rename '$(SCAN_RENAME)' $(netlist_delays) --define STITCHED_SCAN --list $(2)/files.f --seeds $(XCHECK_SEEDS) --timeout 300
 endef
 
 xcheck-netlist:
@@ -65,7 +71,7 @@ SCAN_RENAME := _ASAP7_75t_(L|SL)$$=_ASAP7_75t_R
 define run_scan_shift
 SCAN_SHIFT_COMMAND='$(call simulate_netlist,scan_shift_tb,$(2)/files.f)' \
     python3 scripts/scan_shift.py $(1) --out $(2) --bench tests/scan_shift_tb.sv --models $(CELL_MODELS) $(MACRO_MODELS) \
-    --rename '$(SCAN_RENAME)' --list $(2)/files.f
+    --rename '$(SCAN_RENAME)' $(netlist_delays) --list $(2)/files.f
 endef
 
 scan-shift:
@@ -139,7 +145,7 @@ EXTRA_RUNS = $(shell python3 -c 'import tomllib; \
 define run_netlist_bench
 NETLIST_BENCH_COMMAND='$(call simulate_netlist,ulrx_tb,{list},{seed}) {args}' \
     python3 scripts/netlist_bench.py --netlist $(1) --bench $(2) --models $(CELL_MODELS) $(MACRO_MODELS) \
-    --rename '$(SCAN_RENAME)' --runs $(3) --out $(4) --seeds $(5)
+    --rename '$(SCAN_RENAME)' $(netlist_delays) --runs $(3) --out $(4) --seeds $(5)
 endef
 
 extra-netlist:
@@ -148,18 +154,40 @@ extra-netlist:
 	rm -rf $(EXTRA_NETLIST_BUILD)
 	$(call run_netlist_bench,$(EXTRA_NETLIST),$(EXTRA_BENCH),$(EXTRA_RUNS),$(EXTRA_NETLIST_BUILD),$(XCHECK_SEEDS))
 
-# The 1.1 underflow run, with the ID check set back to revision 01, must fail on the 1.0 final netlist,
-# on the ERROR bit that 1.0 sets for a lost write, and print no pass line.
+# The underflow run must fail on a copy of the final netlist whose underflow bits of the ERROR register
+# are held at 0, on the ERROR read after lane 0's lost write, and print no pass line.
 EXTRA_NETLIST_BAD = $(VERIF_BUILD)/extra_netlist_bad
-FROZEN_NETLIST := build/flow/final.v
 
 extra-netlist-fails:
 	rm -rf $(EXTRA_NETLIST_BAD)
-	mkdir -p $(EXTRA_NETLIST_BAD)
-	sed 's/5552_0802/5552_0801/' $(ECO_TB)/ulrx_tb.sv > $(EXTRA_NETLIST_BAD)/ulrx_tb_revision_01.sv
-	! cmp -s $(ECO_TB)/ulrx_tb.sv $(EXTRA_NETLIST_BAD)/ulrx_tb_revision_01.sv
-	! $(call run_netlist_bench,$(FROZEN_NETLIST),$(EXTRA_NETLIST_BAD)/ulrx_tb_revision_01.sv,+test=underflow~+buffer_drop_word=80018001,$(EXTRA_NETLIST_BAD),1) \
+	python3 tests/cases/extra_netlist_bad.py $(EXTRA_NETLIST) $(EXTRA_NETLIST_BAD)/underflow_held.v
+	! $(call run_netlist_bench,$(EXTRA_NETLIST_BAD)/underflow_held.v,$(EXTRA_BENCH),+test=underflow~+buffer_drop_word=80018001,$(EXTRA_NETLIST_BAD),1) \
 	    > $(EXTRA_NETLIST_BAD)/netlist_bench.log 2>&1
 	cat $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	grep -q "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	! grep -q "BENCH PASS" $(EXTRA_NETLIST_BAD)/underflow_seed1.log
+
+# CLOCK GATE RACE
+# One bench run on a netlist with clock gates, first without the cells' delays, where the gated clocks
+# rise after their source flops have switched and the run must fail, then with them, where it must pass.
+RACE_NETLIST ?= $(BUILD)/synth/synth.v
+RACE_RUN ?= +test=workload
+RACE_BUILD = $(VERIF_BUILD)/netlist_race
+
+netlist-race: netlist-race-delayed
+
+netlist-race-undelayed: override NETLIST_DELAYS := 0
+netlist-race-undelayed:
+	grep -q "^ *ICGx" $(RACE_NETLIST) || { echo "netlist-race: $(RACE_NETLIST) has no clock gate"; exit 1; }
+	rm -rf $(RACE_BUILD)
+	mkdir -p $(RACE_BUILD)
+	if $(call run_netlist_bench,$(RACE_NETLIST),$(TB_ROOT)/ulrx_tb.sv,$(RACE_RUN),$(RACE_BUILD)/undelayed,1) \
+	    > $(RACE_BUILD)/undelayed.log 2>&1; then \
+	    cat $(RACE_BUILD)/undelayed.log; echo "netlist-race: the run passed without the delays, so no race was seen"; exit 1; fi
+	cat $(RACE_BUILD)/undelayed.log
+	grep -q "^    BENCH FAIL" $(RACE_BUILD)/undelayed.log
+	! grep -q "BENCH PASS" $(RACE_BUILD)/undelayed/*.log
+
+netlist-race-delayed: override NETLIST_DELAYS := 1
+netlist-race-delayed: netlist-race-undelayed
+	$(call run_netlist_bench,$(RACE_NETLIST),$(TB_ROOT)/ulrx_tb.sv,$(RACE_RUN),$(RACE_BUILD)/delayed,1)

@@ -12,6 +12,7 @@ import sys
 import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from netlist_delays import read_delays  # noqa: E402
 from xcheck import copy_netlist  # noqa: E402
 
 
@@ -27,6 +28,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
                         help="cell names that simulate as another model, such as other threshold voltages")
+    parser.add_argument("--delays", metavar="CONFIG", help="sign-off configuration whose [sim] delay_ps the netlist's cells take")
     parser.add_argument("--runs", nargs="+", required=True,
                         help="each run's plusargs, with ~ in place of spaces, as +test=NAME~+more")
     parser.add_argument("--seeds", nargs="+", default=["1"])
@@ -47,10 +49,11 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     copy = out / "netlist.v"
     renames = [tuple(rule.split("=", 1)) for rule in args.rename]
-    cells = copy_netlist(args.netlist, args.models, renames, copy)
+    delays = read_delays(args.delays) if args.delays else None
+    cells, netlist_files = copy_netlist(args.netlist, args.models, renames, copy, delays)
     print(f"netlist {args.netlist}: {cells} cell types, all modelled")
     listing = out / "files.f"
-    listing.write_text("\n".join(args.models + [str(copy), args.bench]) + "\n")
+    listing.write_text("\n".join(args.models + netlist_files + [args.bench]) + "\n")
 
     failed = []
     deadline = time.monotonic() + args.timeout

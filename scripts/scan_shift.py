@@ -5,6 +5,8 @@ import re
 import subprocess
 import sys
 
+from netlist_delays import add_delays, read_delays
+
 LANE_CHAINS = 4
 CHAINS = 16
 CLOCK_PORTS = ["core_clk", "lane_rclk0", "lane_rclk1", "lane_rclk2", "lane_rclk3"]
@@ -220,6 +222,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
                         help="cell names that simulate as another model, such as other threshold voltages")
+    parser.add_argument("--delays", metavar="CONFIG", help="sign-off configuration whose [sim] delay_ps the netlist's cells take")
     parser.add_argument("--list", required=True, help="file list that the simulator command reads")
     parser.add_argument("--timeout", type=int, default=100)
     args = parser.parse_args()
@@ -260,17 +263,23 @@ def main():
     if failed:
         fail("chain trace")
 
-    # Simulation copy of the netlist, with every cell named as its model and cells without
-    # connections, such as taps, left out
+    # Simulation copy of the netlist, with every cell named as its model, cells without
+    # connections, such as taps, left out and cells with a delay wrapped
     copy = os.path.join(args.out, "netlist.v")
     text = re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
+    text = re.sub(r"^(\s*)([A-Za-z_]\w*)(?=\s)", lambda match: match.group(1) + rename_cell(match.group(2), renames),
+                  text, flags=re.M)
+    netlist_files = [copy]
+    if args.delays:
+        wrappers = os.path.join(args.out, "netlist_delays.v")
+        text = add_delays(text, read_delays(args.delays), args.models, wrappers)
+        netlist_files.insert(0, wrappers)
     with open(copy, "w") as handle:
-        handle.write(re.sub(r"^(\s*)([A-Za-z_]\w*)(?=\s)", lambda match: match.group(1) + rename_cell(match.group(2), renames),
-                            text, flags=re.M))
+        handle.write(text)
     write_chain_table(os.path.join(args.out, "scan_chains.svh"), lengths, inversions)
     with open(args.list, "w") as handle:
         handle.write(f"+incdir+{args.out}\n")
-        for path in args.models + [copy, args.bench]:
+        for path in args.models + netlist_files + [args.bench]:
             handle.write(path + "\n")
 
     # Shift

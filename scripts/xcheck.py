@@ -7,6 +7,8 @@ import subprocess
 import sys
 import time
 
+from netlist_delays import add_delays, read_delays
+
 
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
 INSTANCE = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\()", re.M)
@@ -26,8 +28,9 @@ def rename_cell(cell, renames):
 
 # NETLIST COPY
 # Every cell is named as its model, and cells without connections, such as taps and fill, are
-# left out. A cell with no model fails here rather than in the simulator's elaboration.
-def copy_netlist(path, models, renames, copy):
+# left out. A cell with no model fails here rather than in the simulator's elaboration. Cells with
+# a delay are wrapped, and the wrappers' file goes ahead of the copy in the file list.
+def copy_netlist(path, models, renames, copy, delays=None):
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
@@ -40,9 +43,15 @@ def copy_netlist(path, models, renames, copy):
     missing = sorted(used - defined)
     if missing:
         fail(f"no simulation model for {', '.join(missing)}")
+    text = INSTANCE.sub(lambda match: match.group(1) + rename_cell(match.group(2), renames) + match.group(3), text)
+    files = [str(copy)]
+    if delays:
+        wrappers = os.path.join(os.path.dirname(os.path.abspath(copy)), "netlist_delays.v")
+        text = add_delays(text, delays, models, wrappers)
+        files.insert(0, wrappers)
     with open(copy, "w") as handle:
-        handle.write(INSTANCE.sub(lambda match: match.group(1) + rename_cell(match.group(2), renames) + match.group(3), text))
-    return len(used)
+        handle.write(text)
+    return len(used), files
 
 
 def main():
@@ -54,6 +63,7 @@ def main():
     parser.add_argument("--netlist", help="flat netlist to simulate in place of the design's files")
     parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
                         help="cell names that simulate as another model, such as other threshold voltages")
+    parser.add_argument("--delays", metavar="CONFIG", help="sign-off configuration whose [sim] delay_ps the netlist's cells take")
     parser.add_argument("--define", action="append", default=[], help="macro that the bench sees defined")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
@@ -66,6 +76,8 @@ def main():
     command = os.environ.get("XCHECK_COMMAND", "")
     if "{seed}" not in command:
         fail("XCHECK_COMMAND, the simulator command with {seed}, is not set")
+    if args.delays and not args.netlist:
+        fail("--delays applies to a netlist only")
     if args.netlist:
         sources = [args.netlist]
     else:
@@ -84,9 +96,10 @@ def main():
     if args.netlist:
         renames = [tuple(rule.split("=", 1)) for rule in args.rename]
         copy = os.path.join(folder, "netlist.v")
-        cells = copy_netlist(args.netlist, args.models, renames, copy)
+        delays = read_delays(args.delays) if args.delays else None
+        cells, netlist_files = copy_netlist(args.netlist, args.models, renames, copy, delays)
         print(f"netlist {args.netlist}: {cells} cell types, all modelled")
-        files = args.models + [copy, args.bench]
+        files = args.models + netlist_files + [args.bench]
     with open(args.list, "w") as handle:
         handle.write("".join(f"+define+{name}\n" for name in args.define) + "\n".join(files) + "\n")
 

@@ -13,6 +13,12 @@ top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
 plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001"]
 
+# NETLIST SIMULATION
+# Flops switch 20 ps after their clock edge in every netlist simulation. Without it a register behind a
+# clock gate, whose clock rises a few events after the ungated tree, samples the next cycle's data.
+[sim]
+delay_ps = { "DFFHQNx*_ASAP7_75t_*" = 20, "SDFH*_ASAP7_75t_*" = 20 }
+
 # MODES
 [[mode]]
 name = "func"
