@@ -1,7 +1,8 @@
 # SIMULATION
 # poppy compiles and runs at once, in four states, and exits 1 on $error. The RTL sets no timescale,
-# so the testbench's is given for it. Netlists run with the kit's cell models, whose timing checks
-# -nospecify leaves out, since the simulation has no delays.
+# so the testbench's is given for it. Netlists run with the kit's cell models, whose specify blocks and
+# timing checks -nospecify leaves out. Their only delays are those of the wrapped cells that the netlist
+# scripts write, which -nospecify does not touch.
 SIMULATOR := poppy
 SIMULATOR_THREADS := 4
 simulate_rtl = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(3) --timescale 1ns/1ps --threads $(SIMULATOR_THREADS)
