@@ -37,8 +37,11 @@ set_keep_registers
 
 # CLOCK GATES
 # Every enable of eight register bits or more becomes a clock gate in place of the recirculating
-# multiplexer. Layout ties each gate's test enable to scan_en and sizes it for its fan-out.
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+# multiplexer. Layout ties each gate's test enable to scan_en and sizes it for its fan-out. Banks that
+# load in most cycles of the workload keep their multiplexer: the readers' request words and samples
+# (72 to 83% of cycles) and the output register (every cycle).
+set ungated_banks {g_stream*.u_reader.request_word* g_stream*.u_reader.sample_* u_output.out_data* u_output.out_tag*}
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -except $ungated_banks
 
 # DESIGN
 read_rtl -top ulrx {*}$sources
