@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import os
+import re
+import signal
+import subprocess
+import sys
+
+PROBE_MODULE = "ulrx_activity_probe"
+PROBE_INSTANCE = "u_activity_probe"
+MODULE = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
+ALWAYS_LOADED = ("$dff", "$sdff")
+ENABLED = ("$dffe", "$sdffe", "$sdffce")
+
+# Access pins of each macro kind, by the clock pin that samples them.
+MACRO_PORTS = {
+    "fakeram": [("clk", "ce_in", "we_in")],
+    "fakeregfile": [("wclk", "wen_in", None), ("rclk", "ren_in", None)],
+}
+
+
+def fail(message):
+    print(f"activity: FAIL: {message}")
+    sys.exit(1)
+
+
+def read_json(path):
+    if not os.path.isfile(path):
+        fail(f"{path} does not exist")
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def top_instance(name):
+    parts = name.split(".")
+    for depth, part in enumerate(parts[:-1]):
+        if part.startswith("u_"):
+            return ".".join(parts[: depth + 1])
+    return "ulrx"
+
+
+def unit_of(instance):
+    return re.sub(r"\[\d+\]", "[N]", instance)
+
+
+# The index in the source of bit number position of a wire.
+def bit_index(net, position):
+    offset = net.get("offset", 0)
+    return offset + len(net["bits"]) - 1 - position if net.get("upto", 0) else offset + position
+
+
+# ELABORATION
+# The RTL is read flat, with the macros and kit cells as black boxes, and written back as a
+# simulation netlist that keeps the internal names, so that the probe can reach every enable.
+def elaborate(args):
+    design = read_json(args.design)
+    sources = design["files"]
+    missing = [path for path in args.models + sources if not os.path.isfile(path)]
+    if missing:
+        fail(f"missing {', '.join(missing)}")
+    boxes = []
+    for model in args.models:
+        with open(model) as handle:
+            boxes += MODULE.findall(handle.read())
+    os.makedirs(args.out, exist_ok=True)
+    netlist_json = os.path.join(args.out, "activity.json")
+    netlist = os.path.join(args.out, "activity.v")
+    script = os.path.join(args.out, "elaborate.ys")
+    with open(script, "w") as handle:
+        handle.write(f"read_slang --top {design['top']} " + " ".join(f"--blackboxed-module {box}" for box in boxes)
+                     + " " + " ".join(args.models + sources) + "\n")
+        handle.write(f"script {args.script}\n")
+        handle.write(f"write_json {netlist_json}\n")
+        handle.write(f"write_verilog -norename -noattr {netlist}\n")
+    log = os.path.join(args.out, "elaborate.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                            text=True, env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0:
+        print(result.stdout[-3000:])
+        fail(f"elaboration failed, see {log}")
+    return design, read_json(netlist_json)
+
+
+class Design:
+    def __init__(self, netlist, top):
+        if top not in netlist["modules"]:
+            fail(f"no module {top} in the elaborated netlist")
+        module = netlist["modules"][top]
+        self.cells = module["cells"]
+        self.names = collections.defaultdict(list)
+        for name, net in module["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, int):
+                    self.names[bit].append((name, index, net))
+        self.ports = {}
+        for name, port in module["ports"].items():
+            for index, bit in enumerate(port["bits"]):
+                self.ports[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+        self.sources = {}
+        self.drivers = {}
+        for name, cell in self.cells.items():
+            for pin, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"][pin]:
+                        self.drivers[bit] = (name, cell)
+
+    # A bit as the probe names it: an upward reference to a wire of the flat module.
+    def reference(self, bit, top):
+        if bit in ("0", "1"):
+            return f"1'b{bit}"
+        if bit not in self.names:
+            fail(f"net bit {bit} has no name")
+        name, position, net = min(self.names[bit], key=lambda entry: (entry[2].get("hide_name", 0), len(entry[0])))
+        if len(net["bits"]) == 1 and net.get("offset", 0) == 0:
+            return f"{top}.\\{name} "
+        return f"{top}.\\{name} [{bit_index(net, position)}]"
+
+    # The register that a flop bit belongs to is the deepest name of its output that the flop's own source
+    # file declares. A memory's read register has only the memory's name, in its cell's name.
+    def register(self, bit, source, cell_name, position):
+        candidates = [entry for entry in self.names.get(bit, []) if not entry[2].get("hide_name", 0)]
+        if not candidates:
+            if cell_name.startswith("$auto"):
+                fail(f"flop {cell_name} has no name")
+            return cell_name.lstrip("$\\"), position
+        declared = [entry for entry in candidates if self.declares(source, entry[0])]
+        name, index, net = max(declared or candidates, key=lambda entry: (entry[0].count("."), -len(entry[0])))
+        return name, bit_index(net, index)
+
+    def declares(self, source, name):
+        path = source.split(":")[0]
+        if path not in self.sources:
+            self.sources[path] = open(path).read() if os.path.isfile(path) else ""
+        base = re.sub(r"\[.*", "", name.split(".")[-1])
+        return re.search(rf"^\s*(?:output\s+)?(?:logic|reg)\b[^;]*\b{re.escape(base)}\b", self.sources[path], re.M) is not None
+
+    # Clocks are the top's clock ports, directly or through their root mux.
+    def clock(self, bit):
+        if bit in self.ports:
+            return self.ports[bit]
+        driver = self.drivers.get(bit)
+        if driver and driver[1]["type"].startswith("AO22"):
+            source = driver[1]["connections"]["A1"][0]
+            if source in self.ports:
+                return self.ports[source]
+        fail(f"flop clocked by {self.reference(bit, 'ulrx')}, which is no clock port or root mux")
+
+
+def polarity(cell, parameter):
+    return int(str(cell["parameters"].get(parameter, "1")), 2) & 1
+
+
+def build_probe(args):
+    design, netlist = elaborate(args)
+    top = design["top"]
+    view = Design(netlist, top)
+
+    # REGISTERS
+    clocks = {}
+    banks = {}
+    always = collections.defaultdict(lambda: collections.defaultdict(list))
+    flops = collections.Counter()
+    for name, cell in sorted(view.cells.items()):
+        kind = cell["type"]
+        if "dff" not in kind and "dlatch" not in kind and not kind.startswith("$ff"):
+            continue
+        if kind not in ALWAYS_LOADED + ENABLED:
+            fail(f"{name} is a {kind}, which the count does not know")
+        if not polarity(cell, "CLK_POLARITY"):
+            fail(f"{name} samples on the falling edge")
+        clock_bit = cell["connections"]["CLK"][0]
+        clock = view.clock(clock_bit)
+        clocks[clock] = view.reference(clock_bit, top)
+        condition = None
+        if kind in ENABLED:
+            enable = view.reference(cell["connections"]["EN"][0], top)
+            terms = [enable if polarity(cell, "EN_POLARITY") else f"!{enable}"]
+            if kind == "$sdffe":
+                reset = view.reference(cell["connections"]["SRST"][0], top)
+                terms.append(reset if polarity(cell, "SRST_POLARITY") else f"!{reset}")
+            condition = " || ".join(terms)
+        for position, bit in enumerate(cell["connections"]["Q"]):
+            register, index = view.register(bit, cell["attributes"].get("src", ""), name, position)
+            instance = top_instance(register)
+            flops[instance] += 1
+            if condition is None:
+                always[(instance, clock)][register].append(index)
+                continue
+            banks.setdefault((instance, clock, condition), collections.defaultdict(list))[register].append(index)
+    if not banks:
+        fail("no register with a load enable found")
+
+    # MACROS
+    macros = []
+    for name, cell in sorted(view.cells.items()):
+        kind = cell["type"]
+        family = next((family for family in MACRO_PORTS if kind.startswith(family)), None)
+        if family is None:
+            continue
+        for clock_pin, access_pin, write_pin in MACRO_PORTS[family]:
+            connections = cell["connections"]
+            if clock_pin not in connections or access_pin not in connections:
+                fail(f"{name} ({kind}) has no {clock_pin} or {access_pin} pin")
+            macros.append({
+                "instance": name,
+                "macro": kind,
+                "clock_pin": clock_pin,
+                "access_pin": access_pin,
+                "write_pin": write_pin,
+                "clock": view.clock(connections[clock_pin][0]),
+            })
+    if not macros:
+        fail("no SRAM macro found")
+
+    # PROBE
+    # Every signal is a load or access condition, active high, or a clock.
+    signals = {}
+    lines = [f"module {PROBE_MODULE};", "  string path;"]
+    for clock, reference in sorted(clocks.items()):
+        wire = f"clock_{clock}"
+        signals[wire] = clock
+        lines.append(f"  wire {wire} = {reference};")
+    bank_list = []
+    for number, ((instance, clock, condition), registers) in enumerate(sorted(banks.items())):
+        wire = f"bank_{number:04d}"
+        signals[wire] = clock
+        lines.append(f"  wire {wire} = {condition};")
+        bank_list.append({"signal": wire, "instance": instance, "clock": clock, "width": bits(registers),
+                          "registers": dict(sorted(registers.items())), "condition": condition})
+    for number, macro in enumerate(macros):
+        path = f"{top}.\\{macro['instance']} "
+        wire = f"macro_{number:02d}_access"
+        signals[wire] = macro["clock"]
+        macro["signal"] = wire
+        lines.append(f"  wire {wire} = {path}.{macro['access_pin']};")
+        if macro["write_pin"]:
+            macro["write_signal"] = f"macro_{number:02d}_write"
+            signals[macro["write_signal"]] = macro["clock"]
+            lines.append(f"  wire {macro['write_signal']} = {path}.{macro['access_pin']} && {path}.{macro['write_pin']};")
+    lines += [
+        "",
+        "  initial begin",
+        "    if (!$value$plusargs(\"activity_vcd=%s\", path))",
+        "      path = \"activity.vcd\";",
+        "    $dumpfile(path);",
+        f"    $dumpvars(1, {PROBE_MODULE});",
+        "  end",
+        "",
+        "endmodule",
+        "",
+        f"bind {top} {PROBE_MODULE} {PROBE_INSTANCE} ();",
+    ]
+    with open(os.path.join(args.out, "probe.sv"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    always_list = [{"instance": instance, "clock": clock, "registers": dict(sorted(registers.items()))}
+                   for (instance, clock), registers in sorted(always.items())]
+    with open(os.path.join(args.out, "banks.json"), "w") as handle:
+        json.dump({"signals": signals, "banks": bank_list, "always": always_list, "macros": macros,
+                   "flops": dict(sorted(flops.items()))}, handle, indent=1)
+    return design
+
+
+# SIMULATION
+# The workload run of the bench on the elaborated netlist, with the probe bound in.
+def simulate(args, design):
+    command = os.environ.get("ACTIVITY_COMMAND", "")
+    if "{list}" not in command:
+        fail("ACTIVITY_COMMAND, the simulator command with {list}, is not set")
+    runs = design["bench"]["plusargs"]
+    run = next((arguments for arguments in runs if "workload" in arguments), runs[0])
+    period = design["clocks"][0]["period_ns"]
+    vcd = os.path.join(args.out, "workload.vcd")
+    if os.path.exists(vcd):
+        os.remove(vcd)
+    file_list = os.path.join(args.out, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(args.models + [os.path.join(args.out, "activity.v"), os.path.join(args.out, "probe.sv")]
+                               + design["bench"]["files"]) + "\n")
+    full = f"{command.replace('{list}', file_list)} {run} +period_ns={period} +activity_vcd={vcd}"
+    log = os.path.join(args.out, "workload.log")
+    with open(log, "w") as handle:
+        handle.write(full + "\n")
+        handle.flush()
+        process = subprocess.Popen(full, shell=True, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            fail(f"the workload run took more than {args.timeout} s")
+    with open(log) as handle:
+        text = handle.read()
+    lines = [line for line in text.splitlines() if line.startswith("BENCH")]
+    if process.returncode != 0 or not lines or lines[-1] != "BENCH PASS" or any("FAIL" in line for line in lines):
+        print(text[-3000:])
+        fail(f"the workload run on the elaborated netlist did not pass, see {log}")
+    return vcd, log, f"{run} +period_ns={period}"
+
+
+# VCD
+# Each signal holds its value from the time step in which it changes, so a flop that samples at a
+# rising edge sees the value from before that step. Counts run per interval between changes.
+def count_edges(vcd, signals):
+    if not os.path.isfile(vcd):
+        fail(f"{vcd} does not exist")
+    codes = collections.defaultdict(list)
+    scope = []
+    with open(vcd) as handle:
+        tokens = []
+        for line in handle:
+            tokens += line.split()
+            if "$enddefinitions" in tokens:
+                break
+        else:
+            fail(f"{vcd} has no $enddefinitions")
+        position = 0
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "$scope":
+                scope.append(tokens[position + 2])
+            elif token == "$upscope":
+                scope.pop()
+            elif token == "$var":
+                code, name = tokens[position + 3], tokens[position + 4]
+                if scope and scope[-1] == PROBE_INSTANCE and name in signals:
+                    codes[code].append(name)
+            position += 1
+        found = {name for names in codes.values() for name in names}
+        missing = sorted(set(signals) - found)
+        if missing:
+            fail(f"{len(missing)} of the probe's signals not in {vcd}: {', '.join(missing[:8])}")
+
+        clock_codes = {code for code, names in codes.items() if any(name.startswith("clock_") for name in names)}
+        clock_of = {name: f"clock_{clock}" for name, clock in signals.items()}
+        edges = collections.Counter()
+        value = {name: "x" for name in signals}
+        since = {name: 0 for name in signals}
+        ones = collections.Counter()
+        unknown = collections.Counter()
+
+        def close(name, new):
+            old = value[name]
+            if old == new:
+                return
+            held = edges[clock_of[name]] - since[name]
+            if old == "1":
+                ones[name] += held
+            elif old != "0":
+                unknown[name] += held
+            since[name] = edges[clock_of[name]]
+            value[name] = new
+
+        def step(changes):
+            for code, new in changes:
+                if code in clock_codes and new == "1":
+                    for name in codes[code]:
+                        if name.startswith("clock_") and value[name] == "0":
+                            edges[name] += 1
+            for code, new in changes:
+                for name in codes.get(code, []):
+                    close(name, new)
+
+        changes = []
+        for line in handle:
+            if not line or line[0] in "$\n ":
+                continue
+            if line[0] == "#":
+                step(changes)
+                changes = []
+            elif line[0] in "01xXzZ":
+                changes.append((line[1:].strip(), line[0].lower()))
+            elif line[0] in "bBrR":
+                bits, code = line[1:].split()
+                changes.append((code, bits[-1].lower()))
+        step(changes)
+        for name in signals:
+            close(name, "end")
+    for clock in sorted({f"clock_{clock}" for clock in signals.values()}):
+        if edges[clock] == 0:
+            fail(f"no rising edge of {clock[6:]} in {vcd}")
+    return edges, ones, unknown
+
+
+# REPORT
+def share(loads, edges):
+    return loads / edges if edges else 0.0
+
+
+def bits(registers):
+    return sum(len(indices) for indices in registers.values())
+
+
+# Registers with their bit ranges, such as phase[1][31:0] or count[7:4,1:0].
+def describe(registers, prefix):
+    parts = []
+    for name, indices in registers.items():
+        indices = sorted(set(indices), reverse=True)
+        ranges = []
+        for index in indices:
+            if ranges and ranges[-1][1] == index + 1:
+                ranges[-1][1] = index
+            else:
+                ranges.append([index, index])
+        text = ",".join(f"{high}:{low}" if high != low else f"{high}" for high, low in ranges)
+        parts.append(f"{name.removeprefix(prefix)}[{text}]")
+    return ", ".join(parts)
+
+
+def report(banks, vcd, run, log, minimum_bank, out):
+    edges, ones, unknown = count_edges(vcd, banks["signals"])
+    figure = ""
+    if log and os.path.isfile(log):
+        with open(log) as handle:
+            match = re.search(r"^FIGURE cycles (\d+)", handle.read(), re.M)
+        figure = f", the bench counts {match.group(1)}" if match else ""
+    lines = [f"Activity of the workload run ({run}) on the elaborated RTL.",
+             "Edges counted: " + ", ".join(f"{clock[6:]} {count}" for clock, count in sorted(edges.items())) + figure
+             + ".", ""]
+
+    def edges_of(clock):
+        return edges[f"clock_{clock}"]
+
+    # SUMMARY BY UNIT
+    units = collections.defaultdict(lambda: collections.Counter())
+    weighted = collections.Counter()
+    for instance, count in banks["flops"].items():
+        units[unit_of(instance)]["flops"] += count
+    for bank in banks["banks"]:
+        unit = units[unit_of(bank["instance"])]
+        unit["enabled"] += bank["width"]
+        unit["unknown"] = max(unit["unknown"], unknown[bank["signal"]])
+        if bank["width"] >= minimum_bank:
+            unit["banked"] += bank["width"]
+            unit["banks"] += 1
+            weighted[unit_of(bank["instance"])] += bank["width"] * share(ones[bank["signal"]], edges_of(bank["clock"]))
+    for entry in banks["always"]:
+        units[unit_of(entry["instance"])]["always"] += bits(entry["registers"])
+    total = collections.Counter()
+    lines.append("SUMMARY BY UNIT")
+    lines.append(f"{'unit':28} {'flops':>7} {'enabled':>8} {'always':>7} {'banks>=' + str(minimum_bank):>9} "
+                 f"{'flops':>7} {'mean load':>10}")
+    for unit, counts in sorted(units.items(), key=lambda item: -item[1]["flops"]):
+        mean = weighted[unit] / counts["banked"] if counts["banked"] else 0.0
+        lines.append(f"{unit:28} {counts['flops']:7} {counts['enabled']:8} {counts['always']:7} {counts['banks']:9} "
+                     f"{counts['banked']:7} {mean:10.3f}")
+        total.update(counts)
+    mean = sum(weighted.values()) / total["banked"] if total["banked"] else 0.0
+    lines.append(f"{'total':28} {total['flops']:7} {total['enabled']:8} {total['always']:7} {total['banks']:9} "
+                 f"{total['banked']:7} {mean:10.3f}")
+    lines.append("")
+
+    # MACRO PORTS
+    lines.append("MACRO PORTS")
+    lines.append(f"{'instance':46} {'macro':20} {'pin':5} {'clock':11} {'edges':>7} {'accesses':>8} {'share':>6} "
+                 f"{'writes':>7}")
+    for macro in banks["macros"]:
+        accesses = ones[macro["signal"]]
+        writes = str(ones[macro["write_signal"]]) if "write_signal" in macro else "-"
+        lines.append(f"{macro['instance']:46} {macro['macro']:20} {macro['clock_pin']:5} {macro['clock']:11} "
+                     f"{edges_of(macro['clock']):7} {accesses:8} {share(accesses, edges_of(macro['clock'])):6.3f} "
+                     f"{writes:>7}")
+    lines.append("")
+
+    # REGISTER BANKS
+    lines.append("REGISTER BANKS WITH A LOAD ENABLE")
+    lines.append(f"{'bank':9} {'instance':28} {'clock':11} {'width':>5} {'loads':>7} {'share':>6} {'unknown':>7}  registers")
+    for bank in sorted(banks["banks"], key=lambda bank: (bank["instance"], -bank["width"], bank["signal"])):
+        loads = ones[bank["signal"]]
+        prefix = bank["instance"] + "."
+        registers = describe(bank["registers"], prefix)
+        lines.append(f"{bank['signal']:9} {bank['instance']:28} {bank['clock']:11} {bank['width']:5} {loads:7} "
+                     f"{share(loads, edges_of(bank['clock'])):6.3f} {unknown[bank['signal']]:7}  {registers}")
+    lines.append("")
+
+    # ALWAYS LOADED
+    lines.append("REGISTERS LOADED IN EVERY CYCLE")
+    lines.append(f"{'instance':28} {'clock':11} {'width':>5}  registers")
+    for entry in banks["always"]:
+        prefix = entry["instance"] + "."
+        registers = describe(entry["registers"], prefix)
+        lines.append(f"{entry['instance']:28} {entry['clock']:11} {bits(entry['registers']):5}  {registers}")
+    text = "\n".join(lines) + "\n"
+    with open(out, "w") as handle:
+        handle.write(text)
+    print("\n".join(lines[:lines.index("MACRO PORTS") - 1]))
+    print(f"activity: report in {out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Load-enable and macro access shares in the bench's workload run, from a probe bound into a flat "
+                    "simulation netlist of the RTL.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    run = commands.add_parser("run", help="elaborate, simulate the workload and report")
+    run.add_argument("--design", default="design.json")
+    run.add_argument("--script", default="scripts/activity.ys", help="the elaboration passes")
+    run.add_argument("--models", nargs="+", required=True, help="macro and kit cell models, read as black boxes")
+    run.add_argument("--out", required=True)
+    run.add_argument("--timeout", type=int, default=900, help="seconds for the workload run")
+    run.add_argument("--minimum-bank", type=int, default=8)
+    again = commands.add_parser("count", help="report from a probe map and a VCD")
+    again.add_argument("--banks", required=True)
+    again.add_argument("--vcd", required=True)
+    again.add_argument("--run", default="workload")
+    again.add_argument("--log")
+    again.add_argument("--report", required=True)
+    again.add_argument("--minimum-bank", type=int, default=8)
+    args = parser.parse_args()
+
+    if args.command == "run":
+        design = build_probe(args)
+        vcd, log, plusargs = simulate(args, design)
+        report(read_json(os.path.join(args.out, "banks.json")), vcd, plusargs, log, args.minimum_bank,
+               os.path.join(args.out, "activity.rpt"))
+    else:
+        report(read_json(args.banks), args.vcd, args.run, args.log, args.minimum_bank, args.report)
+
+
+if __name__ == "__main__":
+    main()
