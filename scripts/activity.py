@@ -65,8 +65,8 @@ def elaborate(args):
         with open(model) as handle:
             boxes += MODULE.findall(handle.read())
     os.makedirs(args.out, exist_ok=True)
-    netlist_json = os.path.join(args.out, "activity.json")
-    netlist = os.path.join(args.out, "activity.v")
+    netlist_json = os.path.join(args.out, "netlist.json")
+    netlist = os.path.join(args.out, "netlist.v")
     script = os.path.join(args.out, "elaborate.ys")
     with open(script, "w") as handle:
         handle.write(f"read_slang --top {design['top']} " + " ".join(f"--blackboxed-module {box}" for box in boxes)
@@ -276,7 +276,7 @@ def simulate(args, design):
         os.remove(vcd)
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(args.models + [os.path.join(args.out, "activity.v"), os.path.join(args.out, "probe.sv")]
+        handle.write("\n".join(args.models + [os.path.join(args.out, "netlist.v"), os.path.join(args.out, "probe.sv")]
                                + design["bench"]["files"]) + "\n")
     full = f"{command.replace('{list}', file_list)} {run} +period_ns={period} +activity_vcd={vcd}"
     log = os.path.join(args.out, "workload.log")
@@ -483,6 +483,18 @@ def report(banks, vcd, run, log, minimum_bank, out):
     text = "\n".join(lines) + "\n"
     with open(out, "w") as handle:
         handle.write(text)
+
+    # The same shares for the power estimates
+    shares = {
+        "edges": {clock[6:]: count for clock, count in edges.items()},
+        "banks": [dict(bank, loads=ones[bank["signal"]], share=share(ones[bank["signal"]], edges_of(bank["clock"])))
+                  for bank in banks["banks"]],
+        "macros": [dict(macro, accesses=ones[macro["signal"]],
+                        share=share(ones[macro["signal"]], edges_of(macro["clock"]))) for macro in banks["macros"]],
+        "always": banks["always"],
+    }
+    with open(os.path.splitext(out)[0] + ".json", "w") as handle:
+        json.dump(shares, handle, indent=1)
     print("\n".join(lines[:lines.index("MACRO PORTS") - 1]))
     print(f"activity: report in {out}")
 
