@@ -27,3 +27,32 @@ activity-fails:
 	python3 tests/cases/activity_bad_vcd.py $(ACTIVITY_BUILD)/workload.vcd $(ACTIVITY_BAD)
 	$(call count_bad_activity,missing_net,of the probe.s signals not in)
 	$(call count_bad_activity,no_edges,no rising edge of core_clk)
+
+# POWER BREAKDOWN
+# POWER_SIGNOFF names the sign-off command's output folder of a power check, with the layout's netlist in
+# it. With the workload's activity, the savings of macro and bank clock gates are estimated too.
+POWER_BUILD ?= build/power
+POWER_ACTIVITY ?= $(ACTIVITY_BUILD)/activity.json
+
+define power_breakdown
+python3 scripts/power_breakdown.py $(1) --netlist $(POWER_SIGNOFF)/layout/final.v $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY)) \
+    --report $(2)
+endef
+
+power-breakdown:
+	test -n "$(POWER_SIGNOFF)" || { echo "power-breakdown: POWER_SIGNOFF, the sign-off output folder, is not set"; exit 1; }
+	$(call power_breakdown,$(POWER_SIGNOFF),$(POWER_BUILD)/breakdown.rpt)
+
+# An instance table cut in a row and a folder without one must both fail.
+POWER_BAD = $(POWER_BUILD)/bad
+
+power-breakdown-fails:
+	test -n "$(POWER_SIGNOFF)" || { echo "power-breakdown-fails: POWER_SIGNOFF, the sign-off output folder, is not set"; exit 1; }
+	rm -rf $(POWER_BAD)
+	python3 tests/cases/power_bad.py $(POWER_SIGNOFF) $(POWER_BAD)
+	! $(call power_breakdown,$(POWER_BAD)/cut_row,$(POWER_BAD)/cut_row.rpt) > $(POWER_BAD)/cut_row.log 2>&1
+	cat $(POWER_BAD)/cut_row.log
+	grep -q "line 1001 does not parse" $(POWER_BAD)/cut_row.log
+	! $(call power_breakdown,$(POWER_BAD)/no_instances,$(POWER_BAD)/no_instances.rpt) > $(POWER_BAD)/no_instances.log 2>&1
+	cat $(POWER_BAD)/no_instances.log
+	grep -q "instances.tsv does not exist" $(POWER_BAD)/no_instances.log
