@@ -74,17 +74,37 @@ def elaborate(args):
         handle.write(f"script {args.script}\n")
         handle.write(f"write_json {netlist_json}\n")
         handle.write(f"write_verilog -norename -noattr {netlist}\n")
-    log = os.path.join(args.out, "elaborate.log")
+    run_yosys(script, os.path.join(args.out, "elaborate.log"))
+
+    # A second reading keeps the hierarchy, only to tell which module each instance is.
+    hierarchy_json = os.path.join(args.out, "hierarchy.json")
+    script = os.path.join(args.out, "hierarchy.ys")
+    with open(script, "w") as handle:
+        handle.write(f"read_slang --keep-hierarchy --top {design['top']} "
+                     + " ".join(f"--blackboxed-module {box}" for box in boxes) + " " + " ".join(args.models + sources) + "\n")
+        handle.write(f"write_json {hierarchy_json}\n")
+    run_yosys(script, os.path.join(args.out, "hierarchy.log"))
+    modules = {"": design["top"]}
+    for name in read_json(hierarchy_json)["modules"]:
+        match = re.match(rf"(\w+)\${re.escape(design['top'])}\.(.+)$", name)
+        if match:
+            modules[match.group(2)] = match.group(1)
+    if len(modules) < 2:
+        fail(f"no instance found in {hierarchy_json}")
+    return design, read_json(netlist_json), modules
+
+
+def run_yosys(script, log):
     result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                             text=True, env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0:
         print(result.stdout[-3000:])
         fail(f"elaboration failed, see {log}")
-    return design, read_json(netlist_json)
 
 
 class Design:
-    def __init__(self, netlist, top):
+    def __init__(self, netlist, top, modules):
+        self.modules = modules
         if top not in netlist["modules"]:
             fail(f"no module {top} in the elaborated netlist")
         module = netlist["modules"][top]
@@ -117,24 +137,33 @@ class Design:
             return f"{top}.\\{name} "
         return f"{top}.\\{name} [{bit_index(net, position)}]"
 
-    # The register that a flop bit belongs to is the deepest name of its output that the flop's own source
-    # file declares. A memory's read register has only the memory's name, in its cell's name.
+    # The register that a flop bit belongs to is the deepest name of its output in an instance of the
+    # module that the flop's source file holds. A memory's read register has only the memory's name, in
+    # its cell's name.
     def register(self, bit, source, cell_name, position):
         candidates = [entry for entry in self.names.get(bit, []) if not entry[2].get("hide_name", 0)]
         if not candidates:
             if cell_name.startswith("$auto"):
                 fail(f"flop {cell_name} has no name")
             return cell_name.lstrip("$\\"), position
-        declared = [entry for entry in candidates if self.declares(source, entry[0])]
-        name, index, net = max(declared or candidates, key=lambda entry: (entry[0].count("."), -len(entry[0])))
+        module = self.module_of_source(source)
+        own = [entry for entry in candidates if self.module_of_instance(entry[0]) == module]
+        name, index, net = max(own or candidates, key=lambda entry: (entry[0].count("."), -len(entry[0])))
         return name, bit_index(net, index)
 
-    def declares(self, source, name):
+    def module_of_source(self, source):
         path = source.split(":")[0]
         if path not in self.sources:
-            self.sources[path] = open(path).read() if os.path.isfile(path) else ""
-        base = re.sub(r"\[.*", "", name.split(".")[-1])
-        return re.search(rf"^\s*(?:output\s+)?(?:logic|reg)\b[^;]*\b{re.escape(base)}\b", self.sources[path], re.M) is not None
+            text = open(path).read() if os.path.isfile(path) else ""
+            self.sources[path] = MODULE.findall(text)[:1]
+        return self.sources[path][0] if self.sources[path] else None
+
+    # Generate scopes below an instance belong to its module.
+    def module_of_instance(self, name):
+        parts = name.split(".")[:-1]
+        while parts and ".".join(parts) not in self.modules:
+            parts.pop()
+        return self.modules[".".join(parts)]
 
     # Clocks are the top's clock ports, directly or through their root mux.
     def clock(self, bit):
@@ -153,9 +182,9 @@ def polarity(cell, parameter):
 
 
 def build_probe(args):
-    design, netlist = elaborate(args)
+    design, netlist, modules = elaborate(args)
     top = design["top"]
-    view = Design(netlist, top)
+    view = Design(netlist, top, modules)
 
     # REGISTERS
     clocks = {}
