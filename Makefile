@@ -14,6 +14,7 @@ export SHIFT_SDC := $(SHIFT_SDC_FILE)
 include tools/tools.mk
 include tools/verif.mk
 include flow/verif.mk
+include flow/activity.mk
 
 .PHONY: all test function ci synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
