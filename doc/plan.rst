@@ -293,13 +293,41 @@ Clocks and modes
      - 28 / 8 ps
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0; in scan shift both are 1, and every one of the five
-root muxes (``ulrx_clock_mux``, at the clock pins) passes ``scan_clk``. Clock gates are ASAP7 ICG cells
-behind ``ulrx_clock_gate``, with the test enable tied to ``scan_en``. The kit has no 2:1 multiplexer, so each
+root muxes (``ulrx_clock_mux``, at the clock pins) passes ``scan_clk``. The kit has no 2:1 multiplexer, so each
 root mux is one ``AO22x2_ASAP7_75t_R`` with an inverter on the select; each clock passes the AO22 alone.
 
 Lane clocks meet the core only through the elastic buffers' Gray pointers and level synchronizers: the
 write pointer and the ready level from each lane, the reset request to each lane. The register request is
 synchronized into the core. All other register port signals are stable while the request is high.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ASAP7 ICG cell. Its enable is sampled while the clock is low, so a select
+registered at one edge opens the next. The test enable of every gate is ``scan_en``, so that shift clocks
+every flop as in release 1.1. Gated sinks count in the insertion window, the skew and the hold figures
+like any other sink.
+
+- Macro pins. Each SRAM wrapper puts a ``ulrx_clock_gate`` on every core_clk pin of its macro, opened by
+  that port's select, which comes from a register like every other SRAM input. The selects are
+  ``enable`` of each ring, ``chip_enable`` of each head hold and tail, and ``write_enable`` and
+  ``read_enable`` of the tap store, 16 gates in all.
+- Elastic buffers. Neither side is gated. The read side reads in every core cycle while its lane is up
+  (99.9% of cycles on the workload), because the read is not made conditional, and the write side takes a
+  word in every lane cycle (99.8%). A gate would close almost never.
+- Register banks. Synthesis replaces the recirculating multiplexer of every enable of eight bits or more
+  with a gate (724 gates for 7,823 bits at NSTREAM = 8). The banks that load in most cycles keep their
+  multiplexer: the stream readers' request words and sample registers (72 to 83% of cycles) and the
+  output port register (every cycle).
+- Bank gate sizes. The layout gives each bank gate the LVT size for its fan-out: ``ICGx4DC`` up to 16
+  flops, ``ICGx5p33DC`` up to 32, ``ICGx6p67DC`` up to 48 and ``ICGx8DC`` above. An RVT gate would
+  clock its bank about 29 ps earlier than the plain registers at FF while level with them at SS, because
+  the tree's buffers are LVT. Each gate is placed with its bank and the tree is balanced through it.
+- Macro gate sizes. A macro pin is driven by its gate alone, with no tree buffer between them. The tree
+  reaches each macro gate's clock pin one gate delay ahead of the registers' mean, and the layout picks
+  the gate's strength and threshold voltage from the measured arrival, so that the macro pin lands
+  nearest the registers' mean (within 2.2 ps at the tree stage). The weakest RVT gate adds about 167 ps
+  at SS and the strongest 26 to 35 ps.
 
 Resets
 ------
@@ -469,3 +497,92 @@ Budgets
   260 and 320 ps, the mean over all sinks in that window, all sinks within 80 ps. Lane trees within 80 ps.
 - Static IR drop at most 3% a rail, with the macros at 4 mW (256x64, 256x128), 2 mW (256x32, 128x64) and
   1 mW (32x46), 46 mW in all, plus about 30 mW of logic.
+
+Power
+-----
+
+Release 2.0 keeps the function and the register map of release 1.1, which draws 149.0 mW at TT on the
+testbench's workload. Release 2.0 must draw at most 119 mW there (20% below 149.0 mW, which is
+119.2 mW), with every other target kept. The macros' share rests on their typical-only views and on the
+specification's fixed figure of 46 mW, so every macro figure here is an estimate. The fixed figure does not
+depend on the design.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+The macros' views charge 1.345 pJ on each clock edge, rising and falling, whether the macro is selected
+or not. A pin on core_clk therefore draws 2 x 1.345 pJ x 1.0625 GHz = 2.86 mW, and the power report of
+the 1.1 layout gives 2.857 mW for the median single-port macro. A gate saves that power in every cycle in
+which it stays closed, so a pin selected in a share ``d`` of cycles saves 2.857 mW x (1 - ``d``). The duties
+are those of the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - gated pins
+     - selected share
+     - saving (mW)
+   * - head holds
+     - 8
+     - 0.027 to 0.029
+     - 22.2
+   * - sample rings
+     - 4
+     - 0.167 to 0.169
+     - 9.5
+   * - tap store, write and read
+     - 2
+     - 0.0025, 0.0059
+     - 5.7
+   * - tails
+     - 2
+     - 0.239, 0.223
+     - 4.4
+   * - elastic buffers, read and write
+     - none
+     - 0.999, 0.998
+     -
+   * - total
+     - 16
+     -
+     - 41.8
+
+Registers
+~~~~~~~~~
+
+A flop whose output never switches draws 1.28 uW in the 1.1 layout (the median over 4,629 such flops),
+against a mean of 1.43 uW over all flops, so nearly all register power is clock-pin power. A gate on a bank
+of ``w`` bits that loads in a share ``s`` of cycles saves about 1.28 uW x (``w`` x (1 - ``s``) - 1), the gate
+being counted as one more flop.
+
+- The 254 banks of eight bits or more that load in under half the cycles hold 7,587 bits, and their gates
+  save 9.1 mW: 2.3 in the stream readers, 2.2 in the output, 1.8 in the canceller, 0.8 in the derotator
+  engines, 0.7 in the head holds, 0.6 in the register block, 0.5 in the rings and 0.1 in the rest.
+- The readers' banks that stay ungated would save 0.13 mW in all.
+- The canceller's tail word (128 bits a lane) loads only after a tap that takes a store sample. It loaded in
+  every cycle in 1.1 and loads in 68 to 69% of cycles now, which saves 0.10 mW.
+
+The estimate leaves out the power of the clock tree below each gate and the removed multiplexers.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - mW
+   * - release 1.1
+     - 149.0
+   * - macro clock gates
+     - -41.8
+   * - register bank gates, tail word included
+     - -9.2
+   * - expected for release 2.0
+     - 98.0
+   * - target
+     - 119
+
+The macro gates alone would give 107.2 mW. The margin of about 21 mW covers the clock tree that the bank
+gates add, which the estimate does not charge.
