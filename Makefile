@@ -35,10 +35,12 @@ function:
 
 # CI
 # Synthesis and layout through global placement, then equivalence, the early sign-off and the
-# floorplan check, in this order; the floorplan check must also fail on its bad case.
+# floorplan check, in this order; the equivalence job and the floorplan check must also fail on their
+# bad cases.
 ci:
 	$(MAKE) place
 	$(MAKE) equivalence
+	$(MAKE) equivalence-fails
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) check-fails
@@ -277,6 +279,22 @@ equivalence: $(BUILD)/equivalence.pass
 $(BUILD)/equivalence.pass: $(BUILD)/placed.def
 	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(realpath $(BUILD))/placed.v,$(DESIGN_FILES),$(BUILD)/synth/hints)
 	touch $@
+
+# The placed netlist with one bank's clock gate held open must fail: the bank then loads in cycles
+# where the RTL holds it. The job must end on a difference, not on a time-out or an undecided point.
+EQUIVALENCE_BAD = $(realpath $(BUILD))/equivalence_bad
+
+.PHONY: equivalence-fails equivalence-job
+equivalence-fails: $(BUILD)/placed.def
+	rm -rf $(BUILD)/equivalence_bad_netlist
+	mkdir -p $(BUILD)/equivalence_bad_netlist
+	python3 tests/cases/equivalence_bad.py $(BUILD)/placed.v $(BUILD)/equivalence_bad_netlist/open_gate.v
+	! $(MAKE) equivalence-job EQUIVALENCE_JOB=$(EQUIVALENCE_BAD) \
+	    EQUIVALENCE_NETLIST=$(realpath $(BUILD))/equivalence_bad_netlist/open_gate.v > $(BUILD)/equivalence_bad_netlist/job.log 2>&1
+	grep '"verdict": *"NOT-EQUIVALENT"' $(EQUIVALENCE_BAD)/report.json
+
+equivalence-job:
+	$(call run_equivalence,$(EQUIVALENCE_JOB),$(EQUIVALENCE_NETLIST),$(DESIGN_FILES),$(BUILD)/synth/hints)
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK
 early: $(BUILD)/placed.def

@@ -3,7 +3,7 @@
 # and macro access pin. The netlist keeps the names of the enables, which synthesis would not.
 ACTIVITY_BUILD ?= build/activity
 ACTIVITY_CPUS ?= 0-3
-ACTIVITY_MODELS = $(CLOCK_MUX_MODELS) $(MACRO_MODELS)
+ACTIVITY_MODELS = $(RTL_CELL_MODELS) $(MACRO_MODELS)
 
 .PHONY: activity activity-fails power-breakdown power-breakdown-fails
 
