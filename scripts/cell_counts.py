@@ -6,7 +6,7 @@ import sys
 
 # Output pins of the ASAP7 cells and SRAM macros; all other pins are inputs.
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out", "rdata_out"}
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
 
@@ -30,6 +30,7 @@ def main():
     text = open(arguments.netlist).read()
     cells = {}
     driver = {}
+    flop_outputs = set()
     for cell_type, name, body in INSTANCE.findall(text):
         if cell_type in ("module", "input", "output", "wire"):
             continue
@@ -38,6 +39,8 @@ def main():
         for pin, net in pins:
             if pin in OUTPUT_PINS and net:
                 driver[net] = name
+            if pin == "QN" and net and cell_type.startswith(("DFF", "SDF")):
+                flop_outputs.add(net)
         sequential = cell_type.startswith(("DFF", "SDF", "fake", "ICG", "DHL", "DLL"))
         cells[name] = (cell_type, inputs, sequential)
     if not cells:
@@ -74,6 +77,16 @@ def main():
     for unit, count in sorted(units.items(), key=lambda item: -item[1]):
         print(f"{unit:48} {count:8}")
     print(f"{'total':48} {sum(counts.values()):8}")
+
+    # Registers keep their polarity, so a register read as Q takes an inverter behind its QN.
+    flops = sum(1 for cell_type, _, _ in cells.values() if cell_type.startswith(("DFF", "SDF")))
+    gates = sum(1 for cell_type, _, _ in cells.values() if cell_type.startswith("ICG"))
+    inverters = sum(1 for cell_type, inputs, _ in cells.values()
+                    if cell_type.startswith("INV") and inputs and inputs[0] in flop_outputs)
+    print()
+    print(f"{'flops':48} {flops:8}")
+    print(f"{'clock gates':48} {gates:8}")
+    print(f"{'inverters behind a flop output':48} {inverters:8}")
 
 
 if __name__ == "__main__":
