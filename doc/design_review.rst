@@ -144,3 +144,65 @@ test or run that covers it. Bench runs are named as in the ULRX verification pla
      - minor
      - ``reg_ack`` never rises during reset, and a request pending after reset is carried out.
      - bench run corereset
+
+Release 2.0
+-----------
+
+The power plan of release 2.0 was read against the same requirements, and cases DR17 to DR21 were added.
+Each fix is in the 2.0 design, and each row names the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR17
+     - A gate at each macro clock pin adds 26 to 35 ps at SS in its strongest sizes (167 ps in ICGx1 RVT),
+       so the macro pins, which the tree reached at 287 to 299 ps, land at 313 to 325 ps, outside the
+       15 ps margin and partly outside 320 ps. At FF the macros clock about 21 ps later, which adds hold
+       at about 1,000 SRAM inputs.
+     - serious
+     - Each macro gate drives its pin alone. Its strength and threshold voltage are chosen from the
+       arrival measured after the tree, and a pin that stays late behind the strongest gate takes its gate
+       one tree level up. SRAM-input hold at FF is repaired with the gates in place.
+     - insertion window report on the routed layout (``make measure``); hold at FF in the sign-off
+       command's slack check; hold buffers at SRAM inputs counted in the release record
+   * - DR18
+     - Bank gates of one size below the leaves clock a 32-flop bank behind an ICGx1 RVT at about 420 ps
+       at SS against 283 ps for the earliest register, so the 80 ps skew fails, and each scan link into
+       the bank needs about 59 ps more hold at FF.
+     - serious
+     - Each bank gate takes the LVT size for its fan-out (x4DC to x8DC) in the tree step, the tree builder
+       balances through the gates, and gated flops count in every skew, window and hold report.
+     - skew and window report over every register sink, gated ones included (``make measure``); hold
+       buffers by mode in the release record
+   * - DR19
+     - In a netlist simulation without delays the clock tree is one event and a gated clock a later one,
+       so gated macros and banks take the next cycle's select, address and data, and shift loses a bit at
+       each link into a gated flop.
+     - serious
+     - Flop cells take a 20 ps clock-to-output delay in every netlist simulation: the sign-off command's
+       ``sim.delay_ps`` and the same value in the scan shift, X check and netlist bench runs.
+     - ``make netlist-race``; every netlist run of ``make signoff``
+   * - DR20
+     - A register stored as its complement differs from the RTL in its next state in every cycle, so the
+       equivalence checks fail.
+     - serious
+     - Synthesis keeps every register's polarity, and the inverters behind flop outputs stay. They are
+       counted by ``scripts/cell_counts.py``.
+     - the sign-off command's equiv and rtl checks on the 2.0 netlists; ``make equivalence``
+   * - DR21
+     - A stage gated on its valid, such as the canceller's tail word, changes its would-be load while the
+       gate is closed, so an assertion that the held value equals the would-be load fails at the first
+       tail.
+     - serious
+     - Two kinds of check. A bank whose gate replaces a recirculating multiplexer must hold what it would
+       have loaded while the gate is closed. A stage gated on its valid must never be read after a skipped
+       load.
+     - second kind: the tail word's assertion in every bench run on RTL, and ``make
+       gate-assertions-fails``. First kind: the equivalence checks and ``make equivalence-fails``, since
+       synthesis infers every bank gate from the RTL's own load enable (see the verification plan)
