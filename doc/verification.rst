@@ -661,6 +661,32 @@ gates (``RACE_NETLIST``, ``build/flow/synth/synth.v`` unless given), first witho
 run must fail with a failure line of the bench, and then with it, where it must pass. It fails at once on
 a netlist without a clock gate, and also when the run passes without the delay.
 
+Clock gates
+-----------
+
+Release 2.0 gates the clocks of the ring, head-hold, tail and tap-store macros in their wrappers, and
+synthesis gates every register bank of eight bits or more that loads under one enable. Two kinds of
+check stand for the gates.
+
+- A bank whose gate replaces a recirculating multiplexer must hold, while its gate is closed, the value
+  that it would have loaded. Every such gate is inferred by synthesis from the bank's own load enable in
+  the RTL, so the RTL holds no gate enable apart from the load condition, and an RTL assertion of this
+  kind would compare the load condition with itself. The equivalence checks compare the gated netlist
+  with the RTL's recirculating form instead: the sign-off command's equiv and rtl checks and the
+  project's equivalence job on the placed netlist. ``make equivalence-fails`` holds one bank's gate open
+  in the placed netlist (``tests/cases/equivalence_bad.py``), and the job must end NOT-EQUIVALENT, which
+  it does at ``reg_rdata[0]`` in frame 34.
+- A stage gated on its valid must never be read after a skipped load. The canceller's tail word is the
+  one such stage: it loads only after a tap that takes a store sample, and an assertion in
+  ``ulrx_cancel_lane`` fails if a store sample is picked from a word that the last edge did not load. It
+  runs in every bench run on the RTL. ``make gate-assertions-fails`` narrows the enable to even store
+  samples (``tests/cases/tail_word_enable_bad.patch``), and the workload run must fail on the assertion
+  without a pass line, which it does.
+
+The macro gates open on the registered select that also drives the macro's enable pin, so a closed gate
+only hides an edge in which the macro would have done nothing. The macro's read data then holds its
+last word instead of turning unknown, and the units read it only under their valid.
+
 Release 1.1
 -----------
 
