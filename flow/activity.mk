@@ -11,7 +11,8 @@ activity:
 	ACTIVITY_COMMAND='$(call simulate_rtl,ulrx_tb,{list},1)' taskset -c $(ACTIVITY_CPUS) \
 	    python3 scripts/activity.py run --design $(DESIGN_JSON) --models $(ACTIVITY_MODELS) --out $(ACTIVITY_BUILD)
 
-# A VCD without one enable's declaration and one in which no clock rises must both fail.
+# A VCD without one enable's declaration, one in which no clock rises and one in which a clock gate
+# passes no edge while its enable is high must all fail.
 ACTIVITY_BAD = $(ACTIVITY_BUILD)/bad
 
 define count_bad_activity
@@ -27,6 +28,7 @@ activity-fails:
 	python3 tests/cases/activity_bad_vcd.py $(ACTIVITY_BUILD)/workload.vcd $(ACTIVITY_BAD)
 	$(call count_bad_activity,missing_net,of the probe.s signals not in)
 	$(call count_bad_activity,no_edges,no rising edge of core_clk)
+	$(call count_bad_activity,gate_held,passed 0 edges of core_clk but was open at)
 
 # POWER BREAKDOWN
 # POWER_SIGNOFF names the sign-off command's output folder of a power check, with the layout's netlist in

@@ -13,6 +13,7 @@ PROBE_INSTANCE = "u_activity_probe"
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_]\w*)", re.M)
 ALWAYS_LOADED = ("$dff", "$sdff")
 ENABLED = ("$dffe", "$sdffe", "$sdffce")
+DIRECTION = re.compile(r"(input|output|inout)\b\s*(?:wire\b|reg\b|logic\b)?\s*(\[[^\]]*\])?\s*(.*)$")
 
 # Access pins of each macro kind, by the clock pin that samples them.
 MACRO_PORTS = {
@@ -60,17 +61,15 @@ def elaborate(args):
     missing = [path for path in args.models + sources if not os.path.isfile(path)]
     if missing:
         fail(f"missing {', '.join(missing)}")
-    boxes = []
-    for model in args.models:
-        with open(model) as handle:
-            boxes += MODULE.findall(handle.read())
     os.makedirs(args.out, exist_ok=True)
+    stand_ins = os.path.join(args.out, "stand_ins.v")
+    boxes = write_stand_ins(args.models, stand_ins)
+    read = " ".join(f"--blackboxed-module {box}" for box in boxes) + f" {stand_ins} " + " ".join(sources)
     netlist_json = os.path.join(args.out, "netlist.json")
     netlist = os.path.join(args.out, "netlist.v")
     script = os.path.join(args.out, "elaborate.ys")
     with open(script, "w") as handle:
-        handle.write(f"read_slang --top {design['top']} " + " ".join(f"--blackboxed-module {box}" for box in boxes)
-                     + " " + " ".join(args.models + sources) + "\n")
+        handle.write(f"read_slang --top {design['top']} {read}\n")
         handle.write(f"script {args.script}\n")
         handle.write(f"write_json {netlist_json}\n")
         handle.write(f"write_verilog -norename -noattr {netlist}\n")
@@ -80,8 +79,7 @@ def elaborate(args):
     hierarchy_json = os.path.join(args.out, "hierarchy.json")
     script = os.path.join(args.out, "hierarchy.ys")
     with open(script, "w") as handle:
-        handle.write(f"read_slang --keep-hierarchy --top {design['top']} "
-                     + " ".join(f"--blackboxed-module {box}" for box in boxes) + " " + " ".join(args.models + sources) + "\n")
+        handle.write(f"read_slang --keep-hierarchy --top {design['top']} {read}\n")
         handle.write(f"write_json {hierarchy_json}\n")
     run_yosys(script, os.path.join(args.out, "hierarchy.log"))
     modules = {"": design["top"]}
@@ -92,6 +90,51 @@ def elaborate(args):
     if len(modules) < 2:
         fail(f"no instance found in {hierarchy_json}")
     return design, read_json(netlist_json), modules
+
+
+# STAND-INS
+# Yosys reads every model as its ports alone. The kit's sequential models do not parse there (edge
+# paths in ifnone specify entries, and primitives that the other kit files define again), while the
+# simulation takes the models themselves.
+def write_stand_ins(models, path):
+    modules = {}
+    for model in models:
+        with open(model) as handle:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+        for match in re.finditer(r"\bmodule\s+([A-Za-z_]\w*)\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S):
+            name, header, body = match.groups()
+            if name in modules:
+                continue
+            if re.match(r"\s*(input|output|inout)\b", header):
+                declarations = header.split(",")
+            else:
+                declarations = []
+                for statement in re.findall(r"\b(?:input|output|inout)\b[^;]*", body):
+                    declarations += statement.split(",")
+            ports = []
+            direction = None
+            for declaration in declarations:
+                declaration = " ".join(declaration.split())
+                found = DIRECTION.match(declaration)
+                if found:
+                    direction, width, port = found.group(1), found.group(2) or "", found.group(3)
+                else:
+                    port = declaration
+                if direction is None or not re.fullmatch(r"[A-Za-z_]\w*", port):
+                    fail(f"port declaration '{declaration}' of {name} in {model} does not parse")
+                ports.append((direction, width, port))
+            if not ports:
+                fail(f"{name} in {model} declares no port")
+            modules[name] = ports
+    if not modules:
+        fail(f"no module in {', '.join(models)}")
+    with open(path, "w") as handle:
+        for name, ports in modules.items():
+            handle.write(f"module {name} (" + ", ".join(port for _, _, port in ports) + ");\n")
+            for direction, width, port in ports:
+                handle.write(f"  {direction} {width + ' ' if width else ''}{port};\n")
+            handle.write("endmodule\n\n")
+    return list(modules)
 
 
 def run_yosys(script, log):
@@ -165,16 +208,22 @@ class Design:
             parts.pop()
         return self.modules[".".join(parts)]
 
-    # Clocks are the top's clock ports, directly or through their root mux.
+    # Clocks are the top's clock ports, directly, through their root mux or through clock gates. The
+    # gates passed on the way are returned with the port, nearest the sink first.
     def clock(self, bit):
-        if bit in self.ports:
-            return self.ports[bit]
-        driver = self.drivers.get(bit)
-        if driver and driver[1]["type"].startswith("AO22"):
-            source = driver[1]["connections"]["A1"][0]
-            if source in self.ports:
-                return self.ports[source]
-        fail(f"flop clocked by {self.reference(bit, 'ulrx')}, which is no clock port or root mux")
+        gates = []
+        start = bit
+        while bit not in self.ports:
+            driver = self.drivers.get(bit)
+            kind = driver[1]["type"] if driver else ""
+            if kind.startswith("AO22"):
+                bit = driver[1]["connections"]["A1"][0]
+            elif kind.startswith("ICG"):
+                gates.append(driver[0])
+                bit = driver[1]["connections"]["CLK"][0]
+            else:
+                fail(f"clock net {self.reference(start, 'ulrx')} traces to no clock port, root mux or clock gate")
+        return self.ports[bit], gates
 
 
 def polarity(cell, parameter):
@@ -200,7 +249,9 @@ def build_probe(args):
         if not polarity(cell, "CLK_POLARITY"):
             fail(f"{name} samples on the falling edge")
         clock_bit = cell["connections"]["CLK"][0]
-        clock = view.clock(clock_bit)
+        clock, gates = view.clock(clock_bit)
+        if gates:
+            fail(f"{name} is clocked through the clock gate {gates[0]}, which the register count does not follow")
         clocks[clock] = view.reference(clock_bit, top)
         condition = None
         if kind in ENABLED:
@@ -221,7 +272,28 @@ def build_probe(args):
     if not banks:
         fail("no register with a load enable found")
 
+    # CLOCK GATES
+    # A gate is open at a rising edge of its clock when its enable or test enable was high just before.
+    gates = {}
+    for name, cell in sorted(view.cells.items()):
+        if not cell["type"].startswith("ICG"):
+            continue
+        connections = cell["connections"]
+        clock, outer = view.clock(connections["CLK"][0])
+        if outer:
+            fail(f"{name} is clocked through the clock gate {outer[0]}, which the count does not follow")
+        gates[name] = {
+            "instance": name,
+            "cell": cell["type"],
+            "clock": clock,
+            "condition": f"{view.reference(connections['ENA'][0], top)} || {view.reference(connections['SE'][0], top)}",
+            "output": view.reference(connections["GCLK"][0], top),
+            "pins": [],
+        }
+
     # MACROS
+    # A port behind a gate is counted at the edges of the clock ahead of the gate, and it is accessed
+    # only when the gate is open too.
     macros = []
     for name, cell in sorted(view.cells.items()):
         kind = cell["type"]
@@ -232,19 +304,27 @@ def build_probe(args):
             connections = cell["connections"]
             if clock_pin not in connections or access_pin not in connections:
                 fail(f"{name} ({kind}) has no {clock_pin} or {access_pin} pin")
+            clock, through = view.clock(connections[clock_pin][0])
+            if len(through) > 1:
+                fail(f"{name} {clock_pin} is clocked through {len(through)} clock gates, which the count does not follow")
+            gate = through[0] if through else None
+            if gate:
+                gates[gate]["pins"].append(f"{name}.{clock_pin}")
             macros.append({
                 "instance": name,
                 "macro": kind,
                 "clock_pin": clock_pin,
                 "access_pin": access_pin,
                 "write_pin": write_pin,
-                "clock": view.clock(connections[clock_pin][0]),
+                "clock": clock,
+                "gate": gate,
             })
     if not macros:
         fail("no SRAM macro found")
 
     # PROBE
-    # Every signal is a load or access condition, active high, or a clock.
+    # Every signal is a load, access or open condition, active high, or a clock. The gated clocks are
+    # recorded as well, to count the edges that the gates pass.
     signals = {}
     lines = [f"module {PROBE_MODULE};", "  string path;"]
     for clock, reference in sorted(clocks.items()):
@@ -258,16 +338,26 @@ def build_probe(args):
         lines.append(f"  wire {wire} = {condition};")
         bank_list.append({"signal": wire, "instance": instance, "clock": clock, "width": bits(registers),
                           "registers": dict(sorted(registers.items())), "condition": condition})
+    gate_list = list(gates.values())
+    for number, gate in enumerate(gate_list):
+        gate["signal"] = f"gate_{number:02d}_open"
+        gate["pulse_signal"] = f"gate_{number:02d}_clock"
+        signals[gate["signal"]] = gate["clock"]
+        lines.append(f"  wire {gate['signal']} = {gate['condition']};")
+        lines.append(f"  wire {gate['pulse_signal']} = {gate['output']};")
     for number, macro in enumerate(macros):
         path = f"{top}.\\{macro['instance']} "
+        access = f"{path}.{macro['access_pin']}"
+        if macro["gate"]:
+            access = f"{access} && ({gates[macro['gate']]['condition']})"
         wire = f"macro_{number:02d}_access"
         signals[wire] = macro["clock"]
         macro["signal"] = wire
-        lines.append(f"  wire {wire} = {path}.{macro['access_pin']};")
+        lines.append(f"  wire {wire} = {access};")
         if macro["write_pin"]:
             macro["write_signal"] = f"macro_{number:02d}_write"
             signals[macro["write_signal"]] = macro["clock"]
-            lines.append(f"  wire {macro['write_signal']} = {path}.{macro['access_pin']} && {path}.{macro['write_pin']};")
+            lines.append(f"  wire {macro['write_signal']} = {access} && {path}.{macro['write_pin']};")
     lines += [
         "",
         "  initial begin",
@@ -287,7 +377,7 @@ def build_probe(args):
                    for (instance, clock), registers in sorted(always.items())]
     with open(os.path.join(args.out, "banks.json"), "w") as handle:
         json.dump({"signals": signals, "banks": bank_list, "always": always_list, "macros": macros,
-                   "flops": dict(sorted(flops.items()))}, handle, indent=1)
+                   "gates": gate_list, "flops": dict(sorted(flops.items()))}, handle, indent=1)
     return design
 
 
@@ -329,8 +419,9 @@ def simulate(args, design):
 
 # VCD
 # Each signal holds its value from the time step in which it changes, so a flop that samples at a
-# rising edge sees the value from before that step. Counts run per interval between changes.
-def count_edges(vcd, signals):
+# rising edge sees the value from before that step. Counts run per interval between changes. Pulses
+# are the rising edges of the gated clocks.
+def count_edges(vcd, signals, pulsed):
     if not os.path.isfile(vcd):
         fail(f"{vcd} does not exist")
     codes = collections.defaultdict(list)
@@ -352,11 +443,11 @@ def count_edges(vcd, signals):
                 scope.pop()
             elif token == "$var":
                 code, name = tokens[position + 3], tokens[position + 4]
-                if scope and scope[-1] == PROBE_INSTANCE and name in signals:
+                if scope and scope[-1] == PROBE_INSTANCE and (name in signals or name in pulsed):
                     codes[code].append(name)
             position += 1
         found = {name for names in codes.values() for name in names}
-        missing = sorted(set(signals) - found)
+        missing = sorted(set(signals).union(pulsed) - found)
         if missing:
             fail(f"{len(missing)} of the probe's signals not in {vcd}: {', '.join(missing[:8])}")
 
@@ -367,6 +458,8 @@ def count_edges(vcd, signals):
         since = {name: 0 for name in signals}
         ones = collections.Counter()
         unknown = collections.Counter()
+        pulses = collections.Counter()
+        level = {name: "x" for name in pulsed}
 
         def close(name, new):
             old = value[name]
@@ -388,7 +481,12 @@ def count_edges(vcd, signals):
                             edges[name] += 1
             for code, new in changes:
                 for name in codes.get(code, []):
-                    close(name, new)
+                    if name in level:
+                        if level[name] == "0" and new == "1":
+                            pulses[name] += 1
+                        level[name] = new
+                    else:
+                        close(name, new)
 
         changes = []
         for line in handle:
@@ -408,10 +506,21 @@ def count_edges(vcd, signals):
     for clock in sorted({f"clock_{clock}" for clock in signals.values()}):
         if edges[clock] == 0:
             fail(f"no rising edge of {clock[6:]} in {vcd}")
-    return edges, ones, unknown
+    return edges, ones, unknown, pulses
 
 
 # REPORT
+# A name without the scopes that it shares with another, such as u_macro_clk_gate.u_cell beside u_macro.
+def relative(name, beside):
+    parts = name.split(".")
+    shared = 0
+    for part, other in zip(parts[:-1], beside.split(".")[:-1]):
+        if part != other:
+            break
+        shared += 1
+    return ".".join(parts[shared:])
+
+
 def share(loads, edges):
     return loads / edges if edges else 0.0
 
@@ -437,7 +546,7 @@ def describe(registers, prefix):
 
 
 def report(banks, vcd, run, log, minimum_bank, out):
-    edges, ones, unknown = count_edges(vcd, banks["signals"])
+    edges, ones, unknown, pulses = count_edges(vcd, banks["signals"], [gate["pulse_signal"] for gate in banks["gates"]])
     figure = ""
     if log and os.path.isfile(log):
         with open(log) as handle:
@@ -482,13 +591,28 @@ def report(banks, vcd, run, log, minimum_bank, out):
     # MACRO PORTS
     lines.append("MACRO PORTS")
     lines.append(f"{'instance':46} {'macro':20} {'pin':5} {'clock':11} {'edges':>7} {'accesses':>8} {'share':>6} "
-                 f"{'writes':>7}")
+                 f"{'writes':>7}  gate")
     for macro in banks["macros"]:
         accesses = ones[macro["signal"]]
         writes = str(ones[macro["write_signal"]]) if "write_signal" in macro else "-"
+        gate = relative(macro["gate"], macro["instance"]) if macro["gate"] else "-"
         lines.append(f"{macro['instance']:46} {macro['macro']:20} {macro['clock_pin']:5} {macro['clock']:11} "
                      f"{edges_of(macro['clock']):7} {accesses:8} {share(accesses, edges_of(macro['clock'])):6.3f} "
-                     f"{writes:>7}")
+                     f"{writes:>7}  {gate}")
+    lines.append("")
+
+    # CLOCK GATES
+    lines.append("CLOCK GATES")
+    lines.append(f"{'gate':60} {'cell':18} {'clock':11} {'edges':>7} {'open':>7} {'share':>6} {'pulses':>7} "
+                 f"{'unknown':>7}  macro pins")
+    for gate in banks["gates"]:
+        opened = ones[gate["signal"]]
+        pins = ", ".join(relative(pin, gate["instance"]) for pin in gate["pins"]) or "-"
+        lines.append(f"{gate['instance']:60} {gate['cell']:18} {gate['clock']:11} {edges_of(gate['clock']):7} "
+                     f"{opened:7} {share(opened, edges_of(gate['clock'])):6.3f} {pulses[gate['pulse_signal']]:7} "
+                     f"{unknown[gate['signal']]:7}  {pins}")
+    if not banks["gates"]:
+        lines.append("none")
     lines.append("")
 
     # REGISTER BANKS
@@ -521,11 +645,20 @@ def report(banks, vcd, run, log, minimum_bank, out):
         "macros": [dict(macro, accesses=ones[macro["signal"]],
                         share=share(ones[macro["signal"]], edges_of(macro["clock"]))) for macro in banks["macros"]],
         "always": banks["always"],
+        "gates": [dict(gate, opened=ones[gate["signal"]], pulses=pulses[gate["pulse_signal"]],
+                       share=share(ones[gate["signal"]], edges_of(gate["clock"]))) for gate in banks["gates"]],
     }
     with open(os.path.splitext(out)[0] + ".json", "w") as handle:
         json.dump(shares, handle, indent=1)
     print("\n".join(lines[:lines.index("MACRO PORTS") - 1]))
     print(f"activity: report in {out}")
+
+    # A gate that passes other edges than its enable asks for makes every share behind it wrong.
+    for gate in banks["gates"]:
+        opened = ones[gate["signal"]]
+        passed = pulses[gate["pulse_signal"]]
+        if abs(passed - opened) > unknown[gate["signal"]]:
+            fail(f"{gate['instance']} passed {passed} edges of {gate['clock']} but was open at {opened}")
 
 
 def main():

@@ -31,7 +31,20 @@ def main():
             if line.startswith("#") and line.strip() != "#0":
                 break
             copy.write(line)
-    print(f"missing_net.vcd lacks {dropped}")
+    # The first clock gate's output held low, so that it passes no edge while its enable opens it.
+    held = None
+    with open(args.vcd) as source, open(os.path.join(args.out, "gate_held.vcd"), "w") as copy:
+        for line in source:
+            tokens = line.split()
+            if held is None and tokens[:1] == ["$var"] and len(tokens) > 4 and tokens[4].startswith("gate_") \
+                    and tokens[4].endswith("_clock"):
+                held = tokens[3]
+            if held and line.strip() == f"1{held}":
+                line = f"0{held}\n"
+            copy.write(line)
+    if held is None:
+        sys.exit(f"activity_bad_vcd: no gated clock in {args.vcd}")
+    print(f"missing_net.vcd lacks {dropped}, gate_held.vcd holds the gated clock {held} low")
 
 
 if __name__ == "__main__":
