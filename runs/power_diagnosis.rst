@@ -244,9 +244,11 @@ Not run or not checked
 
 - No power figure of 2.0 with the ungated-bank exceptions (724 bank gates), nor of a final layout. Run2
   is a route-stage layout.
-- The activity of the 2.0 RTL by bank. ``make activity`` at 662cb6f fails at elaboration: the file
-  still names the clock-mux model variable that the kit's sequential models replaced, and with those
-  models the elaboration fails on their specify blocks and repeated primitives.
+- The activity of a synthesized or placed 2.0 netlist, where the bank gates exist. ``make activity``
+  at 662cb6f failed at elaboration on the kit's clock-gate models; from f8d461f it reads port-only
+  stand-ins for them, follows clocks through the gates and runs on the 2.0 RTL. There every macro
+  gate is open in exactly the cycles that its macro is accessed (16 gates), the 422 banks of 1.1 load
+  as before, and the two new 128-bit tail-word banks load in 69.4% and 67.7% of cycles.
 - Bank savings charge one flat 1.283 uW a flop at TT, with no split by cell type. Activity is taken from
   the RTL, whose banks synthesis may group differently.
 - Every macro figure rests on typical-only views and the specification's fixed figure.
