@@ -46,13 +46,26 @@ def main():
     if not cells:
         sys.exit(f"cell_counts: no cells in {arguments.netlist}")
 
+    # A clock gate that synthesis added has no unit in its name, so it goes to the unit of the first
+    # register, in name order, that it clocks.
+    readers = collections.defaultdict(list)
+    for name, (cell_type, inputs, sequential) in cells.items():
+        for net in inputs:
+            readers[net].append(name)
+    gate_unit = {}
+    for name, (cell_type, _, _) in cells.items():
+        if cell_type.startswith("ICG") and top_instance(name) == "ulrx":
+            clocked = sorted(reader for net, gate in driver.items() if gate == name for reader in readers[net])
+            if clocked:
+                gate_unit[name] = top_instance(clocked[0])
+
     # Each gate goes to the unit of the first register or macro, in name order, whose inputs it drives.
     owner = {}
     for name in sorted(cells):
         cell_type, inputs, sequential = cells[name]
         if not sequential:
             continue
-        unit = top_instance(name)
+        unit = gate_unit.get(name, top_instance(name))
         owner[name] = unit
         stack = list(inputs)
         while stack:
