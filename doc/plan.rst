@@ -5,7 +5,7 @@ ULRX is the uplink front end of an air-to-ground base-station baseband. It takes
 the SerDes PHY, aligns them, keeps each antenna in a sample ring, and turns the rings into NSTREAM user
 streams. Each stream is read at its own timing offset, derotated by its own NCO and frequency loop, and has
 the head of every symbol cleaned of inter-symbol interference before it goes to the equalizer. The block is
-flat, in ASAP7, at 1.0625 GHz, with about 74,600 cells at NSTREAM = 8 and 19 SRAM macros. The baseband carries three, one
+flat, in ASAP7, at 1.0625 GHz, with about 63,600 cells at NSTREAM = 8 and 19 SRAM macros. The baseband carries three, one
 a sector. What the ports and registers show is given in the ULRX interface specification.
 
 NSTREAM is 8. It may range from 6 to 10; the derotator engines (one per four streams), the head-hold macros
@@ -394,52 +394,71 @@ The widths above are a guide; a unit may add a signal where the pair agree.
 Size
 ----
 
-Synthesis of the frozen RTL at NSTREAM = 8 (commit b9aa96f, ``make synth``, SS corner, LVT and RVT,
-registers kept by name) gives 74,587 cells, 15,782 of them registers, with each macro counted as one
-cell. The first estimate was about 51,300.
+Synthesis of the 2.0 RTL at NSTREAM = 8 (``make synth``, SS corner, LVT and RVT, registers kept by name,
+register clock gates inferred) gives 63,571 cells, 15,790 of them registers and 740 clock gates, with
+each macro counted as one cell. The frozen RTL of release 1.0 gave 74,587 cells by the same count (the
+sign-off command counted 74,568 for 1.0 and 74,537 for 1.1). In 2.0 the clock gates replace the recirculating multiplexers of
+7,823 register bits. The first estimate was about 51,300.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - count
-     - cells
+     - cells, 2.0
+     - cells, 1.0
    * - derotator engines
      - 2
+     - 24,324
      - 24,849
    * - canceller, with its two lanes and the tap registers
      - 1
+     - 12,776
      - 16,121
    * - stream readers
      - 8
+     - 11,488
      - 13,905
    * - output arbiter
      - 1
+     - 4,166
      - 7,206
    * - head holds
      - 8
+     - 3,726
      - 4,660
    * - sample rings
      - 4
+     - 2,038
      - 2,893
    * - register block
      - 1
+     - 1,410
      - 2,100
    * - deskew
      - 1
+     - 1,459
      - 1,411
    * - lane ingress
      - 4
+     - 542
      - 548
    * - return-link receiver
      - 1
+     - 422
      - 452
    * - ports, clock muxes and reset synchronizer
      -
+     - 1,220
      - 442
    * - total
      -
+     - 63,571
      - 74,587
+
+``scripts/cell_counts.py`` gives the split. A gate goes to the unit of the first register or macro that
+it drives, and an inferred clock gate to the unit of the registers that it clocks. The 1.0 column counts
+the frozen RTL at commit b9aa96f.
 
 Each CORDIC takes about 4,300 cells in its sixteen pipelined steps and each complex multiplier about
 2,700. A stream reader keeps a word of read-ahead and a second word for the sample pair that straddles
@@ -455,23 +474,32 @@ Floorplan
 
 The core is a 1.6:1 rectangle, long side east-west, sized so that the synthesized cells and the macros
 fill 53% of it. Every flop but a synchronizer's first stage becomes a scan flop in layout, so the cells
-are counted at their scan twin's area.
+are counted at their scan twin's area. Release 2.0 derives the outline again from its own synthesis, and
+keeps the pins on their edges and in their order and the macros in their arrangement.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - 2.0
+     - 1.1
    * - cells, at scan twin's area
+     - 10,991 um2
      - 11,900 um2
    * - macros
      - 9,116 um2
+     - 9,116 um2
    * - core at 53%
+     - 37,939 um2
      - 39,654 um2
    * - core, snapped to a grid of 0.432 um by 2.16 um
+     - 244.08 x 155.52 um (37,959 um2)
      - 251.86 x 157.68 um (39,713 um2)
    * - die, 2.16 um margin on each side
+     - 248.40 x 159.84 um (39,704 um2)
      - 256.18 x 162.00 um (41,500 um2)
+
+The specification's ceiling of 41,501 um2 for the die stands.
 
 The layout scripts derive the outline from the synthesized netlist in the same way (``flow/floorplan.tcl``).
 
