@@ -98,19 +98,38 @@ proc delay_cell {name} {
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set clock_mean($clock) [tree_mean $clock]
 }
+set macros {}
 foreach instance [$block getInsts] {
-    if {![[$instance getMaster] isBlock]} continue
+    if {[[$instance getMaster] isBlock]} { lappend macros $instance }
+}
+foreach instance $macros {
     foreach pin [clock_pins_of [get_cells [$instance getName]]] {
         set text [arrival_text $pin ss]
         regexp {\((\w+) \^\)} $text -> clock
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         if {[string match ICG* [get_property $driver ref_name]]} {
-            set best {}
-            foreach cell $macro_clock_gates {
-                replace_cell $driver $cell
-                estimate_parasitics -placement
-                set after [expr {[sink_arrival $pin $clock ss] - $clock_mean($clock)}]
-                if {$best eq "" || abs($after) < abs([lindex $best 1])} { set best [list $cell $after] }
+            set gate [$block findInst [get_name $driver]]
+            for {set level 0} {$level < 3} {incr level} {
+                set best {}
+                foreach cell $macro_clock_gates {
+                    replace_cell $driver $cell
+                    estimate_parasitics -placement
+                    set after [expr {[sink_arrival $pin $clock ss] - $clock_mean($clock)}]
+                    if {$best eq "" || abs($after) < abs([lindex $best 1])} { set best [list $cell $after] }
+                }
+                # A pin that stays late behind the strongest gate takes its gate one tree level up.
+                set gate_clock [$gate findITerm CLK]
+                set tree_buffer [[[$gate_clock getNet] getFirstOutput] getInst]
+                if {[lindex $best 1] < $macro_clock_gap || ![string match clkbuf_* [$tree_buffer getName]]} break
+                puts "cts: [get_full_name $pin] [format %+.1f [lindex $best 1]] ps late, gate moved above [$tree_buffer getName]"
+                $gate_clock disconnect
+                $gate_clock connect [[$tree_buffer findITerm A] getNet]
+                set leaf [[$tree_buffer findITerm Y] getNet]
+                if {[llength [$leaf getITerms]] == 1} {
+                    $tree_buffer setDoNotTouch false
+                    odb::dbInst_destroy $tree_buffer
+                    odb::dbNet_destroy $leaf
+                }
             }
             replace_cell $driver [lindex $best 0]
             delay_cell [get_name $driver]
