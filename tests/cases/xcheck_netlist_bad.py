@@ -38,23 +38,37 @@ def main():
         fail(f"found {len(flops)} out_valid registers and {len(sync)} core reset synchronizer outputs")
     reset = cells[sync[0]][1]["QN"]
 
-    # RESET INPUTS OF THE D GATE
+    # RESET INPUTS OF THE D CONE
     # An input traced through buffers and inverters to the synchronizer's output carries the reset.
-    # Each such input is left open, so it floats and the register has no defined value after reset.
-    gate = driver.get(cells[flops[0]][1]["D"])
-    if gate is None:
-        fail("the D pin of the out_valid register has no driver")
-    cell, pins, match = cells[gate]
+    # The gates in front of D are searched nearest first, and the reset inputs of the first gate that
+    # has any are left open, so they float and the register has no defined value after reset.
+    def reset_pins(pins):
+        found = []
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                continue
+            while net != reset and net in driver and cells[driver[net]][0].startswith(("BUF", "HB", "INV")):
+                net = cells[driver[net]][1]["A"]
+            if net == reset:
+                found.append(pin)
+        return found
+
+    queue = [cells[flops[0]][1]["D"]]
+    seen = set()
+    gate = None
     cuts = []
-    for pin, net in pins.items():
-        if pin in OUTPUT_PINS:
+    while queue and not cuts:
+        net = queue.pop(0)
+        source = driver.get(net)
+        if source is None or source in seen or cells[source][0].startswith(("SDF", "DFF", "ICG")):
             continue
-        while net != reset and net in driver and cells[driver[net]][0].startswith(("BUF", "HB", "INV")):
-            net = cells[driver[net]][1]["A"]
-        if net == reset:
-            cuts.append(pin)
+        seen.add(source)
+        gate = source
+        cuts = reset_pins(cells[source][1])
+        queue.extend(net for pin, net in cells[source][1].items() if pin not in OUTPUT_PINS)
     if not cuts:
-        fail(f"no input of {cell} {gate} comes from the core reset")
+        fail("no gate in front of the out_valid register has an input from the core reset")
+    cell, pins, match = cells[gate]
 
     body = match.group(3)
     for pin in cuts:
