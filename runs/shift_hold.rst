@@ -100,3 +100,95 @@ Not checked
 - Routing and the route stage's own hold repair (596 to 640 buffers in the earlier layouts).
 - Power. The count of buffers that toggle with their flop in ``func`` is given, not their power.
 - The sign-off command on this layout.
+
+Release 2.0 against release 1.1
+-------------------------------
+
+The count above is now a measurement of its own, ``make hold-buffers`` (``flow/hold.mk``), on any
+layout database given as ``HOLD_LAYOUT`` (the tree stage's ``cts.odb`` by default). It follows
+every ``hold<number>`` buffer, removes them all and lists the endpoints below the 15 ps margin at
+SS and FF in both modes, as above, but with the modes set up as the 2.0 flow sets them, where
+``scan_en`` is free in ``shift``. Wires are estimated from placement, also in a routed database.
+A gated flop's leaf is its clock gate, also where the tree put buffers below the gate (it did at 11
+bank gates). ``make hold-buffers-fails`` shows it failing on a missing database, on a DEF and on the
+placed database, which has no hold buffers.
+
+Each column below is one run at 1ae2927 of::
+
+    make hold-buffers HOLD_LAYOUT=<layout folder>/cts.odb     (or final.odb)
+
+on release 1.1's layout (rebuilt at a7af4a5, as above) and on the 2.0 candidate layout, built from
+1adb6a3. On 1.1's tree stage every class and every link figure came out as in the first table.
+
+==========================================  =========  =========  =========  =========
+endpoints needing the buffer                1.1 tree   2.0 tree   1.1 final  2.0 final
+==========================================  =========  =========  =========  =========
+SRAM inputs                                 2,289      2,609      2,598      3,053
+scan links, QN to SI                        611        1,152      639        1,102
+scan enables, SE                            0          2          0          2
+clock gate enables                          0          0          0          0
+synchronizer first stage D                  73         98         101        173
+register D                                  702        624        740        625
+none below the margin once removed          70         48         227        217
+all hold buffers                            3,745      4,533      4,305      5,172
+==========================================  =========  =========  =========  =========
+
+No buffer served an output port. By the mode in which its endpoints fall below the margin:
+
+==========================================  =========  =========  =========  =========
+mode                                        1.1 tree   2.0 tree   1.1 final  2.0 final
+==========================================  =========  =========  =========  =========
+``func`` only                               0          1          0          1
+``shift`` only                              580        515        642        593
+both                                        3,095      3,969      3,436      4,361
+shift only or on a scan link                1,191      1,667      1,281      1,694
+==========================================  =========  =========  =========  =========
+
+The scan inputs are checked in both modes, so the scan links count as both, though they serve shift
+alone. The last row adds them to the shift-only buffers. Every buffer of the tree stage is still in
+the final database of its release. Routing and the ECO added 639 in 2.0 (444 at SRAM inputs, 71 at
+synchronizers, 17 on scan links, 3 at register inputs and 104 that the placement estimate does not
+show as needed) and 560 in 1.1.
+
+What moved
+~~~~~~~~~~
+
+- The tree stage has 788 more hold buffers (+21%) and the routed block 867.
+- The scan links take 541 of them, although the re-stitch cut the links between leaves from 5,083
+  to 1,015. The misses are now inside a leaf (994 of 14,717 links, against 78 of 10,641), with a
+  median of 12.4 ps, so they miss the margin only. 1,045 of the 1,157 flop-to-flop links below the
+  margin are launched by an SLVT flop, and 384 of the 411 links from ``SDFHx4`` in SLVT miss. The
+  2.0 placement holds 1,716 SLVT scan flops against 357 in 1.1, and its floorplan none, so they
+  come from the placement stage's repair.
+- The SRAM inputs take 320 more at the tree and 455 more once routed. The macro input pins below
+  the margin at FF rose only from 1,143 to 1,181 (counted from the same session's FF list), so each
+  needs more delay than in 1.1. Those paths were not traced.
+- The clock gates themselves need none. Links inside a gate's leaf miss less often than those
+  inside a buffer's leaf (351 of 7,083 against 643 of 7,634), and links between leaves with a gate
+  on either side less often than those between buffer leaves (125 of 853 against 38 of 162).
+- The shift-only register inputs fell from 507 to 415 and the synchronizer inputs rose from 73 to 98.
+
+Scan links of the tree stages with the hold buffers removed (buffers are those on the link, whatever
+class they count under)::
+
+                             release 1.1                      release 2.0
+    link                     links  below margin  buffers     links  below margin  buffers
+    inside a buffer's leaf   10641            78       85      7634           643      646
+    inside a gate's leaf         0             0        0      7083           351      388
+    between leaves            5083           542      575       162            38       40
+    between leaves, gated        0             0        0       853           125      140
+    from a scan input port      16            11       19        16            11       18
+
+Timed with ``scan_en`` free, the 1.1 tree stage's worst hold in ``shift`` is -49.7 ps at SS, at a
+scan enable pin (-49.8 ps in the final layout). The 1.1 flow held ``scan_en`` at 1 in ``shift``, so
+its repair never timed those pins. No 1.1 hold buffer reaches one, and the counts match the first
+table, which was taken with ``scan_en`` held.
+
+Not checked for 2.0
+~~~~~~~~~~~~~~~~~~~
+
+- Extracted wires. The routed columns use placement estimates, under which more of their buffers
+  show no need (217 and 227, against 48 and 70 at the tree).
+- Why placement leaves so many scan flops in SLVT. They were counted, not traced to their paths.
+- Power of the buffers, and any change to the layout. Neither ``hold-buffers`` nor its bad cases
+  run in CI or in ``make signoff``.
