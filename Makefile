@@ -15,6 +15,7 @@ include tools/tools.mk
 include tools/verif.mk
 include flow/verif.mk
 include flow/activity.mk
+include flow/hold.mk
 
 .PHONY: all test function ci synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
@@ -259,7 +260,7 @@ SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
     extra-netlist extra-netlist-fails gate-assertions-fails netlist-race activity activity-fails power-breakdown \
-    power-breakdown-fails views views-check views-check-fails
+    power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/ulrx
 
 signoff:

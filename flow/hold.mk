@@ -4,12 +4,15 @@
 HOLD_LAYOUT ?= $(BUILD)/cts.odb
 HOLD_OUT ?= $(BUILD)/hold_buffers/$(basename $(notdir $(HOLD_LAYOUT)))
 
-.PHONY: hold-buffers hold-buffers-fails
+.PHONY: hold-buffers hold-buffers-final hold-buffers-fails
 
 hold-buffers:
 	rm -f $(HOLD_OUT)/hold_buffers.rpt
 	python3 scripts/hold_buffers.py --layout $(HOLD_LAYOUT) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC_FILE) --out $(HOLD_OUT) \
 	    --report $(HOLD_OUT)/hold_buffers.rpt
+
+hold-buffers-final:
+	$(MAKE) hold-buffers HOLD_LAYOUT=$(BUILD)/final.odb
 
 # The count must fail on a database that is missing, on a DEF given in place of a database, where the
 # session fails, and on the placed database, which has no hold buffers.

@@ -40,7 +40,9 @@ set place_seed 1
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-set core_insertion_target 290
+# Behind the clock gates the multiplier registers spread from 278.5 to 305.6 ps at SS around a mean of
+# 290.6 ps, 14.4 ps short of the window's top bound, so the mean aims 2 ps below the window's centre.
+set core_insertion_target 288
 set macro_clock_gap 8
 
 # Delay buffers at the macro clock pins and behind the core root, weakest first. The routed
