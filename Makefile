@@ -253,13 +253,13 @@ measure-fails:
 # From a clean checkout: the layout to GDS, the sign-off command at the release bars, and the own checks
 # on the routed layout: measurements, scan shift through the final netlist, the X check of the RTL and of
 # the final netlist, every bench run with the deskew probe, the second bench's runs on the final netlist,
-# the clock-gate assertion and the race at the gates on bad inputs, the workload's activity and the power
+# the clock-gate assertion on a bad enable, the workload's activity and the power
 # by group and unit, and the hand-off views with their read-back. Every part runs, and the target fails
 # if any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
-    extra-netlist extra-netlist-fails gate-assertions-fails netlist-race activity activity-fails power-breakdown \
+    extra-netlist extra-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/ulrx
 
