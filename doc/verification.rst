@@ -797,3 +797,40 @@ Not covered
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples.
 - NSTREAM other than 8, and scan shift.
+
+Make targets
+------------
+
+``make test`` is what continuous integration runs from an empty build folder: the reference model's
+tests, the sign-off command's lock, design, bench, coverage and mutant checks, the four-state X check of
+the RTL and its bad case, and the flow through placement with the equivalence job and its bad case, the
+early sign-off, the floorplan check and its bad case, the scan shift simulation and its bad cases, and
+the X check on the placed netlist.
+
+``make signoff`` builds the block from its RTL to GDS (``synth``, ``floorplan``, ``place``, ``cts``,
+``route``, ``eco``, ``gds``), runs the sign-off command at its release bars into ``build/signoff/ulrx``,
+and then every own check on the routed layout. Each part prints its start, and the target fails if any
+part failed.
+
+==========================  =======================================================================
+own check                   what it runs
+==========================  =======================================================================
+``measure``                 utilization, SLVT share, clock trees at SS, TT and FF, Gray buses
+``scan-shift``              shift through every chain of the final netlist
+``xcheck``                  four-state reset check of the RTL
+``xcheck-netlist``          the same on the final netlist
+``deskew``                  every bench run with the deskew probe
+``extra-netlist``           the second bench's runs on the final netlist, seeds 1 to 3
+``gate-assertions-fails``   the tail word's assertion on a narrower enable
+``activity``                the workload's load and access shares on the RTL, and every gate's duty
+``power-breakdown``         the sign-off command's power by group, unit and macro type
+``hold-buffers``            hold buffers by endpoint and mode, at the tree stage and on the final layout
+``views``, ``views-check``  the hand-off views at SS, TT and FF, and their read-back
+==========================  =======================================================================
+
+Each check except ``xcheck``, ``deskew``, ``activity``, ``power-breakdown`` and ``views`` has a bad case
+of its own, named with ``-fails``, which must fail and is run beside it (``measure-fails``,
+``scan-shift-fails``, ``xcheck-netlist-fails``, ``deskew-fails``, ``extra-netlist-fails``,
+``activity-fails``, ``power-breakdown-fails``, ``hold-buffers-fails``, ``views-check-fails``).
+``make netlist-race`` is run by hand (see Netlist delays). ``KEEP_LAYOUT=1`` takes the routed layout in
+``build/`` as it stands, so that no stage is made again.
