@@ -1,30 +1,35 @@
 ULRX integration notes
 ======================
 
-ULRX is one flat ASAP7 block of 256.18 x 162.00 um that runs at 1.0625 GHz and holds 19 SRAM macros. It
+ULRX is one flat ASAP7 block of 248.40 x 159.84 um that runs at 1.0625 GHz and holds 19 SRAM macros. It
 sits between the SerDes PHY on its west edge and the equalizer on its east edge. The baseband top carries
 three instances, one for each sector. What the ports and registers do is given in the ULRX interface
 specification.
 
-These notes describe release 1.1. It differs from release 1.0 at the ports only in the register port:
-``ERROR`` reports a lane buffer underflow in bits 31:28, apart from the overflow in bits 3:0, and ``ID``
-reads revision 02. Its layout is that of release 1.0 with a functional ECO: pins, outline, the places of
-all kept cells and the clock tree's cells are those of 1.0, the tree gained 8 sinks, and 457 cells were
-added and 137 removed (`Release 1.1 ECO`_). A top built on the views of 1.0 takes those of 1.1 without a
-change of floorplan.
+These notes describe release 2.0. It has the ports and the register map of release 1.1, and ``ID`` still
+reads revision 02. It is a new implementation of the same function, not an ECO, built to draw less power.
+Every ``core_clk`` pin of the rings, head holds, tails and tap store is driven by its own clock gate, opened
+by that port's select, and every register bank of eight bits or more with one load enable is clocked through
+a gate instead of recirculating its value (ULRX design plan, section Clock gates). The elastic buffers stay
+ungated. The outline was derived again from the smaller synthesis at the same 53% utilization and 1.6:1
+ratio, so the die is 248.40 x 159.84 um against 256.18 x 162.00 um in 1.1. Every pin group keeps its edge
+and its place in the order along that edge, and the macros keep their arrangement and orientation. The pins'
+places and the order of the bits inside each group changed. The macros east of the rings moved 7.78 um west
+with the outline, and those at the north edge 2.16 um south. A top built on the views of 1.1 must therefore
+place and route the block again.
 
-Every figure below comes from the release run of release 1.1 (`Release run`_), ``make signoff`` from a
-clean checkout of 1f2ed2e, in which the sign-off command passed both layouts at the release bars, every
-own check passed, and which wrote the hand-off views from the ECO layout. Figures that pass through an SRAM rest on the macros'
-typical-only views and are estimates.
+Unless stated otherwise, the figures below come from the candidate layout at 3109e2a, which the flow at that
+commit made to GDS from a clean work tree. The hand-off views, their read-back, the clock measurements and
+the scan shift simulation were run on it. Power and IR drop come from the release run. Figures that pass
+through an SRAM rest on the macros' typical-only views and are estimates.
 
 Hand-off views
 --------------
 
-``make signoff`` writes the views of release 1.1 into ``build/eco/views`` (``make views`` with
-``BUILD=build/eco`` and ``KEEP_LAYOUT=1``, as ``make signoff`` calls it). Each corner's timing model is
-written in a session that has only that corner's libraries loaded. With several corners loaded, the fast
-model would take the slow clock-to-output, which hides hold misses at the top.
+``make signoff`` writes the views of release 2.0 into ``build/flow/views`` (``make views`` with
+``KEEP_LAYOUT=1``, as ``make signoff`` calls it). Each corner's timing model is written in a session that
+has only that corner's libraries loaded. With several corners loaded, the fast model would take the slow
+clock-to-output, which hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +46,7 @@ model would take the slow clock-to-output, which hides hold misses at the top.
      - outline, pins, supply straps and routing blockages
    * - netlist
      - ``ulrx.v``
-     - the final netlist, with scan chains, port buffers and clock trees
+     - the final netlist, with scan chains, clock gates, port buffers and clock trees
    * - timing model
      - ``ulrx_SS.lib``, ``ulrx_TT.lib``, ``ulrx_FF.lib``
      - port arcs of the functional mode, one library per corner (``ulrx_SS`` and so on)
@@ -61,13 +66,13 @@ corner and the SDC of each mode at that corner.
 ``make views-check`` reads the views back as the top reads them. It builds a scratch top that holds one
 instance from the LEF and each corner's Liberty, with a register on each side of the east ports, and
 compares every port arc of the timing model with the block's own port timing on the routed database at
-that corner.
+that corner. On the views of the candidate layout it passed at every corner:
 
 ======  ========================================  ========================================
 corner  ports compared                            largest difference, model against block
 ======  ========================================  ========================================
-SS      226 inputs, 78 outputs, setup and hold    0.8 ps
-TT      226 inputs, 78 outputs, setup and hold    0.5 ps
+SS      226 inputs, 78 outputs, setup and hold    0.9 ps
+TT      226 inputs, 78 outputs, setup and hold    0.4 ps
 FF      226 inputs, 78 outputs, setup and hold    0.5 ps
 ======  ========================================  ========================================
 
@@ -80,10 +85,13 @@ The model is an approximation in three ways:
   false paths to ``scan_out`` are timed as plain ``core_clk`` or lane clock arcs. The model is tighter
   than the block at ``reg_rdata``, ``reg_ack``, ``reg_addr``, ``reg_wdata`` and ``reg_write``, it times
   ``scan_out`` where the block has a false path, and it is looser at ``lane_lockN``, ``lane_rst_nN``,
-  ``core_rst_n`` and ``reg_req`` (`Hand-off views of the release layout`_ gives the figures). The top applies the hand-off
-  SDC's exceptions to these ports.
+  ``core_rst_n`` and ``reg_req``. At SS the model's slack is about 300 ps below the block's at
+  ``reg_rdata`` and ``reg_ack`` and about 735 ps below at the address, data and write inputs, and it is
+  about 205 ps above at ``core_rst_n`` and ``reg_req`` and 7.1 ns above at the lane resets and locks. The
+  top applies the hand-off SDC's exceptions to these ports.
 - Its clock-to-output arcs carry no OCV derate, while its setup and hold arcs do. The top must apply
-  its own 5% derate to the model's cell delays. Without it the outputs read 22 to 28 ps optimistic at SS.
+  its own 5% derate to the model's cell delays. Without it the outputs read 22 to 28 ps optimistic at SS
+  on an earlier layout (`Hand-off views of the release layout`_).
 - Its arcs through the SRAMs come from typical-only macro views. Only the clock ports reach an SRAM
   through the model's arcs, at its clock pin; no data port's arc passes through a macro.
 
@@ -94,7 +102,9 @@ Pins
 ----
 
 Pins are placed by ``flow/pins.tcl`` from the floorplan. Pins on the west and east edges are on M4 and
-pins on the north and south edges on M5. The LEF gives each pin's exact place.
+pins on the north and south edges on M5. A span is given in um from the die's south-west corner, along
+the edge: from south to north on the west and east edges, from west to east on the north and south
+edges. The LEF gives each pin's exact place.
 
 .. list-table::
    :header-rows: 1
@@ -103,40 +113,68 @@ pins on the north and south edges on M5. The LEF gives each pin's exact place.
      - ports
      - pins
      - layer
-     - place
+     - span (um)
    * - west
-     - ``lane_rclkN``, ``lane_dataN``, ``lane_ctrlN``, ``lane_lockN``, ``lane_rst_nN``
-     - 156
+     - lane 0: ``lane_rclk0``, ``lane_data0``, ``lane_ctrl0``, ``lane_lock0``, ``lane_rst_n0``
+     - 39
      - M4
-     - lane 0 in the southern quarter up to lane 3 in the northern, clear of the stretches in front of
-       the four elastic-buffer macros
+     - 10.00 to 11.82 and 30.92 to 33.80
+   * - west
+     - lane 1, the same five ports
+     - 39
+     - M4
+     - 48.68 to 50.70 and 69.80 to 71.82
+   * - west
+     - lane 2, the same five ports
+     - 39
+     - M4
+     - 87.56 to 89.58 and 108.68 to 110.60
+   * - west
+     - lane 3, the same five ports
+     - 39
+     - M4
+     - 119.92 (``lane_rclk3``), 127.02 to 128.46 and 147.56 to 149.58
    * - east, south half
      - ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``
      - 78
      - M4
-     - beside the output register
+     - 72.49 to 79.88
    * - east, north half
      - ``ret_valid``, ``ret_ready``, ``ret_data``
      - 66
      - M4
-     - beside the return-link receiver
+     - 80.84 to 101.58 and 119.24 to 134.99
    * - north
      - ``reg_*``
      - 79
      - M5
-     - middle third of the edge, above the register block
+     - 82.86 to 120.68, and ``reg_addr[1:0]`` at 165.23 and 165.32
    * - south
      - ``core_clk``, ``scan_clk``
      - 2
      - M5
-     - fixed at the middle of the edge, below the core root mux, ``scan_clk`` 1 um west of ``core_clk``
+     - 124.19 and 123.18
    * - south
      - ``core_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 35
      - M5
-     - between the sample-ring macros and the head-hold macros, where no macro stands on the edge
+     - 62.12 to 124.72
 
-Every port meets a buffer of its own inside the block before any logic.
+Each lane takes its quarter of the west edge, lane 0 in the south. The stretch in front of each elastic
+buffer, with its 1.08 um halo, carries no pin (11.88 to 30.84 um for lane 0), so every lane's pins lie on
+both sides of its buffer. The output port is beside the output register and the return link beside its
+receiver. The register port lies in the middle third of the north edge, above the register block, and
+the two address bits that the block does not read were put at the east end of that third.
+
+``core_clk`` is fixed below the core's centre, where its root mux stands, and ``scan_clk`` 1.0 um west of
+it. The other south ports lie between the sample-ring macros and the head-hold macros, where no macro
+stands on the edge: ``scan_mode`` and seven scan inputs at 62.12 to 62.80 um, ``core_rst_n`` at 100.14 um,
+and the scan outputs, ``scan_en`` and the other nine scan inputs at 113.10 to 124.72 um. Note that
+``scan_in[1]`` to ``scan_in[9]`` lie within 0.6 um of ``core_clk``, three of them between the two clock
+pins, so the top's clock wires pass close to these inputs.
+
+Every port meets a buffer of its own inside the block before any logic, except ``reg_addr[1:0]``, which
+have no load.
 
 Placing the three instances
 ---------------------------
@@ -156,15 +194,17 @@ Supply
 ------
 
 The grid has rails on M1 and M2 and straps on M5 to M9 (``flow/pdn.tcl``). The block's supply pins are
-its M9 straps. They run vertically, 1.6 um wide, in VDD and VSS pairs with 1.0 um between them, a pair
-every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The LEF gives each strap's place. The top's grid must
+its M9 straps. They run vertically over the core's height (2.15 to 157.69 um), 1.6 um wide, in VDD and VSS
+pairs with 1.0 um between them, a pair every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The 12 pairs
+stand where they stood in release 1.1, from VSS at 3.36 to 4.96 um and VDD at 5.96 to 7.56 um to VSS at
+240.96 to 242.56 um and VDD at 243.56 to 245.16 um. The LEF gives each strap's place. The top's grid must
 land on every pair. The kit's only layer above M9 is the pad layer, so the top either drops vias onto the
 straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
 
 The sign-off command's static IR analysis puts ideal supplies at the block's M9 pins, at the workload's
-power. It gave 2.30% (16.1 mV) in the release run, as in release 1.0, worst beside lane 1's elastic
-buffer on the west edge. The 3% limit for each rail is shared between the levels, because their drops
-add, so the top's grid may drop at most 0.70% (about 4.9 mV) to the M9 pins of each instance.
+power. It gave @IR@ in the release run. The 3% limit for each rail is shared between the levels,
+because their drops add, so the top's grid may drop at most the rest of the 3%, that is 3% less the
+block's figure, to the M9 pins of each instance.
 
 Clocks
 ------
@@ -172,25 +212,32 @@ Clocks
 ``core_clk`` is the master clock and is shared with the neighbours. The port budgets below count from its
 mean arrival at our registers. The top's tree must therefore bring the edge to each neighbour register
 that faces a ULRX port at the time it reaches our pin plus our mean insertion delay. Insertion delays are
-taken midway between early and late arrival, from ``make measure`` on the routed, extracted ECO layout
-of the release run, each corner in a session of its own (``runs/insertion_delay.rpt``).
+taken midway between early and late arrival, from ``make measure`` on the routed, extracted candidate
+layout, each corner in a session of its own. The gated registers and the macro pins behind their gates
+are sinks like any other and are counted below.
 
 ======  ==============  =========  ==========================
 corner  all sinks (ps)  mean (ps)  port registers (ps)
 ======  ==============  =========  ==========================
-SS      282.7 to 298.9  289.2      286.0 to 298.5, mean 292.5
-TT      209.5 to 221.2  215.8      213.2 to 220.1, mean 217.7
-FF      169.5 to 180.4  175.7      173.0 to 178.4, mean 176.7
+SS      275.9 to 302.2  287.6      279.3 to 300.0, mean 290.1
+TT      207.3 to 225.9  215.3      210.1 to 224.5, mean 216.3
+FF      169.6 to 184.7  176.0      171.7 to 183.4, mean 176.5
 ======  ==============  =========  ==========================
 
-Only the SS figures are judged against the specification's window of 260 to 320 ps.
+Only the SS figures are judged against the specification's window of 260 to 320 ps. The 20 macro clock
+pins on ``core_clk`` arrive at 284.5 to 296.9 ps at SS.
 
 The lane clocks meet only their PHY. Their input window counts from the clock at our pin, so the lane trees
-need no balancing at the top. Their mean arrivals are 135.0 to 160.1 ps at SS, 99.0 to 114.3 ps at TT
-and 79.4 to 89.2 ps at FF, and no lane tree spreads over more than 5.7 ps. In shift mode ``scan_clk``
-passes all five root muxes. Its mean arrival at the port registers is 320.0 ps at SS, 232.2 ps at TT and
-183.2 ps at FF, as the sign-off command measures it in the release run, with the port registers within
-34.8 ps of that mean.
+need no balancing at the top. Their mean arrivals are 132.5 to 143.1 ps at SS, 97.4 to 104.6 ps at TT
+and 78.6 to 83.6 ps at FF, and no lane tree spreads over more than 3.2 ps. In shift mode ``scan_clk``
+passes all five root muxes. The hand-off shift SDC counts the scan ports from a core register near the
+mean arrival, which ``scan_clk`` reaches at 268.6 to 312.6 ps at SS (early to late), 198.3 to 230.3 ps
+at TT and 159.6 to 184.7 ps at FF.
+
+The netlist holds 740 clock gates. A top that simulates it without delays must give the flops a small
+clock-to-output delay, as the block's own netlist runs do (20 ps). Without it a gated clock rises one event
+after the registers that open its gate have changed, so the gated macros and banks take the next cycle's
+address and select, and shift loses a bit at every link into a gated flop.
 
 Port budgets
 ------------
@@ -275,30 +322,33 @@ A lane clock that stops while its lock is high is caught by the watchdog, not by
 Power
 -----
 
-At the activity of the testbench's workload run the block draws 149.0 mW at TT in the release run, 107.0 mW
-of it in the macros by their typical-only views, as in release 1.0 (148.99 and 149.02 mW). Three instances would draw about 447 mW at that
-activity.
+At the activity of the testbench's workload run the block draws @POWER@ mW at TT in the release run,
+@MACROPOWER@ mW of it in the macros by their typical-only views. Three instances draw three times that at
+the same activity. Release 1.1 drew 149.0 mW there, and the specification holds release 2.0 to at most
+119 mW. The top's IR budget takes the figure above for each instance.
 
 Scan test
 ---------
 
 The block has 16 chains. Chains 0 to 3 are the lane chains, one for each lane clock's registers, on
-``scan_in[0]`` to ``scan_in[3]``. Chains 4 to 15 hold the core registers, cut by x into twelve strips of
-equal count. Every chain starts and ends on the south edge. No chain ends on a register that another
-domain synchronizes. Synchronizer first stages are not scan flops.
+``scan_in[0]`` to ``scan_in[3]``. Chains 4 to 15 hold the core registers. After the clock tree is built the
+chains are stitched again by clock leaf, so that flops driven by the same tree buffer or clock gate follow
+one another. The core leaves are taken in order of x, and a leaf is split only where one chain ends and the
+next begins. Every chain starts and ends on the south edge. No chain ends on a register that another domain
+synchronizes. Synchronizer first stages are not scan flops.
 
-=======  ===================================  ===============
+=======  ===================================  ======================================================
 chains   clock in functional mode             flops per chain
-=======  ===================================  ===============
+=======  ===================================  ======================================================
 0 to 3   ``lane_rclk0`` to ``lane_rclk3``     57
-4 to 6   ``core_clk``                         1,292 or 1,293
-7        ``core_clk``                         1,296
-8        ``core_clk``                         1,297
-9 to 15  ``core_clk``                         1,292 or 1,293
-=======  ===================================  ===============
+4 to 15  ``core_clk``                         1,294 in chains 6, 9, 12 and 15, 1,293 in the others
+=======  ===================================  ======================================================
 
-The chains hold 15,748 scan flops in all. The eight registers that release 1.1 adds sit in chains 7 and
-8, four in each, each just ahead of the nearest scan flop of the core clock.
+The chains hold 15,748 scan flops in all, the same count as in release 1.1.
+
+The test enable of every clock gate is ``scan_en``, so shift clocks every flop, as in release 1.1. In the
+candidate layout's final netlist all 740 gates reach ``scan_en`` through buffers and inverter pairs only.
+``scan_en`` must therefore stay high for the whole shift.
 
 Each root clock mux is an AO22 with an inverter on its select, not a glitch-free mux. ``scan_mode`` must
 therefore change only while every clock is stopped low. With both inputs of the AO22 low, its output stays
@@ -310,14 +360,12 @@ low through the change. The procedure is:
 4. Stop ``scan_clk`` low, lower ``scan_mode`` and ``scan_en``, and start the functional clocks.
 5. Reset the core and every lane as at power-up, since the registers hold scan data.
 
-Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) is neither timed nor
-simulated. The scan shift simulation through all 16 chains of the final ECO netlist passed in the release
-run.
+Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0), in which the gates follow
+their functional enables, is neither timed nor simulated. The scan shift simulation through all 16 chains
+of the candidate layout's final netlist passed.
 
 .. _Whole sign-off runs: ../runs/signoff_runs.rst
 .. _First routed layout: ../runs/first_route.rst
 .. _Clock trees at the specification's insertion window: ../runs/clock_trees.rst
 .. _First placement at full size: ../runs/first_placement.rst
 .. _Hand-off views of the release layout: ../runs/views.rst
-.. _Release run: ../runs/release_1_1.rst
-.. _Release 1.1 ECO: ../runs/eco_1_1.rst
