@@ -253,25 +253,35 @@ measure-fails:
 # From a clean checkout: the layout to GDS, the sign-off command at the release bars, and the own checks
 # on the routed layout: measurements, scan shift through the final netlist, the X check of the RTL and of
 # the final netlist, every bench run with the deskew probe, the second bench's runs on the final netlist,
-# the clock-gate assertion on a bad enable, the workload's activity and the power
-# by group and unit, and the hand-off views with their read-back. Every part runs, and the target fails
-# if any part failed.
+# the clock-gate assertion on a bad enable, the workload's activity and the power by group and unit, the
+# hold buffers by mode, and the hand-off views with their read-back. The own checks run beside the
+# sign-off command, but for the power breakdown, which reads its output; each part's output goes to a
+# log of its own in BUILD. Every part runs, and the target fails if any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
     extra-netlist extra-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/ulrx
+AFTER_SIGNOFF := power-breakdown power-breakdown-fails
 
 signoff:
 	for stage in synth floorplan place cts route eco gds; do \
 	    $(call signoff_step,$$stage) $(MAKE) $$stage || exit 1; \
 	done
 	status=0; \
-	$(call signoff_step,sign-off command) signoff run signoff/ulrx.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	for part in $(OWN_CHECKS); do \
-	    $(call signoff_step,$$part) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v POWER_SIGNOFF=$(SIGNOFF_OUT) \
-	        || status=1; \
+	$(call signoff_step,sign-off command) (signoff run signoff/ulrx.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status) & \
+	for part in $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)); do \
+	    $(call signoff_step,$$part) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v > $(BUILD)/own_$$part.log 2>&1 \
+	        || { status=1; tail -20 $(BUILD)/own_$$part.log; }; \
+	done; \
+	wait; \
+	cat $(BUILD)/signoff.log; \
+	test "$$(cat $(BUILD)/signoff.status)" = 0 || status=1; \
+	for part in $(AFTER_SIGNOFF); do \
+	    $(call signoff_step,$$part) $(MAKE) $$part KEEP_LAYOUT=1 POWER_SIGNOFF=$(SIGNOFF_OUT) > $(BUILD)/own_$$part.log 2>&1 \
+	        || { status=1; tail -20 $(BUILD)/own_$$part.log; }; \
 	done; \
 	$(call signoff_step,end with status $$status) exit $$status
 
