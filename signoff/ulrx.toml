@@ -1,4 +1,7 @@
 include = "signoff/ulrx.limits.toml"
+# The gate simulation with the flops' clock-to-output delay runs the workload for about 45 minutes,
+# past the sign-off command's own time-out of 40 minutes.
+patience = 3
 design = "design.json"
 
 # A routed layout of another build folder or stage can be judged with -D build=... -D layout=route,
