@@ -184,7 +184,48 @@ whether the work tree held changes beyond it.
      - 0 (router and deck)
      - 22,120 (56%)
      - 1f2ed2e, clean
+   * - release 2.0, run 2: macro gates and 758 inferred bank gates, to routing; power 101.32 mW by the
+       sign-off command's power check on the routed stage (`power_2_0.rst`_)
+     - routed
+     - +7.4 (estimate after global route)
+     - not recorded
+     - not recorded
+     - 0
+     - not checked
+     - not recorded
+     - 4184bf9, changed
+   * - release 2.0, run 3: chains by clock leaf, banks that load in most cycles ungated (724 gates);
+       fifteen sign-off checks passed before the run was stopped; five macro pins 9 to 12 ps late
+     - final
+     - passed (sign-off slack check)
+     - 0
+     - passed
+     - 0
+     - not checked
+     - 21,269 (56.0%)
+     - de59153, changed
+   * - release 2.0 candidate: late macro gates moved one tree level up; ``make measure`` failed on the
+       multiplier registers' margin (14.4 ps); fifteen sign-off checks passed before the run was stopped
+     - final
+     - passed (sign-off slack check)
+     - 0
+     - passed
+     - 0
+     - not checked
+     - not recorded
+     - 1adb6a3, clean
+   * - release 2.0 candidate: core tree aimed 2 ps earlier; ``make measure`` passed; sign-off size,
+       bench, slack, routing and exceptions passed (`power_2_0.rst`_)
+     - final
+     - sign-off +74.7
+     - 0
+     - sign-off +13.1
+     - 0
+     - 0 (router)
+     - 21,251 (56.0%)
+     - 3109e2a, clean
 
+.. _power_2_0.rst: power_2_0.rst
 .. _eco_1_1.rst: eco_1_1.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _pin_channels.rst: pin_channels.rst
