@@ -187,7 +187,9 @@ Each fix is in the 2.0 design, and each row names the check that covers it.
      - serious
      - Flop cells take a 20 ps clock-to-output delay in every netlist simulation: the sign-off command's
        ``sim.delay_ps`` and the same value in the scan shift, X check and netlist bench runs.
-     - ``make netlist-race``; every netlist run of ``make signoff``
+     - ``make netlist-race`` (runs/netlist_race.rst: without the delay Verilator fails the workload, by
+       the order of the kit's flop models on the ungated tree, and passes with it); every netlist run of
+       ``make signoff``
    * - DR20
      - A register stored as its complement differs from the RTL in its next state in every cycle, so the
        equivalence checks fail.

@@ -20,7 +20,8 @@ place and route the block again.
 
 Unless stated otherwise, the figures below come from the candidate layout at 3109e2a, which the flow at that
 commit made to GDS from a clean work tree. The hand-off views, their read-back, the clock measurements and
-the scan shift simulation were run on it. Power and IR drop come from the release run. Figures that pass
+the scan shift simulation were run on it, and so was the sign-off command's power check. The static IR
+drop has not been run on a 2.0 layout. Figures that pass
 through an SRAM rest on the macros' typical-only views and are estimates.
 
 Hand-off views
@@ -202,9 +203,9 @@ land on every pair. The kit's only layer above M9 is the pad layer, so the top e
 straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
 
 The sign-off command's static IR analysis puts ideal supplies at the block's M9 pins, at the workload's
-power. It gave @IR@ in the release run. The 3% limit for each rail is shared between the levels,
-because their drops add, so the top's grid may drop at most the rest of the 3%, that is 3% less the
-block's figure, to the M9 pins of each instance.
+power. It has not been run on a 2.0 layout; release 1.1 gave 2.30% (16.1 mV) at 149.0 mW. The 3% limit
+for each rail is shared between the levels, because their drops add, so the top's grid may drop at most
+the rest of the 3%, that is 3% less the block's figure, to the M9 pins of each instance.
 
 Clocks
 ------
