@@ -656,10 +656,22 @@ stages, which stay off the scan chains.
   arrives long before the next edge, and any step above zero breaks the race.
 - ``NETLIST_DELAYS=0`` leaves the delay out of every netlist target.
 
-``make netlist-race`` runs one bench run (``RACE_RUN``, workload unless given) on a netlist with clock
-gates (``RACE_NETLIST``, ``build/flow/synth/synth.v`` unless given), first without the delay, where the
-run must fail with a failure line of the bench, and then with it, where it must pass. It fails at once on
-a netlist without a clock gate, and also when the run passes without the delay.
+``make netlist-race`` runs one bench run (``RACE_RUN``, workload unless given, from seed 1) on a netlist
+with clock gates (``RACE_NETLIST``, ``build/flow/synth/synth.v`` unless given), first without the
+delay, where the run must fail with a failure line of the bench, and then with it, where it must pass.
+It fails at once on a netlist without a clock gate, and also when the run passes without the delay.
+The project's simulator passes the run without the delay, so the target builds both runs with
+Verilator (``--binary --timing``) from the same files as the other netlist runs. On the first gated
+netlist the builds took about 8 minutes without the delay and 20 with it, and the workload with the
+delay ran for 36 to 43 minutes on one thread. Verilator's ``--threads 4`` did not shorten the run.
+
+On that netlist the run without the delay failed in Verilator, but not at a clock gate
+(``runs/netlist_race.rst``). Verilator orders the kit's flop models within a time step by their data,
+so the second stage of the register request's synchronizer took the request one cycle early and the
+acknowledge came one edge too soon. No flop or macro behind a gate took the next cycle's value, and
+with a non-blocking flop model the run passed without the delay. No simulator that we ran has shown the
+race at a clock gate that this section describes. The delay removes the race that Verilator shows, and
+every netlist run keeps it.
 
 Clock gates
 -----------

@@ -142,11 +142,11 @@ EXTRA_RUNS = $(shell python3 -c 'import tomllib; \
     benches = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []); \
     print(" ".join(arg.replace(" ", "~") for bench in benches for arg in bench["plusargs"]))')
 
-# netlist, bench, runs, output folder, seeds
+# netlist, bench, runs, output folder, seeds, and optionally another simulator command and time limit
 define run_netlist_bench
-NETLIST_BENCH_COMMAND='$(call simulate_netlist,ulrx_tb,{list},{seed}) {args}' \
+NETLIST_BENCH_COMMAND='$(or $(6),$(call simulate_netlist,ulrx_tb,{list},{seed})) {args}' \
     python3 scripts/netlist_bench.py --netlist $(1) --bench $(2) --models $(CELL_MODELS) $(MACRO_MODELS) \
-    --rename '$(SCAN_RENAME)' $(netlist_delays) --runs $(3) --out $(4) --seeds $(5)
+    --rename '$(SCAN_RENAME)' $(netlist_delays) --runs $(3) --out $(4) --seeds $(5) $(if $(7),--timeout $(7))
 endef
 
 extra-netlist:
@@ -183,12 +183,27 @@ gate-assertions-fails:
 	grep -m1 "tail word read after a skipped load" $(GATE_BAD)/workload.log
 	! grep -q "BENCH PASS" $(GATE_BAD)/workload.log
 
-# CLOCK GATE RACE
-# One bench run on a netlist with clock gates, first without the cells' delays, where the gated clocks
-# rise after their source flops have switched and the run must fail, then with them, where it must pass.
+# ZERO-DELAY RACE
+# One bench run on a netlist with clock gates, first without the flops' delay, where it must fail, and
+# then with it, where it must pass. The project's simulator passes the run without the delay, so both
+# runs are built with Verilator and the kit's cell models. Verilator orders the kit's flop models within
+# a time step by their data, so a flop can take the value that the same edge gave its driver.
 RACE_NETLIST ?= $(BUILD)/synth/synth.v
 RACE_RUN ?= +test=workload
 RACE_BUILD = $(VERIF_BUILD)/netlist_race
+RACE_TIMEOUT ?= 7200
+
+# A build takes 7 to 18 minutes on four jobs and goes to its own log. The seed also sets every flop
+# and memory word at random before reset.
+# top, file list, build folder, seed
+verilate_netlist = (verilator --binary --timing -j 4 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
+    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --top-module $(1) -f $(2) -Mdir $(3) > $(3).log 2>&1 || (tail -20 $(3).log; false)) \
+    && $(3)/V$(1) +verilator+seed+$(4) +verilator+rand+reset+2
+
+# netlist copy folder
+race_simulator = $(call verilate_netlist,ulrx_tb,{list},$(1)/verilated,{seed})
 
 netlist-race: netlist-race-delayed
 
@@ -197,7 +212,7 @@ netlist-race-undelayed:
 	grep -q "^ *ICGx" $(RACE_NETLIST) || { echo "netlist-race: $(RACE_NETLIST) has no clock gate"; exit 1; }
 	rm -rf $(RACE_BUILD)
 	mkdir -p $(RACE_BUILD)
-	if $(call run_netlist_bench,$(RACE_NETLIST),$(TB_ROOT)/ulrx_tb.sv,$(RACE_RUN),$(RACE_BUILD)/undelayed,1) \
+	if $(call run_netlist_bench,$(RACE_NETLIST),$(TB_ROOT)/ulrx_tb.sv,$(RACE_RUN),$(RACE_BUILD)/undelayed,1,$(call race_simulator,$(RACE_BUILD)/undelayed),$(RACE_TIMEOUT)) \
 	    > $(RACE_BUILD)/undelayed.log 2>&1; then \
 	    cat $(RACE_BUILD)/undelayed.log; echo "netlist-race: the run passed without the delays, so no race was seen"; exit 1; fi
 	cat $(RACE_BUILD)/undelayed.log
@@ -206,4 +221,4 @@ netlist-race-undelayed:
 
 netlist-race-delayed: override NETLIST_DELAYS := 1
 netlist-race-delayed: netlist-race-undelayed
-	$(call run_netlist_bench,$(RACE_NETLIST),$(TB_ROOT)/ulrx_tb.sv,$(RACE_RUN),$(RACE_BUILD)/delayed,1)
+	$(call run_netlist_bench,$(RACE_NETLIST),$(TB_ROOT)/ulrx_tb.sv,$(RACE_RUN),$(RACE_BUILD)/delayed,1,$(call race_simulator,$(RACE_BUILD)/delayed),$(RACE_TIMEOUT))
