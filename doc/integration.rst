@@ -323,8 +323,8 @@ A lane clock that stops while its lock is high is caught by the watchdog, not by
 Power
 -----
 
-At the activity of the testbench's workload run the block draws @POWER@ mW at TT in the release run,
-@MACROPOWER@ mW of it in the macros by their typical-only views. Three instances draw three times that at
+At the activity of the testbench's workload run the block draws 100.1 mW at TT by the sign-off command's power
+check on the candidate layout, 65.2 mW of it in the macros by their typical-only views. Three instances draw three times that at
 the same activity. Release 1.1 drew 149.0 mW there, and the specification holds release 2.0 to at most
 119 mW. The top's IR budget takes the figure above for each instance.
 

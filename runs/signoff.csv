@@ -10,7 +10,7 @@ ulrx,exceptions,21
 ulrx,hold_slack_ns,0.013137
 ulrx,max_delays_ns,3.423
 ulrx,period_ns,0.941
-ulrx,power_mw,148.989
+ulrx,power_mw,100.102
 ulrx,setup_slack_ns,0.074653
 ulrx,synth_cells,63552
 ulrx,timed_endpoints,65586
