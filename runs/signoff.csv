@@ -2,9 +2,9 @@ name,figure,value
 ulrx,bench_cycles,75566
 ulrx,bench_out_msps,983.23
 ulrx,bench_turnaround_cycles,16
-ulrx,cell_area_um2,12782.5
-ulrx,core_area_um2,39712.7
-ulrx,die_area_um2,41500.5
+ulrx,cell_area_um2,11948.9
+ulrx,core_area_um2,37959.3
+ulrx,die_area_um2,39704.3
 ulrx,excepted_endpoints,284
 ulrx,exceptions,21
 ulrx,hold_slack_ns,0.013137
@@ -13,5 +13,5 @@ ulrx,period_ns,0.941
 ulrx,power_mw,100.102
 ulrx,setup_slack_ns,0.074653
 ulrx,synth_cells,63552
-ulrx,timed_endpoints,65586
+ulrx,timed_endpoints,67074
 ulrx,wire_length_um,476780
