@@ -224,6 +224,18 @@ whether the work tree held changes beyond it.
      - 0 (router)
      - 21,251 (56.0%)
      - 3109e2a, clean
+   * - release 2.0 candidate rebuilt on a new machine from 3534b83 (same layout: setup, hold, cells and
+       wire length equal the record); ``--record`` run of size, placement, routing, slack,
+       constrained, exceptions and bench passed: cell area 11,948.9, core 37,959.3, die 39,704.3 um2,
+       67,074 timed endpoints, 21 exceptions on 284 endpoints
+     - final
+     - sign-off +74.7
+     - 0
+     - sign-off +13.1
+     - 0
+     - 0 (router)
+     - not recorded
+     - 3534b83, clean
 
 .. _power_2_0.rst: power_2_0.rst
 .. _eco_1_1.rst: eco_1_1.rst
