@@ -18,10 +18,11 @@ places and the order of the bits inside each group changed. The macros east of t
 with the outline, and those at the north edge 2.16 um south. A top built on the views of 1.1 must therefore
 place and route the block again.
 
-Unless stated otherwise, the figures below come from the candidate layout at 3109e2a, which the flow at that
-commit made to GDS from a clean work tree. The hand-off views, their read-back, the clock measurements and
-the scan shift simulation were run on it, and so was the sign-off command's power check. The static IR
-drop has not been run on a 2.0 layout. Figures that pass
+Unless stated otherwise, the figures below come from the release layout, which the release run of ``make
+signoff`` at commit 5924089 built from a clean checkout and signed off. The hand-off views, their
+read-back, the clock measurements, the scan shift simulation, the power and the static IR drop were all
+taken in that run. The arrivals of ``scan_clk`` were measured on the candidate layout at 3109e2a, whose
+slack, cell count, wire length, power and clock figures the release layout repeats. Figures that pass
 through an SRAM rest on the macros' typical-only views and are estimates.
 
 Hand-off views
@@ -67,7 +68,7 @@ corner and the SDC of each mode at that corner.
 ``make views-check`` reads the views back as the top reads them. It builds a scratch top that holds one
 instance from the LEF and each corner's Liberty, with a register on each side of the east ports, and
 compares every port arc of the timing model with the block's own port timing on the routed database at
-that corner. On the views of the candidate layout it passed at every corner:
+that corner. On the views of the release layout it passed at every corner:
 
 ======  ========================================  ========================================
 corner  ports compared                            largest difference, model against block
@@ -203,9 +204,10 @@ land on every pair. The kit's only layer above M9 is the pad layer, so the top e
 straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
 
 The sign-off command's static IR analysis puts ideal supplies at the block's M9 pins, at the workload's
-power. It has not been run on a 2.0 layout; release 1.1 gave 2.30% (16.1 mV) at 149.0 mW. The 3% limit
-for each rail is shared between the levels, because their drops add, so the top's grid may drop at most
-the rest of the 3%, that is 3% less the block's figure, to the M9 pins of each instance.
+power. On the release layout it gives 2.25% (15.7 mV) on VDD and 2.03% (14.2 mV) on VSS at 100.1 mW;
+release 1.1 gave 2.30% (16.1 mV) at 149.0 mW. The 3% limit for each rail is shared between the levels,
+because their drops add, so the top's grid may drop at most the rest of the 3% to the M9 pins of each
+instance: 0.75% (about 5.3 mV) on VDD and 0.97% (about 6.8 mV) on VSS.
 
 Clocks
 ------
@@ -213,7 +215,7 @@ Clocks
 ``core_clk`` is the master clock and is shared with the neighbours. The port budgets below count from its
 mean arrival at our registers. The top's tree must therefore bring the edge to each neighbour register
 that faces a ULRX port at the time it reaches our pin plus our mean insertion delay. Insertion delays are
-taken midway between early and late arrival, from ``make measure`` on the routed, extracted candidate
+taken midway between early and late arrival, from ``make measure`` on the routed, extracted release
 layout, each corner in a session of its own. The gated registers and the macro pins behind their gates
 are sinks like any other and are counted below.
 
@@ -324,7 +326,7 @@ Power
 -----
 
 At the activity of the testbench's workload run the block draws 100.1 mW at TT by the sign-off command's power
-check on the candidate layout, 65.2 mW of it in the macros by their typical-only views. Three instances draw three times that at
+check in the release run, 65.2 mW of it in the macros by their typical-only views. Three instances draw three times that at
 the same activity. Release 1.1 drew 149.0 mW there, and the specification holds release 2.0 to at most
 119 mW. The top's IR budget takes the figure above for each instance.
 
@@ -348,7 +350,7 @@ chains   clock in functional mode             flops per chain
 The chains hold 15,748 scan flops in all, the same count as in release 1.1.
 
 The test enable of every clock gate is ``scan_en``, so shift clocks every flop, as in release 1.1. In the
-candidate layout's final netlist all 740 gates reach ``scan_en`` through buffers and inverter pairs only.
+candidate layout's final netlist (3109e2a) all 740 gates reach ``scan_en`` through buffers and inverter pairs only.
 ``scan_en`` must therefore stay high for the whole shift.
 
 Each root clock mux is an AO22 with an inverter on its select, not a glitch-free mux. ``scan_mode`` must
@@ -363,7 +365,7 @@ low through the change. The procedure is:
 
 Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0), in which the gates follow
 their functional enables, is neither timed nor simulated. The scan shift simulation through all 16 chains
-of the candidate layout's final netlist passed.
+of the release layout's final netlist passed.
 
 .. _Whole sign-off runs: ../runs/signoff_runs.rst
 .. _First routed layout: ../runs/first_route.rst

@@ -236,8 +236,19 @@ whether the work tree held changes beyond it.
      - 0 (router)
      - not recorded
      - 3534b83, clean
+   * - release 2.0 run: ``make signoff`` from a clean checkout; SIGNOFF PASS at the release bars (29
+       checks, power 100.1 mW), every own check passed (`release_2_0.rst`_); same layout as 3109e2a
+     - final
+     - sign-off +74.7
+     - 0
+     - sign-off +13.1
+     - 0
+     - sign-off drc and lvs passed
+     - 21,250.5 (56.0%)
+     - 5924089, clean
 
 .. _power_2_0.rst: power_2_0.rst
+.. _release_2_0.rst: release_2_0.rst
 .. _eco_1_1.rst: eco_1_1.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _pin_channels.rst: pin_channels.rst

@@ -4,8 +4,9 @@ Release 2.0: power recovery
 Release 1.1 drew 149.0 mW at TT on the workload, 107.0 mW of it in the macros, and nothing was
 clock-gated. Release 2.0 keeps 1.1's function and register map and gates the clocks: the ring, head-hold,
 tail and tap-store macros behind a gate in their wrappers, and every register bank of eight bits or more
-with one load enable behind a gate that synthesis infers. The candidate layout at 3109e2a draws 100.1 mW,
-against the goal of 119.0 mW (20% below 1.1). No whole sign-off run has completed on a 2.0 layout yet.
+with one load enable behind a gate that synthesis infers. The candidate layout at 3109e2a drew 100.1 mW,
+against the goal of 119.0 mW (20% below 1.1), and the release run of ``make signoff`` at 5924089 built
+the same layout again and signed it off at 100.1 mW (`release_2_0.rst`_).
 
 The diagnosis that set the budget is in `power_diagnosis.rst`_. This record follows the changes through
 the layouts that tried them, and closes with 1.1 against 2.0.
@@ -72,11 +73,11 @@ routed layout, before the next one was started.
 1.1 against 2.0
 ---------------
 
-Figures of the candidate are from ``make measure``, ``make hold-buffers`` and the sign-off command's
-checks run one by one on it; those of 1.1 from its release run.
+The 2.0 figures are from the release run at 5924089, whose layout repeats the candidate's at 3109e2a;
+those of 1.1 from its release run.
 
 ==========================================  ======================  ======================
-figure                                      1.1 (1f2ed2e)           2.0 candidate (3109e2a)
+figure                                      1.1 (1f2ed2e)           2.0 (5924089)
 ==========================================  ======================  ======================
 power at TT on the workload                 149.0 mW                100.1 mW
 of it in the macros                         107.0 mW                65.2 mW
@@ -93,10 +94,10 @@ die                                         256.18 x 162.00 um      248.40 x 159
 clock gates                                 0                       740
 flops behind a gate                         0                       7,823 of 15,790
 inverters behind a flop output              10,081                  6,144
-hold buffers, final layout                  4,305                   5,172 (at 1adb6a3)
+hold buffers, final layout                  4,305                   5,145
 ==========================================  ======================  ======================
 
-From the candidate's clock report at SS::
+From the release run's clock report at SS::
 
     core_clk    macro          20   284.5   296.9   290.0   12.4
     core_clk    multiplier   1630   275.9   300.7   288.1   24.8
@@ -108,25 +109,20 @@ From the candidate's clock report at SS::
 Not run or not checked
 ----------------------
 
-- No whole sign-off run on a 2.0 layout. Two were stopped to free the machine after their first
-  fifteen checks had passed (run 3 and the candidate at 1adb6a3): lock, size, design, structure,
-  coverage, equiv, bench, placement, grid, crossings, lvs, electrical, parasitics, slack and corners.
-  On the candidate at 3109e2a size, bench, slack, routing and exceptions passed one by one, and power
-  passed at 100.1 mW with a patience of 3, after it had timed out at 40 minutes once. DRC, the gate simulation, mutants, rtl, ir, clocks, sdc, constrained, levels, goals and
-  record have given no verdict on 2.0.
+- Before the release run two whole sign-off runs were stopped to free the machine after their first
+  fifteen checks had passed (run 3 and the candidate at 1adb6a3), and a third, at 1395137, was ended by
+  a stop after 21 checks had passed. The release run at 5924089 is the first whole run on 2.0.
 - The power check's gate simulation of the workload, with the flops' 20 ps delay, ran past the sign-off
   command's 40-minute time-out; the configuration now sets a patience of 3.
 - The saving of each change was not separated in the candidate: the figures above are by group, and
   the tail word's gate and the chains by leaf are not told apart from the bank gates.
-- Own checks on the candidate at 1adb6a3: scan shift and its bad cases, the X check on the final
-  netlist and its bad case (after the fix above), the second bench on the final netlist and its bad case,
-  the clock-gate assertion's bad case and the views with their read-back passed; ``make measure``
-  failed there on the 15 ps margin and passed on 3109e2a. The activity was measured on the 2.0 RTL and
-  the X check of the RTL passed in CI, but the deskew runs with the probe were not run on the 2.0 RTL,
-  and the power breakdown of a 2.0 layout was not made.
-- The hold buffers and the duty of the gates' enables were measured on the candidate at 1adb6a3, whose
-  tree aims 2 ps later than 3109e2a's.
+- ``make measure`` failed on the candidate at 1adb6a3 on the 15 ps margin and passed on 3109e2a and in
+  the release run. Every own check, the deskew runs with the probe and the power breakdown among them,
+  passed in the release run.
+- The duty of the gates' enables was measured on the candidate at 1adb6a3, whose tree aims 2 ps later
+  than 3109e2a's; the activity check of the release run measured the same RTL again.
 
 
 .. _power_diagnosis.rst: power_diagnosis.rst
+.. _release_2_0.rst: release_2_0.rst
 .. _shift_hold.rst: shift_hold.rst
