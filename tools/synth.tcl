@@ -1,4 +1,6 @@
 lassign $argv out_dir sdc_file
+# The top module (ulrx or ulrx10) comes from SYNTH_TOP.
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "ulrx"}]
 set sources [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 8
@@ -44,7 +46,7 @@ set ungated_banks {g_stream*.u_reader.request_word* g_stream*.u_reader.sample_* 
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -except $ungated_banks
 
 # DESIGN
-read_rtl -top ulrx {*}$sources
+read_rtl -top $top -include rtl {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
