@@ -24,7 +24,9 @@
     "rtl/ulrx_stream_reader.sv",
     "rtl/ulrx.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",
