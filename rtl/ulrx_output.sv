@@ -281,7 +281,30 @@ module ulrx_output #(
   assign issue = !skid_valid && (|head_request || |body_request);
   assign grant_head = |head_request;
   assign grant_body = !grant_head;
-  assign grant_lane = |first_request ? pick_lane(first_request, head_pointer) : pick_lane(head_request, head_pointer);
+
+  // With three lanes or more, two uncorrected first beats can hold a corrected one past the turnaround
+  // bound, so the first beat of a corrected head ranks above them. Tails end at least 66 cycles apart,
+  // so at most one such beat waits.
+  if (NLANE > 2) begin : g_corrected_rank
+    logic [NLANE-1:0] corrected_request;
+
+    for (genvar l = 0; l < NLANE; l++) begin : g_corrected
+      assign corrected_request[l] = first_request[l] && !head_front_tag[l][8];
+    end
+
+    always_comb begin
+      if (|corrected_request) begin
+        grant_lane = pick_lane(corrected_request, head_pointer);
+      end else if (|first_request) begin
+        grant_lane = pick_lane(first_request, head_pointer);
+      end else begin
+        grant_lane = pick_lane(head_request, head_pointer);
+      end
+    end
+  end else begin : g_first_rank
+    assign grant_lane = |first_request ? pick_lane(first_request, head_pointer) : pick_lane(head_request, head_pointer);
+  end
+
   assign grant_stream = pick_stream(body_request, body_pointer);
   assign new_data = grant_head ? head_front_data[grant_lane] : body_front_data[grant_stream];
   assign new_tag = grant_head ? head_front_tag[grant_lane] : body_front_tag[grant_stream];
