@@ -57,6 +57,7 @@ module ulrx_canceller #(
 
   localparam int TAP_BANKS = NSTREAM <= 8 ? 2 : 1;
   localparam int STREAM_BITS = $clog2(NSTREAM);
+  localparam int STREAM_SLOTS = 2 ** STREAM_BITS;
 
   // TAP STORE
   logic        copy_read_enable;
@@ -75,7 +76,14 @@ module ulrx_canceller #(
   );
 
   // TAP COPY
-  // The link carries one tail at a time, so one copy serves both lanes.
+  // The link carries one tail at a time, so one copy serves every lane. The stream vectors are read
+  // with zeros past the last stream, so that a stream number that no tail carries still reads a value.
+  logic [STREAM_SLOTS-1:0] bank_slots;
+  logic [STREAM_SLOTS-1:0] loaded_slots;
+
+  assign bank_slots = STREAM_SLOTS'(taps_bank);
+  assign loaded_slots = STREAM_SLOTS'(taps_loaded);
+
   logic       copy_active;
   logic [2:0] copy_tap;
   logic [3:0] copy_stream;
@@ -102,7 +110,7 @@ module ulrx_canceller #(
   always_ff @(posedge clk) begin
     if (tail_take) begin
       copy_stream <= tail_stream;
-      copy_bank <= taps_bank[STREAM_BITS'(tail_stream)];
+      copy_bank <= bank_slots[STREAM_BITS'(tail_stream)];
     end
   end
 
@@ -122,7 +130,7 @@ module ulrx_canceller #(
     end else begin
       copy_read_address <= {copy_stream, copy_tap};
     end
-    copy_loaded <= {copy_loaded[0], taps_loaded[STREAM_BITS'(copy_stream)]};
+    copy_loaded <= {copy_loaded[0], loaded_slots[STREAM_BITS'(copy_stream)]};
     copy_lane[0] <= copy_stream[3:2];
     copy_lane[1] <= copy_lane[0];
     tap_load_data <= copy_read_data[42:0];

@@ -41,6 +41,8 @@ module ulrx_output #(
   localparam int BODY_BITS = BODY_QUEUE_BEATS > 1 ? $clog2(BODY_QUEUE_BEATS) : 1;
   localparam int STREAM_BITS = NSTREAM > 1 ? $clog2(NSTREAM) : 1;
   localparam int LANE_BITS = NLANE > 1 ? $clog2(NLANE) : 1;
+  localparam int STREAM_SLOTS = 2 ** STREAM_BITS;
+  localparam int LANE_SLOTS = 2 ** LANE_BITS;
 
   // Tag fields: 11:10 symbol, 9 realign, 8 uncorrected, 7 down, 6 first, 5 single, 4 head, 3:0 stream.
 
@@ -98,8 +100,8 @@ module ulrx_output #(
   // BODY QUEUES
   // Body samples come in pairs, the even position first; a pair is one queue entry.
   logic [NSTREAM-1:0] body_request;
-  logic [63:0]        body_front_data [NSTREAM];
-  logic [11:0]        body_front_tag [NSTREAM];
+  logic [63:0]        body_front_data [STREAM_SLOTS];
+  logic [11:0]        body_front_tag [STREAM_SLOTS];
 
   for (genvar s = 0; s < NSTREAM; s++) begin : g_body
     localparam int ENGINE = s / 4;
@@ -183,8 +185,8 @@ module ulrx_output #(
   // straight to the port, so a head's first beat waits for no queue.
   logic [NLANE-1:0] head_request;
   logic [NLANE-1:0] first_request;
-  logic [63:0]      head_front_data [NLANE];
-  logic [11:0]      head_front_tag [NLANE];
+  logic [63:0]      head_front_data [LANE_SLOTS];
+  logic [11:0]      head_front_tag [LANE_SLOTS];
 
   for (genvar l = 0; l < NLANE; l++) begin : g_head
     logic                 last;
@@ -274,6 +276,19 @@ module ulrx_output #(
         assert (!(push && !pop && fill == (HEAD_BITS+1)'(HEAD_QUEUE_BEATS))) else $error("head queue overflow");
       end
     end
+  end
+
+  // SPARE ENTRIES
+  // The grant indices are as wide as a power of two, so the fronts have an entry for every index. The
+  // entries past the last stream and lane are never granted and read as zero.
+  for (genvar s = NSTREAM; s < STREAM_SLOTS; s++) begin : g_spare_stream
+    assign body_front_data[s] = '0;
+    assign body_front_tag[s] = '0;
+  end
+
+  for (genvar l = NLANE; l < LANE_SLOTS; l++) begin : g_spare_lane
+    assign head_front_data[l] = '0;
+    assign head_front_tag[l] = '0;
   end
 
   // ARBITER

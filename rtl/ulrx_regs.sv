@@ -48,6 +48,7 @@ module ulrx_regs #(
 
   localparam logic [6:0]  STREAM_BLOCK = 7'h08;      // stream s at 100 + 20s
   localparam int          ERROR_BITS = 16 + NSTREAM;   // underflow bits start at 28
+  localparam int          STREAM_SLOTS = 2 ** $clog2(NSTREAM);
 
   localparam logic [1:0]  IDLE = 2'd0;
   localparam logic [1:0]  SETTLE = 2'd1;             // address and data settle after the request
@@ -237,13 +238,31 @@ module ulrx_regs #(
   logic [31:0] read_value;
   logic [31:0] stream_value;
 
+  // The stream index reaches 2^n - 1, so each status vector is read with zeros past its last stream.
+  // Only a stream hit takes the result, and at eight streams the vectors are unchanged.
+  logic [2*STREAM_SLOTS-1:0]  antenna_slots;
+  logic [8*STREAM_SLOTS-1:0]  offset_slots;
+  logic [32*STREAM_SLOTS-1:0] freq_slots;
+  logic [32*STREAM_SLOTS-1:0] integ_slots;
+  logic [32*STREAM_SLOTS-1:0] phase_slots;
+  logic [2*STREAM_SLOTS-1:0]  held_slots;
+  logic [8*STREAM_SLOTS-1:0]  symbol_slots;
+
+  assign antenna_slots = (2*STREAM_SLOTS)'(stream_antenna);
+  assign offset_slots = (8*STREAM_SLOTS)'(stream_offset);
+  assign freq_slots = (32*STREAM_SLOTS)'(stream_freq);
+  assign integ_slots = (32*STREAM_SLOTS)'(integ_value);
+  assign phase_slots = (32*STREAM_SLOTS)'(phase_value);
+  assign held_slots = (2*STREAM_SLOTS)'(heads_held);
+  assign symbol_slots = (8*STREAM_SLOTS)'(oldest_symbol);
+
   always_comb begin
     case (stream_register)
-      3'd0: stream_value = {16'h0000, stream_offset[8*stream_index +: 8], 6'd0, stream_antenna[2*stream_index +: 2]};
-      3'd1: stream_value = stream_freq[32*stream_index +: 32];
-      3'd2: stream_value = integ_value[32*stream_index +: 32];
-      3'd3: stream_value = phase_value[32*stream_index +: 32];
-      3'd4: stream_value = {22'd0, heads_held[2*stream_index +: 2], oldest_symbol[8*stream_index +: 8]};
+      3'd0: stream_value = {16'h0000, offset_slots[8*stream_index +: 8], 6'd0, antenna_slots[2*stream_index +: 2]};
+      3'd1: stream_value = freq_slots[32*stream_index +: 32];
+      3'd2: stream_value = integ_slots[32*stream_index +: 32];
+      3'd3: stream_value = phase_slots[32*stream_index +: 32];
+      3'd4: stream_value = {22'd0, held_slots[2*stream_index +: 2], symbol_slots[8*stream_index +: 8]};
       default: stream_value = 32'h0;
     endcase
   end

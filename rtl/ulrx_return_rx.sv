@@ -42,6 +42,8 @@ module ulrx_return_rx #(
   localparam int TAP_BANKS = NSTREAM <= 8 ? 2 : 1;
   localparam int STREAM_BITS = $clog2(NSTREAM);
   localparam int LANE_BITS = NLANE > 1 ? $clog2(NLANE) : 1;
+  localparam int STREAM_SLOTS = 2 ** STREAM_BITS;
+  localparam int LANE_SLOTS = 2 ** LANE_BITS;
   localparam int READY_HOLD = 16;            // cycles of ret_ready low after a core reset
 
   localparam logic [1:0] KIND_TAIL = 2'b01;
@@ -79,6 +81,18 @@ module ulrx_return_rx #(
     beat_data <= ret_data;
   end
 
+  // STREAM AND LANE READS
+  // header_good discards a header of a stream past the last one (10 to 15 at ten streams), but its
+  // stream and lane numbers are read in the same cycle. The vectors are therefore read with zeros past
+  // the last stream and lane (inactive, not idle), so that every index reads a defined value.
+  logic [STREAM_SLOTS-1:0] active_slots;
+  logic [STREAM_SLOTS-1:0] bank_slots;
+  logic [LANE_SLOTS-1:0]   idle_slots;
+
+  assign active_slots = STREAM_SLOTS'(stream_active);
+  assign bank_slots = STREAM_SLOTS'(taps_bank);
+  assign idle_slots = LANE_SLOTS'(lane_idle);
+
   // HEADER DECODE
   logic       header_now;
   logic [1:0] header_kind;
@@ -96,7 +110,7 @@ module ulrx_return_rx #(
   assign header_symbol = beat_data[55:48];
   assign header_length = beat_data[47:40];
   assign header_lane = header_stream[3:2];
-  assign header_active = stream_active[STREAM_BITS'(header_stream)];
+  assign header_active = active_slots[STREAM_BITS'(header_stream)];
 
   always_comb begin
     case (header_kind)
@@ -122,8 +136,8 @@ module ulrx_return_rx #(
   assign payload_now = beat_valid && !beat_header;
   assign payload_end = payload_now && payload_index == packet_length - 8'd1;
   assign header_tail = header_now && header_good && header_kind == KIND_TAIL;
-  assign take_now = (header_tail && lane_idle[LANE_BITS'(header_lane)])
-                    || (mode == WAIT && lane_idle[LANE_BITS'(packet_stream[3:2])]);
+  assign take_now = (header_tail && idle_slots[LANE_BITS'(header_lane)])
+                    || (mode == WAIT && idle_slots[LANE_BITS'(packet_stream[3:2])]);
 
   always_comb begin
     mode_next = mode;
@@ -220,7 +234,7 @@ module ulrx_return_rx #(
 
   assign taps_beat = payload_now && mode == TAPS;
   assign taps_end = taps_beat && payload_index == 8'd7;
-  assign spare_bank = !taps_bank[STREAM_BITS'(packet_stream)];
+  assign spare_bank = !bank_slots[STREAM_BITS'(packet_stream)];
 
   always_ff @(posedge clk) begin
     if (reset) begin
