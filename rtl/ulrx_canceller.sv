@@ -260,4 +260,25 @@ module ulrx_canceller #(
     end
   end
 
+  // CHECKS
+  // The checks wait for the first reset, since the flops start at random values. The
+  // flag serves the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  // A taps write into the words that the copy reads, between its first and last read, would leave the
+  // lane with old and new taps. At ten streams the store keeps one bank a stream, and only the order of
+  // the return link (one packet at a time, a tail held off while its lane is busy) keeps them apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(copy_read_enable && taps_write_valid && taps_write_address[6:3] == copy_read_address[6:3]))
+        else $error("taps written to a stream during its tap copy");
+    end
+  end
+
 endmodule
