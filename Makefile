@@ -36,6 +36,26 @@ test:
 function:
 	signoff run signoff/ulrx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
+# TAP COPY ASSERTION ON ITS BAD CASE
+# Part of gate-assertions-fails. The ten-stream RTL, patched so that the tap copy starts at the tail's
+# last beat, must fail the bench run that sends a taps packet directly behind its stream's tail, on the
+# tap copy's assertion, and print no pass line.
+TAPS_BAD := $(VERIF_BUILD)/gate_bad/taps_copy
+TAPS_BAD_FILES = $(patsubst rtl/ulrx.sv,rtl/ulrx10.sv,$(DESIGN_FILES))
+
+.PHONY: taps-copy-fails
+gate-assertions-fails: taps-copy-fails
+
+taps-copy-fails:
+	rm -rf $(TAPS_BAD)
+	mkdir -p $(TAPS_BAD)
+	cp -r rtl $(TAPS_BAD)/
+	patch -s -d $(TAPS_BAD) -p1 < tests/cases/taps_copy_overlap_bad.patch
+	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(TAPS_BAD)/,$(TAPS_BAD_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(TAPS_BAD)/files.f
+	! $(call simulate_rtl,ulrx_tb,$(TAPS_BAD)/files.f,1) +test=tapsbehind +period_ns=0.941 > $(TAPS_BAD)/tapsbehind.log 2>&1
+	grep -m1 "taps written to a stream during its tap copy" $(TAPS_BAD)/tapsbehind.log
+	! grep -q "BENCH PASS" $(TAPS_BAD)/tapsbehind.log
+
 # CI
 # Synthesis and layout through global placement, then equivalence, the early sign-off and the
 # floorplan check, in this order; the equivalence job and the floorplan check must also fail on their
