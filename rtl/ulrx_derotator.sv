@@ -83,6 +83,28 @@ module ulrx_derotator #(
     assign phase_value[32*k +: 32] = phase[k];
   end
 
+  // SLOT READS
+  // The pipeline reads a slot's state by the slot number, every cycle. The idle slots of the last engine
+  // read as zero, so that their state has no reader and synthesis removes it.
+  logic [31:0] slot_phase [4];
+  logic [3:0]  slot_held_valid;
+  logic [7:0]  slot_held_symbol [4];
+  logic [15:0] slot_held_error [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot_read
+    if (k < STREAMS) begin : g_present
+      assign slot_phase[k] = phase[k];
+      assign slot_held_valid[k] = held_valid[k];
+      assign slot_held_symbol[k] = held_symbol[k];
+      assign slot_held_error[k] = held_error[k];
+    end else begin : g_absent
+      assign slot_phase[k] = 32'h0;
+      assign slot_held_valid[k] = 1'b0;
+      assign slot_held_symbol[k] = 8'h00;
+      assign slot_held_error[k] = 16'h0000;
+    end
+  end
+
   // ACCEPT
   logic        accept_valid;
   logic [1:0]  accept_stream;
@@ -119,9 +141,9 @@ module ulrx_derotator #(
 
   assign error_local_stream = phase_error_stream[1:0];
   assign error_for_engine = phase_error_valid && phase_error_stream[3:2] == 2'(ENGINE) && 32'(error_local_stream) < STREAMS;
-  assign symbol_distance = accept_symbol - held_symbol[accept_stream];
-  assign error_due = accept_valid && accept_position == 12'd0 && held_valid[accept_stream] && !symbol_distance[7];
-  assign error_scaled = {held_error[accept_stream], 16'h0000};
+  assign symbol_distance = accept_symbol - slot_held_symbol[accept_stream];
+  assign error_due = accept_valid && accept_position == 12'd0 && slot_held_valid[accept_stream] && !symbol_distance[7];
+  assign error_scaled = {slot_held_error[accept_stream], 16'h0000};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -178,7 +200,7 @@ module ulrx_derotator #(
 
   always_ff @(posedge clk) begin
     step_stream <= accept_stream;
-    step_phase <= phase[accept_stream];
+    step_phase <= slot_phase[accept_stream];
     step_proportional <= $signed(error_scaled) >>> loop_kp;
     step_integral <= $signed(error_scaled) >>> loop_ki;
     step_sample <= accept_data;
