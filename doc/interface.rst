@@ -1,10 +1,13 @@
 ULRX interface specification
 ============================
 
-ULRX takes four antenna lanes from the SerDes PHY and delivers eight derotated user streams, with the head
-of every symbol corrected for inter-symbol interference, to the equalizer. This note gives what is seen at
-the ports and registers, fully enough to verify the block from it. The processing inside is given in the
-plan (ULRX design plan, sections Signal processing and ISI canceller). NSTREAM is 8.
+ULRX takes four antenna lanes from the SerDes PHY and delivers NSTREAM derotated user streams, with the
+head of every symbol corrected for inter-symbol interference, to the equalizer. This note gives what is seen
+at the ports and registers, fully enough to verify the block from it. The processing inside is given in the
+plan (ULRX design plan, sections Signal processing and ISI canceller).
+
+We build two blocks from the same RTL: ``ulrx`` with NSTREAM = 8 and ``ulrx10`` with NSTREAM = 10. They
+have the same ports, clocks and behaviour. Where ``ulrx10`` differs, this note says so in place.
 
 Samples are complex, 16-bit two's complement I and Q, packed as one 32-bit word with I in bits 15:0 and
 Q in bits 31:16.
@@ -258,7 +261,7 @@ Each beat carries two consecutive samples of one stream, or one sample alone.
      - meaning
    * - 3:0
      - stream
-     - 0 to 7
+     - 0 to NSTREAM - 1 (0 to 7 in ``ulrx``, 0 to 9 in ``ulrx10``)
    * - 4
      - head
      - a beat of a head
@@ -287,6 +290,14 @@ alone. A body leaves as pairs (H, H + 1) to (L - 2, L - 1). The output takes a l
 (sample 0) before any other beat, then other head beats, then body beats, and takes streams in turn within
 each class. No beat leaves while its stream's data is not yet complete.
 
+In ``ulrx10`` three canceller lanes can offer a first head beat in the same cycle. There the first beat of
+a corrected head goes before the first beats of uncorrected heads, which in turn go before every other
+beat, so that two uncorrected heads released on the other lanes cannot delay a corrected head past the
+turnaround bound below.
+
+The output carries NSTREAM streams of 122.88 Msps: 983.04 Msps in ``ulrx`` and 1,228.8 Msps in ``ulrx10``,
+about 0.46 and 0.58 beats a core cycle.
+
 ISI turnaround is at most 17 core cycles, from the cycle in which the last beat of a tail is accepted to the
 cycle in which the first beat of the corrected head is valid on ``out_data``, when head sample 0 is already
 held and ``out_ready`` is high. This holds with 8 taps at the largest delays.
@@ -307,7 +318,7 @@ The equalizer sends packets of one header beat followed by payload beats.
      - 01 tail, 10 taps, 11 phase error, 00 reserved
    * - 59:56
      - stream
-     - 0 to 7
+     - 0 to NSTREAM - 1
    * - 55:48
      - symbol
      - tail: the symbol that it ends; phase error: the symbol at whose start it is applied
@@ -321,8 +332,9 @@ The equalizer sends packets of one header beat followed by payload beats.
      -
      - ignored
 
-A header with kind 00, a stream of NSTREAM or more, or a length that is not its kind's is discarded with its
-payload of ``length`` beats, and sets the link-format bit in ``ERROR``.
+A header with kind 00, a stream of NSTREAM or more (8 to 15 in ``ulrx``, 10 to 15 in ``ulrx10``), or a
+length that is not its kind's is discarded with its payload of ``length`` beats, and sets the link-format
+bit in ``ERROR``.
 
 Tail payload beat ``b`` (0 to 63) carries tail samples ``2b`` in bits 31:0 and ``2b + 1`` in bits 63:32. The
 tail is the last 128 samples of the re-modulated previous symbol, in time order.
@@ -333,6 +345,14 @@ bank, which becomes the active bank after the last beat. The active bank is copi
 when the stream's next tail is taken, so a taps packet that arrives while a head is being corrected takes
 effect at the stream's next tail.
 
+The tap store of ``ulrx10`` holds one bank a stream, since two banks of ten streams do not fit. A taps
+packet is written in place, and the canceller lane's own tap registers, loaded by the copy when the tail is
+taken, keep the taps of the head being corrected. The outcome is that of two banks: a taps packet takes
+effect at the stream's next tail, and no head is corrected with taps of which some are old and some new.
+The copy runs while the tail's payload arrives, and the link carries one packet at a time, so a taps packet
+for the same stream directly ahead of the tail is written before the copy starts, and one directly behind
+it after the copy ends.
+
 After a core reset a stream has no taps until its first taps packet, and its tails correct nothing; such a
 head is not flagged uncorrected. The equalizer sends a stream's taps before its first tail.
 
@@ -340,11 +360,13 @@ A phase error is held for its stream and applied at the start of its symbol. One
 symbol has already started, by up to 127 symbols, is applied at the next symbol start and sets the late bit
 in ``ERROR``. A second phase error for a stream replaces one still held.
 
-Streams 0 to 3 share canceller lane 0 and streams 4 to 7 lane 1. A lane corrects one head at a time.
+Streams 0 to 3 share canceller lane 0 and streams 4 to 7 lane 1. ``ulrx10`` has a third lane, lane 2,
+for streams 8 and 9. A lane corrects one head at a time.
 
 - ``ret_ready`` is low for one cycle after every header beat.
 - After a tail header it stays low until the tail's lane is idle, and the tail's payload is then taken
-  without a stop. The equalizer should alternate tails between the two lanes.
+  without a stop. The equalizer should alternate tails between the two lanes of ``ulrx``, and rotate them
+  over the three lanes of ``ulrx10``.
 - A tail matches when its symbol is one less than that of the head that its stream waits for: the oldest
   held head, or the next to start if none is held. A matching tail that comes before its head has started
   is taken, and the lane waits for the samples. A tail that does not match, or whose head will leave
@@ -359,6 +381,14 @@ Streams 0 to 3 share canceller lane 0 and streams 4 to 7 lane 1. A lane corrects
 The first head after a stream starts has no tail and is released uncorrected. A head whose tail has not come
 when the stream needs its bank for the head after next is released uncorrected as soon as its lane is idle,
 and sets the tail-timeout bit in ``ERROR``. Its tail, if it comes later, is a mismatch.
+
+A tail held off by ``ret_ready`` also holds every packet behind it, so the order of the tails sets the
+shortest symbol at which no head times out. In the worst order every tail waits for the correction before
+it, and a symbol needs NSTREAM x (H x T + 70) core cycles of canceller time, with T the enabled taps of a
+stream. With H = 128 and T = 8 that is about 8,750 cycles in ``ulrx``, or 1,012 samples, and 10,940 cycles
+in ``ulrx10``, or 1,265 samples, above the reset length of 1,024. Since ``L`` is even, the shortest setting
+for that order in ``ulrx10`` is 1,266. Tails rotated over the lanes, as asked above, overlap the lanes'
+corrections, and in stream order they keep up at 1,024 samples in both blocks.
 
 Register port
 -------------
@@ -377,7 +407,9 @@ completed before a reset is not repeated, and one raised during a reset is made 
 Registers
 ~~~~~~~~~
 
-Unlisted addresses read zero and ignore writes. Every register resets to zero unless stated.
+Unlisted addresses read zero and ignore writes. Every register resets to zero unless stated. The stream
+registers of stream ``s`` stand at 100 + 20s to 11F + 20s for ``s`` from 0 to NSTREAM - 1, up to 1FF in
+``ulrx`` and 23F in ``ulrx10``.
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +421,11 @@ Unlisted addresses read zero and ignore writes. Every register resets to zero un
    * - 000
      - ``ID``
      - RO
-     - 31:16 5552, 15:8 NSTREAM, 7:0 revision, 02
+     - 31:16 5552, 15:8 NSTREAM (8 in ``ulrx``, 10 in ``ulrx10``), 7:0 revision, 02
    * - 004
      - ``CONTROL``
      - RW
-     - 7:0 stream enable
+     - stream enable, bit s for stream s: 7:0 in ``ulrx``, 9:0 in ``ulrx10``
    * - 008
      - ``SYMBOL``
      - RW
@@ -452,7 +484,7 @@ Unlisted addresses read zero and ignore writes. Every register resets to zero un
    * - 15
      - tail timeout
    * - 16 + s
-     - ring overrun, stream s (bits 23:16 at 8 streams, at most 25:16)
+     - ring overrun, stream s: 23:16 in ``ulrx``, 25:16 in ``ulrx10``
    * - 31:28
      - lane N buffer underflow
 
@@ -476,6 +508,9 @@ Where two requests meet
      - taken at the stream's next symbol start
    * - taps packet during a head of the same stream
      - the head keeps the taps that it started with
+   * - taps packet directly ahead of or behind a tail of the same stream
+     - the packet is written before or after the copy of the stream's taps, never during it; a packet ahead
+       takes effect at that tail, one behind at the next
    * - tail for a lane that is correcting a head
      - held off by ``ret_ready`` until the lane is idle; nothing is lost
    * - ring write and stream reads of one ring
