@@ -719,6 +719,16 @@ registers the read enable (``tests/cases/read_enable_registered_bad.patch``), th
 review DR22, and the workload run must fail on the assertion without a pass line, which it does at
 lane 2.
 
+Release 3.0's ``ulrx10`` keeps one tap bank a stream, and only the return link's order keeps a taps
+write away from the copy of the same stream's taps into a canceller lane. An assertion in
+``ulrx_canceller`` fails if a taps write lands in the words that the copy reads, in any cycle from its
+first to its last read. It runs in every bench run on the RTL of both blocks. ``make
+gate-assertions-fails`` also starts the copy at the tail's last beat in a ten-stream copy of the RTL
+(``tests/cases/taps_copy_overlap_bad.patch``), and the bench run ``tapsbehind``, a taps packet directly
+behind its stream's tail, must fail on the assertion without a pass line. Until the testbench runs
+``ulrx10`` with that run, the target fails. A scratch bench of the return-link receiver and the canceller
+alone saw the assertion fire in six cycles with the patch and stay quiet without it.
+
 The ring, head-hold, tail and tap-store gates open on the registered select that also drives the
 macro's enable pin, so a closed gate only hides an edge in which the macro would have done nothing. The macro's read data then holds its
 last word instead of turning unknown, and the units read it only under their valid.
@@ -857,7 +867,7 @@ own check                   what it runs
 ``xcheck-netlist``          the same on the final netlist
 ``deskew``                  every bench run with the deskew probe
 ``extra-netlist``           the second bench's runs on the final netlist, seeds 1 to 3
-``gate-assertions-fails``   the tail word's and the read check's assertions on bad enables
+``gate-assertions-fails``   the tail word's, the read check's and the tap copy's assertions on bad cases
 ``activity``                the workload's load and access shares on the RTL, and every gate's duty
 ``power-breakdown``         the sign-off command's power by group, unit and macro type
 ``hold-buffers``            hold buffers by endpoint and mode, at the tree stage and on the final layout
