@@ -41,6 +41,8 @@ module ulrx_output #(
   localparam int BODY_BITS = BODY_QUEUE_BEATS > 1 ? $clog2(BODY_QUEUE_BEATS) : 1;
   localparam int STREAM_BITS = NSTREAM > 1 ? $clog2(NSTREAM) : 1;
   localparam int LANE_BITS = NLANE > 1 ? $clog2(NLANE) : 1;
+  localparam int STREAM_SLOTS = 2 ** STREAM_BITS;
+  localparam int LANE_SLOTS = 2 ** LANE_BITS;
 
   // Tag fields: 11:10 symbol, 9 realign, 8 uncorrected, 7 down, 6 first, 5 single, 4 head, 3:0 stream.
 
@@ -98,8 +100,8 @@ module ulrx_output #(
   // BODY QUEUES
   // Body samples come in pairs, the even position first; a pair is one queue entry.
   logic [NSTREAM-1:0] body_request;
-  logic [63:0]        body_front_data [NSTREAM];
-  logic [11:0]        body_front_tag [NSTREAM];
+  logic [63:0]        body_front_data [STREAM_SLOTS];
+  logic [11:0]        body_front_tag [STREAM_SLOTS];
 
   for (genvar s = 0; s < NSTREAM; s++) begin : g_body
     localparam int ENGINE = s / 4;
@@ -183,8 +185,8 @@ module ulrx_output #(
   // straight to the port, so a head's first beat waits for no queue.
   logic [NLANE-1:0] head_request;
   logic [NLANE-1:0] first_request;
-  logic [63:0]      head_front_data [NLANE];
-  logic [11:0]      head_front_tag [NLANE];
+  logic [63:0]      head_front_data [LANE_SLOTS];
+  logic [11:0]      head_front_tag [LANE_SLOTS];
 
   for (genvar l = 0; l < NLANE; l++) begin : g_head
     logic                 last;
@@ -276,12 +278,48 @@ module ulrx_output #(
     end
   end
 
+  // SPARE ENTRIES
+  // The grant indices are as wide as a power of two, so the fronts have an entry for every index. The
+  // entries past the last stream and lane are never granted and read as zero.
+  for (genvar s = NSTREAM; s < STREAM_SLOTS; s++) begin : g_spare_stream
+    assign body_front_data[s] = '0;
+    assign body_front_tag[s] = '0;
+  end
+
+  for (genvar l = NLANE; l < LANE_SLOTS; l++) begin : g_spare_lane
+    assign head_front_data[l] = '0;
+    assign head_front_tag[l] = '0;
+  end
+
   // ARBITER
   // A head's first beat goes before every other beat, then other head beats, then body beats.
   assign issue = !skid_valid && (|head_request || |body_request);
   assign grant_head = |head_request;
   assign grant_body = !grant_head;
-  assign grant_lane = |first_request ? pick_lane(first_request, head_pointer) : pick_lane(head_request, head_pointer);
+
+  // With three lanes or more, two uncorrected first beats can hold a corrected one past the turnaround
+  // bound, so the first beat of a corrected head ranks above them. Tails end at least 66 cycles apart,
+  // so at most one such beat waits.
+  if (NLANE > 2) begin : g_corrected_rank
+    logic [NLANE-1:0] corrected_request;
+
+    for (genvar l = 0; l < NLANE; l++) begin : g_corrected
+      assign corrected_request[l] = first_request[l] && !head_front_tag[l][8];
+    end
+
+    always_comb begin
+      if (|corrected_request) begin
+        grant_lane = pick_lane(corrected_request, head_pointer);
+      end else if (|first_request) begin
+        grant_lane = pick_lane(first_request, head_pointer);
+      end else begin
+        grant_lane = pick_lane(head_request, head_pointer);
+      end
+    end
+  end else begin : g_first_rank
+    assign grant_lane = |first_request ? pick_lane(first_request, head_pointer) : pick_lane(head_request, head_pointer);
+  end
+
   assign grant_stream = pick_stream(body_request, body_pointer);
   assign new_data = grant_head ? head_front_data[grant_lane] : body_front_data[grant_stream];
   assign new_tag = grant_head ? head_front_tag[grant_lane] : body_front_tag[grant_stream];
