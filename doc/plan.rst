@@ -678,3 +678,171 @@ Budget
 
 The macro gates alone would give 107.2 mW. The margin of about 21 mW covers the clock tree that the bank
 gates add, which the estimate does not charge.
+
+ulrx10, the ten-stream block
+----------------------------
+
+Release 3.0 adds ``ulrx10`` for the baseband's larger sectors: the same RTL at NSTREAM = 10, the top of
+the accepted range of 6 to 10, as a block of its own with its own floorplan, outline, layout, sign-off
+configuration and hand-off views. ``ulrx`` stays as released in 2.1. Both tops take their ports and body
+from ``rtl/ulrx_top.svh`` and differ only in NSTREAM, so ulrx10 has ulrx's ports, clocks, modes, port
+budgets and instance names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ulrx
+     - ulrx10
+   * - stream readers and head holds (fakeram7_256x32)
+     - 8 and 8
+     - 10 and 10
+   * - derotator engines, four slots each
+     - 2
+     - 3, the third serving streams 8 and 9
+   * - canceller lanes and tail stores (fakeram_256x128)
+     - 2
+     - 3, lane k serving streams 4k to 4k+3
+   * - tap store (fakeregfile_128x64)
+     - two banks a stream
+     - one bank a stream, 80 of 128 words
+   * - elastic buffers and sample rings
+     - 4 and 4
+     - 4 and 4
+   * - macros
+     - 19, 9,116 um2, 46 mW
+     - 22, 11,223 um2, 54 mW
+   * - output
+     - 983.0 Msps, about 0.46 beats a cycle
+     - 1,228.8 Msps, about 0.58 beats a cycle
+   * - CONTROL stream enables, ERROR ring overrun, ID 15:8
+     - 7:0, 23:16, 8
+     - 9:0, 25:16, 10
+
+Rates
+~~~~~
+
+With all ten streams on one antenna the ring sees 614.4 M reads and 61.4 M writes a second, 64% of core
+cycles, and a read waits at most ten cycles, well inside the 17 cycles that a stream takes to use one
+ring word. Each engine derotates at most 491.5 Msps, 46% of its cycles. The return link carries about 750
+beats a symbol (ten tails of 65 beats, ten taps packets of 9 and ten phase errors), about 90 M beats a
+second at 1,024 samples, under 9% of its cycles.
+
+Return order
+~~~~~~~~~~~~
+
+A held tail blocks the return link, so in the worst return order a symbol needs NSTREAM x (H x T + 70)
+cycles of canceller time, 10,940 cycles at ten streams, or 1,265 samples, above the reset symbol length of
+1,024. The interface states that figure for ulrx10 and asks the equalizer to rotate tails over the three
+lanes. In stream order three lane changes overlap, and the canceller keeps up at 1,024 samples. The
+testbench runs the worst order at the shortest even symbol length above that figure and the workload in
+stream order at 1,024.
+
+Turnaround and tap store
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three canceller lanes can offer a head's first beat in the same cycle. With uncorrected heads starting on
+lanes 1 and 2 in the cycle in which lane 0's corrected head reaches the output, the round robin would let
+lane 0's first beat leave at 18 cycles. At three lanes the first beat of a corrected head therefore ranks
+above the first beats of uncorrected heads. Tails end at least 66 cycles apart, so at most one such beat
+waits and the turnaround stays 16 cycles. At two lanes the arbiter is that of 2.1.
+
+The tap store keeps one bank a stream, and the canceller lane's own tap registers, loaded by the copy when
+the stream's tail is taken, act as the second bank. The outcome at the ports equals two banks' only if no
+taps write for stream s lands between the first and last read of stream s's copy. The return link delivers
+one packet at a time and ``ret_ready`` holds a tail off while its lane is busy, so a packet directly
+behind a tail is written after the copy ends. An RTL assertion checks that no copy overlaps a taps write
+to its stream.
+
+Size
+~~~~
+
+We estimated about 87,000 cells from 2.1's synthesis by unit. The first synthesis of ulrx10 (commit
+8f5cc47) gave 87,563 cells. The ten-stream RTL of release 3.0 removes engine 2's two unused slots and keeps
+every vector read inside its range, and gives 86,395 cells, 20,859 of them registers and 967 clock gates.
+The specification's ceiling is 173,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ulrx 2.1
+     - ulrx10, first synthesis
+     - ulrx10, 3.0 RTL
+   * - derotator engines
+     - 24,402
+     - 34,571
+     - 34,018
+   * - canceller, with its lanes and tap registers
+     - 12,864
+     - 19,990
+     - 19,754
+   * - stream readers
+     - 11,523
+     - 14,330
+     - 14,271
+   * - output arbiter
+     - 4,182
+     - 6,282
+     - 5,972
+   * - head holds
+     - 3,712
+     - 4,738
+     - 4,741
+   * - sample rings
+     - 2,013
+     - 2,264
+     - 2,277
+   * - register block
+     - 1,416
+     - 1,618
+     - 1,596
+   * - deskew
+     - 1,333
+     - 1,360
+     - 1,356
+   * - ports, clock muxes and reset synchronizer
+     - 1,222
+     - 1,371
+     - 1,365
+   * - lane ingress
+     - 650
+     - 647
+     - 648
+   * - return-link receiver
+     - 426
+     - 392
+     - 397
+   * - total
+     - 63,743
+     - 87,563
+     - 86,395
+
+The output arbiter grew by about 1,800 cells against the 1,000 that we allowed for it and the register
+block together, since its queues and rank logic widen with the stream index and the third lane.
+
+Outline
+~~~~~~~
+
+The outline follows the same rule as ulrx's: a 1.6:1 rectangle sized so that the cells, at their scan
+twin's area, and the macros fill 53% of the core. The first synthesis gives the die ceiling, which stands as
+a goal on ``die_area_um2`` in ulrx10's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ulrx10, first synthesis
+   * - cells, at scan twin's area
+     - 14,941 um2
+   * - macros
+     - 11,223 um2
+   * - core at 53%
+     - 49,367 um2
+   * - core, snapped to a grid of 0.432 um by 2.16 um
+     - 279.07 x 177.12 um (49,429 um2)
+   * - die, 2.16 um margin on each side
+     - 283.39 x 181.44 um (51,419 um2)
+
+The layout scripts derive the outline again from each synthesis, so a smaller netlist gives a slightly
+smaller die inside the ceiling.
