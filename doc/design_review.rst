@@ -237,3 +237,44 @@ Each fix is in the 2.0 design, and each row names the check that covers it.
        3,000 hold buffers.
      - hold buffers by endpoint class on the final layout (``make hold-buffers-final``); the sign-off
        command's DRC and hold checks
+   * - DR25
+     - At ten streams three canceller lanes can offer first beats in one cycle. If uncorrected heads start
+       on lanes 1 and 2 in the cycle in which lane 0's corrected head reaches the output, and the round
+       robin serves them first, lane 0's first beat leaves at 18 cycles against 17.
+     - serious
+     - At three lanes the first beat of a corrected head ranks above the first beats of uncorrected heads.
+       Tails end at least 66 cycles apart, so at most one such beat waits. At two lanes the arbiter is
+       that of 2.1, so ulrx keeps its netlist.
+     - ulrx10 bench run firstbeats (uncorrected releases on lanes 1 and 2 timed against a tail end on lane
+       0); the 17-cycle check in every run; ulrx's netlist against 2.1's by SHA-256
+   * - DR26
+     - The floorplan grouped head holds by count (heads / tails gives 3 at ten streams), so stream 9's
+       head hold would never be placed, and an even split would put stream 7's head hold with lane 2.
+     - serious
+     - A head hold joins the group of its stream's lane, stream index / 4 from its instance name (4, 4
+       and 2 head holds).
+     - floorplan check on ulrx10's placed design (``make check BLOCK=ulrx10``) and its bad case of the
+       head holds of streams 7 and 8 swapped (``make check-fails BLOCK=ulrx10``)
+   * - DR27
+     - The shortest symbol for the worst return order was not carried to ten streams: NSTREAM x (H x T +
+       70) gives 10,940 cycles, 1,265 samples, above the reset length of 1,024. In stream order three lane
+       changes overlap and the canceller keeps up, so a run in stream order hides the limit.
+     - serious
+     - ulrx10's interface states 10,940 cycles (1,265 samples) as the shortest symbol for the worst
+       order, names three lanes with streams 8 and 9 on lane 2, and asks for tails rotated over them.
+     - ulrx10 bench run worstorder at the shortest even symbol length above the figure, with no head-hold
+       overflow; ulrx10's workload in stream order at 1,024 samples
+   * - DR28
+     - With 2.1's group widths the middle region of ulrx10 would hold the ten readers and three engines
+       at 116% of its area.
+     - minor
+     - Lane 2's two head holds stand on its tail in one column, and the middle region's width is derived
+       from the readers' and engines' cell area.
+     - region widths and fill in the floorplan report of ulrx10's layout record; the placement's density
+       map
+   * - DR29
+     - Every check on both blocks would take CI to about 28 minutes against its 20-minute aim.
+     - minor
+     - Mutants and coverage run on one block; design, bench, the flow through global placement, the early
+       check and the equivalence job run on both.
+     - CI time in the run table
