@@ -18,6 +18,7 @@ run_layout = LAYOUT_STAGE_SCRIPT=$(1) taskset -c $(LAYOUT_CPUS) $(PNR) --no-gues
 export LAYOUT_SESSION := taskset -c $(LAYOUT_CPUS) $(PNR) -exit
 
 # EQUIVALENCE
+# The reference and the netlist are compared at the top of the block that BLOCK names.
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
 # the real build folder with its inputs one folder below. The scan outputs are taken off both sides,
 # and scan_en and scan_mode are held at 0, since scan is added in layout. Every domain's reset is
@@ -30,15 +31,15 @@ EQCHECK_CLOCKS := core_clk, lane_rclk0, lane_rclk1, lane_rclk2, lane_rclk3, scan
 
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
-$(SYNTH) ref --top ulrx $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1
+$(SYNTH) ref --top $(BLOCK) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1
 cp -r $(4) $(1)/in/hints
 perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' $(2) > $(1)/in/candidate.v
 printf '%s\n' \
     "input_paths:" \
     "  - ['in/reference.v', 'in/reference.v.boxes']" \
     "  - ['in/candidate.v', 'in/reference.v.boxes']" \
-    "verilog_design1_top: ulrx" \
-    "verilog_design2_top: ulrx" \
+    "verilog_design1_top: $(BLOCK)" \
+    "verilog_design2_top: $(BLOCK)" \
     "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]" \
     "mode: replace" \
     "golden_x: free" \
