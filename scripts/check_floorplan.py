@@ -11,7 +11,9 @@ UTILIZATION_TARGET = 0.53
 UTILIZATION_PLACED = (0.51, 0.60)
 ASPECT_TARGET = 1.6
 ASPECT_TOLERANCE = 0.05
-COLUMN_HEIGHT_MAX = 126.0
+# Per block: macros placed and the tallest macro column (None: the core's height).
+BLOCKS = {"ulrx": {"macros": 19, "column": 126.0}, "ulrx10": {"macros": 22, "column": None}}
+STREAMS_PER_LANE = 4
 HOLD_CELLS = 2500
 HOLD_CELL = "BUFx2_ASAP7_75t_R"
 CHANNEL_FILL_MAX = 0.75
@@ -111,8 +113,10 @@ def unescape(name):
 def main():
     parser = argparse.ArgumentParser(description="hold the placed design and the flow settings to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="settings files, later ones overriding earlier ones")
+    parser.add_argument("--block", default="ulrx", choices=sorted(BLOCKS))
     arguments = parser.parse_args()
+    block = BLOCKS[arguments.block]
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(platform, "fake*.lef")))
@@ -123,7 +127,9 @@ def main():
     if not os.path.exists(technology):
         sys.exit(f"check_floorplan: no technology LEF {technology}")
     pitches = read_pitches(technology)
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     units, die, rows, components, pins, nets = read_def(arguments.def_path)
     failures = Failures()
 
@@ -164,7 +170,8 @@ def main():
     utilization = cell_area / (core_width * core_height)
     failures.check(UTILIZATION_PLACED[0] <= utilization <= UTILIZATION_PLACED[1],
                    f"core: placed utilization {utilization:.3f} outside {UTILIZATION_PLACED}")
-    failures.check(len(macros) == 19, f"macros: {len(macros)} placed, not 19")
+    failures.check(len(macros) == block["macros"], f"macros: {len(macros)} placed, not {block['macros']}")
+    column_max = core_height if block["column"] is None else block["column"]
 
     # MACROS
     for name, (master, x, y, width, height, orientation) in macros.items():
@@ -189,7 +196,31 @@ def main():
             blocks = strip[0] < ox + owidth and ox < strip[2] and strip[1] < oy + oheight and oy < strip[3]
             failures.check(not blocks, f"macro {unescape(name)}: {unescape(other)} stands in its pin channel")
         column = sum(oheight for _, ox, _, owidth, oheight, _ in macros.values() if x < ox + owidth and ox < x + width)
-        failures.check(column <= COLUMN_HEIGHT_MAX + 1e-6, f"macro {unescape(name)}: its column holds {column:.1f} um of macros")
+        failures.check(column <= column_max + 1e-6, f"macro {unescape(name)}: its column holds {column:.1f} um of macros")
+
+    # HEAD-HOLD GROUPS
+    # A canceller lane's group reaches from its tail macro's east edge west to the next tail's east
+    # edge. Each head hold must stand in the group of its stream's lane, stream index / 4.
+    tails = {}
+    for name, (master, x, y, width, height, orientation) in macros.items():
+        match = re.match(r"u_canceller\.g_lane\[(\d+)\]\.", unescape(name))
+        if master == "fakeram_256x128" and failures.check(match, f"macro {unescape(name)}: no lane in its name"):
+            tails[int(match.group(1))] = x + width
+    grouped = 0
+    for name, (master, x, y, width, height, orientation) in sorted(macros.items()):
+        if master != "fakeram7_256x32":
+            continue
+        match = re.match(r"g_stream\[(\d+)\]\.", unescape(name))
+        if not failures.check(match, f"head hold {unescape(name)}: no stream in its name"):
+            continue
+        stream = int(match.group(1))
+        lane = stream // STREAMS_PER_LANE
+        east = [(tail_east, tail_lane) for tail_lane, tail_east in tails.items() if tail_east >= x + width - 1e-6]
+        group = min(east)[1] if east else None
+        if group is None:
+            failures.check(False, f"head hold {unescape(name)}: east of every tail, in no lane's group (stream {stream}, lane {lane})")
+        else:
+            grouped += failures.check(group == lane, f"head hold {unescape(name)}: in lane {group}'s group, not lane {lane}'s (stream {stream})")
 
     # KEEP-OUTS
     # No cell but taps in a macro's halo. The channels in front of the pin edges must keep room for
@@ -399,6 +430,7 @@ def main():
 
     print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, placed utilization {utilization:.3f}")
     print(f"macros {len(macros)}, pins {len(pins)}, scan chains {complete}, scan flops {len(scan_flops)}")
+    print(f"head holds in their lane's group {grouped}, tallest macro column allowed {column_max:.1f} um")
     print(f"pin channels {free:.0f} um2 free, {hold_area:.0f} um2 needed for {HOLD_CELLS} hold cells")
     print(f"buses {len(buses)}, {ordered} in bit order and contiguous")
     print(f"pin sequence as declared on {in_sequence} of 4 edges")
