@@ -5,13 +5,11 @@ read_stage place
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
 # CORE CLOCK ROOT
-# The root mux moves to the core's centre, above its port, so that the far macros and both
-# multiplier arrays are reached through branches of equal length.
+# The root mux moves to its place (the core's centre, or a channel by the centre of the macros) above
+# its port, so that the far macros and the multiplier arrays are reached through branches of equal length.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+lassign [core_clock_root] centre_x centre_y
 place_inst -name u_core_clock_mux.u_cell -location [list $centre_x $centre_y] -status PLACED
 detailed_placement
 

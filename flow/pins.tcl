@@ -80,11 +80,10 @@ foreach inst [$block getInsts] {
         -force_to_die_boundary
 }
 
-# The core clock enters straight below the core's centre, where its root mux stands, so that the
-# way to the root is one short vertical wire. scan_clk enters 2 um west of it, which leaves room
-# for scan_in between the two outside their keep-outs.
-set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+# The core clock enters straight below its root mux, so that the way to the root is one short
+# vertical wire. scan_clk enters 2 um west of it, which leaves room for scan_in between the two
+# outside their keep-outs.
+set centre_x [lindex [core_clock_root] 0]
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $centre_x 0] -force_to_die_boundary
 place_pin -pin_name scan_clk -layer $pin_layer_vertical -location [list [expr {$centre_x - 2.0}] 0] -force_to_die_boundary
 set fixed_pins {core_clk scan_clk lane_rclk0 lane_rclk1 lane_rclk2 lane_rclk3}

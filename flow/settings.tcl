@@ -17,6 +17,8 @@ set west_channel 12.0
 set canceller_channel 16.0
 set east_channel 10.0
 set middle_channel_min 24.0
+# A canceller lane serves four streams, whose head holds stand in its group.
+set streams_per_lane 4
 set tap_distance 25
 
 # PINS
@@ -51,6 +53,9 @@ set place_density 0.62
 set place_seed 1
 
 # CLOCK TREES
+# The core root mux stands at the core's centre (core_centre), or in the macro-free channel nearest
+# the centre of the macro area (macro_channel).
+set clock_root core_centre
 # LVT buffers put the core tree in the middle of its insertion window: RVT gave 340 to 355 ps and
 # SLVT 244 to 259 ps on the same placement.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -110,3 +115,10 @@ set hold_margin 9
 # guard covers the first percentile of the change of setup slack at SS from the placement estimate
 # to extracted wires at register inputs (-26.0 ps). On extracted wires the setup margin serves.
 set threshold_recovery_guard 26
+
+# BLOCK
+# A block other than ulrx, named by FLOW_BLOCK, reads its own settings after these.
+set top_module [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "ulrx"}]
+if {$top_module ne "ulrx"} {
+    source [file dirname [info script]]/settings_$top_module.tcl
+}

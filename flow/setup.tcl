@@ -113,3 +113,52 @@ proc save_stage {name} {
     write_db $results/$name.odb
     write_def $results/$name.def
 }
+
+# CORE CLOCK ROOT
+# The place of the core root mux, {x y} in microns. In a macro channel it stands in the middle of the
+# full-height strip, free of macros, halos and pin channels, that comes nearest the centre of the
+# macro area, at the height of that centre.
+proc core_clock_root {} {
+    global clock_root macro_halo pin_channel
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    if {$clock_root eq "core_centre"} {
+        return [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
+    }
+    set clearance [expr {$macro_halo + $pin_channel}]
+    set area 0.0
+    set moment_x 0.0
+    set moment_y 0.0
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        set part [expr {($x1 - $x0) * ($y1 - $y0)}]
+        set area [expr {$area + $part}]
+        set moment_x [expr {$moment_x + $part * ($x0 + $x1) / 2}]
+        set moment_y [expr {$moment_y + $part * ($y0 + $y1) / 2}]
+        lappend spans [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+    }
+    set centre_x [expr {$moment_x / $area}]
+    set centre_y [expr {$moment_y / $area}]
+    set best {}
+    set reach [expr {[$core xMin] / double($dbu)}]
+    foreach span [concat [lsort -real -index 0 $spans] [list [list [expr {[$core xMax] / double($dbu)}] Inf]]] {
+        lassign $span low high
+        if {$low > $reach} {
+            set distance [expr {max($reach - $centre_x, $centre_x - $low, 0)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [expr {($reach + $low) / 2}]
+                set best_distance $distance
+            }
+        }
+        set reach [expr {max($reach, $high)}]
+    }
+    puts [format "clock root: macro centre at %.2f, %.2f um, root at %.2f, %.2f um" $centre_x $centre_y $best $centre_y]
+    list $best $centre_y
+}

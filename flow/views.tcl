@@ -27,7 +27,7 @@ read_db $results/final.odb
 # PARASITICS
 # The functional session extracts and writes the corner's SPEF; the shift session reads it back.
 source $platform/setRC.tcl
-set spef $views/ulrx_$corner.spef
+set spef $views/${top_module}_$corner.spef
 if {$mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
@@ -44,7 +44,7 @@ set stream [open $source_sdc]
 set lines [split [read $stream] \n]
 close $stream
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
-set session_sdc $work/ulrx_${mode}_session.sdc
+set session_sdc $work/${top_module}_${mode}_session.sdc
 set stream [open $session_sdc w]
 puts $stream [join $kept \n]
 close $stream
@@ -57,16 +57,16 @@ read_spef $spef
 # HAND-OFF CONSTRAINTS
 # The top has none of the machine's procedures and none of the block's registers to refer to, so
 # each delay that counts from a register's clock pin is written as a number from the clock port.
-write_sdc $work/ulrx_${mode}_${corner}_written.sdc
-write_standalone_sdc $work/ulrx_${mode}_${corner}_written.sdc $views/ulrx_${mode}_${corner}.sdc \
-    "ulrx, mode $mode, corner $corner, from [file normalize $results/final.odb]"
+write_sdc $work/${top_module}_${mode}_${corner}_written.sdc
+write_standalone_sdc $work/${top_module}_${mode}_${corner}_written.sdc $views/${top_module}_${mode}_${corner}.sdc \
+    "$top_module, mode $mode, corner $corner, from [file normalize $results/final.odb]"
 write_port_slacks $work/ports_${mode}_${corner}.tsv
 
 # TIMING MODEL, ABSTRACT AND NETLIST
 if {$mode eq "func"} {
-    write_timing_model -library_name ulrx_$corner $views/ulrx_$corner.lib
+    write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$corner.lib
     if {$corner eq "TT"} {
-        write_abstract_lef $views/ulrx.lef
-        write_verilog $views/ulrx.v
+        write_abstract_lef $views/$top_module.lef
+        write_verilog $views/$top_module.v
     }
 }
