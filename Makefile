@@ -1,15 +1,30 @@
+# BLOCKS
+# ulrx (eight streams) builds in build/flow from design.json. Another block, such as ulrx10 (ten
+# streams), builds in a folder of its own from its design file, with its own settings read after
+# flow/settings.tcl and its own sign-off configuration.
+BLOCK ?= ulrx
+ifeq ($(BLOCK),ulrx)
 BUILD := build/flow
 DESIGN_JSON ?= design.json
+BLOCK_SETTINGS :=
+else
+BUILD := build/$(BLOCK)
+DESIGN_JSON ?= designs/$(BLOCK).json
+BLOCK_SETTINGS := flow/settings_$(BLOCK).tcl
+endif
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACROS := fakeregfile_32x46 fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeregfile_128x64
 FUNC_SDC := constraints/ulrx_func.sdc
 SHIFT_SDC_FILE := constraints/ulrx_shift.sdc
-FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl flow/threshold_recovery.tcl flow/scan.tcl
+FLOW_LIBRARY := flow/settings.tcl $(BLOCK_SETTINGS) flow/setup.tcl flow/threshold_recovery.tcl flow/scan.tcl
 
 export FLOW_RESULTS := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/synth.v
 export FLOW_SDC := $(FUNC_SDC)
 export SHIFT_SDC := $(SHIFT_SDC_FILE)
+export FLOW_BLOCK := $(BLOCK)
+export SYNTH_TOP := $(BLOCK)
 
 include tools/tools.mk
 include tools/verif.mk
@@ -34,7 +49,7 @@ test:
 	$(MAKE) ci
 
 function:
-	signoff run signoff/ulrx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
 # CI
 # Synthesis and layout through global placement, then equivalence, the early sign-off and the
@@ -55,7 +70,7 @@ ci:
 synth: $(BUILD)/synth/synth.v
 
 $(BUILD)/synth.stamp: FORCE
-	@python3 scripts/content_stamp.py $@ design.json $(DESIGN_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) \
+	@python3 scripts/content_stamp.py $@ $(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) \
 	    --setting 'synthesis=$(value run_synthesis)'
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth.stamp
@@ -153,15 +168,15 @@ endif
 VIEWS_OUT ?= $(BUILD)/views
 VIEWS_WORK ?= $(VIEWS_OUT)-work
 VIEW_CORNERS := SS TT FF
-views: $(VIEWS_OUT)/ulrx.lef
+views: $(VIEWS_OUT)/$(BLOCK).lef
 
-$(VIEWS_OUT)/ulrx.lef: $(ROUTED) $(ROUTED_GDS) flow/views.tcl scripts/port_timing.tcl $(FUNC_SDC) $(SHIFT_SDC_FILE)
+$(VIEWS_OUT)/$(BLOCK).lef: $(ROUTED) $(ROUTED_GDS) flow/views.tcl scripts/port_timing.tcl $(FUNC_SDC) $(SHIFT_SDC_FILE)
 	mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
 	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
 	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) $(call run_layout,flow/views.tcl) \
 	        > $(VIEWS_WORK)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cp $(BUILD)/final.gds $(VIEWS_OUT)/ulrx.gds
+	cp $(BUILD)/final.gds $(VIEWS_OUT)/$(BLOCK).gds
 
 # Every view read back as the top reads it: the model in a scratch top with a register on each side
 # of an east port pair, and the model's port timing against the block's own on the routed database,
@@ -169,16 +184,16 @@ $(VIEWS_OUT)/ulrx.lef: $(ROUTED) $(ROUTED_GDS) flow/views.tcl scripts/port_timin
 VIEWS_CHECK := $(VIEWS_OUT)-check
 VIEWS_TOLERANCE := 10
 
-views-check: $(VIEWS_OUT)/ulrx.lef
+views-check: $(VIEWS_OUT)/$(BLOCK).lef
 	rm -f $(VIEWS_CHECK)/views_check.rpt
 	python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
 	    --out $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) --report $(VIEWS_CHECK)/views_check.rpt
 
-views-check-fails: $(VIEWS_OUT)/ulrx.lef
+views-check-fails: $(VIEWS_OUT)/$(BLOCK).lef
 	mkdir -p $(VIEWS_CHECK)-bad
-	python3 tests/cases/views_bad_lib.py $(VIEWS_OUT)/ulrx_SS.lib $(VIEWS_CHECK)-bad/ulrx_SS.lib
+	python3 tests/cases/views_bad_lib.py $(VIEWS_OUT)/$(BLOCK)_SS.lib $(VIEWS_CHECK)-bad/$(BLOCK)_SS.lib
 	! python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
-	    --out $(VIEWS_CHECK)-bad --tolerance $(VIEWS_TOLERANCE) --corners SS --model SS=$(VIEWS_CHECK)-bad/ulrx_SS.lib \
+	    --out $(VIEWS_CHECK)-bad --tolerance $(VIEWS_TOLERANCE) --corners SS --model SS=$(VIEWS_CHECK)-bad/$(BLOCK)_SS.lib \
 	    > $(VIEWS_CHECK)-bad/views_check.log 2>&1
 	grep -q "FAIL SS out_valid setup" $(VIEWS_CHECK)-bad/views_check.log
 
@@ -264,7 +279,7 @@ signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
     extra-netlist extra-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
-SIGNOFF_OUT := build/signoff/ulrx
+SIGNOFF_OUT := build/signoff/$(BLOCK)
 AFTER_SIGNOFF := power-breakdown power-breakdown-fails
 
 signoff:
@@ -272,7 +287,7 @@ signoff:
 	    $(call signoff_step,$$stage) $(MAKE) $$stage || exit 1; \
 	done
 	status=0; \
-	$(call signoff_step,sign-off command) (signoff run signoff/ulrx.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	$(call signoff_step,sign-off command) (signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status) & \
 	for part in $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)); do \
 	    $(call signoff_step,$$part) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v > $(BUILD)/own_$$part.log 2>&1 \
@@ -289,7 +304,7 @@ signoff:
 
 # Timing alone between layouts
 signoff-timing: $(BUILD)/final.def
-	signoff run signoff/ulrx.toml --only slack,electrical,clocks -j 8 --out $(BUILD)/so-timing
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j 8 --out $(BUILD)/so-timing
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
 equivalence: $(BUILD)/equivalence.pass
@@ -316,10 +331,10 @@ equivalence-job:
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK
 early: $(BUILD)/placed.def
-	signoff run signoff/ulrx.toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 check: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings flow/settings.tcl $(BLOCK_SETTINGS) --block $(BLOCK)
 
 check-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
@@ -329,6 +344,20 @@ check-fails:
 	grep -q "bus reg_wdata: not contiguous, reg_ack between its bits" $(BUILD)/check_fails.log
 	grep -q "clock pin scan_clk: scan_en is 0.096 um away, under the 0.192 um keep-out" $(BUILD)/check_fails.log
 	grep -q "pin sequence south: scan_in at 50.000-50.000 um is not east of scan_clk" $(BUILD)/check_fails.log
+ifeq ($(BLOCK),ulrx10)
+	$(MAKE) check-fails-head-groups
+endif
+
+# The placed design with the head holds of streams 7 (lane 1) and 8 (lane 2) swapped must fail on
+# both groups, and on nothing else.
+.PHONY: check-fails-head-groups
+check-fails-head-groups: $(BUILD)/placed.def
+	python3 tests/cases/floorplan_head_group_bad.py $(BUILD)/placed.def $(BUILD)/head_group_bad.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/head_group_bad.def --settings flow/settings.tcl $(BLOCK_SETTINGS) \
+	    --block $(BLOCK) > $(BUILD)/check_fails_head_groups.log 2>&1
+	grep -q "head hold g_stream\[7\].u_head_hold.u_head_store.u_macro: in lane 2's group, not lane 1's" $(BUILD)/check_fails_head_groups.log
+	grep -q "head hold g_stream\[8\].u_head_hold.u_head_store.u_macro: in lane 1's group, not lane 2's" $(BUILD)/check_fails_head_groups.log
+	grep -q "check_floorplan: 2 failures" $(BUILD)/check_fails_head_groups.log
 
 # PICTURE
 # A small picture of the routed block for the README; runs/layout.png is written by this target.
