@@ -7,10 +7,15 @@ ifeq ($(BLOCK),ulrx)
 BUILD := build/flow
 DESIGN_JSON ?= design.json
 BLOCK_SETTINGS :=
-else
+XCHECK_DEFINES :=
+else ifeq ($(BLOCK),ulrx10)
 BUILD := build/$(BLOCK)
 DESIGN_JSON ?= designs/$(BLOCK).json
 BLOCK_SETTINGS := flow/settings_$(BLOCK).tcl
+VERIF_BUILD ?= $(BUILD)/verif
+XCHECK_DEFINES := XCHECK_TOP=ulrx10 XCHECK_STREAMS=10
+else
+$(error BLOCK is ulrx or ulrx10, not $(BLOCK))
 endif
 SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')

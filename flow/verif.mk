@@ -23,7 +23,7 @@ XCHECK_SEEDS := 1 2 3
 define run_xcheck
 XCHECK_COMMAND='$(call simulate_rtl,xcheck_tb,$(2)/files.f,{seed})' \
     python3 scripts/xcheck.py --design $(DESIGN_JSON) --source-root $(1) --bench tests/xcheck_tb.sv --models $(RTL_CELL_MODELS) $(MACRO_MODELS) \
-    --list $(2)/files.f --seeds $(XCHECK_SEEDS)
+    $(addprefix --define ,$(XCHECK_DEFINES)) --list $(2)/files.f --seeds $(XCHECK_SEEDS)
 endef
 
 xcheck:
@@ -47,7 +47,7 @@ XCHECK_NETLIST ?= $(BUILD)/final.v
 define run_xcheck_netlist
 XCHECK_COMMAND='$(call simulate_netlist,xcheck_tb,$(2)/files.f,{seed})' \
     python3 scripts/xcheck.py --netlist $(1) --bench tests/xcheck_tb.sv --models $(CELL_MODELS) $(MACRO_MODELS) \
-    --rename '$(SCAN_RENAME)' $(netlist_delays) --define STITCHED_SCAN --list $(2)/files.f --seeds $(XCHECK_SEEDS) --timeout 300
+    --rename '$(SCAN_RENAME)' $(netlist_delays) --define STITCHED_SCAN $(addprefix --define ,$(XCHECK_DEFINES)) --list $(2)/files.f --seeds $(XCHECK_SEEDS) --timeout 300
 endef
 
 xcheck-netlist:

@@ -56,6 +56,7 @@ class Netlist:
         modules = list(MODULE.finditer(text))
         if len(modules) != 1:
             fail(f"expected one flat module, found {len(modules)}")
+        self.top = modules[0].group(1)
         body = modules[0].group(2)
         self.inputs = set()
         self.outputs = set()
@@ -203,9 +204,10 @@ def check_chain(netlist, index, flops, errors):
 
 
 # TESTBENCH
-def write_chain_table(path, lengths, inversions):
+def write_chain_table(path, top, lengths, inversions):
     with open(path, "w") as handle:
         handle.write("// Written by scripts/scan_shift.py from the traced netlist\n")
+        handle.write(f"`define SCAN_TOP {top}\n")
         handle.write(f"localparam int CHAINS = {CHAINS};\n")
         handle.write(f"localparam int PATTERN_BITS = {PATTERN_BITS};\n")
         handle.write("localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
@@ -276,7 +278,7 @@ def main():
         netlist_files.insert(0, wrappers)
     with open(copy, "w") as handle:
         handle.write(text)
-    write_chain_table(os.path.join(args.out, "scan_chains.svh"), lengths, inversions)
+    write_chain_table(os.path.join(args.out, "scan_chains.svh"), netlist.top, lengths, inversions)
     with open(args.list, "w") as handle:
         handle.write(f"+incdir+{args.out}\n")
         for path in args.models + netlist_files + [args.bench]:

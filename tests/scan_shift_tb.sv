@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  // Chain lengths and inversions, written for the netlist under test
+  // Chain lengths, inversions and the top module, written for the netlist under test
   `include "scan_chains.svh"
 
   localparam real SCAN_PERIOD = 10.0;
@@ -22,7 +22,7 @@ module scan_shift_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
-  ulrx dut (
+  `SCAN_TOP dut (
     .lane_rclk0  (1'b0),
     .lane_rclk1  (1'b0),
     .lane_rclk2  (1'b0),

@@ -2,6 +2,14 @@
 
 module xcheck_tb;
 
+  // Block under test and its stream count, ulrx unless the run names another
+`ifndef XCHECK_TOP
+  `define XCHECK_TOP ulrx
+`endif
+`ifndef XCHECK_STREAMS
+  `define XCHECK_STREAMS 8
+`endif
+
   localparam real CORE_PERIOD = 0.941;
   localparam real LANE_PERIOD = 8.136;
   localparam real SCAN_PERIOD = 10.0;
@@ -45,7 +53,7 @@ module xcheck_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  ulrx dut (
+  `XCHECK_TOP dut (
     .lane_rclk0  (lane_rclk[0]),
     .lane_rclk1  (lane_rclk[1]),
     .lane_rclk2  (lane_rclk[2]),
@@ -257,7 +265,7 @@ module xcheck_tb;
 
     // Traffic with every stream enabled
     access(1'b0, A_ID, '0);
-    access(1'b1, A_CONTROL, 32'h000000FF);
+    access(1'b1, A_CONTROL, (32'd1 << `XCHECK_STREAMS) - 32'd1);
     repeat (TRAFFIC_CYCLES) @(posedge core_clk);
     access(1'b0, A_LANE_STATUS, '0);
     lane_status = reg_rdata;
