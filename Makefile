@@ -37,7 +37,7 @@ include flow/verif.mk
 include flow/activity.mk
 include flow/hold.mk
 
-.PHONY: all test function ci synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
+.PHONY: all test function ci signoff-block release-2-1-check drc-seeds synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
     views-check views-check-fails reports handoff
 all: place
@@ -292,22 +292,38 @@ measure-fails:
 	grep -q "missing input" $(MEASURE)/fails.log
 
 # SIGN-OFF
-# From a clean checkout: the layout to GDS, the sign-off command at the release bars, and the own checks
+# Release 3.0 from a clean checkout: ulrx is rebuilt and held to release 2.1 by SHA-256 of its
+# synthesized netlist and final DEF, and ulrx10 is built and signed off. Both parts run, and the
+# target fails if either failed.
+RELEASE_BLOCK := ulrx10
+
+signoff:
+	status=0; \
+	$(call signoff_step,ulrx against release 2.1) $(MAKE) release-2-1-check || status=1; \
+	$(MAKE) signoff-block BLOCK=$(RELEASE_BLOCK) || status=1; \
+	$(call signoff_step,release end with status $$status) exit $$status
+
+release-2-1-check:
+	$(MAKE) eco BLOCK=ulrx
+	sha256sum -c runs/release_2_1.sha256
+
+# One block's sign-off: the layout to GDS, the sign-off command at the release bars, and the own checks
 # on the routed layout: measurements, scan shift through the final netlist, the X check of the RTL and of
 # the final netlist, every bench run with the deskew probe, the second bench's runs on the final netlist,
 # the clock-gate assertion on a bad enable, the workload's activity and the power by group and unit, the
 # hold buffers by mode, and the hand-off views with their read-back. The own checks run beside the
-# sign-off command, but for the power breakdown, which reads its output; each part's output goes to a
-# log of its own in BUILD. Every part runs, and the target fails if any part failed.
+# sign-off command. The power breakdown reads its output, and the sign-off command's DRC with three more
+# seeds, each in a folder of its own, follows it; each part's output goes to a log of its own in BUILD.
+# Every part runs, and the target fails if any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
     extra-netlist extra-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-AFTER_SIGNOFF := power-breakdown power-breakdown-fails
+AFTER_SIGNOFF := power-breakdown power-breakdown-fails drc-seeds
 
-signoff:
+signoff-block:
 	for stage in synth floorplan place cts route eco gds; do \
 	    $(call signoff_step,$$stage) $(MAKE) $$stage || exit 1; \
 	done
@@ -326,6 +342,18 @@ signoff:
 	        || { status=1; tail -20 $(BUILD)/own_$$part.log; }; \
 	done; \
 	$(call signoff_step,end with status $$status) exit $$status
+
+# The sign-off command's DRC judges a sample of the die's windows, drawn by its seed.
+DRC_SEEDS := 2 3 4
+
+drc-seeds:
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 8 --out $(SIGNOFF_OUT)-drc-$$seed \
+	        > $(BUILD)/drc_seed_$$seed.log 2>&1 || status=1; \
+	    tail -3 $(BUILD)/drc_seed_$$seed.log; \
+	done; \
+	exit $$status
 
 # Timing alone between layouts
 signoff-timing: $(BUILD)/final.def
