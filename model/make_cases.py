@@ -34,37 +34,7 @@ P_DATA_PERIOD = 26         # samples before the antenna data repeats, 0 for 256
 P_ENABLE_AT = 27           # lane position from which the streams are enabled, 0 for at once
 P_REJOIN_LANE = 28         # lane reset so that it rejoins at P_REJOIN_AT, plus one; 0 for none
 P_REJOIN_AT = 29           # position of the marker at which that lane rejoins
-P_RESTART_STREAM = 128     # stream stopped and restarted in mid-run, plus one; 0 for none
-P_RESTART_AT = 129         # old-run symbol whose first body beat starts the stop
-P_RESTART_CONFIG = 130     # STREAM_CFG written while the stream runs, taken at the restart
-P_RESTART_INTEG = 131      # INTEG written while the stream is stopped
-P_RESTART_FINAL = 132      # INTEG expected at the end
-P_STALL_AT = 133           # stream 0 symbol whose first body beat starts a long out_ready stall, 0 for none
-P_STALL_CYCLES = 134
-P_RETUNE_STREAM = 135      # stream whose FREQ and INTEG are written while it runs, plus one; 0 for none
-P_RETUNE_AT = 136          # its symbol whose first body beat starts the stall for the writes
-P_RETUNE_FREQ = 137
-P_RETUNE_INTEG = 138
-P_RETUNE_COUNT = 139       # candidate positions of the first sample derotated after the writes
-P_EARLY_ENABLE = 140       # segments whose streams are enabled before the first release
-P_ALL_DOWN_AT = 141        # stream 2 symbol whose first body beat takes the other lanes down, 0 for none
-P_RETUNE_TABLE = 160       # per candidate at 160 + 3 c: position, PHASE, body list base
-P_INTEG_STREAMS = 142      # streams whose INTEG is written next to the loop's update at one symbol start
-P_INTEG_AT = 143           # that symbol
-P_VARIANT_BASE = 144       # first beat of the candidates' lists, per stream and candidate
-P_VARIANT_BODY_FIRST = 145 # body beat from which the candidates' lists are stored
-P_VARIANT_HEAD_FIRST = 146
-P_VARIANT_BODY_COUNT = 147
-P_VARIANT_HEAD_COUNT = 148
-P_VARIANT_COUNT = 149
-P_INTEG_REFERENCE = 150    # body beat after whose transfer the write is timed
-P_INTEG_FINAL = 160        # per stream s and candidate c at 160 + 8 s + c: INTEG at the end
-P_INTEG_VALUE = 224        # per stream: the value written
-P_INTEG_DELAY = 232        # per stream: cycles from the reference beat to the request
-P_VARIANT_CLASS = 240      # per candidate: 0 write before the loop's update, 1 in its cycle, 2 after it
-PARAM_WORDS = 256
-RESTART_LIST = 2           # list number of the restarted stream's beats and packets
-P_SEGMENT = 32             # per segment g at 32 + 48 g
+P_SEGMENT = 32             # first segment's words
 S_SYMBOL = 0
 S_CONTROL = 1
 S_WRITE_INTEG = 2
@@ -72,7 +42,59 @@ S_SYMBOL_COUNT = 3
 S_CHANGE_SYMBOL = 4        # SYMBOL value written after every stream's first body beat of symbol S_CHANGE_AT
 S_CHANGE_AT = 5
 S_STREAM = 8               # per stream s at +8 + 4 s: STREAM_CFG, FREQ, INTEG, final INTEG
-S_NEW_CONFIG = 40          # per stream s: STREAM_CFG written with S_CHANGE_SYMBOL
+RESTART_LIST = 2           # list number of the restarted stream's beats and packets
+
+
+class Layout:
+    """Parameter words that move with the stream count.
+
+    Two segments of 8 + 5 NSTREAM words follow P_SEGMENT, and the scenario words follow them. At eight
+    streams every word keeps the address that the cases of release 1.0 gave it.
+    """
+
+    def __init__(self, nstream):
+        self.nstream = nstream
+        self.segment_words = 8 + 5 * nstream
+        self.S_NEW_CONFIG = S_STREAM + 4 * nstream     # per stream s: STREAM_CFG written with S_CHANGE_SYMBOL
+        upper = P_SEGMENT + 2 * self.segment_words
+        self.P_RESTART_STREAM = upper          # stream stopped and restarted in mid-run, plus one; 0 for none
+        self.P_RESTART_AT = upper + 1          # old-run symbol whose first body beat starts the stop
+        self.P_RESTART_CONFIG = upper + 2      # STREAM_CFG written while the stream runs, taken at the restart
+        self.P_RESTART_INTEG = upper + 3       # INTEG written while the stream is stopped
+        self.P_RESTART_FINAL = upper + 4       # INTEG expected at the end
+        self.P_STALL_AT = upper + 5            # stream 0 symbol whose first body beat starts a long stall, 0 for none
+        self.P_STALL_CYCLES = upper + 6
+        self.P_RETUNE_STREAM = upper + 7       # stream whose FREQ and INTEG are written while it runs, plus one
+        self.P_RETUNE_AT = upper + 8           # its symbol whose first body beat starts the stall for the writes
+        self.P_RETUNE_FREQ = upper + 9
+        self.P_RETUNE_INTEG = upper + 10
+        self.P_RETUNE_COUNT = upper + 11       # candidate positions of the first sample derotated after the writes
+        self.P_EARLY_ENABLE = upper + 12       # segments whose streams are enabled before the first release
+        self.P_ALL_DOWN_AT = upper + 13        # stream 2 symbol whose first body beat takes the other lanes down
+        self.P_INTEG_STREAMS = upper + 14      # streams whose INTEG is written next to the loop's update
+        self.P_INTEG_AT = upper + 15           # that symbol
+        self.P_VARIANT_BASE = upper + 16       # first beat of the candidates' lists, per stream and candidate
+        self.P_VARIANT_BODY_FIRST = upper + 17 # body beat from which the candidates' lists are stored
+        self.P_VARIANT_HEAD_FIRST = upper + 18
+        self.P_VARIANT_BODY_COUNT = upper + 19
+        self.P_VARIANT_HEAD_COUNT = upper + 20
+        self.P_VARIANT_COUNT = upper + 21
+        self.P_INTEG_REFERENCE = upper + 22    # body beat after whose transfer the write is timed
+        self.P_TRIAL_GROUPS = upper + 23       # release trials: groups, each at P_TRIAL_TABLE + 4 g
+        self.P_TRIAL_FIRST = upper + 24        # first symbol whose head start holds a trial
+        self.P_TRIAL_PERIOD = upper + 25       # symbol length in samples
+        table = upper + 32
+        self.P_RETUNE_TABLE = table            # per candidate at +3 c: position, PHASE, body list base
+        self.P_INTEG_FINAL = table             # per stream s and candidate c at +8 s + c: INTEG at the end
+        self.P_INTEG_VALUE = table + 8 * nstream     # per stream: the value written
+        self.P_INTEG_DELAY = table + 9 * nstream     # per stream: cycles from the reference beat to the request
+        self.P_VARIANT_CLASS = table + 10 * nstream  # per candidate: 0 write before the update, 1 in its cycle, 2 after
+        self.P_TRIAL_TABLE = table + 10 * nstream + 8  # per group: tail stream, released streams on two lanes
+        self.words = 256 if table + 10 * nstream + 16 <= 256 else 512
+
+    def segment(self, number):
+        return P_SEGMENT + self.segment_words * number
+
 
 EARLY_MARKERS = 2048
 MAX_SYMBOLS = 32
@@ -82,6 +104,7 @@ TRIGGER_COMPLETE = 1
 TRIGGER_BODY_FIRST = 2
 TRIGGER_BODY_DONE = 3
 TRIGGER_ALL_COMPLETE = 4
+TRIGGER_TRIAL = 5          # sent when the bench's release trial times it
 
 KIND_TAIL = 1
 KIND_TAPS = 2
@@ -147,7 +170,7 @@ class Run:
     max_down_runs: int = 0
     min_realign: int = 0
     error_expect: int = 0
-    error_care: int = 0xFFFFFF
+    error_care: int = None     # ERROR bits checked at the end; default every bit of the block's table
     min_turnaround: int = 0
     time_limit_us: int = 400
     down_at_end: int = 0
@@ -160,6 +183,13 @@ class Run:
     enable_at: int = 0         # streams enabled once every lane has sent this position
     rejoin: dict = None        # lane, at: the lane is reset and rejoins at the marker before sample 'at'
     integ_write: dict = None   # at, values, delays: INTEG of every stream written next to its loop update
+    nstream: int = 8
+    trials: tuple = ()         # release trials: (tail stream, released stream on lane 1, on lane 2) a group
+    trial_first: int = 0
+    taps_ahead: bool = False   # bad case: taps behind a tail expected to act on that tail's head
+
+    def error_bits(self):
+        return (1 << (16 + self.nstream)) - 1
 
 
 # RANDOM CONTENT
@@ -212,18 +242,24 @@ def symbol_shapes(segment, stream):
 
 # RETURN-LINK SCHEDULES
 
+def segment_timeouts(segment, stream):
+    """Heads of a stream whose tails never come: one symbol, a tuple of them, or none."""
+    value = segment.timeouts.get(stream, ())
+    return (value,) if isinstance(value, int) else tuple(value)
+
+
 def standard_packets(segment, rng, tap_styles, tail_trigger=TRIGGER_COMPLETE, tail_lag=0,
                      taps_every=3, phase_every=2, taps_after_tail=()):
     """Taps at enable, then a tail for each symbol, new taps every few symbols and phase errors ahead."""
-    for stream in range(8):
+    for stream in range(len(segment.streams)):
         if not segment.streams[stream]:
             continue
         segment.packets.append(Packet(TRIGGER_ENABLE, stream, 0, KIND_TAPS, value=rng.choice(tap_styles)))
     for symbol in range(segment.symbols - 1):
-        for stream in range(8):
+        for stream in range(len(segment.streams)):
             if not segment.streams[stream]:
                 continue
-            if segment.timeouts.get(stream) == symbol + 1:
+            if symbol + 1 in segment_timeouts(segment, stream):
                 continue
             trigger_symbol = symbol + tail_lag
             new_taps = taps_every and symbol % taps_every == taps_every - 1
@@ -264,7 +300,8 @@ class CaseWriter:
         self.expected = []
         self.expected_down = []
         self.index = [0] * 128
-        self.params = [0] * PARAM_WORDS
+        self.layout = Layout(run.nstream)
+        self.params = [0] * self.layout.words
 
     def tap_index(self, style):
         if style not in self.tap_sets:
@@ -292,11 +329,17 @@ class CaseWriter:
                 if packet.trigger != TRIGGER_BODY_FIRST:
                     assert not model.phase_error_due(start - 1, packet.symbol), 'phase error outcome depends on timing'
                 packets.append(('phase', packet.symbol, packet.value, start))
+        if self.run.taps_ahead:
+            # Expected beats as if a taps packet right behind its stream's tail acted on that tail's head
+            for index in range(len(packets) - 1):
+                if packets[index][0] == 'tail' and packets[index + 1][0] == 'taps':
+                    packets[index], packets[index + 1] = packets[index + 1], packets[index]
         return packets
 
     def build(self):
         run = self.run
         params = self.params
+        layout = self.layout
         for lane in range(4):
             params[P_LANE_PERIOD + lane] = run.lane_periods[lane]
             params[P_SKEW + lane] = run.skew[lane]
@@ -331,7 +374,7 @@ class CaseWriter:
         error = 0
         packet_lines = []
         for segment_number, segment in enumerate(run.segments):
-            base = P_SEGMENT + 48 * segment_number
+            base = layout.segment(segment_number)
             params[base + S_SYMBOL] = segment.length | (segment.head << 16)
             params[base + S_WRITE_INTEG] = int(segment.write_integ)
             params[base + S_SYMBOL_COUNT] = segment.symbols
@@ -348,7 +391,7 @@ class CaseWriter:
                 params[base + S_STREAM + 4 * stream + 1] = config.frequency & model.MASK32
                 params[base + S_STREAM + 4 * stream + 2] = config.integrator & model.MASK32
                 new_offset = config.offset if config.new_offset is None else config.new_offset
-                params[base + S_NEW_CONFIG + stream] = config.antenna | (new_offset << 8)
+                params[base + layout.S_NEW_CONFIG + stream] = config.antenna | (new_offset << 8)
             params[base + S_CONTROL] = control
 
             for packet in segment.packets:
@@ -364,7 +407,7 @@ class CaseWriter:
                 lane_data = self.lanes[config.antenna]
                 period = run.data_period
                 integrator = config.integrator if segment.write_integ else 0
-                timeouts = (segment.timeouts[stream],) if stream in segment.timeouts else ()
+                timeouts = segment_timeouts(segment, stream)
                 stream_packets = self.stream_packets(segment_number, segment, stream)
                 realign_at = run.rejoin['at'] - start if run.rejoin else None
                 result = model.run_stream(stream, lambda index, data=lane_data: data[(start + index) % period],
@@ -384,15 +427,22 @@ class CaseWriter:
         if run.restart:
             error |= self.add_restart(packet_lines)
         if run.stall:
-            params[P_STALL_AT], params[P_STALL_CYCLES] = run.stall
+            params[layout.P_STALL_AT], params[layout.P_STALL_CYCLES] = run.stall
             for stream, config in enumerate(run.segments[0].streams):
                 if config:
                     error |= 1 << (16 + stream)
-        params[P_EARLY_ENABLE] = run.early_enable
-        params[P_ALL_DOWN_AT] = run.all_down_at
+        params[layout.P_EARLY_ENABLE] = run.early_enable
+        params[layout.P_ALL_DOWN_AT] = run.all_down_at
+        if run.trials:
+            params[layout.P_TRIAL_GROUPS] = len(run.trials)
+            params[layout.P_TRIAL_FIRST] = run.trial_first
+            params[layout.P_TRIAL_PERIOD] = run.segments[0].length
+            for group, streams in enumerate(run.trials):
+                for place, stream in enumerate(streams):
+                    params[layout.P_TRIAL_TABLE + 4 * group + place] = stream
         params[P_PACKET_COUNT] = len(packet_lines)
-        params[P_ERROR_EXPECT] = (error | run.error_expect) & 0xFFFFFF
-        params[P_ERROR_CARE] = run.error_care
+        params[P_ERROR_EXPECT] = (error | run.error_expect) & run.error_bits()
+        params[P_ERROR_CARE] = run.error_bits() if run.error_care is None else run.error_care
         self.packet_lines = packet_lines
 
     def result_errors(self, result):
@@ -400,7 +450,7 @@ class CaseWriter:
 
     def add_beats(self, list_number, stream, result):
         for section, beats in ((0, result.heads), (1, result.bodies)):
-            slot = ((list_number * 8 + stream) * 2 + section) * 2
+            slot = ((list_number * self.run.nstream + stream) * 2 + section) * 2
             self.index[slot] = len(self.expected)
             self.index[slot + 1] = len(beats)
             for beat in beats:
@@ -422,7 +472,7 @@ class CaseWriter:
         assert len(run.segments) == 1 and not any(packet.owner == stream and packet.kind == KIND_PHASE
                                                   for packet in segment.packets)
         config = StreamConfig(restart['antenna'], old.offset, old.frequency, restart['integrator'])
-        streams = [None] * 8
+        streams = [None] * run.nstream
         streams[stream] = config
         again = Segment(segment.length, segment.head, restart['symbols'], streams)
         standard_packets(again, self.rng, ('random8', 'smallest', 'sparse'))
@@ -438,11 +488,12 @@ class CaseWriter:
         for packet in again.packets:
             packet_lines.append(self.packet_word(RESTART_LIST, packet))
         params = self.params
-        params[P_RESTART_STREAM] = stream + 1
-        params[P_RESTART_AT] = restart['at']
-        params[P_RESTART_CONFIG] = config.antenna | (config.offset << 8)
-        params[P_RESTART_INTEG] = config.integrator & model.MASK32
-        params[P_RESTART_FINAL] = result.integrator & model.MASK32
+        layout = self.layout
+        params[layout.P_RESTART_STREAM] = stream + 1
+        params[layout.P_RESTART_AT] = restart['at']
+        params[layout.P_RESTART_CONFIG] = config.antenna | (config.offset << 8)
+        params[layout.P_RESTART_INTEG] = config.integrator & model.MASK32
+        params[layout.P_RESTART_FINAL] = result.integrator & model.MASK32
         return self.result_errors(result)
 
     def add_retune(self, segment, config, lane_data, integrator, stream_packets, timeouts, result):
@@ -458,11 +509,12 @@ class CaseWriter:
         assert symbol == segment.symbols - 1 and segment.change_at is None
         body_beats = (segment.length - segment.head) // 2
         params = self.params
-        params[P_RETUNE_STREAM] = stream + 1
-        params[P_RETUNE_AT] = symbol
-        params[P_RETUNE_FREQ] = retune['frequency'] & model.MASK32
-        params[P_RETUNE_INTEG] = retune['integrator'] & model.MASK32
-        params[P_RETUNE_COUNT] = retune['count']
+        layout = self.layout
+        params[layout.P_RETUNE_STREAM] = stream + 1
+        params[layout.P_RETUNE_AT] = symbol
+        params[layout.P_RETUNE_FREQ] = retune['frequency'] & model.MASK32
+        params[layout.P_RETUNE_INTEG] = retune['integrator'] & model.MASK32
+        params[layout.P_RETUNE_COUNT] = retune['count']
         base = P_SEGMENT + S_STREAM + 4 * stream
         phases = set()
         for candidate in range(retune['count']):
@@ -478,9 +530,9 @@ class CaseWriter:
             for beat in variant.bodies[first:]:
                 self.expected.append(self.beat_word(beat))
                 self.expected_down.append(0)
-            params[P_RETUNE_TABLE + 3 * candidate] = position
-            params[P_RETUNE_TABLE + 3 * candidate + 1] = variant.retune_phase
-            params[P_RETUNE_TABLE + 3 * candidate + 2] = address - first
+            params[layout.P_RETUNE_TABLE + 3 * candidate] = position
+            params[layout.P_RETUNE_TABLE + 3 * candidate + 1] = variant.retune_phase
+            params[layout.P_RETUNE_TABLE + 3 * candidate + 2] = address - first
             params[base + 3] = variant.integrator & model.MASK32
 
     def add_integ_variants(self):
@@ -504,23 +556,24 @@ class CaseWriter:
         body_first = (symbol - 1) * body_beats
         head_first = symbol * head_beats
         params = self.params
-        params[P_INTEG_STREAMS] = sum(1 << stream for stream, config in enumerate(segment.streams) if config)
-        params[P_INTEG_AT] = symbol
-        params[P_VARIANT_BASE] = len(self.expected)
-        params[P_VARIANT_BODY_FIRST] = body_first
-        params[P_VARIANT_HEAD_FIRST] = head_first
-        params[P_VARIANT_BODY_COUNT] = (segment.symbols - symbol + 1) * body_beats
-        params[P_VARIANT_HEAD_COUNT] = (segment.symbols - symbol) * head_beats
-        params[P_VARIANT_COUNT] = len(candidates)
-        params[P_INTEG_REFERENCE] = body_first + (length - 4 - segment.head) // 2
+        layout = self.layout
+        params[layout.P_INTEG_STREAMS] = sum(1 << stream for stream, config in enumerate(segment.streams) if config)
+        params[layout.P_INTEG_AT] = symbol
+        params[layout.P_VARIANT_BASE] = len(self.expected)
+        params[layout.P_VARIANT_BODY_FIRST] = body_first
+        params[layout.P_VARIANT_HEAD_FIRST] = head_first
+        params[layout.P_VARIANT_BODY_COUNT] = (segment.symbols - symbol + 1) * body_beats
+        params[layout.P_VARIANT_HEAD_COUNT] = (segment.symbols - symbol) * head_beats
+        params[layout.P_VARIANT_COUNT] = len(candidates)
+        params[layout.P_INTEG_REFERENCE] = body_first + (length - 4 - segment.head) // 2
         for index, candidate in enumerate(candidates):
-            params[P_VARIANT_CLASS + index] = candidate[3]
+            params[layout.P_VARIANT_CLASS + index] = candidate[3]
         for stream, config in enumerate(segment.streams):
             if not config:
                 continue
             value = spec['values'][stream]
-            params[P_INTEG_VALUE + stream] = value & model.MASK32
-            params[P_INTEG_DELAY + stream] = spec['delays'][stream]
+            params[layout.P_INTEG_VALUE + stream] = value & model.MASK32
+            params[layout.P_INTEG_DELAY + stream] = spec['delays'][stream]
             seen = []
             for index, (at_symbol, position, after_update, _) in enumerate(candidates):
                 variant = model.run_stream(stream, lambda sample, data=self.lanes[config.antenna]: data[sample % 256],
@@ -534,7 +587,7 @@ class CaseWriter:
                 for beat in bodies + heads:
                     self.expected.append(self.beat_word(beat))
                     self.expected_down.append(0)
-                params[P_INTEG_FINAL + 8 * stream + index] = variant.integrator & model.MASK32
+                params[layout.P_INTEG_FINAL + 8 * stream + index] = variant.integrator & model.MASK32
 
     def packet_word(self, segment_number, packet):
         stream_field = packet.owner if packet.stream_field is None else packet.stream_field
@@ -553,7 +606,7 @@ class CaseWriter:
         return keys.index(key)
 
     def write(self):
-        folder = CASES / self.run.name
+        folder = CASES / self.run.name if self.run.nstream == 8 else CASES / f'ulrx{self.run.nstream}' / self.run.name
         folder.mkdir(parents=True, exist_ok=True)
         for old in folder.glob('*.hex'):
             old.unlink()
@@ -581,7 +634,7 @@ class CaseWriter:
         # Bodies read as zero while their lane is down, so only head beats are written, at their addresses
         with open(folder / 'expected_down.hex', 'w') as handle:
             handle.write(GENERATED + '\n')
-            for slot in range(0, 64, 4):
+            for slot in range(0, 8 * self.run.nstream, 4):
                 start, count = self.index[slot], self.index[slot + 1]
                 if count:
                     handle.write(f'@{start:x}\n')
@@ -591,9 +644,12 @@ class CaseWriter:
 
 # RUNS
 
-def streams_spread(rng, antennas=(0, 0, 1, 1, 2, 2, 3, 3), offsets=None):
+ANTENNAS = {8: (0, 0, 1, 1, 2, 2, 3, 3), 10: (0, 0, 0, 1, 1, 1, 2, 2, 3, 3)}
+
+
+def streams_spread(rng, antennas=ANTENNAS[8], offsets=None):
     streams = []
-    for stream in range(8):
+    for stream in range(len(antennas)):
         offset = offsets[stream] if offsets else rng.randint(0, 255)
         streams.append(StreamConfig(antennas[stream], offset, rng.randint(-(1 << 26), 1 << 26),
                                     rng.randint(-(1 << 12), 1 << 12)))
@@ -607,19 +663,19 @@ def run_workload():
     return Run('workload', 1, [segment], time_limit_us=160)
 
 
-def run_turnaround():
-    rng = random.Random(12)
-    offsets = (10, 10, 10, 10, 10, 10, 10, 10)
-    segment = Segment(640, 128, 8, streams_spread(rng, offsets=offsets))
+def run_turnaround(nstream=8, seed=12):
+    rng = random.Random(seed)
+    offsets = (10,) * nstream
+    segment = Segment(640, 128, 8, streams_spread(rng, ANTENNAS[nstream], offsets=offsets))
     standard_packets(segment, rng, ('largest', 'smallest', 'sparse', 'none', 'extreme', 'random8'),
                      tail_trigger=TRIGGER_BODY_FIRST, tail_lag=1, taps_every=1, phase_every=0,
-                     taps_after_tail=(0, 2, 4, 6))
-    return Run('turnaround', 2, [segment], min_turnaround=8 * 6, time_limit_us=120)
+                     taps_after_tail=tuple(range(0, nstream, 2)))
+    return Run('turnaround', 2, [segment], min_turnaround=nstream * 6, time_limit_us=120, nstream=nstream)
 
 
-def run_link():
-    rng = random.Random(13)
-    segment = Segment(768, 64, 8, streams_spread(rng))
+def run_link(nstream=8, seed=13):
+    rng = random.Random(seed)
+    segment = Segment(768, 64, 8, streams_spread(rng, ANTENNAS[nstream]))
     standard_packets(segment, rng, ('random8', 'sparse'), phase_every=0)
     packets = segment.packets
     junk = [Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=0, raw_kind=0, length=3),
@@ -627,6 +683,12 @@ def run_link():
             Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=1, raw_kind=3, length=2),
             Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=2, raw_kind=2, length=7),
             Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=3, raw_kind=1, length=63)]
+    if nstream > 8:
+        # Streams 10 to 15 in headers that are otherwise well formed: a tail, taps and a phase error
+        junk[1:2] = [Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=10, raw_kind=1, length=64),
+                     Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=15, raw_kind=2, length=8),
+                     Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=12, raw_kind=3, length=0),
+                     Packet(TRIGGER_ENABLE, 0, 0, KIND_RAW, stream_field=11, raw_kind=1, length=64)]
     packets[0:0] = junk
 
     def insert_before_tail(stream, symbol, new_packets, after=False):
@@ -658,8 +720,9 @@ def run_link():
     insert_before_tail(7, 4, [Packet(TRIGGER_COMPLETE, 7, 4, KIND_TAIL, symbol=3, value=3)], after=True)
 
     # FREQ and INTEG of stream 4 written while it runs, in the body of its last symbol
-    retune = dict(stream=4, at=segment.symbols - 1, frequency=-(1 << 25) - 12345, integrator=3000, count=24)
-    return Run('link', 3, [segment], kp=3, ki=8, retune=retune, time_limit_us=120)
+    retune = dict(stream=4 if nstream == 8 else nstream - 1, at=segment.symbols - 1, frequency=-(1 << 25) - 12345,
+                  integrator=3000, count=24)
+    return Run('link', 3, [segment], kp=3, ki=8, retune=retune, time_limit_us=120, nstream=nstream)
 
 
 def run_worst_order():
@@ -677,125 +740,130 @@ def run_worst_order():
     return Run('worstorder', 4, [segment], order=1, time_limit_us=120)
 
 
-def run_head_hold():
-    rng = random.Random(15)
-    streams = streams_spread(rng, offsets=(5, 40, 80, 120, 160, 200, 240, 20))
+def run_head_hold(nstream=8, seed=15):
+    rng = random.Random(seed)
+    offsets = (5, 40, 80, 120, 160, 200, 240, 20, 100, 220)[:nstream]
+    streams = streams_spread(rng, ANTENNAS[nstream], offsets=offsets)
     for stream, config in enumerate(streams):
         config.new_offset = (config.offset + 97 * stream + 31) % 256
     segment = Segment(640, 128, 8, streams, change_at=2, new_length=512, new_head=96)
     standard_packets(segment, rng, ('random8', 'largest'), tail_trigger=TRIGGER_BODY_DONE, tail_lag=1,
                      phase_every=0)
-    return Run('headhold', 5, [segment], min_turnaround=20, time_limit_us=120)
+    return Run('headhold', 5, [segment], min_turnaround=20, time_limit_us=120, nstream=nstream)
 
 
-def lane_event_run(name, seed, events_mask, realign=1, max_down_runs=2, **options):
+def lane_event_run(name, seed, events_mask, realign=1, max_down_runs=2, nstream=8, **options):
     rng = random.Random(seed)
-    segment = Segment(1024, 64, options.pop('symbols', 8), streams_spread(rng))
+    segment = Segment(1024, 64, options.pop('symbols', 8), streams_spread(rng, ANTENNAS[nstream]))
     standard_packets(segment, rng, ('random8', 'sparse', 'smallest'))
-    care = 0xFFFFFF
+    care = (1 << (16 + nstream)) - 1
     for lane in range(4):
         if events_mask >> lane & 1:
             care &= ~(0x111 << lane)
     return Run(name, seed, [segment], radio_period=8160, marker_spacing=512, down_mask=events_mask,
-               realign=realign, max_down_runs=max_down_runs, min_realign=realign, error_care=care, **options)
+               realign=realign, max_down_runs=max_down_runs, min_realign=realign, error_care=care, nstream=nstream,
+               **options)
 
 
-def run_clock_stop():
-    run = lane_event_run('clockstop', 6, 0b0101)
+def run_clock_stop(nstream=8, seed=6):
+    run = lane_event_run('clockstop', seed, 0b0101, nstream=nstream)
     run.error_expect = (1 << 4) | (1 << 6)
     run.error_care |= (1 << 4) | (1 << 6)
     return run
 
 
-def run_lane_reset():
-    return lane_event_run('lanereset', 7, 0b1111, max_down_runs=3, symbols=10, skew=(0, 1, 2, 1),
-                          kp=5, ki=11, time_limit_us=200)
+def run_lane_reset(nstream=8, seed=7):
+    return lane_event_run('lanereset', seed, 0b1111, max_down_runs=3, symbols=10, skew=(0, 1, 2, 1),
+                          kp=5, ki=11, time_limit_us=200, nstream=nstream)
 
 
-def run_ppm():
-    rng = random.Random(18)
-    segment = Segment(256, 2, 16, streams_spread(rng))
+def run_ppm(nstream=8, seed=18):
+    rng = random.Random(seed)
+    segment = Segment(256, 2, 16, streams_spread(rng, ANTENNAS[nstream]))
     standard_packets(segment, rng, ('random8', 'largest', 'none'))
     # out_ready held low for 4,400 cycles, 540 samples, so that every stream overruns its ring
     return Run('ppm', 8, [segment], lane_periods=(8136, 8140, 8136, 8140), radio_period=8190,
                marker_spacing=1024, other_every=3, skew=(3, 1, 0, 2), kp=6, ki=12, stall=(6, 4400),
-               time_limit_us=120)
+               time_limit_us=120, nstream=nstream)
 
 
-def run_core_reset():
-    rng = random.Random(19)
-    first = Segment(512, 128, 8, streams_spread(rng))
+def run_core_reset(nstream=8, seed=19):
+    rng = random.Random(seed)
+    first = Segment(512, 128, 8, streams_spread(rng, ANTENNAS[nstream]))
     standard_packets(first, rng, ('random8', 'largest'))
-    second_streams = streams_spread(rng)
+    second_streams = streams_spread(rng, ANTENNAS[nstream])
     for config in second_streams:
         config.integrator = 0
     second = Segment(768, 96, 6, second_streams, write_integ=False)
     standard_packets(second, rng, ('random8', 'sparse'))
     # The second segment's streams start before the first release after the core reset
     return Run('corereset', 9, [first, second], radio_period=8160, marker_spacing=512, time_limit_us=200,
-               error_care=0xFFF000, early_enable=0b10)
+               error_care=((1 << (16 + nstream)) - 1) & ~0xFFF, early_enable=0b10, nstream=nstream)
 
 
-def run_back_pressure():
-    rng = random.Random(20)
-    segment = Segment(768, 128, 9, streams_spread(rng), timeouts={3: 3, 5: 5})
+def run_back_pressure(nstream=8, seed=20):
+    rng = random.Random(seed)
+    segment = Segment(768, 128, 9, streams_spread(rng, ANTENNAS[nstream]), timeouts={3: 3, 5: 5})
     standard_packets(segment, rng, ('random8', 'sparse', 'smallest'), phase_every=0)
     # Stream 1 stopped and started again on antenna 3, with body samples in flight
     restart = dict(stream=1, at=3, antenna=3, integrator=-777, symbols=5)
-    return Run('backpressure', 10, [segment], ready_mode=2, kp=2, ki=7, restart=restart, time_limit_us=200)
+    return Run('backpressure', 10, [segment], ready_mode=2, kp=2, ki=7, restart=restart, time_limit_us=200,
+               nstream=nstream)
 
 
-def run_antenna_loss():
+def run_antenna_loss(nstream=8, seed=11):
     # Lane 1 lost first, then every lane, so that the streams run on zero vectors
-    run = lane_event_run('antennaloss', 11, 0b1111, realign=0, max_down_runs=1, symbols=7, down_at_end=0b1111)
+    run = lane_event_run('antennaloss', seed, 0b1111, realign=0, max_down_runs=1, symbols=7, down_at_end=0b1111,
+                         nstream=nstream)
     run.all_down_at = 4
     return run
 
 
-def run_skew():
-    return lane_event_run('skew', 12, 0b1000, max_down_runs=2, symbols=7, skew=(0, 6, 3, 12))
+def run_skew(nstream=8, seed=12):
+    return lane_event_run('skew', seed, 0b1000, max_down_runs=2, symbols=7, skew=(0, 6, 3, 12), nstream=nstream)
 
 
-def run_lane_error():
+def run_lane_error(nstream=8, seed=21):
     # A false marker on lane 2, then lane 0 falling 40 words behind, so that the others overflow
-    run = lane_event_run('laneerror', 21, 0b1110, max_down_runs=2, symbols=8, down_at_end=0b1110,
-                         error_expect=0b1110, time_limit_us=200)
-    run.error_care = 0xFFFFFF
+    run = lane_event_run('laneerror', seed, 0b1110, max_down_runs=2, symbols=8, down_at_end=0b1110,
+                         error_expect=0b1110, time_limit_us=200, nstream=nstream)
+    run.error_care = run.error_bits()
     return run
 
 
-def run_rejoin():
+def run_rejoin(nstream=8, seed=22):
     # Data that repeats only every 2,048 samples, so that the start index and the rejoin vector are seen
-    run = lane_event_run('rejoin', 22, 0b0010, realign=0, max_down_runs=1, symbols=8, data_period=2048,
-                         enable_at=4 * 256 + 96, rejoin=dict(lane=1, at=4096), time_limit_us=200)
+    run = lane_event_run('rejoin', seed, 0b0010, realign=0, max_down_runs=1, symbols=8, data_period=2048,
+                         enable_at=4 * 256 + 96, rejoin=dict(lane=1, at=4096), time_limit_us=200, nstream=nstream)
     run.min_realign = 1
-    run.error_care = 0xFFFFFF
+    run.error_care = run.error_bits()
     return run
 
 
-def run_integ_write():
+def run_integ_write(nstream=8, seed=23):
     # Every stream on one antenna, 4 samples apart, so that the writes to INTEG follow one another
-    rng = random.Random(23)
-    offsets = tuple(60 + 4 * stream for stream in range(8))
-    segment = Segment(256, 16, 5, streams_spread(rng, antennas=(2,) * 8, offsets=offsets))
+    rng = random.Random(seed)
+    offsets = tuple(60 + 4 * stream for stream in range(nstream))
+    segment = Segment(256, 16, 5, streams_spread(rng, antennas=(2,) * nstream, offsets=offsets))
     standard_packets(segment, rng, ('random8', 'sparse'), taps_every=0, phase_every=0)
     at = 3
-    for stream in range(8):
+    for stream in range(nstream):
         error = rng.choice((-1, 1)) * rng.randint(800, 2000)
         tail = next(index for index, packet in enumerate(segment.packets)
                     if packet.owner == stream and packet.kind == KIND_TAIL and packet.symbol == at - 2)
         segment.packets.insert(tail + 1, Packet(TRIGGER_COMPLETE, stream, at - 2, KIND_PHASE, symbol=at,
                                                 value=error & 0xFFFF))
-    values = [rng.randint(-(1 << 20), 1 << 20) for _ in range(8)]
-    delays = [5, 9] * 4
-    return Run('integwrite', 23, [segment], integ_write=dict(at=at, values=values, delays=delays), time_limit_us=120)
+    values = [rng.randint(-(1 << 20), 1 << 20) for _ in range(nstream)]
+    delays = [5, 9] * (nstream // 2)
+    return Run('integwrite', 23, [segment], integ_write=dict(at=at, values=values, delays=delays), time_limit_us=120,
+               nstream=nstream)
 
 
-def run_underflow():
+def run_underflow(nstream=8, seed=24):
     # Writes lost at each lane's buffer in turn, then lane 0 falling behind, so that lanes 1 to 3 overflow
-    run = lane_event_run('underflow', 24, 0b1111, max_down_runs=3, symbols=8, down_at_end=0b1110,
-                         error_expect=0b1110, time_limit_us=200)
-    run.error_care = 0xFFFFFF
+    run = lane_event_run('underflow', seed, 0b1111, max_down_runs=3, symbols=8, down_at_end=0b1110,
+                         error_expect=0b1110, time_limit_us=200, nstream=nstream)
+    run.error_care = run.error_bits()
     return run
 
 
