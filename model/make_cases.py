@@ -872,13 +872,115 @@ RUNS = (run_workload, run_turnaround, run_link, run_worst_order, run_head_hold, 
         run_rejoin, run_integ_write, run_underflow)
 
 
+# RUNS AT TEN STREAMS
+# Canceller lane k serves streams 4k to 4k + 3, so lane 2 serves streams 8 and 9.
+
+def run_workload_ten():
+    # Offsets rise with the stream number, so that each symbol's tails come back in stream order
+    rng = random.Random(31)
+    offsets = (0, 25, 51, 76, 102, 128, 153, 179, 204, 230)
+    segment = Segment(1024, 128, 8, streams_spread(rng, ANTENNAS[10], offsets=offsets))
+    standard_packets(segment, rng, ('random8', 'largest', 'extreme'))
+    return Run('workload', 31, [segment], order=1, time_limit_us=160, nstream=10)
+
+
+def run_worst_order_ten(name='worstorder', length=1266, symbols=7):
+    """Every round of tails starts on the canceller lane that ended the round before.
+
+    Rounds alternate between streams 0 to 9 and streams 8, 9, 4 to 7, 0 to 3, so that only two lane
+    changes a round overlap. The interface gives 10,940 cycles as the shortest symbol for this order:
+    1,265 samples, taken up to the next even length.
+    """
+    rng = random.Random(34)
+    offsets = tuple(2 * stream for stream in range(10))
+    segment = Segment(length, 128, symbols, streams_spread(rng, antennas=(2,) * 10, offsets=offsets))
+    for stream in range(10):
+        segment.packets.append(Packet(TRIGGER_ENABLE, stream, 0, KIND_TAPS, value='random8'))
+        segment.packets.append(Packet(TRIGGER_ENABLE, stream, 0, KIND_PHASE, symbol=2 + stream % 3,
+                                      value=rng.randint(-2000, 2000) & 0xFFFF))
+    for symbol in range(segment.symbols - 1):
+        order = range(10) if symbol % 2 == 0 else (8, 9, 4, 5, 6, 7, 0, 1, 2, 3)
+        for stream in order:
+            segment.packets.append(Packet(TRIGGER_ALL_COMPLETE, stream, symbol, KIND_TAIL, symbol=symbol,
+                                          value=symbol))
+    return Run(name, 34, [segment], order=1, time_limit_us=150, nstream=10)
+
+
+def run_worst_order_short():
+    # The same order at 800 samples, 6,918 cycles a symbol: a head must time out, which fails the run
+    return run_worst_order_ten('worstorder_short', 800, 10)
+
+
+def run_taps_behind(name='tapsbehind', taps_ahead=False):
+    """A taps packet directly behind every tail of its stream, while the tail's head is corrected.
+
+    With one tap bank a stream, the packet must still take effect at the stream's next tail. The tap
+    sets differ from one packet of a stream to the next, all eight taps enabled, so that a head
+    corrected with some old and some new taps shows in its data.
+    """
+    rng = random.Random(35)
+    offsets = (0, 25, 51, 76, 102, 128, 153, 179, 204, 230)
+    segment = Segment(1024, 64, 8, streams_spread(rng, ANTENNAS[10], offsets=offsets))
+    styles = ('random8', 'largest', 'extreme', 'smallest')
+    for stream in range(10):
+        segment.packets.append(Packet(TRIGGER_ENABLE, stream, 0, KIND_TAPS, value=styles[stream % 4]))
+    for symbol in range(segment.symbols - 1):
+        for stream in range(10):
+            segment.packets.append(Packet(TRIGGER_BODY_FIRST, stream, symbol + 1, KIND_TAIL, symbol=symbol,
+                                          value=symbol))
+            segment.packets.append(Packet(TRIGGER_BODY_FIRST, stream, symbol + 1, KIND_TAPS,
+                                          value=styles[(stream + symbol + 1) % 4]))
+    return Run(name, 35, [segment], order=1, min_turnaround=10 * 5, time_limit_us=120, nstream=10,
+               taps_ahead=taps_ahead)
+
+
+def run_taps_ahead():
+    # Bad case: the beats of a tap store whose packet acts at once, on the head that its stream's tail
+    # has just started; the block, whose packet acts at the next tail, must fail it
+    return run_taps_behind('tapsbehind_ahead', taps_ahead=True)
+
+
+def run_first_beats():
+    """Uncorrected heads on lanes 1 and 2 released in the cycle in which lane 0's corrected head is ready.
+
+    Streams 4 and 8 read antennas 1 and 2 at one offset and never get a tail, so that each of their heads
+    times out at the same sample, when the head two symbols later starts. Each is alone on its ring and
+    in the first slot of its engine, so that their first beats reach the output in one cycle. Stream 0
+    reads its head 40 samples before that, so that the head is held when the bench ends its tail in
+    the cycle that the trial aims at, and its corrected beats are the last head beats before each trial.
+    """
+    rng = random.Random(36)
+    symbols = 24
+    first = 4
+    streams = [None] * 10
+    for stream, antenna, offset in ((0, 0, 0), (4, 1, 104), (8, 2, 104)):
+        streams[stream] = StreamConfig(antenna, offset, rng.randint(-(1 << 26), 1 << 26),
+                                       rng.randint(-(1 << 12), 1 << 12))
+    segment = Segment(256, 64, symbols, streams, timeouts={4: tuple(range(1, symbols)), 8: tuple(range(1, symbols))})
+    for stream in (0, 4, 8):
+        segment.packets.append(Packet(TRIGGER_ENABLE, stream, 0, KIND_TAPS, value='largest'))
+    for symbol in range(symbols - 1):
+        trigger = TRIGGER_TRIAL if symbol + 1 >= first else TRIGGER_BODY_FIRST
+        segment.packets.append(Packet(trigger, 0, symbol + 1, KIND_TAIL, symbol=symbol, value=symbol))
+    return Run('firstbeats', 36, [segment], order=1, min_turnaround=symbols - first, time_limit_us=120,
+               nstream=10, trials=((0, 4, 8),), trial_first=first)
+
+
+RUNS_TEN = (run_workload_ten, lambda: run_link(10, 33), run_worst_order_ten, run_taps_behind, run_first_beats,
+            lambda: run_clock_stop(10, 37), lambda: run_lane_reset(10, 38), lambda: run_core_reset(10, 39),
+            lambda: run_antenna_loss(10, 40), lambda: run_lane_error(10, 41), lambda: run_rejoin(10, 42),
+            lambda: run_underflow(10, 43), lambda: run_skew(10, 44), lambda: run_turnaround(10, 45),
+            lambda: run_head_hold(10, 46), lambda: run_ppm(10, 47), lambda: run_back_pressure(10, 48),
+            lambda: run_integ_write(10, 49), run_worst_order_short, run_taps_ahead)
+
+
 def main():
-    for make in RUNS:
+    for make in RUNS + RUNS_TEN:
         run = make()
         writer = CaseWriter(run)
         writer.build()
         writer.write()
-        print(f'{run.name}: {len(writer.expected)} beats, {len(writer.packet_lines)} packets')
+        print(f'{run.name} ({run.nstream} streams): {len(writer.expected)} beats, {len(writer.packet_lines)} packets')
 
 
 if __name__ == '__main__':
