@@ -92,6 +92,10 @@
       "tb/ulrx_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "ULRX_STREAMS=10",
+      "ULRX10"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -99,17 +103,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=turnaround",
       "+test=link",
       "+test=worstorder",
-      "+test=headhold",
+      "+test=tapsbehind",
+      "+test=firstbeats",
       "+test=clockstop",
       "+test=lanereset",
-      "+test=ppm",
       "+test=corereset",
-      "+test=backpressure",
       "+test=antennaloss",
-      "+test=skew"
+      "+test=rejoin",
+      "+test=laneerror",
+      "+test=underflow +buffer_drop_word=80018001"
     ]
   },
   "spec": "doc/plan.rst",
