@@ -116,3 +116,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties scan_out low"
 
+
+# OUTLINE
+# The die that the 1.6:1 and 53% rule gives at ulrx10's first synthesis, 283.39 x 181.44 um (ULRX design
+# plan, section "ulrx10, the ten-stream block").
+[[goal]]
+figure = "die_area_um2"
+max = 51419.0
