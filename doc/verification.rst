@@ -1,11 +1,19 @@
 ULRX verification plan
 ======================
 
-The block is verified at its ports by one self-checking testbench, ``ulrx_tb``, written from the ULRX
-interface specification and the ULRX design plan (section Signal processing) by someone other than the
-RTL's author. A bit-exact Python reference model gives the expected output of every stream, and a case
-generator writes stimulus and expected beats into ``tests/cases/``, one folder a run. The bench reads
-them with ``$readmemh`` and checks every output beat.
+Both blocks, ``ulrx`` (eight streams) and ``ulrx10`` (ten), are verified at their ports by one
+self-checking testbench, ``ulrx_tb``, written from the ULRX interface specification and the ULRX design
+plan (section Signal processing) by someone other than the RTL's author. A bit-exact Python reference
+model gives the expected output of every stream, and a case generator writes stimulus and expected beats
+into ``tests/cases/``, one folder a run. The bench reads them with ``$readmemh`` and checks every output
+beat.
+
+The bench may not override the design's parameters, so it takes the stream count from its define
+``ULRX_STREAMS`` (8 unless given), and ``ULRX10`` makes it instantiate ``ulrx10`` in place of ``ulrx``.
+The first register read after reset must show that count in ``ID`` bits 15:8, so a bench built for one
+block fails on the other. The cases of ulrx are in ``tests/cases/<run>/``, and those of ulrx10, which the
+generator writes at ten streams, in ``tests/cases/ulrx10/<run>/``. ``designs/ulrx10.json`` and
+``signoff/ulrx10.toml`` give ulrx10's bench with both defines.
 
 Reference model and cases
 -------------------------
@@ -21,7 +29,10 @@ the first CORDIC steps, rounding and saturation, the due rule, the tap sum, beat
 ``model/make_cases.py`` defines the runs and writes their files. Every file begins with a comment line
 saying that it is generated. The files of a run are the parameters, the antenna data, the taps and tails,
 the return-link packets, the expected beats (symbol, last flag, sample position, tag, data) and, for runs
-in which a lane goes down, the value of each corrected head sample when its input was zero.
+in which a lane goes down, the value of each corrected head sample when its input was zero. The
+per-stream parameter words move with the stream count (two segments of 8 + 5 NSTREAM words, then the
+scenario words), laid out so that at eight streams every word keeps its place: ulrx's cases regenerate
+byte-identical.
 
 The sample index at which a stream starts depends on when it is enabled, which the ports do not show. The
 cases remove that dependence: each antenna carries data with a period of 256 samples, and markers stand only
@@ -43,13 +54,19 @@ What the bench plays
   falls more than 16 words behind radio time skips ahead, as a PHY does after it has lost lock. Unless a
   run says otherwise, lane 0 is the last lane (delays of 4, 2, 0 and 1 words), so that its buffer is
   nearly empty when it is read.
-- Tester: ``scan_clk`` runs at 10 ns in every run, with ``scan_mode`` and ``scan_en`` at 0. It must
-  change nothing.
+- Tester: ``scan_clk`` runs at 10 ns in every run, with ``scan_mode`` and ``scan_en`` at 0, where it must
+  change nothing. Every run but the workload ends by selecting it (see Scan clock).
 - Equalizer: takes ``out_data`` with ``out_ready`` always high, random, or random with long stalls, and
   sends headers, tails, taps and phase errors on the return link. Each packet is released by an output
   event of its stream (enable, first body beat of a symbol, body done, symbol done, or symbol done on every
-  stream). A stream's packets keep their order. Tails alternate between the two canceller lanes, except
-  in the worst-order run.
+  stream), or by a scenario step at a cycle that the bench works out (ulrx10's firstbeats). A stream's
+  packets keep their order. Packets queue by canceller lane (streams 4k to 4k + 3 on lane k, two lanes at
+  eight streams and three at ten), and the lanes take turns. Runs that ask for one order (the worst-order
+  runs, ulrx10's workload, tapsbehind and firstbeats) keep one queue in the list's order instead.
+- Lane falling behind (laneerror, underflow): the lane's delay grows by one word at a time, each step
+  right after a sample, so that the lane never drops three words in a row. Three in a row leave four lane
+  words, 34.6 core cycles, between two writes, and the watchdog, which counts 32 core cycles, takes the
+  lane down.
 - Host: four-phase register accesses at times unrelated to ``core_clk``.
 - Scenario steps that need exact timing hold ``out_ready`` low or high for a while, and hold the return
   link between packets.
@@ -60,7 +77,11 @@ What the bench checks
 - Every beat against the expected head or body sequence of its stream: data and tag exactly, order within
   a stream's heads and within its bodies. Where a lane goes down, a sample may take its value for a zero
   input instead, and the down and realign tag bits are then free. The number of such down stretches, the
-  realign flags and a lane still down at the end are checked.
+  realign flags and a lane still down at the end are checked. A body beat whose second sample reads zero
+  where the model has another value took that sample from a down vector, and must be flagged down. This
+  check is on for ulrx10, and for ulrx only with ``+body_down_check``, because release 2.1 of ulrx fails
+  it (see Open items of release 3.0).
+- ``ID`` after reset, bits 15:8 the stream count that the bench was built for.
 - ISI turnaround: when a tail's last beat is accepted while the bench has already seen the first body beat
   of the head's symbol (so sample 0 is held), and ``out_ready`` stays high, the first corrected head beat
   must be valid within 17 cycles.
@@ -124,19 +145,25 @@ What the bench checks
   writes both, reads them back and reads ``PHASE``. The generator gives the phase before each of 24
   candidate samples and the body beats that follow from each, and the phase read selects one. Every
   later beat must then match that sequence exactly.
-- Ring overrun: the ``ERROR`` bits 23:16 are expected set in the run that holds ``out_ready`` low beyond
-  448 samples, and clear in every other run.
+- Ring overrun: the ``ERROR`` bits 16 + s (23:16 at eight streams, 25:16 at ten) are expected set in the
+  run that holds ``out_ready`` low beyond 448 samples, and clear in every other run.
 - Every lane down: each body beat from 2,000 cycles after the last lane is lost must be zero and flagged
   down, and 200 consecutive samples of stream 0 must take 9 cycles each, within 12 cycles in all.
 - A watchdog on simulated time, on output progress, and on each stream that still owes beats (20,000
   cycles without one of its beats).
 - The bench's own timing assumption: a phase error must arrive before the symbol start that the case
   assumes, or the run fails.
+- Scan clock, at the end of every run but the workload: the register port on ``scan_clk`` (see Scan
+  clock).
+- First beats of three canceller lanes in one cycle (ulrx10's firstbeats, see Release 3.0): every
+  turnaround within 17 cycles, and at least one trial in which the three first beats leave in three
+  consecutive cycles.
 
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. Findings are those of the ULRX design review. The design's own
+These are ulrx's runs; ulrx10's are listed under Release 3.0. Each run is selected with ``+test=NAME``.
+Findings are those of the ULRX design review. The design's own
 bench holds the first twelve runs, which is as many as the sign-off command takes. The last three form a
 second bench of the same testbench (``[[extra_bench]]`` in the sign-off configuration), which the sign-off
 command runs for coverage and mutants only, so they are not part of its bench check and do not count at a
@@ -543,7 +570,7 @@ control survivors are the same three. The new survivor of the draw from all logi
 stuck at 0 at the core clock mux's B1 pin: the locked bench never selects the scan clock, and only a
 bench change could catch it at the ports. The scan shift simulation of the netlists (``make
 scan-shift``) clocks every chain through that pin and would stop on it, but it is not a run of the
-mutant check.
+mutant check. The bench of release 3.0 selects the scan clock and catches it (see Release 3.0, Scan clock).
 
 Four-state reset check
 ----------------------
@@ -816,6 +843,273 @@ write, without a pass line. On the ECO's final netlist it does::
     BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer: register 014 reads 00000000,
     expected 10000000 under mask ffffffff
 
+Release 3.0: ulrx10
+-------------------
+
+ulrx10 is the RTL of ulrx at NSTREAM = 10: three derotator engines, three canceller lanes with lane 2
+serving streams 8 and 9, and one tap bank a stream in the tap store. The bench runs it as it runs ulrx,
+built with ``ULRX_STREAMS=10`` and ``ULRX10``, on cases that the generator writes at ten streams into
+``tests/cases/ulrx10/``. Besides the interface as it stands for eight streams, these runs rest on what
+ulrx10 adds to it: ``ID`` bits 15:8 read 10, ``CONTROL`` enables streams 9:0 and ``ERROR`` bits 25:16
+report their ring overruns, a return-link header for a stream of 10 to 15 is discarded as for any
+stream of NSTREAM or more, the shortest symbol for the worst return order is 10,940 cycles (design review
+DR27), a taps packet takes effect at its stream's next tail as with two banks, and the first beat of a
+corrected head ranks above the first beats of uncorrected heads (DR25).
+
+Runs
+~~~~
+
+The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, the second bench of
+``signoff/ulrx10.toml`` the next six. The last two are bad cases, run by hand, that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - run
+     - what it covers
+     - findings
+     - result on this RTL
+   * - workload
+     - Ten streams on the four antennas (3, 3, 2 and 2), each with its own offset and frequency, offsets
+       rising with the stream number so that each symbol's tails come back in stream order on one queue;
+       1,024-sample symbols with H = 128, eight taps, new taps every third symbol, phase errors. Prints
+       ``FIGURE out_msps``, which must reach 1,228.8.
+     - DR27
+     - pass, 1,229.03 Msps
+   * - link
+     - ulrx's link run at ten streams, with well-formed tail, taps and phase error headers for streams
+       10, 11, 12 and 15, each discarded with its payload. ``FREQ`` and ``INTEG`` are written while
+       stream 9, on the third engine, runs.
+     - DR4
+     - pass
+   * - worstorder
+     - All ten streams on antenna 2, 1,266-sample symbols (1,265 is odd, and ``L`` must be even),
+       H = 128, eight taps. The tails of a symbol go once every stream has finished it, in rounds that
+       start on the lane that ended the round before: 0 to 9, then 8, 9, 4 to 7, 0 to 3. No head may time
+       out.
+     - DR27
+     - pass
+   * - tapsbehind
+     - Each tail is sent once its head is held and is followed at once by a taps packet for the same
+       stream with another tap set, all eight taps enabled, so that the packet arrives while that head is
+       corrected. Every head must equal the model's, which takes the taps as they stood when its tail was
+       taken: the packet acts at the stream's next tail, and a head with some old and some new taps fails.
+     - tap store
+     - pass
+   * - firstbeats
+     - Release trials for DR25 (see below), 20 trials, every turnaround within 17 cycles.
+     - DR25
+     - fails, 18 cycles at trial 8
+   * - clockstop
+     - As on ulrx.
+     - DR7, DR10
+     - pass
+   * - lanereset
+     - As on ulrx: each lane reset alone and by loss of lock, an access in the first cycle after each
+       lane reset.
+     - DR8
+     - fails, down flag
+   * - corereset
+     - As on ulrx: core reset alone, in mid-traffic and in mid-tail, an access in the first cycle after
+       the second reset.
+     - DR10, DR11
+     - pass
+   * - antennaloss
+     - As on ulrx.
+     - R4
+     - fails, down flag
+   * - rejoin
+     - As on ulrx, every beat exact.
+     - DR8
+     - pass
+   * - laneerror
+     - As on ulrx: alignment error, then lanes 1 to 3 overflowing behind lane 0.
+     - DR7
+     - fails, down flag
+   * - underflow
+     - As on ulrx, with ``+buffer_drop_word=80018001``.
+     - none
+     - fails, down flag
+   * - turnaround, headhold, ppm, backpressure, integwrite, skew
+     - ulrx's runs at ten streams (second bench). integwrite writes each ``INTEG`` 5 or 9 cycles after
+       its reference beat, as on ulrx, and at least one stream meets the loop's update.
+     - as on ulrx
+     - pass
+   * - worstorder_short
+     - Bad case: the worst order at 800 samples (6,918 cycles a symbol). A head must time out.
+     - DR27
+     - fails as it must: stream 3's head 4 leaves uncorrected
+   * - tapsbehind_ahead
+     - Bad case: tapsbehind's stimulus with the beats of a store in which the packet acts on the head
+       being corrected.
+     - tap store
+     - fails as it must, at stream 0's head 1
+
+Release trials
+~~~~~~~~~~~~~~
+
+DR25's fault needs three first beats at the output in one cycle, which no run of ulrx can bring about:
+lane 0's corrected sample 0 and sample 0 of uncorrected heads on lanes 1 and 2, with the arbiter's pointer
+at lane 1. Streams 4 and 8 read antennas 1 and 2 at the same offset and never get a tail, so their heads
+time out at the same sample, when their heads two symbols later start. Each is alone on its ring and in
+the first slot of its engine, so their first beats reach the output in one cycle, lane 1's first. We
+tried other pairs first: with stream 9 in place of 8, lane 2's beat came a cycle early, and with two
+streams on one ring the ring's turns put them one or two cycles apart. Stream 0 reads its head 40 samples
+before theirs, so its head is held and its first body beat out when the trial starts, and its own
+corrections are the last head beats before each trial, which leaves the pointer at lane 1.
+
+The bench holds stream 0's tails and sends each at a cycle it works out: the cycle of the pair's release
+one symbol earlier, plus 256 samples at the radio's rate measured in core cycles, minus the shortest
+turnaround measured so far, plus an aim that steps through 0, +1, -1, +2 and -2 cycles from trial to
+trial, because the lane words and the engines' slots move a release by up to two cycles. 20 trials run
+from symbol 4 to 23 of 256-sample symbols with H = 64.
+
+On this RTL the trial of symbol 11 meets DR25 exactly::
+
+    BENCH FAIL firstbeats: ISI turnaround of stream 0 head 11 took 18 cycles
+
+The tail ended at cycle 27,699, streams 4 and 8 left their first beats at 27,715 and 27,716, and stream
+0's followed at 27,717. On a copy of the RTL (outside the repository) in which the first beat of a
+corrected head takes the top rank, all 20 trials pass with every turnaround at 16. In 12 of them the
+three first beats leave in three consecutive cycles (``FIGURE first_beat_meetings 12``), and in six of
+those the two uncorrected beats follow the corrected one, which is DR25's case. The run fails if no trial
+brings the three together, so a change of timing cannot leave it passing without a meeting. Which trials meet depends on the radio's phase, which the ports do not show.
+
+Worst return order
+~~~~~~~~~~~~~~~~~~
+
+worstorder returns the tails in DR27's worst order at 1,266 samples, and no head times out. The bad case
+worstorder_short, the same order at 800 samples, fails at symbol 4, so the run would see a head-hold
+overflow. DR27's own case, 1,012 samples, overflows only after about 65 symbols (about 0.54 ms of
+simulated time and more beats than the bench holds), so we did not run it. The workload returns its tails
+in stream order at 1,024 samples and keeps up.
+
+Scan clock
+~~~~~~~~~~
+
+Release 2.1's mutant check left ``scan_clk`` stuck at 0 at the core clock mux's B1 pin alive, because no
+run selected the scan clock. Every run of both blocks but the workload now ends with a scan clock check:
+the link is held, ``out_ready`` falls, the core is reset on ``core_clk``, then ``scan_mode`` rises with
+``scan_en`` low and the reset is released on ``scan_clk``, while ``core_clk`` goes on running. The
+register port must then write ``SYMBOL``, read it back and read ``ID``, each acknowledge on a rising
+``scan_clk`` edge (within 0.1 ns, the flops' 20 ps delay in netlists included) and no sooner than 30 ns,
+three ``scan_clk`` cycles, after its request. A core that takes ``core_clk`` edges answers within about
+8 ns. The workload is left out, since its activity gives the power figure.
+
+On copies of the RTL outside the repository, built by hand, the check fails as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the RTL
+     - ulrx, 16 runs
+     - ulrx10, 18 runs
+   * - core clock mux's ``scan_clk`` input tied low in ``ulrx_top.svh``
+     - 15 fail: ``reg_ack did not rise within 16 scan_clk cycles``
+     - 12 fail the same way, and the five that fail on this RTL stop before the check
+   * - root mux's select inverter output tied high (``ulrx_clock_mux``, every root)
+     - 15 fail: ``reg_ack rose 7.600 ns after the request``, or 5 to 10 ns after a ``scan_clk`` edge
+     - 12 fail the same way, and the same five stop before the check
+
+The workload passes on both copies. The sign-off command's mutant check on ulrx now catches the
+``scan_clk`` mutant (mutant 18, by headhold), so ``signoff/pending`` no longer lists it.
+
+Results
+~~~~~~~
+
+``signoff run signoff/ulrx10.toml --only design,bench,coverage -j 4``: the design check passes, and 7 of
+the 12 runs pass. firstbeats fails on DR25 as above, and lanereset, antennaloss, laneerror and underflow
+fail on the body down flag::
+
+    BENCH FAIL lanereset: stream 5 body beat 489 (symbol 1, sample 82): sample 83 from a vector with the
+    lane down, tag 405 not flagged down
+
+``ulrx_output`` keeps, for a body beat, the down flag of its first sample and ORs in only the realign flag
+of its second, so a beat whose second sample is the first of a down stretch leaves unflagged. The
+interface flags a beat when a sample of it came from a down vector. ulrx's release 2.1 does the same:
+with ``+body_down_check`` ulrx fails clockstop, lanereset, antennaloss, laneerror and underflow, so the
+check is on for ulrx10 alone until the shared RTL is corrected, which changes ulrx's netlist. These five
+failures and the coverage that they hold back stand in ``signoff/pending``. The second bench's six runs
+pass. The coverage check runs only when every run passes.
+
+On a copy of the RTL with both corrections (the DR25 rank and the second sample's down flag ORed into the
+beat's flag), every run of both benches passes, and coverage reaches 99.34% of lines and 97.89% of
+branches (99.0% and 97.5% by the design's own bench alone). Not reached there: a stream stopped while
+its lane corrects its head (``ulrx_cancel_lane``, the abort and the refund of a cut beat), which only
+ulrx's backpressure reaches. The twelve runs take 10.6 s of simulation in all, against the 40 s allowed.
+
+.. list-table:: ulrx10's runs on the corrected copy, the sign-off command's bench check, four runs at a time
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - run time
+   * - workload
+     - 71 us
+     - 0.88 s
+   * - link
+     - 55 us
+     - 0.51 s
+   * - worstorder
+     - 75 us
+     - 1.17 s
+   * - tapsbehind
+     - 71 us
+     - 1.04 s
+   * - firstbeats
+     - 56 us
+     - 0.60 s
+   * - clockstop
+     - 71 us
+     - 1.13 s
+   * - lanereset
+     - 88 us
+     - 0.89 s
+   * - corereset
+     - 65 us
+     - 1.00 s
+   * - antennaloss
+     - 64 us
+     - 0.60 s
+   * - rejoin
+     - 80 us
+     - 0.81 s
+   * - laneerror
+     - 72 us
+     - 0.83 s
+   * - underflow
+     - 72 us
+     - 1.16 s
+
+``signoff run signoff/ulrx.toml --only design,bench,coverage -j 4``: the design check and all twelve
+runs pass with ulrx's figures unchanged (983.23 Msps, turnaround 16, 75,566 cycles), in 7.4 s of
+simulation, and coverage is 99.67% of lines and 98.07% of branches (99.5% and 97.9% by the design's own
+bench). ``--only mutants`` catches 30 of 30 mutants from all logic (one proved equivalent, three set
+aside) and 17 of 20 in control logic, in 382 s; the three control survivors are those of 2.0 (see
+Mutants). Every run of both benches and both blocks gives the same result in the simulator as in
+Verilator, seed 1, and ``make deskew``'s probe, built into the simulator's runs, gives ulrx's worst
+releases as before (18.975 ns in corereset, 18.955 ns in lanereset).
+
+The generator regenerates every case of ulrx byte-identical. In Verilator 5.046, popping the front of a
+queue in an array of three queues (``link_queue[lane]``) emptied that queue, so the bench sizes its
+arrays of queues as powers of two.
+
+Open items of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- firstbeats fails until the output ranks a corrected head's first beat above uncorrected first beats
+  (DR25).
+- lanereset, antennaloss, laneerror and underflow fail on ulrx10 until a body beat takes the down flag of
+  its second sample. ulrx 2.1 has the same fault, and its bench leaves the check off.
+- The interface specification does not yet give ulrx10's figures and outcomes listed at the top of this
+  section, from which these runs are written.
+- The interface asks that a running lane drop no more than three words in a row, while the watchdog's
+  32 core cycles (3.7 lane words) take a lane down after three dropped words, since four lane words then
+  pass between two writes. The bench drops at most two.
+- ``make deskew`` and the netlist targets build the bench without its defines, so they run ulrx alone.
+- DR27's 1,012-sample overflow is shown only by the shorter bad case.
+
 Not covered
 -----------
 
@@ -832,7 +1126,8 @@ Not covered
   Overflow is provoked only by a lane that falls behind by sending fill words.
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples.
-- NSTREAM other than 8, and scan shift.
+- NSTREAM of 6, 7 and 9, and scan shift in the bench (the scan shift simulation of the netlists shifts
+  every chain).
 
 Make targets
 ------------
