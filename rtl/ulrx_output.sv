@@ -98,7 +98,11 @@ module ulrx_output #(
   end
 
   // BODY QUEUES
-  // Body samples come in pairs, the even position first; a pair is one queue entry.
+  // Body samples come in pairs, the even position first; a pair is one queue entry. A pair is flagged
+  // down if either sample is. ulrx keeps release 2.1's flag, which the first sample alone sets, until a
+  // release of its own, so that its netlist stays that of 2.1.
+  localparam bit SECOND_SAMPLE_DOWN = NLANE > 2;
+
   logic [NSTREAM-1:0] body_request;
   logic [63:0]        body_front_data [STREAM_SLOTS];
   logic [11:0]        body_front_tag [STREAM_SLOTS];
@@ -137,6 +141,9 @@ module ulrx_output #(
         if (odd) begin
           entry_data[write_pointer][63:32] <= rotated_data[32*ENGINE +: 32];
           entry_tag[write_pointer][2] <= entry_tag[write_pointer][2] || flags[1];
+          if (SECOND_SAMPLE_DOWN) begin
+            entry_tag[write_pointer][1] <= entry_tag[write_pointer][1] || flags[0];
+          end
         end else begin
           entry_data[write_pointer][31:0] <= rotated_data[32*ENGINE +: 32];
           entry_tag[write_pointer] <= {rotated_symbol[8*ENGINE +: 2], flags[1], flags[0], head_seen};
