@@ -170,6 +170,7 @@ set root_buffers {}
 set core_mean [tree_mean core_clk]
 while {$core_mean < $root_target - $root_delay_tolerance} {
     if {[llength $root_buffers] == 12} { error "cts: core_clk stays at [format %.1f $core_mean] ps" }
+    set previous_mean $core_mean
     lappend root_buffers [get_name [insert_buffer -net [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]] \
         -buffer_cell [lindex $root_delay_buffers 0] -location $root_place \
         -buffer_name core_clk_root_delay -net_name core_clk_root_delay]]
@@ -192,6 +193,60 @@ while {$core_mean < $root_target - $root_delay_tolerance} {
     puts "cts: [llength $root_buffers] root delay buffers\
         ([lmap buffer $root_buffers { get_property [get_cells $buffer] ref_name }]),\
         core_clk mean arrival [format %.1f $core_mean] ps"
+
+    # The quickest buffer still adds about 13 ps, so a tree just short of the tolerance can end
+    # further from the aim with it than without it. Such a buffer is taken out again, by hand,
+    # since the resizer keeps a buffer on the clock root's net.
+    if {abs($core_mean - $root_target) > abs($previous_mean - $root_target)} {
+        set buffer [lindex $root_buffers end]
+        set root_buffers [lrange $root_buffers 0 end-1]
+        set instance [$block findInst $buffer]
+        set input [[$instance findITerm A] getNet]
+        set output [[$instance findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $instance} continue
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch false
+            $iterm disconnect
+            $iterm connect $input
+            $load setDoNotTouch $kept
+        }
+        odb::dbInst_destroy $instance
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        set core_mean [tree_mean core_clk]
+        puts "cts: $buffer taken out, core_clk mean arrival [format %.1f $core_mean] ps"
+        break
+    }
+}
+
+# Where the root delay buffers leave the mean further from the aim than the tolerance, the tree's
+# own root buffer, below them, takes the strength that lands the mean nearest the aim.
+if {abs($core_mean - $root_target) > $root_delay_tolerance} {
+    set net [[[$block findInst u_core_clock_mux.u_cell] findITerm Y] getNet]
+    while 1 {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set load [$iterm getInst] }
+        }
+        if {[$load getName] ni $root_buffers} break
+        set net [[$load findITerm Y] getNet]
+    }
+    set tree_root [get_cells [$load getName]]
+    unset_dont_touch $tree_root
+    set best {}
+    foreach cell [lsort -unique [concat [list [get_property $tree_root ref_name]] $root_delay_buffers]] {
+        replace_cell $tree_root $cell
+        estimate_parasitics -placement
+        set mean [tree_mean core_clk]
+        if {$best eq "" || abs($mean - $root_target) < abs([lindex $best 1] - $root_target)} {
+            set best [list $cell $mean]
+        }
+    }
+    replace_cell $tree_root [lindex $best 0]
+    delay_cell [get_name $tree_root]
+    set core_mean [tree_mean core_clk]
+    puts "cts: tree root [get_name $tree_root] resized to [lindex $best 0], core_clk mean arrival [format %.1f $core_mean] ps"
 }
 foreach buffer $root_buffers {
     delay_cell $buffer
