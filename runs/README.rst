@@ -309,6 +309,74 @@ whether the work tree held changes beyond it.
      - 20,909 (55.1%)
      - c391816, clean
 
+ulrx10
+------
+
+Layout runs of the ten-stream block in ``build/ulrx10`` (`ulrx10_layout.rst`_), with the same
+conventions. Sign-off figures come from ``signoff run --only slack,electrical,clocks`` with ulrx10's
+limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - commit
+   * - first synthesis and placement: 87,563 cells, core 279.07 x 177.12 um, middle 71.68 um at 61%
+     - placed
+     - +14.9
+     - 0
+     - -12.3 (ideal clocks)
+     - 0.0987
+     - not routed
+     - 26,718 (54%)
+     - 784cfc0, clean
+   * - layout 1: one root delay buffer overshot, registers' mean 299.2 ps, ``make clock-trees`` failed
+       (port registers 8.1 ps inside the window)
+     - final
+     - sign-off +12.4
+     - 0
+     - sign-off +8.3
+     - 0
+     - 0 (router)
+     - 27,348 (55.3%)
+     - 784cfc0, clean
+   * - layouts 2 and 3: the root delay buffer could not be taken out (RSZ-0097, then ODB-0370)
+     - failed at the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - 784cfc0, flow/cts.tcl changed
+   * - layout 4: buffer taken out, mean 281.7 ps estimated, about 13 ps short of the macro pins' margin;
+       stopped
+     - stopped at the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - 784cfc0, flow/cts.tcl changed
+   * - layout 5: tree root resized to BUFx6f, mean 291.0 ps routed, every group 16.7 ps or more inside
+       the window, SLVT 1.9%, 2,176 hold buffers
+     - final
+     - sign-off +15.8
+     - 0
+     - sign-off +8.0
+     - 0
+     - 0 (router)
+     - 27,170 (55.0%)
+     - 8db80c8, clean
+
 .. _power_2_0.rst: power_2_0.rst
 .. _release_2_1.rst: release_2_1.rst
 .. _power_2_1.rst: power_2_1.rst
@@ -321,3 +389,4 @@ whether the work tree held changes beyond it.
 .. _signoff_runs.rst: signoff_runs.rst
 .. _first_placement.rst: first_placement.rst
 .. _release_run.rst: release_run.rst
+.. _ulrx10_layout.rst: ulrx10_layout.rst

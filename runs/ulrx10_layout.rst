@@ -1,0 +1,183 @@
+ulrx10 layout
+=============
+
+Release 3.0 adds ``ulrx10``, the same RTL at NSTREAM = 10, as a block of its own. We take it from
+synthesis to a routed layout with the ECO stage and a GDS with ``make eco gds BLOCK=ulrx10``, in
+``build/ulrx10``. The block reads ``flow/settings.tcl`` and then ``flow/settings_ulrx10.tcl``. Timing
+figures are at SS with 5% OCV, the SRAMs' 10% derate and the uncertainties in. The SRAM models are
+typical-only, so every figure through a macro is an estimate.
+
+First synthesis
+---------------
+
+``make synth BLOCK=ulrx10`` gives 87,563 cells against the plan's 87,000, with 20,973 registers and
+967 clock gates. Cells by unit from ``scripts/cell_counts.py``, beside ulrx's synthesis of the same
+RTL:
+
+=======================  ==========  ==========  =========  ===============
+unit                     ulrx        ulrx10      change     plan's change
+=======================  ==========  ==========  =========  ===============
+derotator engines        24,402      34,571      +10,169    +12,000
+canceller                12,864      19,990      +7,126     +6,400
+stream readers           11,523      14,330      +2,807     +2,900
+output arbiter           4,182       6,282       +2,100     +1,000 (both)
+register block           1,416       1,618       +202
+head holds               3,712       4,738       +1,026     +900
+sample rings             2,013       2,264       +251
+deskew                   1,333       1,360       +27
+lane ingress             650         647         -3
+return-link receiver     426         392         -34
+ports and other          1,222       1,371       +149
+total                    63,743      87,563      +23,820    +23,300
+=======================  ==========  ==========  =========  ===============
+
+The third engine comes in 1,800 cells under the plan and the output arbiter 1,100 over it. The
+synthesis estimate meets the 941 ps clock with 19 ps to spare (ulrx: 21 ps).
+
+Outline
+-------
+
+R7 applies on ulrx10's own synthesis. The cells at their scan twin's area take 14,941.2 um2 and the
+22 macros 11,223.1 um2. At 53% and 1.6:1 that gives a core of 279.07 x 177.12 um (49,429 um2) on the
+floorplan's grid, and with the 2.16 um margin a die of 283.39 x 181.44 um, 51,418.6 um2. That die is
+ulrx10's ceiling, against the plan's estimate of about 51,500 um2.
+
+Floorplan
+---------
+
+The floorplan keeps ulrx's arrangement and groups the east by canceller lane:
+
+- A head hold joins the group of its stream's lane, stream index / 4 read from its instance name, so
+  lanes 0, 1 and 2 hold 4, 4 and 2 head holds.
+- A lane whose head holds all fit above its tail within the core's height stands in one column. Lane
+  2's column is 172.3 um against a 177.1 um core; lanes 0 and 1 keep one head hold on the tail and a
+  column of three facing their logic, as in ulrx.
+- The middle is derived from the cell area of the readers and engines (7,765 um2, each gate counted
+  with the first register it drives) at the placement density of 62%. The canceller channels take
+  the rest of the width, 9.50 um each against ulrx's 16 um.
+- The core root stands in the macro-free channel nearest the centre of the macro area (156.1, 73.8
+  um), which is lane 0's logic channel at x = 156.7 um. ``core_clk`` and ``scan_clk`` enter below it.
+
+Regions as the floorplan reports them. Free area is what the macros and their halos leave, and cells
+are the planned units' area at scan twin's area; ulrx's floorplan, unchanged, for comparison:
+
+========  ===========  ==========  ==============  ===========  ===========
+region    ulrx10 (um)  ulrx (um)   ulrx10 free     ulrx10 fill  ulrx fill
+========  ===========  ==========  ==============  ===========  ===========
+west      63.40        63.40       7,351 um2       11%          13%
+middle    71.68        56.40       12,696 um2      61%          65%
+lane 0    45.38        51.88       4,540 um2       32%          31%
+lane 1    43.22        49.72       4,185 um2       33%          33%
+lane 2    32.70                    3,237 um2       39%
+east      22.68        22.68       3,641 um2       40%          35%
+========  ===========  ==========  ==============  ===========  ===========
+
+Pins keep ulrx's edges and order with the clock keep-outs. The grid is ulrx's, with the same pitches
+over the new outline. Scan keeps 16 chains: four lane chains of 57 flops and twelve core chains of
+1,725 or 1,726 flops over the 20,931 scan flops.
+
+The floorplan check now also holds each head hold to its stream's lane. Swapping the head holds of
+streams 7 and 8 in the placed DEF (``tests/cases/floorplan_head_group_bad.py``) fails it on both, and
+on nothing else::
+
+    FAIL head hold g_stream[7].u_head_hold.u_head_store.u_macro: in lane 2's group, not lane 1's (stream 7)
+    FAIL head hold g_stream[8].u_head_hold.u_head_store.u_macro: in lane 1's group, not lane 2's (stream 8)
+
+Layout 1: the tree's mean too late
+----------------------------------
+
+The first layout (commit 784cfc0) took 8 minutes 50 seconds to GDS. Placement put the readers and
+engines over the middle and the west at about the placement density, and the canceller lanes' logic
+about one group east of its tail, towards the output and return-link logic, as in ulrx's own
+placement. The worst placed path, at +14.9 ps, runs from lane 2's tail sample select through its
+partial products, as in ulrx. The early check passed (lock, placement, constrained, exceptions, sdc).
+
+The tree builder reported the core tree at ``Latency 292.6 - 305.7 ps, skew 13.1 ps``. The registers'
+mean on estimated wires was below the root's aim less its tolerance (282 ps), so the flow added a
+root delay buffer. The quickest of the twelve strengths still added about 13 ps::
+
+    cts: 1 root delay buffers (BUFx6f_ASAP7_75t_L), core_clk mean arrival 294.8 ps
+    cts: core_clk mean arrival 294.8 ps after 1 root delay buffers, aiming at 285.0 ps
+
+Routed and extracted, ``make clock-trees`` then failed the 15 ps margin::
+
+    core_clk    multiplier   2444   291.7   308.4   298.7   16.8
+    core_clk    port          240   293.3   311.9   302.7   18.6
+    core_clk    register    18049   290.4   313.6   299.2   23.2
+    FAIL core_clk multiplier sinks margin 11.6 ps, under 15 ps to the 260 to 320 ps window
+    FAIL core_clk port sinks margin 8.1 ps, under 15 ps to the 260 to 320 ps window
+
+The cause is the step, not the tree: the buffer left the mean 9.8 ps after the aim where it had been
+about 4 ps before it. ``flow/cts.tcl`` now takes a root delay buffer out again when it leaves the mean
+further from the aim than it was without it. ulrx's one root buffer brings its mean nearer (285.4 ps),
+so ulrx keeps it. The resizer refuses to remove a buffer on the clock root's net (RSZ-0097), which
+stopped the second layout at the tree stage, so the buffer is taken out by reconnecting its loads.
+
+Where the mean must lie
+-----------------------
+
+With the buffer taken out (fourth layout, stopped at the tree stage) the mean on estimated wires was
+281.7 ps, 3.3 ps short of the aim. The first layout shows how far each group lies from the registers'
+mean once routed: the macro pins 12.3 ps before it and the port registers up to 12.7 ps after it. The
+latest registers are gated banks (head-hold write data, output queue entries), about 14 ps after the
+mean, whose gates the tree builder balances coarsely. To keep 15 ps to both bounds the routed mean
+must therefore lie between about 287 and 292 ps, and 281.7 ps on estimated wires would have left the
+earliest macro pin about 13 ps inside the window. We stopped that layout.
+
+Where the root delay buffers leave the mean outside the tolerance, the tree's own root buffer now
+takes the strength that lands the mean nearest the aim. In the fifth layout it became a BUFx6f
+(LVT), for a mean of 286.5 ps on estimated wires.
+
+Layout 5
+--------
+
+Commit 8db80c8 built the fifth layout in 8 minutes 17 seconds. Figures by stage, setup at SS and hold
+at SS and FF in both modes, in the flow's own timing:
+
+============================  ===========  ==========  =======================================
+stage                         setup (ps)   hold (ps)   notes
+============================  ===========  ==========  =======================================
+placement, ideal clocks       +14.9        -12.3       54% placed, overflow 0.0987
+clock tree and repair         +21.7        +9.4        1,753 hold buffers, SLVT 5.5% to 2.8%
+global route, before repair   +15.8        -9.1
+routed, extracted             +19.0        +8.3        0 DRC violations after 7 passes
+ECO stage, final              +10.1        +8.3        SLVT 1.9%, 2,176 hold buffers
+============================  ===========  ==========  =======================================
+
+The final area is 27,170 um2 (55.0% of the core, from 53.4% at the start), and the route ends with no
+DRC violations and no overflow. Recovery of threshold voltage spends setup slack down to the 10 ps
+margin. ``make clock-trees`` on the final DEF, at SS on extracted wires::
+
+    core_clk    macro          23   277.6   286.0   281.3    8.4
+    core_clk    multiplier   2444   282.8   300.1   290.3   17.3
+    core_clk    port          240   285.1   303.3   295.0   18.2
+    core_clk    register    18049   281.4   305.0   291.0   23.6
+    core_clk    all         20756   277.6   305.0   290.9   27.4
+    core_clk port sinks 285.1 to 303.3 ps, 16.7 ps to the nearer bound
+    core_clk registers' mean (macros aside) 291.0 ps, +1.0 ps from the window's centre of 290 ps
+
+The lane trees lie at 114 to 143 ps with at most 6.7 ps of skew. The 23 gated macro clock pins
+arrive 277.6 to 286.0 ps, 9.7 ps before the registers' mean on average.
+
+Timing by the sign-off command
+------------------------------
+
+``signoff run --only slack,electrical,clocks`` on the final layout of each routed run, with ulrx10's
+limits (signoff/ulrx10.limits.toml) and a configuration that follows ulrx's, in ps:
+
+========================  =======================  =======================
+figure                    layout 1                 layout 5
+========================  =======================  =======================
+func setup, SS            +12.4                    +15.8
+func setup, TT and FF     +186.6, +258.0           +164.3, +241.5
+func hold, SS, TT, FF     +31.6, +17.8, +8.3       +36.3, +21.8, +8.0
+shift setup, SS           +6,220                   +6,392
+shift hold, SS, TT, FF    +31.6, +17.8, +8.3       +36.3, +21.8, +8.0
+TNS, setup and hold       0                        0
+electrical                pass (13)                pass (13)
+clocks                    pass (22)                pass (22)
+========================  =======================  =======================
+
+The worst setup paths of layout 5 run inside the engines' CORDIC stages (``z_stage`` to
+``y_stage``), which threshold voltage recovery leaves at its margin. The worst hold at FF is a scan
+link from an output queue register into canceller lane 1's state register.
