@@ -3,7 +3,8 @@
 # so the testbench's is given for it. Netlists run with the kit's cell models, whose specify blocks and
 # timing checks -nospecify leaves out. Their only delays are those of the wrapped cells that the netlist
 # scripts write, which -nospecify does not touch.
+# Arguments: top, file list, seed and, where the bench needs them, its defines (NAME or NAME=VALUE).
 SIMULATOR := poppy
 SIMULATOR_THREADS := 4
-simulate_rtl = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(3) --timescale 1ns/1ps --threads $(SIMULATOR_THREADS)
-simulate_netlist = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(or $(3),1) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)
+simulate_rtl = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(3) --timescale 1ns/1ps --threads $(SIMULATOR_THREADS)$(if $(4), $(addprefix -D,$(4)))
+simulate_netlist = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(or $(3),1) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)$(if $(4), $(addprefix -D,$(4)))
