@@ -13,6 +13,8 @@ BUILD := build/$(BLOCK)
 DESIGN_JSON ?= designs/$(BLOCK).json
 BLOCK_SETTINGS := flow/settings_$(BLOCK).tcl
 VERIF_BUILD ?= $(BUILD)/verif
+ACTIVITY_BUILD ?= $(BUILD)/activity
+POWER_BUILD ?= $(BUILD)/power
 XCHECK_DEFINES := XCHECK_TOP=ulrx10 XCHECK_STREAMS=10
 else
 $(error BLOCK is ulrx or ulrx10, not $(BLOCK))
@@ -57,11 +59,13 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
 # TAP COPY ASSERTION ON ITS BAD CASE
-# Part of gate-assertions-fails. The ten-stream RTL, patched so that the tap copy starts at the tail's
-# last beat, must fail the bench run that sends a taps packet directly behind its stream's tail, on the
-# tap copy's assertion, and print no pass line.
+# Part of gate-assertions-fails, for either block. ulrx10's RTL, patched so that the tap copy starts at
+# the tail's last beat, must fail the bench run that sends a taps packet directly behind its stream's
+# tail, on the tap copy's assertion, and print no pass line. Files and bench defines are ulrx10's.
 TAPS_BAD := $(VERIF_BUILD)/gate_bad/taps_copy
-TAPS_BAD_FILES = $(patsubst rtl/ulrx.sv,rtl/ulrx10.sv,$(DESIGN_FILES))
+TAPS_DESIGN := designs/ulrx10.json
+TAPS_BAD_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TAPS_DESIGN)"))["files"]))')
+TAPS_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TAPS_DESIGN)"))["bench"]["defines"]))')
 
 .PHONY: taps-copy-fails
 gate-assertions-fails: taps-copy-fails
@@ -72,7 +76,7 @@ taps-copy-fails:
 	cp -r rtl $(TAPS_BAD)/
 	patch -s -d $(TAPS_BAD) -p1 < tests/cases/taps_copy_overlap_bad.patch
 	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(TAPS_BAD)/,$(TAPS_BAD_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(TAPS_BAD)/files.f
-	! $(call simulate_rtl,ulrx_tb,$(TAPS_BAD)/files.f,1) +test=tapsbehind +period_ns=0.941 > $(TAPS_BAD)/tapsbehind.log 2>&1
+	! $(call simulate_rtl,ulrx_tb,$(TAPS_BAD)/files.f,1,$(TAPS_DEFINES)) +test=tapsbehind +period_ns=0.941 > $(TAPS_BAD)/tapsbehind.log 2>&1
 	grep -m1 "taps written to a stream during its tap copy" $(TAPS_BAD)/tapsbehind.log
 	! grep -q "BENCH PASS" $(TAPS_BAD)/tapsbehind.log
 

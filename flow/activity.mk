@@ -8,7 +8,7 @@ ACTIVITY_MODELS = $(RTL_CELL_MODELS) $(MACRO_MODELS)
 .PHONY: activity activity-fails power-breakdown power-breakdown-fails
 
 activity:
-	ACTIVITY_COMMAND='$(call simulate_rtl,ulrx_tb,{list},1)' taskset -c $(ACTIVITY_CPUS) \
+	ACTIVITY_COMMAND='$(call simulate_rtl,ulrx_tb,{list},1,$(BENCH_DEFINES))' taskset -c $(ACTIVITY_CPUS) \
 	    python3 scripts/activity.py run --design $(DESIGN_JSON) --models $(ACTIVITY_MODELS) --out $(ACTIVITY_BUILD)
 
 # A VCD without one enable's declaration, one in which no clock rises and one in which a clock gate

@@ -8,6 +8,14 @@ TB_ROOT ?= tb
 SIGNOFF_CONFIG ?= signoff/ulrx.toml
 MACRO_MODELS = $(addprefix $(TB_ROOT)/models/,$(addsuffix .v,$(MACROS)))
 
+# BENCH DEFINES
+# The design's bench and the second bench are built with the defines that the design description and
+# the sign-off configuration give them (for ulrx10, its stream count and top).
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))')
+EXTRA_DEFINES := $(shell python3 -c 'import tomllib; \
+    benches = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("extra_bench", []); \
+    print(" ".join(define for bench in benches for define in bench.get("defines", [])))')
+
 # NETLIST DELAYS
 # Every netlist run gives the cells named in the sign-off configuration's sim.delay_ps that delay at
 # their outputs, so that flops switch after the gated clocks have risen. NETLIST_DELAYS=0 leaves it out.
@@ -93,8 +101,9 @@ scan-shift-fails:
 	grep -q "^CHAIN  0 length .* FAIL" $(SCAN_BAD)/no_scan_clock.log
 
 # DESKEW RELEASE AT EVERY MARKER
-# The testbench with the deskew probe bound in, every run of both benches. The probe reaches inside the
-# design, so it stays out of the benches that the sign-off command runs.
+# The testbench with the deskew probe bound in, every run of both benches, built once with the design's
+# bench defines, which the second bench must share. The probe reaches inside the design, so it stays out
+# of the benches that the sign-off command runs.
 DESKEW_BUILD := $(VERIF_BUILD)/deskew
 DESKEW_RUNS = $(shell python3 -c 'import json, tomllib; \
     runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
@@ -107,27 +116,34 @@ $(DESKEW_BUILD)/files.f: FORCE
 
 # Each run must end in BENCH PASS; the simulator's exit status does not show a bench failure.
 define run_deskew
-$(call simulate_rtl,ulrx_tb,$(DESKEW_BUILD)/files.f,1) +test=$(1) +period_ns=0.941 $(2) > $(DESKEW_BUILD)/$(1)$(3).log 2>&1
+$(call simulate_rtl,ulrx_tb,$(DESKEW_BUILD)/files.f,1,$(BENCH_DEFINES)) +test=$(1) +period_ns=0.941 $(2) > $(DESKEW_BUILD)/$(1)$(3).log 2>&1
 endef
 
-# A run's plusargs beyond +test come through with ~ in place of spaces.
+# A run's plusargs beyond +test come through with ~ in place of spaces. Every run goes, and the target
+# fails if any failed.
 deskew: $(DESKEW_BUILD)/files.f
-	@for run in $(DESKEW_RUNS); do \
+	@test "$(BENCH_DEFINES)" = "$(EXTRA_DEFINES)" || { echo "deskew: the second bench's defines '$(EXTRA_DEFINES)' are not the design bench's '$(BENCH_DEFINES)'"; exit 1; }
+	@failed=""; \
+	for run in $(DESKEW_RUNS); do \
 	    name=$${run%%~*}; name=$${name#+test=}; \
 	    $(call run_deskew,$$name,$$(echo $$run | cut -s -d~ -f2- | tr '~' ' ')) ; \
-	    grep "^BENCH" $(DESKEW_BUILD)/$$name.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" $(DESKEW_BUILD)/$$name.log \
-	        || { grep "BENCH FAIL" $(DESKEW_BUILD)/$$name.log; exit 1; }; \
-	    echo "$$name: $$(grep -h 'FIGURE deskew_release_ns' $(DESKEW_BUILD)/$$name.log)"; \
-	done
+	    if grep "^BENCH" $(DESKEW_BUILD)/$$name.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" $(DESKEW_BUILD)/$$name.log; then \
+	        echo "$$name: $$(grep -h 'FIGURE deskew_release_ns' $(DESKEW_BUILD)/$$name.log)"; \
+	    else \
+	        echo "$$name: FAIL"; grep "BENCH FAIL" $(DESKEW_BUILD)/$$name.log; failed="$$failed $$name"; \
+	    fi; \
+	done; \
+	test -z "$$failed" || { echo "deskew: failed runs:$$failed"; exit 1; }
 
-# The bound moved 4 ns earlier must fail workload, and streams enabled 256 samples late must fail rejoin,
-# whose data repeat only every 2,048 samples. A failed run must not print a pass line as well.
+# The bound moved 4 ns earlier must fail workload, and streams enabled 256 samples late must fail rejoin
+# on a beat's data or, for a stream whose lane may be down, its sample, since the data repeat only every
+# 2,048 samples. A failed run must not print a pass line as well.
 deskew-fails: $(DESKEW_BUILD)/files.f
 	$(call run_deskew,workload,+deskew_tighten_ns=4,_tight)
 	grep "BENCH FAIL workload: deskew release" $(DESKEW_BUILD)/workload_tight.log
 	! grep "BENCH PASS" $(DESKEW_BUILD)/workload_tight.log
 	$(call run_deskew,rejoin,+enable_shift=256,_shift)
-	grep "BENCH FAIL rejoin: stream .* data" $(DESKEW_BUILD)/rejoin_shift.log
+	grep -E "BENCH FAIL rejoin: stream [0-9]+ .*(: data|sample) [0-9a-f]+, expected" $(DESKEW_BUILD)/rejoin_shift.log
 	! grep "BENCH PASS" $(DESKEW_BUILD)/rejoin_shift.log
 
 # SECOND BENCH ON THE FINAL NETLIST
@@ -144,7 +160,7 @@ EXTRA_RUNS = $(shell python3 -c 'import tomllib; \
 
 # netlist, bench, runs, output folder, seeds, and optionally another simulator command and time limit
 define run_netlist_bench
-NETLIST_BENCH_COMMAND='$(or $(6),$(call simulate_netlist,ulrx_tb,{list},{seed})) {args}' \
+NETLIST_BENCH_COMMAND='$(or $(6),$(call simulate_netlist,ulrx_tb,{list},{seed},$(EXTRA_DEFINES))) {args}' \
     python3 scripts/netlist_bench.py --netlist $(1) --bench $(2) --models $(CELL_MODELS) $(MACRO_MODELS) \
     --rename '$(SCAN_RENAME)' $(netlist_delays) --runs $(3) --out $(4) --seeds $(5) $(if $(7),--timeout $(7))
 endef
@@ -181,7 +197,7 @@ mkdir -p $(GATE_BAD)/$(1)
 cp -r rtl $(GATE_BAD)/$(1)/
 patch -s -d $(GATE_BAD)/$(1) -p1 < tests/cases/$(2)
 printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(GATE_BAD)/$(1)/,$(DESIGN_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(GATE_BAD)/$(1)/files.f
-! $(call simulate_rtl,ulrx_tb,$(GATE_BAD)/$(1)/files.f,1) +test=workload +period_ns=0.941 > $(GATE_BAD)/$(1)/workload.log 2>&1
+! $(call simulate_rtl,ulrx_tb,$(GATE_BAD)/$(1)/files.f,1,$(BENCH_DEFINES)) +test=workload +period_ns=0.941 > $(GATE_BAD)/$(1)/workload.log 2>&1
 grep -m1 "$(3)" $(GATE_BAD)/$(1)/workload.log
 ! grep -q "BENCH PASS" $(GATE_BAD)/$(1)/workload.log
 endef

@@ -34,12 +34,12 @@ def read_json(path):
         return json.load(handle)
 
 
-def top_instance(name):
+def top_instance(name, top):
     parts = name.split(".")
     for depth, part in enumerate(parts[:-1]):
         if part.startswith("u_"):
             return ".".join(parts[: depth + 1])
-    return "ulrx"
+    return top
 
 
 def unit_of(instance):
@@ -147,6 +147,7 @@ def run_yosys(script, log):
 
 class Design:
     def __init__(self, netlist, top, modules):
+        self.top = top
         self.modules = modules
         if top not in netlist["modules"]:
             fail(f"no module {top} in the elaborated netlist")
@@ -222,7 +223,7 @@ class Design:
                 gates.append(driver[0])
                 bit = driver[1]["connections"]["CLK"][0]
             else:
-                fail(f"clock net {self.reference(start, 'ulrx')} traces to no clock port, root mux or clock gate")
+                fail(f"clock net {self.reference(start, self.top)} traces to no clock port, root mux or clock gate")
         return self.ports[bit], gates
 
 
@@ -263,7 +264,7 @@ def build_probe(args):
             condition = " || ".join(terms)
         for position, bit in enumerate(cell["connections"]["Q"]):
             register, index = view.register(bit, cell["attributes"].get("src", ""), name, position)
-            instance = top_instance(register)
+            instance = top_instance(register, top)
             flops[instance] += 1
             if condition is None:
                 always[(instance, clock)][register].append(index)
