@@ -215,13 +215,13 @@ VIEWS_TOLERANCE := 10
 
 views-check: $(VIEWS_OUT)/$(BLOCK).lef
 	rm -f $(VIEWS_CHECK)/views_check.rpt
-	python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
+	python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb --block $(BLOCK) \
 	    --out $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) --report $(VIEWS_CHECK)/views_check.rpt
 
 views-check-fails: $(VIEWS_OUT)/$(BLOCK).lef
 	mkdir -p $(VIEWS_CHECK)-bad
 	python3 tests/cases/views_bad_lib.py $(VIEWS_OUT)/$(BLOCK)_SS.lib $(VIEWS_CHECK)-bad/$(BLOCK)_SS.lib
-	! python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
+	! python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb --block $(BLOCK) \
 	    --out $(VIEWS_CHECK)-bad --tolerance $(VIEWS_TOLERANCE) --corners SS --model SS=$(VIEWS_CHECK)-bad/$(BLOCK)_SS.lib \
 	    > $(VIEWS_CHECK)-bad/views_check.log 2>&1
 	grep -q "FAIL SS out_valid setup" $(VIEWS_CHECK)-bad/views_check.log

@@ -4,6 +4,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(SCRATCH_CORNER)
 set out $::env(SCRATCH_OUT)
+set block_module $::env(SCRATCH_BLOCK)
 
 # LIBRARIES AND VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,7 +25,7 @@ puts $stream "module ulrx_scratch_top (clk, ready_in, valid_out);
   wire ready;
   wire valid;
   DFFHQNx1_ASAP7_75t_R u_launch (.CLK(clk), .D(ready_in), .QN(ready));
-  ulrx u_block (.core_clk(clk), .out_ready(ready), .out_valid(valid));
+  $block_module u_block (.core_clk(clk), .out_ready(ready), .out_valid(valid));
   DFFHQNx1_ASAP7_75t_R u_capture (.CLK(clk), .D(valid), .QN(valid_out));
 endmodule"
 close $stream
@@ -35,7 +36,7 @@ link_design ulrx_scratch_top
 # The block sits 10.8 um from the die's lower left corner, with rows around it for the registers,
 # which start beside the block's east pins.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster ulrx]
+set master [[ord::get_db] findMaster $block_module]
 set block_width [expr {[$master getWidth] / double($units)}]
 set block_height [expr {[$master getHeight] / double($units)}]
 set margin 10.8

@@ -60,7 +60,7 @@ def clock_tree_latency(library):
     return times["min"], times["max"]
 
 
-def write_wrapper(library, path):
+def write_wrapper(library, path, block):
     scalars, buses = model_ports(library)
     names = sorted(scalars) + sorted(buses)
     lines = [f"module ulrx_model_top ({', '.join(names)});"]
@@ -69,7 +69,7 @@ def write_wrapper(library, path):
     for name, (direction, high, low) in sorted(buses.items()):
         lines.append(f"  {direction} [{high}:{low}] {name};")
     connections = ", ".join(f".{name}({name})" for name in names)
-    lines += [f"  ulrx u_block ({connections});", "endmodule", ""]
+    lines += [f"  {block} u_block ({connections});", "endmodule", ""]
     path.write_text("\n".join(lines))
 
 
@@ -113,9 +113,9 @@ def block_session(arguments, corner, out):
     script = (f"{corner_libraries(corner)}\n"
               f"read_db {pathlib.Path(arguments.layout).resolve()}\n"
               f"source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl\n"
-              f"read_spef {views}/ulrx_{corner}.spef\n"
-              f"read_sdc {views}/ulrx_func_{corner}.sdc\n"
-              f"read_spef {views}/ulrx_{corner}.spef\n"
+              f"read_spef {views}/{arguments.block}_{corner}.spef\n"
+              f"read_sdc {views}/{arguments.block}_func_{corner}.sdc\n"
+              f"read_spef {views}/{arguments.block}_{corner}.spef\n"
               f"write_port_slacks {table}\n"
               f"write_macro_ports {out.resolve()}/macro_ports_{corner}.tsv")
     run_session(out, script, f"block_{corner}")
@@ -125,13 +125,13 @@ def block_session(arguments, corner, out):
 def model_session(arguments, corner, library, out):
     views = pathlib.Path(arguments.views).resolve()
     wrapper = out / f"model_top_{corner}.v"
-    write_wrapper(library, wrapper)
+    write_wrapper(library, wrapper, arguments.block)
     constraints = out / f"model_ports_{corner}.sdc"
-    port_constraints(views / f"ulrx_func_{corner}.sdc", constraints)
+    port_constraints(views / f"{arguments.block}_func_{corner}.sdc", constraints)
     table = out / f"model_{corner}.tsv"
     script = (f"source {PORT_TIMING}\n"
               f"read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef\n"
-              f"read_lef {views}/ulrx.lef\n"
+              f"read_lef {views}/{arguments.block}.lef\n"
               f"read_liberty {pathlib.Path(library).resolve()}\n"
               f"read_verilog {wrapper.resolve()}\n"
               f"link_design ulrx_model_top\n"
@@ -146,7 +146,8 @@ def scratch_session(arguments, corner, library, out):
     early, late = clock_tree_latency(library)
     table = out / f"scratch_{corner}.tsv"
     settings = {"SCRATCH_CORNER": corner, "SCRATCH_LIB": str(pathlib.Path(library).resolve()),
-                "SCRATCH_LEF": str(views / "ulrx.lef"), "SCRATCH_OUT": str(out.resolve()),
+                "SCRATCH_LEF": str(views / f"{arguments.block}.lef"), "SCRATCH_BLOCK": arguments.block,
+                "SCRATCH_OUT": str(out.resolve()),
                 "SCRATCH_TABLE": str(table.resolve())}
     run_session(out, f"source {PORT_TIMING}\nsource {SCRATCH_TOP}", f"scratch_{corner}", settings)
     rows = {}
@@ -158,19 +159,19 @@ def scratch_session(arguments, corner, library, out):
     return rows, early, late
 
 
-def static_checks(views):
+def static_checks(views, block):
     failures = []
     lines = []
-    needed = ["ulrx.gds", "ulrx.lef", "ulrx.v"]
-    needed += [f"ulrx_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    needed += [f"ulrx_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    needed = [f"{block}.gds", f"{block}.lef", f"{block}.v"]
+    needed += [f"{block}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    needed += [f"{block}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     for name in needed:
         path = views / name
         if not path.is_file() or path.stat().st_size == 0:
             failures.append(f"view {name} is missing or empty")
     for mode in MODES:
         for corner in CORNERS:
-            path = views / f"ulrx_{mode}_{corner}.sdc"
+            path = views / f"{block}_{mode}_{corner}.sdc"
             if not path.is_file():
                 continue
             text = path.read_text()
@@ -178,30 +179,33 @@ def static_checks(views):
                                   (r"at_mean_arrival|mean_clock_arrival", "a call of the machine's procedures"),
                                   (r"/opt/", "a path on the machine")):
                 if re.search(pattern, text):
-                    failures.append(f"ulrx_{mode}_{corner}.sdc holds {what}")
+                    failures.append(f"{block}_{mode}_{corner}.sdc holds {what}")
             if not re.search(r"(?m)^create_clock -name (core_clk|scan_clk) ", text):
-                failures.append(f"ulrx_{mode}_{corner}.sdc creates no clock")
-    lef = views / "ulrx.lef"
+                failures.append(f"{block}_{mode}_{corner}.sdc creates no clock")
+    netlist = views / f"{block}.v"
+    if netlist.is_file() and not re.search(rf"(?m)^module {block}\b", netlist.read_text()):
+        failures.append(f"{block}.v has no module {block}")
+    lef = views / f"{block}.lef"
     if lef.is_file():
-        found = re.search(r"MACRO ulrx\b.*?SIZE ([0-9.]+) BY ([0-9.]+)", lef.read_text(), re.S)
+        found = re.search(rf"MACRO {block}\b.*?SIZE ([0-9.]+) BY ([0-9.]+)", lef.read_text(), re.S)
         if not found:
-            failures.append("ulrx.lef has no MACRO ulrx with a SIZE")
+            failures.append(f"{block}.lef has no MACRO {block} with a SIZE")
         else:
             width, height = float(found.group(1)), float(found.group(2))
-            lines.append(f"LEF: MACRO ulrx, {width:.3f} by {height:.3f} um")
-            gds = views / "ulrx.gds"
+            lines.append(f"LEF: MACRO {block}, {width:.3f} by {height:.3f} um")
+            gds = views / f"{block}.gds"
             if gds.is_file():
                 import klayout.db
                 layout = klayout.db.Layout()
                 layout.read(str(gds))
-                cells = [cell for cell in layout.top_cells() if cell.name == "ulrx"]
+                cells = [cell for cell in layout.top_cells() if cell.name == block]
                 if not cells:
-                    failures.append("ulrx.gds has no top cell ulrx")
+                    failures.append(f"{block}.gds has no top cell {block}")
                 else:
                     box = cells[0].dbbox()
-                    lines.append(f"GDS: top cell ulrx, {box.width():.3f} by {box.height():.3f} um")
+                    lines.append(f"GDS: top cell {block}, {box.width():.3f} by {box.height():.3f} um")
                     if abs(box.width() - width) > 0.01 or abs(box.height() - height) > 0.01:
-                        failures.append(f"ulrx.gds is {box.width():.3f} by {box.height():.3f} um, the LEF {width:.3f} by {height:.3f}")
+                        failures.append(f"{block}.gds is {box.width():.3f} by {box.height():.3f} um, the LEF {width:.3f} by {height:.3f}")
     return lines, failures
 
 
@@ -263,6 +267,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--work", required=True, help="folder of the views sessions, with the block's own port timing")
     parser.add_argument("--layout", required=True, help="routed database that the views were written from")
+    parser.add_argument("--block", default="ulrx", help="the block's top module, which names its views")
     parser.add_argument("--out", required=True)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--tolerance", type=float, default=10.0, help="largest model-to-block slack difference, ps")
@@ -276,14 +281,14 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     if not pathlib.Path(arguments.layout).is_file():
         fail(f"missing input {arguments.layout}")
-    models = {corner: views / f"ulrx_{corner}.lib" for corner in arguments.corners}
+    models = {corner: views / f"{arguments.block}_{corner}.lib" for corner in arguments.corners}
     for entry in arguments.model:
         corner, _, library = entry.partition("=")
         if corner not in models:
             fail(f"--model {entry} names no corner being checked")
         models[corner] = pathlib.Path(library)
 
-    static_lines, failures = static_checks(views)
+    static_lines, failures = static_checks(views, arguments.block)
     if failures:
         print("\n".join(f"FAIL {failure}" for failure in failures))
         fail("views are missing or not stand-alone")
@@ -304,7 +309,7 @@ def main():
             sram.append(f"{corner:<6} {port:<16} {len(macros):>3} macros")
         model = read_slacks(model_session(arguments, corner, library, out))
         original = read_slacks(original_table)
-        exceptions, clocks = exception_ports(views / f"ulrx_func_{corner}.sdc")
+        exceptions, clocks = exception_ports(views / f"{arguments.block}_func_{corner}.sdc")
         for clock in clocks:
             for table in (block, model, original):
                 table.pop(clock, None)
