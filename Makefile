@@ -275,8 +275,11 @@ reports:
 	cp $(MEASURE)/insertion_delay.rpt $(MEASURE)/gray_buses.rpt $(VIEWS_CHECK)/views_check.rpt runs/ || status=1; \
 	exit $$status
 
-# Each measurement must fail on its bad case, and on a layout that is missing.
-measure-fails:
+# Each measurement must fail on its bad case, and on a layout that is missing. The clock trees must also
+# fail on the routed DEF with the last head hold's clock pin taken off its net.
+MEASURE_UNCLOCKED := $(MEASURE)/unclocked_macro
+
+measure-fails: $(ROUTED)
 	mkdir -p $(MEASURE)
 	! python3 scripts/utilization.py --start tests/cases/utilization_bad/start.def \
 	    --routed tests/cases/utilization_bad/routed.def > $(MEASURE)/fails.log 2>&1
@@ -294,6 +297,13 @@ measure-fails:
 	grep -q "missing input" $(MEASURE)/fails.log
 	! python3 scripts/gray_buses.py --def tests/cases/missing.def --out $(MEASURE)/missing > $(MEASURE)/fails.log 2>&1
 	grep -q "missing input" $(MEASURE)/fails.log
+	rm -rf $(MEASURE_UNCLOCKED)
+	mkdir -p $(MEASURE_UNCLOCKED)
+	python3 tests/cases/clock_trees_unclocked_macro.py $(BUILD)/final.def $(MEASURE_UNCLOCKED)/final.def
+	! python3 scripts/clock_trees.py --def $(MEASURE_UNCLOCKED)/final.def --sdc $(FUNC_SDC) --out $(MEASURE_UNCLOCKED) \
+	    > $(MEASURE)/fails.log 2>&1
+	grep "has no rising clock arrival" $(MEASURE_UNCLOCKED)/clock_trees_SS.log
+	rm $(MEASURE_UNCLOCKED)/final.def
 
 # SIGN-OFF
 # Release 3.0 from a clean checkout: ulrx is rebuilt and held to release 2.1 by SHA-256 of its

@@ -89,6 +89,8 @@ def judge(rows):
 def measure_corner(arguments, corner):
     table = pathlib.Path(arguments.out) / f"clock_sinks_{corner}.tsv"
     body = (f"source {pathlib.Path(__file__).with_name('clock_trees.tcl').resolve()}\n"
+            f"source {pathlib.Path(__file__).with_name('macro_clock_pins.tcl').resolve()}\n"
+            f"check_macro_clock_pins {{}}\n"
             f"write_clock_tree_rows {{}} {table.resolve()}")
     measure(arguments.def_file, arguments.sdc, arguments.out, body, f"clock_trees_{corner}", corner)
     return table
