@@ -148,7 +148,8 @@ deskew-fails: $(DESKEW_BUILD)/files.f
 
 # SECOND BENCH ON THE FINAL NETLIST
 # The sign-off command simulates the second bench's runs ([[extra_bench]]) on the RTL only. Here they
-# run on the final netlist, from the X check's seeds, with the cell models of the scan shift.
+# run on the final netlist, from the X check's seeds, with the cell models of the scan shift. All runs
+# together get the netlist bench's own time limit unless EXTRA_NETLIST_TIMEOUT gives one in seconds.
 EXTRA_NETLIST ?= $(BUILD)/final.v
 EXTRA_NETLIST_BUILD = $(VERIF_BUILD)/extra_netlist
 EXTRA_BENCH = $(shell python3 -c 'import tomllib; \
@@ -169,7 +170,7 @@ extra-netlist:
 	test "$(words $(EXTRA_BENCH))" = 1 || { echo "extra-netlist: one second bench expected, found '$(EXTRA_BENCH)'"; exit 1; }
 	test -n "$(EXTRA_RUNS)" || { echo "extra-netlist: the second bench has no runs"; exit 1; }
 	rm -rf $(EXTRA_NETLIST_BUILD)
-	$(call run_netlist_bench,$(EXTRA_NETLIST),$(EXTRA_BENCH),$(EXTRA_RUNS),$(EXTRA_NETLIST_BUILD),$(XCHECK_SEEDS))
+	$(call run_netlist_bench,$(EXTRA_NETLIST),$(EXTRA_BENCH),$(EXTRA_RUNS),$(EXTRA_NETLIST_BUILD),$(XCHECK_SEEDS),,$(EXTRA_NETLIST_TIMEOUT))
 
 # The underflow run must fail on a copy of the final netlist whose underflow bits of the ERROR register
 # are held at 0, on the ERROR read after lane 0's lost write, and print no pass line.
