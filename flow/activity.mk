@@ -33,12 +33,14 @@ activity-fails:
 # POWER BREAKDOWN
 # POWER_SIGNOFF names the sign-off command's output folder of a power check, with the layout's netlist in
 # it. With the workload's activity, the savings of macro and bank clock gates are estimated too.
+# The macros' fixed power comes from the limits that the sign-off configuration includes.
 POWER_BUILD ?= build/power
 POWER_ACTIVITY ?= $(ACTIVITY_BUILD)/activity.json
+POWER_LIMITS := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["include"])')
 
 define power_breakdown
 python3 scripts/power_breakdown.py $(1) --netlist $(POWER_SIGNOFF)/layout/final.v $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY)) \
-    --report $(2)
+    --top $(BLOCK) --limits $(POWER_LIMITS) --report $(2)
 endef
 
 power-breakdown:

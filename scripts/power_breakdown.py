@@ -34,12 +34,12 @@ def open_file(path):
     return open(path)
 
 
-def top_instance(name):
+def top_instance(name, top):
     parts = name.split(".")
     for depth, part in enumerate(parts[:-1]):
         if part.startswith("u_"):
             return ".".join(parts[: depth + 1])
-    return "ulrx"
+    return top
 
 
 def unit_of(instance):
@@ -153,6 +153,7 @@ def main():
                                                  "workload's activity.")
     parser.add_argument("folder", help="the sign-off command's output folder of the power check")
     parser.add_argument("--netlist", help="netlist of the layout; default: layout/final.v in the folder")
+    parser.add_argument("--top", default="ulrx", help="the block's top module, which holds the registers outside any unit")
     parser.add_argument("--limits", default="signoff/ulrx.limits.toml", help="holds power.macro_mw")
     parser.add_argument("--activity", help="shares from the activity count, for the gating estimate")
     parser.add_argument("--busy", type=float, default=0.5, help="share of loaded cycles above which a bank stays ungated")
@@ -169,7 +170,7 @@ def main():
 
     # CLASSES AND UNITS
     classes = {name: classify(name, values[0]) for name, values in instances.items()}
-    anchors = {name: unit_of(top_instance(name)) for name, kind in classes.items() if kind in ("register", "macro")}
+    anchors = {name: unit_of(top_instance(name, args.top)) for name, kind in classes.items() if kind in ("register", "macro")}
     owner, netlist_cells = attribute_logic(args.netlist or os.path.join(args.folder, "layout", "final.v"), anchors)
     unmatched = [name for name, kind in classes.items() if kind != "physical" and name not in netlist_cells]
     if unmatched:
