@@ -13,6 +13,10 @@ BUILD := build/$(BLOCK)
 DESIGN_JSON ?= designs/$(BLOCK).json
 BLOCK_SETTINGS := flow/settings_$(BLOCK).tcl
 VERIF_BUILD ?= $(BUILD)/verif
+ACTIVITY_BUILD ?= $(BUILD)/activity
+POWER_BUILD ?= $(BUILD)/power
+# The second bench's 18 netlist runs took 881 s on three busy cores, against the 900 s default.
+EXTRA_NETLIST_TIMEOUT ?= 2700
 XCHECK_DEFINES := XCHECK_TOP=ulrx10 XCHECK_STREAMS=10
 else
 $(error BLOCK is ulrx or ulrx10, not $(BLOCK))
@@ -57,11 +61,13 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
 
 # TAP COPY ASSERTION ON ITS BAD CASE
-# Part of gate-assertions-fails. The ten-stream RTL, patched so that the tap copy starts at the tail's
-# last beat, must fail the bench run that sends a taps packet directly behind its stream's tail, on the
-# tap copy's assertion, and print no pass line.
+# Part of gate-assertions-fails, for either block. ulrx10's RTL, patched so that the tap copy starts at
+# the tail's last beat, must fail the bench run that sends a taps packet directly behind its stream's
+# tail, on the tap copy's assertion, and print no pass line. Files and bench defines are ulrx10's.
 TAPS_BAD := $(VERIF_BUILD)/gate_bad/taps_copy
-TAPS_BAD_FILES = $(patsubst rtl/ulrx.sv,rtl/ulrx10.sv,$(DESIGN_FILES))
+TAPS_DESIGN := designs/ulrx10.json
+TAPS_BAD_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TAPS_DESIGN)"))["files"]))')
+TAPS_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TAPS_DESIGN)"))["bench"]["defines"]))')
 
 .PHONY: taps-copy-fails
 gate-assertions-fails: taps-copy-fails
@@ -72,7 +78,7 @@ taps-copy-fails:
 	cp -r rtl $(TAPS_BAD)/
 	patch -s -d $(TAPS_BAD) -p1 < tests/cases/taps_copy_overlap_bad.patch
 	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(TAPS_BAD)/,$(TAPS_BAD_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(TAPS_BAD)/files.f
-	! $(call simulate_rtl,ulrx_tb,$(TAPS_BAD)/files.f,1) +test=tapsbehind +period_ns=0.941 > $(TAPS_BAD)/tapsbehind.log 2>&1
+	! $(call simulate_rtl,ulrx_tb,$(TAPS_BAD)/files.f,1,$(TAPS_DEFINES)) +test=tapsbehind +period_ns=0.941 > $(TAPS_BAD)/tapsbehind.log 2>&1
 	grep -m1 "taps written to a stream during its tap copy" $(TAPS_BAD)/tapsbehind.log
 	! grep -q "BENCH PASS" $(TAPS_BAD)/tapsbehind.log
 
@@ -211,13 +217,13 @@ VIEWS_TOLERANCE := 10
 
 views-check: $(VIEWS_OUT)/$(BLOCK).lef
 	rm -f $(VIEWS_CHECK)/views_check.rpt
-	python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
+	python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb --block $(BLOCK) \
 	    --out $(VIEWS_CHECK) --tolerance $(VIEWS_TOLERANCE) --report $(VIEWS_CHECK)/views_check.rpt
 
 views-check-fails: $(VIEWS_OUT)/$(BLOCK).lef
 	mkdir -p $(VIEWS_CHECK)-bad
 	python3 tests/cases/views_bad_lib.py $(VIEWS_OUT)/$(BLOCK)_SS.lib $(VIEWS_CHECK)-bad/$(BLOCK)_SS.lib
-	! python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb \
+	! python3 scripts/views_check.py --views $(VIEWS_OUT) --work $(VIEWS_WORK) --layout $(BUILD)/final.odb --block $(BLOCK) \
 	    --out $(VIEWS_CHECK)-bad --tolerance $(VIEWS_TOLERANCE) --corners SS --model SS=$(VIEWS_CHECK)-bad/$(BLOCK)_SS.lib \
 	    > $(VIEWS_CHECK)-bad/views_check.log 2>&1
 	grep -q "FAIL SS out_valid setup" $(VIEWS_CHECK)-bad/views_check.log
@@ -271,8 +277,11 @@ reports:
 	cp $(MEASURE)/insertion_delay.rpt $(MEASURE)/gray_buses.rpt $(VIEWS_CHECK)/views_check.rpt runs/ || status=1; \
 	exit $$status
 
-# Each measurement must fail on its bad case, and on a layout that is missing.
-measure-fails:
+# Each measurement must fail on its bad case, and on a layout that is missing. The clock trees must also
+# fail on the routed DEF with the last head hold's clock pin taken off its net.
+MEASURE_UNCLOCKED := $(MEASURE)/unclocked_macro
+
+measure-fails: $(ROUTED)
 	mkdir -p $(MEASURE)
 	! python3 scripts/utilization.py --start tests/cases/utilization_bad/start.def \
 	    --routed tests/cases/utilization_bad/routed.def > $(MEASURE)/fails.log 2>&1
@@ -290,6 +299,13 @@ measure-fails:
 	grep -q "missing input" $(MEASURE)/fails.log
 	! python3 scripts/gray_buses.py --def tests/cases/missing.def --out $(MEASURE)/missing > $(MEASURE)/fails.log 2>&1
 	grep -q "missing input" $(MEASURE)/fails.log
+	rm -rf $(MEASURE_UNCLOCKED)
+	mkdir -p $(MEASURE_UNCLOCKED)
+	python3 tests/cases/clock_trees_unclocked_macro.py $(BUILD)/final.def $(MEASURE_UNCLOCKED)/final.def
+	! python3 scripts/clock_trees.py --def $(MEASURE_UNCLOCKED)/final.def --sdc $(FUNC_SDC) --out $(MEASURE_UNCLOCKED) \
+	    > $(MEASURE)/fails.log 2>&1
+	grep "has no rising clock arrival" $(MEASURE_UNCLOCKED)/clock_trees_SS.log
+	rm $(MEASURE_UNCLOCKED)/final.def
 
 # SIGN-OFF
 # Release 3.0 from a clean checkout: ulrx is rebuilt and held to release 2.1 by SHA-256 of its

@@ -8,7 +8,7 @@ ACTIVITY_MODELS = $(RTL_CELL_MODELS) $(MACRO_MODELS)
 .PHONY: activity activity-fails power-breakdown power-breakdown-fails
 
 activity:
-	ACTIVITY_COMMAND='$(call simulate_rtl,ulrx_tb,{list},1)' taskset -c $(ACTIVITY_CPUS) \
+	ACTIVITY_COMMAND='$(call simulate_rtl,ulrx_tb,{list},1,$(BENCH_DEFINES))' taskset -c $(ACTIVITY_CPUS) \
 	    python3 scripts/activity.py run --design $(DESIGN_JSON) --models $(ACTIVITY_MODELS) --out $(ACTIVITY_BUILD)
 
 # A VCD without one enable's declaration, one in which no clock rises and one in which a clock gate
@@ -33,12 +33,14 @@ activity-fails:
 # POWER BREAKDOWN
 # POWER_SIGNOFF names the sign-off command's output folder of a power check, with the layout's netlist in
 # it. With the workload's activity, the savings of macro and bank clock gates are estimated too.
+# The macros' fixed power comes from the limits that the sign-off configuration includes.
 POWER_BUILD ?= build/power
 POWER_ACTIVITY ?= $(ACTIVITY_BUILD)/activity.json
+POWER_LIMITS := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["include"])')
 
 define power_breakdown
 python3 scripts/power_breakdown.py $(1) --netlist $(POWER_SIGNOFF)/layout/final.v $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY)) \
-    --report $(2)
+    --top $(BLOCK) --limits $(POWER_LIMITS) --report $(2)
 endef
 
 power-breakdown:
