@@ -41,24 +41,37 @@ include flow/verif.mk
 include flow/activity.mk
 include flow/hold.mk
 
-.PHONY: all test function ci signoff-block release-2-1-check drc-seeds synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
+.PHONY: all test test-ulrx test-ulrx10 function ci signoff-block release-2-1-check drc-seeds synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
     views-check views-check-fails reports handoff
 all: place
 
 # TESTS
-# What continuous integration runs: the model's own tests, the sign-off function checks on the RTL and
-# bench, the four-state X check, the assertions on their bad enables, then the layout through placement
-# with its checks.
+# What continuous integration runs, for both blocks side by side on CPUs of their own: the model's own
+# tests, the sign-off command's design and bench checks, the four-state X check, the assertions on their
+# bad cases, then the layout through placement with its checks. Coverage and mutants run on ulrx10
+# alone: both blocks share one RTL, ulrx10 elaborates all of it but what only two canceller lanes switch
+# on, and that part is release 2.1's, whose coverage and mutants passed at its release (DR29).
 test:
 	python3 -m pytest -q tests/test_model.py
-	$(MAKE) function
-	$(MAKE) xcheck xcheck-fails
-	$(MAKE) gate-assertions-fails
-	$(MAKE) ci
+	$(MAKE) -j 2 test-ulrx test-ulrx10
+
+test-ulrx:
+	$(MAKE) function BLOCK=ulrx FUNCTION_CHECKS=lock,design,bench FUNCTION_JOBS=6
+	$(MAKE) xcheck xcheck-fails BLOCK=ulrx
+	$(MAKE) gate-assertions-fails BLOCK=ulrx
+	$(MAKE) ci BLOCK=ulrx LAYOUT_CPUS=8-14
+
+test-ulrx10:
+	$(MAKE) function BLOCK=ulrx10
+	$(MAKE) xcheck BLOCK=ulrx10
+	$(MAKE) ci BLOCK=ulrx10 LAYOUT_CPUS=0-7
+
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_JOBS := 8
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff-function
 
 # TAP COPY ASSERTION ON ITS BAD CASE
 # Part of gate-assertions-fails, for either block. ulrx10's RTL, patched so that the tap copy starts at
