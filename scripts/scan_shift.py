@@ -35,7 +35,10 @@ def read(path):
 def model_outputs(paths):
     outputs = {}
     for path in paths:
-        for match in MODULE.finditer(read(path)):
+        # Comments go first: a comment that speaks of "the output" would otherwise make the words
+        # after it outputs, up to the next semicolon (an SRAM model's enable pin, seen on ulrx10).
+        text = re.sub(r"/\*.*?\*/", " ", re.sub(r"//[^\n]*", " ", read(path)), flags=re.S)
+        for match in MODULE.finditer(text):
             names = set()
             for declaration in OUTPUT.findall(match.group(2)):
                 declaration = re.sub(r"\[[^\]]*\]|\b(reg|wire|logic)\b", " ", declaration)
