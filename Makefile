@@ -146,7 +146,7 @@ $(BUILD)/placed.def: $(BUILD)/place.stamp
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) flow/cts.tcl scripts/clock_trees.tcl \
+	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) flow/cts.tcl flow/clock_balance.tcl scripts/clock_trees.tcl \
 	    $(LAYOUT_HOOKS) --setting 'layout=$(value run_layout)'
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp

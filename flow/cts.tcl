@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scripts/clock_trees.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_stage place
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
@@ -87,6 +88,17 @@ proc tree_mean {clock} {
 proc delay_cell {name} {
     set_dont_touch [get_cells $name]
     estimate_parasitics -placement
+}
+
+# Branches of the core tree are balanced where the block's settings ask for it (ulrx10), before the
+# macro pins take their aims from the registers' mean. ulrx's tree stands as released.
+if {$clock_balance} {
+    set mux_output [[[$block findInst u_core_clock_mux.u_cell] findITerm Y] getNet]
+    foreach iterm [$mux_output getITerms] {
+        if {[$iterm isInputSignal]} { set tree_top [$iterm getInst] }
+    }
+    balance_core_tree core_clk $tree_top [expr {$core_insertion_target - $core_insertion_routing_shift}] \
+        $clock_balance_buffers $clock_balance_tolerance $clock_balance_sample
 }
 
 # The tree builder hangs each macro's clock gate on a branch of its own. The gate's strength and

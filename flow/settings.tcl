@@ -100,6 +100,17 @@ set macro_clock_gates {
     ICGx4DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 }
 set root_delay_tolerance 3
+
+# Branch balance of the core tree (flow/clock_balance.tcl), off unless a block's settings turn it on:
+# the tree's sizes in three threshold voltages, the tolerance within which a branch's mean stands,
+# and how many of its registers give the mean.
+set clock_balance 0
+set clock_balance_buffers {
+    BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+}
+set clock_balance_tolerance 2.0
+set clock_balance_sample 32
 set core_insertion_routing_shift 4
 set shift_balance_tolerance 12
 
