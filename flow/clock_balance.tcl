@@ -80,7 +80,7 @@ proc balance_size {cell} {
     return $drive
 }
 
-proc balance_core_tree {clock root_cell target candidates tolerance sample_size} {
+proc balance_core_tree {clock root_cell target candidates tolerance sample_size {leaves 0}} {
     set register_pins [balance_register_pins $clock]
     set mean [balance_mean [dict values $register_pins] $clock]
     puts "cts: branch balance of $clock from the registers' mean of [format %.1f $mean] ps, aiming at [format %.1f $target] ps"
@@ -99,7 +99,7 @@ proc balance_core_tree {clock root_cell target candidates tolerance sample_size}
         }
         set level $next
         foreach instance $level {
-            if {[string match clkbuf_leaf_* [$instance getName]]} continue
+            if {!$leaves && [string match clkbuf_leaf_* [$instance getName]]} continue
             set pins [lmap name [balance_sample [balance_subtree_pins $instance] $sample_size] {
                 if {![dict exists $register_pins $name]} continue
                 dict get $register_pins $name

@@ -318,6 +318,52 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 puts "cts: core_clk mean arrival [format %.1f [tree_mean core_clk]] ps after repair"
+
+# BRANCH BALANCE AFTER REPAIR
+# Repair and its legalization move the tree again: on ulrx10 a level-2 branch of 4,088 registers
+# came 9.7 ps after the registers' mean that the balance had left it at, and the multiplier
+# registers spread over 30.2 ps once more. Where the balance is on, every branch and leaf buffer is
+# balanced again, the macro pins take their aims anew from their gate or delay buffer, and setup and
+# hold are repaired once more for what the tree's new arrivals moved.
+if {$clock_balance} {
+    balance_core_tree core_clk $tree_top [expr {$core_insertion_target - $core_insertion_routing_shift}] \
+        $clock_balance_buffers $clock_balance_tolerance $clock_balance_sample 1
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        set clock_aim($clock) [expr {[tree_mean $clock] - $macro_clock_lead}]
+    }
+    foreach instance $macros {
+        foreach pin [clock_pins_of [get_cells [$instance getName]]] {
+            regexp {\((\w+) \^\)} [arrival_text $pin ss] -> clock
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+            set built [get_property $driver ref_name]
+            if {[string match ICG* $built]} {
+                set candidates $macro_clock_gates
+            } elseif {[string match macro_clock_delay* [get_name $driver]]} {
+                set candidates $macro_clock_buffers
+            } else {
+                continue
+            }
+            unset_dont_touch $driver
+            set best {}
+            foreach cell $candidates {
+                replace_cell $driver $cell
+                estimate_parasitics -placement
+                set after [expr {[sink_arrival $pin $clock ss] - $clock_aim($clock)}]
+                if {$best eq "" || [aim_rank $after] < [aim_rank [lindex $best 1]]} { set best [list $cell $after] }
+            }
+            replace_cell $driver [lindex $best 0]
+            delay_cell [get_name $driver]
+            puts "cts: [get_full_name $pin] behind [lindex $best 0] after the balance,\
+                [format %+.1f [lindex $best 1]] ps from its aim"
+        }
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    repair_hold $hold_margin
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    puts "cts: core_clk mean arrival [format %.1f [tree_mean core_clk]] ps after the balance and repair"
+}
 save_stage cts
 
 # REPORTS
