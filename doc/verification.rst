@@ -572,6 +572,16 @@ bench change could catch it at the ports. The scan shift simulation of the netli
 scan-shift``) clocks every chain through that pin and would stop on it, but it is not a run of the
 mutant check. The bench of release 3.0 selects the scan clock and catches it (see Release 3.0, Scan clock).
 
+On ulrx10 (CI at commit 3a58836, ``--only lock,design,bench,coverage,mutants -j 8``, 688 s for the
+mutants) the check passed: 93.3% of the mutants from all logic and 90.0% in control logic by the
+design's own bench alone, which is what binds at a release, with three mutants set aside by rule and
+redrawn (11, 16 and 24: a RAM's idle pins, unused reads, order of words or scan mode). The two control
+survivors that the check names are those of ulrx: the deskew's ``idle_count`` reset value, bit 4 stuck
+at 0 (survivor 94), and the reader's ``!have_needed`` stuck at 1 in ``fetch_wanted`` of stream 5
+(survivor 97), each explained in the table above. The check does not name the two mutants from all
+logic that the own bench leaves; they were not looked into. The scan clock mutant of 2.1 is caught
+(Release 3.0, Scan clock).
+
 Four-state reset check
 ----------------------
 
@@ -1108,17 +1118,15 @@ arrays of queues as powers of two.
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- firstbeats fails until the output ranks a corrected head's first beat above uncorrected first beats
-  (DR25).
-- lanereset, antennaloss, laneerror and underflow fail on ulrx10 until a body beat takes the down flag of
-  its second sample. ulrx 2.1 has the same fault, and its bench leaves the check off.
-- The interface specification does not yet give ulrx10's figures and outcomes listed at the top of this
-  section, from which these runs are written.
-- The interface asks that a running lane drop no more than three words in a row, while the watchdog's
-  32 core cycles (3.7 lane words) take a lane down after three dropped words, since four lane words then
-  pass between two writes. The bench drops at most two.
-- ``make deskew`` and the netlist targets build the bench without its defines, so they run ulrx alone.
+- ulrx keeps release 2.1's body beat down flag, taken from the beat's first sample alone, so that its
+  netlist stays that of 2.1; the interface specification states it beside the tag table, and the bench
+  checks the flag from either sample on ulrx10 alone.
+- The bench drops at most two lane words in a row, as the interface specification allows; three dropped
+  words leave four lane words between writes, past the watchdog's 32 core cycles.
 - DR27's 1,012-sample overflow is shown only by the shorter bad case.
+- On ulrx10 two mutants from all logic and two in control logic survive the own bench (93.3% and
+  90.0%, above the bars); the control ones are explained under Mutants, the other two were not looked
+  into.
 
 Not covered
 -----------

@@ -181,3 +181,93 @@ clocks                    pass (22)                pass (22)
 The worst setup paths of layout 5 run inside the engines' CORDIC stages (``z_stage`` to
 ``y_stage``), which threshold voltage recovery leaves at its margin. The worst hold at FF is a scan
 link from an output queue register into canceller lane 1's state register.
+
+Layout 6: the tree on the 3.0 RTL comes late and uneven
+-------------------------------------------------------
+
+The RTL corrections of release 3.0 (DR25's rank, the body beat's down flag at three lanes) brought
+ulrx10 to 87,160 cells, and ``make eco gds BLOCK=ulrx10`` at commit 9da63b0 built a new layout (die
+282.53 x 181.44 um, middle 70.82 um). The tree builder reported the core tree later than before::
+
+    [INFO CTS-0102]  Path depth 8 - 9
+    [INFO CTS-0901]  Latency 303.0 - 317.5 ps, skew 14.6 ps, largest slew at a register 45.2 ps, wire 42966 um
+    cts: tree root clkbuf_0__022068_ resized to BUFx12f_ASAP7_75t_L, core_clk mean arrival 295.0 ps
+    cts: core_clk mean arrival 295.0 ps after 0 root delay buffers, aiming at 285.0 ps
+
+No root buffer could bring the mean back to the aim, since the flow only adds delay there. Routed,
+``make measure`` failed::
+
+    core_clk    macro          23   283.9   297.6   289.5   13.7
+    core_clk    multiplier   2445   288.0   315.2   303.6   27.2
+    core_clk    port          240   293.2   319.5   307.7   26.3
+    core_clk    register    17934   287.9   319.7   301.0   31.8
+    FAIL core_clk multiplier sinks margin 4.8 ps, under 15 ps to the 260 to 320 ps window (worst u_canceller.g_lane[1].u_lane.tail_pick[2][6]$_DFF_P_/CLK at 315.2 ps)
+    FAIL core_clk port sinks margin 0.5 ps, under 15 ps to the 260 to 320 ps window (worst u_output.skid_data[31]$_DFFE_PP_/CLK at 319.5 ps)
+
+Even with the mean moved to the centre, the multiplier and port registers together spread over 31.5 ps,
+more than the 30 ps that the margin leaves. The arrivals on the timer's estimate, grouped by the tree,
+show where the spread lies: the registers of one leaf buffer spread over 2 to 5 ps, but branches lie
+far apart. Below the first level-2 branch, one level-3 branch of 4,218 registers had a mean of 301.5 ps
+and its siblings 287.4 to 289.7 ps; over the die, the east half from x = 180 um (canceller lanes 1 and 2,
+output, return link) came 10 to 20 ps after the middle. Gated and ungated registers had the same mean
+(302.6 and 299.1 ps), so the gates were not the cause.
+
+Three settings of the tree builder, each from the tree stage on the same placement, on four CPUs:
+
+=====================================  ============================================================
+tree builder setting                   tree
+=====================================  ============================================================
+``-max_skew 10`` (from 20)             the same tree: Latency 303.0 - 317.5 ps, skew 14.6 ps
+``-may_skew 0``                        the same tree
+``-sink_clustering_size 32``           Latency 277.9 - 299.3 ps; on the estimate the mean reached the
+                                       aim (284.8 ps) but the registers still spread over 33.9 ps and
+                                       the multiplier registers over 35.2 ps
+=====================================  ============================================================
+
+Runs with clustering sizes of 48 and 24 were stopped once the balance below was found, so their trees
+were not judged. The cause is the tree builder's delay model, which balances the tree to 14.6 ps where
+the timer finds 30 ps between branches, and no setting of it gave balanced branches.
+
+Layouts 7 and 8: branch balance
+-------------------------------
+
+``flow/clock_balance.tcl`` (commit 2caea4b) sizes each branch buffer above the leaves, level by level
+from the root, to bring its registers' mean nearest the root's aim, among BUFx8, BUFx12f and BUFx16f in
+RVT, LVT and SLVT and never weaker than built. Tried on layout 6's tree database it took 46 s, resized
+12 of 38 branch buffers and brought the estimate from a mean of 295.4 ps and 33.4 ps of spread to
+284.8 ps and 19.7 ps. In layout 7 it ran before the macro gates and the repair, as planned::
+
+    cts: branch balance of core_clk from the registers' mean of 289.1 ps, aiming at 285.0 ps
+    cts: branch balance resized 11 of 38 tree buffers, core_clk registers' mean 284.2 ps
+
+but after the repair the multiplier registers spread over 30.5 ps again on the estimate: the repair and
+its legalization had moved the tree, and one level-2 branch of 4,088 registers came 9.7 ps after the
+mean. We stopped layout 7 after routing. The balance now runs again after the repair, leaves included,
+the macro pins' gates or delay buffers take their aims anew, and setup and hold are repaired once more
+(commit 3a58836). On layout 7's tree database that second pass resized 180 of 539 buffers in 260 s and
+left the multiplier registers over 10.4 ps and the port registers over 4.9 ps.
+
+Layout 8, at commit 3a58836::
+
+    cts: branch balance resized 190 of 539 tree buffers, core_clk registers' mean 284.6 ps
+    cts: g_stream[4].u_head_hold.u_head_store.u_macro/clk behind ICGx8DC_ASAP7_75t_R after the balance, +3.1 ps from its aim
+    cts: core_clk mean arrival 284.5 ps after the balance and repair
+
+The route ended with no DRC violation. ``make measure`` on the final layout, at SS on extracted wires::
+
+    core_clk    macro          23   276.9   286.3   280.8    9.4
+    core_clk    multiplier   2445   282.1   302.5   292.9   20.3
+    core_clk    port          240   286.7   297.5   292.6   10.7
+    core_clk    register    17934   279.4   301.4   289.9   22.0
+    core_clk    all         20642   276.9   302.5   290.2   25.5
+    core_clk macro sinks 276.9 to 286.3 ps, 16.9 ps to the nearer bound
+    core_clk multiplier sinks 282.1 to 302.5 ps, 17.5 ps to the nearer bound
+    core_clk port sinks 286.7 to 297.5 ps, 22.5 ps to the nearer bound
+    core_clk registers' mean (macros aside) 290.2 ps, +0.2 ps from the window's centre of 290 ps
+    clock trees: PASS
+
+The lane trees lie at 132.0 to 138.7 ps with at most 4.1 ps of skew, the Gray buses at most 224.0 ps
+with 15.0 ps of skew (lane 2), SLVT is 2.8% of cells, and the core is 53.4% used at the start and 55.0%
+routed. The extracted wires put the routed mean 5.7 ps after the tree stage's estimate (284.5 ps),
+against the 4 ps that ``core_insertion_routing_shift`` allows, so the mean lands 0.2 ps past the
+window's centre instead of 1 ps before it.
