@@ -444,10 +444,13 @@ check-fails-head-groups: $(BUILD)/placed.def
 # PICTURE
 # A small picture of the routed block for the README; runs/layout.png is written by this target.
 # Cells are drawn only at a fine resolution, so the picture is made large and then scaled down.
+# ulrx's picture is runs/layout.png, another block's runs/BLOCK_layout.png.
+PICTURE_OUT := $(if $(filter ulrx,$(BLOCK)),runs/layout.png,runs/$(BLOCK)_layout.png)
+
 picture: $(ROUTED)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(realpath $(BUILD))/layout.png \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -10 $(BUILD)/picture.log; false)
-	convert $(BUILD)/layout.png -resize 640x -colors 32 runs/layout.png
+	convert $(BUILD)/layout.png -resize 640x -colors 32 $(PICTURE_OUT)
 
 clean:
 	rm -rf $(BUILD)

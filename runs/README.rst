@@ -6,7 +6,8 @@ Layout runs of the block, newest last. Slack is for ``core_clk`` in the ``func``
 clock tree the clocks are ideal, and every figure up to global routing rests on estimated wires. The
 SRAM models are typical-only, so every figure that passes through a macro is an estimate.
 
-``layout.png`` is written by ``make picture`` from the latest routed design. From the clock tree on,
+``layout.png`` is written by ``make picture`` from the latest routed design, and ``ulrx10_layout.png``
+by ``make picture BLOCK=ulrx10`` from ulrx10's (layout 8, commit 3a58836). From the clock tree on,
 setup is the worst over SS in both modes and hold the worst over SS and FF in both modes; routed
 figures rest on extracted wires. The commit column names the commit that the run was made on and
 whether the work tree held changes beyond it.
@@ -376,6 +377,22 @@ limits.
      - 0 (router)
      - 27,170 (55.0%)
      - 8db80c8, clean
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone with an empty HOME, which runs ``make test``: both blocks side by side,
+ulrx on CPUs 8 to 14 and ulrx10 on CPUs 0 to 7, with coverage and mutants on ulrx10 alone (DR29). Both
+runs shared the machine with ulrx10 layouts on eight threads and six gate simulations, so the times
+are longer than on an idle machine.
+
+=========  =========================================================================  ========
+commit     result                                                                     time
+=========  =========================================================================  ========
+9da63b0    failed: ulrx10's scan shift trace ended at a ring macro's ``ce_in`` on       21.5 min
+           chains 5 and 15 (the model parser's fault, fixed in bbca6f6)
+3a58836    passed, exit 0                                                             25.4 min
+=========  =========================================================================  ========
 
 .. _power_2_0.rst: power_2_0.rst
 .. _release_2_1.rst: release_2_1.rst
