@@ -338,8 +338,8 @@ release-2-1-check:
 
 # One block's sign-off: the layout to GDS, the sign-off command at the release bars, and the own checks
 # on the routed layout: measurements, scan shift through the final netlist, the X check of the RTL and of
-# the final netlist, every bench run with the deskew probe, the second bench's runs on the final netlist,
-# the clock-gate assertion on a bad enable, the workload's activity and the power by group and unit, the
+# the final netlist, every bench run with the deskew probe, the second bench's runs on the final netlist, the
+# design bench's runs on both netlists, the clock-gate assertion on a bad enable, the workload's activity and the power by group and unit, the
 # hold buffers by mode, and the hand-off views with their read-back. The own checks run beside the
 # sign-off command. The power breakdown reads its output, and the sign-off command's DRC with three more
 # seeds, each in a folder of its own, follows it; each part's output goes to a log of its own in BUILD.
@@ -347,7 +347,7 @@ release-2-1-check:
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
-    extra-netlist extra-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
+    extra-netlist extra-netlist-fails design-netlist design-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 AFTER_SIGNOFF := power-breakdown power-breakdown-fails drc-seeds

@@ -1115,6 +1115,37 @@ The generator regenerates every case of ulrx byte-identical. In Verilator 5.046,
 queue in an array of three queues (``link_queue[lane]``) emptied that queue, so the bench sizes its
 arrays of queues as powers of two.
 
+Gate simulation of ulrx10
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's gatesim check runs each of the design bench's twelve runs on the synthesized and
+on the final netlist, from three random starts and from all ones: 96 simulations in Verilator, with the
+flops' 20 ps clock-to-output delay of the configuration's ``[sim]`` table. We measured it on ulrx10's
+synthesized netlist of commit 3a58836 with the command's own build (``signoff run signoff/ulrx10.toml
+--only gatesim``, whose bench we then ran by hand, one process per run, seed 1):
+
+==============  =========  ============  ==========
+run             simulated  CPU seconds   ns a second
+==============  =========  ============  ==========
+link            55 us      3,255         16.9
+firstbeats      56 us      3,348         16.7
+antennaloss     64 us      3,784         16.9
+==============  =========  ============  ==========
+
+The twelve runs simulate 840 us in all (the bench check's finish times), so one start on one netlist
+takes about 49,000 CPU seconds and the check about 110 CPU hours: about 14 hours at the command's eight
+jobs, and more than a session of eight hours on the machine's 15 cores at any job count. In that first
+measurement, at six jobs on a busy machine, the command's four workload runs (71 us each) ended without
+a log between one and one and a half hours in, under the configuration's patience of 3, and the command
+started no further run. The check therefore cannot
+end within a session on ulrx10; it stands in ``signoff/pending`` with a reason starting ``tool:``, and
+``make design-netlist`` stands in for it: the same twelve runs on both netlists, from seeds 1 to 3, in
+the simulator with the same flop delay, where a run takes about a minute. Its bad case
+(``design-netlist-fails``) holds the underflow bits of ``ERROR`` at 0 in a copy of the final netlist and
+must fail the underflow run on the ERROR read; it did (22 s). DESIGN_NETLIST_RESULT The stand-in does
+not start from all ones and does not use Verilator's two-state random start, so it checks less than the
+command's check would.
+
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1170,6 +1201,7 @@ own check                   what it runs
 ``xcheck-netlist``          the same on the final netlist
 ``deskew``                  every bench run with the deskew probe
 ``extra-netlist``           the second bench's runs on the final netlist, seeds 1 to 3
+``design-netlist``          the design bench's runs on the synthesized and final netlists, seeds 1 to 3
 ``gate-assertions-fails``   the tail word's, the read check's and the tap copy's assertions on bad cases
 ``activity``                the workload's load and access shares on the RTL, and every gate's duty
 ``power-breakdown``         the sign-off command's power by group, unit and macro type
@@ -1180,6 +1212,7 @@ own check                   what it runs
 Each check except ``xcheck``, ``deskew``, ``activity``, ``power-breakdown`` and ``views`` has a bad case
 of its own, named with ``-fails``, which must fail and is run beside it (``measure-fails``,
 ``scan-shift-fails``, ``xcheck-netlist-fails``, ``deskew-fails``, ``extra-netlist-fails``,
+``design-netlist-fails``,
 ``activity-fails``, ``power-breakdown-fails``, ``hold-buffers-fails``, ``views-check-fails``).
 ``make netlist-race`` is run by hand (see Netlist delays). ``KEEP_LAYOUT=1`` takes the routed layout in
 ``build/`` as it stands, so that no stage is made again.

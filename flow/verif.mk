@@ -22,7 +22,7 @@ EXTRA_DEFINES := $(shell python3 -c 'import tomllib; \
 NETLIST_DELAYS ?= 1
 netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(SIGNOFF_CONFIG))
 
-.PHONY: xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
+.PHONY: design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
     gate-assertions-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
 
 # FOUR-STATE RESET CHECK
@@ -184,6 +184,37 @@ extra-netlist-fails:
 	cat $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	grep -q "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	! grep -q "BENCH PASS" $(EXTRA_NETLIST_BAD)/underflow_seed1.log
+
+# DESIGN BENCH ON BOTH NETLISTS
+# Stands in for the sign-off command's gatesim check on ulrx10, which cannot finish within a session
+# (ULRX verification plan, section Gate simulation of ulrx10): every run of the design's own bench on
+# the synthesized and the final netlist, from the X check's seeds, in the simulator with the flops'
+# delay. All runs of one netlist together get DESIGN_NETLIST_TIMEOUT seconds.
+DESIGN_NETLIST_BUILD = $(VERIF_BUILD)/design_netlist
+DESIGN_NETLIST_TIMEOUT ?= 7200
+DESIGN_RUNS = $(shell python3 -c 'import json; \
+    print(" ".join(arg.replace(" ", "~") for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+
+design-netlist:
+	test -n "$(DESIGN_RUNS)" || { echo "design-netlist: the design's bench has no runs"; exit 1; }
+	rm -rf $(DESIGN_NETLIST_BUILD)
+	status=0; \
+	for netlist in synth final; do \
+	    file=$$(test $$netlist = synth && echo $(BUILD)/synth/synth.v || echo $(BUILD)/final.v); \
+	    $(call run_netlist_bench,$$file,$(TB_ROOT)/ulrx_tb.sv,$(DESIGN_RUNS),$(DESIGN_NETLIST_BUILD)/$$netlist,$(XCHECK_SEEDS),,$(DESIGN_NETLIST_TIMEOUT)) \
+	        || status=1; \
+	done; \
+	exit $$status
+
+# The design bench's underflow run must fail on the final netlist with the underflow bits held at 0.
+design-netlist-fails:
+	rm -rf $(DESIGN_NETLIST_BUILD)-bad
+	python3 tests/cases/extra_netlist_bad.py $(BUILD)/final.v $(DESIGN_NETLIST_BUILD)-bad/underflow_held.v
+	! $(call run_netlist_bench,$(DESIGN_NETLIST_BUILD)-bad/underflow_held.v,$(TB_ROOT)/ulrx_tb.sv,+test=underflow~+buffer_drop_word=80018001,$(DESIGN_NETLIST_BUILD)-bad,1) \
+	    > $(DESIGN_NETLIST_BUILD)-bad.log 2>&1
+	cat $(DESIGN_NETLIST_BUILD)-bad.log
+	grep -q "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(DESIGN_NETLIST_BUILD)-bad.log
+	! grep -q "BENCH PASS" $(DESIGN_NETLIST_BUILD)-bad/underflow_seed1.log
 
 # ASSERTIONS ON A BAD ENABLE
 # Each patched copy of the RTL must fail the workload run on its assertion and print no pass line. The

@@ -1,7 +1,9 @@
 include = "signoff/ulrx10.limits.toml"
-# The gate simulation with the flops' clock-to-output delay runs the workload for about 45 minutes,
-# past the sign-off command's own time-out of 40 minutes.
-patience = 3
+# On ulrx10's synthesized netlist, with the flops' clock-to-output delay, a gate simulation runs at
+# about 17 ns a second: link (55 us) took 3,255 CPU seconds and antennaloss (64 us) 3,784, so the
+# workload (71 us) needs about 70 minutes of one core. At patience 3 the command stopped the four
+# workload runs between one and one and a half hours in on a busy machine; 6 leaves them twice that.
+patience = 6
 design = "designs/ulrx10.json"
 
 # A routed layout of another build folder or stage can be judged with -D build=... -D layout=route,
