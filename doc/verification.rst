@@ -1127,22 +1127,34 @@ synthesized netlist of commit 3a58836 with the command's own build (``signoff ru
 ==============  =========  ============  ==========
 run             simulated  CPU seconds   ns a second
 ==============  =========  ============  ==========
+workload        71 us      4,270         16.6
 link            55 us      3,255         16.9
+worstorder      75 us      4,370         17.2
+tapsbehind      71 us      4,137         17.2
 firstbeats      56 us      3,348         16.7
+clockstop       71 us      4,265         16.6
+lanereset       88 us      5,343         16.5
+corereset       65 us      3,908         16.6
 antennaloss     64 us      3,784         16.9
+rejoin          80 us      4,755         16.8
+laneerror       72 us      4,245         17.0
+underflow       72 us      4,219         17.1
+all twelve      840 us     49,899        16.8
 ==============  =========  ============  ==========
 
-The twelve runs simulate 840 us in all (the bench check's finish times), so one start on one netlist
-takes about 49,000 CPU seconds and the check about 110 CPU hours: about 14 hours at the command's eight
-jobs, and more than a session of eight hours on the machine's 15 cores at any job count. In that first
+Every run passed. One start on one netlist thus takes about 50,000 CPU seconds, and the check's eight
+such sets about 110 CPU hours: about 14 hours at the command's eight jobs, and more than a session of eight hours on the machine's 15 cores at any job count. In that first
 measurement, at six jobs on a busy machine, the command's four workload runs (71 us each) ended without
 a log between one and one and a half hours in, under the configuration's patience of 3, and the command
-started no further run. The check therefore cannot
-end within a session on ulrx10; it stands in ``signoff/pending`` with a reason starting ``tool:``, and
+started no further run. The delay is not what makes the runs slow: the power check's own workload run
+on the final netlist, without delays, had taken 4,400 CPU seconds and was still running. The runs
+were side by side on a loaded machine, which lengthens wall time but hardly CPU time. The check
+therefore cannot end within a session on ulrx10; it stands in ``signoff/pending`` with a reason starting ``tool:``, and
 ``make design-netlist`` stands in for it: the same twelve runs on both netlists, from seeds 1 to 3, in
 the simulator with the same flop delay, where a run takes about a minute. Its bad case
 (``design-netlist-fails``) holds the underflow bits of ``ERROR`` at 0 in a copy of the final netlist and
-must fail the underflow run on the ERROR read; it did (22 s). DESIGN_NETLIST_RESULT The stand-in does
+must fail the underflow run on the ERROR read; it did (22 s). On layout 8 (commit 3a58836), ``make design-netlist BLOCK=ulrx10`` at commit f4d8d98 passed:
+all twelve runs from three seeds on the synthesized and on the final netlist, 72 runs in 2,348 s. The stand-in does
 not start from all ones and does not use Verilator's two-state random start, so it checks less than the
 command's check would.
 
