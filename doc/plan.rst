@@ -846,3 +846,15 @@ a goal on ``die_area_um2`` in ulrx10's sign-off configuration.
 
 The layout scripts derive the outline again from each synthesis, so a smaller netlist gives a slightly
 smaller die inside the ceiling.
+
+Clock tree
+~~~~~~~~~~
+
+ulrx10's core tree keeps ulrx's aim (registers' mean at 289 ps at SS, macro pins 9 ps ahead of it) and
+its margin of 15 ps to the specification's 260 to 320 ps. On the 3.0 RTL the tree builder left the
+branches up to 15 ps apart and the whole tree about 10 ps late, so the multiplier and port registers
+spread over more than the 30 ps that the margin leaves. ulrx10's settings therefore turn on the branch
+balance of ``flow/clock_balance.tcl``: each branch buffer takes, of three sizes in three threshold
+voltages and never weaker than built, the cell that brings its registers' mean nearest the root's aim,
+once after the tree is built and again, leaves included, after the tree stage's repair. ulrx keeps its
+released tree. The runs that led to it are in the ULRX10 layout record, layouts 6 to 8.

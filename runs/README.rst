@@ -377,6 +377,36 @@ limits.
      - 0 (router)
      - 27,170 (55.0%)
      - 8db80c8, clean
+   * - layout 6: 3.0 RTL (87,160 cells); tree 10 ps late and branches 15 ps apart, ``make clock-trees``
+       FAIL (port registers 0.5 ps inside the window)
+     - final
+     - not run
+     -
+     - not run
+     - 0
+     - 0 (router)
+     - not recorded
+     - 9da63b0, clean
+   * - layout 7: branch balance before repair only; the repair undid it (multiplier registers over
+       30.5 ps again); stopped after routing
+     - routed
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - 2caea4b, clean
+   * - layout 8: branch balance after repair too; mean 290.2 ps, every group 16.9 ps or more inside
+       the window, SLVT 2.8%, 2,302 hold buffers
+     - final
+     - sign-off +14.9
+     - 0
+     - sign-off +10.0
+     - 0
+     - 0 (router)
+     - 27,078 (55.0%)
+     - 3a58836, clean
 
 Continuous integration
 ----------------------
