@@ -102,7 +102,13 @@ the core's height (2.15 to 179.29 um), a pair every 21.6 um, from VSS at 3.36 to
 to 7.56 um to VSS at 262.56 to 264.16 um and VDD at 265.16 to 266.76 um. They are the block's supply
 pins, and the LEF gives each strap's place. The top lands its grid on every pair, as for ``ulrx``.
 
-IR_AND_POWER
+Power and static IR drop are not yet known for ulrx10. On layout 8 the sign-off command's power and
+ir checks gave no figure: their workload run on the final netlist had no verdict within the command's
+time-out. Until they run, the top's IR budget can take no more than the specification's rule: the 3%
+limit for each rail is shared between the levels, so the top's grid may drop what the block's own drop
+leaves of 3% at the M9 pins of each instance. The 22 macros' fixed power of the specification
+(``power.macro_mw`` in the limits, 54 mW: four elastic buffers at 1 mW, four rings and three tail
+stores at 4 mW, ten head holds and the tap store at 2 mW) is the floor of each instance's draw.
 
 Clocks
 ------

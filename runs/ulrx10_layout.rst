@@ -271,3 +271,61 @@ with 15.0 ps of skew (lane 2), SLVT is 2.8% of cells, and the core is 53.4% used
 routed. The extracted wires put the routed mean 5.7 ps after the tree stage's estimate (284.5 ps),
 against the 4 ps that ``core_insertion_routing_shift`` allows, so the mean lands 0.2 ps past the
 window's centre instead of 1 ps before it.
+
+Sign-off checks and own checks on layout 8
+------------------------------------------
+
+``signoff run signoff/ulrx10.toml --only`` with every check but gatesim, coverage and mutants, ``-j 8``,
+on layout 8 at commit 3a58836 (patience 3 then), about 170 minutes, each check with the seconds from the
+command's start at which it ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 92 s
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  structure    7 of 7 items passed, 120 s
+    PASS  bench        20 of 20 items passed, 141 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 206 s
+    PASS  equiv        6 of 6 items passed, 298 s
+    PASS  crossings    8 of 8 items passed, 312 s
+    PASS  grid         7 of 7 items passed, 836 s
+    PASS  lvs          7 of 7 items passed, 1332 s
+    PASS  electrical   13 of 13 items passed, 1518 s
+    PASS  parasitics   3 of 3 items passed, 1520 s
+    PASS  slack        36 of 36 items passed, 1528 s
+    PASS  corners      11 of 11 items passed, 1531 s
+    PASS  rtl          7 of 7 items passed, 1824 s
+    PASS  routing      5 of 5 items passed, 3107 s
+    PASS  macros       23 of 23 items passed, 3122 s
+    PASS  drc          3 of 3 items passed, 3219 s
+    PASS  exceptions   3 of 3 items passed, 3729 s
+    PASS  constrained  19 of 19 items passed, 3730 s
+    PASS  clocks       22 of 22 items passed, 3730 s
+    PASS  sdc          27 of 27 items passed, 3731 s
+    ERROR power        0 of 1 items passed, 9973 s
+            error run: the workload test=workload fails on the final netlist: no verdict after 40 minutes; see build/signoff/ulrx10-cand/activity/run.log
+    ERROR ir           0 of 1 items passed, 9973 s
+            error run: the workload test=workload fails on the final netlist: no verdict after 40 minutes; see build/signoff/ulrx10-cand/activity/run.log
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF FAIL ulrx10 (not signed off): 23 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults; not run: coverage, mutants, gatesim, record
+
+Its figures: setup +14.9 ps (func, SS), hold +10.0 ps (FF), 87,138 cells synthesized as the command
+counts them, a die of 51,262 um2 against the 51,419 um2 goal, a cell area of 15,608 um2, 1,229 Msps and
+a turnaround of 16 cycles. DRC ran on 111 of the die's 551 windows. The power and ir checks failed on
+their time-out: the workload run on the final netlist, without cell delays, had spent 7,200 CPU seconds
+without a verdict. Patience is now 6 (ULRX verification plan, section Gate simulation of ulrx10); they
+were not run again.
+
+Every own check of ``make signoff``'s list passed on layout 8 at commits 3a58836 to 2d7288b (the layout of
+3a58836), each bad case failing as it must: ``measure`` (216 s) and ``measure-fails``, ``scan-shift`` and
+``scan-shift-fails``, ``xcheck-netlist`` and ``xcheck-netlist-fails``, ``deskew-fails``,
+``extra-netlist`` (892 s) and ``extra-netlist-fails``, ``gate-assertions-fails``, ``activity`` and
+``activity-fails``, ``hold-buffers``, ``hold-buffers-final`` and ``hold-buffers-fails``, ``views``,
+``views-check`` and ``views-check-fails``; ``make deskew`` passed at 9da63b0 (same RTL and bench, worst
+release 18.975 ns), and ``design-netlist`` with its bad case at f4d8d98. The first ``views-check`` failed
+because ``views`` with ``KEEP_LAYOUT=1`` kept the views of layout 6 in the build folder; written again,
+they passed. ``power-breakdown`` reads the power check's output and was not run.

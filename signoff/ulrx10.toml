@@ -2,7 +2,9 @@ include = "signoff/ulrx10.limits.toml"
 # On ulrx10's synthesized netlist, with the flops' clock-to-output delay, a gate simulation runs at
 # about 17 ns a second: link (55 us) took 3,255 CPU seconds and antennaloss (64 us) 3,784, so the
 # workload (71 us) needs about 70 minutes of one core. At patience 3 the command stopped the four
-# workload runs between one and one and a half hours in on a busy machine; 6 leaves them twice that.
+# workload runs between one and one and a half hours in on a busy machine, and the power check's
+# workload run on the final netlist, without delays, gave no verdict after its 120 minutes (40 at
+# patience 1) with 7,200 CPU seconds spent; 6 gives each twice that.
 patience = 6
 design = "designs/ulrx10.json"
 
