@@ -329,3 +329,20 @@ Every own check of ``make signoff``'s list passed on layout 8 at commits 3a58836
 release 18.975 ns), and ``design-netlist`` with its bad case at f4d8d98. The first ``views-check`` failed
 because ``views`` with ``KEEP_LAYOUT=1`` kept the views of layout 6 in the build folder; written again,
 they passed. ``power-breakdown`` reads the power check's output and was not run.
+
+DRC with three more seeds
+-------------------------
+
+``signoff run signoff/ulrx10.toml --only drc --seed N``, each in a folder of its own, on layout 8:
+
+======  =======  ==========================  =========================================
+seed    result   windows judged              markers in rules that stock blocks break
+======  =======  ==========================  =========================================
+(none)  PASS     111 of 551                  66,066 in 15 rules
+2       PASS     111 of 551, 2,642 s         64,607 in 15 rules
+3       PASS     111 of 551, 2,529 s         62,793 in 15 rules
+4       PASS     111 of 551, 2,602 s         64,028 in 15 rules
+======  =======  ==========================  =========================================
+
+No marker lay outside those rules. The command names its window files by their place in the sample,
+not on the die, so the overlap of the four samples was not worked out.
