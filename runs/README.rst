@@ -412,9 +412,9 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` on a fresh clone with an empty HOME, which runs ``make test``: both blocks side by side,
-ulrx on CPUs 8 to 14 and ulrx10 on CPUs 0 to 7, with coverage and mutants on ulrx10 alone (DR29). Both
-runs shared the machine with ulrx10 layouts on eight threads and six gate simulations, so the times
-are longer than on an idle machine.
+ulrx on CPUs 8 to 14 and ulrx10 on CPUs 0 to 7, with coverage and mutants on ulrx10 alone (DR29). The
+first two runs shared the machine with ulrx10 layouts on eight threads and six gate simulations; the
+third had it to itself. The aim is 20 minutes.
 
 =========  =========================================================================  ========
 commit     result                                                                     time
@@ -422,6 +422,7 @@ commit     result                                                               
 9da63b0    failed: ulrx10's scan shift trace ended at a ring macro's ``ce_in`` on       21.5 min
            chains 5 and 15 (the model parser's fault, fixed in bbca6f6)
 3a58836    passed, exit 0                                                             25.4 min
+d18c46f    passed, exit 0, with nothing else running on the machine                   22.8 min
 =========  =========================================================================  ========
 
 .. _power_2_0.rst: power_2_0.rst
