@@ -5,6 +5,8 @@ ULRX is one flat ASAP7 block of 248.40 x 159.84 um that runs at 1.0625 GHz and h
 sits between the SerDes PHY on its west edge and the equalizer on its east edge. The baseband top carries
 three instances, one for each sector. What the ports and registers do is given in the ULRX interface
 specification.
+The ten-stream block of release 3.0, ``ulrx10``, has integration notes of its own (ULRX10
+integration notes), which give where it differs from these.
 
 These notes describe release 2.1. It has the ports and the register map of release 2.0, and ``ID`` still
 reads revision 02. It is a new layout of the same function, not an ECO, built to draw less power. The
