@@ -372,15 +372,22 @@ signoff-block:
 	done; \
 	$(call signoff_step,end with status $$status) exit $$status
 
-# The sign-off command's DRC judges a sample of the die's windows, drawn by its seed.
+# The sign-off command's DRC judges a sample of the die's windows, drawn by its seed. The seeds run side
+# by side, five jobs each, so that the three take about the time of one.
 DRC_SEEDS := 2 3 4
+DRC_SEED_JOBS ?= 5
 
 drc-seeds:
+	rm -f $(addprefix $(BUILD)/drc_seed_,$(addsuffix .status,$(DRC_SEEDS)))
+	for seed in $(DRC_SEEDS); do \
+	    (signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out $(SIGNOFF_OUT)-drc-$$seed \
+	        > $(BUILD)/drc_seed_$$seed.log 2>&1; echo $$? > $(BUILD)/drc_seed_$$seed.status) & \
+	done; \
+	wait; \
 	status=0; \
 	for seed in $(DRC_SEEDS); do \
-	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 8 --out $(SIGNOFF_OUT)-drc-$$seed \
-	        > $(BUILD)/drc_seed_$$seed.log 2>&1 || status=1; \
 	    tail -3 $(BUILD)/drc_seed_$$seed.log; \
+	    test "$$(cat $(BUILD)/drc_seed_$$seed.status)" = 0 || status=1; \
 	done; \
 	exit $$status
 

@@ -1,11 +1,9 @@
 include = "signoff/ulrx10.limits.toml"
-# On ulrx10's synthesized netlist, with the flops' clock-to-output delay, a gate simulation runs at
-# about 17 ns a second: link (55 us) took 3,255 CPU seconds and antennaloss (64 us) 3,784, so the
-# workload (71 us) needs about 70 minutes of one core. At patience 3 the command stopped the four
-# workload runs between one and one and a half hours in on a busy machine, and the power check's
-# workload run on the final netlist, without delays, gave no verdict after its 120 minutes (40 at
-# patience 1) with 7,200 CPU seconds spent; 6 gives each twice that.
-patience = 6
+# Measured on layout 8 (commit 3a58836) with the configuration below, at eight jobs: the gatesim check
+# took 2,056 s, its longest run 216 s (lanereset, final netlist, from all ones); the power check took
+# 1,827 s, its workload run on the final netlist 419 s. Every check of the command, DRC on 111 windows
+# included, ended inside its time-out at patience 3, which leaves room for a loaded release run.
+patience = 3
 design = "designs/ulrx10.json"
 
 # A routed layout of another build folder or stage can be judged with -D build=... -D layout=route,
@@ -28,10 +26,14 @@ defines = ["ULRX_STREAMS=10", "ULRX10"]
 plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew"]
 
 # NETLIST SIMULATION
-# Flops switch 20 ps after their clock edge in every netlist simulation. Without it a register behind a
-# clock gate, whose clock rises a few events after the ungated tree, samples the next cycle's data.
-[sim]
-delay_ps = { "DFFHQNx*_ASAP7_75t_*" = 20, "SDFH*_ASAP7_75t_*" = 20 }
+# The command's gate simulation takes its cells from Liberty with no delay. Its flop models store on
+# the clock edge by a non-blocking assignment, so a flop never takes a value that the same edge
+# launched, and every clock path, gated ones included, settles before any flop stores. The flops'
+# 20 ps delay that ulrx's configuration gives them (DR19) is left out here: it makes Verilator wait on
+# each of ulrx10's 20,859 flop outputs in a process of its own, which took a run on the synthesized
+# netlist from 33 s to about 55 minutes (link, 55 us) and the whole check past any session. Without it
+# every run passed (ULRX verification plan, section Gate simulation of ulrx10). The own netlist runs
+# (scan shift, X check, design and second bench on the netlists) keep the delay.
 
 # MODES
 [[mode]]
