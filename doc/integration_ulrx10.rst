@@ -102,13 +102,32 @@ the core's height (2.15 to 179.29 um), a pair every 21.6 um, from VSS at 3.36 to
 to 7.56 um to VSS at 262.56 to 264.16 um and VDD at 265.16 to 266.76 um. They are the block's supply
 pins, and the LEF gives each strap's place. The top lands its grid on every pair, as for ``ulrx``.
 
-Power and static IR drop are not yet known for ulrx10. On layout 8 the sign-off command's power and
-ir checks gave no figure: their workload run on the final netlist had no verdict within the command's
-time-out. Until they run, the top's IR budget can take no more than the specification's rule: the 3%
-limit for each rail is shared between the levels, so the top's grid may drop what the block's own drop
-leaves of 3% at the M9 pins of each instance. The 22 macros' fixed power of the specification
-(``power.macro_mw`` in the limits, 54 mW: four elastic buffers at 1 mW, four rings and three tail
-stores at 4 mW, ten head holds and the tap store at 2 mW) is the floor of each instance's draw.
+At the activity of the testbench's workload run (all ten streams, 71 us) ulrx10 draws 106.6 mW at TT by
+the sign-off command's power check on layout 8 (commit 3a58836, run at commit ab9c9db's configuration),
+64.3 mW of it in the 22 macros, whose views are typical only: the specification's fixed 54 mW
+(``power.macro_mw`` in the limits: four elastic buffers at 1 mW, four rings and three tail stores at
+4 mW, ten head holds and the tap store at 2 mW) and 10.3 mW from their Liberty views. The specification
+sets ulrx10 no power goal.
+
+=============================  ==========
+group                          mW
+=============================  ==========
+macros                         64.3
+registers (sequential)         18.6
+clock trees                    11.0
+logic (combinational)          12.7
+total                          106.6
+leakage, included above        2.9
+=============================  ==========
+
+By unit, with each macro in its unit (``make power-breakdown``): head holds 24.1 mW, canceller 20.3,
+derotator engines 19.6, rings 19.5, lane ingress 7.3, stream readers 2.3, output 1.3, the rest under
+1.2 each; the clock trees 10.0 and the hold buffers 0.1 mW apart.
+
+The command's static IR analysis, with ideal supplies at the block's M9 pins, gives 1.01% (7.1 mV) on
+VDD, at a ring macro, and 0.87% (6.1 mV) on VSS. The 3% limit for each rail is shared between the
+levels, because their drops add, so the top's grid may drop at most the rest to the M9 pins of each
+instance: 1.99% (about 13.9 mV) on VDD and 2.13% (about 14.9 mV) on VSS.
 
 Clocks
 ------
@@ -135,8 +154,11 @@ The lane trees meet only their PHY; their mean arrivals are 133.0 to 138.0 ps at
 at TT and 78.7 to 81.2 ps at FF, with at most 4.1 ps of skew. In shift mode ``scan_clk`` passes all
 five root muxes, as in ``ulrx``; its arrivals were not measured on this layout.
 
-The netlist holds 967 clock gates. A top that simulates it without delays gives the flops a small
-clock-to-output delay, as the block's own netlist runs do (20 ps).
+The netlist holds 967 clock gates. A top that simulates it with the kit's flop models, which Verilator
+orders by their data within a time step, gives the flops a small clock-to-output delay, as the block's
+own netlist runs do (20 ps). With flop models that store by non-blocking assignment, as in the sign-off
+command's gate simulation, every run of the design bench passed on both netlists without it; in
+Verilator the delay multiplied a run's time by 50 to 100 on this netlist.
 
 Scan test
 ---------

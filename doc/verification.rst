@@ -1119,10 +1119,12 @@ Gate simulation of ulrx10
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's gatesim check runs each of the design bench's twelve runs on the synthesized and
-on the final netlist, from three random starts and from all ones: 96 simulations in Verilator, with the
-flops' 20 ps clock-to-output delay of the configuration's ``[sim]`` table. We measured it on ulrx10's
-synthesized netlist of commit 3a58836 with the command's own build (``signoff run signoff/ulrx10.toml
---only gatesim``, whose bench we then ran by hand, one process per run, seed 1):
+on the final netlist, from three random starts and from all ones: 96 simulations in Verilator.
+
+With the flops' 20 ps clock-to-output delay in the configuration's ``[sim]`` table, as ulrx's has it
+(DR19), the check could not end. We measured it on ulrx10's synthesized netlist of commit 3a58836 with
+the command's own build (``signoff run signoff/ulrx10.toml --only gatesim``, whose bench we then ran by
+hand, one process per run, seed 1):
 
 ==============  =========  ============  ==========
 run             simulated  CPU seconds   ns a second
@@ -1142,21 +1144,45 @@ underflow       72 us      4,219         17.1
 all twelve      840 us     49,899        16.8
 ==============  =========  ============  ==========
 
-Every run passed. One start on one netlist thus takes about 50,000 CPU seconds, and the check's eight
-such sets about 110 CPU hours: about 14 hours at the command's eight jobs, and more than a session of eight hours on the machine's 15 cores at any job count. In that first
-measurement, at six jobs on a busy machine, the command's four workload runs (71 us each) ended without
-a log between one and one and a half hours in, under the configuration's patience of 3, and the command
-started no further run. The delay is not what makes the runs slow: the power check's own workload run
-on the final netlist, without delays, had taken 4,400 CPU seconds and was still running. The runs
-were side by side on a loaded machine, which lengthens wall time but hardly CPU time. The check
-therefore cannot end within a session on ulrx10; it stands in ``signoff/pending`` with a reason starting ``tool:``, and
-``make design-netlist`` stands in for it: the same twelve runs on both netlists, from seeds 1 to 3, in
-the simulator with the same flop delay, where a run takes about a minute. Its bad case
-(``design-netlist-fails``) holds the underflow bits of ``ERROR`` at 0 in a copy of the final netlist and
-must fail the underflow run on the ERROR read; it did (22 s). On layout 8 (commit 3a58836), ``make design-netlist BLOCK=ulrx10`` at commit f4d8d98 passed:
-all twelve runs from three seeds on the synthesized and on the final netlist, 72 runs in 2,348 s. The stand-in does
-not start from all ones and does not use Verilator's two-state random start, so it checks less than the
-command's check would.
+Every run passed, but the check's eight such sets would take about 110 CPU hours. The cause is the
+delay. The command writes it as a delayed continuous assignment at each flop's output, and Verilator
+makes each of ulrx10's 20,859 such assignments a process of its own, woken on its input and tested in
+every pass of every time step: in the command's build with the delay, 85,843 small functions of the
+active region, against 2,859 without it. A profile of the workload on the synthesized netlist (20 s,
+``perf``) put 54% of the time in the active region's processes and trigger tests and 29% in the
+non-blocking region; counted probes on the
+power check's run of the final netlist, which takes the same table, gave 74 time steps a second with
+3.9 passes of the active region each. An earlier note here, that the power check's run had no delay,
+was wrong: ``sim.delay_ps`` reaches every netlist run of the command.
+
+We then built the command's synthesized-netlist bench again from its own files with the delay removed
+(the same Verilator command line): link took 33 s for its 55 us and the workload 40 s for its 71 us,
+both passing (1,229.03 Msps, turnaround 16), against about 55 and 70 minutes with the delay.
+
+The race that DR19 guards against came from the kit's flop models, which Verilator orders by their data
+within a time step (runs/netlist_race.rst). The command's gate simulation does not use them: it writes
+each flop from Liberty as a register stored by non-blocking assignment, and each clock gate as a latch
+and an AND, so every clock net, gated ones included, settles in the active region before any flop
+stores, and no flop can take a value launched by its own edge. ulrx10's configuration therefore leaves
+the delay out of the command's gate simulation, with this reason written beside the table. ulrx's
+configuration keeps it, as released. The own netlist runs (scan shift, the X check, ``make
+extra-netlist`` and ``make design-netlist``) keep the delay in the simulator, which passes with it and
+without it.
+
+Without the delay, at commit ab9c9db's configuration on layout 8 (``signoff run signoff/ulrx10.toml
+--only gatesim,power,ir -j 8``, patience 6), the check passed all 96 runs in 2,056 s: 3,948 CPU seconds
+for the 48 runs on the synthesized netlist (851 ns a second) and 6,794 for the 48 on the final netlist
+(495 ns a second), the longest 216 s (lanereset on the final netlist, from all ones). The power check's
+workload run on the final netlist took 419 s, and power (106.6 mW at TT) and ir passed. Patience is 3
+from these runs. ``make design-netlist`` stays among the own checks: it runs the same twelve runs in the
+simulator with the flops' delay, on both netlists from seeds 1 to 3, and passed on layout 8 (72 runs in
+2,348 s); its bad case holds the underflow bits of ``ERROR`` at 0 in a copy of the final netlist and
+fails the underflow run on the ERROR read (22 s).
+
+Not checked: a netlist run without the delay in which a flop behind a clock gate is seen to sample on
+the same step as an ungated one was not constructed for the command's models; what shows that no race
+changed the outcome is that every run passes from every start on both netlists, as it does with the
+delay in the simulator.
 
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -186,10 +186,10 @@ extra-netlist-fails:
 	! grep -q "BENCH PASS" $(EXTRA_NETLIST_BAD)/underflow_seed1.log
 
 # DESIGN BENCH ON BOTH NETLISTS
-# Stands in for the sign-off command's gatesim check on ulrx10, which cannot finish within a session
-# (ULRX verification plan, section Gate simulation of ulrx10): every run of the design's own bench on
-# the synthesized and the final netlist, from the X check's seeds, in the simulator with the flops'
-# delay. All runs of one netlist together get DESIGN_NETLIST_TIMEOUT seconds.
+# Every run of the design's own bench on the synthesized and the final netlist, from the X check's
+# seeds, in the simulator with the flops' delay (DR19). On ulrx10 the sign-off command's gatesim check
+# runs the same runs without that delay (ULRX verification plan, section Gate simulation of ulrx10), so
+# this keeps them under it. All runs of one netlist together get DESIGN_NETLIST_TIMEOUT seconds.
 DESIGN_NETLIST_BUILD = $(VERIF_BUILD)/design_netlist
 DESIGN_NETLIST_TIMEOUT ?= 7200
 DESIGN_RUNS = $(shell python3 -c 'import json; \

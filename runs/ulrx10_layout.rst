@@ -316,9 +316,9 @@ command's start at which it ended::
 Its figures: setup +14.9 ps (func, SS), hold +10.0 ps (FF), 87,138 cells synthesized as the command
 counts them, a die of 51,262 um2 against the 51,419 um2 goal, a cell area of 15,608 um2, 1,229 Msps and
 a turnaround of 16 cycles. DRC ran on 111 of the die's 551 windows. The power and ir checks failed on
-their time-out: the workload run on the final netlist, without cell delays, had spent 7,200 CPU seconds
-without a verdict. Patience is now 6 (ULRX verification plan, section Gate simulation of ulrx10); they
-were not run again.
+their time-out: the workload run on the final netlist, with the flops' 20 ps delay of ``sim.delay_ps``
+(first recorded here as without delays, which was wrong), had spent 7,200 CPU seconds without a verdict.
+They passed once the delay was left out (below).
 
 Every own check of ``make signoff``'s list passed on layout 8 at commits 3a58836 to 2d7288b (the layout of
 3a58836), each bad case failing as it must: ``measure`` (216 s) and ``measure-fails``, ``scan-shift`` and
@@ -328,7 +328,8 @@ Every own check of ``make signoff``'s list passed on layout 8 at commits 3a58836
 ``views-check`` and ``views-check-fails``; ``make deskew`` passed at 9da63b0 (same RTL and bench, worst
 release 18.975 ns), and ``design-netlist`` with its bad case at f4d8d98. The first ``views-check`` failed
 because ``views`` with ``KEEP_LAYOUT=1`` kept the views of layout 6 in the build folder; written again,
-they passed. ``power-breakdown`` reads the power check's output and was not run.
+they passed. ``power-breakdown`` reads the power check's output; it ran after the power check passed
+(below).
 
 DRC with three more seeds
 -------------------------
@@ -346,3 +347,31 @@ seed    result   windows judged              markers in rules that stock blocks 
 
 No marker lay outside those rules. The command names its window files by their place in the sample,
 not on the die, so the overlap of the four samples was not worked out.
+
+Gate simulation, power and IR without the flops' delay
+------------------------------------------------------
+
+The sign-off command's gate simulation was slow because of the flops' 20 ps delay of the configuration's
+``[sim]`` table, which Verilator runs as 20,859 processes of their own: without it, one run on the
+synthesized netlist took 33 s where it had taken 55 minutes (ULRX verification plan, section Gate
+simulation of ulrx10). Commit ab9c9db leaves the delay out of ulrx10's configuration and the tool row
+out of ``signoff/pending``. On layout 8, ``signoff run signoff/ulrx10.toml --only gatesim,power,ir -j 8``
+(patience 6 then, 41 minutes)::
+
+    PASS  power        8 of 8 items passed, 1827 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  gatesim      24 of 24 items passed, 2056 s
+    PASS  ir           2 of 2 items passed, 2447 s
+            note: static, with ideal supplies: VDD over its 13 pin shapes on M9; VSS over its 13 pin shapes on M9
+    figures: power_mw=106.6
+
+    drop/VDD  1.0126 % (at most 3), 7.09 mV at g_ring[3].u_ring.u_sram.u_macro (53.72, 157.248)
+    drop/VSS  0.867 % (at most 3), 6.07 mV at clkbuf_leaf_4__022068_ (64.098, 34.56)
+
+Every one of the 96 gate runs passed (12 runs, both netlists, seeds 1 to 3 and all ones): 3,948 CPU
+seconds for the 48 on the synthesized netlist and 6,794 for the 48 on the final netlist, the longest
+216 s. The power check's workload run on the final netlist took 419 s. Power at TT on the workload is
+106.6 mW: macros 64.3 (54.0 of them the specification's fixed power), registers 18.6, clock trees 11.0,
+logic 12.7, leakage 2.9 of the total. ``make power-breakdown BLOCK=ulrx10`` on this output, and its bad
+case, passed: by unit with its macros, head holds 24.1 mW, canceller 20.3, engines 19.6, rings 19.5,
+lane ingress 7.3, readers 2.3, output 1.3; clock trees 10.0 and hold buffers 0.09 apart.
