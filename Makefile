@@ -41,7 +41,7 @@ include flow/verif.mk
 include flow/activity.mk
 include flow/hold.mk
 
-.PHONY: all test test-ulrx test-ulrx10 function ci signoff-block release-2-1-check drc-seeds synth floorplan place cts route eco gds views equivalence early check check-fails picture clean FORCE \
+.PHONY: all test test-ulrx test-ulrx10 function ci signoff-block release-2-1-check drc-seeds synth floorplan place cts route eco gds views equivalence early check check-fails picture clean scan-clock scan-clock-fails FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
     views-check views-check-fails reports handoff
 all: place
@@ -276,6 +276,25 @@ clock-trees: $(ROUTED)
 	python3 scripts/clock_trees.py --def $(BUILD)/final.def --sdc $(FUNC_SDC) --out $(MEASURE) --corners SS TT FF \
 	    --report $(MEASURE)/insertion_delay.rpt
 
+# scan_clk's arrivals in shift mode by root mux at SS, TT and FF, for the integration notes; not judged.
+scan-clock: $(ROUTED)
+	rm -f $(MEASURE)/scan_clock.rpt
+	python3 scripts/scan_clock.py --def $(BUILD)/final.def --sdc $(SHIFT_SDC_FILE) --out $(MEASURE) \
+	    --report $(MEASURE)/scan_clock.rpt
+
+# Hand-written tables that the report must refuse: a sink that scan_clk does not reach, a root that
+# does not exist, and a lane root with no sink.
+scan-clock-fails:
+	mkdir -p $(MEASURE)
+	for case in unreached garbled no_lane; do \
+	    ! python3 scripts/scan_clock.py --table tests/cases/scan_clock_bad/$$case.tsv --out $(MEASURE) \
+	        > $(MEASURE)/scan_clock_$$case.log 2>&1 || exit 1; \
+	    tail -1 $(MEASURE)/scan_clock_$$case.log; \
+	done
+	grep -q "scan_clk does not reach g_lane\[2\]" $(MEASURE)/scan_clock_unreached.log
+	grep -q "line 6 does not parse" $(MEASURE)/scan_clock_garbled.log
+	grep -q "lane_rclk3: no sink found" $(MEASURE)/scan_clock_no_lane.log
+
 gray-buses: $(ROUTED)
 	rm -f $(MEASURE)/gray_buses.rpt
 	python3 scripts/gray_buses.py --def $(BUILD)/final.def --sdc $(FUNC_SDC) --out $(MEASURE) --report $(MEASURE)/gray_buses.rpt
@@ -346,7 +365,7 @@ release-2-1-check:
 # Every part runs, and the target fails if any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
-OWN_CHECKS := measure measure-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
+OWN_CHECKS := measure measure-fails scan-clock scan-clock-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
     extra-netlist extra-netlist-fails design-netlist design-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/$(BLOCK)

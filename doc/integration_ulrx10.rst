@@ -152,7 +152,22 @@ registers all lie at least 16.9 ps inside it, and the tree's skew is 25.5 ps. Th
 are balanced by the flow after the tree builder (``flow/clock_balance.tcl``); ``ulrx``'s tree is not.
 The lane trees meet only their PHY; their mean arrivals are 133.0 to 138.0 ps at SS, 97.6 to 101.1 ps
 at TT and 78.7 to 81.2 ps at FF, with at most 4.1 ps of skew. In shift mode ``scan_clk`` passes all
-five root muxes, as in ``ulrx``; its arrivals were not measured on this layout.
+five root muxes, as in ``ulrx``. Its arrivals on layout 8 (``make scan-clock BLOCK=ulrx10``, routed and
+extracted, each corner in a session of its own; 20,859 register and 27 macro clock pins), midway
+between early and late:
+
+======  ====================  =========  ====================================
+corner  core tree (ps)        mean (ps)  lane trees 0 to 3, means (ps)
+======  ====================  =========  ====================================
+SS      307.5 to 333.1        320.8      323.6, 343.1, 296.4, 361.4
+TT      221.4 to 245.5        236.5      225.9, 241.6, 211.1, 250.7
+FF      174.0 to 200.7        191.2      171.0, 184.9, 164.7, 189.7
+======  ====================  =========  ====================================
+
+Over all sinks ``scan_clk`` spreads 66.3 ps at SS, 40.8 at TT and 36.9 at FF; each lane tree within
+4.1 ps. The tree stage levels the five trees' shift means with delay buffers at the lane roots' scan
+inputs, on its estimates (366.8 to 409.9 ps in its log); the routed, extracted means differ by up to
+65 ps at SS, and the sign-off command's shift-mode hold check passes with them.
 
 The netlist holds 967 clock gates. A top that simulates it with the kit's flop models, which Verilator
 orders by their data within a time step, gives the flops a small clock-to-output delay, as the block's
