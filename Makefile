@@ -276,17 +276,18 @@ clock-trees: $(ROUTED)
 	python3 scripts/clock_trees.py --def $(BUILD)/final.def --sdc $(FUNC_SDC) --out $(MEASURE) --corners SS TT FF \
 	    --report $(MEASURE)/insertion_delay.rpt
 
-# scan_clk's arrivals in shift mode by root mux at SS, TT and FF, for the integration notes; not judged.
+# scan_clk's arrivals in shift mode by root mux at SS, TT and FF, and the trace of every clock gate's test
+# enable to scan_en, for the integration notes; not judged.
 scan-clock: $(ROUTED)
 	rm -f $(MEASURE)/scan_clock.rpt
 	python3 scripts/scan_clock.py --def $(BUILD)/final.def --sdc $(SHIFT_SDC_FILE) --out $(MEASURE) \
 	    --report $(MEASURE)/scan_clock.rpt
 
 # Hand-written tables that the report must refuse: a sink that scan_clk does not reach, a root that
-# does not exist, and a lane root with no sink.
+# does not exist, a lane root with no sink, and a clock gate whose test enable is scan_en inverted.
 scan-clock-fails:
 	mkdir -p $(MEASURE)
-	for case in unreached garbled no_lane; do \
+	for case in unreached garbled no_lane enable_inverted; do \
 	    ! python3 scripts/scan_clock.py --table tests/cases/scan_clock_bad/$$case.tsv --out $(MEASURE) \
 	        > $(MEASURE)/scan_clock_$$case.log 2>&1 || exit 1; \
 	    tail -1 $(MEASURE)/scan_clock_$$case.log; \
@@ -294,6 +295,8 @@ scan-clock-fails:
 	grep -q "scan_clk does not reach g_lane\[2\]" $(MEASURE)/scan_clock_unreached.log
 	grep -q "line 6 does not parse" $(MEASURE)/scan_clock_garbled.log
 	grep -q "lane_rclk3: no sink found" $(MEASURE)/scan_clock_no_lane.log
+	grep -q "clock gate clockgate_11: test enable reaches scan_en with 1 inverters" $(MEASURE)/scan_clock_enable_inverted.log
+	! grep -q "clockgate_10:" $(MEASURE)/scan_clock_enable_inverted.log
 
 gray-buses: $(ROUTED)
 	rm -f $(MEASURE)/gray_buses.rpt

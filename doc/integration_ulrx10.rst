@@ -190,8 +190,9 @@ chains   clock in functional mode             flops per chain
 4 to 15  ``core_clk``                         1,715 or 1,716
 =======  ===================================  ======================================================
 
-The chains hold 20,817 scan flops in all. ``scan_en`` is the test enable of every clock gate and must
-stay high for the whole shift, and ``scan_mode`` changes only while every clock is stopped low, by the
+The chains hold 20,817 scan flops in all. ``scan_en`` is the test enable of every clock gate: on layout
+8 all 967 gates take it from the port through buffers and inverter pairs only (``make scan-clock
+BLOCK=ulrx10``). It must stay high for the whole shift, and ``scan_mode`` changes only while every clock is stopped low, by the
 procedure of the ULRX integration notes, section Scan test. Capture is neither timed nor simulated.
 
 Return link order and the shortest symbol

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """scan_clk arrivals in shift mode on a routed layout, by root clock mux, at each corner in a session of
-its own. A figure for the integration notes, not a judged target: the report fails only when the session
-fails, a row does not parse, a root has no sink, or a sink under a root is not reached by scan_clk."""
+its own, and the trace of every clock gate's test enable back to scan_en. Figures for the integration
+notes, not judged targets: the report fails only when the session fails, a row does not parse, a root
+has no sink, a sink under a root is not reached by scan_clk, or a gate's test enable does not come from
+scan_en through buffers and an even number of inverters."""
 import argparse
 import collections
 import pathlib
@@ -17,6 +19,9 @@ def read_rows(path):
     rows = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
+        if len(fields) == 4 and fields[0] == "enable" and fields[3].isdigit():
+            rows.append(tuple(fields))
+            continue
         if len(fields) != 4 or fields[0] not in ROOTS or fields[1] not in ("register", "macro"):
             sys.exit(f"scan_clock: {path} line {number} does not parse: {line}")
         root, kind, pin, time = fields
@@ -33,6 +38,8 @@ def summarize(rows):
     lines = [f"{'root':<11} {'kind':<9} {'sinks':>6} {'min':>7} {'max':>7} {'mean':>7} {'spread':>7}"]
     failures = []
     by_root = collections.defaultdict(list)
+    gates = [row for row in rows if row[0] == "enable"]
+    rows = [row for row in rows if row[0] != "enable"]
     for root, kind, pin, time in rows:
         by_root[root].append((kind, pin, time))
     for root in ROOTS:
@@ -53,6 +60,13 @@ def summarize(rows):
     if times:
         lines.append(f"{'all':<11} {'all':<9} {len(times):>6} {min(times):>7.1f} {max(times):>7.1f} "
                      f"{statistics.fmean(times):>7.1f} {max(times) - min(times):>7.1f}")
+    if gates:
+        traced = [gate for gate in gates if gate[2] == "scan_en" and int(gate[3]) % 2 == 0]
+        lines.append("")
+        lines.append(f"clock gates whose test enable comes from scan_en through buffers and inverter pairs: "
+                     f"{len(traced)} of {len(gates)}")
+        failures += [f"clock gate {gate[1]}: test enable reaches {gate[2]} with {gate[3]} inverters"
+                     for gate in gates if gate not in traced]
     return lines, failures
 
 
@@ -74,7 +88,8 @@ def main():
         for corner in arguments.corners:
             table = pathlib.Path(arguments.out) / f"scan_clock_{corner}.tsv"
             body = (f"source {pathlib.Path(__file__).with_name('scan_clock.tcl').resolve()}\n"
-                    f"write_scan_clock_rows {table.resolve()}")
+                    f"write_scan_clock_rows {table.resolve()}\n"
+                    f"write_scan_enable_rows {table.resolve()}.enable")
             measure(arguments.def_file, arguments.sdc, arguments.out, body, f"scan_clock_{corner}", corner)
             tables[corner] = table
         inputs = [arguments.def_file, arguments.sdc]
@@ -88,7 +103,13 @@ def main():
     for name, table in tables.items():
         if not table.is_file():
             sys.exit(f"scan_clock: missing table {table}")
-        lines, found = summarize(read_rows(table))
+        rows = read_rows(table)
+        enable_table = pathlib.Path(f"{table}.enable")
+        if name != "table":
+            if not enable_table.is_file():
+                sys.exit(f"scan_clock: missing table {enable_table}")
+            rows += read_rows(enable_table)
+        lines, found = summarize(rows)
         text += ["", name, ""] + lines
         failures += [f"{name}: {failure}" for failure in found]
     text.append("")

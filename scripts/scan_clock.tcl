@@ -65,3 +65,40 @@ proc write_scan_clock_rows {file} {
     close $stream
     if {$count == 0} { error "scan_clock: no clock pin of a register or macro was found" }
 }
+
+# The test enable of every clock gate, traced back from its SE pin through buffers and inverters to a
+# port. Rows are tab-separated: "enable", gate instance, the port reached (or the cell that stopped the
+# walk), and the number of inverters on the way.
+proc write_scan_enable_rows {file} {
+    set stream [open $file w]
+    set count 0
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$instance getMaster] getName]]} continue
+        set net [[$instance findITerm SE] getNet]
+        set inverters 0
+        set reached "unconnected"
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms]} {
+                set reached [[lindex $bterms 0] getName]
+                break
+            }
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                set reached "undriven net [$net getName]"
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} {
+                set reached "cell $master"
+                break
+            }
+            if {[string match INV* $master]} { incr inverters }
+            set net [[$driver findITerm A] getNet]
+        }
+        puts $stream [join [list enable [string map {\\ {}} [$instance getName]] $reached $inverters] \t]
+        incr count
+    }
+    close $stream
+    if {$count == 0} { error "scan_clock: no clock gate was found" }
+}
