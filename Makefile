@@ -362,25 +362,29 @@ release-2-1-check:
 # on the routed layout: measurements, scan shift through the final netlist, the X check of the RTL and of
 # the final netlist, every bench run with the deskew probe, the second bench's runs on the final netlist, the
 # design bench's runs on both netlists, the clock-gate assertion on a bad enable, the workload's activity and the power by group and unit, the
-# hold buffers by mode, and the hand-off views with their read-back. The own checks run beside the
-# sign-off command. The power breakdown reads its output, and the sign-off command's DRC with three more
-# seeds, each in a folder of its own, follows it; each part's output goes to a log of its own in BUILD.
-# Every part runs, and the target fails if any part failed.
+# hold buffers by mode, and the hand-off views with their read-back. The own checks, and the sign-off
+# command's DRC with three more seeds (each in a folder of its own, two jobs each, on the cores that
+# the command leaves idle), run beside the sign-off command. The power breakdown reads its output and
+# follows it. Each part's output goes to a log of its own in BUILD. Every part runs, and the target
+# fails if any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
 OWN_CHECKS := measure measure-fails scan-clock scan-clock-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails \
     extra-netlist extra-netlist-fails design-netlist design-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-AFTER_SIGNOFF := power-breakdown power-breakdown-fails drc-seeds
+AFTER_SIGNOFF := power-breakdown power-breakdown-fails
 
 signoff-block:
 	for stage in synth floorplan place cts route eco gds; do \
 	    $(call signoff_step,$$stage) $(MAKE) $$stage || exit 1; \
 	done
 	status=0; \
+	rm -f $(BUILD)/signoff.status $(BUILD)/drc_seeds.status; \
 	$(call signoff_step,sign-off command) (signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status) & \
+	$(call signoff_step,drc-seeds) ($(MAKE) drc-seeds DRC_SEED_JOBS=2 > $(BUILD)/own_drc-seeds.log 2>&1; \
+	    echo $$? > $(BUILD)/drc_seeds.status) & \
 	for part in $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)); do \
 	    $(call signoff_step,$$part) $(MAKE) $$part KEEP_LAYOUT=1 SCAN_NETLIST=$(BUILD)/final.v > $(BUILD)/own_$$part.log 2>&1 \
 	        || { status=1; tail -20 $(BUILD)/own_$$part.log; }; \
@@ -388,6 +392,8 @@ signoff-block:
 	wait; \
 	cat $(BUILD)/signoff.log; \
 	test "$$(cat $(BUILD)/signoff.status)" = 0 || status=1; \
+	$(call signoff_step,drc-seeds ended) tail -20 $(BUILD)/own_drc-seeds.log; \
+	test "$$(cat $(BUILD)/drc_seeds.status)" = 0 || status=1; \
 	for part in $(AFTER_SIGNOFF); do \
 	    $(call signoff_step,$$part) $(MAKE) $$part KEEP_LAYOUT=1 POWER_SIGNOFF=$(SIGNOFF_OUT) > $(BUILD)/own_$$part.log 2>&1 \
 	        || { status=1; tail -20 $(BUILD)/own_$$part.log; }; \
