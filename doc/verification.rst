@@ -578,9 +578,13 @@ design's own bench alone, which is what binds at a release, with three mutants s
 redrawn (11, 16 and 24: a RAM's idle pins, unused reads, order of words or scan mode). The two control
 survivors that the check names are those of ulrx: the deskew's ``idle_count`` reset value, bit 4 stuck
 at 0 (survivor 94), and the reader's ``!have_needed`` stuck at 1 in ``fetch_wanted`` of stream 5
-(survivor 97), each explained in the table above. The check does not name the two mutants from all
-logic that the own bench leaves; they were not looked into. The scan clock mutant of 2.1 is caught
-(Release 3.0, Scan clock).
+(survivor 97), each explained in the table above. The two mutants from all logic that the design's own
+bench leaves are caught by the second bench: in the whole sign-off run on layout 8 (runs/ulrx10_layout.rst,
+section Whole sign-off run with the record) mutant 14, lane 3's ingress ignoring its synchronized
+``lane_rst_n``, failed the run skew, and mutant 30, bit 0 of stream 6's ``head_credit`` stuck at 1,
+failed the run headhold; with both benches 30 of 30 were caught. The design bench already has the twelve
+runs that it may hold, so neither run moves into it; a lane reset of lane 3 alone in one of its runs
+was not tried. The scan clock mutant of 2.1 is caught (Release 3.0, Scan clock).
 
 Four-state reset check
 ----------------------
@@ -1193,9 +1197,8 @@ Open items of release 3.0
 - The bench drops at most two lane words in a row, as the interface specification allows; three dropped
   words leave four lane words between writes, past the watchdog's 32 core cycles.
 - DR27's 1,012-sample overflow is shown only by the shorter bad case.
-- On ulrx10 two mutants from all logic and two in control logic survive the own bench (93.3% and
-  90.0%, above the bars); the control ones are explained under Mutants, the other two were not looked
-  into.
+- On ulrx10 the design's own bench misses two mutants from all logic, which the second bench catches,
+  and two in control logic (93.3% and 90.0%, above the bars); all four are explained under Mutants.
 
 Not covered
 -----------

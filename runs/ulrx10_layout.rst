@@ -375,3 +375,62 @@ seconds for the 48 on the synthesized netlist and 6,794 for the 48 on the final 
 logic 12.7, leakage 2.9 of the total. ``make power-breakdown BLOCK=ulrx10`` on this output, and its bad
 case, passed: by unit with its macros, head holds 24.1 mW, canceller 20.3, engines 19.6, rings 19.5,
 lane ingress 7.3, readers 2.3, output 1.3; clock trees 10.0 and hold buffers 0.09 apart.
+
+Whole sign-off run with the record
+----------------------------------
+
+``signoff run signoff/ulrx10.toml --record -j 8`` on layout 8 at commit f747761 (patience 3; the
+command refuses ``--record`` together with ``--release``), 62 minutes, each check with the seconds
+from the command's start at which it ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  bench        20 of 20 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 256 s
+    PASS  crossings    8 of 8 items passed, 275 s
+    PASS  equiv        6 of 6 items passed, 326 s
+    PASS  grid         7 of 7 items passed, 795 s
+    PASS  lvs          7 of 7 items passed, 899 s
+    PASS  placement    4 of 4 items passed, 906 s
+    PASS  electrical   13 of 13 items passed, 1678 s
+    PASS  parasitics   3 of 3 items passed, 1680 s
+    PASS  slack        36 of 36 items passed, 1690 s
+    PASS  corners      11 of 11 items passed, 1690 s
+    PASS  power        8 of 8 items passed, 2111 s
+    PASS  rtl          7 of 7 items passed, 2415 s
+    PASS  ir           2 of 2 items passed, 2667 s
+    PASS  gatesim      24 of 24 items passed, 2767 s
+    PASS  macros       23 of 23 items passed, 2783 s
+    PASS  routing      5 of 5 items passed, 3361 s
+    PASS  drc          3 of 3 items passed, 3416 s
+    PASS  mutants      2 of 2 items passed, 3514 s
+    PASS  exceptions   3 of 3 items passed, 3732 s
+    PASS  clocks       22 of 22 items passed, 3734 s
+    PASS  constrained  19 of 19 items passed, 3734 s
+    PASS  sdc          27 of 27 items passed, 3734 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ulrx10: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    mutants  all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 3 set aside)
+    mutants  control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+             note: all: 93.3% by the design's own bench alone, which is what binds at a release
+    coverage lines    99.345 % (at least 90), 1213 of 1221 covered
+    coverage branches 97.706 % (at least 90), 511 of 523 covered
+
+Its figures, now ulrx10's rows of ``runs/signoff.csv`` (commit e51fff1): setup +14.9 ps, hold +10.0 ps,
+106.6 mW, 87,138 cells, a die of 51,262 um2, 1,229.03 Msps, a turnaround of 16 cycles, 651,652 um of
+wire. Memory in use on the machine peaked at about 29 GB, with a layout build from a fresh clone
+beside it.
+
+That build, ``make gds BLOCK=ulrx10`` in a fresh clone of commit f747761 on six CPUs (the flow's eight
+threads), took 30 minutes from RTL to GDS and gave a synthesized netlist and a final DEF with the same
+SHA-256 as layout 8's (``e15659bc0f2a17c6`` for the DEF).
+
+The two mutants from all logic that the design's own bench misses are caught by the second bench:
+number 14, which makes lane 3's ingress ignore its synchronized ``lane_rst_n`` (``!reset_levels[2]``
+stuck at 0; caught by the run skew), and number 30,
+bit 0 of stream 6's ``head_credit`` stuck at 1 in the reader (its run headhold). The design bench holds
+twelve runs, the most that it may have, and neither run fits among them.
