@@ -17,10 +17,14 @@ EXTRA_DEFINES := $(shell python3 -c 'import tomllib; \
     print(" ".join(define for bench in benches for define in bench.get("defines", [])))')
 
 # NETLIST DELAYS
-# Every netlist run gives the cells named in the sign-off configuration's sim.delay_ps that delay at
-# their outputs, so that flops switch after the gated clocks have risen. NETLIST_DELAYS=0 leaves it out.
+# Every netlist run gives the cells named in ulrx's sign-off configuration's sim.delay_ps that delay
+# at their outputs, so that flops switch after the gated clocks have risen (DR19). The table stands in
+# ulrx's configuration alone: ulrx10's leaves it out of the command's gate simulation (ULRX verification
+# plan, section Gate simulation of ulrx10), and both blocks' own netlist runs take it from ulrx's.
+# NETLIST_DELAYS=0 leaves it out.
 NETLIST_DELAYS ?= 1
-netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(SIGNOFF_CONFIG))
+NETLIST_DELAYS_TABLE := signoff/ulrx.toml
+netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(NETLIST_DELAYS_TABLE))
 
 .PHONY: design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
     gate-assertions-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
