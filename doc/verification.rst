@@ -699,7 +699,9 @@ delay at the flops' outputs removes that dependence.
 In every netlist simulation that we run (scan shift, the X check on the netlist, the second bench's runs
 and the race run below) the flops therefore switch 20 ps after their clock edge. The value stands once,
 in ``sim.delay_ps`` of ``signoff/ulrx.toml``, which the sign-off command applies in its own gate
-simulation. Its patterns name the DFFHQN and SDFH cells of every threshold voltage, and every pattern
+simulation of ulrx. ulrx10's own netlist runs read the same table (``NETLIST_DELAYS_TABLE`` in
+``flow/verif.mk``); ulrx10's sign-off configuration leaves it out of the command's gate simulation
+(section Gate simulation of ulrx10). Its patterns name the DFFHQN and SDFH cells of every threshold voltage, and every pattern
 must match a cell of the final netlist there. The DFFHQN pattern matches the synchronizers' first
 stages, which stay off the scan chains.
 

@@ -425,7 +425,19 @@ commit     result                                                               
 d18c46f    passed, exit 0, with nothing else running on the machine                   22.8 min
 =========  =========================================================================  ========
 
+Release run attempts of 3.0
+---------------------------
+
+=========  ==========================================================================  =========
+commit     result                                                                      time
+=========  ==========================================================================  =========
+e51fff1    failed: sign-off command PASS at the release bars, own netlist runs          111 min
+           stopped on the missing delay table (fixed in a58acc8),
+           `release_3_0_attempt.rst`_
+=========  ==========================================================================  =========
+
 .. _power_2_0.rst: power_2_0.rst
+.. _release_3_0_attempt.rst: release_3_0_attempt.rst
 .. _release_2_1.rst: release_2_1.rst
 .. _power_2_1.rst: power_2_1.rst
 .. _release_2_0.rst: release_2_0.rst
