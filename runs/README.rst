@@ -423,6 +423,7 @@ commit     result                                                               
            chains 5 and 15 (the model parser's fault, fixed in bbca6f6)
 3a58836    passed, exit 0                                                             25.4 min
 d18c46f    passed, exit 0, with nothing else running on the machine                   22.8 min
+f9b5af9    passed, exit 0, with nothing else running on the machine                   20.5 min
 =========  =========================================================================  ========
 
 Release run attempts of 3.0
