@@ -186,10 +186,11 @@ Each fix is in the 2.0 design, and each row names the check that covers it.
        each link into a gated flop.
      - serious
      - Flop cells take a 20 ps clock-to-output delay in every netlist simulation: the sign-off command's
-       ``sim.delay_ps`` and the same value in the scan shift, X check and netlist bench runs. ulrx10's
-       configuration leaves it out of the command's gate simulation, whose flop models store by
-       non-blocking assignment: there the delay made Verilator 50 to 100 times slower, past any
-       session (ULRX verification plan, section Gate simulation of ulrx10); its own netlist runs keep it.
+       ``sim.delay_ps`` until release 2.1, and the same value in the scan shift, X check and netlist
+       bench runs. From release 3.0 both configurations leave it out of the command's gate simulation,
+       whose flop models store by non-blocking assignment: there the delay made Verilator 50 to 100
+       times slower, past any session (ULRX verification plan, section Gate simulation); the own
+       netlist runs keep it.
      - ``make netlist-race`` (runs/netlist_race.rst: without the delay Verilator fails the workload, by
        the order of the kit's flop models on the ungated tree, and passes with it); every netlist run of
        ``make signoff``; on ulrx10 the command's gatesim check without the delay, 96 runs passed on

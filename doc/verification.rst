@@ -698,10 +698,9 @@ delay at the flops' outputs removes that dependence.
 
 In every netlist simulation that we run (scan shift, the X check on the netlist, the second bench's runs
 and the race run below) the flops therefore switch 20 ps after their clock edge. The value stands once,
-in ``sim.delay_ps`` of ``signoff/ulrx.toml``, which the sign-off command applies in its own gate
-simulation of ulrx. ulrx10's own netlist runs read the same table (``NETLIST_DELAYS_TABLE`` in
-``flow/verif.mk``); ulrx10's sign-off configuration leaves it out of the command's gate simulation
-(section Gate simulation of ulrx10). Its patterns name the DFFHQN and SDFH cells of every threshold voltage, and every pattern
+in ``sim.delay_ps`` of ``flow/netlist_delays.toml`` (``NETLIST_DELAYS_TABLE`` in ``flow/verif.mk``), for
+both blocks. Neither sign-off configuration gives it to the command's gate simulation, whose flop
+models do not race (section Gate simulation). Its patterns name the DFFHQN and SDFH cells of every threshold voltage, and every pattern
 must match a cell of the final netlist there. The DFFHQN pattern matches the synchronizers' first
 stages, which stay off the scan chains.
 
@@ -1121,8 +1120,8 @@ The generator regenerates every case of ulrx byte-identical. In Verilator 5.046,
 queue in an array of three queues (``link_queue[lane]``) emptied that queue, so the bench sizes its
 arrays of queues as powers of two.
 
-Gate simulation of ulrx10
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Gate simulation
+~~~~~~~~~~~~~~~
 
 The sign-off command's gatesim check runs each of the design bench's twelve runs on the synthesized and
 on the final netlist, from three random starts and from all ones: 96 simulations in Verilator.
@@ -1169,9 +1168,10 @@ The race that DR19 guards against came from the kit's flop models, which Verilat
 within a time step (runs/netlist_race.rst). The command's gate simulation does not use them: it writes
 each flop from Liberty as a register stored by non-blocking assignment, and each clock gate as a latch
 and an AND, so every clock net, gated ones included, settles in the active region before any flop
-stores, and no flop can take a value launched by its own edge. ulrx10's configuration therefore leaves
-the delay out of the command's gate simulation, with this reason written beside the table. ulrx's
-configuration keeps it, as released. The own netlist runs (scan shift, the X check, ``make
+stores, and no flop can take a value launched by its own edge. Both blocks' configurations therefore
+leave the delay out of the command's gate simulation, with this reason written where the table stood.
+On the 3.0 bench, ulrx's gatesim check with the delay ended without a verdict 50 to 70 minutes into the
+workload. The own netlist runs (scan shift, the X check, ``make
 extra-netlist`` and ``make design-netlist``) keep the delay in the simulator, which passes with it and
 without it.
 

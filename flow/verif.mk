@@ -17,13 +17,11 @@ EXTRA_DEFINES := $(shell python3 -c 'import tomllib; \
     print(" ".join(define for bench in benches for define in bench.get("defines", [])))')
 
 # NETLIST DELAYS
-# Every netlist run gives the cells named in ulrx's sign-off configuration's sim.delay_ps that delay
-# at their outputs, so that flops switch after the gated clocks have risen (DR19). The table stands in
-# ulrx's configuration alone: ulrx10's leaves it out of the command's gate simulation (ULRX verification
-# plan, section Gate simulation of ulrx10), and both blocks' own netlist runs take it from ulrx's.
-# NETLIST_DELAYS=0 leaves it out.
+# Every netlist run gives the cells named in flow/netlist_delays.toml that delay at their outputs, so
+# that flops switch after the gated clocks have risen (DR19). The sign-off command's gate simulation
+# runs without it (ULRX verification plan, section Gate simulation). NETLIST_DELAYS=0 leaves it out.
 NETLIST_DELAYS ?= 1
-NETLIST_DELAYS_TABLE := signoff/ulrx.toml
+NETLIST_DELAYS_TABLE := flow/netlist_delays.toml
 netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(NETLIST_DELAYS_TABLE))
 
 .PHONY: design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
@@ -191,8 +189,8 @@ extra-netlist-fails:
 
 # DESIGN BENCH ON BOTH NETLISTS
 # Every run of the design's own bench on the synthesized and the final netlist, from the X check's
-# seeds, in the simulator with the flops' delay (DR19). On ulrx10 the sign-off command's gatesim check
-# runs the same runs without that delay (ULRX verification plan, section Gate simulation of ulrx10), so
+# seeds, in the simulator with the flops' delay (DR19). The sign-off command's gatesim check
+# runs the same runs without that delay (ULRX verification plan, section Gate simulation), so
 # this keeps them under it. All runs of one netlist together get DESIGN_NETLIST_TIMEOUT seconds.
 DESIGN_NETLIST_BUILD = $(VERIF_BUILD)/design_netlist
 DESIGN_NETLIST_TIMEOUT ?= 7200

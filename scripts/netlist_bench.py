@@ -28,7 +28,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
                         help="cell names that simulate as another model, such as other threshold voltages")
-    parser.add_argument("--delays", metavar="CONFIG", help="sign-off configuration whose [sim] delay_ps the netlist's cells take")
+    parser.add_argument("--delays", metavar="CONFIG", help="table whose [sim] delay_ps the netlist's cells take")
     parser.add_argument("--runs", nargs="+", required=True,
                         help="each run's plusargs, with ~ in place of spaces, as +test=NAME~+more")
     parser.add_argument("--seeds", nargs="+", default=["1"])

@@ -227,7 +227,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
                         help="cell names that simulate as another model, such as other threshold voltages")
-    parser.add_argument("--delays", metavar="CONFIG", help="sign-off configuration whose [sim] delay_ps the netlist's cells take")
+    parser.add_argument("--delays", metavar="CONFIG", help="table whose [sim] delay_ps the netlist's cells take")
     parser.add_argument("--list", required=True, help="file list that the simulator command reads")
     parser.add_argument("--timeout", type=int, default=100)
     args = parser.parse_args()

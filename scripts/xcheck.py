@@ -63,7 +63,7 @@ def main():
     parser.add_argument("--netlist", help="flat netlist to simulate in place of the design's files")
     parser.add_argument("--rename", action="append", default=[], metavar="PATTERN=CELL",
                         help="cell names that simulate as another model, such as other threshold voltages")
-    parser.add_argument("--delays", metavar="CONFIG", help="sign-off configuration whose [sim] delay_ps the netlist's cells take")
+    parser.add_argument("--delays", metavar="CONFIG", help="table whose [sim] delay_ps the netlist's cells take")
     parser.add_argument("--define", action="append", default=[], help="macro that the bench sees defined")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")

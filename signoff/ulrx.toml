@@ -1,6 +1,5 @@
 include = "signoff/ulrx.limits.toml"
-# The gate simulation with the flops' clock-to-output delay runs the workload for about 45 minutes,
-# past the sign-off command's own time-out of 40 minutes.
+# Room for a release run with the own checks running beside the command, as for ulrx10
 patience = 3
 design = "design.json"
 
@@ -23,10 +22,14 @@ files = ["tb/ulrx_tb.sv"]
 plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001"]
 
 # NETLIST SIMULATION
-# Flops switch 20 ps after their clock edge in every netlist simulation. Without it a register behind a
-# clock gate, whose clock rises a few events after the ungated tree, samples the next cycle's data.
-[sim]
-delay_ps = { "DFFHQNx*_ASAP7_75t_*" = 20, "SDFH*_ASAP7_75t_*" = 20 }
+# The command's gate simulation takes its cells from Liberty with no delay. Its flop models store on
+# the clock edge by a non-blocking assignment, so a flop never takes a value that the same edge
+# launched, and every clock path, gated ones included, settles before any flop stores. A 20 ps
+# clock-to-output delay on the flops (DR19) made Verilator wait on each flop output in a process of its
+# own, which ran ulrx10's netlists 50 to 100 times slower and stopped ulrx's workload run without a
+# verdict after 50 to 70 minutes (ULRX verification plan, section Gate simulation). The own netlist
+# runs (scan shift, X check, design and second bench on the netlists) keep the delay, from
+# flow/netlist_delays.toml.
 
 # MODES
 [[mode]]

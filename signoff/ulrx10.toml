@@ -28,12 +28,12 @@ plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressu
 # NETLIST SIMULATION
 # The command's gate simulation takes its cells from Liberty with no delay. Its flop models store on
 # the clock edge by a non-blocking assignment, so a flop never takes a value that the same edge
-# launched, and every clock path, gated ones included, settles before any flop stores. The flops'
-# 20 ps delay that ulrx's configuration gives them (DR19) is left out here: it makes Verilator wait on
-# each of ulrx10's 20,859 flop outputs in a process of its own, which took a run on the synthesized
-# netlist from 33 s to about 55 minutes (link, 55 us) and the whole check past any session. Without it
-# every run passed (ULRX verification plan, section Gate simulation of ulrx10). The own netlist runs
-# (scan shift, X check, design and second bench on the netlists) keep the delay.
+# launched, and every clock path, gated ones included, settles before any flop stores. A 20 ps
+# clock-to-output delay on the flops (DR19) made Verilator wait on each flop output in a process of its
+# own, which ran ulrx10's netlists 50 to 100 times slower and stopped ulrx's workload run without a
+# verdict after 50 to 70 minutes (ULRX verification plan, section Gate simulation). The own netlist
+# runs (scan shift, X check, design and second bench on the netlists) keep the delay, from
+# flow/netlist_delays.toml.
 
 # MODES
 [[mode]]
