@@ -41,7 +41,7 @@ include flow/verif.mk
 include flow/activity.mk
 include flow/hold.mk
 
-.PHONY: all test test-ulrx test-ulrx10 function ci signoff-block release-2-1-check drc-seeds synth floorplan place cts route eco gds views equivalence early check check-fails picture clean scan-clock scan-clock-fails FORCE \
+.PHONY: all test test-ulrx test-ulrx10 function ci signoff-block release-2-1-check drc-seeds layout-ulrx layout-ulrx10 synth floorplan place cts route eco gds views equivalence early check check-fails picture clean scan-clock scan-clock-fails FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
     views-check views-check-fails reports handoff
 all: place
@@ -343,17 +343,27 @@ measure-fails: $(ROUTED)
 	rm $(MEASURE_UNCLOCKED)/final.def
 
 # SIGN-OFF
-# Release 3.0 from a clean checkout: ulrx is rebuilt and held to release 2.1 by SHA-256 of its
-# synthesized netlist and final DEF, and ulrx10 is built and signed off. Both parts run, and the
-# target fails if either failed.
-RELEASE_BLOCK := ulrx10
+# Release 3.0 from a clean checkout: both blocks are synthesized and laid out to GDS side by side, each
+# on CPUs of its own, and then signed off one after the other, since the sign-off command needs up to
+# 36 GB. Every part runs, and the target fails if any part failed.
+RELEASE_BLOCKS := ulrx ulrx10
+LAYOUT_CPUS_ulrx := 8-14
+LAYOUT_CPUS_ulrx10 := 0-7
 
 signoff:
 	status=0; \
-	$(call signoff_step,ulrx against release 2.1) $(MAKE) release-2-1-check || status=1; \
-	$(MAKE) signoff-block BLOCK=$(RELEASE_BLOCK) || status=1; \
+	$(call signoff_step,layouts of $(RELEASE_BLOCKS)) $(MAKE) -j 2 $(addprefix layout-,$(RELEASE_BLOCKS)) || status=1; \
+	for block in $(RELEASE_BLOCKS); do \
+	    $(call signoff_step,$$block) $(MAKE) signoff-block BLOCK=$$block || status=1; \
+	done; \
 	$(call signoff_step,release end with status $$status) exit $$status
 
+layout-ulrx layout-ulrx10:
+	mkdir -p build
+	$(MAKE) gds BLOCK=$(@:layout-%=%) LAYOUT_CPUS=$(LAYOUT_CPUS_$(@:layout-%=%)) > build/$@.log 2>&1 || { tail -30 build/$@.log; exit 1; }
+
+# Release 2.1's layout of ulrx, rebuilt and compared by SHA-256 with its release run. It reproduces
+# 2.1 at commits up to the RTL of release 3.0, and is no part of the sign-off or of CI.
 release-2-1-check:
 	$(MAKE) eco BLOCK=ulrx
 	sha256sum -c runs/release_2_1.sha256

@@ -1230,10 +1230,11 @@ the RTL and its bad case, the gate assertions' bad cases, and the flow through p
 early sign-off, the floorplan check and its bad case, the scan shift simulation and its bad cases, and
 the X check on the placed netlist.
 
-``make signoff`` builds the block from its RTL to GDS (``synth``, ``floorplan``, ``place``, ``cts``,
-``route``, ``eco``, ``gds``), runs the sign-off command at its release bars into ``build/signoff/ulrx``,
-and then every own check on the routed layout. Each part prints its start, and the target fails if any
-part failed.
+``make signoff`` builds both blocks from their RTL to GDS side by side (``synth``, ``floorplan``,
+``place``, ``cts``, ``route``, ``eco``, ``gds``; ``make layout-ulrx`` and ``make layout-ulrx10``), and
+then, one block after the other, runs the sign-off command at its release bars into
+``build/signoff/BLOCK`` with every own check on the routed layout beside it (``make signoff-block``).
+Each part prints its start, and the target fails if any part failed.
 
 ==========================  =======================================================================
 own check                   what it runs
