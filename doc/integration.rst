@@ -315,7 +315,7 @@ synchronized request, so they need only arrive within two periods. The host must
 no later than ``reg_req`` and hold them until ``reg_ack`` rises. ``reg_rdata`` and ``reg_ack`` are written
 on the same edge and both have a bound of one core period (941 ps) to the pins, with no lower bound. Read
 data has therefore settled by the time the host's synchronizer passes ``reg_ack``, and it holds until the
-next access.
+next access or a core reset.
 
 Resets
 ------
@@ -333,7 +333,8 @@ clock, which are the two synchronizer stages and the register behind them.
    * - core
      - ``core_rst_n`` low, acting two ``core_clk`` edges after the pin
      - every core register and register bit reset, every lane down and every stream disabled.
-       ``out_valid`` and ``ret_ready`` are low, and ``ret_ready`` stays low for 16 cycles after the reset.
+       ``out_valid`` and ``ret_ready`` are low. ``ret_ready`` stays low after the reset until the edge given
+       in the ULRX interface specification, section Return link.
        ``reg_ack`` never rises during the reset.
    * - lane N
      - ``lane_rst_nN`` low or ``lane_lockN`` low, through the lane's synchronizer on ``lane_rclkN``

@@ -243,12 +243,14 @@ after some or all of the body beats of the same symbol. The beats of one stream'
 so are those of its bodies.
 
 The ring keeps the last 448 samples of each antenna readable. A stream that falls further behind than that
-sets its bit in ``ERROR`` (ring overrun) and reads whatever the ring then holds.
+sets its bit in ``ERROR`` (ring overrun), and the samples that it then reads are undefined.
 
-Clearing a stream's enable bit stops it at once: its samples in flight are dropped, a head held or being
-corrected for it is dropped with any half-formed beat, a tail, taps or phase error for it is taken and
-discarded, and beats already queued at the output still leave. A stream started again within 32 cycles
-of its stop takes its antenna and start index when the bit is set, and runs once the 32 cycles have passed.
+Clearing a stream's enable bit stops it at once. Its samples in flight are dropped, and so are a head held
+or being corrected for it, with any half-formed beat, and a phase error held for it. A tail, taps or phase
+error that arrives for it is taken and discarded. Beats already queued at the output still leave. A stream
+started again within 32 cycles of its stop takes its antenna and start index when the bit is set, but
+counts as stopped until the 32 cycles have passed. Taps and phase errors for it are discarded in those
+cycles, and so is a tail, without an ``ERROR`` bit.
 
 Stream output
 -------------
@@ -282,7 +284,8 @@ Each beat carries two consecutive samples of one stream, or one sample alone.
      - every beat of a head released without a tail
    * - 9
      - realign
-     - a sample of the beat is the first at or after a vector that followed a stop or took in joining lanes
+     - a sample of the beat is the first at or after a vector that followed a stop or took in joining lanes;
+       such a vector released before the stream starts is not flagged
    * - 11:10
      - symbol
      - symbol number, bits 1:0
@@ -327,7 +330,7 @@ The equalizer sends packets of one header beat followed by payload beats.
      - 0 to NSTREAM - 1
    * - 55:48
      - symbol
-     - tail: the symbol that it ends; phase error: the symbol at whose start it is applied
+     - tail: the symbol that it ends; phase error: the symbol at whose start it is applied; taps: ignored
    * - 47:40
      - length
      - payload beats: 64 for a tail, 8 for taps, 0 for a phase error
@@ -376,13 +379,14 @@ for streams 8 and 9. A lane corrects one head at a time.
 - A tail matches when its symbol is one less than that of the head that its stream waits for: the oldest
   held head, or the next to start if none is held. A matching tail that comes before its head has started
   is taken, and the lane waits for the samples. A tail that does not match, or whose head will leave
-  uncorrected, is taken and discarded, and sets the tail-mismatch bit in ``ERROR``. The equalizer sends the
-  tail of symbol k once head k has left the block.
+  uncorrected, is taken and discarded, and sets the tail-mismatch bit in ``ERROR``. The equalizer may send
+  the tail of symbol k at any time after head k has left the block.
 - A tail for a stopped stream waits for its lane and is then discarded without an ``ERROR`` bit. Taps and
   phase errors for a stopped stream are discarded.
 - The equalizer must keep taking ``out_data`` while ``ret_ready`` is low.
-- ``ret_ready`` is low during a core reset and for 16 cycles after it. The sender must abandon a packet that
-  a core reset cut, and restart with a header.
+- ``ret_ready`` is low during a core reset and rises on the 18th ``core_clk`` edge, counting from the first
+  edge that samples ``core_rst_n`` high. The sender must abandon a packet that a core reset cut, and restart
+  with a header.
 
 The first head after a stream starts has no tail and is released uncorrected. A head whose tail has not come
 when the stream needs its bank for the head after next is released uncorrected as soon as its lane is idle,
@@ -404,7 +408,7 @@ A four-phase handshake. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdat
 address, data and the write bit two cycles after it first sees the synchronized request, and raises
 ``reg_ack`` with ``reg_rdata`` valid one cycle later. A write also returns the register's value from before
 the write. The host lowers ``reg_req``, and the
-block then lowers ``reg_ack``. ``reg_rdata`` holds until the next access.
+block then lowers ``reg_ack``. ``reg_rdata`` holds until the next access or a core reset.
 
 During a core reset ``reg_ack`` falls only once the synchronized request is low and never rises. After the
 reset a request that is high while ``reg_ack`` is low is carried out as a normal access. So an access
@@ -413,9 +417,9 @@ completed before a reset is not repeated, and one raised during a reset is made 
 Registers
 ~~~~~~~~~
 
-Unlisted addresses read zero and ignore writes. Every register resets to zero unless stated. The stream
-registers of stream ``s`` stand at 100 + 20s to 11F + 20s for ``s`` from 0 to NSTREAM - 1, up to 1FF in
-``ulrx`` and 23F in ``ulrx10``.
+Unlisted addresses read zero and ignore writes, and so do the bits outside the listed fields of each
+register. Every register resets to zero unless stated. The stream registers of stream ``s`` stand at
+100 + 20s to 11F + 20s for ``s`` from 0 to NSTREAM - 1, up to 1FF in ``ulrx`` and 23F in ``ulrx10``.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +464,8 @@ registers of stream ``s`` stand at 100 + 20s to 11F + 20s for ``s`` from 0 to NS
    * - 108 + 20s
      - ``INTEG``
      - RW
-     - loop integrator, signed, in units of 2^-32 turn a sample
+     - loop integrator, signed, in units of 2^-32 turn a sample; stepped by a due phase error as sample 0
+       of a symbol is derotated, kept while the stream is stopped, and a restart continues from it
    * - 10C + 20s
      - ``PHASE``
      - RO
