@@ -297,7 +297,8 @@ root muxes (``ulrx_clock_mux``, at the clock pins) passes ``scan_clk``. The kit 
 root mux is one ``AO22x2_ASAP7_75t_R`` with an inverter on the select; each clock passes the AO22 alone.
 
 Lane clocks meet the core only through the elastic buffers' Gray pointers and level synchronizers: the
-write pointer and the ready level from each lane, the reset request to each lane. The register request is
+write pointer, the ready level and the returned reset request from each lane, the reset request to each
+lane. The register request is
 synchronized into the core. All other register port signals are stable while the request is high.
 
 Clock gates
@@ -349,12 +350,29 @@ acts only while that clock runs. Only pointers, valid bits, state machines and c
   core edges after the pin. Every lane is marked down, and each rejoins as below.
 - ``lane_rst_nN`` low, ``lane_lockN`` low, or the core's reset request for lane N, holds lane N's write side
   in reset. The three levels enter lane N's one synchronizer side by side and are combined after it.
-- When a lane goes down, the core freezes its read pointer and raises the lane's reset request. It holds the
-  request until it has seen the lane's synchronized ready fall. The lane's write side, clocked and in reset,
-  clears its pointers and drops ready, and raises it once out of reset. The core clears its read pointer
-  only on that rising ready, and the lane then joins at the next marker.
+- The write side, clocked and in reset, clears its pointers and drops ``ready``, and raises it once out of
+  reset. It also returns the request bit from behind its synchronizer as ``request_seen``.
 - The watchdog takes down a running lane whose synchronized write pointer has not moved for 32 core
   cycles (3.7 lane words). A stopped lane clock with lock still high is caught so.
+
+We take a lane down and back up with a handshake on the reset request:
+
+#. The core freezes the lane's read pointer and waits, with the request low, until it sees the
+   synchronized ``request_seen`` low.
+#. It raises the request and holds it until it has seen ``request_seen`` high for 32 consecutive core
+   cycles.
+#. It drops the request and waits for the synchronized ``ready`` to rise. It clears its read pointer then,
+   and the lane joins at the next marker.
+
+A core reset puts every lane at the first step with the request low. The lane clock may start at any time
+after the core reset, with lock high or low, and a stopped lane clock leaves ``ready`` and
+``request_seen`` at their power-up values. For up to three lane edges after the clock starts, the lane's
+synchronizer and ``request_seen`` can still show power-up contents. Only a rise of ``request_seen`` after
+the core has seen it low shows that the lane clock runs, and the hold of 32 core cycles is 3.7 lane
+periods. By the end of the hold every value that the core sees comes from its own request, and the write
+side stays in reset, with its pointer cleared, until the dropped request reaches it. The rising ``ready``
+of the third step can then only follow the dropped request, so a ready that comes from power-up state
+never passes for an answer.
 
 Internal interfaces
 -------------------

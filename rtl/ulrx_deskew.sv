@@ -6,6 +6,7 @@ module ulrx_deskew (
   // LANE SIDE
   input  logic [3:0][5:0]  write_gray,            // lane clocks, words written
   input  logic [3:0]       lane_ready,            // lane clocks, write side out of reset
+  input  logic [3:0]       request_seen,          // lane clocks, reset request passed by the lane's synchronizer
   output logic [3:0]       reset_request,         // to the lanes' reset synchronizers
   output logic [3:0]       read_enable,           // also opens the read clock
   output logic [3:0][4:0]  read_address,
@@ -28,10 +29,16 @@ module ulrx_deskew (
   output logic [3:0]       lane_alignment_error   // strobe
 );
 
-  localparam logic [1:0] DOWN_REQUEST = 2'd0;    // reset request held until ready falls
-  localparam logic [1:0] DOWN_WAIT    = 2'd1;    // waiting for ready to rise
-  localparam logic [1:0] JOINING      = 2'd2;
-  localparam logic [1:0] RUNNING      = 2'd3;
+  localparam logic [2:0] DOWN_CLEAR   = 3'd0;    // waiting for request_seen low
+  localparam logic [2:0] DOWN_REQUEST = 3'd1;    // request held until request_seen stays high
+  localparam logic [2:0] DOWN_WAIT    = 3'd2;    // request dropped, waiting for ready to rise
+  localparam logic [2:0] JOINING      = 3'd3;
+  localparam logic [2:0] RUNNING      = 3'd4;
+
+  // A lane's synchronizer and request_seen can show power-up contents for three lane
+  // edges after its clock starts. Holding the request for 32 core cycles (3.7 lane
+  // periods) after request_seen rises lets every later value come from the request.
+  localparam logic [4:0] HOLD_LAST    = 5'd31;
 
   // A joining lane that holds its marker with this many words behind it
   // holds a marker that the running lanes have already passed.
@@ -41,6 +48,7 @@ module ulrx_deskew (
   // SYNCHRONIZERS
   logic [3:0][5:0] pointer_gray;
   logic [3:0]      ready_level;
+  logic [3:0]      seen_level;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulrx_sync #(
@@ -58,10 +66,19 @@ module ulrx_deskew (
       .d   (lane_ready[lane]),
       .q   (ready_level[lane])
     );
+
+    ulrx_sync #(
+      .WIDTH (1)
+    ) u_seen_sync (
+      .clk (clk),
+      .d   (request_seen[lane]),
+      .q   (seen_level[lane])
+    );
   end
 
   // LANE REGISTERS
-  logic [3:0][1:0]  state;
+  logic [3:0][2:0]  state;
+  logic [3:0][4:0]  hold_count;
   logic [3:0][8:0]  read_count;         // words taken; also the expected sequence number
   logic [3:0][5:0]  gray_previous;
   logic [3:0][4:0]  idle_count;
@@ -169,14 +186,19 @@ module ulrx_deskew (
   end
 
   // LANE STATE
-  logic [3:0][1:0] state_next;
+  logic [3:0][2:0] state_next;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       state_next[lane] = state[lane];
       case (state[lane])
+        DOWN_CLEAR: begin
+          if (!seen_level[lane]) begin
+            state_next[lane] = DOWN_REQUEST;
+          end
+        end
         DOWN_REQUEST: begin
-          if (!ready_level[lane]) begin
+          if (seen_level[lane] && hold_count[lane] == HOLD_LAST) begin
             state_next[lane] = DOWN_WAIT;
           end
         end
@@ -187,15 +209,18 @@ module ulrx_deskew (
         end
         JOINING: begin
           if (fault[lane]) begin
-            state_next[lane] = DOWN_REQUEST;
+            state_next[lane] = DOWN_CLEAR;
           end else if (holding[lane] && marker_release) begin
             state_next[lane] = RUNNING;
           end
         end
-        default: begin
+        RUNNING: begin
           if (fault[lane] || alignment_fault[lane]) begin
-            state_next[lane] = DOWN_REQUEST;
+            state_next[lane] = DOWN_CLEAR;
           end
+        end
+        default: begin
+          state_next[lane] = DOWN_CLEAR;
         end
       endcase
     end
@@ -204,8 +229,9 @@ module ulrx_deskew (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (reset) begin
-        state[lane]         <= DOWN_REQUEST;
-        reset_request[lane] <= 1'b1;
+        state[lane]         <= DOWN_CLEAR;
+        reset_request[lane] <= 1'b0;
+        hold_count[lane]    <= '0;
         read_count[lane]    <= '0;
         macro_valid[lane]   <= 1'b0;
         head_current[lane]  <= 1'b0;
@@ -215,6 +241,12 @@ module ulrx_deskew (
       end else begin
         state[lane]         <= state_next[lane];
         reset_request[lane] <= state_next[lane] == DOWN_REQUEST;
+
+        if (state[lane] == DOWN_REQUEST && seen_level[lane]) begin
+          hold_count[lane] <= hold_count[lane] + 5'd1;
+        end else begin
+          hold_count[lane] <= '0;
+        end
 
         // The read pointer stays frozen while down and restarts with
         // the write side on its rising ready.

@@ -8,6 +8,7 @@ module ulrx_lane_ingress (
   input  logic [3:0]  lane_ctrl,
   output logic [5:0]  write_gray,      // words written, Gray coded
   output logic        ready,           // write side out of reset
+  output logic        request_seen,    // reset request as passed by the synchronizer
   input  logic        core_clk,
   input  logic        read_enable,
   input  logic        scan_en,
@@ -33,7 +34,8 @@ module ulrx_lane_ingress (
   assign reset = !reset_levels[2] || !reset_levels[1] || reset_levels[0];
 
   always_ff @(posedge lane_clk) begin
-    ready <= !reset;
+    ready        <= !reset;
+    request_seen <= reset_levels[0];
   end
 
   // INPUT REGISTER

@@ -92,6 +92,7 @@
   logic [3:0]        lane_rst_n;
   logic [3:0][5:0]   write_gray;
   logic [3:0]        lane_ready;
+  logic [3:0]        request_seen;
   logic [3:0]        reset_request;
   logic [3:0]        read_enable;
   logic [3:0][4:0]   read_address;
@@ -122,6 +123,7 @@
       .lane_ctrl     (lane_ctrl[lane]),
       .write_gray    (write_gray[lane]),
       .ready         (lane_ready[lane]),
+      .request_seen  (request_seen[lane]),
       .core_clk      (clk),
       .read_enable   (read_enable[lane]),
       .scan_en       (scan_en),
@@ -149,6 +151,7 @@
     .reset                (reset),
     .write_gray           (write_gray),
     .lane_ready           (lane_ready),
+    .request_seen         (request_seen),
     .reset_request        (reset_request),
     .read_enable          (read_enable),
     .read_address         (read_address),

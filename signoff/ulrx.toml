@@ -94,6 +94,11 @@ reason = "Gray write pointer and ready level of each lane into the core"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_lane*.u_ingress.request_seen"]
+reason = "reset request of each lane returned from behind the lane's synchronizer. The core drops its request only after it has seen this level low and then high for 32 consecutive cycles"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["reg_req"]
 reason = "four-phase register request"
 
