@@ -60,6 +60,7 @@ test-ulrx:
 	$(MAKE) function BLOCK=ulrx FUNCTION_CHECKS=lock,design,bench FUNCTION_JOBS=6
 	$(MAKE) xcheck xcheck-fails BLOCK=ulrx
 	$(MAKE) gate-assertions-fails BLOCK=ulrx
+	$(MAKE) lane-drop-late-ready BLOCK=ulrx
 	$(MAKE) ci BLOCK=ulrx LAYOUT_CPUS=8-14
 
 test-ulrx10:

@@ -350,8 +350,10 @@ acts only while that clock runs. Only pointers, valid bits, state machines and c
   core edges after the pin. Every lane is marked down, and each rejoins as below.
 - ``lane_rst_nN`` low, ``lane_lockN`` low, or the core's reset request for lane N, holds lane N's write side
   in reset. The three levels enter lane N's one synchronizer side by side and are combined after it.
-- The write side, clocked and in reset, clears its pointers and drops ``ready``, and raises it once out of
-  reset. It also returns the request bit from behind its synchronizer as ``request_seen``.
+- The write side drops ``ready`` at its first edge in reset and clears its write pointer at the next, so
+  ``ready`` falls at least one lane period before ``write_gray`` returns to zero. Out of reset, ``ready``
+  rises at least one lane period before the pointer's first step. The write side also returns the request
+  bit from behind its synchronizer as ``request_seen``.
 - The watchdog takes down a running lane whose synchronized write pointer has not moved for 32 core
   cycles (3.7 lane words). A stopped lane clock with lock still high is caught so.
 
@@ -373,6 +375,11 @@ periods. By the end of the hold every value that the core sees comes from its ow
 side stays in reset, with its pointer cleared, until the dropped request reaches it. The rising ``ready``
 of the third step can then only follow the dropped request, so a ready that comes from power-up state
 never passes for an answer.
+
+The core counts an overflow or a sequence error only while the lane is up and its synchronized ``ready``
+is high. A lane reset or a loss of lock takes the lane down on the falling ``ready``. The zeroed pointer
+arrives at least one lane period later, when the lane is already down, so neither event sets an ``ERROR``
+bit. The two synchronized paths differ by about two core cycles at most, well inside that lane period.
 
 Internal interfaces
 -------------------

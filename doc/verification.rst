@@ -508,6 +508,32 @@ instead of 16 (every run fails) and with the lane ingress taking another control
 fails). The model's tests were seen to fail on a copy of the model with the derotation rounding and the
 due rule changed.
 
+Lane drop order
+~~~~~~~~~~~~~~~
+
+A lane reset or a loss of lock must take the lane down without an ``ERROR`` bit, in whichever order the
+core sees the falling ready and the zeroed write pointer (ULRX design plan, section Resets). The lane
+event runs leave the lanes' overflow bits out of their ``ERROR`` check, so ``make lane-drop-late-ready``
+checks the order on a copy of the RTL (``tests/cases/lane_drop_late_ready.patch``). The copy has one more
+core register behind each ready synchronizer, which makes a falling ready arrive a cycle later, and
+asserts in every core cycle that no lane strobes a buffer or underflow error. It also prints the read
+pointer at each drop. lanereset and antennaloss must pass, and lanereset must show a lane reset and a
+loss of lock at ``read_count[5:0]`` of 1 to 31, where a zeroed pointer seen first gives a fill above 32.
+
+.. list-table:: Lane drops in lanereset with the late ready, seed 1
+   :header-rows: 1
+
+   * - drop
+     - ``read_count[5:0]``
+   * - lane reset of lanes 1, 2, 0, 3
+     - 52, 23, 31, 32
+   * - loss of lock of lanes 0, 3, 1, 2
+     - 17, 18, 61, 11
+
+With the same register on an RTL whose write side clears its pointer at its first edge in reset and
+whose core counts errors without regard to ready, the assertion fails at six of lanereset's eight drops
+(``read_count[5:0]`` of 17, 23, 18, 31, 11 and 32) and at antennaloss's loss of lock at 20.
+
 Mutants
 ~~~~~~~
 
@@ -1226,7 +1252,7 @@ Make targets
 
 ``make test`` is what continuous integration runs from an empty build folder: the reference model's
 tests, the sign-off command's lock, design, bench, coverage and mutant checks, the four-state X check of
-the RTL and its bad case, the gate assertions' bad cases, and the flow through placement with the equivalence job and its bad case, the
+the RTL and its bad case, the gate assertions' bad cases, the lane drop check with a late ready, and the flow through placement with the equivalence job and its bad case, the
 early sign-off, the floorplan check and its bad case, the scan shift simulation and its bad cases, and
 the X check on the placed netlist.
 

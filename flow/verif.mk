@@ -26,7 +26,7 @@ NETLIST_DELAYS ?= 1
 NETLIST_DELAYS_TABLE := signoff/ulrx.toml
 netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(NETLIST_DELAYS_TABLE))
 
-.PHONY: design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
+.PHONY: design-netlist design-netlist-fails lane-drop-late-ready xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
     gate-assertions-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
 
 # FOUR-STATE RESET CHECK
@@ -241,6 +241,29 @@ endef
 gate-assertions-fails:
 	$(call bad_enable_run,tail_word,tail_word_enable_bad.patch,tail word read after a skipped load)
 	$(call bad_enable_run,read_enable,read_enable_registered_bad.patch,head taken as current without a read at its pointer once written)
+
+# LANE DROP WITH A LATE READY
+# A copy of the RTL with one more core register behind each ready synchronizer, so that a falling ready
+# reaches the core a cycle later than in the design while the zeroed write pointer does not move. A lane
+# reset and a loss of lock must still take the lane down without a buffer error, which the copy asserts
+# at every cycle. The lane reset run must show both kinds of drop at read_count[5:0] of 1 to 31, where a
+# zeroed pointer seen before the falling ready gives a fill above 32.
+LATE_READY := $(VERIF_BUILD)/late_ready
+LATE_READY_RANGE := ([1-9]|[12][0-9]|3[01])
+
+lane-drop-late-ready:
+	rm -rf $(LATE_READY)
+	mkdir -p $(LATE_READY)
+	cp -r rtl $(LATE_READY)/
+	patch -s -d $(LATE_READY) -p1 < tests/cases/lane_drop_late_ready.patch
+	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(LATE_READY)/,$(DESIGN_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(LATE_READY)/files.f
+	for run in lanereset antennaloss; do \
+	    $(call simulate_rtl,ulrx_tb,$(LATE_READY)/files.f,1,$(BENCH_DEFINES)) +test=$$run +period_ns=0.941 > $(LATE_READY)/$$run.log 2>&1 \
+	        || { grep -m4 "buffer error at a lane drop\|BENCH FAIL" $(LATE_READY)/$$run.log; exit 1; }; \
+	    grep "^BENCH" $(LATE_READY)/$$run.log | tail -1 | grep -q "BENCH PASS" || { echo "$$run: no pass line"; exit 1; }; \
+	done
+	grep -E "LANE DROP: lane [0-3] by lane reset at read_count\[5:0\] $(LATE_READY_RANGE)$$" $(LATE_READY)/lanereset.log
+	grep -E "LANE DROP: lane [0-3] by loss of lock at read_count\[5:0\] $(LATE_READY_RANGE)$$" $(LATE_READY)/lanereset.log
 
 # ZERO-DELAY RACE
 # One bench run on a netlist with clock gates, first without the flops' delay, where it must fail, and

@@ -343,6 +343,7 @@ module ulrx_deskew (
   end
 
   // STATUS AND ERRORS
+  // A lane that has dropped ready goes down by its own reset, which sets no error.
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_buffer_error    <= '0;
@@ -350,8 +351,8 @@ module ulrx_deskew (
       lane_watchdog_error  <= '0;
       lane_alignment_error <= '0;
     end else begin
-      lane_buffer_error    <= up & (overflow_flag | sequence_error & ~sequence_behind);
-      lane_underflow_error <= up & sequence_behind;
+      lane_buffer_error    <= up & ready_level & (overflow_flag | sequence_error & ~sequence_behind);
+      lane_underflow_error <= up & ready_level & sequence_behind;
       lane_watchdog_error  <= watchdog_fault;
       lane_alignment_error <= alignment_fault;
     end

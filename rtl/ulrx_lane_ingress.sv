@@ -33,6 +33,12 @@ module ulrx_lane_ingress (
 
   assign reset = !reset_levels[2] || !reset_levels[1] || reset_levels[0];
 
+  // The write pointer is cleared one lane edge after ready falls, so that the core
+  // always sees the lane down before it sees the pointer go back to zero.
+  logic pointer_reset;
+
+  assign pointer_reset = reset && !ready;
+
   always_ff @(posedge lane_clk) begin
     ready        <= !reset;
     request_seen <= reset_levels[0];
@@ -74,7 +80,7 @@ module ulrx_lane_ingress (
   assign write_count_next = write_count + 9'(write_enable);
 
   always_ff @(posedge lane_clk) begin
-    if (reset) begin
+    if (pointer_reset) begin
       write_count <= '0;
     end else begin
       write_count <= write_count_next;
@@ -85,7 +91,7 @@ module ulrx_lane_ingress (
   // Updated on the edge that writes the macro, so the core never sees a
   // word counted before it is stored.
   always_ff @(posedge lane_clk) begin
-    if (reset) begin
+    if (pointer_reset) begin
       write_gray <= '0;
     end else begin
       write_gray <= write_count_next[5:0] ^ (write_count_next[5:0] >> 1);

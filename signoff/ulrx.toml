@@ -90,7 +90,7 @@ reason = "lane reset, lock and the core's reset request share each lane's reset 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane*.u_ingress.write_gray*", "g_lane*.u_ingress.ready"]
-reason = "Gray write pointer and ready level of each lane into the core"
+reason = "Gray write pointer and ready level of each lane into the core. The lane clears write_gray only at an edge at which ready is already low, and steps it no earlier than one lane edge after ready rises, so ready changes at least one lane period (8.6 core cycles) before the pointer returns to zero or leaves it. The core takes the lane down on the falling ready and counts no overflow or sequence error while ready is low, which needs only that order. The two paths differ by about two core cycles, and the order still holds with one more core register behind the ready synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
