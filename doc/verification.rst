@@ -427,7 +427,7 @@ Deskew
 
 The check in the sign-off benches reads the status after the first core edge past the bound, as set out
 above. ``make deskew`` measures every release on markers in all fifteen runs (the simulator, seed 1; the
-same runs in Verilator give the same figures). The worst release comes 18.975 ns after the latest marker
+same runs in Verilator give the same figures). The worst release comes 18.981 ns after the latest marker
 word at the pins, against a bound of 22.859 ns, so 4.1 core cycles early.
 
 .. list-table:: Deskew releases, make deskew
@@ -438,28 +438,28 @@ word at the pins, against a bound of 22.859 ns, so 4.1 core cycles early.
      - worst release after the marker at the pins
    * - workload, turnaround, link, worstorder, headhold, backpressure
      - 8 or 9 each
-     - 18.951 ns
+     - 18.975 ns
    * - clockstop, ppm, corereset, antennaloss, rejoin
      - 11 to 23 each
-     - 18.975 ns
+     - 18.981 ns
    * - lanereset
      - 25
      - 18.955 ns
    * - skew
      - 20
-     - 18.879 ns
+     - 18.885 ns
    * - laneerror
      - 13, and 8 after a full stop
-     - 18.975 ns, and 138.597 ns after a full stop (bound 143.307 ns)
+     - 18.975 ns, and 138.543 ns after a full stop (bound 143.307 ns)
    * - integwrite
      - 7
-     - 18.951 ns
+     - 18.975 ns
 
 ``make deskew-fails`` shows the release check failing with ``+deskew_tighten_ns=4``, which moves the
-bound 4 ns earlier. workload then fails at its first marker pass after the streams start::
+bound 4 ns earlier. workload then fails at the marker before sample 1024::
 
-    BENCH FAIL workload: deskew release of lanes 1111 at 6444.693 ns, 18.951 ns after the marker before
-    sample 768 at the pins, bound 18.859 ns (full stop 0) (time 6445.635 ns, core cycle 6843)
+    BENCH FAIL workload: deskew release of lanes 1111 at 8641.437 ns, 18.975 ns after the marker before
+    sample 1024 at the pins, bound 18.859 ns (full stop 0) (time 8642.379 ns, core cycle 9175)
 
 An earlier copy of the bench, which watched the deskew's running bits at the first release only, gave
 18.05 to 18.86 ns. The earlier form of the LANE_STATUS check raised the request one core cycle before
