@@ -427,7 +427,7 @@ Deskew
 
 The check in the sign-off benches reads the status after the first core edge past the bound, as set out
 above. ``make deskew`` measures every release on markers in all fifteen runs (the simulator, seed 1; the
-same runs in Verilator give the same figures). The worst release comes 18.975 ns after the latest marker
+same runs in Verilator give the same figures). The worst release comes 18.981 ns after the latest marker
 word at the pins, against a bound of 22.859 ns, so 4.1 core cycles early.
 
 .. list-table:: Deskew releases, make deskew
@@ -438,28 +438,28 @@ word at the pins, against a bound of 22.859 ns, so 4.1 core cycles early.
      - worst release after the marker at the pins
    * - workload, turnaround, link, worstorder, headhold, backpressure
      - 8 or 9 each
-     - 18.951 ns
+     - 18.975 ns
    * - clockstop, ppm, corereset, antennaloss, rejoin
      - 11 to 23 each
-     - 18.975 ns
+     - 18.981 ns
    * - lanereset
      - 25
      - 18.955 ns
    * - skew
      - 20
-     - 18.879 ns
+     - 18.885 ns
    * - laneerror
      - 13, and 8 after a full stop
-     - 18.975 ns, and 138.597 ns after a full stop (bound 143.307 ns)
+     - 18.975 ns, and 138.543 ns after a full stop (bound 143.307 ns)
    * - integwrite
      - 7
-     - 18.951 ns
+     - 18.975 ns
 
 ``make deskew-fails`` shows the release check failing with ``+deskew_tighten_ns=4``, which moves the
-bound 4 ns earlier. workload then fails at its first marker pass after the streams start::
+bound 4 ns earlier. workload then fails at the marker before sample 1024::
 
-    BENCH FAIL workload: deskew release of lanes 1111 at 6444.693 ns, 18.951 ns after the marker before
-    sample 768 at the pins, bound 18.859 ns (full stop 0) (time 6445.635 ns, core cycle 6843)
+    BENCH FAIL workload: deskew release of lanes 1111 at 8641.437 ns, 18.975 ns after the marker before
+    sample 1024 at the pins, bound 18.859 ns (full stop 0) (time 8642.379 ns, core cycle 9175)
 
 An earlier copy of the bench, which watched the deskew's running bits at the first release only, gave
 18.05 to 18.86 ns. The earlier form of the LANE_STATUS check raised the request one core cycle before
@@ -507,6 +507,32 @@ rounding of the canceller changed (five runs fail), with ``ret_ready`` held low 
 instead of 16 (every run fails) and with the lane ingress taking another control word as a sample (ppm
 fails). The model's tests were seen to fail on a copy of the model with the derotation rounding and the
 due rule changed.
+
+Lane drop order
+~~~~~~~~~~~~~~~
+
+A lane reset or a loss of lock must take the lane down without an ``ERROR`` bit, in whichever order the
+core sees the falling ready and the zeroed write pointer (ULRX design plan, section Resets). The lane
+event runs leave the lanes' overflow bits out of their ``ERROR`` check, so ``make lane-drop-late-ready``
+checks the order on a copy of the RTL (``tests/cases/lane_drop_late_ready.patch``). The copy has one more
+core register behind each ready synchronizer, which makes a falling ready arrive a cycle later, and
+asserts in every core cycle that no lane strobes a buffer or underflow error. It also prints the read
+pointer at each drop. lanereset and antennaloss must pass, and lanereset must show a lane reset and a
+loss of lock at ``read_count[5:0]`` of 1 to 31, where a zeroed pointer seen first gives a fill above 32.
+
+.. list-table:: Lane drops in lanereset with the late ready, seed 1
+   :header-rows: 1
+
+   * - drop
+     - ``read_count[5:0]``
+   * - lane reset of lanes 1, 2, 0, 3
+     - 52, 23, 31, 32
+   * - loss of lock of lanes 0, 3, 1, 2
+     - 17, 18, 61, 11
+
+With the same register on an RTL whose write side clears its pointer at its first edge in reset and
+whose core counts errors without regard to ready, the assertion fails at six of lanereset's eight drops
+(``read_count[5:0]`` of 17, 23, 18, 31, 11 and 32) and at antennaloss's loss of lock at 20.
 
 Mutants
 ~~~~~~~
@@ -1226,7 +1252,7 @@ Make targets
 
 ``make test`` is what continuous integration runs from an empty build folder: the reference model's
 tests, the sign-off command's lock, design, bench, coverage and mutant checks, the four-state X check of
-the RTL and its bad case, the gate assertions' bad cases, and the flow through placement with the equivalence job and its bad case, the
+the RTL and its bad case, the gate assertions' bad cases, the lane drop check with a late ready, and the flow through placement with the equivalence job and its bad case, the
 early sign-off, the floorplan check and its bad case, the scan shift simulation and its bad cases, and
 the X check on the placed netlist.
 
