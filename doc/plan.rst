@@ -192,9 +192,11 @@ streams.
 - A derotator engine gives each of its four streams a fixed slot every fourth cycle, 0.46 samples a cycle in
   all against a capacity of one.
 - The deskew releases at most one vector every 3 core cycles.
-- Each stream's body queue at the output holds 2 beats, and each canceller lane's head queue 4 beats, so an
-  uncorrected head leaves at about 0.8 samples a cycle.
-- A canceller lane makes one corrected sample every ``T`` cycles.
+- Each stream's body queue at the output holds 2 beats, and each canceller lane's head queue 4 beats. A head
+  beat's credit returns about 10 cycles after its first sample is issued, so a lane's heads leave at up to
+  0.8 samples a cycle, about 160 cycles for a head of 128 samples.
+- A canceller lane makes one corrected sample every ``T`` cycles, so the head queue sets the pace only for an
+  uncorrected head and at ``T = 1``.
 
 Deskew latency
 ~~~~~~~~~~~~~~
@@ -260,14 +262,17 @@ Each lane owns the tail macro of its four streams and corrects one head at a tim
 - When the lane takes the tail, it copies the stream's active tap bank into its eight tap registers, the
   enabled taps packed into the lowest in tap order. The MAC reads no tap memory.
 - A stream stopped during a correction frees its lane at once; the lane's results for it are dropped.
-- Head-hold writes from the derotator go before canceller reads. The canceller fetches each head sample one
-  sample ahead, in a cycle free of writes.
+- Head-hold writes from the derotator go before canceller reads. The lane reads head samples ahead of the
+  MAC, in cycles free of writes, and issues a sample once its read is accepted. The data arrive three cycles
+  later and the result six cycles after the issue at the earliest, so a read holds one of the lane's eight
+  head fetch entries for eight cycles, and the reads keep up with one sample a cycle.
 - A lane that is idle and has no tail waiting releases a head that is due uncorrected (the first head after
   a stream's start, or a tail timeout) once its last sample is written. A tail timeout fires when the reader
   needs a bank for a new head, both banks are held, and no lane owns the oldest head.
 - A blocked tail blocks the taps and phase errors behind it. In the worst return order a symbol needs about
   NSTREAM x (H x T + 70) cycles of canceller time: 8,750 cycles at 8 streams with H = 128 and T = 8, so the
-  shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that.
+  shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that. At
+  ``T = 1`` the head queue sets the pace, and a stream takes about 1.25 x H + 70 cycles in place of H + 70.
 
 Clocks and modes
 ----------------

@@ -55,7 +55,8 @@ module ulrx_cancel_lane #(
   input  logic         head_beat_taken
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int CREDIT_BITS = $clog2(HEAD_QUEUE_BEATS + 1) + 1;
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -138,13 +139,13 @@ module ulrx_cancel_lane #(
   logic        issue_final;
 
   logic [CREDIT_BITS-1:0] credits;
-  logic [7:0]  arrived;
+  logic [7:0]  fetch_position;
 
   assign slot_last = tap_count == 4'd0 ? 3'd0 : 3'(tap_count - 4'd1);
   assign last_beat = tail_beat_valid && tail_beat_index == 6'd63;
   assign issue_enable = active && (state == SERVE || (state == RECEIVE && last_beat));
   assign begins_beat = issue_sample == 7'd0 || issue_sample[0];
-  assign sample_due = {1'b0, issue_sample} < arrived && ({1'b0, issue_sample} + 8'd1 < count || complete);
+  assign sample_due = {1'b0, issue_sample} < fetch_position && ({1'b0, issue_sample} + 8'd1 < count || complete);
   assign start_last = complete && {1'b0, issue_sample} + 8'd1 == count;
   assign issue_start = issue_enable && !issue_busy && sample_due && (!begins_beat || credits != '0);
   assign issue_now = issue_start || issue_busy;
@@ -468,20 +469,21 @@ module ulrx_cancel_lane #(
   end
 
   // HEAD FETCH
-  // Head samples are fetched ahead into a small queue; a sample is issued only once its head sample is in it.
-  logic [7:0]  fetch_position;
-  logic [2:0]  reserved;
-  logic [2:0]  fetch_pipe;
-  logic        fetch_enable;
-  logic        fetch_request;
-  logic        fetch_accept;
-  logic [33:0] queue [QUEUE_DEPTH];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic        result_now;
+  // A sample is issued once its head-hold read is accepted. The data arrive three cycles later, ahead of
+  // the result, which leaves the pipeline six cycles after the issue at the earliest. A queue entry is
+  // held from the read until the result, eight cycles, so eight entries keep up with a sample a cycle.
+  logic [QUEUE_BITS:0]   reserved;
+  logic [2:0]            fetch_pipe;
+  logic                  fetch_enable;
+  logic                  fetch_request;
+  logic                  fetch_accept;
+  logic [33:0]           queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic                  result_now;
 
   assign fetch_enable = active && (state == RECEIVE || state == SERVE);
-  assign fetch_request = fetch_enable && fetch_position < count && reserved != 3'(QUEUE_DEPTH);
+  assign fetch_request = fetch_enable && fetch_position < count && reserved != (QUEUE_BITS+1)'(QUEUE_DEPTH);
   assign fetch_accept = fetch_request && head_read_accept[stream];
   assign head_read_position = fetch_position[6:0];
 
@@ -502,27 +504,24 @@ module ulrx_cancel_lane #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_position <= 8'd0;
-      reserved <= 3'd0;
-      arrived <= 8'd0;
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
+      reserved <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else if (start_receive || start_release) begin
       fetch_position <= 8'd0;
-      reserved <= 3'd0;
-      arrived <= 8'd0;
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
+      reserved <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else begin
       if (fetch_accept) begin
         fetch_position <= fetch_position + 8'd1;
       end
-      reserved <= reserved + 3'(fetch_accept) - 3'(result_now);
+      reserved <= reserved + (QUEUE_BITS+1)'(fetch_accept) - (QUEUE_BITS+1)'(result_now);
       if (fetch_pipe[2]) begin
-        queue_write <= queue_write + 2'd1;
-        arrived <= arrived + 8'd1;
+        queue_write <= queue_write + 1'b1;
       end
       if (result_now) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 1'b1;
       end
     end
   end
