@@ -9,8 +9,7 @@ module ulrx_cancel_lane #(
   input  logic [3:0]   stream_active,
 
   // TAILS
-  output logic         lane_idle,
-  input  logic         tail_waiting,
+  output logic         lane_idle,            // idle, and no head due uncorrected
   input  logic         tail_take,            // strobe, this lane takes a tail
   input  logic [1:0]   tail_stream,          // local stream
   input  logic [7:0]   tail_symbol,
@@ -90,7 +89,9 @@ module ulrx_cancel_lane #(
   assign take_match = take_active && take_head_symbol - 8'd1 == tail_symbol && !oldest_uncorrected[tail_stream];
 
   // RELEASE CHOICE
-  // An idle lane with no tail waiting releases a due head uncorrected, streams in turn.
+  // An idle lane releases a head that is due uncorrected, streams in turn, ahead of any waiting tail. It
+  // shows itself busy to the return link meanwhile, because tails that keep the lane busy would hold the
+  // head off for good. A tail taken in the cycle in which a head falls due still goes first.
   logic [3:0] release_candidate;
   logic       release_found;
   logic [1:0] release_stream;
@@ -119,7 +120,7 @@ module ulrx_cancel_lane #(
   logic start_release;
 
   assign start_receive = state == IDLE && tail_take && take_match;
-  assign start_release = state == IDLE && !tail_take && !tail_waiting && release_found;
+  assign start_release = state == IDLE && !tail_take && release_found;
 
   // ISSUE
   logic [6:0]  issue_sample;
@@ -252,7 +253,7 @@ module ulrx_cancel_lane #(
     end
   end
 
-  assign lane_idle = state == IDLE;
+  assign lane_idle = state == IDLE && !release_found;
 
   for (genvar r = 0; r < 4; r++) begin : g_busy
     assign head_busy[r] = state != IDLE && stream == 2'(r);

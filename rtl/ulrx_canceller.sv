@@ -11,7 +11,6 @@ module ulrx_canceller #(
 
   // TAILS FROM THE RETURN LINK
   output logic [NLANE-1:0]     lane_idle,
-  input  logic [NLANE-1:0]     tail_waiting,
   input  logic                 tail_take,
   input  logic [3:0]           tail_stream,
   input  logic [7:0]           tail_symbol,
@@ -201,7 +200,6 @@ module ulrx_canceller #(
       .reset              (reset),
       .stream_active      (local_active),
       .lane_idle          (lane_idle[k]),
-      .tail_waiting       (tail_waiting[k]),
       .tail_take          (tail_take && tail_stream[3:2] == 2'(k)),
       .tail_stream        (tail_stream[1:0]),
       .tail_symbol        (tail_symbol),

@@ -13,8 +13,7 @@ module ulrx_return_rx #(
   input  logic [63:0]        ret_data,
 
   // TAILS, TO THE CANCELLER
-  input  logic [NLANE-1:0]   lane_idle,
-  output logic [NLANE-1:0]   tail_waiting,      // a tail header waits for the lane
+  input  logic [NLANE-1:0]   lane_idle,         // lane free for a tail
   output logic               tail_take,         // strobe, the lane takes the tail
   output logic [3:0]         tail_stream,
   output logic [7:0]         tail_symbol,
@@ -174,10 +173,6 @@ module ulrx_return_rx #(
     end else if (payload_now) begin
       payload_index <= payload_index + 8'd1;
     end
-  end
-
-  for (genvar l = 0; l < NLANE; l++) begin : g_waiting
-    assign tail_waiting[l] = (header_tail && header_lane == 2'(l)) || (mode == WAIT && packet_stream[3:2] == 2'(l));
   end
 
   // READY

@@ -471,7 +471,6 @@
 
   // RETURN LINK
   logic [NLANE-1:0]   lane_idle;
-  logic [NLANE-1:0]   tail_waiting;
   logic               tail_take;
   logic [3:0]         tail_stream;
   logic [7:0]         tail_symbol;
@@ -494,7 +493,6 @@
     .ret_ready          (ret_ready),
     .ret_data           (ret_data),
     .lane_idle          (lane_idle),
-    .tail_waiting       (tail_waiting),
     .tail_take          (tail_take),
     .tail_stream        (tail_stream),
     .tail_symbol        (tail_symbol),
@@ -531,7 +529,6 @@
     .scan_en             (scan_en),
     .stream_active       (stream_active[NSTREAM-1:0]),
     .lane_idle           (lane_idle),
-    .tail_waiting        (tail_waiting),
     .tail_take           (tail_take),
     .tail_stream         (tail_stream),
     .tail_symbol         (tail_symbol),
