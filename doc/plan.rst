@@ -269,7 +269,8 @@ Each lane owns the tail macro of its four streams and corrects one head at a tim
 - An idle lane releases a head that is due uncorrected (the first head after a stream's start, or a tail
   timeout) once its last sample is written, ahead of any tail that waits. While such a head is due, the lane
   is not idle to the return link, so a waiting tail is taken after the release. Tails that kept the lane
-  busy could otherwise hold the head off for good and stall its stream. A tail timeout fires when the reader
+  busy could otherwise hold the head off for good and stall its stream. The lane acts on a head one cycle
+  after it falls due, and a tail taken in that cycle goes first. A tail timeout fires when the reader
   needs a bank for a new head, both banks are held, and no lane owns the oldest head.
 - A blocked tail blocks the taps and phase errors behind it. In the worst return order a symbol needs about
   NSTREAM x (H x T + 70) cycles of canceller time: 8,750 cycles at 8 streams with H = 128 and T = 8, so the

@@ -91,9 +91,11 @@ module ulrx_cancel_lane #(
   // RELEASE CHOICE
   // An idle lane releases a head that is due uncorrected, streams in turn, ahead of any waiting tail. It
   // shows itself busy to the return link meanwhile, because tails that keep the lane busy would hold the
-  // head off for good. A tail taken in the cycle in which a head falls due still goes first.
+  // head off for good. The return link sees the due flag a cycle late, from a register that keeps the
+  // head holds out of its ready path, so the lane waits that cycle too, and a tail taken in it goes first.
   logic [3:0] release_candidate;
   logic       release_found;
+  logic       release_due;                   // a head was due in the last cycle
   logic [1:0] release_stream;
   logic [1:0] release_pointer;
 
@@ -120,7 +122,15 @@ module ulrx_cancel_lane #(
   logic start_release;
 
   assign start_receive = state == IDLE && tail_take && take_match;
-  assign start_release = state == IDLE && !tail_take && release_found;
+  assign start_release = state == IDLE && !tail_take && release_due && release_found;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_due <= 1'b0;
+    end else begin
+      release_due <= release_found;
+    end
+  end
 
   // ISSUE
   logic [6:0]  issue_sample;
@@ -253,7 +263,7 @@ module ulrx_cancel_lane #(
     end
   end
 
-  assign lane_idle = state == IDLE && !release_found;
+  assign lane_idle = state == IDLE && !release_due;
 
   for (genvar r = 0; r < 4; r++) begin : g_busy
     assign head_busy[r] = state != IDLE && stream == 2'(r);
@@ -544,13 +554,23 @@ module ulrx_cancel_lane #(
     end
   endfunction
 
-  logic [33:0]        head_entry;
-  logic signed [24:0] difference_real;
-  logic signed [24:0] difference_imag;
-  logic               result_emit;
-  logic               result_refund;
+  logic [QUEUE_BITS-1:0] queue_read_next;
+  logic [33:0]           head_entry;
+  logic signed [24:0]    difference_real;
+  logic signed [24:0]    difference_imag;
+  logic                  result_emit;
+  logic                  result_refund;
 
-  assign head_entry = queue[queue_read];
+  // The head sample is taken from the queue a cycle before its result, so that the queue's read
+  // multiplexer stays out of the subtraction's cycle. Its entry was written at least two cycles earlier.
+  assign queue_read_next = result_now ? queue_read + 1'b1 : queue_read;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[4] && stage_final[4]) begin
+      head_entry <= queue[queue_read_next];
+    end
+  end
+
   assign difference_real = 25'($signed(head_entry[15:0])) - 25'($signed(accumulator_real[39:16]));
   assign difference_imag = 25'($signed(head_entry[31:16])) - 25'($signed(accumulator_imag[39:16]));
   assign result_emit = result_now && active;
