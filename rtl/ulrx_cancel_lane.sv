@@ -9,8 +9,7 @@ module ulrx_cancel_lane #(
   input  logic [3:0]   stream_active,
 
   // TAILS
-  output logic         lane_idle,
-  input  logic         tail_waiting,
+  output logic         lane_idle,            // idle, and no head due uncorrected
   input  logic         tail_take,            // strobe, this lane takes a tail
   input  logic [1:0]   tail_stream,          // local stream
   input  logic [7:0]   tail_symbol,
@@ -55,7 +54,8 @@ module ulrx_cancel_lane #(
   input  logic         head_beat_taken
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int CREDIT_BITS = $clog2(HEAD_QUEUE_BEATS + 1) + 1;
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -89,9 +89,13 @@ module ulrx_cancel_lane #(
   assign take_match = take_active && take_head_symbol - 8'd1 == tail_symbol && !oldest_uncorrected[tail_stream];
 
   // RELEASE CHOICE
-  // An idle lane with no tail waiting releases a due head uncorrected, streams in turn.
+  // An idle lane releases a head that is due uncorrected, streams in turn, ahead of any waiting tail. It
+  // shows itself busy to the return link meanwhile, because tails that keep the lane busy would hold the
+  // head off for good. The return link sees the due flag a cycle late, from a register that keeps the
+  // head holds out of its ready path, so the lane waits that cycle too, and a tail taken in it goes first.
   logic [3:0] release_candidate;
   logic       release_found;
+  logic       release_due;                   // a head was due in the last cycle
   logic [1:0] release_stream;
   logic [1:0] release_pointer;
 
@@ -118,7 +122,15 @@ module ulrx_cancel_lane #(
   logic start_release;
 
   assign start_receive = state == IDLE && tail_take && take_match;
-  assign start_release = state == IDLE && !tail_take && !tail_waiting && release_found;
+  assign start_release = state == IDLE && !tail_take && release_due && release_found;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_due <= 1'b0;
+    end else begin
+      release_due <= release_found;
+    end
+  end
 
   // ISSUE
   logic [6:0]  issue_sample;
@@ -138,13 +150,13 @@ module ulrx_cancel_lane #(
   logic        issue_final;
 
   logic [CREDIT_BITS-1:0] credits;
-  logic [7:0]  arrived;
+  logic [7:0]  fetch_position;
 
   assign slot_last = tap_count == 4'd0 ? 3'd0 : 3'(tap_count - 4'd1);
   assign last_beat = tail_beat_valid && tail_beat_index == 6'd63;
   assign issue_enable = active && (state == SERVE || (state == RECEIVE && last_beat));
   assign begins_beat = issue_sample == 7'd0 || issue_sample[0];
-  assign sample_due = {1'b0, issue_sample} < arrived && ({1'b0, issue_sample} + 8'd1 < count || complete);
+  assign sample_due = {1'b0, issue_sample} < fetch_position && ({1'b0, issue_sample} + 8'd1 < count || complete);
   assign start_last = complete && {1'b0, issue_sample} + 8'd1 == count;
   assign issue_start = issue_enable && !issue_busy && sample_due && (!begins_beat || credits != '0);
   assign issue_now = issue_start || issue_busy;
@@ -251,7 +263,7 @@ module ulrx_cancel_lane #(
     end
   end
 
-  assign lane_idle = state == IDLE;
+  assign lane_idle = state == IDLE && !release_due;
 
   for (genvar r = 0; r < 4; r++) begin : g_busy
     assign head_busy[r] = state != IDLE && stream == 2'(r);
@@ -468,20 +480,21 @@ module ulrx_cancel_lane #(
   end
 
   // HEAD FETCH
-  // Head samples are fetched ahead into a small queue; a sample is issued only once its head sample is in it.
-  logic [7:0]  fetch_position;
-  logic [2:0]  reserved;
-  logic [2:0]  fetch_pipe;
-  logic        fetch_enable;
-  logic        fetch_request;
-  logic        fetch_accept;
-  logic [33:0] queue [QUEUE_DEPTH];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic        result_now;
+  // A sample is issued once its head-hold read is accepted. The data arrive three cycles later, ahead of
+  // the result, which leaves the pipeline six cycles after the issue at the earliest. A queue entry is
+  // held from the read until the result, eight cycles, so eight entries keep up with a sample a cycle.
+  logic [QUEUE_BITS:0]   reserved;
+  logic [2:0]            fetch_pipe;
+  logic                  fetch_enable;
+  logic                  fetch_request;
+  logic                  fetch_accept;
+  logic [33:0]           queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic                  result_now;
 
   assign fetch_enable = active && (state == RECEIVE || state == SERVE);
-  assign fetch_request = fetch_enable && fetch_position < count && reserved != 3'(QUEUE_DEPTH);
+  assign fetch_request = fetch_enable && fetch_position < count && reserved != (QUEUE_BITS+1)'(QUEUE_DEPTH);
   assign fetch_accept = fetch_request && head_read_accept[stream];
   assign head_read_position = fetch_position[6:0];
 
@@ -502,27 +515,24 @@ module ulrx_cancel_lane #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_position <= 8'd0;
-      reserved <= 3'd0;
-      arrived <= 8'd0;
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
+      reserved <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else if (start_receive || start_release) begin
       fetch_position <= 8'd0;
-      reserved <= 3'd0;
-      arrived <= 8'd0;
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
+      reserved <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else begin
       if (fetch_accept) begin
         fetch_position <= fetch_position + 8'd1;
       end
-      reserved <= reserved + 3'(fetch_accept) - 3'(result_now);
+      reserved <= reserved + (QUEUE_BITS+1)'(fetch_accept) - (QUEUE_BITS+1)'(result_now);
       if (fetch_pipe[2]) begin
-        queue_write <= queue_write + 2'd1;
-        arrived <= arrived + 8'd1;
+        queue_write <= queue_write + 1'b1;
       end
       if (result_now) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 1'b1;
       end
     end
   end
@@ -544,13 +554,23 @@ module ulrx_cancel_lane #(
     end
   endfunction
 
-  logic [33:0]        head_entry;
-  logic signed [24:0] difference_real;
-  logic signed [24:0] difference_imag;
-  logic               result_emit;
-  logic               result_refund;
+  logic [QUEUE_BITS-1:0] queue_read_next;
+  logic [33:0]           head_entry;
+  logic signed [24:0]    difference_real;
+  logic signed [24:0]    difference_imag;
+  logic                  result_emit;
+  logic                  result_refund;
 
-  assign head_entry = queue[queue_read];
+  // The head sample is taken from the queue a cycle before its result, so that the queue's read
+  // multiplexer stays out of the subtraction's cycle. Its entry was written at least two cycles earlier.
+  assign queue_read_next = result_now ? queue_read + 1'b1 : queue_read;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[4] && stage_final[4]) begin
+      head_entry <= queue[queue_read_next];
+    end
+  end
+
   assign difference_real = 25'($signed(head_entry[15:0])) - 25'($signed(accumulator_real[39:16]));
   assign difference_imag = 25'($signed(head_entry[31:16])) - 25'($signed(accumulator_imag[39:16]));
   assign result_emit = result_now && active;
