@@ -153,9 +153,10 @@ class Beat:
     position: int
 
 
-def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False, realign_positions=()):
+def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False, realign_positions=(), down=()):
     count = len(samples)
     groups = [(0,)] + [(n, n + 1) for n in range(1, count - 2, 2)] + [(count - 1,)]
+    down_positions = [position for position in range(count) if position < len(down) and down[position]]
     beats = []
     for index, group in enumerate(groups):
         tag = stream | TAG_HEAD | ((symbol & 3) << 10)
@@ -165,6 +166,8 @@ def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False
             tag |= TAG_FIRST
         if uncorrected:
             tag |= TAG_UNCORRECTED
+        if down_positions and down_positions[0] <= group[0] <= down_positions[-1]:
+            tag |= TAG_DOWN
         if realign and index == 0 or any(position in realign_positions for position in group):
             tag |= TAG_REALIGN
         data = samples[group[0]]
@@ -176,12 +179,14 @@ def head_beats(stream, symbol, samples, samples_down, uncorrected, realign=False
     return beats
 
 
-def body_beats(stream, symbol, samples, first_position, realign_positions=()):
+def body_beats(stream, symbol, samples, first_position, realign_positions=(), down=(), down_first_only=False):
     beats = []
     for index in range(0, len(samples), 2):
         tag = stream | ((symbol & 3) << 10)
         if index == 0:
             tag |= TAG_FIRST
+        if down and (down[index] or not down_first_only and down[index + 1]):
+            tag |= TAG_DOWN
         if first_position + index in realign_positions or first_position + index + 1 in realign_positions:
             tag |= TAG_REALIGN
         data = samples[index] | (samples[index + 1] << 32)
@@ -210,7 +215,8 @@ class StreamResult:
 
 
 def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, packets, timeouts=(),
-               realign_first=False, retune=None, realign_at=None, integ_write=None):
+               realign_first=False, retune=None, realign_at=None, integ_write=None, down=None,
+               down_first_only=False):
     """Per-stream output of one enable.
 
     antenna_sample(index) gives the ring word at a sample index. shapes[m] is the symbol shape taken at
@@ -219,8 +225,11 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
     first symbol start that the phase error can meet. timeouts lists the heads released uncorrected
     because their tail never came. realign_first flags sample 0, for a stream started before the
     first release. retune is (symbol, position, FREQ, INTEG) written before that sample is derotated;
-    the phase that it meets is returned as retune_phase. realign_at is the index of the first vector
-    after a lane rejoined, whose first sample at or after it carries the realign flag. integ_write is
+    the phase that it meets is returned as retune_phase. realign_at is the index, or a tuple of the
+    indexes, of the first vector after a lane rejoined; the first sample at or after each carries the
+    realign flag. down(index) is true where the stream's antenna lane was down, which makes that
+    sample zero and sets the down flag by the sample's own index; down_first_only takes a body beat's
+    flag from its first sample alone, as ulrx does. integ_write is
     (symbol, position, INTEG, after_update): the register write reaches the integrator before that
     sample's phase advance; at sample 0 of a symbol with a due phase error, after_update puts it
     after the loop's update, which is the outcome of a write and an update in one cycle.
@@ -248,6 +257,7 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
     arrivals = [packet for packet in packets if packet[0] == 'phase']
 
     # Samples, in order
+    pending_realign = sorted((realign_at,) if isinstance(realign_at, int) else realign_at or ())
     index = shapes[0].offset
     held = None
     for symbol, shape in enumerate(shapes):
@@ -267,32 +277,37 @@ def run_stream(stream, antenna_sample, shapes, frequency, integrator, kp, ki, pa
         if write_here and integ_write[3]:
             nco.integrator = wrap32(integ_write[2])
         samples = []
+        sample_down = []
         realign_positions = ()
         for position in range(shape.length):
-            if realign_at is not None and index >= realign_at:
-                realign_positions = (position,)
-                realign_at = None
+            if pending_realign and index >= pending_realign[0]:
+                realign_positions += (position,)
+                pending_realign = [at for at in pending_realign if at > index]
             if retune is not None and (symbol, position) == tuple(retune[:2]):
                 result.retune_phase = nco.phase
                 nco.frequency = wrap32(retune[2])
                 nco.integrator = wrap32(retune[3])
             if integ_write is not None and position > 0 and (symbol, position) == tuple(integ_write[:2]):
                 nco.integrator = wrap32(integ_write[2])
-            samples.append(nco.rotate(antenna_sample(index)))
+            sample_down.append(down is not None and down(index))
+            samples.append(nco.rotate(0 if sample_down[-1] else antenna_sample(index)))
             index += 1
         head = samples[:shape.head]
         body = samples[shape.head:]
+        head_down = sample_down[:shape.head]
+        body_down = sample_down[shape.head:] if down is not None else ()
         if symbol in corrections:
             tail, taps = corrections[symbol]
             corrected = [cancel(word, n, tail, taps) for n, word in enumerate(head)]
             corrected_down = [cancel(0, n, tail, taps) for n in range(len(head))]
             result.heads += head_beats(stream, symbol, corrected, corrected_down, False,
-                                       realign_positions=realign_positions)
+                                       realign_positions=realign_positions, down=head_down)
         else:
             assert symbol == 0 or symbol in timeouts, f'stream {stream} head {symbol} has no tail'
             result.heads += head_beats(stream, symbol, head, [0] * len(head), True,
-                                       realign_first and symbol == 0, realign_positions)
-        result.bodies += body_beats(stream, symbol, body, shape.head, realign_positions)
+                                       realign_first and symbol == 0, realign_positions, head_down)
+        result.bodies += body_beats(stream, symbol, body, shape.head, realign_positions, body_down,
+                                    down_first_only)
     result.timeout = any(symbol < symbol_count for symbol in timeouts)
     result.integrator = nco.integrator
     return result

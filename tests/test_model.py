@@ -241,3 +241,63 @@ def test_integ_write_against_the_loop_update(position, after_update, final, turn
     head = [beat for beat in result.heads if beat.symbol == 1]
     assert model.unpack_sample(head[0].data) == (16000, 0)
     assert model.unpack_sample(head[1].data) == turned
+
+
+# DOWN FLAG, BY EACH SAMPLE'S OWN VECTOR
+
+def flagged_down(beats):
+    return [(beat.symbol, beat.position) for beat in beats if beat.tag & model.TAG_DOWN]
+
+
+@pytest.mark.parametrize('first_only, flagged', [(True, [(0, 6)]), (False, [(0, 4), (0, 6)])])
+def test_body_beat_down_flag(first_only, flagged):
+    # Index 5 is the second sample of the body beat (4, 5), index 6 the first of (6, 7)
+    data = [sample(1000 + index, 0) for index in range(256)]
+    shapes = [model.SymbolShape(8, 4, 0)]
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10, [],
+                              down=lambda index: index in (5, 6, 7), down_first_only=first_only)
+    assert flagged_down(result.bodies) == flagged
+    assert result.bodies[0].data >> 32 == 0 and result.bodies[0].data & model.MASK32 != 0
+    assert result.bodies[1].data == 0
+
+
+def test_head_beat_down_flag_from_the_first_down_sample():
+    # Samples 0 and 1 ran and every later sample of the head was down, so the pair (1, 2) is not flagged
+    data = [sample(1000 + index, 0) for index in range(256)]
+    shapes = [model.SymbolShape(80, 64, 0)]
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10, [],
+                              down=lambda index: index >= 2)
+    assert flagged_down(result.heads) == [(0, position) for position in range(3, 62, 2)] + [(0, 63)]
+    assert result.heads[1].data & model.MASK32 != 0 and result.heads[1].data >> 32 == 0
+
+
+def test_head_beat_down_flag_between_first_and_last_down_sample():
+    # Samples 10 to 20 down: the pair (9, 10) holds a down sample but starts before the first
+    data = [sample(1000 + index, 0) for index in range(256)]
+    shapes = [model.SymbolShape(32, 32, 0)]
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10, [],
+                              down=lambda index: 10 <= index <= 20)
+    assert flagged_down(result.heads) == [(0, 11), (0, 13), (0, 15), (0, 17), (0, 19)]
+
+
+def test_down_flag_follows_the_vector_not_the_read():
+    # A stream whose OFFSET drops reads vectors again; each sample is judged by its own index
+    data = [sample(1000 + index, 0) for index in range(256)]
+    shapes = [model.SymbolShape(8, 2, 6), model.SymbolShape(8, 2, 0)]
+    taps = [model.Tap(0, 0, 1, False).word()] * 8
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10,
+                              [('taps', taps), ('tail', 0, [0] * 128)], down=lambda index: index in (8, 9))
+    # Symbol 0 reads indexes 6 to 13 and symbol 1 indexes 8 to 15, so (8, 9) is down in both
+    assert flagged_down(result.bodies) == [(0, 2)]
+    assert flagged_down(result.heads) == [(1, 0), (1, 1)]
+    assert model.unpack_sample(result.heads[2].data) == (0, 0)
+
+
+def test_realign_at_each_of_two_vectors():
+    data = [sample(index, 0) for index in range(256)]
+    shapes = [model.SymbolShape(8, 4, 0)] * 2
+    taps = [model.Tap(0, 0, 1, False).word()] * 8
+    packets = [('taps', taps), ('tail', 0, [0] * 128)]
+    result = model.run_stream(0, lambda index: data[index], shapes, 0, 0, 4, 10, packets, realign_at=(3, 6))
+    flagged = [(beat.symbol, beat.position) for beat in result.heads + result.bodies if beat.tag & model.TAG_REALIGN]
+    assert flagged == [(0, 3), (0, 6)]
