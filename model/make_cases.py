@@ -83,6 +83,9 @@ class Layout:
         self.P_TRIAL_GROUPS = upper + 23       # release trials: groups, each at P_TRIAL_TABLE + 4 g
         self.P_TRIAL_FIRST = upper + 24        # first symbol whose head start holds a trial
         self.P_TRIAL_PERIOD = upper + 25       # symbol length in samples
+        self.P_MULTIFRAME = upper + 26         # samples between markers when below 256, 0 for the usual markers
+        self.P_HEAD_SPAN = upper + 27          # most cycles from a held head's first beat to its last, 0 for no check
+        self.P_LANE_EVENT = upper + 28         # per lane: rejoin marker in 31:16, reset at the sample in 15:0
         table = upper + 32
         self.P_RETUNE_TABLE = table            # per candidate at +3 c: position, PHASE, body list base
         self.P_INTEG_FINAL = table             # per stream s and candidate c at +8 s + c: INTEG at the end
@@ -97,6 +100,10 @@ class Layout:
 
 
 EARLY_MARKERS = 2048
+CORE_PERIOD_PS = 941
+RING_SAMPLES = 448
+DOWN_CANDIDATES = 32       # first down vectors tried, from DOWN_EARLIEST before the sample at the lane reset
+DOWN_EARLIEST = 24
 MAX_SYMBOLS = 32
 
 TRIGGER_ENABLE = 0
@@ -187,6 +194,9 @@ class Run:
     trials: tuple = ()         # release trials: (tail stream, released stream on lane 1, on lane 2) a group
     trial_first: int = 0
     taps_ahead: bool = False   # bad case: taps behind a tail expected to act on that tail's head
+    multiframe: int = 0        # markers before every multiple of this, below 256
+    lane_events: dict = None   # lane: (reset, rejoin); the down stretch of its antenna is checked exactly
+    head_span: int = 0
 
     def error_bits(self):
         return (1 << (16 + self.nstream)) - 1
@@ -300,6 +310,7 @@ class CaseWriter:
         self.expected = []
         self.expected_down = []
         self.index = [0] * 128
+        self.down_flags = {}
         self.layout = Layout(run.nstream)
         self.params = [0] * self.layout.words
 
@@ -370,6 +381,7 @@ class CaseWriter:
         early = EARLY_MARKERS // 256
         assert run.radio_period * run.marker_spacing >= slow * (run.marker_spacing + 1)
         assert run.marker_spacing % 256 == 0 and early >= 1
+        assert not run.multiframe or run.radio_period * run.multiframe >= slow * (run.multiframe + 1)
 
         error = 0
         packet_lines = []
@@ -409,15 +421,23 @@ class CaseWriter:
                 integrator = config.integrator if segment.write_integ else 0
                 timeouts = segment_timeouts(segment, stream)
                 stream_packets = self.stream_packets(segment_number, segment, stream)
-                realign_at = run.rejoin['at'] - start if run.rejoin else None
-                result = model.run_stream(stream, lambda index, data=lane_data: data[(start + index) % period],
-                                          symbol_shapes(segment, config), config.frequency, integrator,
-                                          run.kp, run.ki, stream_packets, timeouts,
-                                          realign_first=bool(run.early_enable >> segment_number & 1),
-                                          realign_at=realign_at)
+                realign_vectors = [run.rejoin['at']] if run.rejoin else []
+                realign_vectors += [rejoin for _, rejoin in (run.lane_events or {}).values()]
+
+                def stream_run(**down):
+                    return model.run_stream(stream, lambda index, data=lane_data: data[(start + index) % period],
+                                            symbol_shapes(segment, config), config.frequency, integrator,
+                                            run.kp, run.ki, stream_packets, timeouts,
+                                            realign_first=bool(run.early_enable >> segment_number & 1),
+                                            realign_at=tuple(vector - start for vector in realign_vectors) or None,
+                                            **down)
+                result = stream_run()
                 params[base + S_STREAM + 4 * stream + 3] = result.integrator & model.MASK32
                 error |= self.result_errors(result)
                 self.add_beats(segment_number, stream, result)
+                if run.lane_events and config.antenna in run.lane_events:
+                    self.add_down_candidates(segment_number, stream, symbol_shapes(segment, config), start,
+                                             run.lane_events[config.antenna], stream_run, result)
                 if run.retune and run.retune['stream'] == stream:
                     self.add_retune(segment, config, lane_data, integrator, stream_packets, timeouts, result)
             for packet in segment.packets:
@@ -428,9 +448,14 @@ class CaseWriter:
             error |= self.add_restart(packet_lines)
         if run.stall:
             params[layout.P_STALL_AT], params[layout.P_STALL_CYCLES] = run.stall
+            # Only a stall longer than the ring's readable samples overruns it
             for stream, config in enumerate(run.segments[0].streams):
-                if config:
+                if config and run.stall[1] * CORE_PERIOD_PS > RING_SAMPLES * run.radio_period:
                     error |= 1 << (16 + stream)
+        params[layout.P_MULTIFRAME] = run.multiframe
+        params[layout.P_HEAD_SPAN] = run.head_span
+        for lane, (reset, rejoin) in (run.lane_events or {}).items():
+            params[layout.P_LANE_EVENT + lane] = (rejoin << 16) | reset
         params[layout.P_EARLY_ENABLE] = run.early_enable
         params[layout.P_ALL_DOWN_AT] = run.all_down_at
         if run.trials:
@@ -456,6 +481,47 @@ class CaseWriter:
             for beat in beats:
                 self.expected.append(self.beat_word(beat))
                 self.expected_down.append(beat.data_down)
+
+    def add_down_candidates(self, list_number, stream, shapes, start, event, stream_run, result):
+        """Down flags of every beat of a stream, for each vector at which its lane's down stretch can start.
+
+        The lane is reset once it has sent a known sample, but the first vector that it leaves zero depends
+        on how many of its words the buffer then held. The bench finds that vector in the data and checks
+        every flag of the stream against the candidate that starts there.
+        """
+        reset, rejoin = event
+        index = 0
+        symbol_start = []
+        for symbol, shape in enumerate(shapes):
+            index += shape.offset - (shapes[symbol - 1].offset if symbol else 0)
+            symbol_start.append(start + index)
+            index += shape.length
+        base = reset - DOWN_EARLIEST
+        present = result.heads + result.bodies
+        addresses = []
+        for section in (0, 1):
+            slot = ((list_number * self.run.nstream + stream) * 2 + section) * 2
+            addresses += range(self.index[slot], self.index[slot] + self.index[slot + 1])
+        for beat, address in zip(present, addresses):
+            vector = symbol_start[beat.symbol] + beat.position
+            words = (beat.data & model.MASK32, beat.data >> 32)
+            downs = (beat.data_down & model.MASK32, beat.data_down >> 32)
+            for sample in range(1 if beat.tag & model.TAG_SINGLE else 2):
+                # The bench tells a down sample from its value, so the two must differ
+                assert not base <= vector + sample < rejoin or words[sample] != downs[sample], 'down sample unseen'
+            self.down_flags[address] = vector << 32
+        for candidate in range(DOWN_CANDIDATES):
+            first = base + candidate
+            variant = stream_run(down=lambda index: first <= start + index < rejoin,
+                                 down_first_only=self.run.nstream == 8)
+            for beat, down_beat, address in zip(present, variant.heads + variant.bodies, addresses):
+                vector = self.down_flags[address] >> 32
+                data = 0
+                for sample in range(2):
+                    down = first <= vector + sample < rejoin
+                    data |= ((beat.data_down if down else beat.data) >> 32 * sample & model.MASK32) << 32 * sample
+                assert down_beat.data == data and down_beat.tag & ~model.TAG_DOWN == beat.tag
+                self.down_flags[address] |= (down_beat.tag >> 7 & 1) << candidate
 
     @staticmethod
     def beat_word(beat):
@@ -629,6 +695,8 @@ class CaseWriter:
         dump('expected.hex', self.expected, 26)
         if self.run.down_mask:
             self.write_down(folder)
+        if self.run.lane_events:
+            dump('down_flags.hex', [self.down_flags.get(address, 0) for address in range(len(self.expected))], 12)
 
     def write_down(self, folder):
         # Bodies read as zero while their lane is down, so only head beats are written, at their addresses
@@ -867,9 +935,65 @@ def run_underflow(nstream=8, seed=24):
     return run
 
 
+def run_down_flag(nstream=8, seed=25):
+    """Lane 1 down for about 236 vectors while one stream on antenna 1 reads far behind.
+
+    The far stream starts at OFFSET 253 and drops to 3 at its symbol 1, from vector 1,277 on, so it
+    reads 250 vectors behind and then catches up at its engine's rate. Lane 1 is reset at sample 1,302
+    and rejoins at 1,536, so the far stream reads vectors in which lane 1 ran after the lane went down,
+    and zero vectors after the lane has rejoined. The other streams on antenna 1 read close behind the
+    newest vector.
+    """
+    rng = random.Random(seed)
+    streams = streams_spread(rng, ANTENNAS[nstream])
+    far = max(stream for stream, config in enumerate(streams) if config.antenna == 1)
+    streams[far].offset = 253
+    streams[far].new_offset = 3
+    segment = Segment(512, 64, 4, streams, change_at=0, new_length=512, new_head=64)
+    standard_packets(segment, rng, ('random8', 'sparse', 'smallest'))
+    return Run('downflag', seed, [segment], radio_period=8160, marker_spacing=512, data_period=2048, enable_at=384,
+               down_mask=0b0010, lane_events={1: (1302, 1536)}, time_limit_us=80, nstream=nstream)
+
+
+def run_realign_pair(nstream=8, seed=26):
+    """Two realign vectors one multiframe apart, both released while every stream reads far behind.
+
+    Markers stand before every multiple of 64, so the radio's sample period is 8,280 ps, which leaves a
+    lane at 8,136 ps a word for each marker. Stream 0's symbol 1 body starts at vector 1,382, where
+    out_ready goes low for 2,100 cycles (about 240 vectors). Meanwhile lane 1 is reset and rejoins at
+    1,536, and lane 3 is reset and rejoins at 1,600.
+    """
+    rng = random.Random(seed)
+    offsets = [230] + [rng.randint(0, 255) for _ in range(nstream - 1)]
+    segment = Segment(512, 128, 4, streams_spread(rng, ANTENNAS[nstream], offsets=offsets))
+    # No phase errors, since the stall holds the link for longer than one could wait
+    standard_packets(segment, rng, ('random8', 'sparse', 'smallest'), phase_every=0)
+    return Run('realignpair', seed, [segment], radio_period=8280, marker_spacing=512, data_period=2048, enable_at=384,
+               multiframe=64, down_mask=0b1010, lane_events={1: (1460, 1536), 3: (1504, 1600)}, stall=(1, 2100),
+               time_limit_us=80, nstream=nstream)
+
+
+def run_head_rate(nstream=8, seed=27):
+    """One stream with every tap disabled, each tail sent once its symbol's body has begun to leave.
+
+    Each corrected head is then held whole before its release, and only the head queue paces its beats.
+    The ULRX design plan, section Rates, gives that queue about 0.8 samples a cycle, so a head of 128
+    samples takes about 160 cycles from its first beat to its last. The bound allows a quarter more,
+    200 cycles, because the plan gives the rate as an approximate figure.
+    """
+    rng = random.Random(seed)
+    streams = [None] * nstream
+    streams[0] = StreamConfig(0, 10, rng.randint(-(1 << 26), 1 << 26), rng.randint(-(1 << 12), 1 << 12))
+    segment = Segment(1024, 128, 4, streams)
+    segment.packets.append(Packet(TRIGGER_ENABLE, 0, 0, KIND_TAPS, value='none'))
+    for symbol in range(segment.symbols - 1):
+        segment.packets.append(Packet(TRIGGER_BODY_FIRST, 0, symbol + 1, KIND_TAIL, symbol=symbol, value=symbol))
+    return Run('headrate', seed, [segment], head_span=200, time_limit_us=80, nstream=nstream)
+
+
 RUNS = (run_workload, run_turnaround, run_link, run_worst_order, run_head_hold, run_clock_stop,
         run_lane_reset, run_ppm, run_core_reset, run_back_pressure, run_antenna_loss, run_skew, run_lane_error,
-        run_rejoin, run_integ_write, run_underflow)
+        run_rejoin, run_integ_write, run_underflow, run_down_flag, run_realign_pair, run_head_rate)
 
 
 # RUNS AT TEN STREAMS
@@ -971,7 +1095,8 @@ RUNS_TEN = (run_workload_ten, lambda: run_link(10, 33), run_worst_order_ten, run
             lambda: run_antenna_loss(10, 40), lambda: run_lane_error(10, 41), lambda: run_rejoin(10, 42),
             lambda: run_underflow(10, 43), lambda: run_skew(10, 44), lambda: run_turnaround(10, 45),
             lambda: run_head_hold(10, 46), lambda: run_ppm(10, 47), lambda: run_back_pressure(10, 48),
-            lambda: run_integ_write(10, 49), run_worst_order_short, run_taps_ahead)
+            lambda: run_integ_write(10, 49), run_worst_order_short, run_taps_ahead, lambda: run_down_flag(10, 50),
+            lambda: run_realign_pair(10, 51), lambda: run_head_rate(10, 52))
 
 
 def main():

@@ -19,7 +19,7 @@ gds = "$build/final.gds"
 [[extra_bench]]
 top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
-plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001"]
+plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001", "+test=downflag", "+test=realignpair", "+test=headrate"]
 
 # NETLIST SIMULATION
 # The command's gate simulation takes its cells from Liberty with no delay. Its flop models store on

@@ -23,7 +23,7 @@ gds = "$build/final.gds"
 top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
 defines = ["ULRX_STREAMS=10", "ULRX10"]
-plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew"]
+plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew", "+test=downflag", "+test=realignpair", "+test=headrate"]
 
 # NETLIST SIMULATION
 # The command's gate simulation takes its cells from Liberty with no delay. Its flop models store on
