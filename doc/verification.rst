@@ -81,6 +81,19 @@ What the bench checks
   where the model has another value took that sample from a down vector, and must be flagged down. This
   check is on for ulrx10, and for ulrx only with ``+body_down_check``, because release 2.1 of ulrx fails
   it (see Open items of release 3.0).
+- Down stretch checked exactly (downflag, realignpair): a lane is reset just before it sends a given sample
+  and rejoins at a given marker. The vector from which its antenna reads zero depends on how many of its
+  words the buffer held, so the generator gives each beat's down flag for 32 starts, from 24 vectors before
+  the reset sample to 7 after, and the bench takes the start from the first sample of any stream on that
+  antenna that shows a zero input. At the end of the run every beat of those streams must equal the model's
+  beat for a stretch from there to the rejoin: each sample present or zero by its own vector, the down flag
+  from the first sample of a body beat in ulrx and from either sample in ulrx10, and a head beat flagged
+  when its first sample lies between the first and last down samples of its head. The bench prints the
+  number of beats that differ for each stream and fails on the first.
+- Head span (headrate): each corrected head of the run's one stream, held whole before its tail comes,
+  must leave its last beat at most 200 cycles after its first. The head queue passes about 0.8 samples a
+  cycle (ULRX design plan, section Rates), 160 cycles for 128 samples, and the bound adds a quarter
+  because that rate is given as an approximate figure.
 - ``ID`` after reset, bits 15:8 the stream count that the bench was built for.
 - ISI turnaround: when a tail's last beat is accepted while the bench has already seen the first body beat
   of the head's symbol (so sample 0 is held), and ``out_ready`` stays high, the first corrected head beat
@@ -128,7 +141,7 @@ What the bench checks
   corereset the streams are enabled before the first release after the reset, so sample 0 of each stream
   is the first sample at or after a vector that took in joining lanes, and only the first head beat carries
   the bit. Runs with lane events check only a minimum count, since the rejoin index is not known, except
-  rejoin, where the bit is checked exactly on every beat (see above).
+  rejoin, downflag and realignpair, where the bit is checked exactly on every beat.
 - Lane errors: after a false marker on a running lane, ``ERROR`` must read exactly its alignment bit and
   ``LANE_STATUS`` must show the lane not running. Writing 1 to the bit must clear it. After the buffer
   overflows, ``ERROR`` must read exactly the overflowed lanes' buffer bits and ``LANE_STATUS`` must show the
@@ -164,7 +177,7 @@ Runs
 
 These are ulrx's runs; ulrx10's are listed under Release 3.0. Each run is selected with ``+test=NAME``.
 Findings are those of the ULRX design review. The design's own
-bench holds the first twelve runs, which is as many as the sign-off command takes. The last three form a
+bench holds the first twelve runs, which is as many as the sign-off command takes. The last six form a
 second bench of the same testbench (``[[extra_bench]]`` in the sign-off configuration), which the sign-off
 command runs for coverage and mutants only, so they are not part of its bench check and do not count at a
 release.
@@ -275,6 +288,29 @@ release.
        every fourth cycle.
      - none
      - Where two requests meet (``INTEG`` write and the loop's update)
+   * - downflag
+     - Antenna data and stream enable as in rejoin. Stream 3 starts at ``OFFSET`` 253, which is lowered to 3
+       at its symbol 1, so from vector 1,277 on it reads 250 vectors behind and then catches up. Lane 1 is
+       reset just before it sends sample 1,302 and rejoins at the marker before sample 1,536. Stream 3 thus
+       reads vectors in which lane 1 ran after the lane went down, and zero vectors after it rejoined, while
+       stream 2 reads close behind. The down stretch of antenna 1 is checked exactly.
+     - none
+     - Stream output (down flag); Resets
+   * - realignpair
+     - A marker before every multiple of 64 and a radio sample every 8,280 ps. ``out_ready`` is held low
+       for 2,100 cycles, about 240 vectors, from stream 0's first body beat of symbol 1 at vector 1,382, so
+       every stream reads far behind. Meanwhile lane 1 is reset at sample 1,460 and rejoins at 1,536, and
+       lane 3 is reset at 1,504 and rejoins at 1,600. Every stream must flag its first sample at or after
+       1,536 and its first at or after 1,600. The down stretches of antennas 1 and 3 are checked exactly.
+     - none
+     - Stream output (realign)
+   * - headrate
+     - One stream with H = 128 and L = 1,024, ``out_ready`` always high, a taps packet with every tap
+       disabled, and each tail sent once its symbol's first body beat has left, so that the head is held
+       whole. Each corrected head must take at most 200 cycles from its first beat to its last. Prints
+       ``FIGURE head_span_cycles``.
+     - none
+     - ULRX design plan, Rates (head queue)
 
 Results
 -------
@@ -421,6 +457,37 @@ bits of ``ERROR`` swapped, laneerror fails::
 
     BENCH FAIL laneerror: ERROR after a false marker on lane 2: register 014 reads 00000040, expected
     00000400 under mask 00ffffff
+
+Down flag, realign and head rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+downflag, realignpair and headrate fail on this RTL in both blocks, each on the rule that it checks.
+In ulrx::
+
+    BENCH FAIL downflag: stream 2 body beat 264 (symbol 1, sample 144, vector 1298) with lane 1 down from
+    vector 1299 to 1535: tag 482, expected 402
+    BENCH FAIL realignpair: stream 5 body beat 351 (symbol 1, sample 446): tag 405, expected 605
+    BENCH FAIL headrate: stream 0 head 1 took 344 cycles from its first beat to its last, bound 200
+
+In ulrx10::
+
+    BENCH FAIL downflag: stream 3 body beat 307 (symbol 1, sample 230, vector 1297) with lane 1 down from
+    vector 1299 to 1535: tag 483, expected 403
+    BENCH FAIL realignpair: stream 6 body beat 282 (symbol 1, sample 308): tag 406, expected 606
+    BENCH FAIL headrate: stream 0 head 1 took 344 cycles from its first beat to its last, bound 200
+
+Lane 1 reads zero from vector 1,299 in both blocks. The stream close behind differs in one beat: in
+ulrx the beat of vectors 1,298 (running) and 1,299 (down) is flagged, although ulrx takes a body beat's
+flag from its first sample, and in ulrx10 the beat of vectors 1,297 and 1,298, which both ran, is
+flagged. The far stream (3 in ulrx, 5 in ulrx10) differs in 167 and 179 beats. It flags the running
+samples that it reads after the lane went down, from vector 1,076 on, and leaves unflagged the zero
+samples that it reads after the lane has rejoined, from vector 1,427 (1,403 in ulrx10) to 1,535. In
+realignpair a stream leaves unflagged the beat that holds vector 1,536, the earlier of the two realign
+vectors, and in headrate the head takes 344 cycles against the bound of 200.
+
+On a copy of the RTL outside the repository with all three corrected (a down bit for each sample kept in
+the ring beside its word, a queue of realign indexes in each stream reader, and a head fetch queue of 16
+entries in each canceller lane), the three runs pass in both blocks, with 159 cycles a head in headrate.
 
 Deskew
 ~~~~~~
@@ -885,7 +952,7 @@ Runs
 ~~~~
 
 The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, the second bench of
-``signoff/ulrx10.toml`` the next six. The last two are bad cases, run by hand, that must fail.
+``signoff/ulrx10.toml`` the next nine. The last two are bad cases, run by hand, that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -961,6 +1028,18 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
        its reference beat, as on ulrx, and at least one stream meets the loop's update.
      - as on ulrx
      - pass
+   * - downflag
+     - As on ulrx, with streams 3, 4 and 5 on antenna 1 and stream 5 reading far behind.
+     - none
+     - fails, down flag
+   * - realignpair
+     - As on ulrx at ten streams.
+     - none
+     - fails, realign at vector 1,536
+   * - headrate
+     - As on ulrx.
+     - none
+     - fails, 344 cycles a head
    * - worstorder_short
      - Bad case: the worst order at 800 samples (6,918 cycles a symbol). A head must time out.
      - DR27
@@ -1217,7 +1296,8 @@ Not covered
   synthesized netlist.
   Overflow is provoked only by a lane that falls behind by sending fill words.
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
-  repeat every 256 samples.
+  repeat every 256 samples. They also leave the down flag free, which only downflag and realignpair check
+  exactly.
 - NSTREAM of 6, 7 and 9, and scan shift in the bench (the scan shift simulation of the netlists shifts
   every chain).
 
