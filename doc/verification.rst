@@ -289,11 +289,13 @@ release.
      - none
      - Where two requests meet (``INTEG`` write and the loop's update)
    * - downflag
-     - Antenna data and stream enable as in rejoin. Stream 3 starts at ``OFFSET`` 253, which is lowered to 3
-       at its symbol 1, so from vector 1,277 on it reads 250 vectors behind and then catches up. Lane 1 is
-       reset just before it sends sample 1,302 and rejoins at the marker before sample 1,536. Stream 3 thus
-       reads vectors in which lane 1 ran after the lane went down, and zero vectors after it rejoined, while
-       stream 2 reads close behind. The down stretch of antenna 1 is checked exactly.
+     - Antenna data and stream enable as in rejoin. Streams 1, 2 and 3 read antenna 1. Stream 3 starts at
+       ``OFFSET`` 253, which is lowered to 3 at its symbol 1, so from vector 1,277 on it reads 250 vectors
+       behind and then catches up. Lane 1 is reset just before it sends sample 1,284 and rejoins at the
+       marker before sample 1,536. Stream 3 thus reads vectors in which lane 1 ran after the lane went down,
+       and zero vectors after it rejoined. Streams 1 and 2 read close behind at ``OFFSET`` 100 and 255, so
+       that the start of the down stretch falls in a body of stream 1 and a head of stream 2. The down
+       stretch of antenna 1 is checked exactly.
      - none
      - Stream output (down flag); Resets
    * - realignpair
@@ -464,26 +466,28 @@ Down flag, realign and head rate
 downflag, realignpair and headrate fail on this RTL in both blocks, each on the rule that it checks.
 In ulrx::
 
-    BENCH FAIL downflag: stream 2 body beat 264 (symbol 1, sample 144, vector 1298) with lane 1 down from
-    vector 1299 to 1535: tag 482, expected 402
+    BENCH FAIL downflag: stream 1 body beat 270 (symbol 1, sample 156, vector 1280) with lane 1 down from
+    vector 1281 to 1535: tag 481, expected 401
     BENCH FAIL realignpair: stream 5 body beat 351 (symbol 1, sample 446): tag 405, expected 605
     BENCH FAIL headrate: stream 0 head 1 took 344 cycles from its first beat to its last, bound 200
 
 In ulrx10::
 
-    BENCH FAIL downflag: stream 3 body beat 307 (symbol 1, sample 230, vector 1297) with lane 1 down from
-    vector 1299 to 1535: tag 483, expected 403
+    BENCH FAIL downflag: stream 2 body beat 269 (symbol 1, sample 154, vector 1279) with lane 1 down from
+    vector 1281 to 1535: tag 482, expected 402
     BENCH FAIL realignpair: stream 6 body beat 282 (symbol 1, sample 308): tag 406, expected 606
     BENCH FAIL headrate: stream 0 head 1 took 344 cycles from its first beat to its last, bound 200
 
-Lane 1 reads zero from vector 1,299 in both blocks. The stream close behind differs in one beat: in
-ulrx the beat of vectors 1,298 (running) and 1,299 (down) is flagged, although ulrx takes a body beat's
-flag from its first sample, and in ulrx10 the beat of vectors 1,297 and 1,298, which both ran, is
-flagged. The far stream (3 in ulrx, 5 in ulrx10) differs in 167 and 179 beats. It flags the running
-samples that it reads after the lane went down, from vector 1,076 on, and leaves unflagged the zero
-samples that it reads after the lane has rejoined, from vector 1,427 (1,403 in ulrx10) to 1,535. In
-realignpair a stream leaves unflagged the beat that holds vector 1,536, the earlier of the two realign
-vectors, and in headrate the head takes 344 cycles against the bound of 200.
+Lane 1 reads zero from vector 1,281 in both blocks. Each stream close behind differs in one beat. In ulrx
+stream 1 flags its body beat of vectors 1,280 (running) and 1,281 (down), although ulrx takes a body
+beat's flag from its first sample, and in ulrx10 stream 2 flags its body beat of vectors 1,279 and 1,280,
+which both ran. In both blocks the next stream (2 in ulrx, 3 in ulrx10) flags the pair (1, 2) of a head
+whose samples 0 and 1 ran and whose samples from 2 on were down, although sample 1 does not lie between
+the first and last down samples. The far stream (3 in ulrx, 5 in ulrx10) differs in 178 and 189 beats. It
+flags the running samples that it reads after the lane went down, from vector 1,036 (1,038 in ulrx10) on,
+and leaves unflagged the zero samples that it reads after the lane has rejoined, from vector 1,427 (1,403)
+to 1,535. In realignpair a stream leaves unflagged the beat that holds vector 1,536, the earlier of the
+two realign vectors, and in headrate the head takes 344 cycles against the bound of 200.
 
 On a copy of the RTL outside the repository with all three corrected (a down bit for each sample kept in
 the ring beside its word, a queue of realign indexes in each stream reader, and a head fetch queue of 16
@@ -1029,7 +1033,8 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
      - as on ulrx
      - pass
    * - downflag
-     - As on ulrx, with streams 3, 4 and 5 on antenna 1 and stream 5 reading far behind.
+     - As on ulrx, with streams 2 to 5 on antenna 1, stream 5 reading far behind, and streams 2 and 3
+       close behind at ``OFFSET`` 101 and 255.
      - none
      - fails, down flag
    * - realignpair

@@ -936,23 +936,28 @@ def run_underflow(nstream=8, seed=24):
 
 
 def run_down_flag(nstream=8, seed=25):
-    """Lane 1 down for about 236 vectors while one stream on antenna 1 reads far behind.
+    """Lane 1 down for about 255 vectors while streams on antenna 1 read close behind and far behind.
 
-    The far stream starts at OFFSET 253 and drops to 3 at its symbol 1, from vector 1,277 on, so it
-    reads 250 vectors behind and then catches up at its engine's rate. Lane 1 is reset at sample 1,302
-    and rejoins at 1,536, so the far stream reads vectors in which lane 1 ran after the lane went down,
-    and zero vectors after the lane has rejoined. The other streams on antenna 1 read close behind the
-    newest vector.
+    The last stream on antenna 1 starts at OFFSET 253 and drops to 3 at its symbol 1, from vector 1,277
+    on, so it reads 250 vectors behind and then catches up at its engine's rate. Lane 1 is reset at
+    sample 1,284 and rejoins at 1,536, so the far stream reads vectors in which lane 1 ran after the lane
+    went down, and zero vectors after the lane has rejoined. The first two read close behind at OFFSET
+    100 (101 at ten streams) and 255, so that the start of the down stretch falls in the first one's body
+    and in the second one's head.
     """
     rng = random.Random(seed)
-    streams = streams_spread(rng, ANTENNAS[nstream])
-    far = max(stream for stream, config in enumerate(streams) if config.antenna == 1)
+    antennas = (0, 1, 1, 1, 2, 2, 3, 3) if nstream == 8 else (0, 0, 1, 1, 1, 1, 2, 2, 3, 3)
+    streams = streams_spread(rng, antennas)
+    on_lane = [stream for stream, config in enumerate(streams) if config.antenna == 1]
+    far = on_lane[-1]
+    streams[on_lane[0]].offset = 100 if nstream == 8 else 101
+    streams[on_lane[1]].offset = 255
     streams[far].offset = 253
     streams[far].new_offset = 3
     segment = Segment(512, 64, 4, streams, change_at=0, new_length=512, new_head=64)
     standard_packets(segment, rng, ('random8', 'sparse', 'smallest'))
     return Run('downflag', seed, [segment], radio_period=8160, marker_spacing=512, data_period=2048, enable_at=384,
-               down_mask=0b0010, lane_events={1: (1302, 1536)}, time_limit_us=80, nstream=nstream)
+               down_mask=0b0010, lane_events={1: (1284, 1536)}, time_limit_us=80, nstream=nstream)
 
 
 def run_realign_pair(nstream=8, seed=26):
