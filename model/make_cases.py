@@ -485,7 +485,7 @@ class CaseWriter:
     def add_down_candidates(self, list_number, stream, shapes, start, event, stream_run, result):
         """Down flags of every beat of a stream, for each vector at which its lane's down stretch can start.
 
-        The lane is reset once it has sent a known sample, but the first vector that it leaves zero depends
+        The lane is reset just before it sends a known sample, but the first vector that it leaves zero depends
         on how many of its words the buffer then held. The bench finds that vector in the data and checks
         every flag of the stream against the candidate that starts there.
         """
