@@ -91,6 +91,17 @@ class Layout:
         self.P_VARIANT_CLASS = table + 10 * nstream  # per candidate: 0 write before the update, 1 in its cycle, 2 after
         self.P_TRIAL_TABLE = table + 10 * nstream + 8  # per group: tail stream, released streams on two lanes
         self.words = 256 if table + 10 * nstream + 16 <= 256 else 512
+        # Lane bring-up, late stream, free heads and lane drops, behind four trial groups; a case that
+        # uses them is written with 512 words
+        extra = self.P_TRIAL_TABLE + 16
+        self.P_CLOCK_START = extra             # per lane: core cycle after the core reset at which its clock starts
+        self.P_LOCK_RISE = extra + 4           # per lane: core cycle after the core reset at which its lock rises
+        self.P_LATE_STREAM = extra + 8         # stream enabled while the others run, plus one; 0 for none
+        self.P_LATE_AT = extra + 9             # stream 0 symbol whose last body beat starts it
+        self.P_FREE_HEADS = extra + 10         # streams whose heads may leave corrected or uncorrected
+        self.P_DROP_COUNT = extra + 11         # lane drops, each at P_DROP_TABLE + 3 d: lane, by lock, aimed read count
+        self.P_FREE_HEAD_BASE = extra + 12     # per stream: first beat of its heads' uncorrected list
+        self.P_DROP_TABLE = extra + 12 + nstream
 
     def segment(self, number):
         return P_SEGMENT + self.segment_words * number
@@ -187,6 +198,11 @@ class Run:
     trials: tuple = ()         # release trials: (tail stream, released stream on lane 1, on lane 2) a group
     trial_first: int = 0
     taps_ahead: bool = False   # bad case: taps behind a tail expected to act on that tail's head
+    clock_start: tuple = (0, 0, 0, 0)  # core cycles after the core reset at which each lane clock starts
+    lock_rise: tuple = (0, 0, 0, 0)    # core cycles after the core reset at which each lock rises, 0 with the resets
+    late_stream: tuple = None  # (stream, symbol): enabled once stream 0 has sent that symbol's body
+    free_heads: int = 0        # streams whose heads may time out at the canceller's choice
+    drops: tuple = ()          # (lane, by lock, aimed read count) for each drop of a running lane
 
     def error_bits(self):
         return (1 << (16 + self.nstream)) - 1
@@ -301,7 +317,7 @@ class CaseWriter:
         self.expected_down = []
         self.index = [0] * 128
         self.layout = Layout(run.nstream)
-        self.params = [0] * self.layout.words
+        self.params = [0] * 512
 
     def tap_index(self, style):
         if style not in self.tap_sets:
@@ -418,6 +434,8 @@ class CaseWriter:
                 params[base + S_STREAM + 4 * stream + 3] = result.integrator & model.MASK32
                 error |= self.result_errors(result)
                 self.add_beats(segment_number, stream, result)
+                if run.free_heads >> stream & 1:
+                    self.add_uncorrected_heads(stream, lane_data, segment, config, integrator, stream_packets, start)
                 if run.retune and run.retune['stream'] == stream:
                     self.add_retune(segment, config, lane_data, integrator, stream_packets, timeouts, result)
             for packet in segment.packets:
@@ -440,10 +458,33 @@ class CaseWriter:
             for group, streams in enumerate(run.trials):
                 for place, stream in enumerate(streams):
                     params[layout.P_TRIAL_TABLE + 4 * group + place] = stream
+        for lane in range(4):
+            params[layout.P_CLOCK_START + lane] = run.clock_start[lane]
+            params[layout.P_LOCK_RISE + lane] = run.lock_rise[lane]
+            assert run.lock_rise[lane] == 0 or run.lock_rise[lane] > run.clock_start[lane]
+        if run.late_stream:
+            params[layout.P_LATE_STREAM] = run.late_stream[0] + 1
+            params[layout.P_LATE_AT] = run.late_stream[1]
+        params[layout.P_FREE_HEADS] = run.free_heads
+        params[layout.P_DROP_COUNT] = len(run.drops)
+        for drop, (lane, by_lock, aim) in enumerate(run.drops):
+            params[layout.P_DROP_TABLE + 3 * drop:layout.P_DROP_TABLE + 3 * drop + 3] = [lane, int(by_lock), aim]
         params[P_PACKET_COUNT] = len(packet_lines)
         params[P_ERROR_EXPECT] = (error | run.error_expect) & run.error_bits()
         params[P_ERROR_CARE] = run.error_bits() if run.error_care is None else run.error_care
         self.packet_lines = packet_lines
+
+    def add_uncorrected_heads(self, stream, lane_data, segment, config, integrator, stream_packets, start):
+        """Every head of the stream as it leaves uncorrected, for heads that may time out."""
+        run = self.run
+        timeouts = tuple(range(1, segment.symbols))
+        result = model.run_stream(stream, lambda index, data=lane_data: data[(start + index) % run.data_period],
+                                  symbol_shapes(segment, config), config.frequency, integrator, run.kp, run.ki,
+                                  stream_packets, timeouts)
+        self.params[self.layout.P_FREE_HEAD_BASE + stream] = len(self.expected)
+        for beat in result.heads:
+            self.expected.append(self.beat_word(beat))
+            self.expected_down.append(0)
 
     def result_errors(self, result):
         return (int(result.late) << 14) | (int(result.mismatch) << 13) | (int(result.timeout) << 15)
@@ -617,7 +658,8 @@ class CaseWriter:
                 for word in words:
                     handle.write(f'{word:0{digits}x}\n')
 
-        dump('params.hex', self.params, 8)
+        words = self.layout.words if not any(self.params[self.layout.words:]) else len(self.params)
+        dump('params.hex', self.params[:words], 8)
         dump('lanes.hex', [word for lane in self.lanes for word in lane], 8)
         dump('taps.hex', self.tap_words or [0], 16)
         tail_words = []
@@ -867,9 +909,64 @@ def run_underflow(nstream=8, seed=24):
     return run
 
 
+def run_due_heads(nstream=8, seed=50):
+    """Streams 0, 2 and 3 overload canceller lane 0 with tails, then stream 1 starts on the same lane.
+
+    With H = 128 and eight taps a correction takes about 1,094 cycles of its lane, and a 290-sample
+    symbol lasts about 2,508 cycles, so a tail is nearly always waiting when the lane turns idle. Heads
+    time out, and which of them do rests on the canceller's order of service, which the interface leaves
+    free. Each head is therefore checked against the model's corrected or uncorrected form, as its
+    uncorrected flag says, and the tail-timeout and mismatch bits are judged from the heads seen.
+    """
+    rng = random.Random(seed)
+    streams = [None] * nstream
+    for stream, antenna, offset in ((0, 0, 12), (1, 1, 75), (2, 2, 140), (3, 3, 201)):
+        streams[stream] = StreamConfig(antenna, offset, rng.randint(-(1 << 26), 1 << 26),
+                                       rng.randint(-(1 << 12), 1 << 12))
+    segment = Segment(290, 128, 12, streams)
+    standard_packets(segment, rng, ('random8', 'largest'), taps_every=0, phase_every=0)
+    care = ((1 << (16 + nstream)) - 1) & ~((1 << 13) | (1 << 15))
+    return Run('dueheads', seed, [segment], late_stream=(1, 3), free_heads=0b1111, error_care=care,
+               time_limit_us=100, nstream=nstream)
+
+
+def run_late_clock(nstream=8, seed=51, starts=(10, 170, 330, 500)):
+    # Lane clocks that start 10 to 500 core cycles after the core reset, after a lane reset that they missed
+    rng = random.Random(seed)
+    segment = Segment(512, 64, 4, streams_spread(rng, ANTENNAS[nstream]))
+    standard_packets(segment, rng, ('random8', 'sparse'))
+    return Run('lateclock', seed, [segment], clock_start=starts, time_limit_us=80, nstream=nstream)
+
+
+def run_late_lock(nstream=8, seed=52, starts=(8, 30, 2, 17), rises=(60, 600, 250, 420)):
+    # Lane clocks that start after the core reset with their lock low, which rises 60 to 600 cycles later
+    rng = random.Random(seed)
+    segment = Segment(512, 64, 4, streams_spread(rng, ANTENNAS[nstream]))
+    standard_packets(segment, rng, ('random8', 'sparse'))
+    lock_rise = tuple(start + rise for start, rise in zip(starts, rises))
+    return Run('latelock', seed, [segment], clock_start=starts, lock_rise=lock_rise, time_limit_us=80,
+               nstream=nstream)
+
+
+def run_lane_drop(nstream=8, seed=53):
+    """Lanes 1 and 3 dropped by lock and by reset at read counts from 1 to 31, modulo 64.
+
+    No stream reads antenna 1 or 3, so that the run judges ERROR and the other lanes alone. Lanes 1 and 3
+    run last, so that their buffers hold at most a word or two.
+    """
+    rng = random.Random(seed)
+    antennas = {8: (0, 0, 2, 2, 0, 0, 2, 2), 10: (0, 0, 0, 2, 2, 2, 0, 0, 2, 2)}[nstream]
+    segment = Segment(1024, 64, 4, streams_spread(rng, antennas))
+    standard_packets(segment, rng, ('random8', 'sparse', 'smallest'))
+    drops = ((1, True, 3), (3, False, 7), (1, False, 11), (3, True, 15), (1, True, 19), (3, False, 23),
+             (1, False, 26), (3, True, 2))
+    return Run('lanedrop', seed, [segment], radio_period=8160, marker_spacing=512, skew=(0, 3, 0, 3), realign=1,
+               min_realign=1, drops=drops, time_limit_us=120, nstream=nstream)
+
+
 RUNS = (run_workload, run_turnaround, run_link, run_worst_order, run_head_hold, run_clock_stop,
         run_lane_reset, run_ppm, run_core_reset, run_back_pressure, run_antenna_loss, run_skew, run_lane_error,
-        run_rejoin, run_integ_write, run_underflow)
+        run_rejoin, run_integ_write, run_underflow, run_due_heads, run_late_clock, run_late_lock, run_lane_drop)
 
 
 # RUNS AT TEN STREAMS
@@ -971,7 +1068,9 @@ RUNS_TEN = (run_workload_ten, lambda: run_link(10, 33), run_worst_order_ten, run
             lambda: run_antenna_loss(10, 40), lambda: run_lane_error(10, 41), lambda: run_rejoin(10, 42),
             lambda: run_underflow(10, 43), lambda: run_skew(10, 44), lambda: run_turnaround(10, 45),
             lambda: run_head_hold(10, 46), lambda: run_ppm(10, 47), lambda: run_back_pressure(10, 48),
-            lambda: run_integ_write(10, 49), run_worst_order_short, run_taps_ahead)
+            lambda: run_integ_write(10, 49), run_worst_order_short, run_taps_ahead, lambda: run_due_heads(10, 54),
+            lambda: run_late_clock(10, 55, (500, 10, 260, 90)),
+            lambda: run_late_lock(10, 56, (25, 3, 12, 40), (600, 60, 420, 250)), lambda: run_lane_drop(10, 57))
 
 
 def main():

@@ -17,10 +17,14 @@ gds = "$build/final.gds"
 
 # SECOND BENCH
 # The runs beyond the twelve that the design's own bench may have.
+# lateclock and latelock judge the lane handshake against the state in which the lanes' write sides
+# power up, so they start from random register values (+verilator+rand+reset+2) with a seed of their own.
 [[extra_bench]]
 top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
-plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001"]
+plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001",
+            "+test=dueheads", "+test=lanedrop", "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
+            "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
 
 # NETLIST SIMULATION
 # Flops switch 20 ps after their clock edge in every netlist simulation. Without it a register behind a

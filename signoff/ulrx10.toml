@@ -19,11 +19,15 @@ gds = "$build/final.gds"
 
 # SECOND BENCH
 # The runs beyond the twelve that the design's own bench may have, with the bench built for ten streams.
+# lateclock and latelock judge the lane handshake against the state in which the lanes' write sides
+# power up, so they start from random register values (+verilator+rand+reset+2) with a seed of their own.
 [[extra_bench]]
 top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
 defines = ["ULRX_STREAMS=10", "ULRX10"]
-plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew"]
+plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew",
+            "+test=dueheads", "+test=lanedrop", "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
+            "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
 
 # NETLIST SIMULATION
 # The command's gate simulation takes its cells from Liberty with no delay. Its flop models store on
