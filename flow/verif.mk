@@ -26,7 +26,7 @@ NETLIST_DELAYS ?= 1
 NETLIST_DELAYS_TABLE := signoff/ulrx.toml
 netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(NETLIST_DELAYS_TABLE))
 
-.PHONY: design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
+.PHONY: ready-late design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
     gate-assertions-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
 
 # FOUR-STATE RESET CHECK
@@ -241,6 +241,26 @@ endef
 gate-assertions-fails:
 	$(call bad_enable_run,tail_word,tail_word_enable_bad.patch,tail word read after a skipped load)
 	$(call bad_enable_run,read_enable,read_enable_registered_bad.patch,head taken as current without a read at its pointer once written)
+
+# LANE DROP WITH A LATE READY
+# A lane's write pointer and its ready cross into the core through synchronizers of their own, so the
+# zeroed pointer of a lane reset or a loss of lock can reach the deskew a core cycle before the falling
+# ready. The RTL simulation always brings both in the same cycle, so the lanedrop run is made on a copy
+# of the RTL in which tests/cases/ready_late.patch adds one core register between the deskew's ready
+# synchronizer and the level that its lane states read, which models the later arrival of ready. The run
+# must end in BENCH PASS there: no drop may set an ERROR bit. Where the deskew is rewritten, the patch is
+# made again so that the same single register delays the synchronized ready and nothing else.
+READY_LATE := $(VERIF_BUILD)/ready_late
+
+ready-late:
+	rm -rf $(READY_LATE)
+	mkdir -p $(READY_LATE)
+	cp -r rtl $(READY_LATE)/
+	patch -s -d $(READY_LATE) -p1 < tests/cases/ready_late.patch
+	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(READY_LATE)/,$(DESIGN_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(READY_LATE)/files.f
+	-$(call simulate_rtl,ulrx_tb,$(READY_LATE)/files.f,1,$(BENCH_DEFINES)) +test=lanedrop +period_ns=0.941 > $(READY_LATE)/lanedrop.log 2>&1
+	grep "^drop\|BENCH" $(READY_LATE)/lanedrop.log
+	grep "^BENCH" $(READY_LATE)/lanedrop.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" $(READY_LATE)/lanedrop.log
 
 # ZERO-DELAY RACE
 # One bench run on a netlist with clock gates, first without the flops' delay, where it must fail, and
