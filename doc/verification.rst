@@ -164,7 +164,7 @@ Runs
 
 These are ulrx's runs; ulrx10's are listed under Release 3.0. Each run is selected with ``+test=NAME``.
 Findings are those of the ULRX design review. The design's own
-bench holds the first twelve runs, which is as many as the sign-off command takes. The last three form a
+bench holds the first twelve runs, which is as many as the sign-off command takes. The others form a
 second bench of the same testbench (``[[extra_bench]]`` in the sign-off configuration), which the sign-off
 command runs for coverage and mutants only, so they are not part of its bench check and do not count at a
 release.
@@ -275,6 +275,40 @@ release.
        every fourth cycle.
      - none
      - Where two requests meet (``INTEG`` write and the loop's update)
+   * - dueheads
+     - Streams 0, 2 and 3 on canceller lane 0 with eight enabled taps (delays up to 127), H = 128 and
+       L = 290, each tail sent once its symbol has left. A correction takes about 1,094 cycles of the lane
+       and a symbol about 2,508, so a tail nearly always waits when the lane turns idle. After four symbols
+       stream 1 is enabled on the same lane and its taps sent. Which heads time out is left to the canceller,
+       so each head is checked against the model's corrected or uncorrected beats as its flag says and the
+       turnaround is not measured. ``ERROR`` is read every microsecond and no ring overrun bit may be set.
+       At the end a head after the first that left uncorrected must have set the tail-timeout bit, and a
+       tail taken for it the mismatch bit.
+     - none
+     - Return link (first head, tail timeout); Streams (ring overrun)
+   * - lanedrop
+     - Lanes 1 and 3, which run last and feed no stream, are dropped eight times, by lock and by reset in
+       turn, at read counts of 2 to 26 modulo 64 and away from markers. The bench aims each drop from the
+       words that the lane has sent since its write side left reset, and the read count is one or two
+       above the aim when the drop reaches the core. ``ERROR`` must read 0 after every drop and at the
+       end. ``make ready-late`` runs it on a copy of the RTL in which ready reaches the deskew a core cycle
+       after the write pointer (see Lane drop with a late ready).
+     - none
+     - Lane states (lane reset, loss of lock)
+   * - lateclock
+     - Lane clocks stopped while the lane resets go low and high, then started 10, 170, 330 and 500 core
+       cycles after the core reset, carrying fill words and then markers. ``ERROR`` and ``LANE_STATUS``
+       are read in turn, back to back. ``ERROR`` must read 0 until every lane has joined, and no lane may
+       join before its clock runs. The streams then run as in the other runs. From random register values
+       (see Lane bring-up).
+     - none
+     - Lane states; Resets; ULRX integration notes, Resets
+   * - latelock
+     - Lane clocks started 2 to 30 core cycles after the core reset with their lock low, and each lock
+       raised 60, 600, 250 and 420 cycles after its clock. The checks of lateclock, and no lane may join
+       while its lock is low. From random register values.
+     - none
+     - Lane states; Resets; ULRX integration notes, Resets
 
 Results
 -------
@@ -886,7 +920,7 @@ Runs
 ~~~~
 
 The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, the second bench of
-``signoff/ulrx10.toml`` the next six. The last two are bad cases, run by hand, that must fail.
+``signoff/ulrx10.toml`` the next ten. The last two are bad cases, run by hand, that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -962,6 +996,23 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
        its reference beat, as on ulrx, and at least one stream meets the loop's update.
      - as on ulrx
      - pass
+   * - dueheads
+     - As on ulrx, streams 0 to 3 on canceller lane 0.
+     - none
+     - fails, ring overrun of stream 1
+   * - lanedrop
+     - As on ulrx. ``make ready-late BLOCK=ulrx10`` runs it with the late ready.
+     - none
+     - pass; fails with the late ready
+   * - lateclock
+     - As on ulrx, with the clocks started 500, 10, 260 and 90 core cycles after the core reset.
+     - none
+     - fails from random register values
+   * - latelock
+     - As on ulrx, with the clocks started 25, 3, 12 and 40 core cycles after the core reset and each lock
+       raised 600, 60, 420 and 250 cycles after its clock.
+     - none
+     - fails from random register values
    * - worstorder_short
      - Bad case: the worst order at 800 samples (6,918 cycles a symbol). A head must time out.
      - DR27
@@ -1202,12 +1253,101 @@ Open items of release 3.0
 - On ulrx10 the design's own bench misses two mutants from all logic, which the second bench catches,
   and two in control logic (93.3% and 90.0%, above the bars); all four are explained under Mutants.
 
+Lane bring-up, lane drops and due heads
+---------------------------------------
+
+Four runs of the second bench, in both blocks, check the lane handshake after power-up, a lane drop
+whose ready reaches the core after its write pointer, and a head that is due uncorrected on a canceller
+lane kept busy by tails.
+
+Lane bring-up
+~~~~~~~~~~~~~
+
+The bench can hold each lane clock stopped, or each lock low, until a core cycle after the core reset
+that the case gives for that lane. Lane resets are low from the start and rise before the core reset
+ends, so in lateclock they come and go while the clocks are stopped and do not act. A lane's handshake
+can only be misled by the state in which its write side powers up, which a four-state simulator leaves
+unknown and the sign-off command's simulator sets to zero, and in both of these the RTL as it stands
+passes. The sign-off configurations therefore start lateclock and latelock from random register values
+(``+verilator+rand+reset+2``), lateclock with seed 15 and latelock with seed 4. ``make deskew`` passes
+these words to the simulator, which ignores them and starts from unknown values.
+
+On this RTL, built as the sign-off command builds it, with seeds 1 to 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block
+     - BENCH FAIL on ``ERROR`` or a lane joining early
+     - the deskew's read check fails
+     - pass
+   * - lateclock
+     - ulrx
+     - 4, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 5, 8, 9, 10
+   * - latelock
+     - ulrx
+     - 4, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 5, 8, 9, 10
+   * - lateclock
+     - ulrx10
+     - 4, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 5, 8, 9, 10
+   * - latelock
+     - ulrx10
+     - 4, 5, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 8, 9, 10
+
+Both runs pass from zero and from all ones in both blocks. The seeds of the sign-off configurations
+give::
+
+    BENCH FAIL lateclock: ERROR reads 20000000 before every lane has joined (lanes 3 to 0: clocks stopped 1100, locks 1111)
+    BENCH FAIL latelock: ERROR reads 00000005 before every lane has joined (lanes 3 to 0: clocks stopped 0000, locks 0000)
+
+in ulrx, and in ulrx10 the same two lines with clocks stopped 1101 in lateclock.
+
+Lane drop with a late ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's write pointer and its ready cross into the core through synchronizers of their own, and the
+constraints bound each path alone, so the zeroed pointer of a lane reset or a loss of lock can reach the
+deskew a core cycle before the falling ready. The RTL simulation brings both in the same cycle, where
+lanedrop passes. ``make ready-late`` patches a copy of the RTL with ``tests/cases/ready_late.patch``,
+which adds one core register between the deskew's ready synchronizer and the level that its lane states
+read, and runs lanedrop on it. There every one of the eight drops sets its lane's overflow bit, in both
+blocks::
+
+    BENCH FAIL lanedrop: 8 of 8 lane drops set ERROR bits: lane 1 lock at 3: 00000002; lane 3 reset at 7: 00000008; ...
+
+To see that the aim holds, we ran the patched copy once with aims of 32, 33, 36, 44, 52, 60, 0 and 63.
+Only the drops aimed at 0 and 63 set a bit, so the read count reached the core one or two above the aim.
+On a copy of the RTL (outside the repository) whose lane side zeroes its write pointer one lane edge after
+it drops ready, the patched run passes.
+
+Due heads on a busy lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On this RTL stream 1's first head, due uncorrected, waits while the tails of streams 0, 2 and 3 keep
+lane 0 busy, and stream 1 falls behind its ring. In both blocks::
+
+    BENCH FAIL dueheads: ERROR 0002a000: ring overrun of streams ...0010, 16095 cycles after stream 1 started, its first head out after 15173
+
+On a copy of the RTL (outside the repository) in which an idle lane serves a due head before a waiting
+tail, and reads as busy to the return link while a head is due, dueheads passes in both blocks. There 18
+heads time out, each tail taken for them is discarded, and ``ERROR`` reads 0000A000 at the end.
+
 Not covered
 -----------
 
-- The runs laneerror, rejoin, integwrite and, in 1.1, underflow are in the second bench, which the sign-off command does not
-  hold to its bench check and does not count at a release. The release check at every marker reads a
-  signal inside the block and runs only in ``make deskew``, outside the sign-off command.
+- The runs laneerror, rejoin, integwrite, dueheads, lanedrop, lateclock, latelock and, in 1.1, underflow
+  are in the second bench, which the sign-off command does not hold to its bench check and does not count
+  at a release. The release check at every marker reads a signal inside the block and runs only in
+  ``make deskew``, outside the sign-off command.
 - The ``INTEG`` collision rests on this RTL's timing. The delays of 5 and 9 cycles were chosen from a run
   of it, and three of the eight streams meet the update in its cycle. A change of pipeline depth can leave
   none, which fails the run instead of passing it, and the delays must then be chosen again.
@@ -1218,6 +1358,8 @@ Not covered
   Overflow is provoked only by a lane that falls behind by sending fill words.
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples.
+- lateclock and latelock find a fault of the lane handshake only from random register values, and only
+  the sign-off command's runs start them so, each from one seed.
 - NSTREAM of 6, 7 and 9, and scan shift in the bench (the scan shift simulation of the netlists shifts
   every chain).
 
@@ -1257,5 +1399,6 @@ of its own, named with ``-fails``, which must fail and is run beside it (``measu
 ``scan-shift-fails``, ``xcheck-netlist-fails``, ``deskew-fails``, ``extra-netlist-fails``,
 ``design-netlist-fails``,
 ``activity-fails``, ``power-breakdown-fails``, ``hold-buffers-fails``, ``views-check-fails``).
-``make netlist-race`` is run by hand (see Netlist delays). ``KEEP_LAYOUT=1`` takes the routed layout in
-``build/`` as it stands, so that no stage is made again.
+``make netlist-race`` is run by hand (see Netlist delays), and so is ``make ready-late`` (see Lane drop
+with a late ready). ``KEEP_LAYOUT=1`` takes the routed layout in ``build/`` as it stands, so that no stage
+is made again.
