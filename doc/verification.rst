@@ -1258,7 +1258,9 @@ Lane bring-up, lane drops and due heads
 
 Four runs of the second bench, in both blocks, check the lane handshake after power-up, a lane drop
 whose ready reaches the core after its write pointer, and a head that is due uncorrected on a canceller
-lane kept busy by tails.
+lane kept busy by tails. The sign-off command's coverage check runs the second bench and fails when a run
+fails, so on this RTL it fails on dueheads (``--only coverage`` on ulrx, which also showed the
+lateclock and latelock lines below).
 
 Lane bring-up
 ~~~~~~~~~~~~~
