@@ -177,7 +177,7 @@ Runs
 
 These are ulrx's runs; ulrx10's are listed under Release 3.0. Each run is selected with ``+test=NAME``.
 Findings are those of the ULRX design review. The design's own
-bench holds the first twelve runs, which is as many as the sign-off command takes. The last six form a
+bench holds the first twelve runs, which is as many as the sign-off command takes. The others form a
 second bench of the same testbench (``[[extra_bench]]`` in the sign-off configuration), which the sign-off
 command runs for coverage and mutants only, so they are not part of its bench check and do not count at a
 release.
@@ -313,6 +313,40 @@ release.
        ``FIGURE head_span_cycles``.
      - none
      - ULRX design plan, Rates (head queue)
+   * - dueheads
+     - Streams 0, 2 and 3 on canceller lane 0 with eight enabled taps (delays up to 127), H = 128 and
+       L = 290, each tail sent once its symbol has left. A correction takes about 1,094 cycles of the lane
+       and a symbol about 2,508, so a tail nearly always waits when the lane turns idle. After four symbols
+       stream 1 is enabled on the same lane and its taps sent. Which heads time out is left to the canceller,
+       so each head is checked against the model's corrected or uncorrected beats as its flag says and the
+       turnaround is not measured. ``ERROR`` is read every microsecond and no ring overrun bit may be set.
+       At the end a head after the first that left uncorrected must have set the tail-timeout bit, and a
+       tail taken for it the mismatch bit.
+     - none
+     - Return link (first head, tail timeout); Streams (ring overrun)
+   * - lanedrop
+     - Lanes 1 and 3, which run last and feed no stream, are dropped eight times, by lock and by reset in
+       turn, at read counts of 2 to 26 modulo 64 and away from markers. The bench aims each drop from the
+       words that the lane has sent since its write side left reset, and the read count is one or two
+       above the aim when the drop reaches the core. ``ERROR`` must read 0 after every drop and at the
+       end. ``make ready-late`` runs it on a copy of the RTL in which ready reaches the deskew a core cycle
+       after the write pointer (see Lane drop with a late ready).
+     - none
+     - Lane states (lane reset, loss of lock)
+   * - lateclock
+     - Lane clocks stopped while the lane resets go low and high, then started 10, 170, 330 and 500 core
+       cycles after the core reset, carrying fill words and then markers. ``ERROR`` and ``LANE_STATUS``
+       are read in turn, back to back. ``ERROR`` must read 0 until every lane has joined, and no lane may
+       join before its clock runs. The streams then run as in the other runs. From random register values
+       (see Lane bring-up).
+     - none
+     - Lane states; Resets; ULRX integration notes, Resets
+   * - latelock
+     - Lane clocks started 2 to 30 core cycles after the core reset with their lock low, and each lock
+       raised 60, 600, 250 and 420 cycles after its clock. The checks of lateclock, and no lane may join
+       while its lock is low. From random register values.
+     - none
+     - Lane states; Resets; ULRX integration notes, Resets
 
 Results
 -------
@@ -578,32 +612,6 @@ rounding of the canceller changed (five runs fail), with ``ret_ready`` held low 
 instead of 16 (every run fails) and with the lane ingress taking another control word as a sample (ppm
 fails). The model's tests were seen to fail on a copy of the model with the derotation rounding and the
 due rule changed.
-
-Lane drop order
-~~~~~~~~~~~~~~~
-
-A lane reset or a loss of lock must take the lane down without an ``ERROR`` bit, in whichever order the
-core sees the falling ready and the zeroed write pointer (ULRX design plan, section Resets). The lane
-event runs leave the lanes' overflow bits out of their ``ERROR`` check, so ``make lane-drop-late-ready``
-checks the order on a copy of the RTL (``tests/cases/lane_drop_late_ready.patch``). The copy has one more
-core register behind each ready synchronizer, which makes a falling ready arrive a cycle later, and
-asserts in every core cycle that no lane strobes a buffer or underflow error. It also prints the read
-pointer at each drop. lanereset and antennaloss must pass, and lanereset must show a lane reset and a
-loss of lock at ``read_count[5:0]`` of 1 to 31, where a zeroed pointer seen first gives a fill above 32.
-
-.. list-table:: Lane drops in lanereset with the late ready, seed 1
-   :header-rows: 1
-
-   * - drop
-     - ``read_count[5:0]``
-   * - lane reset of lanes 1, 2, 0, 3
-     - 52, 23, 31, 32
-   * - loss of lock of lanes 0, 3, 1, 2
-     - 17, 18, 61, 11
-
-With the same register on an RTL whose write side clears its pointer at its first edge in reset and
-whose core counts errors without regard to ready, the assertion fails at six of lanereset's eight drops
-(``read_count[5:0]`` of 17, 23, 18, 31, 11 and 32) and at antennaloss's loss of lock at 20.
 
 Mutants
 ~~~~~~~
@@ -982,7 +990,7 @@ Runs
 ~~~~
 
 The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, the second bench of
-``signoff/ulrx10.toml`` the next nine. The last two are bad cases, run by hand, that must fail.
+``signoff/ulrx10.toml`` the next thirteen. The last two are bad cases, run by hand, that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -1071,6 +1079,23 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
      - As on ulrx.
      - none
      - fails, 344 cycles a head
+   * - dueheads
+     - As on ulrx, streams 0 to 3 on canceller lane 0.
+     - none
+     - fails, ring overrun of stream 1
+   * - lanedrop
+     - As on ulrx. ``make ready-late BLOCK=ulrx10`` runs it with the late ready.
+     - none
+     - pass; fails with the late ready
+   * - lateclock
+     - As on ulrx, with the clocks started 500, 10, 260 and 90 core cycles after the core reset.
+     - none
+     - fails from random register values
+   * - latelock
+     - As on ulrx, with the clocks started 25, 3, 12 and 40 core cycles after the core reset and each lock
+       raised 600, 60, 420 and 250 cycles after its clock.
+     - none
+     - fails from random register values
    * - worstorder_short
      - Bad case: the worst order at 800 samples (6,918 cycles a symbol). A head must time out.
      - DR27
@@ -1312,12 +1337,103 @@ Open items of release 3.0
 - On ulrx10 the design's own bench misses two mutants from all logic, which the second bench catches,
   and two in control logic (93.3% and 90.0%, above the bars); all four are explained under Mutants.
 
+Lane bring-up, lane drops and due heads
+---------------------------------------
+
+Four runs of the second bench, in both blocks, check the lane handshake after power-up, a lane drop
+whose ready reaches the core after its write pointer, and a head that is due uncorrected on a canceller
+lane kept busy by tails. The sign-off command's coverage check runs the second bench and fails when a run
+fails, so on this RTL it fails on dueheads (``--only coverage`` on ulrx, which also showed the
+lateclock and latelock lines below).
+
+Lane bring-up
+~~~~~~~~~~~~~
+
+The bench can hold each lane clock stopped, or each lock low, until a core cycle after the core reset
+that the case gives for that lane. Lane resets are low from the start and rise before the core reset
+ends, so in lateclock they come and go while the clocks are stopped and do not act. A lane's handshake
+can only be misled by the state in which its write side powers up, which a four-state simulator leaves
+unknown and the sign-off command's simulator sets to zero, and in both of these the RTL as it stands
+passes. The sign-off configurations therefore start lateclock and latelock from random register values
+(``+verilator+rand+reset+2``), lateclock with seed 15 and latelock with seed 4. ``make deskew`` passes
+these words to the simulator, which ignores them and starts from unknown values.
+
+On this RTL, built as the sign-off command builds it, with seeds 1 to 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block
+     - BENCH FAIL on ``ERROR`` or a lane joining early
+     - the deskew's read check fails
+     - pass
+   * - lateclock
+     - ulrx
+     - 4, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 5, 8, 9, 10
+   * - latelock
+     - ulrx
+     - 4, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 5, 8, 9, 10
+   * - lateclock
+     - ulrx10
+     - 4, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 5, 8, 9, 10
+   * - latelock
+     - ulrx10
+     - 4, 5, 7, 11, 15
+     - 1, 2, 6, 12, 13, 14, 16
+     - 3, 8, 9, 10
+
+Both runs pass from zero and from all ones in both blocks. The seeds of the sign-off configurations
+give::
+
+    BENCH FAIL lateclock: ERROR reads 20000000 before every lane has joined (lanes 3 to 0: clocks stopped 1100, locks 1111)
+    BENCH FAIL latelock: ERROR reads 00000005 before every lane has joined (lanes 3 to 0: clocks stopped 0000, locks 0000)
+
+in ulrx, and in ulrx10 the same two lines with clocks stopped 1101 in lateclock.
+
+Lane drop with a late ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's write pointer and its ready cross into the core through synchronizers of their own, and the
+constraints bound each path alone, so the zeroed pointer of a lane reset or a loss of lock can reach the
+deskew a core cycle before the falling ready. The RTL simulation brings both in the same cycle, where
+lanedrop passes. ``make ready-late`` patches a copy of the RTL with ``tests/cases/ready_late.patch``,
+which adds one core register between the deskew's ready synchronizer and the level that its lane states
+read, and runs lanedrop on it. There every one of the eight drops sets its lane's overflow bit, in both
+blocks::
+
+    BENCH FAIL lanedrop: 8 of 8 lane drops set ERROR bits: lane 1 lock at 3: 00000002; lane 3 reset at 7: 00000008; ...
+
+To see that the aim holds, we ran the patched copy once with aims of 32, 33, 36, 44, 52, 60, 0 and 63.
+Only the drops aimed at 0 and 63 set a bit, so the read count reached the core one or two above the aim.
+On a copy of the RTL (outside the repository) whose lane side zeroes its write pointer one lane edge after
+it drops ready, the patched run passes.
+
+Due heads on a busy lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On this RTL stream 1's first head, due uncorrected, waits while the tails of streams 0, 2 and 3 keep
+lane 0 busy, and stream 1 falls behind its ring. In both blocks::
+
+    BENCH FAIL dueheads: ERROR 0002a000: ring overrun of streams ...0010, 16095 cycles after stream 1 started, its first head out after 15173
+
+On a copy of the RTL (outside the repository) in which an idle lane serves a due head before a waiting
+tail, and reads as busy to the return link while a head is due, dueheads passes in both blocks. There 18
+heads time out, each tail taken for them is discarded, and ``ERROR`` reads 0000A000 at the end.
+
 Not covered
 -----------
 
-- The runs laneerror, rejoin, integwrite and, in 1.1, underflow are in the second bench, which the sign-off command does not
-  hold to its bench check and does not count at a release. The release check at every marker reads a
-  signal inside the block and runs only in ``make deskew``, outside the sign-off command.
+- The runs laneerror, rejoin, integwrite, dueheads, lanedrop, lateclock, latelock and, in 1.1, underflow
+  are in the second bench, which the sign-off command does not hold to its bench check and does not count
+  at a release. The release check at every marker reads a signal inside the block and runs only in
+  ``make deskew``, outside the sign-off command.
 - The ``INTEG`` collision rests on this RTL's timing. The delays of 5 and 9 cycles were chosen from a run
   of it, and three of the eight streams meet the update in its cycle. A change of pipeline depth can leave
   none, which fails the run instead of passing it, and the delays must then be chosen again.
@@ -1329,6 +1445,8 @@ Not covered
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples. They also leave the down flag free, which only downflag and realignpair check
   exactly.
+- lateclock and latelock find a fault of the lane handshake only from random register values, and only
+  the sign-off command's runs start them so, each from one seed.
 - NSTREAM of 6, 7 and 9, and scan shift in the bench (the scan shift simulation of the netlists shifts
   every chain).
 
@@ -1337,8 +1455,8 @@ Make targets
 
 ``make test`` is what continuous integration runs from an empty build folder: the reference model's
 tests, the sign-off command's lock, design, bench, coverage and mutant checks, the four-state X check of
-the RTL and its bad case, the gate assertions' bad cases, the lane drop check with a late ready, and the flow through placement with the equivalence job and its bad case, the
-early sign-off, the floorplan check and its bad case, the scan shift simulation and its bad cases, and
+the RTL and its bad case, the gate assertions' bad cases, the lane drop run with a late ready, and the
+flow through placement with the equivalence job and its bad case, the early sign-off, the floorplan check and its bad case, the scan shift simulation and its bad cases, and
 the X check on the placed netlist.
 
 ``make signoff`` builds both blocks from their RTL to GDS side by side (``synth``, ``floorplan``,
@@ -1355,6 +1473,7 @@ own check                   what it runs
 ``xcheck``                  four-state reset check of the RTL
 ``xcheck-netlist``          the same on the final netlist
 ``deskew``                  every bench run with the deskew probe
+``ready-late``              lanedrop on a copy of the RTL whose ready reaches the deskew a cycle late
 ``extra-netlist``           the second bench's runs on the final netlist, seeds 1 to 3
 ``design-netlist``          the design bench's runs on the synthesized and final netlists, seeds 1 to 3
 ``gate-assertions-fails``   the tail word's, the read check's and the tap copy's assertions on bad cases
@@ -1369,5 +1488,7 @@ of its own, named with ``-fails``, which must fail and is run beside it (``measu
 ``scan-shift-fails``, ``xcheck-netlist-fails``, ``deskew-fails``, ``extra-netlist-fails``,
 ``design-netlist-fails``,
 ``activity-fails``, ``power-breakdown-fails``, ``hold-buffers-fails``, ``views-check-fails``).
-``make netlist-race`` is run by hand (see Netlist delays). ``KEEP_LAYOUT=1`` takes the routed layout in
-``build/`` as it stands, so that no stage is made again.
+``make ready-late`` is a bad case in itself: the copy of the RTL models an arrival order that the
+simulation of the design never shows (see Lane drop with a late ready). ``make netlist-race`` is run by
+hand (see Netlist delays). ``KEEP_LAYOUT=1`` takes the routed layout in ``build/`` as it stands, so that no stage
+is made again.
