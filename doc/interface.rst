@@ -395,7 +395,7 @@ and sets the tail-timeout bit in ``ERROR``. Its tail, if it comes later, is a mi
 A tail held off by ``ret_ready`` also holds every packet behind it, so the order of the tails sets the
 shortest symbol at which no head times out. In the worst order every tail waits for the correction before
 it, and a symbol needs NSTREAM x (H x T + 70) core cycles of canceller time, with T the enabled taps of a
-stream. With H = 128 and T = 8 that is about 8,750 cycles in ``ulrx``, or 1,012 samples, and 10,940 cycles
+stream, and T = 1.25 for a stream with fewer than two, whose head leaves at 0.8 samples a cycle. With H = 128 and T = 8 that is about 8,750 cycles in ``ulrx``, or 1,012 samples, and 10,940 cycles
 in ``ulrx10``, or 1,265 samples, above the reset length of 1,024. Since ``L`` is even, the shortest setting
 for that order in ``ulrx10`` is 1,266. Tails rotated over the lanes, as asked above, overlap the lanes'
 corrections, and in stream order they keep up at 1,024 samples in both blocks.

@@ -274,8 +274,9 @@ Each lane owns the tail macro of its four streams and corrects one head at a tim
   needs a bank for a new head, both banks are held, and no lane owns the oldest head.
 - A blocked tail blocks the taps and phase errors behind it. In the worst return order a symbol needs about
   NSTREAM x (H x T + 70) cycles of canceller time: 8,750 cycles at 8 streams with H = 128 and T = 8, so the
-  shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that. At
-  ``T = 1`` the head queue sets the pace, and a stream takes about 1.25 x H + 70 cycles in place of H + 70.
+  shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that. Below two
+  taps the head queue sets the pace, and a stream takes about 1.25 x H + 70 cycles, so T counts as 1.25
+  there.
 
 Clocks and modes
 ----------------
