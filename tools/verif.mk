@@ -7,4 +7,7 @@
 SIMULATOR := poppy
 SIMULATOR_THREADS := 4
 simulate_rtl = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(3) --timescale 1ns/1ps --threads $(SIMULATOR_THREADS)$(if $(4), $(addprefix -D,$(4)))
+# The block's flops start from values drawn from the seed in the fifth argument, in two states, and the
+# sixth names the block's module; the testbench stays in four states.
+simulate_rtl_random = $(call simulate_rtl,$(1),$(2),$(3),$(4)) --two-state=random:$(5) --two-state-module $(6)
 simulate_netlist = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(or $(3),1) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)$(if $(4), $(addprefix -D,$(4)))
