@@ -60,13 +60,13 @@ test-ulrx:
 	$(MAKE) function BLOCK=ulrx FUNCTION_CHECKS=lock,design,bench FUNCTION_JOBS=6
 	$(MAKE) xcheck xcheck-fails BLOCK=ulrx
 	$(MAKE) gate-assertions-fails BLOCK=ulrx
-	$(MAKE) ready-late BLOCK=ulrx
+	$(MAKE) ready-late power-up-fails BLOCK=ulrx
 	$(MAKE) ci BLOCK=ulrx LAYOUT_CPUS=8-14
 
 test-ulrx10:
 	$(MAKE) function BLOCK=ulrx10
 	$(MAKE) xcheck BLOCK=ulrx10
-	$(MAKE) ready-late BLOCK=ulrx10
+	$(MAKE) ready-late power-up BLOCK=ulrx10
 	$(MAKE) ci BLOCK=ulrx10 LAYOUT_CPUS=0-7
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -381,7 +381,7 @@ release-2-1-check:
 # fails if any part failed.
 SIGNOFF_FLAGS ?= --release
 signoff_step = echo "signoff: $(1) from $$(date -u +%T)";
-OWN_CHECKS := measure measure-fails scan-clock scan-clock-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails ready-late \
+OWN_CHECKS := measure measure-fails scan-clock scan-clock-fails scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails deskew deskew-fails ready-late power-up power-up-fails \
     extra-netlist extra-netlist-fails design-netlist design-netlist-fails gate-assertions-fails activity activity-fails power-breakdown \
     power-breakdown-fails hold-buffers hold-buffers-final hold-buffers-fails views views-check views-check-fails
 SIGNOFF_OUT := build/signoff/$(BLOCK)

@@ -1474,6 +1474,7 @@ own check                   what it runs
 ``xcheck-netlist``          the same on the final netlist
 ``deskew``                  every bench run with the deskew probe
 ``ready-late``              lanedrop on a copy of the RTL whose ready reaches the deskew a cycle late
+``power-up``                lateclock and latelock from 16 random starts of the block's flops each
 ``extra-netlist``           the second bench's runs on the final netlist, seeds 1 to 3
 ``design-netlist``          the design bench's runs on the synthesized and final netlists, seeds 1 to 3
 ``gate-assertions-fails``   the tail word's, the read check's and the tap copy's assertions on bad cases
@@ -1485,7 +1486,7 @@ own check                   what it runs
 
 Each check except ``xcheck``, ``deskew``, ``activity``, ``power-breakdown`` and ``views`` has a bad case
 of its own, named with ``-fails``, which must fail and is run beside it (``measure-fails``,
-``scan-shift-fails``, ``xcheck-netlist-fails``, ``deskew-fails``, ``extra-netlist-fails``,
+``scan-shift-fails``, ``xcheck-netlist-fails``, ``deskew-fails``, ``power-up-fails``, ``extra-netlist-fails``,
 ``design-netlist-fails``,
 ``activity-fails``, ``power-breakdown-fails``, ``hold-buffers-fails``, ``views-check-fails``).
 ``make ready-late`` is a bad case in itself: the copy of the RTL models an arrival order that the

@@ -24,7 +24,7 @@ NETLIST_DELAYS ?= 1
 NETLIST_DELAYS_TABLE := flow/netlist_delays.toml
 netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(NETLIST_DELAYS_TABLE))
 
-.PHONY: ready-late design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
+.PHONY: ready-late power-up power-up-fails design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
     gate-assertions-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
 
 # FOUR-STATE RESET CHECK
@@ -259,6 +259,46 @@ ready-late:
 	-$(call simulate_rtl,ulrx_tb,$(READY_LATE)/files.f,1,$(BENCH_DEFINES)) +test=lanedrop +period_ns=0.941 > $(READY_LATE)/lanedrop.log 2>&1
 	grep "^drop\|BENCH" $(READY_LATE)/lanedrop.log
 	grep "^BENCH" $(READY_LATE)/lanedrop.log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" $(READY_LATE)/lanedrop.log
+
+# LANE BRING-UP FROM RANDOM REGISTER VALUES
+# lateclock and latelock find a power-up fault of the lane handshake only where the block's flops start
+# at random values, as they do in silicon. Each runs here from every start in POWER_UP_SEEDS, and each
+# run must end in BENCH PASS with no error line. The bad case is a copy of the RTL whose deskew leaves
+# its request as soon as the synchronized ready is low, without the lane's answer through its reset
+# synchronizer (tests/cases/handshake_powerup_bad.patch); it must fail from at least one start.
+POWER_UP_BUILD := $(VERIF_BUILD)/power_up
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+POWER_UP_RUNS := lateclock latelock
+
+# source root, output folder; prints one line a run and fails if any run failed
+define run_power_up
+mkdir -p $(2); \
+printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(1)/,$(DESIGN_FILES)) $(TB_ROOT)/ulrx_tb.sv > $(2)/files.f; \
+failed=0; \
+for run in $(POWER_UP_RUNS); do for seed in $(POWER_UP_SEEDS); do \
+    log=$(2)/$${run}_$$seed.log; \
+    $(call simulate_rtl_random,ulrx_tb,$(2)/files.f,1,$(BENCH_DEFINES),$$seed,$(BLOCK)) +test=$$run +period_ns=0.941 > $$log 2>&1; \
+    code=$$?; \
+    if [ $$code = 0 ] && grep "^BENCH" $$log | tail -1 | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL\|^ERROR" $$log; then \
+        echo "$$run from start $$seed: pass"; \
+    else \
+        echo "$$run from start $$seed: FAIL $$(grep -m1 'BENCH FAIL\|^ERROR' $$log)"; failed=1; \
+    fi; \
+done; done; \
+test $$failed = 0
+endef
+
+power-up:
+	rm -rf $(POWER_UP_BUILD)
+	$(call run_power_up,.,$(POWER_UP_BUILD))
+
+power-up-fails:
+	rm -rf $(POWER_UP_BUILD)-bad
+	mkdir -p $(POWER_UP_BUILD)-bad
+	cp -r rtl $(POWER_UP_BUILD)-bad/
+	patch -s -d $(POWER_UP_BUILD)-bad -p1 < tests/cases/handshake_powerup_bad.patch
+	! { $(call run_power_up,$(POWER_UP_BUILD)-bad,$(POWER_UP_BUILD)-bad/runs); } > $(POWER_UP_BUILD)-bad/runs.log 2>&1
+	grep -E "FAIL BENCH FAIL (lateclock|latelock): ERROR reads [0-9a-f]+ before every lane has joined" $(POWER_UP_BUILD)-bad/runs.log
 
 # ZERO-DELAY RACE
 # One bench run on a netlist with clock gates, first without the flops' delay, where it must fail, and

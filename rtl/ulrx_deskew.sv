@@ -394,8 +394,18 @@ module ulrx_deskew (
     head_shadow_written <= read_shadow_written;
   end
 
+  // The checks wait for the first reset, since the flops start at random values. The flag serves
+  // the assertions alone, and synthesis drops it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!all_up_marker || marker_release);
       assert (!(vector_release && marker_release));
       for (int lane = 0; lane < 4; lane++) begin
