@@ -133,6 +133,13 @@ registered before use, and every SRAM input comes from a register. The last tail
 buffer lets the deskew see a head word from a later lap, which a write running ahead has put there (an
 overflow), or from an earlier lap, which the write side failed to store (an underflow, release 1.1).
 
+The ring word has no spare bit, so each ring keeps the down bit of every vector in flops beside its
+macro, 256 entries of two bits (512 flops a ring). An entry is written in the cycle of its word's write
+and read from the same address in the cycle of the word's read, and the two bits reach the reader with
+the data. Each sample therefore carries the state of its own vector, however far behind the newest
+vector its stream reads, and the head hold's down span and the output's body flag are formed from these
+per-sample bits.
+
 Signal processing
 -----------------
 
@@ -373,8 +380,9 @@ All are on core_clk, from registers, and a valid is a one-cycle strobe unless st
      - one vector a strobe; ``release_realign`` on the first vector after a stop or rejoin
    * - ring to readers
      - ``read_request[S]``, ``read_address[S][7:0]``; ``read_grant[S]``, ``read_data[63:0]``,
-       ``read_data_valid[S]``; ``written_count[16:0]``
-     - the ring grants one reader a cycle after its write; data two cycles after the grant
+       ``read_down[1:0]``, ``read_data_valid[S]``; ``written_count[16:0]``
+     - the ring grants one reader a cycle after its write; data and its two down bits two cycles after
+       the grant
    * - reader to engine
      - ``sample_valid``, ``sample_ready``, ``sample_data[31:0]``, ``sample_position[11:0]``,
        ``sample_symbol[7:0]``, ``sample_down``, ``sample_realign``, ``sample_start``

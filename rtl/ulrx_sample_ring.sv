@@ -23,7 +23,7 @@ module ulrx_sample_ring #(
   output logic [NSTREAM-1:0]     read_grant,       // one-hot, the cycle the read is at the macro pins
   output logic [NSTREAM-1:0]     read_data_valid,  // two cycles after the grant
   output logic [63:0]            read_data,
-  output logic                   read_down,        // lane was down when this word was read
+  output logic [1:0]             read_down,        // lane down in each sample's vector, with read_data
   output logic [15:0]            next_index,       // index of the next vector; words below it are written
   output logic                   released,         // a vector was released since the core reset
   output logic                   realign_strobe,   // a realigned vector was released
@@ -33,6 +33,7 @@ module ulrx_sample_ring #(
   // SAMPLE PAIRING
   // The even sample waits here for its odd partner, and the pair is written as one word.
   logic [31:0] even_sample;
+  logic        even_down;
   logic        write_now;
 
   assign write_now = release_valid && release_index[0];
@@ -40,23 +41,20 @@ module ulrx_sample_ring #(
   always_ff @(posedge clk) begin
     if (release_valid && !release_index[0]) begin
       even_sample <= release_sample;
+      even_down <= release_down;
     end
   end
 
   // RING STATE
-  logic lane_down;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       next_index <= 16'd0;
       released <= 1'b0;
-      lane_down <= 1'b1;
       realign_strobe <= 1'b0;
     end else begin
       if (release_valid) begin
         next_index <= release_index + 16'd1;
         released <= 1'b1;
-        lane_down <= release_down;
       end
       realign_strobe <= release_valid && release_realign;
     end
@@ -105,6 +103,7 @@ module ulrx_sample_ring #(
   logic        macro_write;
   logic [7:0]  macro_address;
   logic [63:0] macro_data;
+  logic [1:0]  macro_down;
   logic [63:0] macro_read_data;
 
   always_ff @(posedge clk) begin
@@ -134,6 +133,7 @@ module ulrx_sample_ring #(
     end
     if (write_now) begin
       macro_data <= {release_sample, even_sample};
+      macro_down <= {release_down, even_down};
     end
   end
 
@@ -146,6 +146,19 @@ module ulrx_sample_ring #(
     .write_data (macro_data),
     .read_data  (macro_read_data)
   );
+
+  // DOWN BITS
+  // The macro word has no spare bit, so each vector's down bit is kept in flops beside it, written and
+  // read in the macro's own cycle from the same address.
+  logic [1:0] down_store [256];
+  logic [1:0] down_word;
+
+  always_ff @(posedge clk) begin
+    if (macro_enable && macro_write) begin
+      down_store[macro_address] <= macro_down;
+    end
+    down_word <= down_store[macro_address];
+  end
 
   // READ DATA
   logic [NSTREAM-1:0] grant_delayed;
@@ -162,7 +175,7 @@ module ulrx_sample_ring #(
 
   always_ff @(posedge clk) begin
     read_data <= macro_read_data;
-    read_down <= lane_down;
+    read_down <= down_word;
   end
 
   // The checks wait for the first reset, since the flops start at random values. The

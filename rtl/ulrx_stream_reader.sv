@@ -20,7 +20,7 @@ module ulrx_stream_reader #(
   input  logic [3:0]        ring_grant,         // this reader's grant bit from each ring
   input  logic [3:0]        ring_data_valid,    // this reader's data valid bit from each ring
   input  logic [4*64-1:0]   ring_data,
-  input  logic [3:0]        ring_down,
+  input  logic [4*2-1:0]    ring_down,          // down bits of the read word's two samples
   input  logic [4*16-1:0]   ring_next_index,
   input  logic [3:0]        ring_released,
   input  logic [3:0]        ring_realign_strobe,
@@ -75,7 +75,7 @@ module ulrx_stream_reader #(
   logic        ring_grant_selected;
   logic        ring_valid_selected;
   logic [63:0] ring_data_selected;
-  logic        ring_down_selected;
+  logic [1:0]  ring_down_selected;
   logic [14:0] ring_next_word;
   logic        ring_realign_selected;
   logic [15:0] ring_realign_index_selected;
@@ -85,7 +85,7 @@ module ulrx_stream_reader #(
   assign ring_grant_selected = ring_grant[antenna_current];
   assign ring_valid_selected = ring_data_valid[antenna_current];
   assign ring_data_selected = ring_data[64*antenna_current +: 64];
-  assign ring_down_selected = ring_down[antenna_current];
+  assign ring_down_selected = ring_down[2*antenna_current +: 2];
   assign ring_realign_selected = ring_realign_strobe[antenna_current];
   assign ring_realign_index_selected = ring_realign_index[16*antenna_current +: 16];
   assign start_block = ring_next_index[16*antenna + 8 +: 8];
@@ -127,7 +127,7 @@ module ulrx_stream_reader #(
   logic [1:0]  entry_valid;
   logic [14:0] entry_word [2];
   logic [63:0] entry_data [2];
-  logic [1:0]  entry_down;
+  logic [1:0]  entry_down [2];
   logic [14:0] word_needed;
   logic [14:0] word_after;
   logic        have_needed;
@@ -265,7 +265,7 @@ module ulrx_stream_reader #(
       sample_symbol <= symbol;
       sample_head <= next_head;
       sample_last <= next_symbol_end || next_head_last;
-      sample_down <= entry_down[word_needed[0]];
+      sample_down <= entry_down[word_needed[0]][index[0]];
     end
   end
 

@@ -234,7 +234,7 @@
   logic [3:0][NSTREAM-1:0] ring_grant;
   logic [3:0][NSTREAM-1:0] ring_data_valid;
   logic [4*64-1:0]      ring_data;
-  logic [3:0]           ring_down;
+  logic [4*2-1:0]       ring_down;
   logic [4*16-1:0]      ring_next_index;
   logic [3:0]           ring_released;
   logic [3:0]           ring_realign_strobe;
@@ -259,7 +259,7 @@
       .read_grant      (ring_grant[antenna]),
       .read_data_valid (ring_data_valid[antenna]),
       .read_data       (ring_data[64*antenna +: 64]),
-      .read_down       (ring_down[antenna]),
+      .read_down       (ring_down[2*antenna +: 2]),
       .next_index      (ring_next_index[16*antenna +: 16]),
       .released        (ring_released[antenna]),
       .realign_strobe  (ring_realign_strobe[antenna]),
