@@ -140,6 +140,13 @@ the data. Each sample therefore carries the state of its own vector, however far
 vector its stream reads, and the head hold's down span and the output's body flag are formed from these
 per-sample bits.
 
+Each stream reader queues the indices of the realign vectors that it has not yet read up to, oldest
+first, and flags the first sample that it issues at or after the oldest. A sample that jumps past several
+of them at a symbol start (a raised ``OFFSET``) is flagged once and takes them all. A stream reads at most
+448 samples behind the newest vector before a ring overrun, and realign vectors come only at markers. With
+markers 64 or more samples apart, at most 448 / 64 + 1 = 8 realign vectors lie ahead of a stream, so the
+queue holds eight. A realign vector that arrives while eight are queued is not flagged.
+
 Signal processing
 -----------------
 
@@ -380,7 +387,8 @@ All are on core_clk, from registers, and a valid is a one-cycle strobe unless st
      - one vector a strobe; ``release_realign`` on the first vector after a stop or rejoin
    * - ring to readers
      - ``read_request[S]``, ``read_address[S][7:0]``; ``read_grant[S]``, ``read_data[63:0]``,
-       ``read_down[1:0]``, ``read_data_valid[S]``; ``written_count[16:0]``
+       ``read_down[1:0]``, ``read_data_valid[S]``; ``written_count[16:0]``; ``realign_strobe``,
+       ``realign_index[15:0]``
      - the ring grants one reader a cycle after its write; data and its two down bits two cycles after
        the grant
    * - reader to engine

@@ -66,8 +66,6 @@ module ulrx_stream_reader #(
   logic [7:0]             offset_next;
   logic [15:0]            symbol_step;        // index step into the next symbol
   logic                   first_pending;
-  logic                   realign_pending;
-  logic [15:0]            realign_from;
   logic [1:0]             head_credit;
   logic [CREDIT_BITS-1:0] body_credit;
 
@@ -223,7 +221,8 @@ module ulrx_stream_reader #(
   logic        credit_ok;
   logic        output_free;
   logic        issue;
-  logic        realign_reached;
+  logic        next_realign;
+  logic        realign_passed;
 
   always_ff @(posedge clk) begin
     next_present <= have_needed;
@@ -238,14 +237,13 @@ module ulrx_stream_reader #(
     if (reset) begin
       settling <= 1'b1;
     end else begin
-      settling <= issue || word_filled || start_now;
+      settling <= issue || word_filled || start_now || realign_passed;
     end
   end
 
   assign credit_ok = next_head ? (!next_symbol_start || head_credit != 2'd0) : body_credit != '0;
   assign output_free = !sample_valid || sample_ready;
   assign issue = stream_active && next_present && !settling && output_free && credit_ok;
-  assign realign_reached = $signed(index - realign_from) >= 16'sd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -299,12 +297,71 @@ module ulrx_stream_reader #(
     end
   end
 
+  // REALIGN QUEUE
+  // The realign vectors that the stream has not yet read up to, oldest first. The first sample at or
+  // after the oldest is flagged and takes it. A sample that jumps past several at a symbol start takes
+  // them all, so the others are dropped in the cycles after it, each of which holds the issue.
+  localparam int REALIGN_DEPTH = 8;   // markers 64 samples apart over the 448-sample lag
+  localparam int REALIGN_BITS = $clog2(REALIGN_DEPTH);
+
+  logic [15:0]           realign_entry [REALIGN_DEPTH];
+  logic [REALIGN_BITS:0] realign_write;           // with a lap bit
+  logic [REALIGN_BITS:0] realign_read;
+  logic                  realign_held;
+  logic                  realign_full;
+  logic [15:0]           realign_from;            // oldest held
+  logic [15:0]           realign_taken;           // index of the last flagged sample
+  logic                  realign_sweep;           // dropping the realigns that it passed
+  logic                  realign_push;
+  logic                  realign_pop;
+
+  assign realign_held = realign_write != realign_read;
+  assign realign_full = realign_write == {!realign_read[REALIGN_BITS], realign_read[REALIGN_BITS-1:0]};
+  assign realign_from = realign_entry[realign_read[REALIGN_BITS-1:0]];
+  assign realign_passed = realign_held && realign_sweep && $signed(realign_taken - realign_from) >= 16'sd0;
+  assign realign_push = ring_realign_selected && !realign_full && !start_now;
+  assign realign_pop = realign_passed || issue && next_realign;
+
+  always_ff @(posedge clk) begin
+    next_realign <= realign_held && !realign_passed && $signed(index - realign_from) >= 16'sd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      realign_write <= '0;
+      realign_read <= '0;
+      realign_sweep <= 1'b0;
+    end else if (start_now) begin
+      realign_read <= realign_write;
+      realign_sweep <= 1'b0;
+    end else begin
+      if (realign_push) begin
+        realign_write <= realign_write + 1'b1;
+      end
+      if (realign_pop) begin
+        realign_read <= realign_read + 1'b1;
+      end
+      if (issue && next_realign) begin
+        realign_sweep <= 1'b1;
+      end else if (!realign_passed) begin
+        realign_sweep <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (realign_push) begin
+      realign_entry[realign_write[REALIGN_BITS-1:0]] <= ring_realign_index_selected;
+    end
+    if (issue && next_realign) begin
+      realign_taken <= index;
+    end
+  end
+
   // START AND REALIGN FLAGS
-  // A realign marks the first sample read at or after the first vector of the new alignment.
   always_ff @(posedge clk) begin
     if (reset) begin
       first_pending <= 1'b0;
-      realign_pending <= 1'b0;
       sample_start <= 1'b0;
       sample_realign <= 1'b0;
     end else begin
@@ -314,24 +371,10 @@ module ulrx_stream_reader #(
         first_pending <= 1'b0;
       end
 
-      if (start_now) begin
-        realign_pending <= 1'b0;
-      end else if (ring_realign_selected) begin
-        realign_pending <= 1'b1;
-      end else if (issue && realign_reached) begin
-        realign_pending <= 1'b0;
-      end
-
       if (issue) begin
         sample_start <= first_pending;
-        sample_realign <= realign_pending && realign_reached;
+        sample_realign <= next_realign;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ring_realign_selected) begin
-      realign_from <= ring_realign_index_selected;
     end
   end
 
