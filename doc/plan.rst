@@ -133,19 +133,27 @@ registered before use, and every SRAM input comes from a register. The last tail
 buffer lets the deskew see a head word from a later lap, which a write running ahead has put there (an
 overflow), or from an earlier lap, which the write side failed to store (an underflow, release 1.1).
 
-The ring word has no spare bit, so each ring keeps the down bit of every vector in flops beside its
-macro, 256 entries of two bits (512 flops a ring). An entry is written in the cycle of its word's write
-and read from the same address in the cycle of the word's read, and the two bits reach the reader with
-the data. Each sample therefore carries the state of its own vector, however far behind the newest
-vector its stream reads, and the head hold's down span and the output's body flag are formed from these
-per-sample bits.
+Down and realign flags
+~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream reader queues the indices of the realign vectors that it has not yet read up to, oldest
-first, and flags the first sample that it issues at or after the oldest. A sample that jumps past several
-of them at a symbol start (a raised ``OFFSET``) is flagged once and takes them all. A stream reads at most
-448 samples behind the newest vector before a ring overrun, and realign vectors come only at markers. With
-markers 64 or more samples apart, at most 448 / 64 + 1 = 8 realign vectors lie ahead of a stream, so the
-queue holds eight. A realign vector that arrives while eight are queued is not flagged.
+Each sample is flagged by the state of its own vector, however far behind the newest vector its stream
+reads. The ring word has no spare bit and a bit a vector would take 512 flops a ring, so each ring keeps
+its lane's down time as stretches, from the first down vector to the first running one, by index modulo
+1,024. A read tests both samples of its word against every stretch, from the word address and bit 8 of
+the word index that the reader sends with it, and the two bits reach the reader with the data. The head
+hold's down span and the output's body flag are formed from these per-sample bits.
+
+The deskew keeps a list of the latest eight realign vectors (index modulo 1,024) and a count of them.
+Each reader keeps its own count of the realign vectors that it has taken or dropped, so the list entries
+between the two counts lie ahead of it, and it flags the first sample that it issues at or after the
+oldest. A sample that jumps past several at a symbol start (a raised ``OFFSET``) is flagged once and
+takes them all.
+
+Both stores rest on one rule. A stream reads at most 448 samples behind the newest vector before a ring
+overrun. Realign vectors, and the ends of down stretches, come only at markers. With markers 64 or more
+samples apart, at most 448 / 64 + 1 = 8 realign vectors lie ahead of a stream, and at most eight
+stretches touch the vectors that it may still read. A ninth realign vector or stretch takes the place of
+the oldest, whose flags are then lost.
 
 Signal processing
 -----------------
@@ -382,13 +390,14 @@ All are on core_clk, from registers, and a valid is a one-cycle strobe unless st
      - signals
      - rule
    * - deskew to rings
-     - ``release_valid``, ``release_sample[4][31:0]``, ``release_down[3:0]``, ``release_realign``,
-       ``release_index[15:0]``
-     - one vector a strobe; ``release_realign`` on the first vector after a stop or rejoin
+     - ``release_valid``, ``release_sample[4][31:0]``, ``release_down[3:0]``, ``release_index[15:0]``
+     - one vector a strobe
+   * - deskew to readers
+     - ``realign_list[8][9:0]``, ``realign_count[3:0]``
+     - a realign vector is the first after a stop or rejoin; both change a cycle after its release
    * - ring to readers
-     - ``read_request[S]``, ``read_address[S][7:0]``; ``read_grant[S]``, ``read_data[63:0]``,
-       ``read_down[1:0]``, ``read_data_valid[S]``; ``written_count[16:0]``; ``realign_strobe``,
-       ``realign_index[15:0]``
+     - ``read_request[S]``, ``read_address[S][7:0]``, ``read_lap[S]``; ``read_grant[S]``,
+       ``read_data[63:0]``, ``read_down[1:0]``, ``read_data_valid[S]``; ``written_count[16:0]``
      - the ring grants one reader a cycle after its write; data and its two down bits two cycles after
        the grant
    * - reader to engine

@@ -17,6 +17,8 @@ module ulrx_deskew (
   output logic [3:0]       release_down,          // lane not running, sample is zero
   output logic             release_realign,       // first vector after a stop or a join
   output logic [15:0]      release_index,
+  output logic [79:0]      realign_list,          // latest eight realign indices, modulo 1,024
+  output logic [3:0]       realign_count,         // realign vectors released, modulo 16
 
   // STATUS
   output logic [3:0]       lane_running,
@@ -307,6 +309,22 @@ module ulrx_deskew (
     release_down    <= ~live;
     for (int lane = 0; lane < 4; lane++) begin
       release_sample[lane] <= live[lane] ? head_word[lane][31:0] : 32'd0;
+    end
+  end
+
+  // REALIGN LIST
+  // Each stream reader works through this list from its own count.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      realign_count <= 4'd0;
+    end else if (release_valid && release_realign) begin
+      realign_count <= realign_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid && release_realign) begin
+      realign_list[10*realign_count[2:0] +: 10] <= release_index[9:0];
     end
   end
 

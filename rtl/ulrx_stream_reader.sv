@@ -17,14 +17,17 @@ module ulrx_stream_reader #(
   output logic              read_request,
   output logic [1:0]        read_antenna,
   output logic [7:0]        read_address,
+  output logic              read_lap,           // bit 8 of the word index
   input  logic [3:0]        ring_grant,         // this reader's grant bit from each ring
   input  logic [3:0]        ring_data_valid,    // this reader's data valid bit from each ring
   input  logic [4*64-1:0]   ring_data,
   input  logic [4*2-1:0]    ring_down,          // down bits of the read word's two samples
   input  logic [4*16-1:0]   ring_next_index,
   input  logic [3:0]        ring_released,
-  input  logic [3:0]        ring_realign_strobe,
-  input  logic [4*16-1:0]   ring_realign_index,
+
+  // REALIGN LIST
+  input  logic [79:0]       realign_list,       // latest eight realign indices, modulo 1,024
+  input  logic [3:0]        realign_count,      // realign vectors released, modulo 16
 
   // SAMPLES TO THE DEROTATOR
   output logic              sample_valid,
@@ -75,8 +78,6 @@ module ulrx_stream_reader #(
   logic [63:0] ring_data_selected;
   logic [1:0]  ring_down_selected;
   logic [14:0] ring_next_word;
-  logic        ring_realign_selected;
-  logic [15:0] ring_realign_index_selected;
   logic [7:0]  start_block;          // next vector index over 256
   logic        start_released;
 
@@ -84,8 +85,6 @@ module ulrx_stream_reader #(
   assign ring_valid_selected = ring_data_valid[antenna_current];
   assign ring_data_selected = ring_data[64*antenna_current +: 64];
   assign ring_down_selected = ring_down[2*antenna_current +: 2];
-  assign ring_realign_selected = ring_realign_strobe[antenna_current];
-  assign ring_realign_index_selected = ring_realign_index[16*antenna_current +: 16];
   assign start_block = ring_next_index[16*antenna + 8 +: 8];
   assign start_released = ring_released[antenna];
 
@@ -156,6 +155,7 @@ module ulrx_stream_reader #(
 
   assign read_antenna = antenna_current;
   assign read_address = request_word[7:0];
+  assign read_lap = request_word[8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -223,6 +223,7 @@ module ulrx_stream_reader #(
   logic        issue;
   logic        next_realign;
   logic        realign_passed;
+  logic        realign_lost;
 
   always_ff @(posedge clk) begin
     next_present <= have_needed;
@@ -237,7 +238,7 @@ module ulrx_stream_reader #(
     if (reset) begin
       settling <= 1'b1;
     end else begin
-      settling <= issue || word_filled || start_now || realign_passed;
+      settling <= issue || word_filled || start_now || realign_passed || realign_lost;
     end
   end
 
@@ -297,49 +298,46 @@ module ulrx_stream_reader #(
     end
   end
 
-  // REALIGN QUEUE
-  // The realign vectors that the stream has not yet read up to, oldest first. The first sample at or
-  // after the oldest is flagged and takes it. A sample that jumps past several at a symbol start takes
-  // them all, so the others are dropped in the cycles after it, each of which holds the issue.
-  localparam int REALIGN_DEPTH = 8;   // markers 64 samples apart over the 448-sample lag
-  localparam int REALIGN_BITS = $clog2(REALIGN_DEPTH);
+  // REALIGN LIST POSITION
+  // The realign vectors from the stream's own count up to the list's count are those that it has not
+  // yet read up to, oldest first. The first sample at or after the oldest is flagged and takes it. A
+  // sample that jumps past several at a symbol start takes them all, so the others are dropped in the
+  // cycles after it, each of which holds the issue. A ninth overwrites the oldest in the list, which
+  // is dropped unflagged. Every distance compared here is below the ring's 512 vectors, so indices
+  // modulo 1,024 suffice.
+  logic [3:0] realign_read;            // realigns taken or dropped, modulo 16
+  logic [3:0] realign_ahead;
+  logic       realign_held;
+  logic [9:0] realign_from;            // oldest held
+  logic [9:0] realign_taken;           // index of the last flagged sample
+  logic       realign_sweep;           // dropping the realigns that it passed
+  logic [9:0] index_past;              // index beyond the oldest
+  logic [9:0] taken_past;              // last flagged index beyond the oldest
+  logic       realign_pop;
 
-  logic [15:0]           realign_entry [REALIGN_DEPTH];
-  logic [REALIGN_BITS:0] realign_write;           // with a lap bit
-  logic [REALIGN_BITS:0] realign_read;
-  logic                  realign_held;
-  logic                  realign_full;
-  logic [15:0]           realign_from;            // oldest held
-  logic [15:0]           realign_taken;           // index of the last flagged sample
-  logic                  realign_sweep;           // dropping the realigns that it passed
-  logic                  realign_push;
-  logic                  realign_pop;
-
-  assign realign_held = realign_write != realign_read;
-  assign realign_full = realign_write == {!realign_read[REALIGN_BITS], realign_read[REALIGN_BITS-1:0]};
-  assign realign_from = realign_entry[realign_read[REALIGN_BITS-1:0]];
-  assign realign_passed = realign_held && realign_sweep && $signed(realign_taken - realign_from) >= 16'sd0;
-  assign realign_push = ring_realign_selected && !realign_full && !start_now;
-  assign realign_pop = realign_passed || issue && next_realign;
+  assign realign_ahead = realign_count - realign_read;
+  assign realign_held = realign_ahead != 4'd0;
+  assign realign_lost = realign_ahead > 4'd8;
+  assign realign_from = realign_list[10*realign_read[2:0] +: 10];
+  assign index_past = index[9:0] - realign_from;
+  assign taken_past = realign_taken - realign_from;
+  assign realign_passed = realign_held && !realign_lost && realign_sweep && !taken_past[9];
+  assign realign_pop = realign_lost || realign_passed || issue && next_realign;
 
   always_ff @(posedge clk) begin
-    next_realign <= realign_held && !realign_passed && $signed(index - realign_from) >= 16'sd0;
+    next_realign <= realign_held && !realign_lost && !realign_passed && !index_past[9];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      realign_write <= '0;
-      realign_read <= '0;
+      realign_read <= 4'd0;
       realign_sweep <= 1'b0;
     end else if (start_now) begin
-      realign_read <= realign_write;
+      realign_read <= realign_count;
       realign_sweep <= 1'b0;
     end else begin
-      if (realign_push) begin
-        realign_write <= realign_write + 1'b1;
-      end
       if (realign_pop) begin
-        realign_read <= realign_read + 1'b1;
+        realign_read <= realign_read + 4'd1;
       end
       if (issue && next_realign) begin
         realign_sweep <= 1'b1;
@@ -350,11 +348,8 @@ module ulrx_stream_reader #(
   end
 
   always_ff @(posedge clk) begin
-    if (realign_push) begin
-      realign_entry[realign_write[REALIGN_BITS-1:0]] <= ring_realign_index_selected;
-    end
     if (issue && next_realign) begin
-      realign_taken <= index;
+      realign_taken <= index[9:0];
     end
   end
 

@@ -136,6 +136,8 @@
   logic [3:0]       release_down;
   logic             release_realign;
   logic [15:0]      release_index;
+  logic [79:0]      realign_list;
+  logic [3:0]       realign_count;
   logic [3:0]       lane_running;
   logic [3:0]       lane_joining;
   logic             lanes_released;
@@ -158,6 +160,8 @@
     .release_down         (release_down),
     .release_realign      (release_realign),
     .release_index        (release_index),
+    .realign_list         (realign_list),
+    .realign_count        (realign_count),
     .lane_running         (lane_running),
     .lane_joining         (lane_joining),
     .lanes_released       (lanes_released),
@@ -231,14 +235,13 @@
   logic [NSTREAM-1:0]   read_request;
   logic [2*NSTREAM-1:0] read_antenna;
   logic [8*NSTREAM-1:0] ring_read_address;
+  logic [NSTREAM-1:0]   ring_read_lap;
   logic [3:0][NSTREAM-1:0] ring_grant;
   logic [3:0][NSTREAM-1:0] ring_data_valid;
   logic [4*64-1:0]      ring_data;
   logic [4*2-1:0]       ring_down;
   logic [4*16-1:0]      ring_next_index;
   logic [3:0]           ring_released;
-  logic [3:0]           ring_realign_strobe;
-  logic [4*16-1:0]      ring_realign_index;
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_ring
     ulrx_sample_ring #(
@@ -251,19 +254,17 @@
       .release_valid   (release_valid),
       .release_sample  (release_sample[antenna]),
       .release_down    (release_down[antenna]),
-      .release_realign (release_realign),
       .release_index   (release_index),
       .read_request    (read_request),
       .read_antenna    (read_antenna),
       .read_address    (ring_read_address),
+      .read_lap        (ring_read_lap),
       .read_grant      (ring_grant[antenna]),
       .read_data_valid (ring_data_valid[antenna]),
       .read_data       (ring_data[64*antenna +: 64]),
       .read_down       (ring_down[2*antenna +: 2]),
       .next_index      (ring_next_index[16*antenna +: 16]),
-      .released        (ring_released[antenna]),
-      .realign_strobe  (ring_realign_strobe[antenna]),
-      .realign_index   (ring_realign_index[16*antenna +: 16])
+      .released        (ring_released[antenna])
     );
   end
 
@@ -366,14 +367,15 @@
       .read_request        (read_request[stream]),
       .read_antenna        (read_antenna[2*stream +: 2]),
       .read_address        (ring_read_address[8*stream +: 8]),
+      .read_lap            (ring_read_lap[stream]),
       .ring_grant          (reader_grant),
       .ring_data_valid     (reader_data_valid),
       .ring_data           (ring_data),
       .ring_down           (ring_down),
       .ring_next_index     (ring_next_index),
       .ring_released       (ring_released),
-      .ring_realign_strobe (ring_realign_strobe),
-      .ring_realign_index  (ring_realign_index),
+      .realign_list        (realign_list),
+      .realign_count       (realign_count),
       .sample_valid        (sample_valid[stream]),
       .sample_ready        (sample_ready[stream]),
       .sample_data         (sample_data[32*stream +: 32]),
