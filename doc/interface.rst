@@ -157,7 +157,9 @@ Each lane carries one antenna. A word with ``lane_ctrlN`` equal to 0000 is a sam
 
 The PHY inserts fill words wherever its recovered clock runs faster than the radio's sample rate, so that
 every lane carries 122.88 Msps of samples. The multiframe marker stands between two samples and starts a
-multiframe on every lane at the same radio sample. The block does not depend on the multiframe length.
+multiframe on every lane at the same radio sample. The block does not depend on the multiframe length,
+except that the down and realign flags of a stream reading far behind are exact only with markers 64 or
+more samples apart (Stream output).
 The lane-to-lane skew at the pins is at most 12 words. A running lane must not drop more than two words
 in a row (fill or other). The watchdog takes a lane down after 32 core cycles, 3.7 lane words, without a
 write, and three dropped words leave four lane words between two writes. Releases up to 2.1 allowed three
@@ -290,9 +292,15 @@ Each beat carries two consecutive samples of one stream, or one sample alone.
      - symbol
      - symbol number, bits 1:0
 
-``ulrx`` as released in 2.1 sets a body beat's down flag from its first sample alone, so a beat whose
-second sample is the first of a down stretch leaves unflagged, with that sample zero. The beats after it
-are flagged. ``ulrx10`` flags the beat as the table states.
+``ulrx`` sets a body beat's down flag from its first sample alone, so a beat whose second sample is the
+first of a down stretch leaves unflagged, with that sample zero. The beats after it are flagged.
+``ulrx10`` flags the beat as the table states.
+
+The down and realign flags follow each sample's own vector, however far behind its stream reads. The
+block keeps the latest eight realign vectors, and the latest eight down stretches of each lane, so with
+markers 64 or more samples apart they cover every vector that a stream can still read before a ring
+overrun. With markers closer than that, a ninth realign vector or stretch within 448 samples takes the
+place of the oldest, whose flags are then lost.
 
 A head of ``H`` samples leaves as sample 0 alone, then pairs (1, 2) to (H - 3, H - 2), then sample H - 1
 alone. A body leaves as pairs (H, H + 1) to (L - 2, L - 1). The output takes a lane's first head beat
