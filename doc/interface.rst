@@ -189,7 +189,9 @@ timing while every antenna is lost.
 A running lane is taken down when its buffer overflows or underflows, when it shows a marker while another
 running lane shows a sample (alignment error), or when its write side has written nothing for 32 core
 cycles (watchdog). Each sets a sticky bit in ``ERROR``. A lane reset or a loss of lock takes the lane down
-without an ``ERROR`` bit. A down lane rejoins as described in the plan (ULRX design plan, section Resets)
+without an ``ERROR`` bit while the lane clock runs. With the lane clock stopped, neither reaches the core,
+so the watchdog takes a running lane down and sets its bit, and a joining lane stays joining until its
+clock runs again. A down lane rejoins as described in the plan (ULRX design plan, section Resets)
 once its write side reports ready again.
 
 Every buffer word carries its write sequence number, the count of words written since the write side's
@@ -300,7 +302,7 @@ The down and realign flags follow each sample's own vector, however far behind i
 block keeps the latest eight realign vectors, and the latest eight down stretches of each lane, so with
 markers 64 or more samples apart they cover every vector that a stream can still read before a ring
 overrun. With markers closer than that, a ninth realign vector or stretch within 448 samples takes the
-place of the oldest, whose flags are then lost.
+place of the oldest, and flags of realign vectors or stretches beyond the latest eight can be lost.
 
 A head of ``H`` samples leaves as sample 0 alone, then pairs (1, 2) to (H - 3, H - 2), then sample H - 1
 alone. A body leaves as pairs (H, H + 1) to (L - 2, L - 1). The output takes a lane's first head beat
@@ -403,10 +405,11 @@ and sets the tail-timeout bit in ``ERROR``. Its tail, if it comes later, is a mi
 A tail held off by ``ret_ready`` also holds every packet behind it, so the order of the tails sets the
 shortest symbol at which no head times out. In the worst order every tail waits for the correction before
 it, and a symbol needs NSTREAM x (H x T + 70) core cycles of canceller time, with T the enabled taps of a
-stream, and T = 1.25 for a stream with fewer than two, whose head leaves at 0.8 samples a cycle. With H = 128 and T = 8 that is about 8,750 cycles in ``ulrx``, or 1,012 samples, and 10,940 cycles
-in ``ulrx10``, or 1,265 samples, above the reset length of 1,024. Since ``L`` is even, the shortest setting
-for that order in ``ulrx10`` is 1,266. Tails rotated over the lanes, as asked above, overlap the lanes'
-corrections, and in stream order they keep up at 1,024 samples in both blocks.
+stream, and T = 1.25 for a stream with fewer than two, whose head leaves at 0.8 samples a cycle. With
+H = 128 and T = 8 that is 8,752 cycles in ``ulrx``, or 1,012.2 samples, and 10,940 cycles in ``ulrx10``,
+or 1,265.2 samples. Since ``L`` is even, the shortest setting for that order is 1,014 in ``ulrx`` and
+1,266 in ``ulrx10``, where it is above the reset length of 1,024. Tails rotated over the lanes, as asked
+above, overlap the lanes' corrections, and in stream order they keep up at 1,024 samples in both blocks.
 
 Register port
 -------------
@@ -550,7 +553,9 @@ Each clock domain has its own reset, released on its own clock, and acts only wh
   every stream is disabled. ``ret_ready`` and the register port behave as stated above.
 - ``lane_rst_nN`` low or ``lane_lockN`` low: lane N alone goes down. The other lanes and every stream run on,
   and streams on antenna N get zero samples, flagged down, until lane N rejoins at a marker.
-- A lane clock that stops with its lock high is caught by the watchdog.
+- A running lane whose clock stops is caught by the watchdog. A joining lane whose clock stops stays
+  joining, and the running lanes then stop at each marker for up to 128 cycles, until its clock runs again
+  or it is reset with its clock running.
 
 No port accepts a transfer while the logic behind it is in reset: ``ret_ready`` and ``out_valid`` are low
 during a core reset, and a lane's words are dropped while it is in reset.

@@ -139,7 +139,9 @@ Down and realign flags
 Each sample is flagged by the state of its own vector, however far behind the newest vector its stream
 reads. The ring word has no spare bit and a bit a vector would take 512 flops a ring, so each ring keeps
 its lane's down time as stretches, from the first down vector to the first running one, by index modulo
-1,024. A read tests both samples of its word against every stretch, from the word address and bit 8 of
+1,024. A closed stretch is dropped 512 vectors after its end, and a stretch that began 512 or more vectors
+ago counts as begun before every vector that the ring holds, so no compare spans more than the ring and
+the 10-bit index never aliases. A read tests both samples of its word against every stretch, from the word address and bit 8 of
 the word index that the reader sends with it, and the two bits reach the reader with the data. The head
 hold's down span and the output's body flag are formed from these per-sample bits.
 
@@ -153,7 +155,7 @@ Both stores rest on one rule. A stream reads at most 448 samples behind the newe
 overrun. Realign vectors, and the ends of down stretches, come only at markers. With markers 64 or more
 samples apart, at most 448 / 64 + 1 = 8 realign vectors lie ahead of a stream, and at most eight
 stretches touch the vectors that it may still read. A ninth realign vector or stretch takes the place of
-the oldest, whose flags are then lost.
+the oldest, and with more than eight pending the flags beyond the latest eight can be lost.
 
 Signal processing
 -----------------
@@ -216,7 +218,9 @@ streams.
 - The deskew releases at most one vector every 3 core cycles.
 - Each stream's body queue at the output holds 2 beats, and each canceller lane's head queue 4 beats. A head
   beat's credit returns about 10 cycles after its first sample is issued, so a lane's heads leave at up to
-  0.8 samples a cycle, about 160 cycles for a head of 128 samples.
+  0.8 samples a cycle, about 160 cycles for a head of 128 samples. The lane reads the head hold between
+  its stream's own writes, which go first, so while that stream's reader catches up at one write every
+  fourth cycle the lane reads at 0.75 samples a cycle, 171 cycles for a head of 128.
 - A canceller lane makes one corrected sample every ``T`` cycles, so the head queue sets the pace only for an
   uncorrected head and at ``T = 1``.
 
@@ -295,8 +299,8 @@ Each lane owns the tail macro of its four streams and corrects one head at a tim
   after it falls due, and a tail taken in that cycle goes first. A tail timeout fires when the reader
   needs a bank for a new head, both banks are held, and no lane owns the oldest head.
 - A blocked tail blocks the taps and phase errors behind it. In the worst return order a symbol needs about
-  NSTREAM x (H x T + 70) cycles of canceller time: 8,750 cycles at 8 streams with H = 128 and T = 8, so the
-  shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that. Below two
+  NSTREAM x (H x T + 70) cycles of canceller time: 8,752 cycles at 8 streams with H = 128 and T = 8, or
+  1,012.2 samples, so the shortest even symbol for that order is 1,014 samples. Tails that alternate between lanes halve that. Below two
   taps the head queue sets the pace, and a stream takes about 1.25 x H + 70 cycles, so T counts as 1.25
   there.
 
