@@ -50,7 +50,8 @@ test or run that covers it. Bench runs are named as in the ULRX verification pla
    * - DR6
      - Head-hold writes and canceller reads meet on the single-port macro, and the MAC had no stall.
      - serious
-     - Writes go first; the canceller fetches one sample ahead in a free cycle.
+     - Writes go first. Each canceller lane reads head samples ahead of the MAC in cycles free of writes,
+       with eight head fetch entries, so its reads keep up with one sample a cycle.
      - bench run headhold
    * - DR7
      - A lane clock that stops with lock high stalls the common read, and the healthy lanes overflow while the
@@ -73,8 +74,10 @@ test or run that covers it. Bench runs are named as in the ULRX verification pla
      - After a lane clock restart or a core reset, the core clears its read pointer while the lane keeps its
        write pointer, and stale words are read.
      - minor
-     - The core holds a reset request into the lane until ready falls, and clears its read pointer only on the
-       next rising ready.
+     - The core runs a handshake on its reset request into the lane, which the lane answers from behind its
+       own synchronizer (``request_seen``). The core raises the request once it has seen ``request_seen``
+       low, holds it until ``request_seen`` has been high for 32 core cycles, and clears its read pointer
+       only on the next rising ready.
      - bench runs clockstop and corereset
    * - DR11
      - A core reset while ``reg_ack`` is high makes the core repeat the access with a changed address.
@@ -149,7 +152,9 @@ Release 2.0
 -----------
 
 The power plan of release 2.0 was read against the same requirements, and cases DR17 to DR21 were added.
-Each fix is in the 2.0 design, and each row names the check that covers it.
+Each fix is in the 2.0 design, and each row names the check that covers it. DR30 to DR35 are faults of
+the RTL that both blocks share, found at the ports against the ULRX interface specification and the plan;
+each is mended in both blocks.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +254,9 @@ Each fix is in the 2.0 design, and each row names the check that covers it.
      - serious
      - At three lanes the first beat of a corrected head ranks above the first beats of uncorrected heads.
        Tails end at least 66 cycles apart, so at most one such beat waits. At two lanes the arbiter is
-       that of 2.1, so ulrx keeps its netlist.
+       unchanged.
      - ulrx10 bench run firstbeats (uncorrected releases on lanes 1 and 2 timed against a tail end on lane
-       0); the 17-cycle check in every run; ulrx's netlist against 2.1's by SHA-256
+       0); the 17-cycle check in every run of both blocks
    * - DR26
      - The floorplan grouped head holds by count (heads / tails gives 3 at ten streams), so stream 9's
        head hold would never be placed, and an even split would put stream 7's head hold with lane 2.
@@ -283,3 +288,70 @@ Each fix is in the 2.0 design, and each row names the check that covers it.
      - Mutants and coverage run on one block; design, bench, the flow through global placement, the early
        check and the equivalence job run on both.
      - CI time in the run table
+   * - DR30
+     - A stream on antenna 1 reads 250 vectors behind while lane 1 is reset and rejoins. The ring gave
+       every read the down state of the latest released vector, so the stream flags running samples once
+       the lane is down and leaves the zero samples of the stretch unflagged once the lane runs again. A
+       stream close behind flags a body beat of two running vectors (ulrx10) or one whose first sample ran
+       (ulrx), and the head pair (1, 2) of a head whose samples from 2 on were down.
+     - serious
+     - Each ring keeps its lane's down time as up to eight stretches of vector indexes and tests both
+       samples of every word that it reads against them, so each sample carries the down bit of its own
+       vector. With markers 64 or more samples apart the stretches cover every vector that a stream can
+       still read before a ring overrun.
+     - bench run downflag in both blocks (every beat of the antenna's streams against the model's down
+       stretch); the down stretches of realignpair
+   * - DR31
+     - Every stream reads about 240 vectors behind while lane 1 rejoins at vector 1,536 and lane 3 at
+       1,600. Each reader kept one realign index, which the later vector overwrote, so most streams flag
+       only their first sample at or after 1,600.
+     - serious
+     - The deskew keeps the latest eight realign vectors in a list, and each reader counts those that it
+       has taken, so it flags its first sample at or after each of them. With markers 64 or more samples
+       apart the list holds every realign vector ahead of a stream.
+     - bench run realignpair in both blocks (the realign bit exact on every beat)
+   * - DR32
+     - Three streams of canceller lane 0 at eight taps with H = 128 and L = 290 keep the lane busy with
+       tails, about 3 x 1,094 cycles of every 2,508. A lane that released a due head only while no tail
+       waited never releases the first head of a fourth stream of the lane, and that stream's reader
+       falls behind its ring and sets its ring overrun bit.
+     - serious
+     - An idle lane releases a head that is due uncorrected ahead of a waiting tail, and is not idle to
+       the return link while such a head is due. An overloaded lane then times heads out instead of
+       stalling a stream.
+     - bench run dueheads in both blocks (each head against the model's corrected or uncorrected beats,
+       no ring overrun bit, the tail-timeout and mismatch bits at the end)
+   * - DR33
+     - A head held whole leaves in 344 cycles, 0.37 samples a cycle, against about 160 at the head queue's
+       0.8. Four head fetch entries, each held about 11 cycles, let at most four samples be in flight. Below
+       two taps the worst return order then needs about twice the canceller time that the budget states,
+       and heads time out at symbol lengths that the interface allows.
+     - serious
+     - Each lane has eight head fetch entries and issues a sample once its read is accepted, so an entry is
+       held eight cycles and the output's head queue sets the pace. The budget NSTREAM x (H x T + 70)
+       counts T as 1.25 for a stream with fewer than two taps.
+     - bench run headrate in both blocks (every corrected head within 200 cycles from its first beat to its
+       last)
+   * - DR34
+     - A lane clock that starts after the core reset, or starts with its lock low, leaves the lane's
+       ready at its power-up value, or shows the reset synchronizer's power-up contents for a few lane
+       edges. The core took that level for the lane's answer and joined a write side that had not been
+       reset, with its write pointer at 23 or 32, so ``ERROR`` read an overflow or underflow bit before
+       any lane had joined.
+     - serious
+     - The lane returns the core's request from behind its synchronizer, and the handshake of DR10 takes
+       only a rise of that answer after the core has seen it low, held for 32 core cycles. A lane joins
+       about 75 core cycles after a fault, before the next marker.
+     - bench runs lateclock and latelock from random register values in both blocks (``make power-up``,
+       16 starts each); ``make power-up-fails``, whose deskew takes a low ready for the answer
+   * - DR35
+     - A lane reset or a loss of lock dropped ready and zeroed the write pointer at the same lane edge.
+       The two cross in synchronizers of their own with no bound between them, so the zeroed pointer
+       can reach the core a cycle before the falling ready, with a fill of 33 to 63, and set the lane's
+       overflow bit, where the interface allows no ``ERROR`` bit.
+     - minor
+     - The write side clears its pointer only at an edge at which ready is already low, and the core
+       counts overflow and sequence errors only while the synchronized ready is high. The crossing entries
+       of both sign-off configurations state this order.
+     - bench run lanedrop (eight drops by reset and by lock, ``ERROR`` read after each); ``make
+       ready-late``, which runs it with ready a core cycle behind the pointer
