@@ -473,59 +473,77 @@ The 2.1 RTL gives 63,724 cells by the sign-off command's count (63,552 for 2.0),
 and 744 clock gates: the deskew unit's four read enable registers are gone and the four read clock gates
 are new.
 
+The 3.0 RTL gives 69,369 cells by ``scripts/cell_counts.py``, 16,989 of them registers and 834 clock gates. Against 2.1 (section ulrx10,
+Size) the sample rings grow by 4,175 cells with their down stretches, the canceller by 1,080 with the
+lanes' eight head fetch entries and the release of due heads, the stream readers by 313 and the deskew by
+244 with the realign list and the lane handshake.
+
 .. list-table::
    :header-rows: 1
 
    * - unit
      - count
+     - cells, 3.0
      - cells, 2.0
      - cells, 1.0
    * - derotator engines
      - 2
+     - 24,192
      - 24,324
      - 24,849
    * - canceller, with its two lanes and the tap registers
      - 1
+     - 13,944
      - 12,776
      - 16,121
    * - stream readers
      - 8
+     - 11,836
      - 11,488
      - 13,905
    * - output arbiter
      - 1
+     - 4,258
      - 4,166
      - 7,206
    * - head holds
      - 8
+     - 3,713
      - 3,726
      - 4,660
    * - sample rings
      - 4
+     - 6,188
      - 2,038
      - 2,893
    * - register block
      - 1
+     - 1,408
      - 1,410
      - 2,100
    * - deskew
      - 1
+     - 1,577
      - 1,459
      - 1,411
    * - lane ingress
      - 4
+     - 681
      - 542
      - 548
    * - return-link receiver
      - 1
+     - 419
      - 422
      - 452
    * - ports, clock muxes and reset synchronizer
      -
+     - 1,153
      - 1,220
      - 442
    * - total
      -
+     - 69,369
      - 63,571
      - 74,587
 
@@ -750,9 +768,8 @@ ulrx10, the ten-stream block
 
 Release 3.0 adds ``ulrx10`` for the baseband's larger sectors: the same RTL at NSTREAM = 10, the top of
 the accepted range of 6 to 10, as a block of its own with its own floorplan, outline, layout, sign-off
-configuration and hand-off views. ``ulrx`` stays as released in 2.1. Both tops take their ports and body
-from ``rtl/ulrx_top.svh`` and differ only in NSTREAM, so ulrx10 has ulrx's ports, clocks, modes, port
-budgets and instance names.
+configuration and hand-off views. Both tops take their ports and body from ``rtl/ulrx_top.svh`` and
+differ only in NSTREAM, so ulrx10 has ulrx's ports, clocks, modes, port budgets and instance names.
 
 .. list-table::
    :header-rows: 1
@@ -824,9 +841,13 @@ Size
 ~~~~
 
 We estimated about 87,000 cells from 2.1's synthesis by unit. The first synthesis of ulrx10 (commit
-8f5cc47) gave 87,563 cells. The ten-stream RTL of release 3.0 removes engine 2's two unused slots and keeps
-every vector read inside its range, and gives 86,395 cells, 20,859 of them registers and 967 clock gates.
-The specification's ceiling is 173,000.
+8f5cc47) gave 87,563 cells. The RTL of layout 8 removes engine 2's two unused slots, keeps every vector
+read inside its range, ranks a corrected head's first beat first at three lanes and flags a body beat
+down from either sample, and gives 87,160 cells, 20,859 of them registers and 967 clock gates. The RTL of
+release 3.0 adds the rings' down stretches, the realign list, the canceller lanes' eight head fetch
+entries and the lane handshake, and gives 92,512 cells, 22,231 of them registers and 1,069 clock gates.
+Against layout 8 the rings grow by 4,185 cells, the readers by 559, the canceller by 492 and the deskew
+by 205. The specification's ceiling is 173,000.
 
 .. list-table::
    :header-rows: 1
@@ -834,55 +855,68 @@ The specification's ceiling is 173,000.
    * - unit
      - ulrx 2.1
      - ulrx10, first synthesis
-     - ulrx10, 3.0 RTL
+     - ulrx10, layout 8
+     - ulrx10, 3.0
    * - derotator engines
      - 24,402
      - 34,571
-     - 34,018
+     - 34,469
+     - 34,590
    * - canceller, with its lanes and tap registers
      - 12,864
      - 19,990
-     - 19,754
+     - 19,750
+     - 20,242
    * - stream readers
      - 11,523
      - 14,330
-     - 14,271
+     - 14,342
+     - 14,901
    * - output arbiter
      - 4,182
      - 6,282
-     - 5,972
+     - 6,187
+     - 5,949
    * - head holds
      - 3,712
      - 4,738
-     - 4,741
+     - 4,722
+     - 4,736
    * - sample rings
      - 2,013
      - 2,264
-     - 2,277
+     - 2,283
+     - 6,468
    * - register block
      - 1,416
      - 1,618
-     - 1,596
+     - 1,638
+     - 1,633
    * - deskew
      - 1,333
      - 1,360
-     - 1,356
+     - 1,369
+     - 1,574
    * - ports, clock muxes and reset synchronizer
      - 1,222
      - 1,371
-     - 1,365
+     - 1,373
+     - 1,341
    * - lane ingress
      - 650
      - 647
-     - 648
+     - 641
+     - 672
    * - return-link receiver
      - 426
      - 392
-     - 397
+     - 386
+     - 406
    * - total
      - 63,743
      - 87,563
-     - 86,395
+     - 87,160
+     - 92,512
 
 The output arbiter grew by about 1,800 cells against the 1,000 that we allowed for it and the register
 block together, since its queues and rank logic widen with the stream index and the third lane.
@@ -931,5 +965,5 @@ branches up to 15 ps apart and the whole tree about 10 ps late, so the multiplie
 spread over more than the 30 ps that the margin leaves. ulrx10's settings therefore turn on the branch
 balance of ``flow/clock_balance.tcl``: each branch buffer takes, of three sizes in three threshold
 voltages and never weaker than built, the cell that brings its registers' mean nearest the root's aim,
-once after the tree is built and again, leaves included, after the tree stage's repair. ulrx keeps its
-released tree. The runs that led to it are in the ULRX10 layout record, layouts 6 to 8.
+once after the tree is built and again, leaves included, after the tree stage's repair. ulrx's settings
+leave it off. The runs that led to it are in the ULRX10 layout record, layouts 6 to 8.
