@@ -79,8 +79,8 @@ What the bench checks
   input instead, and the down and realign tag bits are then free. The number of such down stretches, the
   realign flags and a lane still down at the end are checked. A body beat whose second sample reads zero
   where the model has another value took that sample from a down vector, and must be flagged down. This
-  check is on for ulrx10, and for ulrx only with ``+body_down_check``, because release 2.1 of ulrx fails
-  it (see Open items of release 3.0).
+  check is on for ulrx10, and for ulrx only with ``+body_down_check``, because ulrx takes a body beat's
+  down flag from its first sample alone (ULRX interface specification, section Stream output).
 - Down stretch checked exactly (downflag, realignpair): a lane is reset just before it sends a given sample
   and rejoins at a given marker. The vector from which its antenna reads zero depends on how many of its
   words the buffer held, so the generator gives each beat's down flag for 32 starts, from 24 vectors before
@@ -296,7 +296,7 @@ release.
        and zero vectors after it rejoined. Streams 1 and 2 read close behind at ``OFFSET`` 100 and 255, so
        that the start of the down stretch falls in a body of stream 1 and a head of stream 2. The down
        stretch of antenna 1 is checked exactly.
-     - none
+     - DR30
      - Stream output (down flag); Resets
    * - realignpair
      - A marker before every multiple of 64 and a radio sample every 8,280 ps. ``out_ready`` is held low
@@ -304,14 +304,14 @@ release.
        every stream reads far behind. Meanwhile lane 1 is reset at sample 1,460 and rejoins at 1,536, and
        lane 3 is reset at 1,504 and rejoins at 1,600. Every stream must flag its first sample at or after
        1,536 and its first at or after 1,600. The down stretches of antennas 1 and 3 are checked exactly.
-     - none
+     - DR31
      - Stream output (realign)
    * - headrate
      - One stream with H = 128 and L = 1,024, ``out_ready`` always high, a taps packet with every tap
        disabled, and each tail sent once its symbol's first body beat has left, so that the head is held
        whole. Each corrected head must take at most 200 cycles from its first beat to its last. Prints
        ``FIGURE head_span_cycles``.
-     - none
+     - DR33
      - ULRX design plan, Rates (head queue)
    * - dueheads
      - Streams 0, 2 and 3 on canceller lane 0 with eight enabled taps (delays up to 127), H = 128 and
@@ -322,7 +322,7 @@ release.
        turnaround is not measured. ``ERROR`` is read every microsecond and no ring overrun bit may be set.
        At the end a head after the first that left uncorrected must have set the tail-timeout bit, and a
        tail taken for it the mismatch bit.
-     - none
+     - DR32
      - Return link (first head, tail timeout); Streams (ring overrun)
    * - lanedrop
      - Lanes 1 and 3, which run last and feed no stream, are dropped eight times, by lock and by reset in
@@ -331,7 +331,7 @@ release.
        above the aim when the drop reaches the core. ``ERROR`` must read 0 after every drop and at the
        end. ``make ready-late`` runs it on a copy of the RTL in which ready reaches the deskew a core cycle
        after the write pointer (see Lane drop with a late ready).
-     - none
+     - DR35
      - Lane states (lane reset, loss of lock)
    * - lateclock
      - Lane clocks stopped while the lane resets go low and high, then started 10, 170, 330 and 500 core
@@ -339,13 +339,13 @@ release.
        are read in turn, back to back. ``ERROR`` must read 0 until every lane has joined, and no lane may
        join before its clock runs. The streams then run as in the other runs. From random register values
        (see Lane bring-up).
-     - none
+     - DR34
      - Lane states; Resets; ULRX integration notes, Resets
    * - latelock
      - Lane clocks started 2 to 30 core cycles after the core reset with their lock low, and each lock
        raised 60, 600, 250 and 420 cycles after its clock. The checks of lateclock, and no lane may join
        while its lock is low. From random register values.
-     - none
+     - DR34
      - Lane states; Resets; ULRX integration notes, Resets
 
 Results
@@ -497,43 +497,35 @@ bits of ``ERROR`` swapped, laneerror fails::
 Down flag, realign and head rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-downflag, realignpair and headrate fail on this RTL in both blocks, each on the rule that it checks.
-In ulrx::
+downflag, realignpair and headrate pass in both blocks (``make deskew``, the simulator, seed 1). In
+downflag lane 1 reads zero from vector 1,282 to 1,535, and every beat of the streams on antenna 1 equals
+the model's beat for that stretch, those of the stream that reads 250 vectors behind (3 in ulrx, 5 in
+ulrx10) included. In realignpair lane 1 is down from vector 1,458 to 1,535 and lane 3 from 1,501 to 1,599,
+and every stream flags exactly two beats realign, those of its first samples at or after 1,536 and 1,600.
+In headrate every corrected head takes 159 cycles from its first beat to its last (``FIGURE
+head_span_cycles 159``), 0.80 samples a cycle, against the bound of 200.
+
+Each of the three runs fails on the RTL before its mend (commit c6e4b8d), in ulrx::
 
     BENCH FAIL downflag: stream 1 body beat 270 (symbol 1, sample 156, vector 1280) with lane 1 down from
     vector 1281 to 1535: tag 481, expected 401
     BENCH FAIL realignpair: stream 5 body beat 351 (symbol 1, sample 446): tag 405, expected 605
     BENCH FAIL headrate: stream 0 head 1 took 344 cycles from its first beat to its last, bound 200
 
-In ulrx10::
+and in ulrx10::
 
     BENCH FAIL downflag: stream 2 body beat 269 (symbol 1, sample 154, vector 1279) with lane 1 down from
     vector 1281 to 1535: tag 482, expected 402
     BENCH FAIL realignpair: stream 6 body beat 282 (symbol 1, sample 308): tag 406, expected 606
     BENCH FAIL headrate: stream 0 head 1 took 344 cycles from its first beat to its last, bound 200
 
-Lane 1 reads zero from vector 1,281 in both blocks. Each stream close behind differs in one beat. In ulrx
-stream 1 flags its body beat of vectors 1,280 (running) and 1,281 (down), although ulrx takes a body
-beat's flag from its first sample, and in ulrx10 stream 2 flags its body beat of vectors 1,279 and 1,280,
-which both ran. In both blocks the next stream (2 in ulrx, 3 in ulrx10) flags the pair (1, 2) of a head
-whose samples 0 and 1 ran and whose samples from 2 on were down, although sample 1 does not lie between
-the first and last down samples. The far stream (3 in ulrx, 5 in ulrx10) differs in 178 and 189 beats. It
-flags the running samples that it reads after the lane went down, from vector 1,036 (1,038 in ulrx10) on,
-and leaves unflagged the zero samples that it reads after the lane has rejoined, from vector 1,427 (1,403)
-to 1,535. In realignpair a stream leaves unflagged the beat that holds vector 1,536, the earlier of the
-two realign vectors, and in headrate the head takes 344 cycles against the bound of 200.
-
-On a copy of the RTL outside the repository with all three corrected (a down bit for each sample kept in
-the ring beside its word, a queue of realign indexes in each stream reader, and a head fetch queue of 16
-entries in each canceller lane), the three runs pass in both blocks, with 159 cycles a head in headrate.
-
 Deskew
 ~~~~~~
 
 The check in the sign-off benches reads the status after the first core edge past the bound, as set out
-above. ``make deskew`` measures every release on markers in all fifteen runs (the simulator, seed 1; the
-same runs in Verilator give the same figures). The worst release comes 18.981 ns after the latest marker
-word at the pins, against a bound of 22.859 ns, so 4.1 core cycles early.
+above. ``make deskew`` measures every release on markers in all 23 runs of ulrx's two benches (the
+simulator, seed 1). The worst release comes 18.981 ns after the latest marker word at the pins, against a
+bound of 22.859 ns, so 4.1 core cycles early.
 
 .. list-table:: Deskew releases, make deskew
    :header-rows: 1
@@ -559,6 +551,21 @@ word at the pins, against a bound of 22.859 ns, so 4.1 core cycles early.
    * - integwrite
      - 7
      - 18.975 ns
+   * - underflow
+     - 15, and 7 after a full stop
+     - 18.975 ns, and 138.543 ns after a full stop
+   * - downflag, headrate, dueheads
+     - 8 to 10 each
+     - 18.975 ns
+   * - realignpair
+     - 45
+     - 18.969 ns
+   * - lanedrop
+     - 13
+     - 18.851 ns
+   * - lateclock, latelock
+     - 8 each
+     - 18.915 and 18.837 ns
 
 ``make deskew-fails`` shows the release check failing with ``+deskew_tighten_ns=4``, which moves the
 bound 4 ns earlier. workload then fails at the marker before sample 1024::
@@ -1030,7 +1037,7 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
    * - firstbeats
      - Release trials for DR25 (see below), 20 trials, every turnaround within 17 cycles.
      - DR25
-     - fails, 18 cycles at trial 8
+     - pass, 12 trials with the three first beats in consecutive cycles
    * - clockstop
      - As on ulrx.
      - DR7, DR10
@@ -1039,7 +1046,7 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
      - As on ulrx: each lane reset alone and by loss of lock, an access in the first cycle after each
        lane reset.
      - DR8
-     - fails, down flag
+     - pass
    * - corereset
      - As on ulrx: core reset alone, in mid-traffic and in mid-tail, an access in the first cycle after
        the second reset.
@@ -1048,7 +1055,7 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
    * - antennaloss
      - As on ulrx.
      - R4
-     - fails, down flag
+     - pass
    * - rejoin
      - As on ulrx, every beat exact.
      - DR8
@@ -1056,11 +1063,11 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
    * - laneerror
      - As on ulrx: alignment error, then lanes 1 to 3 overflowing behind lane 0.
      - DR7
-     - fails, down flag
+     - pass
    * - underflow
      - As on ulrx, with ``+buffer_drop_word=80018001``.
      - none
-     - fails, down flag
+     - pass
    * - turnaround, headhold, ppm, backpressure, integwrite, skew
      - ulrx's runs at ten streams (second bench). integwrite writes each ``INTEG`` 5 or 9 cycles after
        its reference beat, as on ulrx, and at least one stream meets the loop's update.
@@ -1069,33 +1076,33 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
    * - downflag
      - As on ulrx, with streams 2 to 5 on antenna 1, stream 5 reading far behind, and streams 2 and 3
        close behind at ``OFFSET`` 101 and 255.
-     - none
-     - fails, down flag
+     - DR30
+     - pass
    * - realignpair
      - As on ulrx at ten streams.
-     - none
-     - fails, realign at vector 1,536
+     - DR31
+     - pass, two realign beats a stream
    * - headrate
      - As on ulrx.
-     - none
-     - fails, 344 cycles a head
+     - DR33
+     - pass, 159 cycles a head
    * - dueheads
      - As on ulrx, streams 0 to 3 on canceller lane 0.
-     - none
-     - fails, ring overrun of stream 1
+     - DR32
+     - pass, 14 heads timed out
    * - lanedrop
      - As on ulrx. ``make ready-late BLOCK=ulrx10`` runs it with the late ready.
-     - none
-     - pass; fails with the late ready
+     - DR35
+     - pass, also with the late ready
    * - lateclock
      - As on ulrx, with the clocks started 500, 10, 260 and 90 core cycles after the core reset.
-     - none
-     - fails from random register values
+     - DR34
+     - pass, also from 16 random starts
    * - latelock
      - As on ulrx, with the clocks started 25, 3, 12 and 40 core cycles after the core reset and each lock
        raised 600, 60, 420 and 250 cycles after its clock.
-     - none
-     - fails from random register values
+     - DR34
+     - pass, also from 16 random starts
    * - worstorder_short
      - Bad case: the worst order at 800 samples (6,918 cycles a symbol). A head must time out.
      - DR27
@@ -1125,16 +1132,17 @@ turnaround measured so far, plus an aim that steps through 0, +1, -1, +2 and -2 
 trial, because the lane words and the engines' slots move a release by up to two cycles. 20 trials run
 from symbol 4 to 23 of 256-sample symbols with H = 64.
 
-On this RTL the trial of symbol 11 meets DR25 exactly::
+On the RTL before DR25's rank the trial of symbol 11 met DR25 exactly::
 
     BENCH FAIL firstbeats: ISI turnaround of stream 0 head 11 took 18 cycles
 
 The tail ended at cycle 27,699, streams 4 and 8 left their first beats at 27,715 and 27,716, and stream
-0's followed at 27,717. On a copy of the RTL (outside the repository) in which the first beat of a
-corrected head takes the top rank, all 20 trials pass with every turnaround at 16. In 12 of them the
-three first beats leave in three consecutive cycles (``FIGURE first_beat_meetings 12``), and in six of
-those the two uncorrected beats follow the corrected one, which is DR25's case. The run fails if no trial
-brings the three together, so a change of timing cannot leave it passing without a meeting. Which trials meet depends on the radio's phase, which the ports do not show.
+0's followed at 27,717. With the first beat of a corrected head at the top rank, as the RTL now has it,
+all 20 trials pass with every turnaround at 16. In 12 of them the three first beats leave in three
+consecutive cycles (``FIGURE first_beat_meetings 12``), and in six of those the two uncorrected beats
+follow the corrected one, which is DR25's case. The run fails if no trial brings the three together, so a
+change of timing cannot leave it passing without a meeting. Which trials meet depends on the radio's
+phase, which the ports do not show.
 
 Worst return order
 ~~~~~~~~~~~~~~~~~~
@@ -1178,28 +1186,25 @@ The workload passes on both copies. The sign-off command's mutant check on ulrx 
 Results
 ~~~~~~~
 
-``signoff run signoff/ulrx10.toml --only design,bench,coverage -j 4``: the design check passes, and 7 of
-the 12 runs pass. firstbeats fails on DR25 as above, and lanereset, antennaloss, laneerror and underflow
-fail on the body down flag::
+Every run of ulrx10's two benches passes (``make deskew BLOCK=ulrx10``, the simulator, seed 1, 25 runs),
+with 1,229.03 Msps in the workload, turnarounds of 16 cycles and 12 meetings in firstbeats.
+
+The check of the body down flag failed lanereset, antennaloss, laneerror and underflow before ulrx10
+took a body beat's flag from either sample, for example::
 
     BENCH FAIL lanereset: stream 5 body beat 489 (symbol 1, sample 82): sample 83 from a vector with the
     lane down, tag 405 not flagged down
 
-``ulrx_output`` keeps, for a body beat, the down flag of its first sample and ORs in only the realign flag
-of its second, so a beat whose second sample is the first of a down stretch leaves unflagged. The
-interface flags a beat when a sample of it came from a down vector. ulrx's release 2.1 does the same:
-with ``+body_down_check`` ulrx fails clockstop, lanereset, antennaloss, laneerror and underflow, so the
-check is on for ulrx10 alone until the shared RTL is corrected, which changes ulrx's netlist. These five
-failures and the coverage that they hold back stand in ``signoff/pending``. The second bench's six runs
-pass. The coverage check runs only when every run passes.
+ulrx takes the flag from the first sample alone, as the interface specification states, and with
+``+body_down_check`` its lanereset fails the same check.
 
-On a copy of the RTL with both corrections (the DR25 rank and the second sample's down flag ORed into the
-beat's flag), every run of both benches passes, and coverage reaches 99.34% of lines and 97.89% of
-branches (99.0% and 97.5% by the design's own bench alone). Not reached there: a stream stopped while
-its lane corrects its head (``ulrx_cancel_lane``, the abort and the refund of a cut beat), which only
-ulrx's backpressure reaches. The twelve runs take 10.6 s of simulation in all, against the 40 s allowed.
+With the DR25 rank and the body flag from either sample, and before the mends of DR30 to DR35, every run
+of both benches passed, and coverage reached 99.34% of lines and 97.89% of branches (99.0% and 97.5% by
+the design's own bench alone). Not reached there: a stream stopped while its lane corrects its head
+(``ulrx_cancel_lane``, the abort and the refund of a cut beat), which only ulrx's backpressure reaches.
+The twelve runs took 10.6 s of simulation in all, against the 40 s allowed.
 
-.. list-table:: ulrx10's runs on the corrected copy, the sign-off command's bench check, four runs at a time
+.. list-table:: ulrx10's runs with both corrections, the sign-off command's bench check, four runs at a time
    :header-rows: 1
 
    * - run
@@ -1328,9 +1333,10 @@ delay in the simulator.
 Open items of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ulrx keeps release 2.1's body beat down flag, taken from the beat's first sample alone, so that its
-  netlist stays that of 2.1; the interface specification states it beside the tag table, and the bench
-  checks the flag from either sample on ulrx10 alone.
+- ulrx takes a body beat's down flag from the beat's first sample alone, as the interface specification
+  states beside the tag table, so a beat whose second sample alone is down leaves unflagged. downflag and
+  realignpair check that rule exactly on ulrx, and the other runs check the flag from either sample on
+  ulrx10 alone.
 - The bench drops at most two lane words in a row, as the interface specification allows; three dropped
   words leave four lane words between writes, past the watchdog's 32 core cycles.
 - DR27's 1,012-sample overflow is shown only by the shorter bad case.
@@ -1340,11 +1346,11 @@ Open items of release 3.0
 Lane bring-up, lane drops and due heads
 ---------------------------------------
 
-Four runs of the second bench, in both blocks, check the lane handshake after power-up, a lane drop
-whose ready reaches the core after its write pointer, and a head that is due uncorrected on a canceller
-lane kept busy by tails. The sign-off command's coverage check runs the second bench and fails when a run
-fails, so on this RTL it fails on dueheads (``--only coverage`` on ulrx, which also showed the
-lateclock and latelock lines below).
+Four runs of the second bench, in both blocks, check the lane handshake after power-up (lateclock and
+latelock), a lane drop whose ready reaches the core after its write pointer (lanedrop), and a head that
+is due uncorrected on a canceller lane kept busy by tails (dueheads). All four pass in both blocks
+(``make deskew``, the simulator, seed 1). The sign-off command's coverage check runs the second bench and
+fails when one of its runs fails.
 
 Lane bring-up
 ~~~~~~~~~~~~~
@@ -1353,85 +1359,62 @@ The bench can hold each lane clock stopped, or each lock low, until a core cycle
 that the case gives for that lane. Lane resets are low from the start and rise before the core reset
 ends, so in lateclock they come and go while the clocks are stopped and do not act. A lane's handshake
 can only be misled by the state in which its write side powers up, which a four-state simulator leaves
-unknown and the sign-off command's simulator sets to zero, and in both of these the RTL as it stands
-passes. The sign-off configurations therefore start lateclock and latelock from random register values
-(``+verilator+rand+reset+2``), lateclock with seed 15 and latelock with seed 4. ``make deskew`` passes
-these words to the simulator, which ignores them and starts from unknown values.
+unknown and the sign-off command's simulator sets to zero. The sign-off configurations therefore start
+lateclock and latelock from random register values (``+verilator+rand+reset+2``), lateclock with seed 15
+and latelock with seed 4. ``make deskew`` passes these words to the simulator, which ignores them and
+starts from unknown values. ``make power-up`` runs both from 16 random starts of the block's flops
+(seeds 1 to 16 of the simulator's two-state start), and each run must end in the pass line with no error
+line.
 
-On this RTL, built as the sign-off command builds it, with seeds 1 to 16:
+In ``make deskew`` every lane joins 616 core cycles after the core reset in lateclock, and 682 (ulrx) and
+660 (ulrx10) in latelock, with ``ERROR`` at 0 until then. ``make power-up`` passes all 32 runs in each
+block, with the lanes joined 572 to 682 core cycles after the core reset in ulrx and 572 to 660 in
+ulrx10. ``make power-up-fails`` runs the same 32 runs on a copy of the RTL whose deskew leaves its
+request as soon as the synchronized ready is low (``tests/cases/handshake_powerup_bad.patch``). On ulrx
+16 of them fail on ``ERROR``, lateclock from 10 starts and latelock from 6, for example::
 
-.. list-table::
-   :header-rows: 1
+    BENCH FAIL lateclock: ERROR reads 00000001 before every lane has joined (lanes 3 to 0: clocks stopped 1110, locks 1111)
 
-   * - run
-     - block
-     - BENCH FAIL on ``ERROR`` or a lane joining early
-     - the deskew's read check fails
-     - pass
-   * - lateclock
-     - ulrx
-     - 4, 7, 11, 15
-     - 1, 2, 6, 12, 13, 14, 16
-     - 3, 5, 8, 9, 10
-   * - latelock
-     - ulrx
-     - 4, 7, 11, 15
-     - 1, 2, 6, 12, 13, 14, 16
-     - 3, 5, 8, 9, 10
-   * - lateclock
-     - ulrx10
-     - 4, 7, 11, 15
-     - 1, 2, 6, 12, 13, 14, 16
-     - 3, 5, 8, 9, 10
-   * - latelock
-     - ulrx10
-     - 4, 5, 7, 11, 15
-     - 1, 2, 6, 12, 13, 14, 16
-     - 3, 8, 9, 10
+Both runs fail on the RTL before the mend (commit c6e4b8d), in both blocks, from starts 2, 9 and 12 of
+the 16 (from most of the others that RTL's deskew read check stops the run first). From start 2 in ulrx::
 
-Both runs pass from zero and from all ones in both blocks. The seeds of the sign-off configurations
-give::
-
-    BENCH FAIL lateclock: ERROR reads 20000000 before every lane has joined (lanes 3 to 0: clocks stopped 1100, locks 1111)
-    BENCH FAIL latelock: ERROR reads 00000005 before every lane has joined (lanes 3 to 0: clocks stopped 0000, locks 0000)
-
-in ulrx, and in ulrx10 the same two lines with clocks stopped 1101 in lateclock.
+    BENCH FAIL lateclock: ERROR reads 00000001 before every lane has joined (lanes 3 to 0: clocks stopped 1110, locks 1111)
+    BENCH FAIL latelock: ERROR reads 00000001 before every lane has joined (lanes 3 to 0: clocks stopped 0000, locks 0000)
 
 Lane drop with a late ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane's write pointer and its ready cross into the core through synchronizers of their own, and the
-constraints bound each path alone, so the zeroed pointer of a lane reset or a loss of lock can reach the
-deskew a core cycle before the falling ready. The RTL simulation brings both in the same cycle, where
-lanedrop passes. ``make ready-late`` patches a copy of the RTL with ``tests/cases/ready_late.patch``,
-which adds one core register between the deskew's ready synchronizer and the level that its lane states
-read, and runs lanedrop on it. There every one of the eight drops sets its lane's overflow bit, in both
-blocks::
+constraints bound each path alone. The write side clears its pointer only once its ready is low, and the
+core counts an overflow or a sequence error only while the synchronized ready is high (ULRX design plan,
+section Resets). The RTL simulation brings both crossings into the core in the same cycle. ``make
+ready-late`` patches a copy of the RTL with ``tests/cases/ready_late.patch``, which adds one core register
+between the deskew's ready synchronizer and the level that its lane states read, and runs lanedrop on it,
+so that a falling ready reaches the deskew a core cycle late. There no drop sets an ``ERROR`` bit in
+either block. The eight drops reach the core at read counts 3, 7, 11, 15, 19, 23, 26 and 2, and
+``ERROR`` reads 0 after each.
+
+On the RTL before the mend (commit c6e4b8d), with the same register behind its ready synchronizer,
+every drop sets its lane's overflow bit, in both blocks::
 
     BENCH FAIL lanedrop: 8 of 8 lane drops set ERROR bits: lane 1 lock at 3: 00000002; lane 3 reset at 7: 00000008; ...
-
-To see that the aim holds, we ran the patched copy once with aims of 32, 33, 36, 44, 52, 60, 0 and 63.
-Only the drops aimed at 0 and 63 set a bit, so the read count reached the core one or two above the aim.
-On a copy of the RTL (outside the repository) whose lane side zeroes its write pointer one lane edge after
-it drops ready, the patched run passes.
 
 Due heads on a busy lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-On this RTL stream 1's first head, due uncorrected, waits while the tails of streams 0, 2 and 3 keep
-lane 0 busy, and stream 1 falls behind its ring. In both blocks::
+dueheads passes in both blocks. Lane 0 releases stream 1's first head, due uncorrected, ahead of the
+waiting tails of streams 0, 2 and 3, and no stream overruns its ring. 14 heads time out and leave
+uncorrected, each tail taken for them is discarded, and ``ERROR`` reads 0000A000 at the end (tail
+timeout and mismatch). On the RTL before the mend (commit c6e4b8d) stream 1's first head waits behind
+the tails, in both blocks::
 
     BENCH FAIL dueheads: ERROR 0002a000: ring overrun of streams ...0010, 16095 cycles after stream 1 started, its first head out after 15173
-
-On a copy of the RTL (outside the repository) in which an idle lane serves a due head before a waiting
-tail, and reads as busy to the return link while a head is due, dueheads passes in both blocks. There 18
-heads time out, each tail taken for them is discarded, and ``ERROR`` reads 0000A000 at the end.
 
 Not covered
 -----------
 
-- The runs laneerror, rejoin, integwrite, dueheads, lanedrop, lateclock, latelock and, in 1.1, underflow
-  are in the second bench, which the sign-off command does not hold to its bench check and does not count
+- The runs laneerror, rejoin, integwrite, downflag, realignpair, headrate, dueheads, lanedrop,
+  lateclock, latelock and, from 1.1, underflow are in the second bench, which the sign-off command does not hold to its bench check and does not count
   at a release. The release check at every marker reads a signal inside the block and runs only in
   ``make deskew``, outside the sign-off command.
 - The ``INTEG`` collision rests on this RTL's timing. The delays of 5 and 9 cycles were chosen from a run
@@ -1445,8 +1428,9 @@ Not covered
 - The other runs with lane events still count the realign bit instead of checking it, and their data still
   repeat every 256 samples. They also leave the down flag free, which only downflag and realignpair check
   exactly.
-- lateclock and latelock find a fault of the lane handshake only from random register values, and only
-  the sign-off command's runs start them so, each from one seed.
+- lateclock and latelock find a fault of the lane handshake only from random register values. The
+  sign-off command starts each from one seed, and ``make power-up``, an own check outside the command,
+  from 16.
 - NSTREAM of 6, 7 and 9, and scan shift in the bench (the scan shift simulation of the netlists shifts
   every chain).
 
