@@ -1,35 +1,36 @@
 ULRX integration notes
 ======================
 
-ULRX is one flat ASAP7 block of 248.40 x 159.84 um that runs at 1.0625 GHz and holds 19 SRAM macros. It
-sits between the SerDes PHY on its west edge and the equalizer on its east edge. The baseband top carries
-three instances, one for each sector. What the ports and registers do is given in the ULRX interface
-specification.
-The ten-stream block of release 3.0, ``ulrx10``, has integration notes of its own (ULRX10
-integration notes), which give where it differs from these.
+ULRX is one flat ASAP7 block of 256.18 x 162.00 um (41,500 um2) that runs at 1.0625 GHz and holds 19 SRAM
+macros. It sits between the SerDes PHY on its west edge and the equalizer on its east edge. The baseband
+top carries three instances, one for each sector. What the ports and registers do is given in the ULRX
+interface specification. The ten-stream block of release 3.0, ``ulrx10``, has integration notes of its own
+(ULRX10 integration notes), which give where it differs from these.
 
-These notes describe release 2.1. It has the ports and the register map of release 2.0, and ``ID`` still
-reads revision 02. It is a new layout of the same function, not an ECO, built to draw less power. The
-elastic buffers read on demand, and each read clock pin is driven by a clock gate opened by the read
-enable (ULRX design plan, section Clock gates), so the block holds 744 clock gates. The macro clock pins
-are clocked about 9 ps ahead of the registers, timing repair may use the kit's delay cells for hold, and
-cells with setup slack to spare go back from SLVT to RVT or LVT. The outline of 2.0 stands, 248.40 x
-159.84 um, and the macros keep their places and orientation. Every pin keeps its edge and its place in
-the sequence of ports along that edge, but the buses now lie in bit order, so nearly every pin moved
-along its edge (section Pins). A top built on the views of 2.0 must therefore place and route the block
-again.
+These notes describe the RTL of release 3.0. It has the ports and the register map of release 2.0, and
+``ID`` still reads revision 02. It mends the lane handshake, the order of a lane drop against its write
+pointer, the down and realign flags of a stream that reads behind, and the canceller lanes' head rate
+and due heads (ULRX design review, DR30 to DR35). The elastic buffers read on demand, and each read clock
+pin is driven by a clock gate opened by the read enable (ULRX design plan, section Clock gates). The
+macro clock pins are clocked about 9 ps ahead of the registers, timing repair may use the kit's delay
+cells for hold, and cells with setup slack to spare go back from SLVT to RVT or LVT. The 3.0 synthesis
+holds 834 clock gates. It would fill 2.1's outline of 248.40 x 159.84 um to 55.4%, so the outline is
+derived again at 53% and comes to release 1.1's, 256.18 x 162.00 um. Every pin keeps its edge and its
+place in the sequence of ports along that edge, with each bus in bit order.
 
-Unless stated otherwise, the figures below come from the release layout, which the release run of ``make
-signoff`` at commit c391816 built from a clean checkout and signed off (`Release 2.1 run`_). The hand-off views, their
-read-back, the clock measurements, the scan shift simulation, the power and the static IR drop were all
-taken in that run. The arrivals of ``scan_clk`` and the tracing of ``scan_en`` to the clock gates under
-Scan test were taken on release 2.0's layouts and were not measured again. Figures that pass through an
-SRAM rest on the macros' typical-only views and are estimates.
+The 3.0 layout has not yet been measured. Unless stated otherwise, the layout figures below come from
+release 2.1's layout, which the release run of ``make signoff`` at commit c391816 built from a clean
+checkout on 2.1's outline and signed off (`Release 2.1 run`_), and they will change with the new outline.
+The hand-off views, their read-back, the pin spans, the supply straps, the clock measurements, the scan
+chains, the power and the static IR drop were all taken in that run. The arrivals of ``scan_clk`` and the
+tracing of ``scan_en`` to the clock gates under Scan test were taken on release 2.0's layouts and were not
+measured again. Figures that pass through an SRAM rest on the macros' typical-only views and are
+estimates.
 
 Hand-off views
 --------------
 
-``make signoff`` writes the views of release 2.1 into ``build/flow/views`` (``make views`` with
+``make signoff`` writes ulrx's views into ``build/flow/views`` (``make views`` with
 ``KEEP_LAYOUT=1``, as ``make signoff`` calls it). Each corner's timing model is written in a session that
 has only that corner's libraries loaded. With several corners loaded, the fast model would take the slow
 clock-to-output, which hides hold misses at the top.
@@ -69,7 +70,7 @@ corner and the SDC of each mode at that corner.
 ``make views-check`` reads the views back as the top reads them. It builds a scratch top that holds one
 instance from the LEF and each corner's Liberty, with a register on each side of the east ports, and
 compares every port arc of the timing model with the block's own port timing on the routed database at
-that corner. On the views of the release layout it passed at every corner:
+that corner. On the views of release 2.1's layout it passed at every corner:
 
 ======  ========================================  ========================================
 corner  ports compared                            largest difference, model against block
@@ -179,7 +180,10 @@ pin placer's minimum distance of two tracks and two more. The nearest are ``scan
 ``scan_clk`` and ``scan_in[15]`` at 0.336 um from ``core_clk``. The other south ports lie between the
 sample-ring macros and the head-hold macros, where no macro stands on the edge.
 
-Changes from release 2.0. Of the 416 signal pins, 413 moved along their edge; ``core_clk``,
+The spans above are those of 2.1's layout and change with the 3.0 outline, so a top built on the views
+of an earlier release must place and route the block again.
+
+Changes from release 2.0 to 2.1. Of the 416 signal pins, 413 moved along their edge; ``core_clk``,
 ``lane_lock0`` and ``lane_rst_n0`` kept their places. No pin changed edge or layer.
 
 - West: each lane's data and control buses are contiguous and in bit order. ``lane_rclk3`` moved from
@@ -216,20 +220,20 @@ a top, so no spacing, abutment or mirrored placement has been checked.
 Supply
 ------
 
-The grid has rails on M1 and M2 and straps on M5 to M9 (``flow/pdn.tcl``). The block's supply pins are
-its M9 straps. They run vertically over the core's height (2.15 to 157.69 um), 1.6 um wide, in VDD and VSS
-pairs with 1.0 um between them, a pair every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The 12 pairs
-stand where they stood in release 1.1, from VSS at 3.36 to 4.96 um and VDD at 5.96 to 7.56 um to VSS at
-240.96 to 242.56 um and VDD at 243.56 to 245.16 um. The LEF gives each strap's place. The top's grid must
-land on every pair. The kit's only layer above M9 is the pad layer, so the top either drops vias onto the
-straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
+The grid has rails on M1 and M2 and straps on M5 to M9 (``flow/pdn.tcl``). The block's supply pins are its
+M9 straps. On 2.1's layout they run vertically over the core's height (2.15 to 157.69 um), 1.6 um wide, in
+VDD and VSS pairs with 1.0 um between them, a pair every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The
+12 pairs stand where they stood in release 1.1, from VSS at 3.36 to 4.96 um and VDD at 5.96 to 7.56 um to
+VSS at 240.96 to 242.56 um and VDD at 243.56 to 245.16 um. The LEF gives each strap's place. The top's
+grid must land on every pair. The kit's only layer above M9 is the pad layer, so the top either drops vias
+onto the straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
 
 The sign-off command's static IR analysis puts ideal supplies at the block's M9 pins, at the workload's
-power. On the release layout it gives 1.02% (7.1 mV) on VDD and 0.86% (6.1 mV) on VSS at 87.7 mW;
-release 2.0 gave 2.25% (15.7 mV) and 2.03% (14.2 mV) at 100.1 mW, when the four ungated elastic buffers
-at the west edge drew 12.7 mW of internal power. The 3% limit for each rail is shared between the
-levels, because their drops add, so the top's grid may drop at most the rest of the 3% to the M9 pins
-of each instance: 1.98% (about 13.9 mV) on VDD and 2.14% (about 15.0 mV) on VSS.
+power. On 2.1's release layout it gives 1.02% (7.1 mV) on VDD and 0.86% (6.1 mV) on VSS at 87.7 mW;
+release 2.0 gave 2.25% (15.7 mV) and 2.03% (14.2 mV) at 100.1 mW, when the four ungated elastic buffers at
+the west edge drew 12.7 mW of internal power. The 3% limit for each rail is shared between the levels,
+because their drops add, so the top's grid may drop at most the rest of the 3% to the M9 pins of each
+instance: 1.98% (about 13.9 mV) on VDD and 2.14% (about 15.0 mV) on VSS.
 
 Clocks
 ------
@@ -237,9 +241,9 @@ Clocks
 ``core_clk`` is the master clock and is shared with the neighbours. The port budgets below count from its
 mean arrival at our registers. The top's tree must therefore bring the edge to each neighbour register
 that faces a ULRX port at the time it reaches our pin plus our mean insertion delay. Insertion delays are
-taken midway between early and late arrival, from ``make measure`` on the routed, extracted release
-layout, each corner in a session of its own. The gated registers and the macro pins behind their gates
-are sinks like any other and are counted below.
+taken midway between early and late arrival, from ``make measure`` on the routed, extracted layout of
+release 2.1, each corner in a session of its own. The gated registers and the macro pins behind their
+gates are sinks like any other and are counted below.
 
 ======  ==============  =========  ==========================
 corner  all sinks (ps)  mean (ps)  port registers (ps)
@@ -261,10 +265,11 @@ mean arrival. On release 2.0's candidate layout ``scan_clk`` reached it at 268.6
 (early to late), 198.3 to 230.3 ps at TT and 159.6 to 184.7 ps at FF; these arrivals were not measured
 again on the 2.1 layout.
 
-The netlist holds 744 clock gates. A top that simulates it without delays must give the flops a small
-clock-to-output delay, as the block's own netlist runs do (20 ps). Without it a gated clock rises one event
-after the registers that open its gate have changed, so the gated macros and banks take the next cycle's
-address and select, and shift loses a bit at every link into a gated flop.
+2.1's netlist holds 744 clock gates, and the 3.0 synthesis 834. A top that simulates the netlist without
+delays must give the flops a small clock-to-output delay, as the block's own netlist runs do (20 ps).
+Without it a gated clock rises one event after the registers that open its gate have changed, so the gated
+macros and banks take the next cycle's address and select, and shift loses a bit at every link into a
+gated flop.
 
 Port budgets
 ------------
@@ -341,18 +346,30 @@ clock, which are the two synchronizer stages and the register behind them.
      - lane N alone goes down and its words are dropped. Streams on antenna N get zero samples, flagged
        down, until the lane rejoins at a marker.
 
-At power-up, ``core_clk`` runs while ``core_rst_n`` is low. Each lane joins once its clock runs with
-``lane_lockN`` and ``lane_rst_nN`` high and its write side has reported ready. Lanes within the 12-word skew
-are released together. The host then writes the configuration and the stream enables in ``CONTROL``. The
-equalizer sends each stream's taps before its first tail and restarts with a header after a core reset.
-A lane clock that stops while its lock is high is caught by the watchdog, not by a reset.
+At power-up, ``core_clk`` runs while ``core_rst_n`` is low. A lane clock may start at any time after the
+core reset, with its lock high or low. Each lane joins once its clock runs with ``lane_lockN`` and
+``lane_rst_nN`` high and the core's reset request has been answered through the lane's own synchronizer
+(ULRX design plan, section Resets). Lanes within the 12-word skew are released together. The host then
+writes the configuration and the stream enables in ``CONTROL``. The equalizer sends each stream's taps
+before its first tail and restarts with a header after a core reset. A lane clock that stops while its
+lock is high is caught by the watchdog, not by a reset.
+
+After a lane error the handshake takes about 77 core cycles, about nine lane words, against about 51 in
+release 2.1, and the lane joins at the next marker after it. The same handshake runs while a lane reset
+or a loss of lock lasts, and the lane joins at the first marker after its ready has risen again. A lane
+reset or a loss of lock sets no ``ERROR`` bit.
+
+The block keeps the latest eight realign vectors and the latest eight down stretches of each lane. A
+stream can read up to 448 samples behind before its ring overruns, so the down and realign flags of a
+stream that reads far behind are exact only if the PHY sends its multiframe markers 64 or more samples
+apart (ULRX interface specification, section Stream output).
 
 Power
 -----
 
 At the activity of the testbench's workload run the block draws 87.7 mW at TT by the sign-off command's
-power check in the release run, 55.1 mW of it in the macros by their typical-only views. Each of the three
-instances draws that at the same activity, 263.1 mW in all. Release 2.0 drew 100.1 mW there, and the
+power check in 2.1's release run, 55.1 mW of it in the macros by their typical-only views. Each of the
+three instances draws that at the same activity, 263.1 mW in all. Release 2.0 drew 100.1 mW there, and the
 specification holds release 2.1 to at most 92.0 mW. The top's IR budget takes the figure above for each
 instance.
 
@@ -371,11 +388,11 @@ Scan test
 ---------
 
 The block has 16 chains. Chains 0 to 3 are the lane chains, one for each lane clock's registers, on
-``scan_in[0]`` to ``scan_in[3]``. Chains 4 to 15 hold the core registers. After the clock tree is built the
-chains are stitched again by clock leaf, so that flops driven by the same tree buffer or clock gate follow
-one another. The core leaves are taken in order of x, and a leaf is split only where one chain ends and the
-next begins. Every chain starts and ends on the south edge. No chain ends on a register that another domain
-synchronizes. Synchronizer first stages are not scan flops.
+``scan_in[0]`` to ``scan_in[3]``. Chains 4 to 15 hold the core registers. After the clock tree is built
+the chains are stitched again by clock leaf, so that flops driven by the same tree buffer or clock gate
+follow one another. The core leaves are taken in order of x, and a leaf is split only where one chain ends
+and the next begins. Every chain starts and ends on the south edge. No chain ends on a register that
+another domain synchronizes. Synchronizer first stages are not scan flops.
 
 =======  ===================================  ======================================================
 chains   clock in functional mode             flops per chain
@@ -384,7 +401,7 @@ chains   clock in functional mode             flops per chain
 4 to 15  ``core_clk``                         1,293
 =======  ===================================  ======================================================
 
-The chains hold 15,744 scan flops in all, four fewer than in release 2.0, whose deskew unit registered
+On 2.1's layout the chains hold 15,744 scan flops in all, four fewer than in release 2.0, whose deskew unit registered
 the elastic buffers' read enables.
 
 The test enable of every clock gate is ``scan_en``, so shift clocks every flop, as in release 1.1. In release
@@ -405,7 +422,7 @@ low through the change. The procedure is:
 
 Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0), in which the gates follow
 their functional enables, is neither timed nor simulated. The scan shift simulation through all 16 chains
-of the release layout's final netlist passed.
+of 2.1's final netlist passed.
 
 .. _Whole sign-off runs: ../runs/signoff_runs.rst
 .. _First routed layout: ../runs/first_route.rst

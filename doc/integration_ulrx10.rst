@@ -2,15 +2,21 @@ ULRX10 integration notes
 ========================
 
 ``ulrx10`` is the ten-stream block of release 3.0: the RTL of ``ulrx`` at NSTREAM = 10, one flat ASAP7
-block of 282.53 x 181.44 um (51,262 um2) that runs at 1.0625 GHz and holds 22 SRAM macros. It has the
+block of 289.01 x 183.60 um (53,062 um2) that runs at 1.0625 GHz and holds 22 SRAM macros. It has the
 ports, clocks, modes, port budgets, register port and resets of ``ulrx`` (ULRX integration notes,
 sections Port budgets, Register port and Resets), and these notes give what differs. What the ports and
 registers do is given in the ULRX interface specification, which states ``ulrx10`` wherever it differs.
 
-These notes describe a candidate: release 3.0 has had no release run yet. Unless stated otherwise, the
-figures come from ulrx10's layout 8, which ``make eco gds BLOCK=ulrx10`` built at commit 3a58836 (ULRX10
-layout record, ``runs/ulrx10_layout.rst``), and from the own checks and the sign-off command's checks
-run on it. Figures that pass through an SRAM rest on the macros' typical-only views and are estimates.
+These notes describe a candidate: release 3.0 has had no release run yet. Its RTL mends the lane
+handshake, the order of a lane drop against its write pointer, the down and realign flags of a stream
+that reads behind, and the canceller lanes' head rate and due heads (ULRX design review, DR30 to DR35).
+The mends add 952 um2 of cells, so the outline is derived again at 53% and comes to 289.01 x 183.60 um,
+against layout 8's 282.53 x 181.44 um (51,262 um2). The layout of the mended RTL has not yet been
+measured. Unless stated otherwise, the layout figures below come from ulrx10's layout 8, the RTL before
+the mends, which ``make eco gds BLOCK=ulrx10`` built at commit 3a58836 (ULRX10 layout record,
+``runs/ulrx10_layout.rst``), and from the own checks and the sign-off command's checks run on it. They
+will change with the new outline. Figures that pass through an SRAM rest on the macros' typical-only
+views and are estimates.
 
 Hand-off views
 --------------
@@ -169,19 +175,20 @@ Over all sinks ``scan_clk`` spreads 66.3 ps at SS, 40.8 at TT and 36.9 at FF; ea
 inputs, on its estimates (366.8 to 409.9 ps in its log); the routed, extracted means differ by up to
 65 ps at SS, and the sign-off command's shift-mode hold check passes with them.
 
-The netlist holds 967 clock gates. A top that simulates it with the kit's flop models, which Verilator
-orders by their data within a time step, gives the flops a small clock-to-output delay, as the block's
-own netlist runs do (20 ps). With flop models that store by non-blocking assignment, as in the sign-off
-command's gate simulation, every run of the design bench passed on both netlists without it; in
-Verilator the delay multiplied a run's time by 50 to 100 on this netlist.
+Layout 8's netlist holds 967 clock gates, and the synthesis of the mended RTL 1,069. A top that simulates
+the netlist with the kit's flop models, which Verilator orders by their data within a time step, gives
+the flops a small clock-to-output delay, as the block's own netlist runs do (20 ps). With flop models
+that store by non-blocking assignment, as in the sign-off command's gate simulation, every run of the
+design bench passed on both netlists without it; in Verilator the delay multiplied a run's time by 50 to
+100 on this netlist.
 
 Scan test
 ---------
 
 The block has 16 chains, as ``ulrx``: chains 0 to 3 are the lane chains on ``scan_in[0]`` to
-``scan_in[3]``, chains 4 to 15 hold the core registers, stitched again by clock leaf after the tree,
-and every chain starts and ends on the south edge. The scan shift simulation of the final netlist of
-commit 3a58836 (``make scan-shift BLOCK=ulrx10``) traced and shifted every chain:
+``scan_in[3]``, chains 4 to 15 hold the core registers, stitched again by clock leaf after the tree, and
+every chain starts and ends on the south edge. The scan shift simulation of the final netlist of commit
+3a58836 (``make scan-shift BLOCK=ulrx10``) traced and shifted every chain:
 
 =======  ===================================  ======================================================
 chains   clock in functional mode             flops per chain
@@ -190,10 +197,11 @@ chains   clock in functional mode             flops per chain
 4 to 15  ``core_clk``                         1,715 or 1,716
 =======  ===================================  ======================================================
 
-The chains hold 20,817 scan flops in all. ``scan_en`` is the test enable of every clock gate: on layout
-8 all 967 gates take it from the port through buffers and inverter pairs only (``make scan-clock
-BLOCK=ulrx10``). It must stay high for the whole shift, and ``scan_mode`` changes only while every clock is stopped low, by the
-procedure of the ULRX integration notes, section Scan test. Capture is neither timed nor simulated.
+On layout 8 the chains hold 20,817 scan flops in all. ``scan_en`` is the test enable of every clock gate:
+on layout 8 all 967 gates take it from the port through buffers and inverter pairs only (``make
+scan-clock BLOCK=ulrx10``). It must stay high for the whole shift, and ``scan_mode`` changes only while
+every clock is stopped low, by the procedure of the ULRX integration notes, section Scan test. Capture is
+neither timed nor simulated.
 
 Return link order and the shortest symbol
 -----------------------------------------
@@ -202,8 +210,10 @@ Return link order and the shortest symbol
 (ULRX interface specification, section Return link). The equalizer rotates tails over the three lanes.
 In the worst order, where every tail waits for the correction before it, a symbol needs 10 x (128 x 8 +
 70) = 10,940 core cycles of canceller time, 1,265 samples, so the shortest ``L`` for that order is
-1,266, since ``L`` is even. Tails rotated over the lanes keep up at 1,024 samples. The bench runs the
-worst order at 1,266 samples with no head-hold overflow (run worstorder).
+1,266, since ``L`` is even. A stream with fewer than two taps enabled counts T as 1.25, because its head
+leaves at the head queue's 0.8 samples a cycle, so ten such streams need 10 x (128 x 1.25 + 70) = 2,300
+cycles. Tails rotated over the lanes keep up at 1,024 samples. The bench runs the worst order at 1,266
+samples with no head-hold overflow (run worstorder).
 
 The tap store holds one bank a stream: a taps packet takes effect at the stream's next tail, and no head
 is corrected with mixed taps.
