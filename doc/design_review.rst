@@ -340,8 +340,8 @@ each is mended in both blocks.
        any lane had joined.
      - serious
      - The lane returns the core's request from behind its synchronizer, and the handshake of DR10 takes
-       only a rise of that answer after the core has seen it low, held for 32 core cycles. A lane joins
-       about 75 core cycles after a fault, before the next marker.
+       only a rise of that answer after the core has seen it low, held for 32 core cycles. A lane that
+       fails waits about 77 core cycles for the handshake and joins at the next marker after it.
      - bench runs lateclock and latelock from random register values in both blocks (``make power-up``,
        16 starts each); ``make power-up-fails``, whose deskew takes a low ready for the answer
    * - DR35
