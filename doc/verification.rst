@@ -1175,7 +1175,7 @@ On copies of the RTL outside the repository, built by hand, the check fails as i
      - ulrx10, 18 runs
    * - core clock mux's ``scan_clk`` input tied low in ``ulrx_top.svh``
      - 15 fail: ``reg_ack did not rise within 16 scan_clk cycles``
-     - 12 fail the same way, and the five that fail on this RTL stop before the check
+     - 12 fail the same way, and the five that then failed on DR25 and the body flag stop before the check
    * - root mux's select inverter output tied high (``ulrx_clock_mux``, every root)
      - 15 fail: ``reg_ack rose 7.600 ns after the request``, or 5 to 10 ns after a ``scan_clk`` edge
      - 12 fail the same way, and the same five stop before the check
