@@ -97,7 +97,7 @@ exact place.
 
 ``core_clk`` enters below the core root, which stands in the macro-free channel nearest the centre of
 the macro area (155.8, 73.8 um), lane 0's logic channel. Each lane clock enters north of its elastic
-buffer's stretch, as in ``ulrx``. The floorplan check on the release layout reports the nearest pin to a
+buffer's stretch, as in ``ulrx``. The floorplan check on layout 8 reports the nearest pin to a
 clock pin at 0.192 um (``scan_in[0]`` from ``scan_clk``), the keep-out.
 
 Supply
