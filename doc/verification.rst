@@ -1357,14 +1357,14 @@ Lane bring-up
 
 The bench can hold each lane clock stopped, or each lock low, until a core cycle after the core reset
 that the case gives for that lane. Lane resets are low from the start and rise before the core reset
-ends, so in lateclock they come and go while the clocks are stopped and do not act. A lane's handshake
-can only be misled by the state in which its write side powers up, which a four-state simulator leaves
-unknown and the sign-off command's simulator sets to zero. The sign-off configurations therefore start
-lateclock and latelock from random register values (``+verilator+rand+reset+2``), lateclock with seed 15
-and latelock with seed 4. ``make deskew`` passes these words to the simulator, which ignores them and
-starts from unknown values. ``make power-up`` runs both from 16 random starts of the block's flops
-(seeds 1 to 16 of the simulator's two-state start), and each run must end in the pass line with no error
-line.
+ends, so in lateclock they come and go while the clocks are stopped and do not act. A fault of the lane
+handshake shows only through the state in which a lane's write side powers up, which a four-state
+simulator leaves unknown and the sign-off command's simulator sets to zero. The sign-off configurations
+therefore start lateclock and latelock from random register values (``+verilator+rand+reset+2``),
+lateclock with seed 15 and latelock with seed 4. ``make deskew`` passes these words to the simulator,
+which ignores them and starts from unknown values. ``make power-up`` runs both from 16 random starts of
+the block's flops (seeds 1 to 16 of the simulator's two-state start), and each run must end in the pass
+line with no error line.
 
 In ``make deskew`` every lane joins 616 core cycles after the core reset in lateclock, and 682 (ulrx) and
 660 (ulrx10) in latelock, with ``ERROR`` at 0 until then. ``make power-up`` passes all 32 runs in each
