@@ -26,8 +26,9 @@ top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
 defines = ["ULRX_STREAMS=10", "ULRX10"]
 plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew",
-            "+test=downflag", "+test=realignpair", "+test=headrate", "+test=dueheads", "+test=lanedrop",
-            "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15", "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
+            "+test=downflag", "+test=realignpair", "+test=headrate", "+test=dueheads", "+test=earlytail",
+            "+test=lanedrop", "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
+            "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
 
 # NETLIST SIMULATION
 # The command's gate simulation takes its cells from Liberty with no delay. Its flop models store on
