@@ -320,10 +320,24 @@ release.
        stream 1 is enabled on the same lane and its taps sent. Which heads time out is left to the canceller,
        so each head is checked against the model's corrected or uncorrected beats as its flag says and the
        turnaround is not measured. ``ERROR`` is read every microsecond and no ring overrun bit may be set.
-       At the end a head after the first that left uncorrected must have set the tail-timeout bit, and a
-       tail taken for it the mismatch bit.
+       At the end a head after the first that left uncorrected must have set the tail-timeout bit, and the
+       mismatch bit must be set exactly when a tail was taken for such a head.
      - none
      - Return link (first head, tail timeout); Streams (ring overrun)
+   * - earlytail
+     - Streams 0 and 1 on canceller lane 0 with eight enabled taps, H = 128 and L = 1,024. Stream 0 sends
+       each tail as soon as its head has left, so the lane takes tail k at once and waits about a symbol
+       for head k + 1. Stream 1 is enabled just after stream 0's tail 0 is taken, so that its first head
+       falls due while the lane waits. Its tail 2 is never sent, so its head 3 times out when head 5
+       starts, again while the lane waits. Stream 0's heads begin 600 samples after stream 1's, so a lane
+       that served neither due head before stream 0's next head ended would hold stream 1's reader more
+       than 700 samples. Each head is checked against the model's corrected or uncorrected beats as its flag
+       says, and ``ERROR`` is read every microsecond with no ring overrun bit allowed. At the end the
+       tail-timeout bit must be set, and the mismatch bit exactly when a tail was taken for a head that
+       left uncorrected. The run was seen to fail in both blocks at commit 39115ce, on a ring overrun of
+       stream 1.
+     - none
+     - Return link (early tail, first head, tail timeout); Streams (ring overrun)
    * - lanedrop
      - Lanes 1 and 3, which run last and feed no stream, are dropped eight times, by lock and by reset in
        turn, at read counts of 2 to 26 modulo 64 and away from markers. The bench aims each drop from the
@@ -990,7 +1004,7 @@ Runs
 ~~~~
 
 The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, the second bench of
-``signoff/ulrx10.toml`` the next thirteen. The last two are bad cases, run by hand, that must fail.
+``signoff/ulrx10.toml`` the next fourteen. The last two are bad cases, run by hand, that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -1083,6 +1097,10 @@ The design's own bench (``designs/ulrx10.json``) holds the first twelve runs, th
      - As on ulrx, streams 0 to 3 on canceller lane 0.
      - none
      - fails, ring overrun of stream 1
+   * - earlytail
+     - As on ulrx.
+     - none
+     - see ulrx
    * - lanedrop
      - As on ulrx. ``make ready-late BLOCK=ulrx10`` runs it with the late ready.
      - none
@@ -1430,10 +1448,10 @@ heads time out, each tail taken for them is discarded, and ``ERROR`` reads 0000A
 Not covered
 -----------
 
-- The runs laneerror, rejoin, integwrite, dueheads, lanedrop, lateclock, latelock and, in 1.1, underflow
-  are in the second bench, which the sign-off command does not hold to its bench check and does not count
-  at a release. The release check at every marker reads a signal inside the block and runs only in
-  ``make deskew``, outside the sign-off command.
+- The runs laneerror, rejoin, integwrite, dueheads, earlytail, lanedrop, lateclock, latelock and, in 1.1,
+  underflow are in the second bench, which the sign-off command does not hold to its bench check and
+  does not count at a release. The release check at every marker reads a signal inside the block and
+  runs only in ``make deskew``, outside the sign-off command.
 - The ``INTEG`` collision rests on this RTL's timing. The delays of 5 and 9 cycles were chosen from a run
   of it, and three of the eight streams meet the update in its cycle. A change of pipeline depth can leave
   none, which fails the run instead of passing it, and the delays must then be chosen again.
