@@ -27,12 +27,13 @@ in link order, it gives the head beats and the body beats in order, with their t
 the first CORDIC steps, rounding and saturation, the due rule, the tap sum, beat packing).
 
 ``model/make_cases.py`` defines the runs and writes their files. Every file begins with a comment line
-saying that it is generated. The files of a run are the parameters, the antenna data, the taps and tails,
-the return-link packets, the expected beats (symbol, last flag, sample position, tag, data) and, for runs
-in which a lane goes down, the value of each corrected head sample when its input was zero. The
-per-stream parameter words move with the stream count (two segments of 8 + 5 NSTREAM words, then the
-scenario words), laid out so that at eight streams every word keeps its place: ulrx's cases regenerate
-byte-identical.
+saying that it is generated. Without arguments it writes every run but earlytail, whose files are written
+by ``python3 model/make_cases.py earlytail`` and name that command in their first line. The files of a run
+are the parameters, the antenna data, the taps and tails, the return-link packets, the expected beats
+(symbol, last flag, sample position, tag, data) and, for runs in which a lane goes down, the value of each
+corrected head sample when its input was zero. The per-stream parameter words move with the stream count
+(two segments of 8 + 5 NSTREAM words, then the scenario words), laid out so that at eight streams every
+word keeps its place: ulrx's cases regenerate byte-identical.
 
 The sample index at which a stream starts depends on when it is enabled, which the ports do not show. The
 cases remove that dependence: each antenna carries data with a period of 256 samples, and markers stand only
