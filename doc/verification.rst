@@ -332,11 +332,11 @@ release.
        falls due while the lane waits. Its tail 2 is never sent, so its head 3 times out when head 5
        starts, again while the lane waits. Stream 0's heads begin 600 samples after stream 1's, so a lane
        that served neither due head before stream 0's next head ended would hold stream 1's reader more
-       than 700 samples. Each head is checked against the model's corrected or uncorrected beats as its flag
-       says, and ``ERROR`` is read every microsecond with no ring overrun bit allowed. At the end the
-       tail-timeout bit must be set, and the mismatch bit exactly when a tail was taken for a head that
-       left uncorrected. The run was seen to fail in both blocks at commit 39115ce, on a ring overrun of
-       stream 1.
+       than 700 samples. Stream 0's heads after the first must leave corrected, and each head of stream 1
+       is checked against the model's corrected or uncorrected beats as its flag says. ``ERROR`` is read
+       every microsecond with no ring overrun bit allowed. At the end the tail-timeout bit must be set,
+       and the mismatch bit exactly when a tail was taken for a head that left uncorrected. The run was
+       seen to fail in both blocks at commit 39115ce, on a ring overrun of stream 1.
      - none
      - Return link (early tail, first head, tail timeout); Streams (ring overrun)
    * - lanedrop

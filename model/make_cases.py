@@ -1073,7 +1073,8 @@ def run_early_tail(nstream=8, seed=60):
     head 3 times out when head 5 starts, again while the lane waits. Stream 0's heads start at OFFSET 10,
     and stream 1's at 178 in the next block of 256 after its enable, so that stream 0's heads begin 600
     samples after stream 1's. A lane that served no due head before stream 0's next head ended would
-    hold stream 1's reader more than 700 samples, past the ring's 448.
+    hold stream 1's reader more than 700 samples, past the ring's 448. Stream 0's tails are all taken
+    before their heads start, so its heads after the first must leave corrected.
     """
     rng = random.Random(seed)
     streams = [None] * nstream
@@ -1089,7 +1090,7 @@ def run_early_tail(nstream=8, seed=60):
         if symbol + 1 != withheld:
             segment.packets.append(Packet(TRIGGER_COMPLETE, 1, symbol, KIND_TAIL, symbol=symbol, value=symbol))
     care = ((1 << (16 + nstream)) - 1) & ~(1 << 13)
-    return Run('earlytail', seed, [segment], late_stream=(1, 0), late_after_tail=True, free_heads=0b11,
+    return Run('earlytail', seed, [segment], late_stream=(1, 0), late_after_tail=True, free_heads=0b10,
                error_care=care, time_limit_us=120, nstream=nstream)
 
 
