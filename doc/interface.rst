@@ -381,9 +381,9 @@ Streams 0 to 3 share canceller lane 0 and streams 4 to 7 lane 1. ``ulrx10`` has 
 for streams 8 and 9. A lane corrects one head at a time.
 
 - ``ret_ready`` is low for one cycle after every header beat.
-- After a tail header it stays low until the tail's lane is idle, and the tail's payload is then taken
-  without a stop. The equalizer should alternate tails between the two lanes of ``ulrx``, and rotate them
-  over the three lanes of ``ulrx10``.
+- After a tail header it stays low until the tail's lane is idle with no head due uncorrected (below),
+  and the tail's payload is then taken without a stop. The equalizer should alternate tails between the
+  two lanes of ``ulrx``, and rotate them over the three lanes of ``ulrx10``.
 - A tail matches when its symbol is one less than that of the head that its stream waits for: the oldest
   held head, or the next to start if none is held. A matching tail that comes before its head has started
   is taken, and the lane waits for the samples. A tail that does not match, or whose head will leave
@@ -397,8 +397,13 @@ for streams 8 and 9. A lane corrects one head at a time.
   with a header.
 
 The first head after a stream starts has no tail and is released uncorrected. A head whose tail has not come
-when the stream needs its bank for the head after next is released uncorrected as soon as its lane is idle,
-and sets the tail-timeout bit in ``ERROR``. Its tail, if it comes later, is a mismatch.
+when the stream needs its bank for the head after next is released uncorrected too, and sets the
+tail-timeout bit in ``ERROR``. Its tail, if it comes later, is a mismatch. Either head is due once its last
+sample is written, and goes ahead of any tail that waits for its lane. The lane releases it as soon as it is
+idle, or while it waits with a taken tail for the first sample of that tail's head. In the second case the
+lane keeps the tail and its taps and corrects the tail's head after the release. A due head therefore waits
+for at most one correction and the lane's other due heads, about 1,900 core cycles with H = 128 and
+``out_ready`` high (220 samples), and its stream's ring does not overrun.
 
 A tail held off by ``ret_ready`` also holds every packet behind it, so the order of the tails sets the
 shortest symbol at which no head times out. In the worst order every tail waits for the correction before
@@ -532,6 +537,11 @@ Where two requests meet
        takes effect at that tail, one behind at the next
    * - tail for a lane that is correcting a head
      - held off by ``ret_ready`` until the lane is idle; nothing is lost
+   * - tail for a lane and a head of that lane due uncorrected
+     - the head is released first, and ``ret_ready`` stays low until the release has ended; a tail that
+       the lane takes in the cycle in which the head falls due goes first
+   * - head due uncorrected while its lane waits with a taken tail for that tail's head
+     - the head is released at once; the tail's head is then corrected with the tail and taps already taken
    * - ring write and stream reads of one ring
      - the write goes first, then the streams in turn; a read waits at most NSTREAM cycles
    * - head-hold write and canceller read

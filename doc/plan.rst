@@ -294,6 +294,17 @@ Each lane owns the tail macro of its four streams and corrects one head at a tim
   busy could otherwise hold the head off for good and stall its stream. The lane acts on a head one cycle
   after it falls due, and a tail taken in that cycle goes first. A tail timeout fires when the reader
   needs a bank for a new head, both banks are held, and no lane owns the oldest head.
+- A lane that has taken a tail before its head started waits for the head's first sample, and releases
+  due heads in the meantime as an idle lane does. It parks the tail's stream, symbol and tap count,
+  serves the release, and returns to the tail once the release has drained. The tail stays in the tail
+  macro and the taps in the tap registers, since an uncorrected release reads neither. The parked stream
+  still counts as owned, so its head cannot time out, and a stop of that stream drops the tail. A park
+  happens only before the head's first sample is written, so the turnaround is unchanged. Without it an
+  early tail would hold a due head for up to a symbol, over 1,000 samples at L = 1,024, and overrun the
+  stream's ring.
+- A due head therefore waits at most for a tail payload in flight (about 70 cycles), one correction
+  (about 1,130 cycles with H = 128, when it runs as the head is written) and four releases, its own
+  among them (about 170 cycles each). That is about 1,900 cycles, or 220 of the ring's 448 samples.
 - A blocked tail blocks the taps and phase errors behind it. In the worst return order a symbol needs about
   NSTREAM x (H x T + 70) cycles of canceller time: 8,750 cycles at 8 streams with H = 128 and T = 8, so the
   shortest symbol for that order is 1,012 samples. Tails that alternate between lanes halve that. Below two

@@ -93,6 +93,9 @@ module ulrx_cancel_lane #(
   // shows itself busy to the return link meanwhile, because tails that keep the lane busy would hold the
   // head off for good. The return link sees the due flag a cycle late, from a register that keeps the
   // head holds out of its ready path, so the lane waits that cycle too, and a tail taken in it goes first.
+  // A lane whose taken tail waits for the first sample of its head releases due heads as well. It parks
+  // the tail's stream, symbol and tap count, and returns to them once the release has drained, because
+  // a tail sent early would otherwise hold a due head for up to a symbol and overrun its stream's ring.
   logic [3:0] release_candidate;
   logic       release_found;
   logic       release_due;                   // a head was due in the last cycle
@@ -118,11 +121,22 @@ module ulrx_cancel_lane #(
     end
   end
 
-  logic start_receive;
-  logic start_release;
+  logic       awaiting_head;                 // taken tail, no sample of its head written
+  logic       start_receive;
+  logic       start_release;
+  logic       start_park;
+  logic       pipeline_empty;
+  logic       parked;                        // a taken tail waits behind the release
+  logic [1:0] parked_stream;
+  logic [7:0] parked_symbol;
+  logic [3:0] parked_taps;
+  logic       resume;
 
+  assign awaiting_head = state == SERVE && active && !uncorrected && !oldest_valid[stream];
   assign start_receive = state == IDLE && tail_take && take_match;
-  assign start_release = state == IDLE && !tail_take && release_due && release_found;
+  assign start_release = ((state == IDLE && !tail_take) || awaiting_head) && release_due && release_found;
+  assign start_park = start_release && state == SERVE;
+  assign resume = state == DRAIN && pipeline_empty && parked && stream_active[parked_stream];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -172,7 +186,7 @@ module ulrx_cancel_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (start_receive || start_release) begin
+    if (start_receive || start_release || resume) begin
       issue_sample <= 7'd0;
       issue_slot <= 3'd0;
     end else if (issue_now) begin
@@ -189,8 +203,6 @@ module ulrx_cancel_lane #(
   end
 
   // STATE MACHINE
-  logic pipeline_empty;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
@@ -210,13 +222,16 @@ module ulrx_cancel_lane #(
             state <= SERVE;
           end
         end
+        // A park stays in SERVE, since the parked tail has issued nothing yet.
         SERVE: begin
           if (!active || issue_final) begin
             state <= DRAIN;
           end
         end
         default: begin
-          if (pipeline_empty) begin
+          if (resume) begin
+            state <= SERVE;
+          end else if (pipeline_empty) begin
             state <= IDLE;
           end
         end
@@ -234,6 +249,33 @@ module ulrx_cancel_lane #(
       stream <= release_stream;
       uncorrected <= 1'b1;
       symbol <= oldest_symbol[8*release_stream +: 8];
+    end else if (resume) begin
+      stream <= parked_stream;
+      uncorrected <= 1'b0;
+      symbol <= parked_symbol;
+    end
+  end
+
+  // PARKED TAIL
+  // The tail's words stay in the store and its taps in the tap registers, since an uncorrected release
+  // touches neither. A stop of the parked stream drops the tail.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parked <= 1'b0;
+    end else if (start_park) begin
+      parked <= 1'b1;
+    end else if (state == DRAIN && pipeline_empty) begin
+      parked <= 1'b0;
+    end else if (!stream_active[parked_stream]) begin
+      parked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_park) begin
+      parked_stream <= stream;
+      parked_symbol <= symbol;
+      parked_taps <= tap_count;
     end
   end
 
@@ -248,7 +290,7 @@ module ulrx_cancel_lane #(
   always_ff @(posedge clk) begin
     if (reset) begin
       aborted <= 1'b0;
-    end else if (start_receive || start_release) begin
+    end else if (start_receive || start_release || resume) begin
       aborted <= 1'b0;
     end else if (state != IDLE && !active) begin
       aborted <= 1'b1;
@@ -266,7 +308,7 @@ module ulrx_cancel_lane #(
   assign lane_idle = state == IDLE && !release_due;
 
   for (genvar r = 0; r < 4; r++) begin : g_busy
-    assign head_busy[r] = state != IDLE && stream == 2'(r);
+    assign head_busy[r] = (state != IDLE && stream == 2'(r)) || (parked && parked_stream == 2'(r));
   end
 
   // TAP REGISTERS
@@ -279,6 +321,8 @@ module ulrx_cancel_lane #(
       tap_count <= 4'd0;
     end else if (start_receive || start_release) begin
       tap_count <= 4'd0;
+    end else if (resume) begin
+      tap_count <= parked_taps;
     end else if (state == RECEIVE && tap_load_valid && tap_load_enable && tap_count != 4'd8) begin
       tap_count <= tap_count + 4'd1;
     end
@@ -518,7 +562,7 @@ module ulrx_cancel_lane #(
       reserved <= '0;
       queue_write <= '0;
       queue_read <= '0;
-    end else if (start_receive || start_release) begin
+    end else if (start_receive || start_release || resume) begin
       fetch_position <= 8'd0;
       reserved <= '0;
       queue_write <= '0;
@@ -647,6 +691,7 @@ module ulrx_cancel_lane #(
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
       assert (!(tail_take && state != IDLE)) else $error("tail taken by a busy lane");
+      assert (!(start_park && (fetch_position != 8'd0 || !pipeline_empty))) else $error("tail parked after a read of its head");
       assert (!(store_enable && store_write && stage_valid[0])) else $error("tail store read and write in one cycle");
       assert (credits <= CREDIT_BITS'(HEAD_QUEUE_BEATS)) else $error("head credits above the queue size");
       assert (!(stage_valid[5] && !stage_final[5]) || (stage_valid[4] && !stage_first[4]))
