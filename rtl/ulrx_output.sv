@@ -99,8 +99,7 @@ module ulrx_output #(
 
   // BODY QUEUES
   // Body samples come in pairs, the even position first; a pair is one queue entry. A pair is flagged
-  // down if either sample is. ulrx keeps release 2.1's flag, which the first sample alone sets, until a
-  // release of its own, so that its netlist stays that of 2.1.
+  // down if either sample is, and in ulrx if its first sample is, as the interface states for each block.
   localparam bit SECOND_SAMPLE_DOWN = NLANE > 2;
 
   logic [NSTREAM-1:0] body_request;
