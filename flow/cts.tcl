@@ -126,6 +126,9 @@ foreach instance $macros {
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         if {[string match ICG* [get_property $driver ref_name]]} {
             set gate [$block findInst [get_name $driver]]
+            set gate_clock [$gate findITerm CLK]
+            set levels {}
+            set passed {}
             for {set level 0} {$level < 3} {incr level} {
                 set best {}
                 foreach cell $macro_clock_gates {
@@ -134,13 +137,30 @@ foreach instance $macros {
                     set after [expr {[sink_arrival $pin $clock ss] - $clock_aim($clock)}]
                     if {$best eq "" || [aim_rank $after] < [aim_rank [lindex $best 1]]} { set best [list $cell $after] }
                 }
+                lappend levels [list [$gate_clock getNet] {*}$best]
+
                 # A pin that stays late behind the strongest gate takes its gate one tree level up.
-                set gate_clock [$gate findITerm CLK]
                 set tree_buffer [[[$gate_clock getNet] getFirstOutput] getInst]
                 if {[lindex $best 1] < $macro_clock_gap || ![string match clkbuf_* [$tree_buffer getName]]} break
                 puts "cts: [get_full_name $pin] [format %+.1f [lindex $best 1]] ps late, gate moved above [$tree_buffer getName]"
                 $gate_clock disconnect
                 $gate_clock connect [[$tree_buffer findITerm A] getNet]
+                lappend passed $tree_buffer
+            }
+
+            # A level up can be later still, where the gate's wire from the upper net is long and its
+            # input loads that net: the gate goes back to the level that came closest to the aim.
+            set best [lindex $levels 0]
+            foreach entry $levels {
+                if {[aim_rank [lindex $entry 2]] < [aim_rank [lindex $best 2]]} { set best $entry }
+            }
+            if {[lindex $best 0] ne [$gate_clock getNet]} {
+                $gate_clock disconnect
+                $gate_clock connect [lindex $best 0]
+                puts "cts: [get_full_name $pin] gate back on [[lindex $best 0] getName]"
+            }
+            set best [lrange $best 1 2]
+            foreach tree_buffer $passed {
                 set leaf [[$tree_buffer findITerm Y] getNet]
                 if {[llength [$leaf getITerms]] == 1} {
                     $tree_buffer setDoNotTouch false
