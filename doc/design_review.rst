@@ -154,7 +154,9 @@ Release 2.0
 The power plan of release 2.0 was read against the same requirements, and cases DR17 to DR21 were added.
 Each fix is in the 2.0 design, and each row names the check that covers it. DR30 to DR35 are faults of
 the RTL that both blocks share, found at the ports against the ULRX interface specification and the plan;
-each is mended in both blocks.
+each is mended in both blocks. The rules that release 3.0 changed (Rates, Canceller lanes, Resets, Down
+and realign flags) were then read against the requirements and the plan in the same way, and cases DR36
+to DR43 were added.
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +357,65 @@ each is mended in both blocks.
        of both sign-off configurations state this order.
      - bench run lanedrop (eight drops by reset and by lock, ``ERROR`` read after each); ``make
        ready-late``, which runs it with ready a core cycle behind the pointer
+   * - DR36
+     - A stream sends tail k as soon as head k has left, so its canceller lane takes the tail and waits a
+       symbol for head k + 1. A head of another stream on that lane falls due uncorrected meanwhile (its
+       first head, or a timeout). The lane served due heads only when idle, so that stream's reader
+       stalled about 8,700 cycles and its ring overran (``ERROR`` 0x00028000).
+     - moderate
+     - A lane whose taken tail still waits for the first sample of its head parks the tail, releases the
+       due heads, and then corrects the tail's head with the tail and taps that it kept. A due head waits
+       for at most one correction and the lane's other due heads.
+     - bench run earlytail in both blocks
+   * - DR37
+     - The plan kept the rings' down stretches by index modulo 1,024 and gave no rule of age, so a
+       stretch older than 1,024 vectors, or one still open after 1,024, would alias onto vectors that
+       ran.
+     - serious
+     - The plan states the rule that the rings apply: a closed stretch is dropped 512 vectors after its
+       end, and one that began 512 or more vectors ago counts as begun before every vector held.
+     - antennaloss, whose lane 1 stays down from mid-run to the end, a stretch open for thousands of
+       vectors; no run reads near a closed stretch 1,024 vectors after its end
+   * - DR38
+     - With markers closer than 64 samples, more than eight realign vectors can lie ahead of a stream, and
+       the reader's count of them wraps at 16, so flags beyond the oldest are lost too.
+     - minor
+     - None in the design. The interface states that the flags are exact with markers 64 or more samples
+       apart and that beyond the latest eight they can be lost.
+     - realignpair (markers 64 samples apart)
+   * - DR39
+     - A joining lane whose clock stops, or stops during the handshake after the edge that passes the
+       request, stays joining, since the watchdog watches running lanes. The running lanes then stop at
+       every marker for up to 128 cycles, and with short multiframes they overflow.
+     - moderate
+     - None in 3.0, which adds no watchdog for joining lanes. The interface and the integration notes
+       state what a stopped lane clock does to each lane state.
+     - none
+   * - DR40
+     - A running lane loses lock and its clock stops in the same lane period. The lock never reaches the
+       core, so the watchdog takes the lane down and sets its bit, where the interface promised no bit for
+       a loss of lock.
+     - minor
+     - The interface states that a lane reset or a loss of lock acts without an ``ERROR`` bit while the
+       lane clock runs, and that with the clock stopped the watchdog takes a running lane down.
+     - none
+   * - DR41
+     - The worst return order of ulrx needs 8,752 cycles a symbol, 1,012.2 samples, so the stated 1,012
+       leaves the return link 2 cycles further behind every symbol.
+     - minor
+     - The interface and the plan give 8,752 cycles and 1,014 samples, the shortest even length.
+     - bench run worstorder (L = 1,024 in ulrx)
+   * - DR42
+     - A lane reads a head hold between its stream's own writes, which go first, so while that stream's
+       reader catches up at one write every fourth cycle the lane reads at 0.75 samples a cycle, not 0.8.
+     - minor
+     - The plan states the lower rate; the budget changes by under 10 cycles a stream.
+     - none
+   * - DR43
+     - The interface did not state that a head due uncorrected goes ahead of a waiting tail and holds
+       ``ret_ready`` low, and it fired the tail timeout on a tail that "has not come" where the plan fires
+       it when no lane owns the head. A tail whose header waits for its lane then gave different outcomes.
+     - moderate
+     - The interface's Return link states the due-head rule, its table of requests that meet has rows
+       for it, and a head times out when no lane has taken its tail.
+     - bench runs dueheads and earlytail

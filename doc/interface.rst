@@ -398,9 +398,9 @@ for streams 8 and 9. A lane corrects one head at a time.
   edge that samples ``core_rst_n`` high. The sender must abandon a packet that a core reset cut, and restart
   with a header.
 
-The first head after a stream starts has no tail and is released uncorrected. A head whose tail has not come
-when the stream needs its bank for the head after next is released uncorrected too, and sets the
-tail-timeout bit in ``ERROR``. Its tail, if it comes later, is a mismatch. Either head is due once its last
+The first head after a stream starts has no tail and is released uncorrected. A head whose tail no lane
+has taken when the stream needs its bank for the head after next is released uncorrected too, and sets
+the tail-timeout bit in ``ERROR``. A tail whose header waits for its lane has not been taken. Its tail, if it comes later, is a mismatch. Either head is due once its last
 sample is written, and goes ahead of any tail that waits for its lane. The lane releases it as soon as it is
 idle, or while it waits with a taken tail for the first sample of that tail's head. In the second case the
 lane keeps the tail and its taps and corrects the tail's head after the release. A due head therefore waits
