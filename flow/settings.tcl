@@ -54,8 +54,9 @@ set place_seed 1
 
 # CLOCK TREES
 # The core root mux stands at the core's centre (core_centre), or in the macro-free channel nearest
-# the centre of the macro area (macro_channel).
-set clock_root core_centre
+# the centre of the macro area (macro_channel). From the centre, 3.0's ulrx tree came out at 329 ps on
+# the registers, 40 ps late of its aim, and 300 ps from the channel.
+set clock_root macro_channel
 # LVT buffers put the core tree in the middle of its insertion window: RVT gave 340 to 355 ps and
 # SLVT 244 to 259 ps on the same placement.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -101,10 +102,11 @@ set macro_clock_gates {
 }
 set root_delay_tolerance 3
 
-# Branch balance of the core tree (flow/clock_balance.tcl), off unless a block's settings turn it on:
-# the tree's sizes in three threshold voltages, the tolerance within which a branch's mean stands,
-# and how many of its registers give the mean.
-set clock_balance 0
+# Branch balance of the core tree (flow/clock_balance.tcl): the tree's sizes in three threshold
+# voltages, the tolerance within which a branch's mean stands, and how many of its registers give the
+# mean. The tree builder leaves the core branches up to 15 ps apart, and with the root in the macro
+# channel 3.0's ulrx tree still stood 15 ps late of its aim without the balance.
+set clock_balance 1
 set clock_balance_buffers {
     BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L
     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
