@@ -5,3 +5,9 @@ set core_release_outline {}
 # there; the canceller lanes' channels take the rest of the core's width, down to this minimum.
 set middle_fill 0.62
 set canceller_channel_min 6.0
+
+# CLOCK TREES
+# With a limit of 20 ps the tree builder kept back 50 ps for routing and built ulrx10's core tree at 351
+# to 376 ps on the 3.0 RTL, too late for the branch balance to reach its aim; with 48 it built 301 to
+# 332 ps, and the balance brought the registers' mean to 286 ps.
+set clock_tree_skew_limit 48

@@ -1,0 +1,80 @@
+Layouts of the 3.0 RTL
+======================
+
+The mends of release 3.0 (ULRX design review, DR30 to DR36) change the RTL that both blocks share, so
+both are laid out again from their own synthesis: ``ulrx`` in ``build/flow`` on CPUs 8 to 14 and
+``ulrx10`` in ``build/ulrx10`` on CPUs 0 to 7, each at eight threads. Timing is at SS with 5% OCV, the
+SRAMs' 10% derate and the uncertainties in. The SRAM models are typical-only, so every figure through a
+macro is an estimate. The clock figures are the registers' mean insertion of ``core_clk`` at SS, against
+the specification's window of 260 to 320 ps with 15 ps to either bound, and the flow's aim of 285 ps at
+the tree stage.
+
+Outlines
+--------
+
+Both outlines are derived at 53% (ULRX design plan, sections Floorplan and Outline):
+
+=======  ====================  =============================  ===============
+block    cells, scan area      core                           die
+=======  ====================  =============================  ===============
+ulrx     11,928 um2            251.86 x 157.68 um (55.4% of   256.18 x 162.00 um,
+                               2.0's outline)                 41,500 um2
+ulrx10   15,872 um2            285.55 x 179.28 um             289.87 x 183.60 um,
+                                                              53,220 um2
+=======  ====================  =============================  ===============
+
+First layouts
+-------------
+
+The first layouts of both blocks (commit b3161b8, before the early-tail mend of DR36) reached GDS in 19
+minutes (ulrx) and 36 minutes (ulrx10). ulrx's tree stage left the registers' mean at 326.4 ps, and
+stream 0's head macro pin late of its aim behind its strongest gate. The stage moved that gate up the
+tree three times, and each move made the pin later (+6.4, +20.1, then +58.4 ps), since the gate's wire
+from the upper nets grew and its input loaded them. The weakest gate, ICGx1, then came out best, and
+the sign-off command's electrical check failed on its output::
+
+    FAIL  electrical   11 of 13 items passed, 714 s
+            fail slew/func/SS: 1 pins over; worst g_stream[0].u_head_hold.u_head_store.u_macro_clk_gate.u_cell/GCLK 0.3823 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 718 s
+
+The tree stage now keeps, for each macro gate, the tree level that came closest to the aim, and puts
+the gate back there (commit 08a1aa6, ``flow/cts.tcl``).
+
+Second layouts and the core tree
+--------------------------------
+
+With the early-tail mend, ulrx's second layout reached GDS in 18 minutes, its macro gates back where
+they belonged (two of them were put back a level). The ECO stage found setup +18.2 ps and hold +9.4 ps,
+limits met. ``make measure`` failed on the tree::
+
+    FAIL core_clk macro sinks span 322.2 to 331.0 ps, outside 260 to 320 ps (worst g_stream[4].u_head_hold.u_head_store.u_macro/clk at 331.0 ps)
+    FAIL core_clk multiplier sinks span 320.7 to 337.8 ps, outside 260 to 320 ps
+    FAIL core_clk port sinks span 324.7 to 339.1 ps, outside 260 to 320 ps
+    FAIL core_clk mean insertion 332.5 ps outside 260 to 320 ps
+
+ulrx10's second layout was stopped after its tree stage, with the registers' mean at 305.1 ps after the
+branch balance, 20 ps late of its aim; the first layout had reached 284.6 ps.
+
+The tree builder's own figures show why. Its latency for ulrx10's core tree was 301.9 to 318.2 ps in the
+first layout and 351.2 to 376.2 ps in the second, from placements that differ only by the early-tail
+mend, and it reported that it kept back 50 ps of its 20 ps skew limit for routing (CTS-0911). The root
+delay buffers can only add delay, and the branch balance can only speed a branch up to its strongest
+buffer, which every one of the 73 branch buffers reached in the second layout (mean 333.0 to 312.5 ps).
+
+We took the tree stage alone from the second layouts' placements, one change at a time:
+
+==========================================================  =========  ================================
+change                                                      block      registers' mean (tree stage)
+==========================================================  =========  ================================
+none (root at the core's centre)                            ulrx       329.3 ps
+root in the macro channel                                   ulrx       300.0 ps
+balance on, root at the centre                              ulrx       308.5 ps
+root in the macro channel and balance on                    ulrx       284.7 ps
+tree of SLVT buffers, root in the channel, balance on       ulrx       286.6 ps
+tree of SLVT buffers, balance on                            ulrx10     295.0 ps after the balance
+BUFx24 added to the balance's sizes                         ulrx10     312.5 ps after the balance
+BUFx24 added to the tree's buffers                          ulrx10     316.6 to 336.1 ps (builder)
+==========================================================  =========  ================================
+
+In the ulrx rows the core clock pin stayed where the second layout's floorplan had put it, below the
+core's centre; with the root in the macro channel the floorplan puts the pin below the root.
