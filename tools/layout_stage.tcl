@@ -17,9 +17,10 @@ set allowed {STA-1122 STA-1556 DRT-9890 ANT-9700}
 # Options of laypnr's own, which the flow's OpenROAD commands take through tool_options. The
 # tree builder would copy the core root mux, which puts two buffer levels ahead of it. Unbounded, it
 # spends skew on timing: the core tree's leaves then spread over 47 ps at the tree (24.7 ps over the
-# multiplier registers once routed), and -max_skew 20 brought the tree to 10.5 ps.
+# multiplier registers once routed), and -max_skew 20 brought the tree to 10.5 ps. The limit is the
+# flow's clock_tree_skew_limit, in ps.
 proc tool_options {command} {
-    dict get {clock_tree_synthesis {-no_gate_clones -max_skew 20}} $command
+    dict get [list clock_tree_synthesis [list -no_gate_clones -max_skew $::clock_tree_skew_limit]] $command
 }
 switch $stage {
     floorplan { check_run -allow $allowed {power_grid} }
