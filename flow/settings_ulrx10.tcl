@@ -11,3 +11,7 @@ set canceller_channel_min 6.0
 # to 376 ps on the 3.0 RTL, too late for the branch balance to reach its aim; with 48 it built 301 to
 # 332 ps, and the balance brought the registers' mean to 286 ps.
 set clock_tree_skew_limit 48
+# The third layout of the 3.0 RTL routed its registers over 273.8 to 298.7 ps about a mean of 287.8 ps,
+# 2.2 ps below the window's centre, and the earliest (lane 2's tail words, behind their clock gate)
+# stood 13.8 ps from the window's lower bound, inside the 15 ps margin. The tree aims 3 ps later.
+set core_insertion_target 292

@@ -74,7 +74,14 @@ tree of SLVT buffers, root in the channel, balance on       ulrx       286.6 ps
 tree of SLVT buffers, balance on                            ulrx10     295.0 ps after the balance
 BUFx24 added to the balance's sizes                         ulrx10     312.5 ps after the balance
 BUFx24 added to the tree's buffers                          ulrx10     316.6 to 336.1 ps (builder)
+skew limit of 48 ps, balance on                             ulrx10     284.5 ps after the balance
+skew limit of 60 ps                                         ulrx10     312.5 to 349.6 ps (builder)
 ==========================================================  =========  ================================
 
 In the ulrx rows the core clock pin stayed where the second layout's floorplan had put it, below the
 core's centre; with the root in the macro channel the floorplan puts the pin below the root.
+
+The builder's latency moves by tens of ps between placements that differ little, and the branch balance
+can take out only what its strongest sizes reach. The third layouts therefore put ulrx's core root in the
+macro channel with the balance on (as ulrx10 had it), and give ulrx10's tree builder a skew limit of
+48 ps, which leaves the builder room to build an earlier tree whose branches the balance then evens out.
