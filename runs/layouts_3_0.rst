@@ -85,3 +85,32 @@ The builder's latency moves by tens of ps between placements that differ little,
 can take out only what its strongest sizes reach. The third layouts therefore put ulrx's core root in the
 macro channel with the balance on (as ulrx10 had it), and give ulrx10's tree builder a skew limit of
 48 ps, which leaves the builder room to build an earlier tree whose branches the balance then evens out.
+
+Third layouts
+-------------
+
+ulrx's third layout (commit e3229b5) reached GDS in 23 minutes. The floorplan put the core clock pin
+below the root in the macro channel, the tree builder left the registers' mean at 283.6 ps, and the
+balance brought it to 284.6 ps. The ECO stage found setup +17.7 ps and hold +10.3 ps with the limits
+met. ``make measure`` passed (final DEF 25f460e3edbf2b34)::
+
+    core_clk macro sinks 275.2 to 281.2 ps, 15.2 ps to the nearer bound
+    core_clk multiplier sinks 281.8 to 291.7 ps, 21.8 ps to the nearer bound
+    core_clk port sinks 282.7 to 293.5 ps, 22.7 ps to the nearer bound
+    core_clk registers' mean (macros aside) 287.7 ps, -2.3 ps from the window's centre of 290 ps
+
+with a core skew of 25.2 ps, lane skews of 1.0 to 2.6 ps, Gray buses of 229.2 to 253.7 ps with at most
+15.1 ps between bits (lane 2), 2.4% SLVT cells, and 53.5% starting utilization, 55.3% routed. The sign-off
+command's size, electrical and slack checks passed (``signoff run signoff/ulrx.toml --only
+size,electrical,slack``): setup +15.1 ps (func, SS) and hold +9.7 ps (FF, both modes).
+
+ulrx10's third layout (commit e3229b5), with the skew limit at 48 ps, reached GDS in 38 minutes. Its tree
+stage left the registers' mean at 284.5 ps, and the ECO stage found setup +21.9 ps and hold +10.3 ps.
+``make measure`` failed on two early groups::
+
+    FAIL core_clk multiplier sinks margin 13.8 ps, under 15 ps to the 260 to 320 ps window (worst u_canceller.g_lane[2].u_lane.tail_word[0]$_DFFE_PP_/CLK at 273.8 ps)
+    FAIL core_clk port sinks margin 14.9 ps, under 15 ps to the 260 to 320 ps window (worst u_canceller.g_lane[2].u_lane.tail_word[1]$_DFFE_PP_/CLK at 274.9 ps)
+
+The registers spread over 273.8 to 298.7 ps about a mean of 287.8 ps, 2.2 ps below the window's centre,
+so the latest stood 21.3 ps inside the upper bound. ulrx10's tree now aims 3 ps later
+(``core_insertion_target`` 292 in ``flow/settings_ulrx10.tcl``, commit e879a1c).
