@@ -6,8 +6,8 @@ Layout runs of the block, newest last. Slack is for ``core_clk`` in the ``func``
 clock tree the clocks are ideal, and every figure up to global routing rests on estimated wires. The
 SRAM models are typical-only, so every figure that passes through a macro is an estimate.
 
-``layout.png`` is written by ``make picture`` from the latest routed design, and ``ulrx10_layout.png``
-by ``make picture BLOCK=ulrx10`` from ulrx10's (layout 8, commit 3a58836). From the clock tree on,
+``layout.png`` is written by ``make picture`` from ulrx's third layout of the 3.0 RTL (commit e3229b5),
+and ``ulrx10_layout.png`` by ``make picture BLOCK=ulrx10`` from ulrx10's fourth (commit e879a1c). From the clock tree on,
 setup is the worst over SS in both modes and hold the worst over SS and FF in both modes; routed
 figures rest on extracted wires. The commit column names the commit that the run was made on and
 whether the work tree held changes beyond it.
@@ -309,6 +309,37 @@ whether the work tree held changes beyond it.
      - sign-off drc and lvs passed
      - 20,909 (55.1%)
      - c391816, clean
+   * - 3.0 layout 1: the mended RTL before DR36 (75,670 cells placed), outline derived again at 53%;
+       root at the core's centre, registers' mean 326.4 ps at the tree; a macro gate moved up three tree
+       levels broke the clock slew limit (0.382 ns), the only electrical miss (`layouts_3_0.rst`_)
+     - final
+     - sign-off slack passed
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0 (router)
+     - 22,090 (55.6%)
+     - b3161b8, clean
+   * - 3.0 layout 2: DR36's mend, macro gates put back a level where a move up made them later;
+       ``make measure`` failed, registers' mean 332.5 ps routed
+     - final
+     - +18.2 (flow, before the ECO)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - 0 (router)
+     - 22,165 (55.8%)
+     - 08a1aa6, documents changed
+   * - 3.0 layout 3: root in the macro channel and the branch balance on; mean 287.7 ps routed, every
+       group 15.2 ps or more inside the window, SLVT 2.4%; sign-off size, electrical and slack passed
+     - final
+     - sign-off +15.1
+     - 0
+     - sign-off +9.7
+     - 0
+     - 0 (router)
+     - 21,958 (55.3%)
+     - e3229b5, clean
 
 ulrx10
 ------
@@ -407,6 +438,46 @@ limits.
      - 0 (router)
      - 27,078 (55.0%)
      - 3a58836, clean
+   * - 3.0 layout 1: the mended RTL before DR36, outline 289.01 x 183.60 um; mean 284.6 ps at the tree
+     - final
+     - +17.7 (flow, before the ECO)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - 0 (router)
+     - 28,171 (55.2%)
+     - b3161b8, clean
+   * - 3.0 layout 2: DR36's mend, outline 289.87 x 183.60 um; the tree builder's core tree 351 to 376 ps,
+       registers' mean 305.1 ps after the balance; stopped after the tree
+     - stopped after the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - 913c5fd, clean
+   * - 3.0 layout 3: the tree builder's skew limit at 48 ps; mean 287.8 ps routed, ``make measure``
+       failed (lane 2's tail-word registers at 273.8 ps, 13.8 ps inside the window)
+     - final
+     - +21.9 (flow, before the ECO)
+     - 0
+     - +10.3 (flow)
+     - 0
+     - 0 (router)
+     - 28,255 (55.2%)
+     - e3229b5, clean
+   * - 3.0 layout 4: the tree aimed 3 ps later; mean 291.9 ps routed, every group 16.4 ps or more inside
+       the window, SLVT 1.6%; sign-off size and slack passed, electrical missed one pin (scan_clk at
+       lane 3's clock mux, 0.3315 ns against 0.32 ns)
+     - final
+     - sign-off +14.7
+     - 0
+     - sign-off +9.8
+     - 0
+     - 0 (router)
+     - 28,159 (55.0%)
+     - e879a1c, whose settings were committed as the run started
 
 Continuous integration
 ----------------------
@@ -424,6 +495,9 @@ commit     result                                                               
 3a58836    passed, exit 0                                                             25.4 min
 d18c46f    passed, exit 0, with nothing else running on the machine                   22.8 min
 f9b5af9    passed, exit 0, with nothing else running on the machine                   20.5 min
+8d95350    failed: the sign-off command's mutant check, downflag fails on the RTL as   12.3 min
+           its synthesis reads it with no mutant on; ulrx's part passed, ulrx10's
+           stopped there; ulrx10's layout checks shared the machine
 =========  =========================================================================  ========
 
 Release run attempts of 3.0
@@ -451,3 +525,4 @@ e51fff1    failed: sign-off command PASS at the release bars, own netlist runs  
 .. _first_placement.rst: first_placement.rst
 .. _release_run.rst: release_run.rst
 .. _ulrx10_layout.rst: ulrx10_layout.rst
+.. _layouts_3_0.rst: layouts_3_0.rst

@@ -114,3 +114,35 @@ stage left the registers' mean at 284.5 ps, and the ECO stage found setup +21.9 
 The registers spread over 273.8 to 298.7 ps about a mean of 287.8 ps, 2.2 ps below the window's centre,
 so the latest stood 21.3 ps inside the upper bound. ulrx10's tree now aims 3 ps later
 (``core_insertion_target`` 292 in ``flow/settings_ulrx10.tcl``, commit e879a1c).
+
+ulrx's power check, run alone on its third layout (``signoff run signoff/ulrx.toml --only power``),
+passed with 89.5 mW at TT on the workload, 2.51 mW of it leakage, against the goal of 92.0 mW. Its clocks
+check passed too (22 of 22).
+
+Fourth layout of ulrx10
+-----------------------
+
+With the tree aimed 3 ps later (commit e879a1c), ulrx10's fourth layout reached GDS in 28 minutes. The
+tree stage left the registers' mean at 287.4 ps after the balance, and the ECO stage found setup +13.8 ps
+and hold +9.2 ps with the limits met. ``make measure`` passed (final DEF 5cc6bfe7cd979088)::
+
+    core_clk macro sinks 279.7 to 293.8 ps, 19.7 ps to the nearer bound
+    core_clk multiplier sinks 280.9 to 303.6 ps, 16.4 ps to the nearer bound
+    core_clk port sinks 281.6 to 296.8 ps, 21.6 ps to the nearer bound
+    core_clk registers' mean (macros aside) 291.9 ps, +1.9 ps from the window's centre of 290 ps
+
+with a core skew of 27.5 ps, lane skews of 1.5 to 2.6 ps, Gray buses of 143.8 to 228.4 ps with at most
+28.4 ps between bits (lane 3), 1.6% SLVT cells, and 53.4% starting utilization, 55.0% routed. The sign-off
+command's size and slack checks passed, setup +14.7 ps (func, SS) and hold +9.8 ps (FF), but its
+electrical check missed one pin::
+
+    FAIL  electrical   11 of 13 items passed, 1081 s
+            fail slew/func/SS: 1 pins over; worst g_lane[3].u_clock_mux.u_cell/B1 0.3315 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst g_lane[3].u_clock_mux.u_cell/B1 0.3315 ns (at most 0.32)
+
+One buffer carries ``scan_clk`` to the core's and the four lanes' clock muxes, and lane 3's is the
+farthest. The ECO stage saw the limits met on its own extraction and left the net alone; the mend is
+still open.
+
+Not run on these layouts: the whole sign-off command (IR, DRC, LVS, gate simulation, equivalence,
+crossings and the rest), the own netlist checks, the hand-off views and the DRC seeds.
