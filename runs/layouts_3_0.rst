@@ -140,9 +140,11 @@ electrical check missed one pin::
             fail slew/func/SS: 1 pins over; worst g_lane[3].u_clock_mux.u_cell/B1 0.3315 ns (at most 0.32)
             fail slew/shift/SS: 1 pins over; worst g_lane[3].u_clock_mux.u_cell/B1 0.3315 ns (at most 0.32)
 
-One buffer carries ``scan_clk`` to the core's and the four lanes' clock muxes, and lane 3's is the
-farthest. The ECO stage saw the limits met on its own extraction and left the net alone; the mend is
-still open.
+The tree stage's shift balance gives each lane root's ``scan_clk`` input its own delay buffers, the
+first at the scan port and any further ones at the root's mux. Lane 3 needed only one (374.3 ps in shift
+after it), so a BUFx4 at the port, at (154.9, 2.4) um, drives lane 3's mux at (9.5, 165.0) um over about
+310 um of wire. The ECO stage saw the limits met on its own extraction and repairs no clock net. The mend,
+a lone delay buffer placed nearer its mux or sized for its wire, is still open.
 
 Not run on these layouts: the whole sign-off command (IR, DRC, LVS, gate simulation, equivalence,
 crossings and the rest), the own netlist checks, the hand-off views and the DRC seeds.
