@@ -18,7 +18,10 @@ holds 834 clock gates. It would fill 2.1's outline of 248.40 x 159.84 um to 55.4
 derived again at 53% and comes to release 1.1's, 256.18 x 162.00 um. Every pin keeps its edge and its
 place in the sequence of ports along that edge, with each bus in bit order.
 
-The 3.0 layout has not yet been measured. Unless stated otherwise, the layout figures below come from
+The third layout of the 3.0 RTL (commit e3229b5) has been measured only for its clock trees, Gray
+buses, utilization, slack, electrical limits and power (layout record of 3.0, ``runs/layouts_3_0.rst``):
+registers' mean insertion 287.7 ps at SS, setup +15.1 ps, hold +9.7 ps and 89.5 mW at TT. Unless stated
+otherwise, the layout figures below come from
 release 2.1's layout, which the release run of ``make signoff`` at commit c391816 built from a clean
 checkout on 2.1's outline and signed off (`Release 2.1 run`_), and they will change with the new outline.
 The hand-off views, their read-back, the pin spans, the supply straps, the clock measurements, the scan

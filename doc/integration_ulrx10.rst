@@ -11,8 +11,10 @@ These notes describe a candidate: release 3.0 has had no release run yet. Its RT
 handshake, the order of a lane drop against its write pointer, the down and realign flags of a stream
 that reads behind, and the canceller lanes' head rate and due heads (ULRX design review, DR30 to DR36).
 The mends add 1,013 um2 of cells, so the outline is derived again at 53% and comes to 289.87 x 183.60 um,
-against layout 8's 282.53 x 181.44 um (51,262 um2). The layout of the mended RTL has not yet been
-measured. Unless stated otherwise, the layout figures below come from ulrx10's layout 8, the RTL before
+against layout 8's 282.53 x 181.44 um (51,262 um2). The fourth layout of the mended RTL (commit
+e879a1c) has been measured only for its clock trees, Gray buses, utilization, slack and electrical limits
+(layout record of 3.0, ``runs/layouts_3_0.rst``): registers' mean insertion 291.9 ps at SS, setup
++14.7 ps and hold +9.8 ps, with one slew miss at lane 3's clock mux. Unless stated otherwise, the layout figures below come from ulrx10's layout 8, the RTL before
 the mends, which ``make eco gds BLOCK=ulrx10`` built at commit 3a58836 (ULRX10 layout record,
 ``runs/ulrx10_layout.rst``), and from the own checks and the sign-off command's checks run on it. They
 will change with the new outline. Figures that pass through an SRAM rest on the macros' typical-only
