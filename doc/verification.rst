@@ -1359,8 +1359,14 @@ Open items of release 3.0
 - The bench drops at most two lane words in a row, as the interface specification allows; three dropped
   words leave four lane words between writes, past the watchdog's 32 core cycles.
 - DR27's 1,012-sample overflow is shown only by the shorter bad case.
-- On ulrx10 the design's own bench misses two mutants from all logic, which the second bench catches,
-  and two in control logic (93.3% and 90.0%, above the bars); all four are explained under Mutants.
+- On ulrx10, before the mends, the design's own bench missed two mutants from all logic, which the
+  second bench catches, and two in control logic (93.3% and 90.0%, above the bars); all four are
+  explained under Mutants.
+- On the 3.0 RTL the sign-off command's mutant check stops before any mutant: with no mutant on, ulrx10's
+  run downflag fails on the RTL as the command's synthesis reads it ("stream 5 body beat 378 (symbol 1,
+  sample 372): tag 685, expected 405"), while the same run passes on the RTL in Verilator (the command's
+  bench and coverage checks) and in the simulator from unknown and from random register values. The
+  cause is not yet found, so no mutant figure stands for the 3.0 RTL.
 
 Lane bring-up, lane drops and due heads
 ---------------------------------------
