@@ -1362,11 +1362,12 @@ Open items of release 3.0
 - On ulrx10, before the mends, the design's own bench missed two mutants from all logic, which the
   second bench catches, and two in control logic (93.3% and 90.0%, above the bars); all four are
   explained under Mutants.
-- On the 3.0 RTL the sign-off command's mutant check stops before any mutant: with no mutant on, ulrx10's
-  run downflag fails on the RTL as the command's synthesis reads it ("stream 5 body beat 378 (symbol 1,
-  sample 372): tag 685, expected 405"), while the same run passes on the RTL in Verilator (the command's
-  bench and coverage checks) and in the simulator from unknown and from random register values. The
-  cause is not yet found, so no mutant figure stands for the 3.0 RTL.
+- On the 3.0 RTL the sign-off command's mutant check catches 29 of 30 mutants from all logic and 18 of 20
+  in control logic (90.0% and 90.0% by the design's own bench). The survivor in all logic inverts a term
+  of a ring's down-stretch compare (``rtl/ulrx_sample_ring.sv`` line 237) and is not yet answered by a
+  test. The check reads the deskew's realign list as written through constant slices; written as one
+  variable part-select, its model took a shift by a negative amount that its simulator evaluates wrongly,
+  and downflag failed there with no mutant on.
 
 Lane bring-up, lane drops and due heads
 ---------------------------------------

@@ -354,9 +354,13 @@ module ulrx_deskew (
     end
   end
 
+  // Each entry is written through a constant slice. A variable part-select here reads as a shift by a
+  // negative amount, which the sign-off command's mutant model evaluates wrongly for every entry but 0.
   always_ff @(posedge clk) begin
-    if (release_valid && release_realign) begin
-      realign_list[10*realign_count[2:0] +: 10] <= release_index[9:0];
+    for (int entry = 0; entry < 8; entry++) begin
+      if (release_valid && release_realign && realign_count[2:0] == 3'(entry)) begin
+        realign_list[10*entry +: 10] <= release_index[9:0];
+      end
     end
   end
 
