@@ -290,6 +290,9 @@ puts "cts: core_clk mean arrival [format %.1f $core_mean] ps after [llength $roo
 # In shift mode scan_clk passes all five roots, and chains and scan ports need the trees level. The
 # lane trees are left short in functional mode; each root's scan_clk input gets its own buffers
 # instead, the first at the port, until every tree's mean arrival in shift reaches the latest.
+# Further buffers go at the root's mux, except that a root whose mux lies more than
+# $scan_buffer_reach from the port gets at least two, the second halfway, so that no delay buffer
+# drives the whole way across the die (a lone BUFx4 at the port slewed 0.33 ns at a mux 310 um away).
 set scan_port [[$block findBTerm scan_clk] getBBox]
 set port_place [list [expr {([$scan_port xMin] + [$scan_port xMax]) / 2.0 / $dbu}] [expr {[$scan_port yMax] / double($dbu) + 2.0}]]
 set roots {core_clk u_core_clock_mux.u_cell}
@@ -311,15 +314,22 @@ proc shift_mean {clock} {
 set latest [tcl::mathfunc::max {*}[lmap {clock mux} $roots { shift_mean $clock }]]
 foreach {clock mux} $roots {
     set location [[$block findInst $mux] getLocation]
+    set mux_place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    set far [expr {abs([lindex $mux_place 0] - [lindex $port_place 0]) + abs([lindex $mux_place 1] - [lindex $port_place 1]) > $scan_buffer_reach}]
     set place $port_place
     set step 0
     set mean [shift_mean $clock]
-    for {set count 0} {$latest - $mean > max($shift_balance_tolerance, $step / 2)} {incr count} {
+    for {set count 0} {$latest - $mean > max($shift_balance_tolerance, $step / 2) || ($far && $count == 1)} {incr count} {
         if {$count == 12} { error "cts: $clock stays at [format %.1f $mean] ps in shift" }
         set buffer [insert_buffer -load_pins [get_pins $mux/B1] -buffer_cell $clock_delay_buffer -location $place \
             -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay]
         delay_cell [get_name $buffer]
-        set place [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+        if {$far && $count == 0} {
+            set place [list [expr {([lindex $port_place 0] + [lindex $mux_place 0]) / 2.0}] \
+                [expr {([lindex $port_place 1] + [lindex $mux_place 1]) / 2.0}]]
+        } else {
+            set place $mux_place
+        }
         set step [expr {[shift_mean $clock] - $mean}]
         set mean [expr {$mean + $step}]
     }

@@ -117,6 +117,9 @@ set clock_balance_tolerance 2.0
 set clock_balance_sample 32
 set core_insertion_routing_shift 4
 set shift_balance_tolerance 12
+# Manhattan distance in um beyond which a scan delay buffer at the port would drive its root's mux
+# alone: ulrx10's third 3.0 layout met the slew limit over 256 um and missed it over 310 um.
+set scan_buffer_reach 200
 
 # TIMING REPAIR
 set setup_margin 10
