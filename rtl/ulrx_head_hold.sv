@@ -129,24 +129,31 @@ module ulrx_head_hold #(
   end
 
   // SAMPLE FLAGS
-  // Each bank keeps the span of its down samples and the position of its realigned sample.
+  // Each bank keeps the span of its down samples and the positions of its first two realigned
+  // samples, the later replaced by any third. With markers 64 or more samples apart a head of 128
+  // holds at most two.
   logic [1:0] down_seen;
   logic [6:0] down_first [2];
   logic [6:0] down_last [2];
   logic [1:0] realign_seen;
+  logic [1:0] realign_second_seen;
   logic [6:0] realign_position [2];
+  logic [6:0] realign_second_position [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       down_seen <= 2'b00;
       realign_seen <= 2'b00;
+      realign_second_seen <= 2'b00;
     end else if (write) begin
       if (write_start) begin
         down_seen[write_bank] <= write_down;
         realign_seen[write_bank] <= write_realign;
+        realign_second_seen[write_bank] <= 1'b0;
       end else begin
         down_seen[write_bank] <= down_seen[write_bank] || write_down;
         realign_seen[write_bank] <= realign_seen[write_bank] || write_realign;
+        realign_second_seen[write_bank] <= realign_second_seen[write_bank] || (write_realign && realign_seen[write_bank]);
       end
     end
   end
@@ -159,7 +166,11 @@ module ulrx_head_hold #(
       down_last[write_bank] <= write_position;
     end
     if (write && write_realign) begin
-      realign_position[write_bank] <= write_position;
+      if (write_start || !realign_seen[write_bank]) begin
+        realign_position[write_bank] <= write_position;
+      end else begin
+        realign_second_position[write_bank] <= write_position;
+      end
     end
   end
 
@@ -176,7 +187,8 @@ module ulrx_head_hold #(
 
   assign read_accept = read_valid && !write;
   assign read_down = down_seen[oldest] && read_position >= down_first[oldest] && read_position <= down_last[oldest];
-  assign read_realign = realign_seen[oldest] && read_position == realign_position[oldest];
+  assign read_realign = (realign_seen[oldest] && read_position == realign_position[oldest])
+                     || (realign_second_seen[oldest] && read_position == realign_second_position[oldest]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
