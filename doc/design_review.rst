@@ -419,3 +419,25 @@ to DR43 were added.
      - The interface's Return link states the due-head rule, its table of requests that meet has rows
        for it, and a head times out when no lane has taken its tail.
      - bench runs dueheads and earlytail
+   * - DR44
+     - The head hold kept one realign position a bank, which a second realign sample overwrote. A head
+       that held two realign vectors, as one of 128 can with markers 64 samples apart, flagged only the
+       later in its head beats, while body beats flagged both.
+     - moderate
+     - Each bank keeps the positions of its first two realign samples, the later replaced by any third.
+     - bench run realignhead
+   * - DR45
+     - At H = 2 and L = 4 a canceller lane gets a head every 8.6 cycles and releases one every 11. Heads
+       time out, every ring overruns, and with due heads back to back a waiting tail never gets its lane,
+       so ``ret_ready`` stays low for good.
+     - major
+     - The interface narrows the valid settings to ``L`` of at least ``H`` + 32, at which a lane releases
+       eight heads within one symbol, and states the longest wait of a tail behind due heads.
+     - bench runs shortsymbol
+   * - DR46
+     - A head corrected as it is written judges each beat against the down samples written so far. A
+       running sample between two down stretches of its head is flagged only when read after the second
+       stretch is written.
+     - minor
+     - The interface leaves the down flag free for such a beat.
+     - none

@@ -236,7 +236,10 @@ the difference between the new and the old ``OFFSET``. ``OFFSET`` ranges from 0 
 
 Each stream counts symbols from 0 at its start, each of length ``L`` samples, of which the first ``H`` are
 the head and the rest the body (``SYMBOL`` register). ``L`` and ``H`` are taken by each stream at each
-symbol start. The valid settings are ``H`` even from 2 to 128, and ``L`` even with ``H + 2 <= L <= 4094``.
+symbol start. The valid settings are ``H`` even from 2 to 128, and ``L`` even with ``H + 32 <= L <= 4094``.
+At these settings a canceller lane can release eight heads of its streams within one symbol, so due heads
+never hold its tails off for good (Return link). Shorter symbols are not supported, since their heads
+arrive faster than a lane releases them.
 
 Every sample is derotated by the stream's NCO, whose frequency follows the proportional-integral loop
 driven by the phase errors on the return link (ULRX design plan, section Signal processing).
@@ -282,7 +285,8 @@ Each beat carries two consecutive samples of one stream, or one sample alone.
    * - 7
      - down
      - a sample of the beat came from a vector in which the stream's antenna lane was down; a head beat is
-       flagged when its first sample lies between the first and last down sample of its head
+       flagged when its first sample lies between the first and last down sample of its head; where its
+       first sample runs between two down stretches of its head, the flag is free
    * - 8
      - uncorrected
      - every beat of a head released without a tail
@@ -406,6 +410,12 @@ idle, or while it waits with a taken tail for the first sample of that tail's he
 lane keeps the tail and its taps and corrects the tail's head after the release. A due head therefore waits
 for at most one correction and the lane's other due heads, about 1,900 core cycles with H = 128 and
 ``out_ready`` high (220 samples), and its stream's ring does not overrun.
+
+A lane releases a due head of ``H`` samples in at most 1.25 x ``H`` + 11 core cycles with ``out_ready``
+high. A stream has at most one head due at a time, and while it reads at the sample rate its next
+becomes due no sooner than one symbol later. Once the lane has finished its correction, a tail that waits for it therefore waits behind at most
+eight releases, at most 10 x ``H`` + 88 core cycles (108 with H = 2, 1,368 with H = 128), since eight
+releases take no longer than the shortest valid symbol.
 
 A tail held off by ``ret_ready`` also holds every packet behind it, so the order of the tails sets the
 shortest symbol at which no head times out. In the worst order every tail waits for the correction before
