@@ -143,8 +143,31 @@ electrical check missed one pin::
 The tree stage's shift balance gives each lane root's ``scan_clk`` input its own delay buffers, the
 first at the scan port and any further ones at the root's mux. Lane 3 needed only one (374.3 ps in shift
 after it), so a BUFx4 at the port, at (154.9, 2.4) um, drives lane 3's mux at (9.5, 165.0) um over about
-310 um of wire. The ECO stage saw the limits met on its own extraction and repairs no clock net. The mend,
-a lone delay buffer placed nearer its mux or sized for its wire, is still open.
+310 um of wire. The ECO stage saw the limits met on its own extraction and repairs no clock net.
+
+Scan delay buffers across the die
+---------------------------------
+
+Lane 2's mux, 256 um from the port with a lone buffer, met the limit, and lane 3's, 310 um away, did not.
+The tree stage now gives a root whose mux lies more than 200 um (Manhattan) from the scan port at least
+two delay buffers, the second halfway, so that neither drives more than about half the distance
+(``scan_buffer_reach`` in ``flow/settings.tcl``, commit 341cbd7). We laid out ulrx10 once more with this
+change alone, on the RTL of commit eb11316 (final DEF e3f7b501). Lanes 1 to 3 got their second buffer
+halfway, and the shift means rose as follows::
+
+    cts: core_clk mean arrival in shift 379.8 ps after 0 scan delay buffers
+    cts: lane_rclk0 mean arrival in shift 374.9 ps after 2 scan delay buffers
+    cts: lane_rclk1 mean arrival in shift 394.0 ps after 2 scan delay buffers
+    cts: lane_rclk2 mean arrival in shift 422.7 ps after 2 scan delay buffers
+    cts: lane_rclk3 mean arrival in shift 412.6 ps after 2 scan delay buffers
+
+The sign-off command's electrical check, run alone on it (``signoff run signoff/ulrx10.toml --only
+electrical``), passed::
+
+    PASS  electrical   13 of 13 items passed, 1100 s
+
+Only the electrical check ran on this layout. It predates the head-hold change of commit 14ba654, so the
+release lays both blocks out again.
 
 Not run on these layouts: the whole sign-off command (IR, DRC, LVS, gate simulation, equivalence,
 crossings and the rest), the own netlist checks, the hand-off views and the DRC seeds.
