@@ -82,7 +82,7 @@ What the bench checks
   where the model has another value took that sample from a down vector, and must be flagged down. This
   check is on for ulrx10, and for ulrx only with ``+body_down_check``, because ulrx takes a body beat's
   down flag from its first sample alone (ULRX interface specification, section Stream output).
-- Down stretch checked exactly (downflag, realignpair): a lane is reset just before it sends a given sample
+- Down stretch checked exactly (downflag, realignpair, realignhead): a lane is reset just before it sends a given sample
   and rejoins at a given marker. The vector from which its antenna reads zero depends on how many of its
   words the buffer held, so the generator gives each beat's down flag for 32 starts, from 24 vectors before
   the reset sample to 7 after, and the bench takes the start from the first sample of any stream on that
@@ -142,7 +142,7 @@ What the bench checks
   corereset the streams are enabled before the first release after the reset, so sample 0 of each stream
   is the first sample at or after a vector that took in joining lanes, and only the first head beat carries
   the bit. Runs with lane events check only a minimum count, since the rejoin index is not known, except
-  rejoin, downflag and realignpair, where the bit is checked exactly on every beat.
+  rejoin, downflag, realignpair and realignhead, where the bit is checked exactly on every beat.
 - Lane errors: after a false marker on a running lane, ``ERROR`` must read exactly its alignment bit and
   ``LANE_STATUS`` must show the lane not running. Writing 1 to the bit must clear it. After the buffer
   overflows, ``ERROR`` must read exactly the overflowed lanes' buffer bits and ``LANE_STATUS`` must show the
@@ -306,6 +306,15 @@ release.
        lane 3 is reset at 1,504 and rejoins at 1,600. Every stream must flag its first sample at or after
        1,536 and its first at or after 1,600. The down stretches of antennas 1 and 3 are checked exactly.
      - DR31
+     - Stream output (realign)
+   * - realignhead
+     - Markers and sample period as in realignpair, H = 128 and L = 256, ``out_ready`` always high, at most
+       three enabled taps and tails sent as usual. Lane 1 is held in reset for five samples (about 44
+       cycles) and rejoins at vector 1,536, lane 3 likewise at 1,600, then lane 0 at 1,792 and lane 2 at
+       1,856. Each stream's ``OFFSET`` puts vector 1,536 at another head position from 0 to 63, so that
+       every stream holds two realign vectors in one head twice, and both head beats must be flagged. The
+       four down stretches are checked exactly.
+     - none
      - Stream output (realign)
    * - headrate
      - One stream with H = 128 and L = 1,024, ``out_ready`` always high, a taps packet with every tap
@@ -533,6 +542,15 @@ and in ulrx10::
     vector 1281 to 1535: tag 482, expected 402
     BENCH FAIL realignpair: stream 6 body beat 282 (symbol 1, sample 308): tag 406, expected 606
     BENCH FAIL headrate: stream 0 head 1 took 344 cycles from its first beat to its last, bound 200
+
+realignhead passes in both blocks on the current RTL (the simulator, seed 1, with and without the deskew
+probe). Lanes 1, 3, 0 and 2 read zero from vectors 1,490, 1,552, 1,747 and 1,807 to their rejoins, and
+every stream flags four head beats realign, two in each of its heads of symbols 3 and 4 (4 and 5 at
+``OFFSET`` 0). With the head hold of commit eb11316, which kept one realign position a bank, the run fails
+on the earlier vector of the first pair, in ulrx and in ulrx10::
+
+    BENCH FAIL realignhead: stream 6 head beat 226 (symbol 3, sample 61): tag c16, expected e16
+    BENCH FAIL realignhead: stream 8 head beat 201 (symbol 3, sample 11): tag c18, expected e18
 
 Deskew
 ~~~~~~

@@ -1094,6 +1094,29 @@ def run_early_tail(nstream=8, seed=60):
                error_care=care, time_limit_us=120, nstream=nstream)
 
 
+def run_realign_head(nstream=8, seed=62):
+    """Two realign vectors 64 samples apart inside one head of every stream, twice.
+
+    Markers stand before every multiple of 64, as in realignpair. Lane 1 is held in reset for five
+    samples (about 44 cycles) and rejoins at vector 1,536, and lane 3 likewise at 1,600. Each stream's
+    OFFSET puts 1,536 at its own head position from 0 to 63, so that both vectors fall in its head of
+    symbol 3 (4 for OFFSET 0) at positions that meet the single first beat, the pairs and the single last
+    beat. Lanes 0 and 2 then rejoin at 1,792 and 1,856, one symbol later, which every stream holds at the
+    same positions in its next head.
+    """
+    rng = random.Random(seed)
+    positions = (0, 1, 2, 20, 31, 40, 62, 63, 11, 50)[:nstream]
+    offsets = [(256 - position) % 256 for position in positions]
+    segment = Segment(256, 128, 8, streams_spread(rng, ANTENNAS[nstream], offsets=offsets))
+    # At most three taps and no phase errors, since four streams a canceller lane leave it 2,250 cycles a
+    # symbol, and eight taps would need 4,376
+    standard_packets(segment, rng, ('sparse', 'none'), phase_every=0)
+    events = {1: (1536 - 45, 1536), 3: (1600 - 45, 1600), 0: (1792 - 45, 1792), 2: (1856 - 45, 1856)}
+    return Run('realignhead', seed, [segment], radio_period=8280, marker_spacing=512, data_period=2048,
+               enable_at=384, multiframe=64, down_mask=0b1111, lane_events=events, time_limit_us=80,
+               nstream=nstream)
+
+
 def run_late_clock(nstream=8, seed=51, starts=(10, 170, 330, 500)):
     # Lane clocks that start 10 to 500 core cycles after the core reset, after a lane reset that they missed
     rng = random.Random(seed)
@@ -1242,7 +1265,8 @@ RUNS_TEN = (run_workload_ten, lambda: run_link(10, 33), run_worst_order_ten, run
 # RUNS WITH A COMMAND OF THEIR OWN
 # Written by make_cases.py NAME, which their files name in the first line.
 
-OWN_COMMAND = {'earlytail': (run_early_tail, lambda: run_early_tail(10, 61))}
+OWN_COMMAND = {'earlytail': (run_early_tail, lambda: run_early_tail(10, 61)),
+               'realignhead': (run_realign_head, lambda: run_realign_head(10, 63))}
 
 
 def main(names):
