@@ -307,6 +307,17 @@ release.
        1,536 and its first at or after 1,600. The down stretches of antennas 1 and 3 are checked exactly.
      - DR31
      - Stream output (realign)
+   * - shortsymbol, shortsymbolwide
+     - Every stream with eight enabled taps (delays 120 to 127, later also random), ``out_ready`` always
+       high, each tail sent once its head has left and one phase error a stream sent with its taps.
+       shortsymbol runs at H = 2 and L = 34, shortsymbolwide at H = 128 and L = 160. Heads time out at the
+       canceller's choice and are checked as in dueheads. ``ret_ready`` may stay low after a tail header
+       for at most one correction and eight head releases, (8 H + 70) + 8 (1.25 H + 11) cycles (194 and
+       2,462), ``ERROR`` is read every microsecond and no ring may overrun. Prints
+       ``FIGURE tail_wait_cycles``. ``make short-symbol-fails`` runs the same stimulus at H = 2 and L = 4,
+       which must fail.
+     - none
+     - Return link; Streams (ring overrun)
    * - realignhead
      - Markers and sample period as in realignpair, H = 128 and L = 256, ``out_ready`` always high, at most
        three enabled taps and tails sent as usual. Lane 1 is held in reset for five samples (about 44
@@ -551,6 +562,21 @@ on the earlier vector of the first pair, in ulrx and in ulrx10::
 
     BENCH FAIL realignhead: stream 6 head beat 226 (symbol 3, sample 61): tag c16, expected e16
     BENCH FAIL realignhead: stream 8 head beat 201 (symbol 3, sample 11): tag c18, expected e18
+
+Short symbols
+~~~~~~~~~~~~~
+
+The tail wait bound is met at H = 128 and L = 160 in both blocks (``FIGURE tail_wait_cycles`` 1,529 in
+ulrx and 1,199 in ulrx10, bound 2,462). At H = 2 and L = 34 ulrx passes at 170 cycles, but ulrx10 fails
+by one cycle, early in the run::
+
+    BENCH FAIL shortsymbol: ret_ready low 195 cycles after stream 7's tail header, bound 194
+
+The same wait of 195 cycles is seen at H = 2 with L of 36, 40, 48, 128 and 256 (ulrx too, from L = 40),
+so no L meets the bound at H = 2 and the miss stands. At H = 32 and L = 64 the longest wait is 446 and
+442 cycles (bound 734), and at H = 64 and L = 96 it is 635 and 543 (bound 1,198). At H = 2 and L = 4 the
+run fails on the bound in both blocks, and with the bound raised the return link stops until the run's
+time limit.
 
 Deskew
 ~~~~~~

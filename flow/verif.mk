@@ -25,7 +25,7 @@ NETLIST_DELAYS_TABLE := flow/netlist_delays.toml
 netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(NETLIST_DELAYS_TABLE))
 
 .PHONY: ready-late power-up power-up-fails design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
-    gate-assertions-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
+    gate-assertions-fails short-symbol-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
@@ -147,6 +147,19 @@ deskew-fails: $(DESKEW_BUILD)/files.f
 	$(call run_deskew,rejoin,+enable_shift=256,_shift)
 	grep -E "BENCH FAIL rejoin: stream [0-9]+ .*(: data|sample) [0-9a-f]+, expected" $(DESKEW_BUILD)/rejoin_shift.log
 	! grep "BENCH PASS" $(DESKEW_BUILD)/rejoin_shift.log
+
+# RETURN LINK AT THE OLD SHORTEST SYMBOL
+# The shortsymbol stimulus at H = 2 and L = 4, the shortest setting before L had to be at least H + 32,
+# must fail on the tail wait bound of the return link and print no pass line.
+SHORT_SYMBOL_BUILD := $(VERIF_BUILD)/short_symbol
+
+short-symbol-fails:
+	mkdir -p $(SHORT_SYMBOL_BUILD)
+	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(DESIGN_FILES) $(TB_ROOT)/ulrx_tb.sv > $(SHORT_SYMBOL_BUILD)/files.f
+	-$(call simulate_rtl,ulrx_tb,$(SHORT_SYMBOL_BUILD)/files.f,1,$(BENCH_DEFINES)) +test=shortsymbolold +period_ns=0.941 \
+	    > $(SHORT_SYMBOL_BUILD)/shortsymbolold.log 2>&1
+	grep "BENCH FAIL shortsymbolold: ret_ready low [0-9]* cycles after stream [0-9]*'s tail header" $(SHORT_SYMBOL_BUILD)/shortsymbolold.log
+	! grep -q "BENCH PASS" $(SHORT_SYMBOL_BUILD)/shortsymbolold.log
 
 # SECOND BENCH ON THE FINAL NETLIST
 # The sign-off command simulates the second bench's runs ([[extra_bench]]) on the RTL only. Here they

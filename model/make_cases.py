@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import random
 import sys
 from dataclasses import dataclass, field
@@ -107,6 +108,7 @@ class Layout:
         self.P_FREE_HEAD_BASE = extra + 12     # per stream: first beat of its heads' uncorrected list
         self.P_DROP_TABLE = extra + 12 + nstream
         self.P_LATE_AFTER_TAIL = self.P_DROP_TABLE + 24   # 1: the late stream starts once stream 0's tail is taken
+        self.P_TAIL_WAIT_BOUND = self.P_DROP_TABLE + 25   # most cycles of ret_ready low after a tail header, 0 for none
 
     def segment(self, number):
         return P_SEGMENT + self.segment_words * number
@@ -217,6 +219,7 @@ class Run:
     late_after_tail: bool = False  # the late stream is enabled once stream 0's tail of that symbol is taken
     free_heads: int = 0        # streams whose heads may time out at the canceller's choice
     drops: tuple = ()          # (lane, by lock, aimed read count) for each drop of a running lane
+    tail_wait_bound: int = 0   # most cycles of ret_ready low after a tail header; also reads ERROR for ring overruns
 
     def error_bits(self):
         return (1 << (16 + self.nstream)) - 1
@@ -496,6 +499,7 @@ class CaseWriter:
             params[layout.P_LATE_AT] = run.late_stream[1]
             params[layout.P_LATE_AFTER_TAIL] = int(run.late_after_tail)
         params[layout.P_FREE_HEADS] = run.free_heads
+        params[layout.P_TAIL_WAIT_BOUND] = run.tail_wait_bound
         params[layout.P_DROP_COUNT] = len(run.drops)
         for drop, (lane, by_lock, aim) in enumerate(run.drops):
             params[layout.P_DROP_TABLE + 3 * drop:layout.P_DROP_TABLE + 3 * drop + 3] = [lane, int(by_lock), aim]
@@ -1117,6 +1121,35 @@ def run_realign_head(nstream=8, seed=62):
                nstream=nstream)
 
 
+def run_short_symbol(name, head, length, symbols, nstream=8, seed=64):
+    """Every stream at a short symbol, eight enabled taps each, and each tail sent once its head has left.
+
+    The canceller lanes cannot correct every head at these settings, so heads time out at the canceller's
+    choice and each head is checked in the form that its uncorrected flag gives, as in dueheads. The return
+    link must keep moving: after a tail header ret_ready may stay low for one correction and eight head
+    releases, (8 H + 70) + 8 (1.25 H + 11) cycles, and no ring may overrun. The tails queue on the link
+    faster than the lanes take them, so a phase error sent in mid-run can arrive at any later symbol. Each
+    stream's phase error is therefore sent with its taps, for one of symbols 2 to 5.
+    """
+    rng = random.Random(seed)
+    streams = streams_spread(rng, ANTENNAS[nstream])
+    segment = Segment(length, head, symbols, streams)
+    for stream in range(nstream):
+        segment.packets.append(Packet(TRIGGER_ENABLE, stream, 0, KIND_TAPS, value='largest'))
+        segment.packets.append(Packet(TRIGGER_ENABLE, stream, 0, KIND_PHASE, symbol=2 + stream % 4,
+                                      value=rng.randint(-3000, 3000) & 0xFFFF))
+    for symbol in range(symbols - 1):
+        for stream in range(nstream):
+            if symbol % 4 == 3:
+                segment.packets.append(Packet(TRIGGER_HEAD_DONE, stream, symbol, KIND_TAPS,
+                                              value=rng.choice(('largest', 'random8'))))
+            segment.packets.append(Packet(TRIGGER_HEAD_DONE, stream, symbol, KIND_TAIL, symbol=symbol, value=symbol))
+    care = ((1 << (16 + nstream)) - 1) & ~((1 << 13) | (1 << 15))
+    bound = math.ceil((8 * head + 70) + 8 * (1.25 * head + 11))
+    return Run(name, seed, [segment], free_heads=(1 << nstream) - 1, error_care=care, tail_wait_bound=bound,
+               time_limit_us=int(symbols * length * 8.137 / 1000) + 40, nstream=nstream)
+
+
 def run_late_clock(nstream=8, seed=51, starts=(10, 170, 330, 500)):
     # Lane clocks that start 10 to 500 core cycles after the core reset, after a lane reset that they missed
     rng = random.Random(seed)
@@ -1266,7 +1299,13 @@ RUNS_TEN = (run_workload_ten, lambda: run_link(10, 33), run_worst_order_ten, run
 # Written by make_cases.py NAME, which their files name in the first line.
 
 OWN_COMMAND = {'earlytail': (run_early_tail, lambda: run_early_tail(10, 61)),
-               'realignhead': (run_realign_head, lambda: run_realign_head(10, 63))}
+               'realignhead': (run_realign_head, lambda: run_realign_head(10, 63)),
+               'shortsymbol': (lambda: run_short_symbol('shortsymbol', 2, 34, 60),
+                               lambda: run_short_symbol('shortsymbol', 2, 34, 60, 10, 65)),
+               'shortsymbolwide': (lambda: run_short_symbol('shortsymbolwide', 128, 160, 40),
+                                   lambda: run_short_symbol('shortsymbolwide', 128, 160, 40, 10, 67)),
+               'shortsymbolold': (lambda: run_short_symbol('shortsymbolold', 2, 4, 60),
+                                  lambda: run_short_symbol('shortsymbolold', 2, 4, 60, 10, 69))}
 
 
 def main(names):

@@ -23,7 +23,8 @@ top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
 plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001",
             "+test=downflag", "+test=realignpair", "+test=realignhead", "+test=headrate", "+test=dueheads",
-            "+test=earlytail", "+test=lanedrop", "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
+            "+test=earlytail", "+test=shortsymbol", "+test=shortsymbolwide", "+test=lanedrop",
+            "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
             "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
 
 # NETLIST SIMULATION
