@@ -150,15 +150,16 @@ deskew-fails: $(DESKEW_BUILD)/files.f
 
 # RETURN LINK AT THE OLD SHORTEST SYMBOL
 # The shortsymbol stimulus at H = 2 and L = 4, the shortest setting before L had to be at least H + 32,
-# must fail on the tail wait bound of the return link and print no pass line.
+# must hold ret_ready low for good. The bound is raised to 30,000 cycles so that the run fails on the
+# stopped link, not on a wait a few cycles over the bound of valid settings, and prints no pass line.
 SHORT_SYMBOL_BUILD := $(VERIF_BUILD)/short_symbol
 
 short-symbol-fails:
 	mkdir -p $(SHORT_SYMBOL_BUILD)
 	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(DESIGN_FILES) $(TB_ROOT)/ulrx_tb.sv > $(SHORT_SYMBOL_BUILD)/files.f
-	-$(call simulate_rtl,ulrx_tb,$(SHORT_SYMBOL_BUILD)/files.f,1,$(BENCH_DEFINES)) +test=shortsymbolold +period_ns=0.941 \
+	-$(call simulate_rtl,ulrx_tb,$(SHORT_SYMBOL_BUILD)/files.f,1,$(BENCH_DEFINES)) +test=shortsymbolold +tail_wait_bound=30000 +period_ns=0.941 \
 	    > $(SHORT_SYMBOL_BUILD)/shortsymbolold.log 2>&1
-	grep "BENCH FAIL shortsymbolold: ret_ready low [0-9]* cycles after stream [0-9]*'s tail header" $(SHORT_SYMBOL_BUILD)/shortsymbolold.log
+	grep "BENCH FAIL shortsymbolold: ret_ready low 30001 cycles after stream [0-9]*'s tail header" $(SHORT_SYMBOL_BUILD)/shortsymbolold.log
 	! grep -q "BENCH PASS" $(SHORT_SYMBOL_BUILD)/shortsymbolold.log
 
 # SECOND BENCH ON THE FINAL NETLIST

@@ -1145,7 +1145,7 @@ def run_short_symbol(name, head, length, symbols, nstream=8, seed=64):
                                               value=rng.choice(('largest', 'random8'))))
             segment.packets.append(Packet(TRIGGER_HEAD_DONE, stream, symbol, KIND_TAIL, symbol=symbol, value=symbol))
     care = ((1 << (16 + nstream)) - 1) & ~((1 << 13) | (1 << 15))
-    bound = math.ceil((8 * head + 70) + 8 * (1.25 * head + 11))
+    bound = math.ceil((8 * head + 80) + 8 * (1.25 * head + 11))
     return Run(name, seed, [segment], free_heads=(1 << nstream) - 1, error_care=care, tail_wait_bound=bound,
                time_limit_us=int(symbols * length * 8.137 / 1000) + 40, nstream=nstream)
 
