@@ -569,7 +569,7 @@ Short symbols
 
 At H = 2 and L = 34 the longest wait is 170 cycles in ulrx and 196 in ulrx10, against a bound of 204, and
 at H = 128 and L = 160 it is 1,529 and 1,199 cycles, against 2,472 (the simulator, seed 1, at commit
-9b5765b with the bound below). A first bound that allowed H x 8 + 70 cycles for the correction, 194 at
+64ce217). A first bound that allowed H x 8 + 70 cycles for the correction, 194 at
 H = 2, failed by one cycle in ulrx10 at L = 34 and in both blocks at several L up to 256::
 
     BENCH FAIL shortsymbol: ret_ready low 195 cycles after stream 7's tail header, bound 194
