@@ -622,9 +622,12 @@ bound of 22.859 ns, so 4.1 core cycles early.
    * - downflag, headrate, dueheads
      - 8 to 10 each
      - 18.975 ns
-   * - realignpair
-     - 45
+   * - realignpair, realignhead
+     - 45 each
      - 18.969 ns
+   * - shortsymbol, shortsymbolwide
+     - 8 each
+     - 18.975 ns
    * - lanedrop
      - 13
      - 18.851 ns
