@@ -60,8 +60,11 @@ set clock_root macro_channel
 # LVT buffers put the core tree in the middle of its insertion window: RVT gave 340 to 355 ps and
 # SLVT 244 to 259 ps on the same placement.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# Skew that the tree builder may leave, the reserve that it keeps for routing included
-set clock_tree_skew_limit 20
+# Skew that the tree builder may leave, the reserve that it keeps for routing included. With 20 ps the
+# builder kept 46 ps back for routing on ulrx's release layout of commit 14ba654 and built the core tree
+# at 349 to 370 ps, too late for the branch balance (registers' mean 304.8 ps against an aim of 285 ps),
+# as it had on ulrx10. It reported that about 56 ps leaves room.
+set clock_tree_skew_limit 56
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 # Behind the clock gates the multiplier registers spread from 278.5 to 305.6 ps at SS around a mean of

@@ -15,3 +15,7 @@ set clock_tree_skew_limit 48
 # 2.2 ps below the window's centre, and the earliest (lane 2's tail words, behind their clock gate)
 # stood 13.8 ps from the window's lower bound, inside the 15 ps margin. The tree aims 3 ps later.
 set core_insertion_target 292
+# From the tree stage's estimate to the routed layout the registers' mean moved by 4.5 ps in the fourth
+# layout of the 3.0 RTL and by 7.9 ps in the release layout of commit 14ba654, whose multiplier and port
+# registers reached 306.8 ps, 13.2 ps from the window's upper bound. The tree allows the mean of the two.
+set core_insertion_routing_shift 6.2
