@@ -46,3 +46,38 @@ xcheck-netlist-fails`` and ``make extra-netlist extra-netlist-fails design-netli
 design-netlist-fails`` passed with ``BLOCK=ulrx10``: every chain shifted, the design bench's twelve runs
 passed from three seeds on both netlists, and each bad case failed as it must. ``make signoff`` has not
 run again since.
+
+Second attempt
+--------------
+
+One run of ``make signoff`` at commit 14ba654, from a fresh clone with ``build/`` linked to a new, empty
+folder, started at 14:31:38 UTC. Both layouts reached GDS by 15:04 (ulrx final DEF fc307f382845a6a3,
+ulrx10 706b71ac99614ce6, SHA-256), and ulrx's sign-off part began. We stopped the run by hand at 15:33,
+before ulrx10's sign-off part, since ``make measure`` had failed on both layouts (ulrx's as an own check
+of the run, ulrx10's run by hand on the run's layout)::
+
+    ulrx   FAIL core_clk multiplier sinks margin 8.3 ps, under 15 ps to the 260 to 320 ps window (worst u_canceller.g_lane[0].u_lane.accumulator_imag[20]$_DFFE_PP_/CLK at 311.7 ps)
+    ulrx   FAIL core_clk port sinks margin 4.4 ps, under 15 ps to the 260 to 320 ps window (worst u_deskew.head_word[1]$_DFF_P_/CLK at 315.6 ps)
+    ulrx10 FAIL core_clk multiplier sinks margin 13.2 ps, under 15 ps to the 260 to 320 ps window (worst g_engine[2].u_engine.u_multiply.i_sine_high[10]$_DFF_P_/CLK at 306.8 ps)
+    ulrx10 FAIL core_clk port sinks margin 13.4 ps, under 15 ps to the 260 to 320 ps window (worst u_output.skid_data[57]$_DFFE_PP_/CLK at 306.6 ps)
+
+Until the stop, ulrx's sign-off command had passed lock, size, design, structure, bench, placement,
+coverage, equiv, crossings, grid, lvs, electrical, parasitics, slack, corners and power, and the own
+checks measure-fails, scan-clock, scan-shift, the X checks, deskew, ready-late and power-up, each with its
+bad case, had passed. The command's clocks, routing, IR, macros, DRC, mutant and gate simulation checks,
+the other own checks and the DRC seeds did not finish, and ulrx10 was not checked beyond ``make measure``
+(registers' mean 295.8 ps, skew 37.0 ps, Gray buses and SLVT share passed, 53.5% starting utilization).
+
+Causes:
+
+- ulrx: with a skew limit of 20 ps the tree builder kept 46 ps back for routing and built the core tree
+  at 349.4 to 369.8 ps (depth 8 to 9), where the third layout's was 291.3 to 313.8 ps. The branch balance
+  took every buffer to its fastest size and reached a registers' mean of 304.8 ps against its aim of
+  285 ps, and the routed mean was 301.6 ps. The builder reported that a limit of about 56 ps leaves room.
+- ulrx10: the tree met its aim at placement (287.9 ps after the balance and repair), but routing moved
+  the registers' mean by 7.9 ps to 295.8 ps, where the fourth layout had moved by 4.5 ps. The multiplier
+  and port registers, 26 and 23 ps wide, sit late of the mean and reached 306.8 ps.
+
+Commit 5774292 gives ulrx a skew limit of 56 ps and ulrx10 a routing allowance of 6.2 ps, the mean of the
+two shifts seen. The scan-clock change of commit 341cbd7 held in both layouts: the electrical check of
+ulrx passed, 13 of 13.
