@@ -509,6 +509,9 @@ commit     result                                                               
 e51fff1    failed: sign-off command PASS at the release bars, own netlist runs          111 min
            stopped on the missing delay table (fixed in a58acc8),
            `release_3_0_attempt.rst`_
+14ba654    stopped by hand after both layouts missed the 15 ps insertion margin          62 min
+           (make measure); ulrx's sign-off checks up to power had passed,
+           `release_3_0_attempt.rst`_
 =========  ==========================================================================  =========
 
 .. _power_2_0.rst: power_2_0.rst
