@@ -109,6 +109,10 @@ class Layout:
         self.P_DROP_TABLE = extra + 12 + nstream
         self.P_LATE_AFTER_TAIL = self.P_DROP_TABLE + 24   # 1: the late stream starts once stream 0's tail is taken
         self.P_TAIL_WAIT_BOUND = self.P_DROP_TABLE + 25   # most cycles of ret_ready low after a tail header, 0 for none
+        self.P_STALL_REPEAT = self.P_DROP_TABLE + 26      # stalls after the first, each P_STALL_STEP symbols later
+        self.P_STALL_STEP = self.P_DROP_TABLE + 27
+        self.P_EVENT_COUNTS = self.P_DROP_TABLE + 28      # events of lane N in bits 8N + 7:8N, 0 for P_LANE_EVENT alone
+        self.P_EVENT_TABLE = self.P_DROP_TABLE + 32       # per lane at +32 N + k: event k, as P_LANE_EVENT
 
     def segment(self, number):
         return P_SEGMENT + self.segment_words * number
@@ -211,7 +215,9 @@ class Run:
     trial_first: int = 0
     taps_ahead: bool = False   # bad case: taps behind a tail expected to act on that tail's head
     multiframe: int = 0        # markers before every multiple of this, below 256
-    lane_events: dict = None   # lane: (reset, rejoin); the down stretch of its antenna is checked exactly
+    lane_events: dict = None   # lane: (reset, rejoin), or a list of them; its down stretches are checked exactly
+    stall_repeat: int = 0      # further stalls, each stall_step symbols after the one before
+    stall_step: int = 0
     head_span: int = 0
     clock_start: tuple = (0, 0, 0, 0)  # core cycles after the core reset at which each lane clock starts
     lock_rise: tuple = (0, 0, 0, 0)    # core cycles after the core reset at which each lock rises, 0 with the resets
@@ -445,7 +451,7 @@ class CaseWriter:
                 timeouts = segment_timeouts(segment, stream)
                 stream_packets = self.stream_packets(segment_number, segment, stream)
                 realign_vectors = [run.rejoin['at']] if run.rejoin else []
-                realign_vectors += [rejoin for _, rejoin in (run.lane_events or {}).values()]
+                realign_vectors += [rejoin for events in self.lane_event_lists().values() for _, rejoin in events]
 
                 def stream_run(**down):
                     return model.run_stream(stream, lambda index, data=lane_data: data[(start + index) % period],
@@ -460,7 +466,7 @@ class CaseWriter:
                 self.add_beats(segment_number, stream, result)
                 if run.lane_events and config.antenna in run.lane_events:
                     self.add_down_candidates(segment_number, stream, symbol_shapes(segment, config), start,
-                                             run.lane_events[config.antenna], stream_run, result)
+                                             self.lane_event_lists()[config.antenna], stream_run, result)
                 if run.free_heads >> stream & 1:
                     self.add_uncorrected_heads(stream, lane_data, segment, config, integrator, stream_packets, start)
                 if run.retune and run.retune['stream'] == stream:
@@ -473,14 +479,24 @@ class CaseWriter:
             error |= self.add_restart(packet_lines)
         if run.stall:
             params[layout.P_STALL_AT], params[layout.P_STALL_CYCLES] = run.stall
+            params[layout.P_STALL_REPEAT] = run.stall_repeat
+            params[layout.P_STALL_STEP] = run.stall_step
             # Only a stall longer than the ring's readable samples overruns it
             for stream, config in enumerate(run.segments[0].streams):
                 if config and run.stall[1] * CORE_PERIOD_PS > RING_SAMPLES * run.radio_period:
                     error |= 1 << (16 + stream)
         params[layout.P_MULTIFRAME] = run.multiframe
         params[layout.P_HEAD_SPAN] = run.head_span
-        for lane, (reset, rejoin) in (run.lane_events or {}).items():
+        lists = self.lane_event_lists()
+        for lane, events in lists.items():
+            reset, rejoin = events[0]
             params[layout.P_LANE_EVENT + lane] = (rejoin << 16) | reset
+        if any(len(events) > 1 for events in lists.values()):
+            for lane, events in lists.items():
+                assert len(events) <= 32 and all(rejoin > reset for reset, rejoin in events)
+                params[layout.P_EVENT_COUNTS] |= len(events) << 8 * lane
+                for number, (reset, rejoin) in enumerate(events):
+                    params[layout.P_EVENT_TABLE + 32 * lane + number] = (rejoin << 16) | reset
         params[layout.P_EARLY_ENABLE] = run.early_enable
         params[layout.P_ALL_DOWN_AT] = run.all_down_at
         if run.trials:
@@ -532,46 +548,76 @@ class CaseWriter:
                 self.expected.append(self.beat_word(beat))
                 self.expected_down.append(beat.data_down)
 
-    def add_down_candidates(self, list_number, stream, shapes, start, event, stream_run, result):
-        """Down flags of every beat of a stream, for each vector at which its lane's down stretch can start.
+    def lane_event_lists(self):
+        return {lane: list(events) if isinstance(events, list) else [events]
+                for lane, events in (self.run.lane_events or {}).items()}
+
+    def add_down_candidates(self, list_number, stream, shapes, start, events, stream_run, result):
+        """Down flags of every beat of a stream, for each vector at which a down stretch of its lane can start.
 
         The lane is reset just before it sends a known sample, but the first vector that it leaves zero depends
         on how many of its words the buffer then held. The bench finds that vector in the data and checks
-        every flag of the stream against the candidate that starts there.
+        every flag of the stream against the candidate that starts there. With several stretches on the lane,
+        each beat belongs to the one stretch whose candidates can reach it (its two samples, or for a head
+        beat every sample of its head), and the other stretches start at their reset samples meanwhile.
         """
-        reset, rejoin = event
         index = 0
         symbol_start = []
         for symbol, shape in enumerate(shapes):
             index += shape.offset - (shapes[symbol - 1].offset if symbol else 0)
             symbol_start.append(start + index)
             index += shape.length
-        base = reset - DOWN_EARLIEST
+        windows = [range(reset - DOWN_EARLIEST, reset - DOWN_EARLIEST + DOWN_CANDIDATES) for reset, _ in events]
         present = result.heads + result.bodies
         addresses = []
         for section in (0, 1):
             slot = ((list_number * self.run.nstream + stream) * 2 + section) * 2
             addresses += range(self.index[slot], self.index[slot] + self.index[slot + 1])
+        owners = []
         for beat, address in zip(present, addresses):
             vector = symbol_start[beat.symbol] + beat.position
             words = (beat.data & model.MASK32, beat.data >> 32)
             downs = (beat.data_down & model.MASK32, beat.data_down >> 32)
             for sample in range(1 if beat.tag & model.TAG_SINGLE else 2):
                 # The bench tells a down sample from its value, so the two must differ
-                assert not base <= vector + sample < rejoin or words[sample] != downs[sample], 'down sample unseen'
-            self.down_flags[address] = vector << 32
-        for candidate in range(DOWN_CANDIDATES):
-            first = base + candidate
-            variant = stream_run(down=lambda index: first <= start + index < rejoin,
-                                 down_first_only=self.run.nstream == 8)
-            for beat, down_beat, address in zip(present, variant.heads + variant.bodies, addresses):
-                vector = self.down_flags[address] >> 32
-                data = 0
-                for sample in range(2):
-                    down = first <= vector + sample < rejoin
-                    data |= ((beat.data_down if down else beat.data) >> 32 * sample & model.MASK32) << 32 * sample
-                assert down_beat.data == data and down_beat.tag & ~model.TAG_DOWN == beat.tag
-                self.down_flags[address] |= (down_beat.tag >> 7 & 1) << candidate
+                inside = any(window[0] <= vector + sample < rejoin for window, (_, rejoin) in zip(windows, events))
+                assert not inside or words[sample] != downs[sample], 'down sample unseen'
+            if beat.tag & model.TAG_HEAD:
+                reach = range(symbol_start[beat.symbol], symbol_start[beat.symbol] + shapes[beat.symbol].head)
+            else:
+                reach = range(vector, vector + 2)
+            owner = [number for number, window in enumerate(windows) if reach[0] <= window[-1] and window[0] <= reach[-1]]
+            assert len(owner) <= 1, 'beat within reach of two down stretches'
+            owners.append(owner[0] if owner else None)
+            self.down_flags[address] = ((owner[0] if owner else 0) << 48) | (vector << 32)
+
+        # A flag out of a stretch's reach must not move with that stretch's start
+        steady = {}
+        for number, window in enumerate(windows):
+            for candidate, first in enumerate(window):
+                firsts = [first if other == number else reset for other, (reset, _) in enumerate(events)]
+
+                def down_at(sample_index, firsts=firsts):
+                    return any(low <= start + sample_index < rejoin for low, (_, rejoin) in zip(firsts, events))
+
+                variant = stream_run(down=down_at, down_first_only=self.run.nstream == 8)
+                for beat, down_beat, address, owner in zip(present, variant.heads + variant.bodies, addresses, owners):
+                    vector = self.down_flags[address] >> 32 & 0xFFFF
+                    data = 0
+                    for sample in range(2):
+                        down = any(low <= vector + sample < rejoin for low, (_, rejoin) in zip(firsts, events))
+                        data |= ((beat.data_down if down else beat.data) >> 32 * sample & model.MASK32) << 32 * sample
+                    assert down_beat.data == data and down_beat.tag & ~model.TAG_DOWN == beat.tag
+                    flag = down_beat.tag >> 7 & 1
+                    if owner == number:
+                        self.down_flags[address] |= flag << candidate
+                    else:
+                        steady.setdefault(address, set()).add(flag)
+        for address, owner in zip(addresses, owners):
+            if len(events) > 1:
+                assert len(steady[address]) == 1, 'down flag moves with a stretch out of its reach'
+            if owner is None:
+                self.down_flags[address] |= (1 << DOWN_CANDIDATES) - 1 if steady[address] == {1} else 0
 
     @staticmethod
     def beat_word(beat):
@@ -748,7 +794,8 @@ class CaseWriter:
         if self.run.down_mask:
             self.write_down(folder, header)
         if self.run.lane_events:
-            dump('down_flags.hex', [self.down_flags.get(address, 0) for address in range(len(self.expected))], 12)
+            digits = 14 if any(len(events) > 1 for events in self.lane_event_lists().values()) else 12
+            dump('down_flags.hex', [self.down_flags.get(address, 0) for address in range(len(self.expected))], digits)
 
     def write_down(self, folder, header):
         # Bodies read as zero while their lane is down, so only head beats are written, at their addresses
@@ -1121,6 +1168,35 @@ def run_realign_head(nstream=8, seed=62):
                nstream=nstream)
 
 
+def run_down_stretches(nstream=8, seed=70):
+    """Lane 3 goes down and rejoins sixteen times, so that every down stretch entry of its ring is used twice.
+
+    Markers stand before every multiple of 64, as in realignpair. The stretches run from 45 to 300 samples,
+    and their reset samples alternate in parity. Each rejoin is at least 96 samples ahead of the next reset,
+    so that no head of 64 samples meets two stretches, or the start candidates of two. Five streams read
+    antenna 3 (six at ten streams) at even and odd OFFSET, and out_ready is held low for 1,800 cycles, about
+    205 vectors, at every third symbol of stream 0, so that the streams read stretches far behind as well
+    as close behind.
+    """
+    rng = random.Random(seed)
+    antennas = {8: (3, 3, 3, 3, 0, 1, 2, 3), 10: (3, 3, 3, 3, 0, 1, 2, 3, 3, 0)}[nstream]
+    offsets = {8: (0, 37, 130, 201, 64, 11, 150, 90), 10: (0, 37, 130, 201, 64, 11, 150, 90, 245, 180)}[nstream]
+    streams = streams_spread(rng, antennas, offsets=offsets)
+    lengths = (45, 77, 110, 163, 50, 230, 96, 141, 61, 300, 47, 128, 85, 190, 58, 119)
+    events = []
+    rejoin = 640
+    for length in lengths:
+        rejoin = max(rejoin + 128, (rejoin + 96 + DOWN_EARLIEST + length + 63) // 64 * 64)
+        events.append((rejoin - length, rejoin))
+    symbols = (events[-1][1] + 512 - 512) // 256 + 2
+    segment = Segment(256, 64, symbols, streams)
+    # No phase errors, since the stalls hold the link for longer than one could wait
+    standard_packets(segment, rng, ('sparse', 'none'), phase_every=0)
+    return Run('downstretches', seed, [segment], radio_period=8280, marker_spacing=512, data_period=2048,
+               enable_at=384, multiframe=64, down_mask=0b1000, lane_events={3: events}, stall=(2, 1800),
+               stall_repeat=symbols // 3 - 1, stall_step=3, time_limit_us=120, nstream=nstream)
+
+
 def run_short_symbol(name, head, length, symbols, nstream=8, seed=64):
     """Every stream at a short symbol, eight enabled taps each, and each tail sent once its head has left.
 
@@ -1300,6 +1376,7 @@ RUNS_TEN = (run_workload_ten, lambda: run_link(10, 33), run_worst_order_ten, run
 
 OWN_COMMAND = {'earlytail': (run_early_tail, lambda: run_early_tail(10, 61)),
                'realignhead': (run_realign_head, lambda: run_realign_head(10, 63)),
+               'downstretches': (run_down_stretches, lambda: run_down_stretches(10, 71)),
                'shortsymbol': (lambda: run_short_symbol('shortsymbol', 2, 34, 60),
                                lambda: run_short_symbol('shortsymbol', 2, 34, 60, 10, 65)),
                'shortsymbolwide': (lambda: run_short_symbol('shortsymbolwide', 128, 160, 40),
