@@ -82,7 +82,7 @@ What the bench checks
   where the model has another value took that sample from a down vector, and must be flagged down. This
   check is on for ulrx10, and for ulrx only with ``+body_down_check``, because ulrx takes a body beat's
   down flag from its first sample alone (ULRX interface specification, section Stream output).
-- Down stretch checked exactly (downflag, realignpair, realignhead): a lane is reset just before it sends a given sample
+- Down stretch checked exactly (downflag, realignpair, realignhead, downstretches): a lane is reset just before it sends a given sample
   and rejoins at a given marker. The vector from which its antenna reads zero depends on how many of its
   words the buffer held, so the generator gives each beat's down flag for 32 starts, from 24 vectors before
   the reset sample to 7 after, and the bench takes the start from the first sample of any stream on that
@@ -90,7 +90,11 @@ What the bench checks
   beat for a stretch from there to the rejoin: each sample present or zero by its own vector, the down flag
   from the first sample of a body beat in ulrx and from either sample in ulrx10, and a head beat flagged
   when its first sample lies between the first and last down samples of its head. The bench prints the
-  number of beats that differ for each stream and fails on the first.
+  number of beats that differ for each stream and fails on the first. Where a lane has several events
+  (downstretches), the start of each stretch is taken from the first zero input at or after its earliest
+  candidate, and each beat's flag from the one stretch whose candidates reach its samples, or every sample
+  of its head. The generator checks that no beat is within reach of two stretches and that no other flag
+  moves with a stretch's start.
 - Head span (headrate): each corrected head of the run's one stream, held whole before its tail comes,
   must leave its last beat at most 200 cycles after its first. The head queue passes about 0.8 samples a
   cycle (ULRX design plan, section Rates), 160 cycles for 128 samples, and the bound adds a quarter
@@ -328,6 +332,17 @@ release.
        four down stretches are checked exactly.
      - none
      - Stream output (realign)
+   * - downstretches
+     - Markers and sample period as in realignpair, H = 64 and L = 256, at most three enabled taps. Lane 3
+       is held in reset and rejoins at a marker sixteen times, from vector 832 to 4,928, so that every
+       down stretch entry of ring 3 is used twice. The stretches last 45 to 300 vectors and start at even
+       and odd vectors, and each rejoin lies at least 96 vectors ahead of the next reset. Five streams read
+       antenna 3 (six in ulrx10) at even and odd ``OFFSET``, and ``out_ready`` is held low for 1,800 cycles
+       at every third symbol of stream 0, so that stretches are read close behind and about 200 vectors
+       behind. Each beat's down flag is taken from the model for the start of the one stretch whose start
+       candidates can reach it, and all sixteen stretches are checked exactly.
+     - none
+     - Stream output (down flag)
    * - headrate
      - One stream with H = 128 and L = 1,024, ``out_ready`` always high, a taps packet with every tap
        disabled, and each tail sent once its symbol's first body beat has left, so that the head is held
@@ -563,6 +578,21 @@ on the earlier vector of the first pair, in ulrx and in ulrx10::
 
     BENCH FAIL realignhead: stream 6 head beat 226 (symbol 3, sample 61): tag c16, expected e16
     BENCH FAIL realignhead: stream 8 head beat 201 (symbol 3, sample 11): tag c18, expected e18
+
+downstretches passes in both blocks on the current RTL (the simulator, seed 1). Lane 3 reads zero from
+vectors 784, 1,008, 1,231, 1,498, 1,803, 2,007, 2,397, 2,673, 2,944, 3,153, 3,599, 3,773, 4,073, 4,288,
+4,611 and 4,806 to its sixteen rejoins, six even starts and ten odd, and every stream flags sixteen
+realign beats. The run kills the sign-off mutant that inverts the test of an even sample against the
+start of stretch entry 5 of ring 3. We applied the inversion to a copy of the ring, once for that entry
+of ring 3 alone and once for every entry of every ring, and both fail in both blocks. With entry 5 of
+ring 3 alone, stretches 5 and 13 (from vectors 1,803 and 4,073) are the ones missed::
+
+    BENCH FAIL downstretches: stream 0 head beat 462 (symbol 14, sample 0, vector 4096) with lane 3 down
+    from vector 784 to 831: tag 870, expected 8f0
+
+and the same line in ulrx10, where the first wrong beat of stream 8 is a head beat at vector 1,802. The
+vectors in the message are those of the stretch whose start candidates reach the beat, and of the first
+stretch for a beat that no candidate reaches, as here.
 
 Short symbols
 ~~~~~~~~~~~~~

@@ -22,7 +22,8 @@ gds = "$build/final.gds"
 top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
 plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001",
-            "+test=downflag", "+test=realignpair", "+test=realignhead", "+test=headrate", "+test=dueheads",
+            "+test=downflag", "+test=realignpair", "+test=realignhead", "+test=downstretches",
+            "+test=headrate", "+test=dueheads",
             "+test=earlytail", "+test=shortsymbol", "+test=shortsymbolwide", "+test=lanedrop",
             "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
             "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]

@@ -26,7 +26,8 @@ top = "ulrx_tb"
 files = ["tb/ulrx_tb.sv"]
 defines = ["ULRX_STREAMS=10", "ULRX10"]
 plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew",
-            "+test=downflag", "+test=realignpair", "+test=realignhead", "+test=headrate", "+test=dueheads",
+            "+test=downflag", "+test=realignpair", "+test=realignhead", "+test=downstretches",
+            "+test=headrate", "+test=dueheads",
             "+test=earlytail", "+test=shortsymbol", "+test=shortsymbolwide", "+test=lanedrop",
             "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
             "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
