@@ -618,8 +618,8 @@ Deskew
 ~~~~~~
 
 The check in the sign-off benches reads the status after the first core edge past the bound, as set out
-above. ``make deskew`` measures every release on markers in all 27 runs of ulrx's two benches (the
-simulator, seed 1, commit 8f3a5d2). The worst release comes 18.981 ns after the latest marker word at the pins, against a
+above. ``make deskew`` measures every release on markers in all 28 runs of ulrx's two benches (the
+simulator, seed 1, commit d8fbe9b). The worst release comes 18.981 ns after the latest marker word at the pins, against a
 bound of 22.859 ns, so 4.1 core cycles early.
 
 .. list-table:: Deskew releases, make deskew
@@ -658,6 +658,9 @@ bound of 22.859 ns, so 4.1 core cycles early.
    * - shortsymbol, shortsymbolwide
      - 8 each
      - 18.975 ns
+   * - downstretches
+     - 97
+     - 18.981 ns
    * - lanedrop
      - 13
      - 18.851 ns
@@ -1288,8 +1291,8 @@ The workload passes on both copies. The sign-off command's mutant check on ulrx 
 Results
 ~~~~~~~
 
-Every run of ulrx10's two benches passes (``make deskew BLOCK=ulrx10``, the simulator, seed 1, 29 runs at
-commit 8f3a5d2),
+Every run of ulrx10's two benches passes (``make deskew BLOCK=ulrx10``, the simulator, seed 1, 30 runs at
+commit d8fbe9b),
 with 1,229.03 Msps in the workload, turnarounds of 16 cycles and 12 meetings in firstbeats.
 
 The check of the body down flag failed lanereset, antennaloss, laneerror and underflow before ulrx10
