@@ -413,11 +413,12 @@ for at most one correction and the lane's other due heads, about 1,900 core cycl
 
 A lane releases a due head of ``H`` samples in at most 1.25 x ``H`` + 11 core cycles with ``out_ready``
 high. A stream has at most one head due at a time, and while it reads at the sample rate its next
-becomes due no sooner than one symbol later. Once the lane has finished its correction, a tail that waits for it therefore waits behind at most
-eight releases, at most 10 x ``H`` + 88 core cycles (108 with H = 2, 1,368 with H = 128), since eight
-releases take no longer than the shortest valid symbol. With the correction that the lane may be busy with,
-at most ``H`` x T + 80 cycles, ``ret_ready`` stays low after a tail header for at most 18 x ``H`` + 168
-cycles with eight taps (204 with H = 2, 2,472 with H = 128).
+becomes due no sooner than one symbol later. Once the lane has finished its correction, a tail that
+waits for it therefore waits behind at most eight releases, at most 10 x ``H`` + 88 core cycles (108 with
+H = 2, 1,368 with H = 128), since eight releases take no longer than the shortest valid symbol. With the
+correction that the lane may be busy with (``H`` x T + 70 cycles, below) and 10 cycles for the header and
+the due flag's register, ``ret_ready`` stays low after a tail header for at most 18 x ``H`` + 168 cycles
+with eight taps (204 with H = 2, 2,472 with H = 128).
 
 A tail held off by ``ret_ready`` also holds every packet behind it, so the order of the tails sets the
 shortest symbol at which no head times out. In the worst order every tail waits for the correction before
