@@ -171,3 +171,25 @@ release lays both blocks out again.
 
 Not run on these layouts: the whole sign-off command (IR, DRC, LVS, gate simulation, equivalence,
 crossings and the rest), the own netlist checks, the hand-off views and the DRC seeds.
+
+Layouts after the second release attempt
+----------------------------------------
+
+The release attempt at commit 14ba654 (`release_3_0_attempt.rst <release_3_0_attempt.rst>`__) missed the
+insertion margin in both blocks, ulrx because the tree builder built its core tree at 349 to 370 ps with
+the skew limit at 20 ps, and ulrx10 because routing moved its registers' mean by 7.9 ps. With the tree
+settings of commit 5774292 (ulrx's skew limit 56 ps, ulrx10's routing allowance 6.2 ps), we laid out
+both blocks again from the RTL of 14ba654, in ``build/`` of the working checkout.
+
+ulrx's tree builder built the core tree at 268.9 to 309.8 ps, the branch balance took the registers'
+mean from 279.3 to 284.9 ps against an aim of 285 ps, and the ECO stage found setup +20.7 ps and hold
++11.2 ps with the limits met. ``make measure`` passed (final DEF a3a5b2a33dfee63e, SHA-256)::
+
+    core_clk macro sinks 277.6 to 284.6 ps, 17.6 ps to the nearer bound
+    core_clk multiplier sinks 278.5 to 296.4 ps, 18.5 ps to the nearer bound
+    core_clk port sinks 283.3 to 292.9 ps, 23.3 ps to the nearer bound
+    core_clk registers' mean (macros aside) 289.1 ps, -0.9 ps from the window's centre of 290 ps
+
+with a core skew of 27.0 ps, lane skews of 3.6 to 6.7 ps (the larger limit lets the lane trees spread
+too), Gray buses of 224.2 to 300.1 ps with at most 33.3 ps between bits (lane 1), 1.6% SLVT cells and
+53.5% starting utilization.
