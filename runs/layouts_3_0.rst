@@ -193,3 +193,22 @@ mean from 279.3 to 284.9 ps against an aim of 285 ps, and the ECO stage found se
 with a core skew of 27.0 ps, lane skews of 3.6 to 6.7 ps (the larger limit lets the lane trees spread
 too), Gray buses of 224.2 to 300.1 ps with at most 33.3 ps between bits (lane 1), 1.6% SLVT cells and
 53.5% starting utilization.
+
+ulrx10's tree met its aim at placement (registers' mean 284.8 ps after the balance and repair, aim
+285.8 ps), and the ECO stage found setup +15.8 ps and hold +10.7 ps with the limits met. Routing moved
+the mean by 9.0 ps to 293.8 ps, and ``make measure`` failed by 0.3 ps (final DEF a20c851a36fa09a0)::
+
+    core_clk macro sinks 279.9 to 292.9 ps, 19.9 ps to the nearer bound
+    core_clk multiplier sinks 279.7 to 305.3 ps, 14.7 ps to the nearer bound
+    core_clk port sinks 286.7 to 303.4 ps, 16.6 ps to the nearer bound
+    core_clk registers' mean (macros aside) 293.8 ps, +3.8 ps from the window's centre of 290 ps
+    FAIL core_clk multiplier sinks margin 14.7 ps, under 15 ps to the 260 to 320 ps window (worst u_canceller.g_lane[2].u_lane.part_low[0][1]$_DFF_P_/CLK at 305.3 ps)
+
+Core skew 29.6 ps, lane skews 0.8 to 1.5 ps, Gray buses of 123.2 to 213.1 ps with at most 15.7 ps between
+bits, 2.4% SLVT cells, 53.5% starting and 55.0% routed utilization.
+
+The shift from the tree stage's estimate to the routed layout has now been 4.5, 7.9 and 9.0 ps in three
+layouts of ulrx10, while its multiplier registers span 25.6 ps of the 30 ps that the margins leave. A
+fixed allowance at the tree stage cannot hold the mean within the 4 ps that this leaves, so the mend
+belongs after routing: an ECO step that measures the registers' mean on the extracted layout and moves
+the whole tree by resizing its root, then routes the change. It is not yet written.
