@@ -498,6 +498,7 @@ f9b5af9    passed, exit 0, with nothing else running on the machine             
 8d95350    failed: the sign-off command's mutant check, downflag fails on the RTL as   12.3 min
            its synthesis reads it with no mutant on; ulrx's part passed, ulrx10's
            stopped there; ulrx10's layout checks shared the machine
+eb11316    passed, exit 0, as the landing of that commit reported it                 33.0 min
 =========  =========================================================================  ========
 
 Release run attempts of 3.0
