@@ -212,3 +212,13 @@ layouts of ulrx10, while its multiplier registers span 25.6 ps of the 30 ps that
 fixed allowance at the tree stage cannot hold the mean within the 4 ps that this leaves, so the mend
 belongs after routing: an ECO step that measures the registers' mean on the extracted layout and moves
 the whole tree by resizing its root, then routes the change. It is not yet written.
+
+The sign-off command's size, electrical and slack checks, run alone on each of these two layouts
+(``signoff run --only size,electrical,slack``), passed in both::
+
+    ulrx    PASS  electrical   13 of 13 items passed, 480 s
+    ulrx    PASS  slack        36 of 36 items passed, 483 s      setup +15.6 ps, hold +10.6 ps
+    ulrx10  PASS  electrical   13 of 13 items passed, 1430 s
+    ulrx10  PASS  slack        36 of 36 items passed, 1437 s     setup +13.7 ps, hold +10.0 ps
+
+Nothing else of the sign-off command, and no own check but ``make measure``, ran on them.
