@@ -772,6 +772,21 @@ With the second bench added we ran ``signoff run signoff/ulrx.toml --only mutant
 catches 29 of 30 and 17 of 20 in control logic, as before, and the same four survive. The exact realign
 check of rejoin does not catch the ring's ``realign_index`` load either, for the reason given above.
 
+On the 3.0 RTL with every second-bench run of commit 0ca5469, ``signoff run signoff/ulrx10.toml --only
+bench,coverage,mutants`` passed: 86.7% of all logic and 90.0% of control logic caught by the design's own
+bench, with 97.7% of lines and 96.0% of branches covered. Three mutants survived::
+
+    survivor 23 (all): rtl/ulrx_head_hold.sv:169: g_stream[7].u_head_hold.write_start inverted in 'write_start || !realign_seen[write_bank]'
+    survivor 94 (control): rtl/ulrx_deskew.sv:233: bit 4 of the value after 'idle_count[lane] <= '0;' stuck at 0
+    survivor 97 (control): rtl/ulrx_stream_reader.sv:150: '!have_needed' stuck at 1
+
+Survivor 23 puts a realign vector at sample 0 of a head into the bank's second slot when the bank's
+previous head held one; no run places a realign vector at a head's first sample, so it needs a better
+test. Survivor 94 is the one described above. Survivor 97 was not examined. The first run of that
+command stopped in the coverage and mutant runs on the short-symbol cases' tails beyond the bench's
+array of 16,384 beats, which Verilator reports and the simulator did not; the bench holds 65,536 beats
+since commit 0ca5469.
+
 In the release run of 2.0 (commit 5924089) the mutant check caught 30 of the 30 mutants drawn from all
 logic (three set aside by rule, one equivalent) and 17 of 20 in control logic. Three survived there: the
 deskew's ``idle_count`` reset value, the reader's ``!have_needed`` and ring 0's ``realign_index`` load,
