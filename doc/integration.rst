@@ -325,6 +325,10 @@ on the same edge and both have a bound of one core period (941 ps) to the pins, 
 data has therefore settled by the time the host's synchronizer passes ``reg_ack``, and it holds until the
 next access or a core reset.
 
+Firmware must program ``SYMBOL`` with ``L`` of at least ``H`` + 32 (ULRX interface specification,
+section Streams). Shorter symbols bring heads faster than a canceller lane releases them, and the return
+link can then stop for good.
+
 Resets
 ------
 

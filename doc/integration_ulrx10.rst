@@ -217,5 +217,7 @@ leaves at the head queue's 0.8 samples a cycle, so ten such streams need 10 x (1
 cycles. Tails rotated over the lanes keep up at 1,024 samples. The bench runs the worst order at 1,266
 samples with no head-hold overflow (run worstorder).
 
+At every setting ``L`` must be at least ``H`` + 32 (ULRX interface specification, section Streams).
+
 The tap store holds one bank a stream: a taps packet takes effect at the stream's next tail, and no head
 is corrected with mixed taps.
