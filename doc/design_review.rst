@@ -441,3 +441,19 @@ to DR43 were added.
      - minor
      - The interface leaves the down flag free for such a beat.
      - none
+   * - DR47
+     - With markers closer than 64 samples a head of 128 can hold three realign vectors. The head hold
+       keeps two positions a bank, so the head beat at the middle vector left unflagged, while the
+       interface bounded the realign flags only for a stream reading far behind.
+     - minor
+     - The interface, the plan and the integration notes state the 64-sample limit for every realign
+       flag; the head hold is unchanged.
+     - none (documents)
+   * - DR48
+     - A stop that reached the output between a body pair's two samples left the even sample as a half
+       queue entry whose credit never came back, since credits return as whole pairs leave. Each such
+       stop lost one of the reader's four body credits, and with one left a restarted stream stalled
+       after its first head, holding its canceller lane and ``ret_ready`` with it.
+     - severe
+     - The output drops a stopped stream's half pair and returns its credit.
+     - none yet

@@ -366,10 +366,11 @@ release 2.1, and the lane joins at the next marker after it. The same handshake 
 or a loss of lock lasts, and the lane joins at the first marker after its ready has risen again. A lane
 reset or a loss of lock sets no ``ERROR`` bit.
 
-The block keeps the latest eight realign vectors and the latest eight down stretches of each lane. A
-stream can read up to 448 samples behind before its ring overruns, so the down and realign flags of a
-stream that reads far behind are exact only if the PHY sends its multiframe markers 64 or more samples
-apart (ULRX interface specification, section Stream output).
+The block keeps the latest eight realign vectors and the latest eight down stretches of each lane, and
+each head keeps the positions of two realign vectors. A stream can read up to 448 samples behind before its
+ring overruns, so the realign flags, and the down flags of a stream that reads far behind, are exact only
+if the PHY sends its multiframe markers 64 or more samples apart (ULRX interface specification, section
+Stream output).
 
 Power
 -----

@@ -158,8 +158,8 @@ Each lane carries one antenna. A word with ``lane_ctrlN`` equal to 0000 is a sam
 The PHY inserts fill words wherever its recovered clock runs faster than the radio's sample rate, so that
 every lane carries 122.88 Msps of samples. The multiframe marker stands between two samples and starts a
 multiframe on every lane at the same radio sample. The block does not depend on the multiframe length,
-except that the down and realign flags of a stream reading far behind are exact only with markers 64 or
-more samples apart (Stream output).
+except that the realign flags, and the down flags of a stream reading far behind, are exact only with
+markers 64 or more samples apart (Stream output).
 The lane-to-lane skew at the pins is at most 12 words. A running lane must not drop more than two words
 in a row (fill or other). The watchdog takes a lane down after 32 core cycles, 3.7 lane words, without a
 write, and three dropped words leave four lane words between two writes. Releases up to 2.1 allowed three
@@ -293,7 +293,8 @@ Each beat carries two consecutive samples of one stream, or one sample alone.
    * - 9
      - realign
      - a sample of the beat is the first at or after a vector that followed a stop or took in joining lanes;
-       such a vector released before the stream starts is not flagged
+       such a vector released before the stream starts is not flagged. Exact with markers 64 or more
+       samples apart; with closer markers a head beat can miss the flag of a third such vector in its head
    * - 11:10
      - symbol
      - symbol number, bits 1:0
@@ -306,7 +307,10 @@ The down and realign flags follow each sample's own vector, however far behind i
 block keeps the latest eight realign vectors, and the latest eight down stretches of each lane, so with
 markers 64 or more samples apart they cover every vector that a stream can still read before a ring
 overrun. With markers closer than that, a ninth realign vector or stretch within 448 samples takes the
-place of the oldest, and flags of realign vectors or stretches beyond the latest eight can be lost.
+place of the oldest, and flags of realign vectors or stretches beyond the latest eight can be lost. A
+head keeps the positions of two realign vectors, all that a head of up to 128 samples can hold with
+markers 64 or more samples apart; with closer markers the head beat at a third vector in one head can
+leave unflagged, while the stream's body beats are flagged as the table states.
 
 A head of ``H`` samples leaves as sample 0 alone, then pairs (1, 2) to (H - 3, H - 2), then sample H - 1
 alone. A body leaves as pairs (H, H + 1) to (L - 2, L - 1). The output takes a lane's first head beat
@@ -418,7 +422,8 @@ waits for it therefore waits behind at most eight releases, at most 10 x ``H`` +
 H = 2, 1,368 with H = 128), since eight releases take no longer than the shortest valid symbol. With the
 correction that the lane may be busy with (``H`` x T + 70 cycles, below) and 10 cycles for the header and
 the due flag's register, ``ret_ready`` stays low after a tail header for at most 18 x ``H`` + 168 cycles
-with eight taps (204 with H = 2, 2,472 with H = 128).
+with eight taps (204 with H = 2, 2,472 with H = 128); where the lane holds a tail taken before its head was
+written, add the time until that head's last sample is written.
 
 A tail held off by ``ret_ready`` also holds every packet behind it, so the order of the tails sets the
 shortest symbol at which no head times out. In the worst order every tail waits for the correction before

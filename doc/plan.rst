@@ -155,7 +155,10 @@ Both stores rest on one rule. A stream reads at most 448 samples behind the newe
 overrun. Realign vectors, and the ends of down stretches, come only at markers. With markers 64 or more
 samples apart, at most 448 / 64 + 1 = 8 realign vectors lie ahead of a stream, and at most eight
 stretches touch the vectors that it may still read. A ninth realign vector or stretch takes the place of
-the oldest, and with more than eight pending the flags beyond the latest eight can be lost.
+the oldest, and with more than eight pending the flags beyond the latest eight can be lost. The same rule
+sizes the head hold: a head of at most 128 samples holds at most two realign vectors, so each bank keeps
+the positions of its first two realign samples, and a third replaces the second. The interface therefore
+states the 64-sample limit for every realign flag.
 
 Signal processing
 -----------------
@@ -458,8 +461,9 @@ All are on core_clk, from registers, and a valid is a one-cycle strobe unless st
        ``rotated_head``, ``rotated_flags``
      - no back-pressure; the reader's credits guarantee room
    * - output to readers
-     - ``body_taken[S]`` (samples, 0 to 2)
-     - returns body-queue credits
+     - ``body_taken[S]`` (samples, 0 to 3), ``stream_active[S]`` from the readers
+     - returns body-queue credits: two as a pair leaves, one for a stopped stream's half pair, which is
+       dropped
    * - head hold to canceller
      - ``oldest_valid``, ``oldest_symbol``, ``oldest_count``, ``oldest_uncorrected``, read port; ``consume``
      - ``consume`` frees the oldest bank and returns a head credit to the reader

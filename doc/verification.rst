@@ -318,7 +318,8 @@ release.
        shortsymbol runs at H = 2 and L = 34, shortsymbolwide at H = 128 and L = 160. Heads time out at the
        canceller's choice and are checked as in dueheads. ``ret_ready`` may stay low after a tail header
        for at most one correction and eight head releases, (8 H + 80) + 8 (1.25 H + 11) cycles (204 and
-       2,472, Return link), ``ERROR`` is read every microsecond and no ring may overrun. Prints
+       2,472, Return link; the check adds nothing for a tail taken before its head was written),
+       ``ERROR`` is read every microsecond and no ring may overrun. Prints
        ``FIGURE tail_wait_cycles``. ``make short-symbol-fails`` runs the same stimulus at H = 2 and L = 4,
        which must fail.
      - none

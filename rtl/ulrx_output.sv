@@ -18,7 +18,8 @@ module ulrx_output #(
   input  logic [NENGINE-1:0]     rotated_head,
   input  logic [NENGINE*4-1:0]   rotated_flags,  // start, last, realign, down
 
-  // BODY CREDITS, TWO SAMPLES A BODY BEAT
+  // STREAMS RUNNING, AND BODY CREDITS: TWO SAMPLES A BODY BEAT, ONE FOR A DROPPED HALF PAIR
+  input  logic [NSTREAM-1:0]     stream_active,
   output logic [NSTREAM*2-1:0]   body_taken,
 
   // CORRECTED HEAD SAMPLES, ONE SLICE A LANE
@@ -100,6 +101,8 @@ module ulrx_output #(
   // BODY QUEUES
   // Body samples come in pairs, the even position first; a pair is one queue entry. A pair is flagged
   // down if either sample is, and in ulrx if its first sample is, as the interface states for each block.
+  // An even sample whose odd partner the derotator dropped at a stop is a half pair: it is dropped once
+  // the stream is stopped, and its credit goes back with body_taken.
   localparam bit SECOND_SAMPLE_DOWN = NLANE > 2;
 
   logic [NSTREAM-1:0] body_request;
@@ -119,6 +122,8 @@ module ulrx_output #(
     logic [BODY_BITS:0]   fill;
     logic                 odd;
     logic                 pop;
+    logic                 half;                   // an even sample waits for its partner
+    logic                 half_drop;
     logic [1:0]           flags;                  // realign, down
 
     assign sample_in = rotated_valid[ENGINE] && rotated_stream[4*ENGINE +: 4] == 4'(s);
@@ -126,6 +131,7 @@ module ulrx_output #(
     assign odd = rotated_position[12*ENGINE];
     assign flags = rotated_flags[4*ENGINE +: 2];
     assign pop = issue && grant_body && grant_stream == STREAM_BITS'(s);
+    assign half_drop = half && !stream_active[s] && !body_in;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -168,9 +174,19 @@ module ulrx_output #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        half <= 1'b0;
+      end else if (body_in) begin
+        half <= !odd;
+      end else if (half_drop) begin
+        half <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
         body_taken[2*s +: 2] <= 2'd0;
       end else begin
-        body_taken[2*s +: 2] <= pop ? 2'd2 : 2'd0;
+        body_taken[2*s +: 2] <= (pop ? 2'd2 : 2'd0) + (half_drop ? 2'd1 : 2'd0);
       end
     end
 

@@ -584,6 +584,7 @@
     .rotated_symbol   (rotated_symbol),
     .rotated_head     (rotated_head),
     .rotated_flags    (rotated_flags),
+    .stream_active    (stream_active[NSTREAM-1:0]),
     .body_taken       (body_taken),
     .head_valid       (head_valid),
     .head_stream      (head_stream),
