@@ -60,13 +60,13 @@ test-ulrx:
 	$(MAKE) function BLOCK=ulrx FUNCTION_CHECKS=lock,design,bench FUNCTION_JOBS=6
 	$(MAKE) xcheck xcheck-fails BLOCK=ulrx
 	$(MAKE) gate-assertions-fails BLOCK=ulrx
-	$(MAKE) ready-late power-up-fails short-symbol-fails BLOCK=ulrx
+	$(MAKE) ready-late power-up-fails short-symbol-fails stop-start-fails BLOCK=ulrx
 	$(MAKE) ci BLOCK=ulrx LAYOUT_CPUS=8-14
 
 test-ulrx10:
 	$(MAKE) function BLOCK=ulrx10
 	$(MAKE) xcheck BLOCK=ulrx10
-	$(MAKE) ready-late power-up short-symbol-fails BLOCK=ulrx10
+	$(MAKE) ready-late power-up short-symbol-fails stop-start-fails BLOCK=ulrx10
 	$(MAKE) ci BLOCK=ulrx10 LAYOUT_CPUS=0-7
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

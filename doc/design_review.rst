@@ -456,4 +456,4 @@ to DR43 were added.
        after its first head, holding its canceller lane and ``ret_ready`` with it.
      - severe
      - The output drops a stopped stream's half pair and returns its credit.
-     - none yet
+     - bench run stopstart

@@ -333,6 +333,16 @@ release.
        four down stretches are checked exactly.
      - none
      - Stream output (realign)
+   * - stopstart
+     - H = 32 and L = 256, every stream running, ``out_ready`` always high and tails sent as usual. Stream 1
+       is stopped sixteen times, at a random moment while it sends body beats (up to 900 cycles after the
+       first body beat of its symbol 0 or 1), and set running again 40 to 300 cycles later; the moments
+       come from a seed in the case. Each run repeats the restart list from its start and its beats are
+       checked up to the stop; the stream must send a body beat within 20,000 cycles of each restart, and
+       the last run sends its three symbols whole and is then stopped. ``make stop-start-fails`` runs it
+       on a copy of the RTL without the half-pair drop, which must fail.
+     - DR48
+     - Streams (stop); ULRX design plan, Internal interfaces (body credits)
    * - downstretches
      - Markers and sample period as in realignpair, H = 64 and L = 256, at most three enabled taps. Lane 3
        is held in reset and rejoins at a marker sixteen times, from vector 832 to 4,928, so that every
@@ -579,6 +589,14 @@ on the earlier vector of the first pair, in ulrx and in ulrx10::
 
     BENCH FAIL realignhead: stream 6 head beat 226 (symbol 3, sample 61): tag c16, expected e16
     BENCH FAIL realignhead: stream 8 head beat 201 (symbol 3, sample 11): tag c18, expected e18
+
+stopstart passes in both blocks at commit 5390c90 (the simulator, seed 1): stream 1 starts again after
+every one of its sixteen stops and sends its last three symbols whole. On the RTL of commit 103cd93, whose
+output kept a stopped stream's half body pair and its credit, and on the same RTL as ``make
+stop-start-fails`` builds it, the stream stalls after its twelfth restart in ulrx and its eighth in ulrx10::
+
+    BENCH FAIL stopstart: stream 1 sent no body beat of symbol 0 within 20000 cycles of restart 12
+    BENCH FAIL stopstart: stream 1 sent no body beat of symbol 0 within 20000 cycles of restart 8
 
 downstretches passes in both blocks on the current RTL (the simulator, seed 1). Lane 3 reads zero from
 vectors 784, 1,008, 1,231, 1,498, 1,803, 2,007, 2,397, 2,673, 2,944, 3,153, 3,599, 3,773, 4,073, 4,288,

@@ -25,7 +25,7 @@ NETLIST_DELAYS_TABLE := flow/netlist_delays.toml
 netlist_delays = $(if $(filter 0,$(NETLIST_DELAYS)),,--delays $(NETLIST_DELAYS_TABLE))
 
 .PHONY: ready-late power-up power-up-fails design-netlist design-netlist-fails xcheck xcheck-fails xcheck-netlist xcheck-netlist-fails scan-shift scan-shift-fails deskew deskew-fails \
-    gate-assertions-fails short-symbol-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
+    gate-assertions-fails short-symbol-fails stop-start-fails extra-netlist extra-netlist-fails netlist-race netlist-race-undelayed netlist-race-delayed
 
 # FOUR-STATE RESET CHECK
 XCHECK_SEEDS := 1 2 3
@@ -161,6 +161,23 @@ short-symbol-fails:
 	    > $(SHORT_SYMBOL_BUILD)/shortsymbolold.log 2>&1
 	grep "BENCH FAIL shortsymbolold: ret_ready low 30001 cycles after stream [0-9]*'s tail header" $(SHORT_SYMBOL_BUILD)/shortsymbolold.log
 	! grep -q "BENCH PASS" $(SHORT_SYMBOL_BUILD)/shortsymbolold.log
+
+# STREAM STOPS WITHOUT THE HALF-PAIR DROP
+# The stopstart stimulus on a copy of the RTL whose output keeps a stopped stream's half body pair, as
+# before DR48's mend: the stream must stall after a restart, and the run print no pass line.
+STOP_START_BUILD := $(VERIF_BUILD)/stop_start
+
+stop-start-fails:
+	rm -rf $(STOP_START_BUILD)
+	mkdir -p $(STOP_START_BUILD)
+	cp -r rtl $(STOP_START_BUILD)/
+	patch -s -d $(STOP_START_BUILD) -p1 < tests/cases/stop_start_bad.patch
+	printf '%s\n' $(RTL_CELL_MODELS) $(MACRO_MODELS) $(addprefix $(STOP_START_BUILD)/,$(DESIGN_FILES)) $(TB_ROOT)/ulrx_tb.sv \
+	    > $(STOP_START_BUILD)/files.f
+	-$(call simulate_rtl,ulrx_tb,$(STOP_START_BUILD)/files.f,1,$(BENCH_DEFINES)) +test=stopstart +period_ns=0.941 \
+	    > $(STOP_START_BUILD)/stopstart.log 2>&1
+	grep "BENCH FAIL stopstart: stream 1 sent no body beat of symbol [0-9] within 20000 cycles of restart" $(STOP_START_BUILD)/stopstart.log
+	! grep -q "BENCH PASS" $(STOP_START_BUILD)/stopstart.log
 
 # SECOND BENCH ON THE FINAL NETLIST
 # The sign-off command simulates the second bench's runs ([[extra_bench]]) on the RTL only. Here they

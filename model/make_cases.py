@@ -112,6 +112,8 @@ class Layout:
         self.P_STALL_REPEAT = self.P_DROP_TABLE + 26      # stalls after the first, each P_STALL_STEP symbols later
         self.P_STALL_STEP = self.P_DROP_TABLE + 27
         self.P_EVENT_COUNTS = self.P_DROP_TABLE + 28      # events of lane N in bits 8N + 7:8N, 0 for P_LANE_EVENT alone
+        self.P_STOP_COUNT = self.P_DROP_TABLE + 29        # stops of the restarted stream at random moments, 0 for one
+        self.P_STOP_SEED = self.P_DROP_TABLE + 30         # seed of their moments and pauses
         self.P_EVENT_TABLE = self.P_DROP_TABLE + 32       # per lane at +32 N + k: event k, as P_LANE_EVENT
 
     def segment(self, number):
@@ -202,7 +204,7 @@ class Run:
     time_limit_us: int = 400
     down_at_end: int = 0
     early_enable: int = 0
-    restart: dict = None       # stream, at, antenna, integrator, symbols
+    restart: dict = None       # stream, at, antenna, integrator, symbols; stops and stop_seed for repeated stops
     stall: tuple = None        # (symbol, cycles)
     retune: dict = None        # stream, at, frequency, integrator, count
     all_down_at: int = 0
@@ -656,6 +658,8 @@ class CaseWriter:
         params[layout.P_RESTART_CONFIG] = config.antenna | (config.offset << 8)
         params[layout.P_RESTART_INTEG] = config.integrator & model.MASK32
         params[layout.P_RESTART_FINAL] = result.integrator & model.MASK32
+        params[layout.P_STOP_COUNT] = restart.get('stops', 0)
+        params[layout.P_STOP_SEED] = restart.get('stop_seed', 0)
         return self.result_errors(result)
 
     def add_retune(self, segment, config, lane_data, integrator, stream_packets, timeouts, result):
@@ -976,6 +980,18 @@ def run_back_pressure(nstream=8, seed=20):
     restart = dict(stream=1, at=3, antenna=3, integrator=-777, symbols=5)
     return Run('backpressure', 10, [segment], ready_mode=2, kp=2, ki=7, restart=restart, time_limit_us=200,
                nstream=nstream)
+
+
+def run_stop_start(nstream=8, seed=72):
+    """Stream 1 stopped 16 times at random moments while it sends body beats and started again 40 to 300
+    cycles later, with out_ready high and every stream running (Interface, Streams). Each run repeats the
+    restart list from its start; the last runs its three symbols to the end."""
+    rng = random.Random(seed)
+    segment = Segment(256, 32, 46, streams_spread(rng, ANTENNAS[nstream]))
+    standard_packets(segment, rng, ('random8', 'sparse', 'smallest'), phase_every=0)
+    restart = dict(stream=1, at=2, antenna=ANTENNAS[nstream][1], integrator=-321, symbols=3, stops=16,
+                   stop_seed=seed * 7919)
+    return Run('stopstart', seed, [segment], restart=restart, time_limit_us=250, nstream=nstream)
 
 
 def run_antenna_loss(nstream=8, seed=11):
@@ -1375,6 +1391,7 @@ RUNS_TEN = (run_workload_ten, lambda: run_link(10, 33), run_worst_order_ten, run
 # Written by make_cases.py NAME, which their files name in the first line.
 
 OWN_COMMAND = {'earlytail': (run_early_tail, lambda: run_early_tail(10, 61)),
+               'stopstart': (run_stop_start, lambda: run_stop_start(10, 73)),
                'realignhead': (run_realign_head, lambda: run_realign_head(10, 63)),
                'downstretches': (run_down_stretches, lambda: run_down_stretches(10, 71)),
                'shortsymbol': (lambda: run_short_symbol('shortsymbol', 2, 34, 60),

@@ -24,7 +24,7 @@ files = ["tb/ulrx_tb.sv"]
 plusargs = ["+test=laneerror", "+test=rejoin", "+test=integwrite", "+test=underflow +buffer_drop_word=80018001",
             "+test=downflag", "+test=realignpair", "+test=realignhead", "+test=downstretches",
             "+test=headrate", "+test=dueheads",
-            "+test=earlytail", "+test=shortsymbol", "+test=shortsymbolwide", "+test=lanedrop",
+            "+test=earlytail", "+test=shortsymbol", "+test=shortsymbolwide", "+test=lanedrop", "+test=stopstart",
             "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
             "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
 

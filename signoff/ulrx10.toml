@@ -28,7 +28,7 @@ defines = ["ULRX_STREAMS=10", "ULRX10"]
 plusargs = ["+test=turnaround", "+test=headhold", "+test=ppm", "+test=backpressure", "+test=integwrite", "+test=skew",
             "+test=downflag", "+test=realignpair", "+test=realignhead", "+test=downstretches",
             "+test=headrate", "+test=dueheads",
-            "+test=earlytail", "+test=shortsymbol", "+test=shortsymbolwide", "+test=lanedrop",
+            "+test=earlytail", "+test=shortsymbol", "+test=shortsymbolwide", "+test=lanedrop", "+test=stopstart",
             "+test=lateclock +verilator+rand+reset+2 +verilator+seed+15",
             "+test=latelock +verilator+rand+reset+2 +verilator+seed+4"]
 
