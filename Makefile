@@ -41,7 +41,7 @@ include flow/verif.mk
 include flow/activity.mk
 include flow/hold.mk
 
-.PHONY: all test test-ulrx test-ulrx10 function ci signoff-block release-2-1-check drc-seeds layout-ulrx layout-ulrx10 synth floorplan place cts route eco gds views equivalence early check check-fails picture clean scan-clock scan-clock-fails FORCE \
+.PHONY: all test test-ulrx test-ulrx10 function ci signoff-block release-2-1-check drc-seeds layout-ulrx layout-ulrx10 synth floorplan place cts route trim eco gds views equivalence early check check-fails picture clean scan-clock scan-clock-fails FORCE \
     measure utilization slvt clock-trees gray-buses measure-fails signoff signoff-timing \
     views-check views-check-fails reports handoff
 all: place
@@ -166,11 +166,21 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call run_layout,flow/route.tcl) > $(BUILD)/route.log 2>&1 || (tail -30 $(BUILD)/route.log; false)
 
+# INSERTION TRIM, CHOSEN AT SS ALONE
+trim: $(BUILD)/trim_swaps.tsv
+
+$(BUILD)/trim.stamp: $(BUILD)/route.odb FORCE
+	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(FLOW_LIBRARY) flow/trim.tcl flow/insertion_trim.tcl scripts/clock_trees.tcl \
+	    $(LAYOUT_HOOKS) --setting 'layout=$(value run_layout)'
+
+$(BUILD)/trim_swaps.tsv: $(BUILD)/trim.stamp
+	$(call run_layout,flow/trim.tcl) > $(BUILD)/trim.log 2>&1 || (tail -30 $(BUILD)/trim.log; false)
+
 # ECO ON THE ROUTED DATABASE
 eco: $(BUILD)/final.def
 
-$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	@python3 scripts/content_stamp.py $@ $< $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) flow/eco.tcl \
+$(BUILD)/eco.stamp: $(BUILD)/route.odb $(BUILD)/trim_swaps.tsv FORCE
+	@python3 scripts/content_stamp.py $@ $< $(BUILD)/trim_swaps.tsv $(FUNC_SDC) $(SHIFT_SDC_FILE) $(FLOW_LIBRARY) flow/eco.tcl \
 	    $(LAYOUT_HOOKS) --setting 'layout=$(value run_layout)'
 
 $(BUILD)/final.def: $(BUILD)/eco.stamp
@@ -388,7 +398,7 @@ SIGNOFF_OUT := build/signoff/$(BLOCK)
 AFTER_SIGNOFF := power-breakdown power-breakdown-fails
 
 signoff-block:
-	for stage in synth floorplan place cts route eco gds; do \
+	for stage in synth floorplan place cts route trim eco gds; do \
 	    $(call signoff_step,$$stage) $(MAKE) $$stage || exit 1; \
 	done
 	status=0; \

@@ -11,6 +11,25 @@ set extraction_rules $platform/rcx_patterns.rules
 # the router's patches from a database that is still to be written.
 read_spef $results/route.spef
 
+# INSERTION TRIM
+# The trim stage's threshold swaps, chosen at SS alone, are applied before the repair sees them. Each
+# keeps its cell's footprint and pins, so the routes stand.
+set stream [open $results/trim_swaps.tsv]
+set swaps 0
+foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name master
+    set instance [[ord::get_db_block] findInst $name]
+    if {$instance eq "NULL"} { error "eco: trim swap names no instance $name" }
+    set kept [$instance isDoNotTouch]
+    $instance setDoNotTouch false
+    replace_cell [sta::db_inst_to_sta $instance] $master
+    $instance setDoNotTouch $kept
+    incr swaps
+}
+close $stream
+puts "eco: $swaps threshold swaps of the insertion trim applied"
+
 # Worst slacks over every scene of both modes
 proc worst_slacks {} {
     set worst {}

@@ -107,6 +107,12 @@ set macro_clock_gates {
 }
 set root_delay_tolerance 3
 
+# Insertion trim on the routed layout (flow/insertion_trim.tcl): the specification's window at SS, the
+# span of its sinks that the leaves' threshold swaps work down to, and how many leaves they may try.
+set insertion_window {260 320}
+set insertion_trim_span 22
+set insertion_trim_passes 24
+
 # Branch balance of the core tree (flow/clock_balance.tcl): the tree's sizes in three threshold
 # voltages, the tolerance within which a branch's mean stands, and how many of its registers give the
 # mean. The tree builder leaves the core branches up to 15 ps apart, and with the root in the macro

@@ -15,10 +15,7 @@ set clock_tree_skew_limit 48
 # 2.2 ps below the window's centre, and the earliest (lane 2's tail words, behind their clock gate)
 # stood 13.8 ps from the window's lower bound, inside the 15 ps margin. The tree aims 3 ps later.
 set core_insertion_target 292
-# From the tree stage's estimate to the routed layout the registers' mean moved by 4.5 ps in the fourth
-# layout of the 3.0 RTL, by 7.9 ps in the release layout of commit 14ba654 and by 9.0 ps in the layout of
-# commit 5774292, whose multiplier registers spanned 279.7 to 305.3 ps and missed the 15 ps margin by
-# 0.3 ps. That span fits the margins for a routed mean of 289.1 to 293.5 ps. The two layouts with the
-# present tree settings moved by 7.9 and 9.0 ps, and an allowance of 8.2 ps puts either inside that range;
-# a shift of 4.5 ps would not.
+# The allowance for routing, 8.2 ps, came from layouts that make measure read with guessed layer
+# resistances, 5 to 7 ps late of the flow's extraction; the trim stage (flow/trim.tcl) now centres the
+# window's sinks on the routed layout, so the tree needs only to land near the window.
 set core_insertion_routing_shift 8.2

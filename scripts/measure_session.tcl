@@ -28,7 +28,11 @@ foreach master $macro_masters {
 }
 
 # LAYOUT AND PARASITICS
+# The kit's layer and via resistances are set before extraction, as the flow and the hand-off views set
+# them. Without them the layout tool guesses each layer's resistance from its size (a warning in the
+# session's log), which put the core clock's sinks 5 to 7 ps later than the flow's extraction.
 read_def $::env(MEASURE_DEF)
+source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
