@@ -8,6 +8,9 @@ BUILD := build/flow
 DESIGN_JSON ?= design.json
 BLOCK_SETTINGS :=
 XCHECK_DEFINES :=
+# The second bench's 51 netlist runs (17 runs from three seeds) had reached 12 after 900 s, the default,
+# in the release attempt of commit 85aee73, on a machine loaded beyond its cores.
+EXTRA_NETLIST_TIMEOUT ?= 5400
 else ifeq ($(BLOCK),ulrx10)
 BUILD := build/$(BLOCK)
 DESIGN_JSON ?= designs/$(BLOCK).json

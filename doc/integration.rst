@@ -1,7 +1,7 @@
 ULRX integration notes
 ======================
 
-ULRX is one flat ASAP7 block of 256.18 x 162.00 um (41,500 um2) that runs at 1.0625 GHz and holds 19 SRAM
+ULRX is one flat ASAP7 block of 254.02 x 164.16 um (41,699 um2) that runs at 1.0625 GHz and holds 19 SRAM
 macros. It sits between the SerDes PHY on its west edge and the equalizer on its east edge. The baseband
 top carries three instances, one for each sector. What the ports and registers do is given in the ULRX
 interface specification. The ten-stream block of release 3.0, ``ulrx10``, has integration notes of its own
@@ -14,8 +14,9 @@ and due heads (ULRX design review, DR30 to DR36). The elastic buffers read on de
 pin is driven by a clock gate opened by the read enable (ULRX design plan, section Clock gates). The
 macro clock pins are clocked about 9 ps ahead of the registers, timing repair may use the kit's delay
 cells for hold, and cells with setup slack to spare go back from SLVT to RVT or LVT. The 3.0 synthesis
-holds 834 clock gates. It would fill 2.1's outline of 248.40 x 159.84 um to 55.4%, so the outline is
-derived again at 53% and comes to release 1.1's, 256.18 x 162.00 um. Every pin keeps its edge and its
+holds 836 clock gates. It would fill 2.1's outline of 248.40 x 159.84 um to 55.7%, so the outline is
+derived again at 53% and comes to 254.02 x 164.16 um, 0.5% above the specification's ceiling of
+41,501 um2, which release 1.1's cells set (ULRX design plan, section Floorplan). Every pin keeps its edge and its
 place in the sequence of ports along that edge, with each bus in bit order.
 
 The third layout of the 3.0 RTL (commit e3229b5) has been measured only for its clock trees, Gray

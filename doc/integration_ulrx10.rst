@@ -2,7 +2,7 @@ ULRX10 integration notes
 ========================
 
 ``ulrx10`` is the ten-stream block of release 3.0: the RTL of ``ulrx`` at NSTREAM = 10, one flat ASAP7
-block of 289.87 x 183.60 um (53,220 um2) that runs at 1.0625 GHz and holds 22 SRAM macros. It has the
+block of 290.74 x 183.60 um (53,379 um2) that runs at 1.0625 GHz and holds 22 SRAM macros. It has the
 ports, clocks, modes, port budgets, register port and resets of ``ulrx`` (ULRX integration notes,
 sections Port budgets, Register port and Resets), and these notes give what differs. What the ports and
 registers do is given in the ULRX interface specification, which states ``ulrx10`` wherever it differs.
@@ -10,7 +10,7 @@ registers do is given in the ULRX interface specification, which states ``ulrx10
 These notes describe a candidate: release 3.0 has had no release run yet. Its RTL mends the lane
 handshake, the order of a lane drop against its write pointer, the down and realign flags of a stream
 that reads behind, and the canceller lanes' head rate and due heads (ULRX design review, DR30 to DR36).
-The mends add 1,013 um2 of cells, so the outline is derived again at 53% and comes to 289.87 x 183.60 um,
+The mends add 1,042 um2 of cells, so the outline is derived again at 53% and comes to 290.74 x 183.60 um,
 against layout 8's 282.53 x 181.44 um (51,262 um2). The fourth layout of the mended RTL (commit
 e879a1c) has been measured only for its clock trees, Gray buses, utilization, slack and electrical limits
 (layout record of 3.0, ``runs/layouts_3_0.rst``): registers' mean insertion 291.9 ps at SS, setup

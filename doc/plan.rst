@@ -588,7 +588,7 @@ are counted at their scan twin's area. Release 2.0 derives the outline again fro
 keeps the pins on their edges and in their order and the macros in their arrangement. Release 2.1 keeps
 2.0's outline, since its synthesis (11,004 um2 of cells) fills it to 53.0%. The floorplan keeps that
 outline while the cells fill it to within a point of 53%, and derives it again otherwise. Release 3.0's
-synthesis (11,928 um2 of cells) would fill it to 55.4%, so its outline is derived again and equals 1.1's.
+synthesis (12,033 um2 of cells) would fill it to 55.7%, so its outline is derived again.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +600,7 @@ synthesis (11,928 um2 of cells) would fill it to 55.4%, so its outline is derive
    * - cells, at scan twin's area
      - 10,991 um2
      - 11,900 um2
-     - 11,928 um2
+     - 12,033 um2
    * - macros
      - 9,116 um2
      - 9,116 um2
@@ -608,17 +608,20 @@ synthesis (11,928 um2 of cells) would fill it to 55.4%, so its outline is derive
    * - core at 53%
      - 37,939 um2
      - 39,654 um2
-     - 39,707 um2
+     - 39,905 um2
    * - core, snapped to a grid of 0.432 um by 2.16 um
      - 244.08 x 155.52 um (37,959 um2)
      - 251.86 x 157.68 um (39,713 um2)
-     - 251.86 x 157.68 um (39,713 um2)
+     - 249.70 x 159.84 um (39,911 um2)
    * - die, 2.16 um margin on each side
      - 248.40 x 159.84 um (39,704 um2)
      - 256.18 x 162.00 um (41,500 um2)
-     - 256.18 x 162.00 um (41,500 um2)
+     - 254.02 x 164.16 um (41,699 um2)
 
-The specification's ceiling of 41,501 um2 for the die stands.
+The 3.0 column is the synthesis of commit 85aee73 (the floorplan stage's report). The specification's
+ceiling of 41,501 um2 for the die is release 1.1's die under the same rule; release 3.0's cells give
+41,699 um2, 0.5% above it. The locked limit therefore misstates the rule for 3.0 and stands as an open
+item of the sign-off (``signoff/pending``).
 
 The layout scripts derive the outline from the synthesized netlist in the same way (``flow/floorplan.tcl``).
 
@@ -946,7 +949,8 @@ Outline
 The outline follows the same rule as ulrx's: a 1.6:1 rectangle sized so that the cells, at their scan
 twin's area, and the macros fill 53% of the core. The first synthesis gave a die of 51,419 um2. The
 mends of release 3.0 (the rings' down stretches, the realign list, the canceller lanes' deeper fetch
-queue and the lane handshake) add 1,013 um2 of cells, so at 53% the die comes to 53,220 um2, 3.5% above
+queue and the lane handshake, then the head hold's second realign position and the output's drop of a
+stopped stream's half pair) add 1,042 um2 of cells, so at 53% the die comes to 53,379 um2, 3.8% above
 that figure. The 53% of the floorplan rule binds, so the 3.0 figure is the die ceiling, and it stands
 as a goal on ``die_area_um2`` in ulrx10's sign-off configuration.
 
@@ -958,19 +962,19 @@ as a goal on ``die_area_um2`` in ulrx10's sign-off configuration.
      - ulrx10, 3.0
    * - cells, at scan twin's area
      - 14,941 um2
-     - 15,872 um2
+     - 15,983 um2
    * - macros
      - 11,223 um2
      - 11,223 um2
    * - core at 53%
      - 49,367 um2
-     - 51,122 um2
+     - 51,332 um2
    * - core, snapped to a grid of 0.432 um by 2.16 um
      - 279.07 x 177.12 um (49,429 um2)
-     - 285.55 x 179.28 um (51,193 um2)
+     - 286.42 x 179.28 um (51,349 um2)
    * - die, 2.16 um margin on each side
      - 283.39 x 181.44 um (51,419 um2)
-     - 289.87 x 183.60 um (53,220 um2)
+     - 290.74 x 183.60 um (53,379 um2)
 
 The layout scripts derive the outline again from each synthesis, so a smaller netlist gives a slightly
 smaller die inside the ceiling.

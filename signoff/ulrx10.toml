@@ -136,8 +136,8 @@ reason = "scan chains are stitched in layout; the RTL ties scan_out low"
 
 
 # OUTLINE
-# The die that the 1.6:1 and 53% rule gives at release 3.0's synthesis, 289.87 x 183.60 um (ULRX design
+# The die that the 1.6:1 and 53% rule gives at release 3.0's synthesis, 290.736 x 183.60 um (ULRX design
 # plan, section "ulrx10, the ten-stream block"); the first synthesis gave 51,419 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 53221.0
+max = 53380.0
