@@ -801,7 +801,16 @@ bench, with 97.7% of lines and 96.0% of branches covered. Three mutants survived
 
 Survivor 23 puts a realign vector at sample 0 of a head into the bank's second slot when the bank's
 previous head held one; no run places a realign vector at a head's first sample, so it needs a better
-test. Survivor 94 is the one described above. Survivor 97 was not examined. The first run of that
+test. Survivor 94 is the one described above. Survivor 97 was not examined.
+
+In ulrx's release attempt at commit 85aee73 the sign-off command's mutant check passed with 90.0% of all
+logic and 90.0% of control logic caught by the design's own bench, and five survived: 3 (the ring's
+stretch compare, ``rtl/ulrx_sample_ring.sv`` line 237, ring 3 entry 5), 11 (``rtl/ulrx_return_rx.sv``
+line 232, ``spare_bank`` stuck at 0), 23 (as above, stream 7), 94 and 97 (as above). Mutant 23 also moves a
+second realign vector of a head into the first slot. Applied by hand to every stream's head hold, it
+fails realignhead in ulrx (the simulator, seed 1: ``out_tag unknown while out_valid``, from the second
+slot that it never writes); realignhead is a run of the second bench, which the mutant check does not
+run, and the design's own bench holds its twelve runs. Mutants 3 and 11 were not examined. These survivors have no better test yet. The first run of that
 command stopped in the coverage and mutant runs on the short-symbol cases' tails beyond the bench's
 array of 16,384 beats, which Verilator reports and the simulator did not; the bench holds 65,536 beats
 since commit 0ca5469.

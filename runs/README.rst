@@ -6,8 +6,9 @@ Layout runs of the block, newest last. Slack is for ``core_clk`` in the ``func``
 clock tree the clocks are ideal, and every figure up to global routing rests on estimated wires. The
 SRAM models are typical-only, so every figure that passes through a macro is an estimate.
 
-``layout.png`` is written by ``make picture`` from ulrx's third layout of the 3.0 RTL (commit e3229b5),
-and ``ulrx10_layout.png`` by ``make picture BLOCK=ulrx10`` from ulrx10's fourth (commit e879a1c). From the clock tree on,
+``layout.png`` is written by ``make picture`` from ulrx's layout of the RTL of commit 85aee73 with the
+trim stage of commit 7df7a28, and ``ulrx10_layout.png`` by ``make picture BLOCK=ulrx10`` from ulrx10's
+(release attempt of 85aee73, section Third attempt). From the clock tree on,
 setup is the worst over SS in both modes and hold the worst over SS and FF in both modes; routed
 figures rest on extracted wires. The commit column names the commit that the run was made on and
 whether the work tree held changes beyond it.
@@ -513,6 +514,10 @@ e51fff1    failed: sign-off command PASS at the release bars, own netlist runs  
 14ba654    stopped by hand after both layouts missed the 15 ps insertion margin          62 min
            (make measure); ulrx's sign-off checks up to power had passed,
            `release_3_0_attempt.rst`_
+85aee73    ulrx: sign-off command failed goals (die 41,699 um2, locked 41,501) and      ulrx 126
+           record (2.1's figures), 27 checks passed; own checks: measure failed         min
+           (13.7 ps margin) and the second bench's netlist runs timed out at 900 s;
+           ulrx10's part: `release_3_0_attempt.rst`_
 =========  ==========================================================================  =========
 
 .. _power_2_0.rst: power_2_0.rst

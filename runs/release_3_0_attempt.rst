@@ -81,3 +81,55 @@ Causes:
 Commit 5774292 gives ulrx a skew limit of 56 ps and ulrx10 a routing allowance of 6.2 ps, the mean of the
 two shifts seen. The scan-clock change of commit 341cbd7 held in both layouts: the electrical check of
 ulrx passed, 13 of 13.
+
+Third attempt
+-------------
+
+One run of ``make signoff`` at commit 85aee73 (the stop mend of DR48 and the bench run stopstart on the
+RTL of the second attempt), from a fresh clone with ``build/`` linked to a new, empty folder, started at
+19:33:47 UTC. A run at commit 5390c90 had been started at 19:21 and was stopped by hand in its tree
+stage, to take the bench run stopstart into the checkout. Both layouts reached GDS by 20:08.
+
+ulrx's part ended at 21:39 with status 1. The sign-off command, ``--release``, passed 27 checks
+(mutants, coverage, gate simulation, DRC, LVS, IR, macros, clocks, slack and power among them) and
+failed two::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 41699 (at most 41501)
+    FAIL  record       11 of 18 items passed, 0 s
+            fail cell_area_um2: 12670, recorded as 11608 (within 232)
+            fail synth_cells: 70375, recorded as 63724 (within 1.27e+03)
+    SIGNOFF FAIL ulrx (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +10.3 ps, hold +9.1 ps, 87.4 mW at TT (2.49 mW leakage), a die of 254.02 x 164.16 um,
+98.0% of lines and 96.2% of branches covered and 90.0% of mutants caught in all and in control logic.
+Of the own checks, two failed and the rest passed, each bad case included (29 bench runs with the deskew
+probe, worst release 18.981 ns; the design bench's 12 runs on both netlists from three seeds)::
+
+    FAIL core_clk multiplier sinks margin 13.7 ps, under 15 ps to the 260 to 320 ps window (worst u_canceller.g_lane[1].u_lane.accumulator_real[27]$_DFFE_PP_/CLK at 273.7 ps)
+    netlist bench: FAIL: underflow from seed 3 ran past the time limit of 900 s for all runs
+
+Causes and what followed:
+
+- Die: at R7's 1.6:1 and 53% the 3.0 cells (12,033 um2 at the scan twins' area) give 254.02 x 164.16 um.
+  The locked ceiling of 41,501 um2 is release 1.1's die under the same rule, so it misstates the rule for
+  3.0. Commit e426e6f lists it in ``signoff/pending``; that leaves ulrx at SIGNOFF OPEN at best until the
+  limit follows the rule.
+- Record: ``runs/signoff.csv`` held release 2.1's figures. Commit e426e6f takes ulrx's from this run.
+- Insertion: on the flow's extraction the routed core tree stood 7.5 ps early of the window's centre in
+  both blocks, and ulrx's multiplier registers spread over 31 ps (one clock gate's twelve accumulator
+  registers early, three leaf buffers' late), more than the 30 ps that the margins leave. ``make
+  measure`` read the sinks 5 to 7 ps later than the flow, since its session guessed every layer's
+  resistance from its size (a warning in its log) where the flow sources the kit's values; the sign-off
+  command's figure ``clock_arrival_core_clk_func_SS_ns``, 283.5 ps, lies near the flow's registers' mean
+  of 282.4 ps, and 4 ps from make measure's 287.6 ps. Commit 7df7a28 adds the trim stage, which swaps threshold voltages of leaves and
+  of the root to centre the window's sinks, and has make measure source the kit's resistances.
+- Second bench on the final netlist: 12 of its 51 runs (17 runs from three seeds, stopstart among them)
+  finished within the default 900 s, with the machine loaded beyond its cores by layout work beside the
+  run. Commit e426e6f gives ulrx 5,400 s.
+
+On the routed databases of this run, the trim and ECO stages of commit 7df7a28 and make measure gave
+(ulrx six swaps, ulrx10 one)::
+
+    ulrx    macro 278.7 to 283.7 ps, multiplier 278.7 to 301.7 ps, port 283.3 to 299.7 ps; mean 289.3 ps; clock trees: PASS
+    ulrx10  macro 279.0 to 288.6 ps, multiplier 280.1 to 298.8 ps, port 283.4 to 296.8 ps; mean 290.5 ps; clock trees: PASS
