@@ -988,5 +988,14 @@ branches up to 15 ps apart and the whole tree about 10 ps late, so the multiplie
 spread over more than the 30 ps that the margin leaves. ulrx10's settings therefore turn on the branch
 balance of ``flow/clock_balance.tcl``: each branch buffer takes, of three sizes in three threshold
 voltages and never weaker than built, the cell that brings its registers' mean nearest the root's aim,
-once after the tree is built and again, leaves included, after the tree stage's repair. ulrx's settings
-leave it off. The runs that led to it are in the ULRX10 layout record, layouts 6 to 8.
+once after the tree is built and again, leaves included, after the tree stage's repair. The runs that
+led to it are in the ULRX10 layout record, layouts 6 to 8; since release 3.0's layouts both blocks' settings
+turn it on.
+
+The tree stage times on placement estimates, and the routed trees of both blocks at commit 85aee73 stood
+7.5 ps early of the window's centre, with ulrx's multiplier registers over 31 ps. A trim stage between
+routing and the ECO stage (``flow/trim.tcl``, ``flow/insertion_trim.tcl``) therefore times the routed
+layout at SS alone, as ``make measure`` does, and swaps threshold voltages only, which keeps every
+footprint and route: first the leaf that drives the earliest or latest window sink, while that narrows
+the window sinks' span toward 22 ps, then the core clock's mux and the single-load buffers below it, to
+bring the span's middle nearest 290 ps. The ECO stage applies the swaps before its repair.
