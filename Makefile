@@ -18,8 +18,9 @@ BLOCK_SETTINGS := flow/settings_$(BLOCK).tcl
 VERIF_BUILD ?= $(BUILD)/verif
 ACTIVITY_BUILD ?= $(BUILD)/activity
 POWER_BUILD ?= $(BUILD)/power
-# The second bench's 18 netlist runs took 881 s on three busy cores, against the 900 s default.
-EXTRA_NETLIST_TIMEOUT ?= 2700
+# The second bench's 57 netlist runs (19 runs from three seeds) had reached 21 after 2,700 s, one at a
+# time, in the release attempt of commit 85aee73, on a machine loaded beyond its cores.
+EXTRA_NETLIST_TIMEOUT ?= 5400
 XCHECK_DEFINES := XCHECK_TOP=ulrx10 XCHECK_STREAMS=10
 else
 $(error BLOCK is ulrx or ulrx10, not $(BLOCK))

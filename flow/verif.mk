@@ -193,10 +193,13 @@ EXTRA_RUNS = $(shell python3 -c 'import tomllib; \
     print(" ".join(arg.replace(" ", "~") for bench in benches for arg in bench["plusargs"]))')
 
 # netlist, bench, runs, output folder, seeds, and optionally another simulator command and time limit
+# Two runs at a time, beside the sign-off command's eight jobs.
+NETLIST_BENCH_JOBS ?= 2
+
 define run_netlist_bench
 NETLIST_BENCH_COMMAND='$(or $(6),$(call simulate_netlist,ulrx_tb,{list},{seed},$(EXTRA_DEFINES))) {args}' \
     python3 scripts/netlist_bench.py --netlist $(1) --bench $(2) --models $(CELL_MODELS) $(MACRO_MODELS) \
-    --rename '$(SCAN_RENAME)' $(netlist_delays) --runs $(3) --out $(4) --seeds $(5) $(if $(7),--timeout $(7))
+    --rename '$(SCAN_RENAME)' $(netlist_delays) --runs $(3) --out $(4) --seeds $(5) $(if $(7),--timeout $(7)) --jobs $(NETLIST_BENCH_JOBS)
 endef
 
 extra-netlist:

@@ -5,8 +5,10 @@ The sign-off command simulates the design's own bench on the netlists. The runs 
 ([[extra_bench]] in the sign-off configuration) it runs on the RTL only; this takes them to the netlist.
 """
 import argparse
+import concurrent.futures
 import os
 import pathlib
+import signal
 import subprocess
 import sys
 import time
@@ -35,6 +37,7 @@ def main():
     parser.add_argument("--period-ns", default="0.941")
     parser.add_argument("--out", required=True, help="folder for the file list, the netlist copy and the logs")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for all runs together")
+    parser.add_argument("--jobs", type=int, default=1, help="runs at a time")
     args = parser.parse_args()
 
     # The simulator command comes from the make include, with {list}, {seed} and {args} to fill in.
@@ -55,32 +58,58 @@ def main():
     listing = out / "files.f"
     listing.write_text("\n".join(args.models + netlist_files + [args.bench]) + "\n")
 
-    failed = []
-    deadline = time.monotonic() + args.timeout
+    jobs = []
     for run in args.runs:
         plusargs = run.split("~")
         if not plusargs[0].startswith("+test="):
             fail(f"run {run} does not start with +test=")
         name = plusargs[0][len("+test="):]
         for seed in args.seeds:
-            log = out / f"{name}_seed{seed}.log"
-            line = command.format(list=listing, seed=seed,
-                                  args=" ".join(plusargs + [f"+period_ns={args.period_ns}"]))
+            jobs.append((name, seed, plusargs))
+    if args.jobs < 1:
+        fail(f"--jobs {args.jobs} runs nothing")
+
+    deadline = time.monotonic() + args.timeout
+
+    # Each run returns its exit code, or None when it ran past the time limit for all runs.
+    def simulate(job):
+        name, seed, plusargs = job
+        log = out / f"{name}_seed{seed}.log"
+        line = command.format(list=listing, seed=seed,
+                              args=" ".join(plusargs + [f"+period_ns={args.period_ns}"]))
+        # A run past the limit is stopped with the whole process group that its shell started.
+        with open(log, "w") as handle:
+            process = subprocess.Popen(line, shell=True, stdout=handle, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
             try:
-                with open(log, "w") as handle:
-                    result = subprocess.run(line, shell=True, stdout=handle, stderr=subprocess.STDOUT,
-                                            timeout=max(deadline - time.monotonic(), 1))
+                return process.wait(timeout=max(deadline - time.monotonic(), 1))
             except subprocess.TimeoutExpired:
-                fail(f"{name} from seed {seed} ran past the time limit of {args.timeout} s for all runs")
-            lines = log.read_text(errors="replace").splitlines()
-            verdicts = [text for text in lines if text.startswith("BENCH ")]
-            passed = (result.returncode == 0 and verdicts and verdicts[-1] == "BENCH PASS"
-                      and not any(text.startswith("BENCH FAIL") for text in verdicts))
-            print(f"{name} seed {seed}: {'PASS' if passed else 'FAIL'}")
-            if not passed:
-                for text in (verdicts or lines[-20:]):
-                    print(f"    {text}")
-                failed.append(f"{name} from seed {seed} (exit {result.returncode}, log {log})")
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                return None
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        codes = list(pool.map(simulate, jobs))
+
+    failed = []
+    late = []
+    for (name, seed, plusargs), code in zip(jobs, codes):
+        log = out / f"{name}_seed{seed}.log"
+        if code is None:
+            print(f"{name} seed {seed}: FAIL, past the time limit")
+            late.append(f"{name} from seed {seed}")
+            continue
+        lines = log.read_text(errors="replace").splitlines()
+        verdicts = [text for text in lines if text.startswith("BENCH ")]
+        passed = (code == 0 and verdicts and verdicts[-1] == "BENCH PASS"
+                  and not any(text.startswith("BENCH FAIL") for text in verdicts))
+        print(f"{name} seed {seed}: {'PASS' if passed else 'FAIL'}")
+        if not passed:
+            for text in (verdicts or lines[-20:]):
+                print(f"    {text}")
+            failed.append(f"{name} from seed {seed} (exit {code}, log {log})")
+    if late:
+        failed.append(f"{', '.join(late)} ran past the time limit of {args.timeout} s for all runs")
     if failed:
         fail(", ".join(failed))
     print(f"netlist bench: PASS, {len(args.runs)} runs from {len(args.seeds)} seeds each")
