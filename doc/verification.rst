@@ -810,7 +810,10 @@ line 232, ``spare_bank`` stuck at 0), 23 (as above, stream 7), 94 and 97 (as abo
 second realign vector of a head into the first slot. Applied by hand to every stream's head hold, it
 fails realignhead in ulrx (the simulator, seed 1: ``out_tag unknown while out_valid``, from the second
 slot that it never writes); realignhead is a run of the second bench, which the mutant check does not
-run, and the design's own bench holds its twelve runs. Mutants 3 and 11 were not examined. These survivors have no better test yet. The first run of that
+run, and the design's own bench holds its twelve runs. Mutants 3 and 11 were not examined. ulrx10's mutant check in the same attempt passed with 86.7% of all
+logic and 90.0% of control logic; survivors 3, 23, 94 and 97 as in ulrx, 14 (``rtl/ulrx_lane_ingress.sv``
+line 34, a reset level of lane 3 stuck at 0) and 30 (``rtl/ulrx_stream_reader.sv`` line 390, bit 0 of
+stream 6's head credit stuck at 1), neither examined. These survivors have no better test yet. The first run of that
 command stopped in the coverage and mutant runs on the short-symbol cases' tails beyond the bench's
 array of 16,384 beats, which Verilator reports and the simulator did not; the bench holds 65,536 beats
 since commit 0ca5469.

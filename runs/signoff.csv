@@ -15,20 +15,20 @@ ulrx,setup_slack_ns,0.010328
 ulrx,synth_cells,70375
 ulrx,timed_endpoints,72686
 ulrx,wire_length_um,503063.143
-ulrx10,bench_cycles,75368
+ulrx10,bench_cycles,75480
 ulrx10,bench_first_beat_meetings,12
 ulrx10,bench_out_msps,1229.03
 ulrx10,bench_turnaround_cycles,16
-ulrx10,cell_area_um2,15607.6
-ulrx10,core_area_um2,49276.2
-ulrx10,die_area_um2,51261.9
-ulrx10,excepted_endpoints,284
+ulrx10,cell_area_um2,16773.83802
+ulrx10,core_area_um2,51348.66048
+ulrx10,die_area_um2,53379.1296
+ulrx10,excepted_endpoints,292
 ulrx10,exceptions,21
-ulrx10,hold_slack_ns,0.009974
+ulrx10,hold_slack_ns,0.010574
 ulrx10,max_delays_ns,3.423
 ulrx10,period_ns,0.941
-ulrx10,power_mw,106.595
-ulrx10,setup_slack_ns,0.014938
-ulrx10,synth_cells,87138
-ulrx10,timed_endpoints,88172
-ulrx10,wire_length_um,651652
+ulrx10,power_mw,107.23399
+ulrx10,setup_slack_ns,0.014406
+ulrx10,synth_cells,93793
+ulrx10,timed_endpoints,94670
+ulrx10,wire_length_um,691426.138
