@@ -7,10 +7,12 @@ top carries three instances, one for each sector. What the ports and registers d
 interface specification. The ten-stream block of release 3.0, ``ulrx10``, has integration notes of its own
 (ULRX10 integration notes), which give where it differs from these.
 
-These notes describe the RTL of release 3.0. It has the ports and the register map of release 2.0, and
+These notes describe the RTL of release 3.0, which has not passed a release run (release attempts of
+3.0, ``runs/release_3_0_attempt.rst``). It has the ports and the register map of release 2.0, and
 ``ID`` still reads revision 02. It mends the lane handshake, the order of a lane drop against its write
-pointer, the down and realign flags of a stream that reads behind, and the canceller lanes' head rate
-and due heads (ULRX design review, DR30 to DR36). The elastic buffers read on demand, and each read clock
+pointer, the down and realign flags of a stream that reads behind, the canceller lanes' head rate and
+due heads (ULRX design review, DR30 to DR36), the realign flags of a head that holds two realign vectors
+(DR44) and the body credit that a stopped stream lost (DR48). The elastic buffers read on demand, and each read clock
 pin is driven by a clock gate opened by the read enable (ULRX design plan, section Clock gates). The
 macro clock pins are clocked about 9 ps ahead of the registers, timing repair may use the kit's delay
 cells for hold, and cells with setup slack to spare go back from SLVT to RVT or LVT. The 3.0 synthesis

@@ -7,9 +7,12 @@ ports, clocks, modes, port budgets, register port and resets of ``ulrx`` (ULRX i
 sections Port budgets, Register port and Resets), and these notes give what differs. What the ports and
 registers do is given in the ULRX interface specification, which states ``ulrx10`` wherever it differs.
 
-These notes describe a candidate: release 3.0 has had no release run yet. Its RTL mends the lane
+These notes describe a candidate: release 3.0 has not passed a release run (release attempts of 3.0,
+``runs/release_3_0_attempt.rst``). Its RTL mends the lane
 handshake, the order of a lane drop against its write pointer, the down and realign flags of a stream
-that reads behind, and the canceller lanes' head rate and due heads (ULRX design review, DR30 to DR36).
+that reads behind, the canceller lanes' head rate and due heads (ULRX design review, DR30 to DR36), the
+realign flags of a head that holds two realign vectors (DR44) and the body credit that a stopped stream
+lost (DR48).
 The mends add 1,042 um2 of cells, so the outline is derived again at 53% and comes to 290.74 x 183.60 um,
 against layout 8's 282.53 x 181.44 um (51,262 um2). The fourth layout of the mended RTL (commit
 e879a1c) has been measured only for its clock trees, Gray buses, utilization, slack and electrical limits
