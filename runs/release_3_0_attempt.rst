@@ -167,3 +167,9 @@ line 390, a head credit bit stuck at 1), 94 and 97. The die follows R7 at the st
 runs, worst release 18.981 ns) and passed up to the second bench's netlist runs, which reached 21 of 57
 in 2,700 s and failed; commit 14b908c runs two at a time and gives 5,400 s. The run's remaining own
 checks were still going when these records were written.
+
+We stopped the run by hand at 23:32, in ulrx10's own check design-netlist (34 runs passed, none failed),
+to free the machine for continuous integration at the new commit. ulrx10's remaining own checks (the
+design bench's other netlist runs, the clock-gate assertion, activity, hold buffers, the hand-off views
+and the power breakdown) and the DRC seeds did not finish. The stop left a netlist simulation running,
+which the netlist bench of commit 14b908c no longer does; we ended it by hand.
