@@ -171,5 +171,6 @@ checks were still going when these records were written.
 We stopped the run by hand at 23:32, in ulrx10's own check design-netlist (34 runs passed, none failed),
 to free the machine for continuous integration at the new commit. ulrx10's remaining own checks (the
 design bench's other netlist runs, the clock-gate assertion, activity, hold buffers, the hand-off views
-and the power breakdown) and the DRC seeds did not finish. The stop left a netlist simulation running,
+and the power breakdown) did not run. The sign-off command's DRC with seeds 2, 3 and 4 passed in both
+blocks. The stop left a netlist simulation running,
 which the netlist bench of commit 14b908c no longer does; we ended it by hand.
