@@ -500,6 +500,7 @@ f9b5af9    passed, exit 0, with nothing else running on the machine             
            its synthesis reads it with no mutant on; ulrx's part passed, ulrx10's
            stopped there; ulrx10's layout checks shared the machine
 eb11316    passed, exit 0, as the landing of that commit reported it                 33.0 min
+4c03f26    no failure in its log (exit code not kept), with the machine to itself     33.0 min
 =========  =========================================================================  ========
 
 Release run attempts of 3.0
