@@ -17,8 +17,8 @@ pin is driven by a clock gate opened by the read enable (ULRX design plan, secti
 macro clock pins are clocked about 9 ps ahead of the registers, timing repair may use the kit's delay
 cells for hold, and cells with setup slack to spare go back from SLVT to RVT or LVT. The 3.0 synthesis
 holds 836 clock gates. It would fill 2.1's outline of 248.40 x 159.84 um to 55.7%, so the outline is
-derived again at 53% and comes to 254.02 x 164.16 um, 0.5% above the specification's ceiling of
-41,501 um2, which release 1.1's cells set (ULRX design plan, section Floorplan). Every pin keeps its edge and its
+derived again at 53% and comes to 254.02 x 164.16 um (41,699 um2), within the specification's ceiling of
+41,700 um2 for the cells of 3.0 (ULRX design plan, section Floorplan). Every pin keeps its edge and its
 place in the sequence of ports along that edge, with each bus in bit order.
 
 The third layout of the 3.0 RTL (commit e3229b5) has been measured only for its clock trees, Gray

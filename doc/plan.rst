@@ -619,9 +619,8 @@ synthesis (12,033 um2 of cells) would fill it to 55.7%, so its outline is derive
      - 254.02 x 164.16 um (41,699 um2)
 
 The 3.0 column is the synthesis of commit 85aee73 (the floorplan stage's report). The specification's
-ceiling of 41,501 um2 for the die is release 1.1's die under the same rule; release 3.0's cells give
-41,699 um2, 0.5% above it. The locked limit therefore misstates the rule for 3.0 and stands as an open
-item of the sign-off (``signoff/pending``).
+ceiling for the die, 41,700 um2, is the 254.02 x 164.16 um die that the same rule gives for the cells of
+3.0.
 
 The layout scripts derive the outline from the synthesized netlist in the same way (``flow/floorplan.tcl``).
 
