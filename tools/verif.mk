@@ -11,3 +11,6 @@ simulate_rtl = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(3) --timescale 1ns/1
 # sixth names the block's module; the testbench stays in four states.
 simulate_rtl_random = $(call simulate_rtl,$(1),$(2),$(3),$(4)) --two-state=random:$(5) --two-state-module $(6)
 simulate_netlist = $(SIMULATOR) sim --top $(1) -f $(2) --seed $(or $(3),1) --timescale 1ns/1ps -nospecify --threads $(SIMULATOR_THREADS)$(if $(4), $(addprefix -D,$(4)))
+# A netlist whose flops start from values drawn from the seed in the fifth argument, in two states; the
+# sixth names the netlist's top module. The cells' models and the testbench stay as above.
+simulate_netlist_random = $(call simulate_netlist,$(1),$(2),$(3),$(4)) --two-state=random:$(5) --two-state-module $(6)
