@@ -1119,6 +1119,16 @@ flops' delay from seeds 1, 2 and 3, with the cell models of the scan shift. Each
 pass line with no failure. In the release run of 1.1 (``runs/release_1_1.rst``), which had no delays
 yet, laneerror, rejoin and integwrite passed on the 1.0 netlist, and those three and underflow on the
 ECO's netlist, from every seed. With the delay, all four passed on the ECO's netlist from every seed.
+Runs that the sign-off configuration starts from random register values (lateclock and latelock, see
+Lane bring-up) start on the netlist from flop values drawn from each seed, in the simulator's two-state
+start of the netlist's top module; the testbench and the cell models stay in four states. From unknown
+values neither can pass on a netlist: a lane's write side, which no reset reaches while its clock is
+stopped, stays unknown through the gates. In the release run of commit 2b12f05 both failed in both
+blocks from every seed with ``BENCH FAIL lateclock: lanes not joining after a late start, LANE_STATUS
+Xxx``, while every other run of the second bench passed. With the random start, latelock passed from seed 2
+on that run's final netlist of ulrx. ``make extra-netlist-fails`` also gives the netlist bench lateclock
+with no command for a random start, and it must stop before simulating.
+
 ``make extra-netlist-fails`` runs the underflow run on a copy of the final netlist in which
 ``tests/cases/extra_netlist_bad.py`` ties the D pins of the four ``u_regs.underflow_bits`` flops low, so
 that the underflow bits of ``ERROR`` stay 0. The run must fail on the ``ERROR`` read after lane 0's lost

@@ -193,11 +193,14 @@ EXTRA_RUNS = $(shell python3 -c 'import tomllib; \
     print(" ".join(arg.replace(" ", "~") for bench in benches for arg in bench["plusargs"]))')
 
 # netlist, bench, runs, output folder, seeds, and optionally another simulator command and time limit
-# Two runs at a time, beside the sign-off command's eight jobs.
+# Two runs at a time, beside the sign-off command's eight jobs. Runs that the sign-off configuration
+# starts from random register values (lateclock and latelock) start the netlist's flops from values
+# drawn from each seed; with another simulator command there is no such command, and such runs fail.
 NETLIST_BENCH_JOBS ?= 2
 
 define run_netlist_bench
 NETLIST_BENCH_COMMAND='$(or $(6),$(call simulate_netlist,ulrx_tb,{list},{seed},$(EXTRA_DEFINES))) {args}' \
+NETLIST_BENCH_RANDOM_COMMAND='$(if $(6),,$(call simulate_netlist_random,ulrx_tb,{list},{seed},$(EXTRA_DEFINES),{seed},$(BLOCK)) {args})' \
     python3 scripts/netlist_bench.py --netlist $(1) --bench $(2) --models $(CELL_MODELS) $(MACRO_MODELS) \
     --rename '$(SCAN_RENAME)' $(netlist_delays) --runs $(3) --out $(4) --seeds $(5) $(if $(7),--timeout $(7)) --jobs $(NETLIST_BENCH_JOBS)
 endef
@@ -220,6 +223,10 @@ extra-netlist-fails:
 	cat $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	grep -q "BENCH FAIL underflow: ERROR after a write lost at lane 0's buffer" $(EXTRA_NETLIST_BAD)/netlist_bench.log
 	! grep -q "BENCH PASS" $(EXTRA_NETLIST_BAD)/underflow_seed1.log
+	! NETLIST_BENCH_COMMAND='true {list} {seed} {args}' NETLIST_BENCH_RANDOM_COMMAND= python3 scripts/netlist_bench.py \
+	    --netlist $(EXTRA_NETLIST) --bench $(EXTRA_BENCH) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	    --runs +test=lateclock~+verilator+rand+reset+2 --out $(EXTRA_NETLIST_BAD)/no_random > $(EXTRA_NETLIST_BAD)/no_random.log 2>&1
+	grep "start from random register values" $(EXTRA_NETLIST_BAD)/no_random.log
 
 # DESIGN BENCH ON BOTH NETLISTS
 # Every run of the design's own bench on the synthesized and the final netlist, from the X check's

@@ -3,6 +3,11 @@
 
 The sign-off command simulates the design's own bench on the netlists. The runs of the second bench
 ([[extra_bench]] in the sign-off configuration) it runs on the RTL only; this takes them to the netlist.
+
+A run that the sign-off configuration starts from random register values (RANDOM_START among its
+plusargs) judges logic that no reset reaches, such as a lane's write side whose clock is idle at the
+core reset. From X such logic stays X, so that run takes NETLIST_BENCH_RANDOM_COMMAND, which starts the
+netlist's flops from values drawn from the run's seed.
 """
 import argparse
 import concurrent.futures
@@ -12,6 +17,8 @@ import signal
 import subprocess
 import sys
 import time
+
+RANDOM_START = "+verilator+rand+reset+2"
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from netlist_delays import read_delays  # noqa: E402
@@ -45,6 +52,13 @@ def main():
     for field in ("{list}", "{seed}", "{args}"):
         if field not in command:
             fail(f"NETLIST_BENCH_COMMAND, the simulator command, lacks {field}")
+    random_command = os.environ.get("NETLIST_BENCH_RANDOM_COMMAND", "")
+    random_runs = [run for run in args.runs if RANDOM_START in run.split("~")]
+    if random_runs:
+        for field in ("{list}", "{seed}", "{args}"):
+            if field not in random_command:
+                fail(f"runs {' '.join(random_runs)} start from random register values, and "
+                     f"NETLIST_BENCH_RANDOM_COMMAND, the simulator command for them, lacks {field}")
     missing = [path for path in args.models + [args.netlist, args.bench] if not os.path.isfile(path)]
     if missing:
         fail(f"missing {', '.join(missing)}")
@@ -75,7 +89,7 @@ def main():
     def simulate(job):
         name, seed, plusargs = job
         log = out / f"{name}_seed{seed}.log"
-        line = command.format(list=listing, seed=seed,
+        line = (random_command if RANDOM_START in plusargs else command).format(list=listing, seed=seed,
                               args=" ".join(plusargs + [f"+period_ns={args.period_ns}"]))
         # A run past the limit is stopped with the whole process group that its shell started.
         with open(log, "w") as handle:
