@@ -7,31 +7,23 @@ top carries three instances, one for each sector. What the ports and registers d
 interface specification. The ten-stream block of release 3.0, ``ulrx10``, has integration notes of its own
 (ULRX10 integration notes), which give where it differs from these.
 
-These notes describe the RTL of release 3.0, which has not passed a release run (release attempts of
-3.0, ``runs/release_3_0_attempt.rst``). It has the ports and the register map of release 2.0, and
-``ID`` still reads revision 02. It mends the lane handshake, the order of a lane drop against its write
+These notes describe release 3.0. It has the ports and the register map of release 2.0, and ``ID``
+still reads revision 02. It mends the lane handshake, the order of a lane drop against its write
 pointer, the down and realign flags of a stream that reads behind, the canceller lanes' head rate and
 due heads (ULRX design review, DR30 to DR36), the realign flags of a head that holds two realign vectors
-(DR44) and the body credit that a stopped stream lost (DR48). The elastic buffers read on demand, and each read clock
-pin is driven by a clock gate opened by the read enable (ULRX design plan, section Clock gates). The
-macro clock pins are clocked about 9 ps ahead of the registers, timing repair may use the kit's delay
-cells for hold, and cells with setup slack to spare go back from SLVT to RVT or LVT. The 3.0 synthesis
-holds 836 clock gates. It would fill 2.1's outline of 248.40 x 159.84 um to 55.7%, so the outline is
-derived again at 53% and comes to 254.02 x 164.16 um (41,699 um2), within the specification's ceiling of
-41,700 um2 for the cells of 3.0 (ULRX design plan, section Floorplan). Every pin keeps its edge and its
-place in the sequence of ports along that edge, with each bus in bit order.
+(DR44) and the body credit that a stopped stream lost (DR48). The elastic buffers read on demand, and
+each read clock pin is driven by a clock gate opened by the read enable (ULRX design plan, section Clock
+gates). The macro clock pins are clocked about 9 ps ahead of the registers, timing repair may use the
+kit's delay cells for hold, and cells with setup slack to spare go back from SLVT to RVT or LVT. The
+outline is derived from the 3.0 synthesis at 53% and comes to 254.02 x 164.16 um (41,699 um2), within
+the specification's ceiling of 41,700 um2 for the cells of 3.0 (ULRX design plan, section Floorplan).
 
-The third layout of the 3.0 RTL (commit e3229b5) has been measured only for its clock trees, Gray
-buses, utilization, slack, electrical limits and power (layout record of 3.0, ``runs/layouts_3_0.rst``):
-registers' mean insertion 287.7 ps at SS, setup +15.1 ps, hold +9.7 ps and 89.5 mW at TT. Unless stated
-otherwise, the layout figures below come from
-release 2.1's layout, which the release run of ``make signoff`` at commit c391816 built from a clean
-checkout on 2.1's outline and signed off (`Release 2.1 run`_), and they will change with the new outline.
-The hand-off views, their read-back, the pin spans, the supply straps, the clock measurements, the scan
-chains, the power and the static IR drop were all taken in that run. The arrivals of ``scan_clk`` and the
-tracing of ``scan_en`` to the clock gates under Scan test were taken on release 2.0's layouts and were not
-measured again. Figures that pass through an SRAM rest on the macros' typical-only views and are
-estimates.
+The layout figures below come from the release run of ``make signoff`` at commit fd3450a, which built
+the block from a fresh clone and signed it off with SIGNOFF PASS at the release bars
+(`Release 3.0 run`_): setup slack +10.3 ps at SS, hold slack +9.1 ps at FF and 87.36 mW at TT. The
+hand-off views and their read-back, the pin spans, the supply straps, the clock and ``scan_clk``
+arrivals, the scan chains, the clock gates, the power and the static IR drop were all taken in that
+run. Figures that pass through an SRAM rest on the macros' typical-only views and are estimates.
 
 Hand-off views
 --------------
@@ -76,12 +68,13 @@ corner and the SDC of each mode at that corner.
 ``make views-check`` reads the views back as the top reads them. It builds a scratch top that holds one
 instance from the LEF and each corner's Liberty, with a register on each side of the east ports, and
 compares every port arc of the timing model with the block's own port timing on the routed database at
-that corner. On the views of release 2.1's layout it passed at every corner:
+that corner. On the views of the release run it passed at every corner, with the LEF macro and the GDS
+top cell at 254.016 by 164.160 um:
 
 ======  ========================================  ========================================
 corner  ports compared                            largest difference, model against block
 ======  ========================================  ========================================
-SS      226 inputs, 78 outputs, setup and hold    0.9 ps
+SS      226 inputs, 78 outputs, setup and hold    0.8 ps
 TT      226 inputs, 78 outputs, setup and hold    0.4 ps
 FF      226 inputs, 78 outputs, setup and hold    0.5 ps
 ======  ========================================  ========================================
@@ -95,13 +88,14 @@ The model is an approximation in three ways:
   false paths to ``scan_out`` are timed as plain ``core_clk`` or lane clock arcs. The model is tighter
   than the block at ``reg_rdata``, ``reg_ack``, ``reg_addr``, ``reg_wdata`` and ``reg_write``, it times
   ``scan_out`` where the block has a false path, and it is looser at ``lane_lockN``, ``lane_rst_nN``,
-  ``core_rst_n`` and ``reg_req``. At SS the model's slack is about 300 ps below the block's at
-  ``reg_rdata`` and ``reg_ack`` and about 735 ps below at the address, data and write inputs, and it is
-  about 205 ps above at ``core_rst_n`` and ``reg_req`` and 7.1 ns above at the lane resets and locks. The
-  top applies the hand-off SDC's exceptions to these ports.
+  ``core_rst_n`` and ``reg_req``. At SS the model's slack is about 315 ps below the block's at
+  ``reg_rdata`` and ``reg_ack`` and about 725 ps below at the address, data and write inputs, and it is
+  about 215 to 220 ps above at ``core_rst_n`` and ``reg_req`` and 7.1 ns above at the lane resets and
+  locks. The top applies the hand-off SDC's exceptions to these ports.
 - Its clock-to-output arcs carry no OCV derate, while its setup and hold arcs do. The top must apply
   its own 5% derate to the model's cell delays. Without it the outputs read 22 to 28 ps optimistic at SS
-  on an earlier layout (`Hand-off views of the release layout`_).
+  on the layout of the third whole sign-off run (`Hand-off views of the release layout`_). This was
+  not measured again on 3.0's layout.
 - Its arcs through the SRAMs come from typical-only macro views. Only the clock ports reach an SRAM
   through the model's arcs, at its clock pin; no data port's arc passes through a macro.
 
@@ -125,50 +119,50 @@ edges. The LEF gives each pin's exact place.
      - layer
      - span (um)
    * - west
-     - lane 0: ``lane_rclk0``, ``lane_data0``, ``lane_ctrl0``, ``lane_lock0``, ``lane_rst_n0``
+     - lane 0: ``lane_ctrl0``, ``lane_data0``, ``lane_rclk0``, ``lane_lock0``, ``lane_rst_n0``
      - 39
      - M4
-     - 8.46 to 11.82, 30.88 (``lane_rclk0``) and 33.71 to 33.80
+     - 8.46 to 11.82, 30.88 (``lane_rclk0``) and 32.27 to 32.36
    * - west
-     - lane 1, the same five ports
+     - lane 1: ``lane_data1``, ``lane_ctrl1``, ``lane_rclk1``, ``lane_lock1``, ``lane_rst_n1``
      - 39
      - M4
-     - 47.34 to 50.70 and 69.76 to 70.19
+     - 47.34 to 50.70, 69.76 (``lane_rclk1``) and 70.19 to 70.28
    * - west
-     - lane 2, the same five ports
+     - lane 2, as lane 1
      - 39
      - M4
-     - 86.22 to 89.58 and 108.64 to 108.97
+     - 88.43 to 91.79, 110.80 (``lane_rclk2``) and 111.28 to 111.37
    * - west
-     - lane 3, the same five ports
+     - lane 3: ``lane_rclk3``, ``lane_ctrl3``, ``lane_data3``, ``lane_lock3``, ``lane_rst_n3``
      - 39
      - M4
-     - 147.52 to 151.31
+     - 149.68 (``lane_rclk3``) and 149.87 to 153.42
    * - east, south half
      - ``out_valid``, ``out_tag``, ``out_ready``, ``out_data``
      - 78
      - M4
-     - 69.52 to 76.91
+     - 74.60 to 82.00
    * - east, north half
      - ``ret_data``, ``ret_valid``, ``ret_ready``
      - 66
      - M4
-     - 80.36 to 86.60
+     - 82.96 to 89.20
    * - north
      - ``reg_addr``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_wdata``, ``reg_rdata``
      - 79
      - M5
-     - 99.66 to 107.15
+     - 106.00 to 113.48
    * - south
-     - ``core_clk``, ``scan_clk``
-     - 2
+     - ``scan_mode``, ``core_rst_n``, ``scan_out``, ``scan_en``
+     - 19
      - M5
-     - 124.19 and 122.22
+     - 89.10 to 90.83
    * - south
-     - ``scan_mode``, ``core_rst_n``, ``scan_out``, ``scan_en``, ``scan_in``
-     - 35
+     - ``scan_clk``, ``scan_in``, ``core_clk``
+     - 18
      - M5
-     - 104.08 to 105.80 and 122.41 to 123.85
+     - 94.28 (``scan_clk``), 94.48 to 95.92 and 96.25 (``core_clk``)
 
 Every bus lies in one piece with its bits in index order, the lowest index to the south on the west and
 east edges and to the west on the north and south edges. The ports keep release 2.0's edges and their
@@ -178,33 +172,21 @@ in front of each elastic buffer, with its 1.08 um halo, carries no pin (11.88 to
 Each lane clock enters on the first track north of that stretch, beside the buffer's clock pins, with
 the lane's lock and reset pins north of it. The output port is beside the output register and the
 return link beside its receiver. The register port lies in the middle third of the north edge, above
-the register block, ``reg_addr[1:0]`` now at the start of their bus.
+the register block, with ``reg_addr[1:0]`` at the start of their bus.
 
-``core_clk`` is fixed below the core's centre, where its root mux stands, and ``scan_clk`` 2.0 um west of
-it, with the 16 scan inputs between them. No pin lies within four tracks (0.192 um) of a clock pin, the
-pin placer's minimum distance of two tracks and two more. The nearest are ``scan_in[0]`` at 0.192 um from
-``scan_clk`` and ``scan_in[15]`` at 0.336 um from ``core_clk``. The other south ports lie between the
-sample-ring macros and the head-hold macros, where no macro stands on the edge.
+``core_clk`` is fixed below its root mux, which stands in the macro-free channel nearest the centre of
+the macro area (96.27, 70.38 um), and ``scan_clk`` about 2 um west of it, with the 16 scan inputs between
+them. No pin lies within four tracks (0.192 um) of a clock pin, the pin placer's minimum distance of two
+tracks and two more. The nearest are ``scan_in[0]`` at 0.192 um from ``scan_clk``, ``lane_ctrl3[0]`` at
+0.192 um from ``lane_rclk3`` and ``scan_in[15]`` at 0.336 um from ``core_clk``. The other south ports
+lie between the sample-ring macros and the head-hold macros, where no macro stands on the edge.
 
-The spans above are those of 2.1's layout and change with the 3.0 outline, so a top built on the views
-of an earlier release must place and route the block again.
-
-Changes from release 2.0 to 2.1. Of the 416 signal pins, 413 moved along their edge; ``core_clk``,
-``lane_lock0`` and ``lane_rst_n0`` kept their places. No pin changed edge or layer.
-
-- West: each lane's data and control buses are contiguous and in bit order. ``lane_rclk3`` moved from
-  119.92 um, south of lane 3's buffer, to 147.52 um, north of it, as every lane clock now stands, and
-  lane 3's buses moved from 127.02 to 128.46 um and 147.56 to 149.58 um to 147.76 to 151.31 um. The other
-  lane clocks moved 1.8 to 2.5 um south.
-- East: the output port moved 3 um south (72.49 to 79.88 um before) and the return link from 80.84 to
-  134.99 um, in eleven pieces, to one piece at 80.36 to 86.60 um.
-- North: the register port moved from 82.86 to 120.68 um, with ``reg_addr[1:0]`` at 165.23 and
-  165.32 um, to one piece at 99.66 to 107.15 um.
-- South: ``scan_clk`` moved from 123.18 to 122.22 um. ``scan_mode`` moved from 62.12 to 104.08 um,
-  ``core_rst_n`` from 100.14 to 104.17 um, and the scan ports from 62.12 to 124.72 um to 104.27 to
-  105.71 um (``scan_out``, ``scan_en``) and 122.41 to 123.85 um (``scan_in``).
-
-A top built on release 2.0's views must place and route its wires to the block again.
+Changes from release 2.1. The outline grew from 248.40 x 159.84 um to 254.02 x 164.16 um. The buses and
+clocks of lanes 0 and 1 keep their places, and the other pins moved along their edges, furthest
+``core_clk``, ``scan_clk`` and ``scan_in``, which moved 27.9 um west with the core root (``core_clk``
+from 124.19 to 96.25 um, 2.1's places as measured on the layout of the `Release 2.1 run`_). No pin
+changed edge, layer or place in its edge's sequence. A top built on the views of 2.1 or an earlier
+release must place and route the block again.
 
 Every port meets a buffer of its own inside the block before any logic, except ``reg_addr[1:0]``, which
 have no load.
@@ -227,19 +209,19 @@ Supply
 ------
 
 The grid has rails on M1 and M2 and straps on M5 to M9 (``flow/pdn.tcl``). The block's supply pins are its
-M9 straps. On 2.1's layout they run vertically over the core's height (2.15 to 157.69 um), 1.6 um wide, in
-VDD and VSS pairs with 1.0 um between them, a pair every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The
-12 pairs stand where they stood in release 1.1, from VSS at 3.36 to 4.96 um and VDD at 5.96 to 7.56 um to
-VSS at 240.96 to 242.56 um and VDD at 243.56 to 245.16 um. The LEF gives each strap's place. The top's
-grid must land on every pair. The kit's only layer above M9 is the pad layer, so the top either drops vias
-onto the straps from above or runs its own M9 straps in line with ours, on the same pitch and offset.
+M9 straps. They run vertically over the core's height (2.15 to 162.01 um), 1.6 um wide, in VDD and VSS
+pairs with 1.0 um between them, a pair every 21.6 um (offset 2.0 um in ``flow/pdn.tcl``). The 12 pairs
+stand where they stood in release 2.1, from VSS at 3.36 to 4.96 um and VDD at 5.96 to 7.56 um to VSS at
+240.96 to 242.56 um and VDD at 243.56 to 245.16 um, and only their length changed with the outline. The
+LEF gives each strap's place. The top's grid must land on every pair. The kit's only layer above M9 is
+the pad layer, so the top either drops vias onto the straps from above or runs its own M9 straps in line
+with ours, on the same pitch and offset.
 
 The sign-off command's static IR analysis puts ideal supplies at the block's M9 pins, at the workload's
-power. On 2.1's release layout it gives 1.02% (7.1 mV) on VDD and 0.86% (6.1 mV) on VSS at 87.7 mW;
-release 2.0 gave 2.25% (15.7 mV) and 2.03% (14.2 mV) at 100.1 mW, when the four ungated elastic buffers at
-the west edge drew 12.7 mW of internal power. The 3% limit for each rail is shared between the levels,
-because their drops add, so the top's grid may drop at most the rest of the 3% to the M9 pins of each
-instance: 1.98% (about 13.9 mV) on VDD and 2.14% (about 15.0 mV) on VSS.
+power. On 3.0's layout it gives 0.95% (6.6 mV) on VDD, at lane 1's elastic buffer, and 0.86% (6.0 mV) on
+VSS, at lane 2's, at 87.36 mW. The 3% limit for each rail is shared between the levels, because their
+drops add, so the top's grid may drop at most the rest of the 3% to the M9 pins of each instance: 2.05%
+(about 14.3 mV) on VDD and 2.13% (about 14.9 mV) on VSS.
 
 Clocks
 ------
@@ -248,34 +230,33 @@ Clocks
 mean arrival at our registers. The top's tree must therefore bring the edge to each neighbour register
 that faces a ULRX port at the time it reaches our pin plus our mean insertion delay. Insertion delays are
 taken midway between early and late arrival, from ``make measure`` on the routed, extracted layout of
-release 2.1, each corner in a session of its own. The gated registers and the macro pins behind their
-gates are sinks like any other and are counted below.
+the release run, each corner in a session of its own. The gated registers and the macro pins behind
+their gates are sinks like any other and are counted below.
 
 ======  ==============  =========  ==========================
 corner  all sinks (ps)  mean (ps)  port registers (ps)
 ======  ==============  =========  ==========================
-SS      276.3 to 302.1  289.7      285.0 to 297.6, mean 292.4
-TT      204.6 to 224.9  215.2      211.7 to 221.3, mean 217.5
-FF      163.2 to 184.8  174.8      171.8 to 179.9, mean 176.9
+SS      274.5 to 302.1  289.3      283.3 to 299.7, mean 289.9
+TT      201.4 to 224.2  214.1      208.8 to 221.3, mean 214.7
+FF      158.7 to 182.2  173.4      168.6 to 178.8, mean 174.0
 ======  ==============  =========  ==========================
 
 Only the SS figures are judged against the specification's window of 260 to 320 ps. The 20 macro clock
-pins on ``core_clk`` arrive at 276.3 to 288.5 ps at SS, 8.8 ps ahead of the registers on average, and at
-163.2 to 171.6 ps at FF.
+pins on ``core_clk`` arrive at 278.7 to 283.7 ps at SS, 8.7 ps ahead of the registers on average, and at
+158.7 to 168.2 ps at FF. The core tree's branches are balanced by the flow after the tree builder
+(``flow/clock_balance.tcl``).
 
 The lane clocks meet only their PHY. Their input window counts from the clock at our pin, so the lane trees
-need no balancing at the top. Their mean arrivals are 131.8 to 140.8 ps at SS, 96.7 to 102.7 ps at TT
-and 77.9 to 81.9 ps at FF, and no lane tree spreads over more than 4.3 ps. In shift mode ``scan_clk``
-passes all five root muxes. The hand-off shift SDC counts the scan ports from a core register near the
-mean arrival. On release 2.0's candidate layout ``scan_clk`` reached it at 268.6 to 312.6 ps at SS
-(early to late), 198.3 to 230.3 ps at TT and 159.6 to 184.7 ps at FF; these arrivals were not measured
-again on the 2.1 layout.
+need no balancing at the top. Their mean arrivals are 133.3 to 144.2 ps at SS, 97.5 to 104.5 ps at TT
+and 78.3 to 82.7 ps at FF, and no lane tree spreads over more than 10.0 ps. In shift mode ``scan_clk``
+passes all five root muxes. The hand-off shift SDC of each corner counts the scan ports from a core
+register near the mean arrival, which ``scan_clk`` reaches at 278.4 to 329.8 ps at SS (early to late),
+203.6 to 240.6 ps at TT and 162.5 to 191.2 ps at FF, as the header of each file states.
 
-2.1's netlist holds 744 clock gates, and the 3.0 synthesis 834. A top that simulates the netlist without
-delays must give the flops a small clock-to-output delay, as the block's own netlist runs do (20 ps).
-Without it a gated clock rises one event after the registers that open its gate have changed, so the gated
-macros and banks take the next cycle's address and select, and shift loses a bit at every link into a
-gated flop.
+3.0's netlist holds 836 clock gates. A top that simulates the netlist without delays must give the flops
+a small clock-to-output delay, as the block's own netlist runs do (20 ps). Without it a gated clock rises
+one event after the registers that open its gate have changed, so the gated macros and banks take the
+next cycle's address and select, and shift loses a bit at every link into a gated flop.
 
 Port budgets
 ------------
@@ -378,22 +359,23 @@ Stream output).
 Power
 -----
 
-At the activity of the testbench's workload run the block draws 87.7 mW at TT by the sign-off command's
-power check in 2.1's release run, 55.1 mW of it in the macros by their typical-only views. Each of the
-three instances draws that at the same activity, 263.1 mW in all. Release 2.0 drew 100.1 mW there, and the
-specification holds release 2.1 to at most 92.0 mW. The top's IR budget takes the figure above for each
-instance.
+At the activity of the testbench's workload run (71.3 us) the block draws 87.36 mW at TT by the sign-off
+command's power check in the release run, 55.1 mW of it in the 19 macros, whose views are typical only:
+the specification's fixed 46.0 mW and 9.1 mW from their Liberty views. Each of the three instances draws
+that at the same activity, 262.1 mW in all. The design plan sets release 2.1 a goal of at most
+92.0 mW (ULRX design plan, section Power), and the sign-off command holds 3.0 to it as well. The top's IR
+budget takes the figure above for each instance.
 
-=============================  ==========  ==========
-group                          2.1 (mW)    2.0 (mW)
-=============================  ==========  ==========
-macros                         55.1        65.2
-registers (sequential)         14.0        14.8
-clock trees                    8.9         9.2
-logic                          9.7         10.9
-total, one instance            87.7        100.1
-leakage, included above        2.5         2.7
-=============================  ==========  ==========
+=============================  ==========
+group                          mW
+=============================  ==========
+macros                         55.1
+registers (sequential)         14.4
+clock trees                    7.9
+logic (combinational)          10.0
+total, one instance            87.4
+leakage, included above        2.5
+=============================  ==========
 
 Scan test
 ---------
@@ -408,18 +390,16 @@ another domain synchronizes. Synchronizer first stages are not scan flops.
 =======  ===================================  ======================================================
 chains   clock in functional mode             flops per chain
 =======  ===================================  ======================================================
-0 to 3   ``lane_rclk0`` to ``lane_rclk3``     57
-4 to 15  ``core_clk``                         1,293
+0 to 3   ``lane_rclk0`` to ``lane_rclk3``     58
+4 to 15  ``core_clk``                         1,405 or 1,406
 =======  ===================================  ======================================================
 
-On 2.1's layout the chains hold 15,744 scan flops in all, four fewer than in release 2.0, whose deskew unit registered
-the elastic buffers' read enables.
+On 3.0's layout the chains hold 17,097 scan flops in all.
 
-The test enable of every clock gate is ``scan_en``, so shift clocks every flop, as in release 1.1. In release
-2.0's candidate layout (3109e2a) all 740 gates reached ``scan_en`` through buffers and inverter pairs only.
-The four gates of the elastic buffers' read clocks take ``scan_en`` from the same port, and this tracing
-was not repeated on the 2.1 layout.
-``scan_en`` must therefore stay high for the whole shift.
+The test enable of every clock gate is ``scan_en``, so shift clocks every flop. On 3.0's layout all 836
+gates, the four of the elastic buffers' read clocks among them, take ``scan_en`` from the port through
+buffers and inverter pairs only (``make scan-clock``). ``scan_en`` must therefore stay high for the whole
+shift.
 
 Each root clock mux is an AO22 with an inverter on its select, not a glitch-free mux. ``scan_mode`` must
 therefore change only while every clock is stopped low. With both inputs of the AO22 low, its output stays
@@ -433,7 +413,7 @@ low through the change. The procedure is:
 
 Only shift is a timed mode. A capture cycle (``scan_mode`` 1, ``scan_en`` 0), in which the gates follow
 their functional enables, is neither timed nor simulated. The scan shift simulation through all 16 chains
-of 2.1's final netlist passed.
+of 3.0's final netlist passed in the release run.
 
 .. _Whole sign-off runs: ../runs/signoff_runs.rst
 .. _First routed layout: ../runs/first_route.rst
@@ -441,3 +421,4 @@ of 2.1's final netlist passed.
 .. _First placement at full size: ../runs/first_placement.rst
 .. _Hand-off views of the release layout: ../runs/views.rst
 .. _Release 2.1 run: ../runs/release_2_1.rst
+.. _Release 3.0 run: ../runs/release_3_0.rst

@@ -7,21 +7,15 @@ ports, clocks, modes, port budgets, register port and resets of ``ulrx`` (ULRX i
 sections Port budgets, Register port and Resets), and these notes give what differs. What the ports and
 registers do is given in the ULRX interface specification, which states ``ulrx10`` wherever it differs.
 
-These notes describe a candidate: release 3.0 has not passed a release run (release attempts of 3.0,
-``runs/release_3_0_attempt.rst``). Its RTL mends the lane
-handshake, the order of a lane drop against its write pointer, the down and realign flags of a stream
-that reads behind, the canceller lanes' head rate and due heads (ULRX design review, DR30 to DR36), the
-realign flags of a head that holds two realign vectors (DR44) and the body credit that a stopped stream
-lost (DR48).
-The mends add 1,042 um2 of cells, so the outline is derived again at 53% and comes to 290.74 x 183.60 um,
-against layout 8's 282.53 x 181.44 um (51,262 um2). The fourth layout of the mended RTL (commit
-e879a1c) has been measured only for its clock trees, Gray buses, utilization, slack and electrical limits
-(layout record of 3.0, ``runs/layouts_3_0.rst``): registers' mean insertion 291.9 ps at SS, setup
-+14.7 ps and hold +9.8 ps, with one slew miss at lane 3's clock mux. Unless stated otherwise, the layout figures below come from ulrx10's layout 8, the RTL before
-the mends, which ``make eco gds BLOCK=ulrx10`` built at commit 3a58836 (ULRX10 layout record,
-``runs/ulrx10_layout.rst``), and from the own checks and the sign-off command's checks run on it. They
-will change with the new outline. Figures that pass through an SRAM rest on the macros' typical-only
-views and are estimates.
+These notes describe release 3.0. Its RTL is that of ``ulrx`` in release 3.0, mends included (ULRX
+integration notes). The outline is derived from ulrx10's own synthesis at 53%.
+
+The layout figures below come from the release run of ``make signoff`` at commit fd3450a, which built
+the block from a fresh clone and signed it off with SIGNOFF PASS at the release bars
+(`Release 3.0 run`_): setup slack +14.4 ps at SS, hold slack +10.6 ps at FF and 107.2 mW at TT. The
+hand-off views and their read-back, the pin spans, the supply straps, the clock and ``scan_clk``
+arrivals, the scan chains, the clock gates, the power and the static IR drop were all taken in that
+run. Figures that pass through an SRAM rest on the macros' typical-only views and are estimates.
 
 Hand-off views
 --------------
@@ -33,10 +27,10 @@ on, and ``ulrx10_func_SS.sdc``, ``ulrx10_shift_SS.sdc`` and so on. The LEF macro
 netlist module and the GDS cell are named apart from ``ulrx``, so both blocks can stand in one top. The
 model's approximations are those of ``ulrx`` (ULRX integration notes, section Hand-off views).
 
-``make views-check BLOCK=ulrx10`` reads them back as the top reads them. On the views of the layout of
-commit 3a58836 it passed at every corner: the LEF macro and the GDS top cell are ``ulrx10``, 282.528 by
-181.440 um, and on the ports without exceptions the model lies within 1.0 ps of the block at SS, 0.5 ps
-at TT and 0.6 ps at FF, setup and hold.
+``make views-check BLOCK=ulrx10`` reads them back as the top reads them. On the views of the release run
+it passed at every corner: the LEF macro and the GDS top cell are ``ulrx10``, 290.736 by 183.600 um, and
+on the ports without exceptions (226 inputs, 78 outputs) the model lies within 1.1 ps of the block at
+SS, 0.7 ps at TT and 0.6 ps at FF, setup and hold.
 
 Pins
 ----
@@ -58,87 +52,89 @@ exact place.
      - lane 0: ``lane_ctrl0``, ``lane_data0``, ``lane_rclk0``, ``lane_lock0``, ``lane_rst_n0``
      - 39
      - M4
-     - 10.67 to 14.03, 33.04 (``lane_rclk0``) and 43.60 to 43.69
+     - 10.57 to 13.93, 33.04 (``lane_rclk0``) and 33.52 to 33.61
    * - west
      - lane 1: ``lane_data1``, ``lane_ctrl1``, ``lane_rclk1``, ``lane_lock1``, ``lane_rst_n1``
      - 39
      - M4
-     - 53.87 to 57.23, 76.24 (``lane_rclk1``) and 76.81 to 76.91
+     - 55.98 to 59.34, 78.40 (``lane_rclk1``) and 78.73 to 78.83
    * - west
      - lane 2, as lane 1
      - 39
      - M4
-     - 99.18 to 102.54, 121.60 (``lane_rclk2``) and 122.03 to 122.12
+     - 99.18 to 102.54, 121.60 (``lane_rclk2``) and 122.12 to 122.22
    * - west
      - lane 3: ``lane_rclk3``, ``lane_ctrl3``, ``lane_data3``, ``lane_lock3``, ``lane_rst_n3``
      - 39
      - M4
-     - 164.80 (``lane_rclk3``) and 165.04 to 168.59
+     - 166.96 (``lane_rclk3``) and 167.15 to 170.70
    * - east
      - ``out_valid``, ``out_tag``, ``out_ready``, ``out_data``
      - 78
      - M4
-     - 83.24 to 90.64
+     - 84.40 to 91.79
    * - east
      - ``ret_data``, ``ret_valid``, ``ret_ready``
      - 66
      - M4
-     - 90.83 to 97.07
+     - 102.35 to 108.59
    * - north
      - ``reg_addr``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_wdata``, ``reg_rdata``
      - 79
      - M5
-     - 94.19 to 101.68
+     - 96.97 to 104.46
    * - south
      - ``scan_mode``, ``core_rst_n``, ``scan_out``, ``scan_en``
      - 19
      - M5
-     - 138.73 to 140.46
+     - 137.58 to 139.31
    * - south
      - ``scan_clk``, ``scan_in``, ``core_clk``
      - 18
      - M5
-     - 153.80 (``scan_clk``), 154.00 to 155.44 and 155.82 (``core_clk``)
+     - 155.53 (``scan_clk``), 155.72 to 157.16 and 157.55 (``core_clk``)
 
 ``core_clk`` enters below the core root, which stands in the macro-free channel nearest the centre of
-the macro area (155.8, 73.8 um), lane 0's logic channel. Each lane clock enters north of its elastic
-buffer's stretch, as in ``ulrx``. The floorplan check on layout 8 reports the nearest pin to a
-clock pin at 0.192 um (``scan_in[0]`` from ``scan_clk``), the keep-out.
+the macro area (157.5, 74.1 um), as in ``ulrx``. Each lane clock enters north of its elastic buffer's
+stretch, as in ``ulrx``. The nearest pins to a clock pin are ``scan_in[0]`` from ``scan_clk`` and
+``lane_ctrl3[0]`` from ``lane_rclk3``, both at 0.192 um, the keep-out.
+
+The outline differs from that of ulrx10's layout 8 (282.53 x 181.44 um, `ULRX10 layout record`_), so a
+top built on that layout's views must place and route the block again.
 
 Supply
 ------
 
-The grid is ``ulrx``'s (``flow/pdn.tcl``) on the new outline: 13 pairs of M9 straps, 1.6 um wide, over
-the core's height (2.15 to 179.29 um), a pair every 21.6 um, from VSS at 3.36 to 4.96 um and VDD at 5.96
-to 7.56 um to VSS at 262.56 to 264.16 um and VDD at 265.16 to 266.76 um. They are the block's supply
+The grid is ``ulrx``'s (``flow/pdn.tcl``) on ulrx10's outline: 14 pairs of M9 straps, 1.6 um wide, over
+the core's height (2.15 to 181.45 um), a pair every 21.6 um, from VSS at 3.36 to 4.96 um and VDD at 5.96
+to 7.56 um to VSS at 284.16 to 285.76 um and VDD at 286.76 to 288.36 um. They are the block's supply
 pins, and the LEF gives each strap's place. The top lands its grid on every pair, as for ``ulrx``.
 
-At the activity of the testbench's workload run (all ten streams, 71 us) ulrx10 draws 106.6 mW at TT by
-the sign-off command's power check on layout 8 (commit 3a58836, run at commit ab9c9db's configuration),
-64.3 mW of it in the 22 macros, whose views are typical only: the specification's fixed 54 mW
-(``power.macro_mw`` in the limits: four elastic buffers at 1 mW, four rings and three tail stores at
-4 mW, ten head holds and the tap store at 2 mW) and 10.3 mW from their Liberty views. The specification
-sets ulrx10 no power goal.
+At the activity of the testbench's workload run (all ten streams, 71.1 us) ulrx10 draws 107.2 mW at TT by
+the sign-off command's power check, 64.3 mW of it in the 22 macros, whose views are typical only: the
+specification's fixed 54 mW (``power.macro_mw`` in the limits: four elastic buffers at 1 mW, four rings
+and three tail stores at 4 mW, ten head holds and the tap store at 2 mW) and 10.3 mW from their Liberty
+views. The specification sets ulrx10 no power goal.
 
 =============================  ==========
 group                          mW
 =============================  ==========
 macros                         64.3
-registers (sequential)         18.6
+registers (sequential)         19.1
 clock trees                    11.0
-logic (combinational)          12.7
-total                          106.6
+logic (combinational)          12.8
+total                          107.2
 leakage, included above        2.9
 =============================  ==========
 
-By unit, with each macro in its unit (``make power-breakdown``): head holds 24.1 mW, canceller 20.3,
-derotator engines 19.6, rings 19.5, lane ingress 7.3, stream readers 2.3, output 1.3, the rest under
-1.2 each; the clock trees 10.0 and the hold buffers 0.1 mW apart.
+By unit, with each macro in its unit (``make power-breakdown``): head holds 24.3 mW, canceller 20.3,
+rings 19.8, derotator engines 19.6, lane ingress 7.3, stream readers 2.4, output 1.3, the rest under
+1.2 each; the clock trees 9.9 and the hold buffers 0.1 mW apart.
 
-The command's static IR analysis, with ideal supplies at the block's M9 pins, gives 1.01% (7.1 mV) on
-VDD, at a ring macro, and 0.87% (6.1 mV) on VSS. The 3% limit for each rail is shared between the
-levels, because their drops add, so the top's grid may drop at most the rest to the M9 pins of each
-instance: 1.99% (about 13.9 mV) on VDD and 2.13% (about 14.9 mV) on VSS.
+The command's static IR analysis, with ideal supplies at the block's M9 pins, gives 1.11% (7.7 mV) on
+VDD and 1.07% (7.5 mV) on VSS, both at a clock leaf buffer near (231.1, 29.4 um). The 3% limit for each
+rail is shared between the levels, because their drops add, so the top's grid may drop at most the rest
+to the M9 pins of each instance: 1.89% (about 13.2 mV) on VDD and 1.93% (about 13.5 mV) on VSS.
 
 Clocks
 ------
@@ -146,67 +142,66 @@ Clocks
 ``core_clk`` is the master clock, as in ``ulrx``, and the port budgets count from the mean arrival at
 our registers, so the top brings the edge to each neighbour register that faces an east port at the
 time it reaches our pin plus that mean. Arrivals are midway between early and late, from ``make
-measure`` on the routed, extracted layout of commit 3a58836, each corner in a session of its own, with
+measure`` on the routed, extracted layout of the release run, each corner in a session of its own, with
 the gated registers and the macro pins behind their gates among the sinks:
 
 ======  ==============  =========  ==========================  ======================
 corner  all sinks (ps)  mean (ps)  port registers (ps)         macro clock pins (ps)
 ======  ==============  =========  ==========================  ======================
-SS      276.9 to 302.5  290.2      286.7 to 297.5, mean 292.6  276.9 to 286.3
-TT      203.8 to 227.9  218.9      218.0 to 225.3, mean 220.9  203.8 to 213.3
-FF      163.8 to 190.5  181.0      177.6 to 188.0, mean 183.1  163.8 to 175.2
+SS      275.4 to 304.0  290.5      283.4 to 296.8, mean 290.8  279.0 to 288.6
+TT      208.2 to 229.6  219.2      214.1 to 225.9, mean 219.4  208.2 to 218.7
+FF      169.8 to 189.8  181.0      176.5 to 188.5, mean 181.1  169.8 to 181.1
 ======  ==============  =========  ==========================  ======================
 
 Only the SS figures are judged against the specification's window of 260 to 320 ps: the 23 gated
-macro clock pins on ``core_clk``, the multiplier arrays' registers (282.1 to 302.5 ps) and the port
-registers all lie at least 16.9 ps inside it, and the tree's skew is 25.5 ps. The core tree's branches
-are balanced by the flow after the tree builder (``flow/clock_balance.tcl``); ``ulrx``'s tree is not.
-The lane trees meet only their PHY; their mean arrivals are 133.0 to 138.0 ps at SS, 97.6 to 101.1 ps
-at TT and 78.7 to 81.2 ps at FF, with at most 4.1 ps of skew. In shift mode ``scan_clk`` passes all
-five root muxes, as in ``ulrx``. Its arrivals on layout 8 (``make scan-clock BLOCK=ulrx10``, routed and
-extracted, each corner in a session of its own; 20,859 register and 27 macro clock pins), midway
-between early and late:
+macro clock pins on ``core_clk``, the multiplier arrays' registers (280.1 to 298.8 ps) and the port
+registers all lie at least 19.0 ps inside it, and the tree's skew is 28.6 ps. The core tree's branches
+are balanced by the flow after the tree builder (``flow/clock_balance.tcl``), as in ``ulrx``. The lane
+trees meet only their PHY. Their mean arrivals are 117.6 to 134.3 ps at SS, 85.1 to 98.2 ps at TT and
+67.5 to 78.7 ps at FF, with at most 1.9 ps of skew. In shift mode ``scan_clk`` passes all five root
+muxes, as in ``ulrx``. Its arrivals (``make scan-clock BLOCK=ulrx10``, routed and extracted, each corner
+in a session of its own, 22,428 register and 27 macro clock pins), midway between early and late:
 
 ======  ====================  =========  ====================================
 corner  core tree (ps)        mean (ps)  lane trees 0 to 3, means (ps)
 ======  ====================  =========  ====================================
-SS      307.5 to 333.1        320.8      323.6, 343.1, 296.4, 361.4
-TT      221.4 to 245.5        236.5      225.9, 241.6, 211.1, 250.7
-FF      174.0 to 200.7        191.2      171.0, 184.9, 164.7, 189.7
+SS      317.5 to 346.1        332.6      330.6, 338.0, 355.9, 371.9
+TT      232.1 to 253.5        243.1      227.5, 230.6, 243.1, 256.4
+FF      183.5 to 203.5        194.7      170.2, 171.9, 182.2, 193.1
 ======  ====================  =========  ====================================
 
-Over all sinks ``scan_clk`` spreads 66.3 ps at SS, 40.8 at TT and 36.9 at FF; each lane tree within
-4.1 ps. The tree stage levels the five trees' shift means with delay buffers at the lane roots' scan
-inputs, on its estimates (366.8 to 409.9 ps in its log); the routed, extracted means differ by up to
-65 ps at SS, and the sign-off command's shift-mode hold check passes with them.
+Over all sinks ``scan_clk`` spreads 55.3 ps at SS, 30.0 at TT and 34.1 at FF, and each lane tree lies
+within 1.9 ps. The tree stage levels the five trees' shift means with delay buffers at the lane roots'
+scan inputs, on its estimates (376.6 to 415.9 ps in its log). The routed, extracted means differ by up
+to 41.3 ps at SS, and the sign-off command's shift-mode hold check passes with them.
 
-Layout 8's netlist holds 967 clock gates, and the synthesis of the mended RTL 1,069. A top that simulates
-the netlist with the kit's flop models, which Verilator orders by their data within a time step, gives
-the flops a small clock-to-output delay, as the block's own netlist runs do (20 ps). With flop models
-that store by non-blocking assignment, as in the sign-off command's gate simulation, every run of the
-design bench passed on both netlists without it; in Verilator the delay multiplied a run's time by 50 to
-100 on this netlist.
+3.0's netlist holds 1,072 clock gates. A top that simulates the netlist with the kit's flop models,
+which Verilator orders by their data within a time step, gives the flops a small clock-to-output delay,
+as the block's own netlist runs do (20 ps). With flop models that store by non-blocking assignment, as
+in the sign-off command's gate simulation, every run of the design bench passed on both netlists
+without it in the release run. In Verilator the delay multiplied a run's time by 50 to 100 on the
+netlist of layout 8 (`ULRX10 layout record`_), which was not measured again.
 
 Scan test
 ---------
 
 The block has 16 chains, as ``ulrx``: chains 0 to 3 are the lane chains on ``scan_in[0]`` to
 ``scan_in[3]``, chains 4 to 15 hold the core registers, stitched again by clock leaf after the tree, and
-every chain starts and ends on the south edge. The scan shift simulation of the final netlist of commit
-3a58836 (``make scan-shift BLOCK=ulrx10``) traced and shifted every chain:
+every chain starts and ends on the south edge. The scan shift simulation of the release run's final
+netlist (``make scan-shift BLOCK=ulrx10``) traced and shifted every chain:
 
 =======  ===================================  ======================================================
 chains   clock in functional mode             flops per chain
 =======  ===================================  ======================================================
-0 to 3   ``lane_rclk0`` to ``lane_rclk3``     57
-4 to 15  ``core_clk``                         1,715 or 1,716
+0 to 3   ``lane_rclk0`` to ``lane_rclk3``     58
+4 to 15  ``core_clk``                         1,845 or 1,846
 =======  ===================================  ======================================================
 
-On layout 8 the chains hold 20,817 scan flops in all. ``scan_en`` is the test enable of every clock gate:
-on layout 8 all 967 gates take it from the port through buffers and inverter pairs only (``make
-scan-clock BLOCK=ulrx10``). It must stay high for the whole shift, and ``scan_mode`` changes only while
-every clock is stopped low, by the procedure of the ULRX integration notes, section Scan test. Capture is
-neither timed nor simulated.
+The chains hold 22,382 scan flops in all. ``scan_en`` is the test enable of every clock gate, and all
+1,072 gates take it from the port through buffers and inverter pairs only (``make scan-clock
+BLOCK=ulrx10``). It must stay high for the whole shift, and ``scan_mode`` changes only while every clock
+is stopped low, by the procedure of the ULRX integration notes, section Scan test. Capture is neither
+timed nor simulated.
 
 Return link order and the shortest symbol
 -----------------------------------------
@@ -224,3 +219,6 @@ At every setting ``L`` must be at least ``H`` + 32 (ULRX interface specification
 
 The tap store holds one bank a stream: a taps packet takes effect at the stream's next tail, and no head
 is corrected with mixed taps.
+
+.. _Release 3.0 run: ../runs/release_3_0.rst
+.. _ULRX10 layout record: ../runs/ulrx10_layout.rst

@@ -818,6 +818,9 @@ command stopped in the coverage and mutant runs on the short-symbol cases' tails
 array of 16,384 beats, which Verilator reports and the simulator did not; the bench holds 65,536 beats
 since commit 0ca5469.
 
+In the release run of 3.0 (commit fd3450a) the mutant check gave the same figures and the same survivors
+in both blocks as in that attempt.
+
 In the release run of 2.0 (commit 5924089) the mutant check caught 30 of the 30 mutants drawn from all
 logic (three set aside by rule, one equivalent) and 17 of 20 in control logic. Three survived there: the
 deskew's ``idle_count`` reset value, the reader's ``!have_needed`` and ring 0's ``realign_index`` load,
@@ -1125,8 +1128,11 @@ start of the netlist's top module; the testbench and the cell models stay in fou
 values neither can pass on a netlist: a lane's write side, which no reset reaches while its clock is
 stopped, stays unknown through the gates. In the release run of commit 2b12f05 both failed in both
 blocks from every seed with ``BENCH FAIL lateclock: lanes not joining after a late start, LANE_STATUS
-Xxx``, while every other run of the second bench passed. With the random start, latelock passed from seed 2
-on that run's final netlist of ulrx. ``make extra-netlist-fails`` also gives the netlist bench lateclock
+Xxx``, while every other run of the second bench passed. In the release run of 3.0 (commit fd3450a),
+with the random start, both passed in both blocks from seeds 1, 2 and 3. Their logs are the same from
+each seed: the lanes joined 594 core cycles after the core reset in lateclock, and 682 (ulrx) and 660
+(ulrx10) in latelock. Whether the three starts differ in the lane write sides' state is not shown; on
+the RTL, ``make power-up`` sees the join move from 572 to 682 cycles over its 16 starts. ``make extra-netlist-fails`` also gives the netlist bench lateclock
 with no command for a random start, and it must stop before simulating.
 
 ``make extra-netlist-fails`` runs the underflow run on a copy of the final netlist in which

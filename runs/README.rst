@@ -6,9 +6,9 @@ Layout runs of the block, newest last. Slack is for ``core_clk`` in the ``func``
 clock tree the clocks are ideal, and every figure up to global routing rests on estimated wires. The
 SRAM models are typical-only, so every figure that passes through a macro is an estimate.
 
-``layout.png`` is written by ``make picture`` from ulrx's layout of the RTL of commit 85aee73 with the
-trim stage of commit 7df7a28, and ``ulrx10_layout.png`` by ``make picture BLOCK=ulrx10`` from ulrx10's
-(release attempt of 85aee73, section Third attempt). From the clock tree on,
+``layout.png`` is written by ``make picture`` from ulrx's release 3.0 layout, and ``ulrx10_layout.png``
+by ``make picture BLOCK=ulrx10`` from ulrx10's, both of the release run at commit fd3450a
+(`release_3_0.rst`_). From the clock tree on,
 setup is the worst over SS in both modes and hold the worst over SS and FF in both modes; routed
 figures rest on extracted wires. The commit column names the commit that the run was made on and
 whether the work tree held changes beyond it.
@@ -479,6 +479,26 @@ limits.
      - 0 (router)
      - 28,159 (55.0%)
      - e879a1c, whose settings were committed as the run started
+   * - release 3.0, ulrx: the RTL of 85aee73 with the trim stage, six threshold-voltage swaps; registers'
+       mean 289.3 ps, every window group 18.3 ps or more inside; SIGNOFF PASS (`release_3_0.rst`_)
+     - final
+     - sign-off +10.3
+     - 0
+     - sign-off +9.1
+     - 0
+     - 0 (router)
+     - 21,976 (55.1%)
+     - fd3450a, clean (the same final DEF at 2b12f05)
+   * - release 3.0, ulrx10: as ulrx, one swap; registers' mean 290.5 ps, every window group 19.0 ps or
+       more inside; SIGNOFF PASS (`release_3_0.rst`_)
+     - final
+     - sign-off +14.4
+     - 0
+     - sign-off +10.6
+     - 0
+     - 0 (router)
+     - 28,247 (55.0%)
+     - fd3450a, clean (the same final DEF at 2b12f05)
 
 Continuous integration
 ----------------------
@@ -488,23 +508,24 @@ ulrx on CPUs 8 to 14 and ulrx10 on CPUs 0 to 7, with coverage and mutants on ulr
 first two runs shared the machine with ulrx10 layouts on eight threads and six gate simulations; the
 third had it to itself. The aim is 20 minutes.
 
-=========  =========================================================================  ========
-commit     result                                                                     time
-=========  =========================================================================  ========
-9da63b0    failed: ulrx10's scan shift trace ended at a ring macro's ``ce_in`` on       21.5 min
+=========  ============================================================================  ========
+commit     result                                                                        time
+=========  ============================================================================  ========
+9da63b0    failed: ulrx10's scan shift trace ended at a ring macro's ``ce_in`` on        21.5 min
            chains 5 and 15 (the model parser's fault, fixed in bbca6f6)
-3a58836    passed, exit 0                                                             25.4 min
-d18c46f    passed, exit 0, with nothing else running on the machine                   22.8 min
-f9b5af9    passed, exit 0, with nothing else running on the machine                   20.5 min
-8d95350    failed: the sign-off command's mutant check, downflag fails on the RTL as   12.3 min
+3a58836    passed, exit 0                                                                25.4 min
+d18c46f    passed, exit 0, with nothing else running on the machine                      22.8 min
+f9b5af9    passed, exit 0, with nothing else running on the machine                      20.5 min
+8d95350    failed: the sign-off command's mutant check, downflag fails on the RTL as     12.3 min
            its synthesis reads it with no mutant on; ulrx's part passed, ulrx10's
            stopped there; ulrx10's layout checks shared the machine
-eb11316    passed, exit 0, as the landing of that commit reported it                 33.0 min
-4c03f26    no failure in its log (exit code not kept), with the machine to itself     33.0 min
-=========  =========================================================================  ========
+eb11316    passed, exit 0, as the landing of that commit reported it                     33.0 min
+4c03f26    no failure in its log (exit code not kept), with the machine to itself        33.0 min
+6318fc5    passed, as the landing of that commit reported it (2,011 s)                   33.5 min
+=========  ============================================================================  ========
 
-Release run attempts of 3.0
----------------------------
+Release runs of 3.0
+-------------------
 
 =========  ==========================================================================  =========
 commit     result                                                                      time
@@ -519,10 +540,17 @@ e51fff1    failed: sign-off command PASS at the release bars, own netlist runs  
            record (2.1's figures), 27 checks passed; own checks: measure failed         min
            (13.7 ps margin) and the second bench's netlist runs timed out at 900 s;
            ulrx10's part: `release_3_0_attempt.rst`_
+2b12f05    both blocks SIGNOFF PASS at the release bars; own checks: lateclock and      77 min
+           latelock of the second bench failed on both final netlists from unknown
+           register values (LANE_STATUS Xxx), every other check passed; fixed in
+           fd3450a, `release_3_0.rst`_
+fd3450a    release 3.0: both blocks SIGNOFF PASS, every own check passed,               133 min
+           `release_3_0.rst`_
 =========  ==========================================================================  =========
 
 .. _power_2_0.rst: power_2_0.rst
 .. _release_3_0_attempt.rst: release_3_0_attempt.rst
+.. _release_3_0.rst: release_3_0.rst
 .. _release_2_1.rst: release_2_1.rst
 .. _power_2_1.rst: power_2_1.rst
 .. _release_2_0.rst: release_2_0.rst
