@@ -233,6 +233,13 @@ power breakdown                        as above; a cut report and a       as abo
                                        missing one fail                   missing one fail
 =====================================  =================================  =================================
 
+The runs that the mends of 3.0 rest on, stopstart, dueheads, earlytail, downflag, realignpair,
+realignhead, headrate, lateclock, latelock and lanedrop, passed in both blocks in ``make deskew`` (the
+simulator, seed 1, with every other run of both benches: 29 runs in ulrx, 31 in ulrx10), in the sign-off
+command's coverage check, which runs the second bench, and on the final netlists from seeds 1 to 3.
+``make ready-late``, ``make power-up`` and ``make power-up-fails`` ran among the own checks above. ``make
+stop-start-fails`` is no part of ``make signoff``; it runs in continuous integration (``make test``).
+
 The reports ``insertion_delay.rpt``, ``gray_buses.rpt`` and ``views_check.rpt`` in ``runs/`` are ulrx's
 from this run, copied from its build folder, and ``layout.png`` and ``ulrx10_layout.png`` were drawn from
 this run's final layouts by ``make picture``.
