@@ -522,6 +522,7 @@ f9b5af9    passed, exit 0, with nothing else running on the machine             
 eb11316    passed, exit 0, as the landing of that commit reported it                     33.0 min
 4c03f26    no failure in its log (exit code not kept), with the machine to itself        33.0 min
 6318fc5    passed, as the landing of that commit reported it (2,011 s)                   33.5 min
+5f5f4b2    passed, exit 0, with the machine to itself, stop-start-fails in both blocks   14.3 min
 =========  ============================================================================  ========
 
 Release runs of 3.0
